@@ -1,0 +1,61 @@
+// Complex multiplier x * conj(y), three register stages
+module meas_cmul (
+    input  logic               clk,
+    input  logic               rst_n,
+    input  logic signed [15:0] x_i,
+    input  logic signed [15:0] x_q,
+    input  logic signed [15:0] y_i,
+    input  logic signed [15:0] y_q,
+    output logic signed [32:0] re,
+    output logic signed [32:0] im
+);
+
+    logic signed [31:0] ii;
+    logic signed [31:0] qq;
+    logic signed [31:0] qi;
+    logic signed [31:0] iq;
+
+    meas_mul16 u_ii (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .a       (x_i),
+        .b       (y_i),
+        .product (ii)
+    );
+
+    meas_mul16 u_qq (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .a       (x_q),
+        .b       (y_q),
+        .product (qq)
+    );
+
+    meas_mul16 u_qi (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .a       (x_q),
+        .b       (y_i),
+        .product (qi)
+    );
+
+    meas_mul16 u_iq (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .a       (x_i),
+        .b       (y_q),
+        .product (iq)
+    );
+
+    // Real and imaginary sums
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            re <= 33'sd0;
+            im <= 33'sd0;
+        end else begin
+            re <= 33'(ii) + 33'(qq);
+            im <= 33'(qi) - 33'(iq);
+        end
+    end
+
+endmodule

@@ -1,0 +1,360 @@
+#!/usr/bin/env python3
+"""Stimulus and expected results for the measurement unit testbench.
+
+The golden follows the measurement formulas of the specification directly,
+and takes the NRS bits from a bit-serial Gold generator (3GPP TS 36.211,
+sections 7.2 and 10.2.6), not from the jump-ahead masks of the RTL.
+"""
+
+import argparse
+import random
+from pathlib import Path
+
+OP_SLOT = 0
+OP_SUBFRAME_END = 1
+OP_REPORT = 2
+OP_SEARCH = 3
+OP_LOAD = 4
+OP_FILL = 5
+OP_WAIT_FILLED = 6
+OP_NRS_CHECK = 7
+OP_DROP = 8
+OP_MODE = 9
+OP_WAIT = 10
+OP_EXPECT_FILLED = 11
+OP_WAIT_IDLE = 12
+OP_END = 15
+
+EVENT_REPORT = 1
+EVENT_LOOP = 2
+EVENT_METRIC = 3
+
+
+def gold_bits(c_init, first, count):
+    x1 = [1] + [0] * 30
+    x2 = [(c_init >> i) & 1 for i in range(31)]
+    total = 1600 + first + count
+    while len(x1) < total + 31:
+        n = len(x1) - 31
+        x1.append(x1[n + 3] ^ x1[n])
+        x2.append(x2[n + 3] ^ x2[n + 2] ^ x2[n + 1] ^ x2[n])
+    return [x1[n + 1600] ^ x2[n + 1600] for n in range(first, first + count)]
+
+
+def nrs_byte(pci, slot):
+    value = 0
+    for symbol in (5, 6):
+        c_init = 2 ** 10 * (7 * (slot + 1) + symbol + 1) * (2 * pci + 1) + 2 * pci + 1
+        for b, bit in enumerate(gold_bits(c_init, 218, 4)):
+            value |= bit << ((symbol - 5) * 4 + b)
+    return value
+
+
+def sat16(value):
+    return max(-32768, min(32767, value))
+
+
+def sat32u(value):
+    return min(value, 2 ** 32 - 1)
+
+
+def sat32s(value):
+    return max(-2 ** 31, min(2 ** 31 - 1, value))
+
+
+def u32(value):
+    return value & 0xFFFFFFFF
+
+
+def split(word):
+    i = word & 0xFFFF
+    q = (word >> 16) & 0xFFFF
+    return (i - 65536 if i >= 32768 else i), (q - 65536 if q >= 32768 else q)
+
+
+def join(i, q):
+    return ((q & 0xFFFF) << 16) | (i & 0xFFFF)
+
+
+class Golden:
+    def __init__(self):
+        self.pci = [0] * 16
+        self.nrs = {}
+        self.bins = [[0] * 128 for _ in range(8)]
+        self.state = [[0, 0, (0, 0), (0, 0), (0, 0)] for _ in range(16)]
+        self.chan = [[[(0, 0)] * 8 for _ in range(4)] for _ in range(16)]
+        self.hist = [0] * 16
+        self.sf_ptr = 0
+        self.count = 0
+        self.ct = 0
+        self.events = []
+
+    def bits(self, cell, slot):
+        key = (self.pci[cell], slot)
+        if key not in self.nrs:
+            self.nrs[key] = nrs_byte(*key)
+        return self.nrs[key]
+
+    def estimates(self, cell, b5, b6, slot):
+        v = self.pci[cell] % 6
+        v3 = (v + 3) % 6
+        bits = self.bits(cell, slot)
+        result = []
+        for r, (buffer, k) in enumerate(((b5, v), (b5, v + 6), (b6, v3), (b6, v3 + 6))):
+            y_i, y_q = split(self.bins[buffer][(k + 122) % 128])
+            a = 1 - 2 * ((bits >> (2 * r)) & 1)
+            bq = 1 - 2 * ((bits >> (2 * r + 1)) & 1)
+            result.append((sat16((y_i * a + y_q * bq) >> 1), sat16((y_q * a - y_i * bq) >> 1)))
+        return result, v
+
+    def slot(self, b5, b6, slot, active):
+        rssi = 0
+        for buffer in (b5, b6):
+            for k in range(12):
+                y_i, y_q = split(self.bins[buffer][(k + 122) % 128])
+                rssi += (y_i * y_i + y_q * y_q) >> 6
+        for cell in range(16):
+            if not (active >> cell) & 1:
+                continue
+            h, v = self.estimates(cell, b5, b6, slot)
+            rsrp = sum((hi * hi + hq * hq) >> 6 for hi, hq in h)
+            self.state[cell][0] = sat32u(self.state[cell][0] + rsrp)
+            self.state[cell][1] = sat32u(self.state[cell][1] + rssi)
+            for r in range(4):
+                self.chan[cell][self.sf_ptr][(slot % 2) * 4 + r] = h[r]
+            if cell == 0:
+                order = (0, 2, 1, 3) if v < 3 else (2, 0, 3, 1)
+                for p, q in zip(order, order[1:]):
+                    self.ct += h[q][1] * h[p][0] - h[q][0] * h[p][1]
+        self.count = min(self.count + 1, 255)
+
+    def subframe_end(self, complete, active):
+        cf = 0
+        for cell in range(16):
+            if not ((active >> cell) & 1 and complete):
+                continue
+            for lag in (1, 2, 3):
+                if not (self.hist[cell] >> (lag - 1)) & 1:
+                    continue
+                r_i, r_q = self.state[cell][1 + lag]
+                for e in range(8):
+                    h_i, h_q = self.chan[cell][self.sf_ptr][e]
+                    g_i, g_q = self.chan[cell][(self.sf_ptr - lag) % 4][e]
+                    p_i = h_i * g_i + h_q * g_q
+                    p_q = h_q * g_i - h_i * g_q
+                    r_i = sat32s(r_i + (p_i >> 8))
+                    r_q = sat32s(r_q + (p_q >> 8))
+                    if cell == 0 and lag == 1:
+                        cf += p_q
+                self.state[cell][1 + lag] = (r_i, r_q)
+        if complete and active & 1 and self.hist[0] & 1:
+            e_f = sat16(cf >> 16)
+            e_t = sat16(self.ct >> 16)
+            self.events.append((EVENT_LOOP, ((e_f & 0xFFFF) << 16) | (e_t & 0xFFFF)))
+        for cell in range(16):
+            if (active >> cell) & 1:
+                self.hist[cell] = ((self.hist[cell] << 1) | int(bool(complete))) & 7
+        self.sf_ptr = (self.sf_ptr + 1) % 4
+        self.ct = 0
+
+    def report(self, active, mask, next_active):
+        for cell in range(16):
+            if (mask >> cell) & 1:
+                rsrp, rssi, lag1, lag2, lag3 = self.state[cell]
+                words = [(0x1 << 28) | (cell << 24) | (self.pci[cell] << 8) | self.count, rsrp, rssi]
+                for r_i, r_q in (lag1, lag2, lag3):
+                    words.append(((u32(r_q) >> 16) << 16) | (u32(r_i) >> 16))
+                self.events += [(EVENT_REPORT, w) for w in words]
+            self.state[cell] = [0, 0, (0, 0), (0, 0), (0, 0)]
+            if (next_active >> cell) & 1 and not (active >> cell) & 1:
+                self.hist[cell] = 0
+        self.count = 0
+        self.ct = 0
+
+    def search(self, b5, b6, slot):
+        h, _ = self.estimates(0, b5, b6, slot)
+        s_i = sum(x[0] for x in h)
+        s_q = sum(x[1] for x in h)
+        self.events.append((EVENT_METRIC, s_i * s_i + s_q * s_q))
+
+
+class Stimulus:
+    def __init__(self, golden, rng):
+        self.golden = golden
+        self.rng = rng
+        self.words = []
+
+    def op(self, code, *args):
+        self.words.append(code << 28)
+        self.words += [a & 0xFFFFFFFF for a in args]
+
+    def fill(self, cell, pci):
+        self.golden.pci[cell] = pci
+        self.op(OP_FILL, (cell << 12) | pci)
+
+    def load(self, buffer, style):
+        rng = self.rng
+        if style == "full":
+            values = [join(rng.choice((-32768, 32767, -32767)), rng.choice((-32768, 32767, -32767)))
+                      for _ in range(128)]
+        elif style == "corner":
+            values = [join(-32768, -32768)] * 128
+        else:
+            values = [rng.getrandbits(32) for _ in range(128)]
+        self.golden.bins[buffer] = values
+        self.op(OP_LOAD, buffer, *values)
+
+    def buffers(self):
+        b5 = self.rng.randrange(8)
+        b6 = self.rng.choice([b for b in range(8) if b != b5])
+        return b5, b6
+
+    def slot(self, slot, active, style):
+        b5, b6 = self.buffers()
+        self.load(b5, style)
+        self.load(b6, style if self.rng.random() < 0.7 else "random")
+        self.golden.slot(b5, b6, slot, active)
+        self.op(OP_SLOT, (b5 << 16) | (b6 << 12) | slot, active)
+
+    def subframe_end(self, complete, active):
+        self.golden.subframe_end(complete, active)
+        self.op(OP_SUBFRAME_END, int(complete), active)
+
+    def report(self, active, mask, next_active):
+        self.golden.report(active, mask, next_active)
+        self.op(OP_REPORT, active, mask, next_active)
+
+    def search(self, slot, style):
+        b5, b6 = self.buffers()
+        self.load(b5, style)
+        self.load(b6, style)
+        self.golden.search(b5, b6, slot)
+        self.op(OP_SEARCH, (b5 << 16) | (b6 << 12) | slot)
+
+
+def build(seed, subframes):
+    rng = random.Random(seed)
+    golden = Golden()
+    stim = Stimulus(golden, rng)
+    all_cells = 0xFFFF
+
+    # NRS fills, first one alone so that its time is measured
+    # The serving cell starts with vshift below 3 and changes to 3 or more half way
+    stim.op(OP_MODE, 0)
+    stim.fill(0, 6 * rng.randrange(85) + rng.randrange(3))
+    stim.op(OP_WAIT_FILLED, 0x0001)
+    for cell in range(1, 16):
+        stim.fill(cell, rng.randrange(512))
+    stim.op(OP_WAIT_FILLED, all_cells)
+    for cell in range(16):
+        for slot in range(20):
+            stim.op(OP_NRS_CHECK, cell, slot, golden.bits(cell, slot))
+
+    # Restart and drop during a fill
+    stim.fill(9, rng.randrange(512))
+    stim.op(OP_WAIT, 7)
+    stim.fill(9, rng.randrange(512))
+    stim.op(OP_EXPECT_FILLED, all_cells & ~(1 << 9))
+    stim.op(OP_WAIT_FILLED, all_cells)
+    for slot in range(20):
+        stim.op(OP_NRS_CHECK, 9, slot, golden.bits(9, slot))
+    saved = golden.pci[4]
+    stim.op(OP_FILL, (4 << 12) | rng.randrange(512))
+    stim.op(OP_WAIT, 5)
+    stim.op(OP_DROP, 4)
+    stim.op(OP_WAIT, 1200)
+    stim.op(OP_EXPECT_FILLED, all_cells & ~(1 << 4))
+    stim.fill(4, saved)
+    stim.op(OP_WAIT_FILLED, all_cells)
+
+    # The cell state holds nothing defined until the first boundary
+    stim.report(0, 0, all_cells)
+    active = all_cells
+
+    # Ideal ports first, to measure command lengths
+    stim.op(OP_MODE, 1)
+    stim.search(3, "random")
+    slot = 4
+    for _ in range(2):
+        stim.slot(slot, active, "random")
+        stim.slot(slot + 1, active, "random")
+        stim.subframe_end(True, active)
+        slot = (slot + 2) % 20
+    stim.report(active, all_cells, all_cells)
+
+    stim.op(OP_MODE, 2)
+    complete_count = 0
+    refill = None
+    for frame in range(subframes):
+        if frame == subframes // 2:
+            stim.op(OP_WAIT_FILLED, all_cells)
+            refill = None
+            stim.op(OP_WAIT_IDLE)
+            stim.fill(0, 6 * rng.randrange(85) + 3 + rng.randrange(3))
+            stim.op(OP_WAIT_FILLED, all_cells)
+            stim.report(active & ~1, active & ~1, all_cells)
+            active = all_cells
+            complete_count = 0
+        styles = ["random", "random", "random", "full", "corner"]
+        tracked = [rng.random() < 0.85, rng.random() < 0.85]
+        for half in range(2):
+            if tracked[half]:
+                stim.slot(slot + half, active, rng.choice(styles))
+                if refill is None and rng.random() < 0.15:
+                    # A refill must not meet a command that still reads the cell
+                    refill = rng.randrange(1, 16)
+                    stim.op(OP_WAIT_IDLE)
+                    stim.fill(refill, rng.randrange(512))
+                    active &= ~(1 << refill)
+        complete = tracked[0] and tracked[1]
+        stim.subframe_end(complete, active)
+        slot = (slot + 2) % 20
+        if rng.random() < 0.2:
+            stim.search(rng.randrange(20), rng.choice(styles))
+        if complete:
+            complete_count += 1
+        if complete_count >= rng.choice((2, 3, 5)):
+            complete_count = 0
+            stim.op(OP_WAIT_FILLED, all_cells)
+            refill = None
+            mask = active if rng.random() < 0.7 else active & rng.getrandbits(16)
+            if rng.random() < 0.2:
+                mask = 0
+            next_active = all_cells if rng.random() < 0.8 else rng.getrandbits(16) | 1
+            stim.report(active, mask, next_active)
+            active = next_active
+    stim.op(OP_WAIT_FILLED, all_cells)
+    stim.report(active, all_cells, all_cells)
+
+    # Full-scale slots until RSSI and RSRP saturate
+    active = all_cells
+    for _ in range(4):
+        stim.slot(slot, active, "corner")
+        stim.slot(slot + 1, active, "corner")
+        stim.subframe_end(True, active)
+        slot = (slot + 2) % 20
+    stim.report(active, all_cells, all_cells)
+    stim.op(OP_END)
+    return stim.words, golden.events
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--subframes", type=int, default=40)
+    args = parser.parse_args()
+
+    words, events = build(args.seed, args.subframes)
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "stim.hex").write_text("".join(f"{w:08x}\n" for w in words))
+    (out / "expected.hex").write_text("".join(f"{kind:01x}{value & (2 ** 36 - 1):09x}\n" for kind, value in events))
+    (out / "counts.hex").write_text(f"{len(words):08x}\n{len(events):08x}\n")
+    kinds = [kind for kind, _ in events]
+    print(f"{len(words)} stimulus words, {kinds.count(EVENT_REPORT)} report words, "
+          f"{kinds.count(EVENT_LOOP)} loop updates, {kinds.count(EVENT_METRIC)} metrics")
+
+
+if __name__ == "__main__":
+    main()

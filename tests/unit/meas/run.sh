@@ -1,0 +1,34 @@
+#!/bin/sh
+# Measurement and NRS unit test: golden stimulus, then the simulator
+set -eu
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+work=${MEAS_WORK:-$root/build/unit-meas}
+seed=${SEED:-1}
+subframes=${SUBFRAMES:-40}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+mkdir -p "$work"
+python3 "$here/meas_golden.py" --out "$work/case" --seed "$seed" --subframes "$subframes"
+
+cat > "$work/files.f" <<LIST
++define+FUNCTIONAL
+$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+$root/rtl/wrap_sram_1p_512x32.sv
+$root/rtl/wrap_sram_1p_256x32.sv
+$root/rtl/wrap_sram_1p_64x64.sv
+$root/rtl/nrs_gold_masks.sv
+$root/rtl/nrs_unit.sv
+$root/rtl/meas_mul16.sv
+$root/rtl/meas_cmul.sv
+$root/rtl/meas_unit.sv
+$here/meas_unit_tb.sv
+LIST
+
+cd "$work"
+poppy sim -f files.f --top meas_unit_tb --seed "$seed" +case="$work/case" +seed="$seed" | tee sim.log
+grep -q "^PASS" sim.log
