@@ -1,0 +1,215 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases under tests/cases/ from fixed seeds."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from engine import FRAME_SAMPLES, SLOT_SAMPLES, SYMBOL5_START, SYMBOL6_START  # noqa: E402
+from mte_model import run, write_case  # noqa: E402
+from scenario import Cell, Scenario, Tone, Wake  # noqa: E402
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(REPOSITORY, "tests", "cases")
+
+# Least relative lead of the search peak over the runner-up
+MINIMUM_MARGIN = 0.005
+
+
+class CaseError(Exception):
+    pass
+
+
+def ring_writes(cells, settings):
+    writes = []
+    for number, cell in enumerate(cells):
+        writes.append((2 * number, cell.pci & 0xFF))
+        writes.append((2 * number + 1, 0x80 | (cell.pci >> 8)))
+    writes.append((0x20, (settings["kt"] << 4) | settings["kf"]))
+    writes.append((0x21, settings["kc"]))
+    writes.append((0x22, settings["report_interval"]))
+    for byte in range(3):
+        writes.append((0x23 + byte, (settings["freq_init"] >> (8 * byte)) & 0xFF))
+    writes.append((0x26, 0x7))
+    return writes
+
+
+def neighbours(seed, pcis, levels):
+    chooser = random.Random(f"{seed}-neighbours")
+    cells = []
+    for pci, level in zip(pcis, levels):
+        cells.append(Cell(pci=pci, nrs_level_db=level, data_level_db=level - 20,
+                          doppler_hz=chooser.uniform(-60, 60), phase=chooser.uniform(0, 6.283),
+                          delay=chooser.randrange(4)))
+    return cells
+
+
+def frequency_word(hertz):
+    return round(hertz / 1.92e6 * (1 << 24)) & 0xFFFFFF
+
+
+# Cases
+
+def workload_case():
+    seed = 1101
+    serving = Cell(pci=301, nrs_level_db=0.0, data_level_db=-10.0, doppler_hz=12.0, phase=0.7)
+    pcis = [19, 44, 96, 133, 178, 210, 256, 285, 340, 367, 412, 455, 488, 503, 62]
+    levels = [-32, -6, -9, -34, -12, -14, -16, -18, -20, -36, -22, -27, -30, -32, -24]
+    cells = [serving] + neighbours(seed, pcis, levels)
+
+    # The first search finds +7. The wake lands the engine on spos 663 of slot 10,
+    # and the DSP sleeps 4 samples longer than it says, so the second search finds -4.
+    first_offset = 7
+    wake_index = 6250
+    engine_fpos = (wake_index - first_offset) % FRAME_SAMPLES
+    target_fpos = 10 * SLOT_SAMPLES + 663
+    sleep_count = 50 * FRAME_SAMPLES + (target_fpos - engine_fpos) % FRAME_SAMPLES
+    scenario = Scenario(name="workload", seed=seed, cells=cells, samples=12500, nrs_amplitude=6200.0,
+                        frame_offset=first_offset, cfo_hz=-430.0, noise_rms=40.0,
+                        wakes=[Wake(wake_index, sleep_count, sleep_count + 4)])
+    settings = dict(kf=6, kt=6, kc=12, report_interval=1, freq_init=frequency_word(-468.75))
+    expect = dict(offsets=[7, -4], loop_updates=2, same_vshift=3)
+    return scenario, settings, expect
+
+
+def overflow_case():
+    seed = 2202
+    serving = Cell(pci=257, nrs_level_db=0.0, data_level_db=-8.0, doppler_hz=-20.0, phase=2.1)
+    offset = -3
+    freq_init = 0xFF0000
+    scenario = Scenario(name="overflow", seed=seed, cells=[serving], samples=10500, nrs_amplitude=6000.0,
+                        frame_offset=offset, cfo_hz=-7500.0 - 130.0, noise_rms=40.0)
+
+    # Overdrive the receiver once tracking runs, and add a full-scale tone on subcarrier 3
+    resume = 2 * SLOT_SAMPLES
+    scenario.gain_schedule.append((resume, scenario.samples - 1, 3.0))
+    tone_start = resume + 4 * SLOT_SAMPLES
+    scenario.tones.append(Tone(tone_start, tone_start + 2 * SLOT_SAMPLES - 1, -3 * 15000.0 - 7630.0, 40000.0))
+
+    # FREQ_INIT steps the NCO back one table entry a sample, so sample m uses entry -m mod 256
+    # until the first loop update. A pair of clipped samples 64 apart on the 45 degree entries
+    # saturates the rotator on the first and the first transform stage on the pair.
+    for slot in range(2, 6):
+        for window in (SYMBOL5_START, SYMBOL6_START):
+            first = slot * SLOT_SAMPLES + window + offset
+            for position in range(64):
+                entry = (-(first + position)) % 256
+                if entry in (96, 32):
+                    scenario.forced_samples[first + position] = (-32768, 32767)
+                    scenario.forced_samples[first + position + 64] = (-32768, -32768)
+                    break
+    settings = dict(kf=2, kt=0, kc=0, report_interval=1, freq_init=freq_init)
+    expect = dict(offsets=[offset], loop_updates=3, same_vshift=0, rotator_saturation=True, transform_saturation=True)
+    return scenario, settings, expect
+
+
+def reset_base_case():
+    seed = 3303
+    serving = Cell(pci=12, nrs_level_db=0.0, data_level_db=-10.0, doppler_hz=30.0, phase=4.0)
+    cells = [serving] + neighbours(seed, [66, 139, 482], [-22, -8, -15])
+    scenario = Scenario(name="reset_base", seed=seed, cells=cells, samples=7000, nrs_amplitude=4500.0,
+                        frame_offset=3, cfo_hz=330.0, noise_rms=40.0)
+    settings = dict(kf=5, kt=7, kc=10, report_interval=0, freq_init=frequency_word(293.0))
+    expect = dict(offsets=[3], loop_updates=1, same_vshift=1)
+    return scenario, settings, expect
+
+
+CASE_BUILDERS = {
+    "workload": workload_case,
+    "overflow": overflow_case,
+    "reset_base": reset_base_case,
+}
+
+
+# Generation and checks
+
+def search_lines(engine, expected_offsets):
+    lines = []
+    if len(engine.searches) != len(expected_offsets):
+        raise CaseError("%d searches, expected %d" % (len(engine.searches), len(expected_offsets)))
+    for number, (search, expected) in enumerate(zip(engine.searches, expected_offsets)):
+        ranked = sorted(search.metrics, key=lambda item: -item[1])
+        (best_offset, best_metric), (second_offset, second_metric) = ranked[0], ranked[1]
+        margin = (best_metric - second_metric) / best_metric
+        lines.append("search %d: slot %d, d_best %+d, M %d, runner-up d %+d at %.2f%% below"
+                     % (number, search.slot, search.best_offset, best_metric, second_offset, 100 * margin))
+        if search.best_offset != expected:
+            raise CaseError("search %d found %+d, the signal has %+d" % (number, search.best_offset, expected))
+        if best_metric == second_metric or margin < MINIMUM_MARGIN:
+            raise CaseError("search %d peak not clear: margin %.3f%%" % (number, 100 * margin))
+    return lines
+
+
+def build(name, folder):
+    scenario, settings, expect = CASE_BUILDERS[name]()
+    writes = ring_writes(scenario.cells, settings)
+    wakes = [(wake.before_index, wake.sleep_count) for wake in scenario.wakes]
+    serving_vshift = scenario.cells[0].pci % 6
+    pcis = [cell.pci for cell in scenario.cells]
+    if len(set(pcis)) != len(pcis) or max(pcis) > 503:
+        raise CaseError("PCIs must be distinct and at most 503")
+    same_vshift = sum(1 for cell in scenario.cells[1:] if cell.pci % 6 == serving_vshift)
+    if same_vshift != expect["same_vshift"]:
+        raise CaseError("%d neighbours share the serving vshift, expected %d" % (same_vshift, expect["same_vshift"]))
+
+    # Cut the stimulus one sample after the last expected loop update takes effect
+    samples = scenario.sample_words()
+    engine = run(writes, samples, wakes)
+    if len(engine.loop_updates) < expect["loop_updates"]:
+        raise CaseError("only %d loop updates in the long run" % len(engine.loop_updates))
+    length = engine.loop_updates[expect["loop_updates"] - 1].sample_index + 1
+    samples = samples[:length]
+    engine = run(writes, samples, wakes)
+
+    lines = search_lines(engine, expect["offsets"])
+    if engine.pending_at_wake:
+        raise CaseError("a loop update is pending at a wake")
+    if len(engine.loop_updates) != expect["loop_updates"]:
+        raise CaseError("%d loop updates after the cut" % len(engine.loop_updates))
+    rotator = engine.saturation.get("rotator")
+    transform = engine.saturation.get("transform")
+    if expect.get("rotator_saturation") and not rotator:
+        raise CaseError("no rotator saturation")
+    if expect.get("transform_saturation") and not transform:
+        raise CaseError("no transform saturation")
+
+    write_case(folder, writes, samples, wakes, engine)
+
+    measurement_reports = sum(1 for word in engine.report_words if word >> 28 == 1)
+    print("%s: %d samples, %d cells, %d ring writes, %d wakes" % (name, len(samples), len(scenario.cells),
+                                                                  len(writes), len(wakes)))
+    for line in lines:
+        print("  " + line)
+    print("  %d report words (%d search reports, %d cell reports), %d tracked slots"
+          % (len(engine.report_words), len(engine.searches), measurement_reports, len(engine.tracked_slots)))
+    for update in engine.loop_updates:
+        print("  loop update at abs %06x (sample %d): e_f %d, e_t %d, freq word %06x, timing adjust %d"
+              % (update.apply_abs, update.sample_index, update.e_f, update.e_t, update.freq_word,
+                 update.timing_adjust))
+    print("  clipped input samples %d, saturations: rotator %d, transform %d, e_f %d, e_t %d, timing adjust %d"
+          % (engine.clipped_inputs, rotator, transform, engine.saturation.get("e_f"),
+             engine.saturation.get("e_t"), engine.saturation.get("timing_adjust")))
+    return engine
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", nargs="*", default=list(CASE_BUILDERS), help="case names (default: all)")
+    parser.add_argument("--output", default=CASES, help="folder that receives one subfolder per case")
+    arguments = parser.parse_args()
+    for name in arguments.cases:
+        if name not in CASE_BUILDERS:
+            parser.error("unknown case %s" % name)
+        try:
+            build(name, os.path.join(arguments.output, name))
+        except CaseError as error:
+            print("%s: FAIL: %s" % (name, error))
+            return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,47 @@
+"""The committed cases agree with the model and with their generator."""
+
+import filecmp
+import os
+import shutil
+import subprocess
+import sys
+import tempfile
+import unittest
+
+import support
+from mte_model import check_case
+
+CASE_NAMES = ("workload", "overflow", "reset_base")
+FILES = ("counts.hex", "ring_writes.hex", "samples.hex", "wakes.hex", "reports.hex", "loop.hex")
+
+
+class CaseTest(unittest.TestCase):
+    def test_model_reproduces_every_case(self):
+        for name in CASE_NAMES:
+            with self.subTest(case=name):
+                self.assertEqual(check_case(os.path.join(support.CASES, name)), [])
+
+    def test_generator_rewrites_the_same_files(self):
+        with tempfile.TemporaryDirectory() as folder:
+            subprocess.run([sys.executable, os.path.join(support.MODEL, "gen_cases.py"), "--output", folder],
+                           check=True, stdout=subprocess.DEVNULL)
+            for name in CASE_NAMES:
+                _, mismatch, errors = filecmp.cmpfiles(os.path.join(support.CASES, name),
+                                                       os.path.join(folder, name), FILES, shallow=False)
+                self.assertEqual((name, mismatch, errors), (name, [], []))
+
+    def test_check_catches_a_changed_word(self):
+        with tempfile.TemporaryDirectory() as folder:
+            copy = os.path.join(folder, "reset_base")
+            shutil.copytree(os.path.join(support.CASES, "reset_base"), copy)
+            path = os.path.join(copy, "reports.hex")
+            with open(path) as handle:
+                lines = handle.readlines()
+            lines[5] = "%08x\n" % (int(lines[5], 16) ^ 1)
+            with open(path, "w") as handle:
+                handle.writelines(lines)
+            self.assertTrue(check_case(copy))
+
+
+if __name__ == "__main__":
+    unittest.main()
