@@ -1,0 +1,3 @@
+`verilator_config
+// The kit's SRAM models are not ours to lint
+lint_off -file "*/libs.ref/*"
