@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+"""Core outline at the target utilization and aspect ratio, from the synthesized cell usage."""
+
+import argparse
+import math
+import os
+import re
+import sys
+from pathlib import Path
+
+UTILIZATION = 0.52
+ASPECT = 1.4
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+
+# scan twins that the flow swaps in after the floorplan
+SCAN_TWIN = {
+    "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
+    "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
+    "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
+    "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
+}
+LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+
+def cell_areas():
+    text = (Path(os.environ["PDK_ROOT"]) / LIBERTY).read_text()
+    return {name: float(area) for name, area in re.findall(r"cell \((\w+)\) \{\s*area : ([\d.]+)", text)}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cells", nargs="?", default="build/synth/cells.txt")
+    args = parser.parse_args()
+
+    usage = {}
+    for line in Path(args.cells).read_text().splitlines():
+        match = re.match(r"\s+(\d+)\s+([\d.]+)\s+(\S+)$", line)
+        if match and match.group(3) != "cells":
+            usage[match.group(3)] = (int(match.group(1)), float(match.group(2)))
+    if not usage:
+        sys.exit(f"outline: no cell usage in {args.cells}")
+
+    macros = sum(area for name, (_, area) in usage.items() if name.startswith("RM_IHPSG13"))
+    cells = sum(area for name, (_, area) in usage.items() if not name.startswith("RM_IHPSG13"))
+    areas = cell_areas()
+    scan = sum(count * areas[SCAN_TWIN[name]] - area for name, (count, area) in usage.items() if name in SCAN_TWIN)
+    core = (macros + cells + scan) / UTILIZATION
+    width = math.ceil(math.sqrt(core / ASPECT) / SITE_WIDTH) * SITE_WIDTH
+    height = math.ceil(width * ASPECT / ROW_HEIGHT) * ROW_HEIGHT
+    print(f"macros {macros:.0f} um2, cells {cells:.0f} um2, scan swap {scan:.0f} um2")
+    print(f"core {core:.0f} um2 at {UTILIZATION:.0%}: {width:.2f} x {height:.2f} um "
+          f"({width / SITE_WIDTH:.0f} sites, {height / ROW_HEIGHT:.0f} rows)")
+
+
+if __name__ == "__main__":
+    main()
