@@ -1,0 +1,98 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had only the requirements
+and the plan. Each finding below came with a failing case, and the plan was changed as the fix
+column says. A second reading of the plan and the requirements gave the findings R-1 to R-5. The
+last column names the test or run that covers each finding. Its state at the latest run is kept in
+the README and in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - high
+     - A registered ``dsp_report_ready`` reaches the output register a cycle late: with ready low until edge 1000 and high from 1001 a word is taken twice, and a one-cycle drop of ready loses a word.
+     - The ready pin drives the output register's load enable directly, inside the 3.93 ns that its budget leaves. The only unregistered port input.
+     - bench run ``backpressure`` (random ready with single-cycle drops and long stalls, every word once and in order); placed and signed-off timing of the ready path
+   * - DR-2
+     - high
+     - A core reset between two DSP writes on the through bus clears the stage valids, so both writes are lost without the DSP knowing.
+     - The two shm stages have no reset and follow the input exactly two cycles later whatever either reset does.
+     - shm checker in every bench run, including ``core_reset`` and ``ring_reset``; four-state reset check of ``shm_out_valid``
+   * - DR-3
+     - medium
+     - Toggle-based crossings after a reset of one domain alone leave the core on defaults after an even number of writes, load reset values after an odd number, or tear a word.
+     - Four-phase request and acknowledge idling low, and the whole register file is sent again when either reset ends.
+     - bench runs ``core_reset`` and ``ring_reset`` (odd and even write counts, resets during a transfer, read-back, access in the first accepted cycle)
+   * - DR-4
+     - medium
+     - Butterfly channels between facing banks are too small for whole butterflies (about 30,000 to 43,000 um2 against 109,000).
+     - Channels hold only read and write registers, hold cells and add/subtract; multipliers sit west of the banks with a register stage each way inside a 9-cycle latency.
+     - first placement: channel density and utilization, layout picture, worst bank to multiplier paths
+   * - DR-5
+     - medium
+     - A 416.6 um macro beside the banks leaves the bank rows 28 um to spare, and a die 10% smaller loses the bus corridor.
+     - Macros in east-west bands with a macro-free corridor of at least 60 um in every band; the specification states the narrowest core.
+     - floorplan check on the real outline and on one 10% narrower, seen failing on the narrow one
+   * - DR-6
+     - medium
+     - Shift mode times both clocks together, so a held configuration bit misses hold by 0.2 to 0.45 ns when clk_ring's tree is shorter.
+     - clk_ring's tree is padded to clk_core's insertion delay at slow and fast, and hold is repaired against both modes.
+     - sign-off hold in shift at slow and fast; the clock tree report of both insertion delays
+   * - DR-7
+     - medium
+     - Stitching by location can put a lockup latch on a synchronizer's first-stage output, which fails the crossing check after layout.
+     - A synchronizer's stages stay consecutive in their chain and a chain never changes domain right after a first stage.
+     - CI chain check, seen failing on a chain stitched wrongly; sign-off crossings after routing
+   * - DR-8
+     - low
+     - The transform count left out ring latency, the last drain and ring-write collisions (395 to 402 cycles against 400).
+     - Butterfly ordering drains the pipeline once; ring latency 2, butterfly latency at most 9, three-entry holding buffer: 331 cycles, 385 if every stage refills.
+     - workload run figure ``transform_cycles`` with ring writes landing inside window loads; RTL assertion on the holding buffer
+   * - DR-9
+     - low
+     - The SRAM clock-to-output was quoted at the table's fastest entry, 0.1 ns optimistic.
+     - Quote 7.06 ns derated; each SRAM's clock pin and its read flops share a leaf buffer.
+     - placed and routed timing of every SRAM read path at slow; clock tree check of the shared leaf
+   * - DR-10
+     - low
+     - A clipped sample rotated by 45 degrees reaches -46341, and a full-scale tone reaches 39,554 in transform stage 3.
+     - Sine and cosine amplitude 23170; every stage saturates.
+     - bench run ``overflow`` and the model's tests with clipped full-scale input and a full-scale tone
+   * - DR-11
+     - low
+     - One butterfly gives about 570 cycles a transform and cannot meet 400 cycles or 64 offsets a slot.
+     - Only ``NUM_BUTTERFLIES`` = 2 can sign off.
+     - the throughput goals at 2
+   * - R-1
+     - medium
+     - A short core reset while a status transfer has request and acknowledge high: the core's next request meets the stale acknowledge and the ring never sees it.
+     - After its reset each requester keeps its request low for at least four clk_ring cycles and until its synchronized acknowledge is low. The reload after a core reset is asked for by a separate ready level.
+     - unit test of the crossings with short resets in every handshake phase; bench run ``core_reset``
+   * - R-2
+     - medium
+     - The first NRS window after a search would mix samples from before and after the write pause, and feed a corrupt first update to RSRP and both loops.
+     - The ring address keeps advancing during the pause, writes resume at a slot start after the search, and windows before valid_from are never used.
+     - model and bench run ``workload``: the slot after the search is skipped and the next one matches the model
+   * - R-3
+     - medium
+     - An asynchronous ring reset clears the held configuration data while the core captures it, so the core can add a wrong cell.
+     - The held data has no reset; only request and acknowledge are reset, and the data changes only while the handshake is idle.
+     - unit test of the crossings with ring resets during a transfer; bench run ``ring_reset``
+   * - R-4
+     - medium
+     - A wake in the first cycle after a core reset could start a search before the configuration and the NRS sequences are back.
+     - The search starts only when TRACK_EN arrives in the reload and the serving cell is filled.
+     - bench run ``wake_after_reset``
+   * - R-5
+     - low
+     - Scan capture across the two clocks relies on zero skew between pins on opposite sides of the block, which chip timing cannot check.
+     - In capture only one of the two clocks pulses; the rule is in the scan specification and the integration notes.
+     - integration notes and the scan section of the specification; no test at block level

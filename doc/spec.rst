@@ -1,0 +1,472 @@
+Recorder-MTE engine specification
+=================================
+
+The Recorder-MTE engine measures and tracks NB-IoT cells for the modem. It takes the baseband
+samples from the RF front end, removes the frequency error with an NCO rotator, keeps the last
+512 samples in a ring and transforms 128-sample windows taken from any offset in that ring. From
+the transform outputs it extracts the narrowband reference signal (NRS) of the serving cell and
+of up to 15 neighbours, measures RSRP, RSSI and Doppler, and steers the front end through coupled
+timing and frequency loops. After a wake from sleep it searches 64 window offsets to find the
+symbol timing again before tracking resumes.
+
+The modem has exactly one engine. It is one flat partition on IHP SG13G2, closed at the modem's
+long-life grade and handed to the chip top as GDS, netlist, SDC, LEF and Liberty. The ports and
+registers are specified in :doc:`interface`, and the chip-level rules are in :doc:`integration`.
+
+Clocks, resets and modes
+------------------------
+
+=========  ==========  ===========  ===================================================
+clock      frequency   SDC period   clocks
+=========  ==========  ===========  ===================================================
+clk_core   115.2 MHz   8.6806 ns    everything except the register ring node
+clk_ring   38.4 MHz    26.0417 ns   the ring node, its register file and the ring ports
+=========  ==========  ===========  ===================================================
+
+The two clocks come from the modem PLL and the reference oscillator and are asynchronous. One
+sample arrives every 60 clk_core cycles (1.92 Msps). Every crossing goes through a two-stage
+synchronizer wrapper. Configuration moves from the ring domain to the core as held data under a
+four-phase request and acknowledge that idles low, and status moves back the same way. We do not
+use a toggle scheme, because after a reset of one domain alone its outcome would depend on how
+many transfers came before.
+
+Each domain has its own reset (``rst_core_n``, ``rst_ring_n``). A reset is asserted
+asynchronously and released through a two-stage synchronizer in its own domain. With
+``test_mode`` high the synchronizer is bypassed, so the reset pins control the flops directly
+during test. A reset of one domain alone leaves the other domain running, and no port behind a
+domain in reset accepts a transfer. The exact cycle at which a port accepts again, and what the
+other side sees meanwhile, is given in :doc:`interface`.
+
+=====  =========  =======  ==========  ==========================  ==========================================
+mode   test_mode  scan_en  clk_core    clk_ring                    timed
+=====  =========  =======  ==========  ==========================  ==========================================
+func   0          0        8.6806 ns   26.0417 ns, asynchronous    every functional path, crossings by max delay
+shift  1          free     40 ns       40 ns, same tester edge     shift and capture at 25 MHz, both clocks together
+=====  =========  =======  ==========  ==========================  ==========================================
+
+Because shift mode times the two clocks together, every functional path from one domain to the
+other gets a hold check there. The clock tree therefore gives clk_ring the insertion delay of
+clk_core at the slow and fast corners, and hold is repaired against both modes.
+
+Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners. The
+long-life grade adds a 4% late aging derate to the 5% on-chip variation, so every cell, SRAMs
+included, gets a late derate of 1.09 and an early derate of 0.95, and nets get 5% both ways.
+Setup uncertainty is 0.25 ns on clk_core and 0.8 ns on clk_ring, hold uncertainty 50 ps on both.
+Data nets must stay under 0.8 ns of transition and clock nets under 0.4 ns.
+
+Data flow and units
+-------------------
+
+Samples flow from west to east and from north to south through the units below. Every unit has
+a prefix that its modules, registers and instances carry.
+
+===========  ======  =============================================================================
+unit         prefix  function
+===========  ======  =============================================================================
+front end    fe      port register, NCO phase accumulator, sine and cosine table, complex rotator
+sample ring  smp     512 x 32 ring, holding buffer, window reads for the transform
+transform    fft     loader, seven radix-2 stages with two butterflies, four banks, bin reads
+NRS          nrs     Gold sequence generator and the NRS store for 16 cells
+measurement  meas    RSSI, channel estimates, RSRP, Doppler, loop discriminators, report words
+scheduler    sched   time base, tracking triggers, work order, report boundaries
+loops        loop    frequency and timing loop filters, wake handling, window search
+report       rpt     16-word report queue and the valid/ready output register
+ring         rring   ring node and register file on clk_ring, both crossings
+through bus  shm     two register stages for the DSP's 97-bit request bus
+===========  ======  =============================================================================
+
+Samples and transform words are 16-bit two's complement in each component. A complex word is
+packed with I in bits 15:0 and Q in bits 31:16, at the port, in the ring, in the banks and in the
+channel estimate memory. Every arithmetic stage saturates instead of wrapping. Below, ``>>>`` is
+an arithmetic right shift (rounding towards minus infinity), and ``sat16`` clamps to
+[-32768, 32767].
+
+Time base
+---------
+
+Each accepted sample gets a running index ``abs`` (24 bits, wrapping) and a frame position
+``fpos`` from 0 to 19199. The frame position splits into the slot ``slot = fpos / 960`` (0 to 19)
+and the position in the slot ``spos = fpos mod 960``. A slot holds seven OFDM symbols of 128
+samples with cyclic prefixes of 10 samples (symbol 0) and 9 samples (symbols 1 to 6). The NRS
+occupies symbols 5 and 6, whose useful parts start at spos 695 and 832. A subframe is the slot
+pair (2j, 2j+1).
+
+When tracking is enabled (``TRACK_EN`` rises) the time base restarts: the next accepted sample
+gets abs 0 and fpos 0, the NCO phase is cleared and the frequency word is loaded from
+``FREQ_INIT``. The DSP therefore starts its sample stream at a frame boundary of its own timing,
+and the window search corrects that timing by up to 32 samples either way.
+
+A window is only used if its first sample has an abs at or after ``valid_from`` (a modular
+comparison on 24 bits). valid_from moves to the next sample at a tracking start, at a wake and
+when writes resume after a search, so windows never mix samples from before and after a gap.
+
+Front end
+---------
+
+The NCO phase accumulator is a 24-bit one-cycle loop. Sample n is rotated by phase(n), and
+phase(n+1) = phase(n) + fw(n) modulo 2^24, where fw(n) is the frequency word on
+``rf_freq_word`` when sample n is accepted. The loop has a load path, used at a tracking start
+and a wake.
+
+The rotator indexes a 256-entry table with ``phase[23:16]``.
+
+.. code-block:: text
+
+   COS[i] = floor(23170 * cos(2 pi i / 256) + 0.5)
+   SIN[i] = floor(23170 * sin(2 pi i / 256) + 0.5)
+   yI = sat16((I * COS + Q * SIN + 16384) >>> 15)
+   yQ = sat16((Q * COS - I * SIN + 16384) >>> 15)
+
+The table amplitude is 23170, which is 32768 divided by the square root of 2. A clipped sample
+(-32768, -32768) has a magnitude of 46341, and rotated by any angle it stays within 32767, so
+the rotator cannot wrap (design review finding DR-10). The outputs saturate anyway. For example,
+(-32768, -32768) at index 32 (45 degrees) becomes (0, -32767).
+
+Sample ring
+-----------
+
+The ring is one RM_IHPSG13_1P_512x32 macro. It holds the last 512 samples, about 3.7 symbols, so
+a transform window can start at any offset. The ring address of a sample is ``abs[8:0]``, and it
+keeps advancing while writes are paused. Window reads from the transform loader have priority.
+A write that meets a read waits in a three-entry holding buffer and is written in the next free
+cycle. A window load takes 128 reads in a row, during which at most three samples arrive, so the
+buffer cannot overflow; an RTL assertion checks that it never does.
+
+Transform
+---------
+
+The transform is a 128-point radix-2 decimation in time over four two-port 256 x 32 banks. The
+window is ``sample[n] = ring[(start + n) mod 512]`` for n = 0 to 127, loaded in bit-reversed
+order so that ``X[i] = sample[bitrev7(i)]``. Stage s (0 to 6, half = 2^s) then updates every
+pair (i, i + half) with bit s of i clear:
+
+.. code-block:: text
+
+   j = i mod half,  k = j << (6 - s),  a = X[i],  b = X[i + half]
+   t = b                                             (stage 0, no multiply)
+   tI = (bI * WI[k] - bQ * WQ[k] + 16384) >>> 15      (stages 1 to 6)
+   tQ = (bI * WQ[k] + bQ * WI[k] + 16384) >>> 15
+   X[i]        = sat16((a + t + 1) >>> 1)     per component
+   X[i + half] = sat16((a - t + 1) >>> 1)
+   WI[k] = floor(32767 * cos(2 pi k / 128) + 0.5)
+   WQ[k] = floor(-32767 * sin(2 pi k / 128) + 0.5)
+
+Every stage halves, so the output is the DFT divided by 128, and bin m of the result is
+``X[m]``. A full-scale tone grows to about 39,554 in stage 3 before the halving and saturates
+there instead of wrapping (DR-10). Subcarrier k (0 to 11) of the NB-IoT carrier is bin
+(k + 122) mod 128, so the carrier's centre subcarrier sits on bin 0.
+
+Word X[i] lives in bank ``2 * i[1] + parity(i)`` at address ``{buf, i[6:2]}``, where buf (0 to 7)
+selects one of eight transform buffers. Each bank port does one access a cycle: port A reads and
+port B writes. In stage s the two butterflies of a cycle take the pairs (i, i + half) and
+(i ^ 2^t, i ^ 2^t + half), with t = 0 in stage 1 and t = 1 otherwise. The two words of a pair
+differ in parity, and the two pairs differ in bit 1 or in the parity of the second word, so the
+four reads and the four writes of a cycle always hit four different banks. Stage 0 needs no
+multiply and runs during the load: the loader reads one sample a cycle in the order i = 0 to 127,
+and each pair (2p, 2p + 1) is added, subtracted and written.
+
+Each butterfly is pipelined over nine cycles from bank read to bank write: the read into the
+register beside the macro, a register stage for the wire to the multiplier west of the banks,
+two multiplier stages (partial products and reduction, then the final add), a register stage
+back to the bank channel, the add and subtract with rounding and saturation, and the write.
+
+Cycle budget
+~~~~~~~~~~~~
+
+A transform is counted from its first ring read to its last bank write. The load with stage 0
+takes 2 + 128 cycles (ring read latency and one read a cycle). Stages 1 to 6 take 32 cycles each
+with two butterflies, 192 cycles in all. If the butterflies of a stage are ordered so that the
+words the next stage reads first are written early, the pipeline drains once at the end, for
+2 + 128 + 192 + 9 = 331 cycles. If every stage waits for the previous one to drain, the count is
+2 + 128 + 6 x (32 + 9) + 9 = 385 cycles. Both are under the limit of 400 cycles (DR-8).
+
+A wake search runs 128 transforms (64 offsets, two symbols each), so it takes 42,400 to 49,300
+cycles plus the metrics and the peak search, against one slot of 57,600 cycles. One butterfly
+instead of two would give about 570 cycles a transform and 32 offsets a slot, so
+``NUM_BUTTERFLIES`` = 2 is the only size that meets the throughput limits (DR-11). The parameter
+still elaborates at 1.
+
+NRS sequences
+-------------
+
+The NRS of a cell uses the pseudo-random sequence of 3GPP TS 36.211, section 7.2, initialized as
+section 10.2.6 gives for the NB-IoT reference signal:
+
+.. code-block:: text
+
+   c_init = 2^10 * (7 * (ns + 1) + l + 1) * (2 * N + 1) + 2 * N + 1
+
+with the slot ns (0 to 19), the symbol l (5 or 6) and the physical cell identity N (9 bits). With
+one NB-IoT PRB and one antenna port, a symbol holds two NRS resource elements, m = 0 and 1, whose
+QPSK values use c(2m') and c(2m' + 1) with m' = m + 109. The engine therefore needs the four bits
+c(218) to c(221) for each of the 40 (ns, l) pairs of a cell. Each bit is the parity of c_init
+under a constant 31-bit mask, XOR a constant from the first m-sequence, so a generator computes
+one (ns, l) pair a cycle. The masks are produced by a committed script that checks them against a
+bit-serial Gold generator.
+
+The NRS store is one RM_IHPSG13_1P_256x32 macro. Cell c, slot ns and symbol l use word
+``{c, 0, ns[4:2]}`` and bit ``(ns mod 4) * 8 + (l - 5) * 4 + b``, where b = 0 to 3 selects
+c(218 + b). A cell is filled when its ``CELL_PCI_HI`` register arrives with the enable bit set,
+which takes under 1,000 cycles. Lookups have priority over fill writes. The frequency shift of
+the cell's NRS is ``vshift = N mod 6``.
+
+Measurement
+-----------
+
+For a tracked slot with the symbol-5 transform and the symbol-6 transform in two buffers, and
+``Y_l[k]`` the bin of subcarrier k in symbol l, the measurement unit computes:
+
+.. code-block:: text
+
+   RSSI increment = sum over l = 5, 6 and k = 0..11 of (YI*YI + YQ*YQ) >> 6
+
+   resource elements of a cell with vshift v:
+     r = 0: l = 5, k = v              r = 1: l = 5, k = v + 6
+     r = 2: l = 6, k = (v + 3) mod 6  r = 3: l = 6, k = ((v + 3) mod 6) + 6
+   a  = 1 - 2 * c(218 + 2 * (r mod 2)),  bq = 1 - 2 * c(219 + 2 * (r mod 2))  for (ns, l)
+   HI = sat16((YI * a + YQ * bq) >>> 1),   HQ = sat16((YQ * a - YI * bq) >>> 1)
+   RSRP increment = sum over r of (HI*HI + HQ*HQ) >> 6
+
+The four estimates H of each active cell go into the channel estimate memory (one
+RM_IHPSG13_1P_512x32) at ``{cell, sf_ptr, ns[0], r}``, which holds four subframes of eight
+estimates for each of the 16 cells. The accumulators of each cell sit in the cell state memory
+(one RM_IHPSG13_1P_64x64) at ``{cell, word}``:
+
+====  ====================  =========================================================
+word  bits 63:32            bits 31:0
+====  ====================  =========================================================
+0     RSSI accumulator      RSRP accumulator (both unsigned, saturating at 2^32 - 1)
+1     lag 1 Doppler, Q      lag 1 Doppler, I (signed, saturating)
+2     lag 2 Doppler, Q      lag 2 Doppler, I
+3     lag 3 Doppler, Q      lag 3 Doppler, I
+====  ====================  =========================================================
+
+At the end of each odd slot the subframe ends. It is complete when both of its slots were
+tracked. For every active cell of a complete subframe, and every lag L from 1 to 3 whose history
+bit says that the subframe L back was complete for that cell, the eight products
+``P = H * conj(G)`` of the current estimates H with those of L subframes back G are each
+shifted right by 8 and summed, and the sum is added to the lag-L accumulator with saturation. The history shifts in the completion bit, and the
+subframe pointer ``sf_ptr`` advances at every subframe end.
+
+The serving cell (cell 0) also gives the loop discriminators. The timing discriminator Ct sums,
+over the slots of the subframe, ``H_q * conj(H_p)`` over the three neighbouring pairs of its four
+resource elements sorted by subcarrier (order r = 0, 2, 1, 3 when v < 3, else 2, 0, 3, 1), at
+full precision. The frequency discriminator Cf is the full-precision lag-1 sum of the subframe.
+When the subframe is complete and the serving cell's lag-1 history is set, the unit gives
+``e_f = sat16(CfQ >>> 16)`` and ``e_t = sat16(CtQ >>> 16)`` to the loops.
+
+One complex multiplier of four 16 x 16 products, each split over two register stages, serves all
+of these products and the search metric.
+
+Tracking and reports
+--------------------
+
+During tracking the scheduler watches the samples written into the ring. When the last sample of
+the symbol-5 window (spos 822) is written, the slot is tracked if the window's first sample is at
+or after valid_from and the transform and measurement units are free, and the symbol-5 transform
+starts. If they are busy the slot is skipped and counted as an overrun. At spos 959 of a tracked
+slot the symbol-6 transform follows, and then the measurement of the slot. At the end of every
+odd slot the subframe end follows, tracked or not.
+
+Complete subframes are counted, and every ``REPORT_INTERVAL + 1`` of them a report boundary
+follows. Every boundary, including the one after a search, restarts that count. At a boundary each active cell sends one measurement report (if ``REPORT_EN`` is set),
+all accumulators are cleared, and the active set becomes the enabled cells whose NRS store is
+filled. A cell whose fill is restarted drops out of the active set at once and joins again at the
+next boundary. The report formats are in :doc:`interface`.
+
+Frequency and timing loops
+--------------------------
+
+The two loops are coupled because the carrier and the sample clock come from one oscillator, so a
+frequency correction also moves the sample timing. With the gains KF, KT and KC from
+``LOOP_GAIN`` and ``COUPLING``, each update of the serving cell computes:
+
+.. code-block:: text
+
+   df     = sign_extend_24(e_f) >>> KF
+   fw_new = (fw + df) mod 2^24
+   fdiff  = signed_24(fw_new - FREQ_INIT)
+   tadj   = sat16((sign_extend(e_t) >>> KT) + (fdiff >>> KC))
+
+An update from the subframe that ends with sample A (spos 959) takes effect from sample A + 480:
+that sample is the first rotated with the new word, and ``rf_timing_adjust`` takes tadj with a
+one-cycle ``rf_timing_adjust_valid``. The update waits for that sample because the sample stream
+defines the loops' timing, so the result does not depend on how quickly the unit worked. The
+measurement of a slot finishes in a few thousand cycles, well inside the 480 samples (28,800
+cycles).
+
+Wake and window search
+----------------------
+
+After a sleep the DSP strobes ``dsp_wake`` with the number of sample periods slept. The engine
+adds ``fw * S`` to the NCO phase and ``S mod 19200`` to the frame position of the next sample,
+moves valid_from to the next sample and arms a search if tracking is enabled. Arming a search
+stops tracking and empties the active set. The arithmetic is
+sequential and finishes within 64 cycles, before the next sample may arrive. A wake that arrives
+while a search is armed or running waits until the search ends. A tracking start arms a search in
+the same way.
+
+An armed search waits until the serving cell's NRS is filled, then takes the first slot n whose
+spos-663 sample arrives at or after valid_from. It collects that slot's samples up to spos 30 of
+slot n + 1, which covers both NRS windows moved by 32 samples either way, and then pauses ring
+writes. For each offset d from -32 to 31 it transforms the symbol-5 window at 695 + d and the
+symbol-6 window at 832 + d and forms the metric
+
+.. code-block:: text
+
+   S = sum over r = 0..3 of H_r (serving cell, slot n),   M = SI*SI + SQ*SQ
+
+The offset with the largest M wins, and on a tie the lower offset. The search then pushes its
+report, and writes resume at the first accepted sample whose spos is 0. That sample gets the frame
+position ``fpos - d_best`` and becomes valid_from, so the NRS windows of the next slots sit where
+the search found them. A report boundary then clears the accumulators and every cell's history,
+so no estimate from before the search is used again, and tracking resumes.
+
+Resuming at a slot start, and not at the first sample after the search, keeps the outcome
+independent of the search's length: the search must end before slot n + 2 starts, which leaves
+it 55,740 cycles, and the requirement gives 57,600.
+
+Report stream
+-------------
+
+Report words wait in a 16-word queue in front of the output register. The output register loads
+when ``dsp_report_valid`` is low or ``dsp_report_ready`` is high, and a word is transferred at a
+clock edge where both are high. The ready pin drives that load enable directly, because a
+registered ready would learn of a transfer one cycle late and either repeat or lose a word
+(DR-1). The measurement unit waits for queue space, so no word is ever dropped. A report phase
+that is still waiting when the next slot's first window is due makes that slot an overrun.
+
+Register ring
+-------------
+
+The configuration registers sit in the ring node on clk_ring and are written and read through
+3-byte frames on the 8-bit ring. Each register has a dirty bit, and the lowest dirty register is
+sent to the core next, so a write that races its own transfer is sent again. When either reset
+ends the whole file is sent again, so after any reset the core runs on the values that the ring
+reads back. The frame format, the register map and every reset case are in :doc:`interface`.
+
+Through bus
+-----------
+
+The DSP's 97-bit shared-memory request bus passes from the north edge to the south edge through
+two register stages. They have no reset and follow ``shm_in`` exactly two cycles later whatever
+either engine reset does, because the bus belongs to the DSP (DR-2).
+
+Memories
+--------
+
+======================  ===============================  =============  =================
+instance                macro                            size, um       ports used
+======================  ===============================  =============  =================
+sample ring             RM_IHPSG13_1P_512x32_c2_bm_bist  416.6 x 191.3  one
+transform banks 0 to 3  RM_IHPSG13_2P_256x32_c2_bm_bist  702.8 x 137.0  A reads, B writes
+NRS store               RM_IHPSG13_1P_256x32_c2_bm_bist  416.6 x 118.8  one
+cell state              RM_IHPSG13_1P_64x64_c2_bm_bist   784.5 x 64.4   one
+channel estimates       RM_IHPSG13_1P_512x32_c2_bm_bist  416.6 x 191.3  one
+======================  ===============================  =============  =================
+
+The eight macros cover 644,000 um2. Their pins sit on one long edge on Metal2 and their supplies
+run upright on Metal4. The wrappers tie the BIST inputs off, hold A_DLY and B_DLY at 1, gate the
+memory enables with scan_en so that shift neither writes nor reads the arrays, and register every
+read in a flop beside the macro.
+
+Timing budgets
+--------------
+
+A 16 x 16 multiply takes 6.8 ns at the slow corner before derates, or 7.4 ns with the late
+derate of 1.09. The clk_core window is 8.68 - 0.25 = 8.43 ns, so a one-cycle multiply leaves
+nothing for wires, clock-to-output and setup. Every multiplier is therefore split over two
+stages, the first forming and reducing the partial products and the second doing the final add.
+
+The slowest macro read (the 512 x 32 single-port macro) takes 6.45 ns at the slow corner with a
+0.19 ns clock slew and 5 fF of load, 7.06 ns derated (DR-9). The read is registered beside the
+macro with no logic in that cycle, and each macro's clock pin and its read flops hang on the same
+leaf buffer, so that the clock derates fall on as little of the tree as possible.
+
+Every functional port is registered at the boundary, except ``dsp_report_ready``. Its budget of
+4.5 ns from the mean clock arrival leaves 8.68 - 4.5 - 0.25 = 3.93 ns for the pin to reach the
+output register's load enable. The NCO accumulator is a one-cycle 24-bit add, about 2 ns of
+logic.
+
+Floorplan
+---------
+
+The outline is a rectangle with its north-south side 1.4 times its east-west side, sized for 52%
+utilization from the placed cell area and the 644,000 um2 of macros. The plan's estimate of
+600,000 um2 of cells gives a core of about 2.4 mm2, about 1,310 um by 1,830 um; the synthesized
+netlist recomputes it.
+
+Metal5 runs east-west in this kit and the macros block Metal1 to Metal4, so a north-south bus
+over a macro would run against Metal5's direction and cross every Metal5 strap of the macro grid.
+The floorplan keeps a macro-free corridor at least 60 um wide from the north edge to the south
+edge for the through bus, west of the cell state and the banks. The bus's first stage stands
+within 150 um of the north pins and its second within 150 um of the south pins. The corridor is
+still open to other logic.
+
+The macros stand in east-west bands, so that no band holds two macro columns and the corridor at
+once (DR-5). From north to south:
+
+=========  ===========================================  ========================================
+band       macros                                       logic
+=========  ===========================================  ========================================
+north      cell state on the north edge, pins south     measurement
+sample     sample ring on the west edge, NRS store      front end, NRS
+           further east, pins towards the logic
+transform  the four banks against the east edge         loader, multipliers, transform control
+                                                        west of the banks
+south      channel estimates                            Doppler, loops, scheduler, report queue,
+                                                        ring node
+=========  ===========================================  ========================================
+
+The banks stand in two facing pairs, bank 0 above bank 1 and bank 2 above bank 3, with their pin
+edges facing across a channel of about 150 um. A channel holds only the read and write registers,
+the hold cells on the SRAM inputs and the add and subtract stages, about 30,000 to 40,000 um2 of
+cells (DR-4). The multipliers sit west of the banks, with a register stage each way for the wire.
+
+Every macro has a 20 um halo and may stand flush with the core edge. The narrowest core in which
+every band keeps its 60 um corridor is set by the sample band, whose two 416.6 um macros, two
+halos between them and the corridor need 416.6 + 20 + 60 + 20 + 416.6 = 933.2 um. The floorplan
+script checks this on the real outline and fails on a narrower one.
+
+The RF pins sit on the west edge beside the sample ring, the DSP and ring pins on the east edge
+of the south band, shm_in on the north edge, shm_out and the scan pins on the south edge.
+
+Clock tree and power grid
+-------------------------
+
+The clk_core root buffer sits near the centre of the register mass. Its trunk, from the root to
+the last buffer level, runs on Metal4 and Metal5 at double width under a non-default rule derived
+from the technology LEF, and the leaf nets use the lower layers. clk_ring gets a local tree near
+the ring node, padded at its root to the insertion delay of clk_core at the slow and fast corners
+(DR-6).
+
+The power grid uses Metal1 rails, TopMetal1 stripes running north-south and TopMetal2 stripes
+running east-west, with the block's supply pins on TopMetal2. Over every SRAM, Metal5 straps
+cross its Metal4 supply pins and connect up to TopMetal1. Signals stay on Metal1 to Metal5.
+Current density in every layer and via stays within half of the technology LEF's DC limits, and
+static IR drop within 3% per rail at both functional and shift activity. The chip top owns the
+drop above the block's pins, and the two add, so the block's 3% is its own share.
+
+Scan
+----
+
+Synthesis maps plain flops, and the flow swaps them for scan flops after the floorplan and
+stitches four chains by location after global placement, balanced within 5% in length. Flops of
+both domains are in the chains. A chain that passes from one domain to the other does so through
+a lockup latch. A synchronizer's stages follow each other in their chain, and a chain never
+changes domain right after a first stage, because a lockup latch on a first stage's output would
+fail the crossing check (DR-7). No chain ends on a first stage. The clock gates take scan_en as
+their test enable, so they are open during shift.
+
+In the capture cycle only one of the two clocks may pulse, because the tester cannot hold the skew
+between clocks that enter on opposite sides of the block, so a functional crossing is never
+captured in test.
+
+Verification
+------------
+
+A bit-accurate Python model (``model/``) implements every formula above at the sample level and
+writes the testbench's cases into ``tests/cases``. The self-checking testbench compares every
+report word and every loop update with the model, checks the through bus in every run, and runs
+the reset, ring, back-pressure and overflow cases listed in :doc:`design_review`. The workload run
+prints the throughput figures that sign-off holds to their limits.
