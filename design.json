@@ -65,17 +65,26 @@
   "bench": {
     "top": "mte_tb",
     "files": [
-      "tb/mte_tb.sv",
+      "tb/mte_tb_shm.sv",
       "tb/mte_tb_ring.sv",
-      "tb/mte_tb_shm.sv"
+      "tb/mte_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": null,
+    "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring_access",
+      "+test=overflow",
+      "+test=wake_after_reset"
+    ],
+    "defines": [
+      "FUNCTIONAL"
     ]
   },
   "spec": "doc/spec.rst",
