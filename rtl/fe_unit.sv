@@ -108,11 +108,13 @@ module fe_unit (
     end
 
     // A sample that comes while the previous one is still being rotated would corrupt both
-    always_ff @(posedge clk or negedge rst_n) begin
+    // verilator lint_off SYNCASYNCNET
+    always_ff @(posedge clk) begin
         if (rst_n) begin
             rotator_busy: assert (!(accept && (|step[4:0]))) else $error("fe_unit: sample accepted during a rotation");
         end
     end
+    // verilator lint_on SYNCASYNCNET
 
     // The gate opens for the six edges that take a sample from the stage 1 registers to the outputs
     wrap_clock_gate u_rotator_gate (

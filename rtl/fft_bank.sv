@@ -88,11 +88,13 @@ module fft_bank #(
     );
 
     // Both ports on one word in one cycle would leave the read undefined
+    // verilator lint_off SYNCASYNCNET
     always_ff @(posedge clk) begin
         if (rst_n && !scan_en && port_a_enable && write_enable) begin
             assert (port_a_address != write_word)
             else $error("bank %0d read and write of word %0d in one cycle", BANK, write_word);
         end
     end
+    // verilator lint_on SYNCASYNCNET
 
 endmodule

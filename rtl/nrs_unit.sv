@@ -135,9 +135,16 @@ module nrs_unit (
     assign last_step = symbol6 && (slot == 5'd19);
     assign step = running && !init_step && !generated && !(word_end && write_pending && !write_now);
 
+    // Constant slices only: a variable part-select on the left becomes a
+    // shift by a negative amount in some tools' netlists, which a two-state
+    // simulator reads as zero.
     always_comb begin
         word_next = word;
-        word_next[{slot[1:0], symbol6, 2'b00} +: 4] = gold_bits;
+        for (int group = 0; group < 8; group++) begin
+            if ({slot[1:0], symbol6} == 3'(group)) begin
+                word_next[4 * group +: 4] = gold_bits;
+            end
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

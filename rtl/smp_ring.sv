@@ -71,11 +71,13 @@ module smp_ring (
     end
 
     // A push that finds the buffer full would lose a sample
-    always_ff @(posedge clk or negedge rst_n) begin
+    // verilator lint_off SYNCASYNCNET
+    always_ff @(posedge clk) begin
         if (rst_n) begin
             holding_overflow: assert (!(push && full && !pop)) else $error("smp_ring: holding buffer overflow");
         end
     end
+    // verilator lint_on SYNCASYNCNET
 
     // SRAM port
     assign ram_en = rd_en | pop;
