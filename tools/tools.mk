@@ -17,3 +17,16 @@ endef
 define run_layout_script
 	$(PLACE_ROUTE) -exit -no_init -threads $(NUM_CORES) $(1)
 endef
+
+# Clock tree options of the place-and-route tool
+# The skew bound holds port registers near the mean arrival; without one the
+# tree builder spends up to 0.8 ns of skew on timing.
+export CTS_TOOL_ARGS = -max_skew 0.3
+
+# Equivalence of the placed netlist with the RTL
+run_equivalence = PLACE_ROUTE=$(PLACE_ROUTE) FLOW_RESULTS=$(FLOW_RESULTS) SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORES) sh tools/eqcheck.sh
+
+# Unit test simulation: UNIT_SIM takes a file list, a top and plusargs, and
+# UNIT_SIM_SOURCES takes source files, --top and plusargs.
+UNIT_SIM = $(CURDIR)/tools/unit_sim.sh
+UNIT_SIM_SOURCES = $(SIMULATOR) sim --timescale 1ns/1ps --seed 1
