@@ -258,4 +258,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts "scan stitch: chain $chain holds $length flops"
 }
 close $report
+
+# The latches and their ties come after the grid, so they join the supply nets here.
+global_connect
 puts "scan stitch: $flop_count flops, $ring_count on clk_ring, $lockup_count lockup latches"

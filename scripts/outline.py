@@ -28,23 +28,33 @@ def cell_areas():
     return {name: float(area) for name, area in re.findall(r"cell \((\w+)\) \{\s*area : ([\d.]+)", text)}
 
 
+def cell_usage(path):
+    """Cell name -> (count, area) from the synthesized cell report."""
+    usage = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s+(\d+)\s+([\d.]+)\s+(\S+)$", line)
+        if match and match.group(3) != "cells":
+            usage[match.group(3)] = (int(match.group(1)), float(match.group(2)))
+    if not usage:
+        sys.exit(f"outline: no cell usage in {path}")
+    return usage
+
+
+def placed_area(usage):
+    """Macro area, standard-cell area and the growth from the scan swap, in um2."""
+    macros = sum(area for name, (_, area) in usage.items() if name.startswith("RM_IHPSG13"))
+    cells = sum(area for name, (_, area) in usage.items() if not name.startswith("RM_IHPSG13"))
+    areas = cell_areas()
+    scan = sum(count * areas[SCAN_TWIN[name]] - area for name, (count, area) in usage.items() if name in SCAN_TWIN)
+    return macros, cells, scan
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cells", nargs="?", default="build/synth/cells.txt")
     args = parser.parse_args()
 
-    usage = {}
-    for line in Path(args.cells).read_text().splitlines():
-        match = re.match(r"\s+(\d+)\s+([\d.]+)\s+(\S+)$", line)
-        if match and match.group(3) != "cells":
-            usage[match.group(3)] = (int(match.group(1)), float(match.group(2)))
-    if not usage:
-        sys.exit(f"outline: no cell usage in {args.cells}")
-
-    macros = sum(area for name, (_, area) in usage.items() if name.startswith("RM_IHPSG13"))
-    cells = sum(area for name, (_, area) in usage.items() if not name.startswith("RM_IHPSG13"))
-    areas = cell_areas()
-    scan = sum(count * areas[SCAN_TWIN[name]] - area for name, (count, area) in usage.items() if name in SCAN_TWIN)
+    macros, cells, scan = placed_area(cell_usage(args.cells))
     core = (macros + cells + scan) / UTILIZATION
     width = math.ceil(math.sqrt(core / ASPECT) / SITE_WIDTH) * SITE_WIDTH
     height = math.ceil(width * ASPECT / ROW_HEIGHT) * ROW_HEIGHT

@@ -1,8 +1,8 @@
 #!/bin/sh
 # Unit test of fe_unit and smp_ring: table check, lint, random run against the golden model, overflow run
 #
-# OUT (default build/unit/fe) takes the outputs and SEED (default 1) picks the stimulus. SIM_COMMAND, if
-# set, is a second simulator run on the same file list as "$SIM_COMMAND -f LIST --top tb_fe +ARGS".
+# OUT (default build/unit/fe) takes the outputs and SEED (default 1) picks the stimulus. UNIT_SIM, if
+# set, is a second simulator run on the same file list as "$UNIT_SIM LIST tb_fe +ARGS" (tools/unit_sim.sh).
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -69,13 +69,13 @@ fi
 python3 "$here/fe_golden.py" check --case overflow --out "$out/overflow" --log sim.log || fail "overflow run"
 
 # Second simulator on request
-if [ -n "${SIM_COMMAND:-}" ]; then
-    $SIM_COMMAND -f "$out/files.f" --top tb_fe +stimulus="$out/main/stimulus.hex" +cycles="$cycles_main" \
-        +log="$out/main/tb_second.log" > "$out/main/sim_second.log" 2>&1 || fail "main run in $SIM_COMMAND"
+if [ -n "${UNIT_SIM:-}" ]; then
+    $UNIT_SIM "$out/files.f" tb_fe +stimulus="$out/main/stimulus.hex" +cycles="$cycles_main" \
+        +log="$out/main/tb_second.log" > "$out/main/sim_second.log" 2>&1 || fail "main run in $UNIT_SIM"
     python3 "$here/fe_golden.py" check --case main --out "$out/main" --log tb_second.log || fail "second simulator"
-    if $SIM_COMMAND -f "$out/files.f" --top tb_fe +stimulus="$out/overflow/stimulus.hex" +cycles="$cycles_overflow" \
+    if $UNIT_SIM "$out/files.f" tb_fe +stimulus="$out/overflow/stimulus.hex" +cycles="$cycles_overflow" \
         +log="$out/overflow/tb_second.log" > "$out/overflow/sim_second.log" 2>&1; then
-        fail "overflow run in $SIM_COMMAND ended without an error"
+        fail "overflow run in $UNIT_SIM ended without an error"
     fi
     python3 "$here/fe_golden.py" check --case overflow --out "$out/overflow" --log sim_second.log || fail "overflow run"
 fi

@@ -21,9 +21,9 @@ SOURCES := \
 CYCLE_LIMIT_2 := 400
 CYCLE_LIMIT_1 := 524
 
-.PHONY: test test-2 test-1 lint
+.PHONY: test test-2 test-1 sim-2 sim-1 lint
 
-test: test-2 test-1
+test: test-2 test-1 sim-2 sim-1
 
 lint:
 	$(VERILATOR) --lint-only -Wall -DFUNCTIONAL -GNUM_BUTTERFLIES=2 --top-module fft_unit $(filter-out fft_unit_tb.sv,$(SOURCES))
@@ -50,3 +50,15 @@ test-2: $(BUILD_DIR)/butterflies-2/Vfft_unit_tb $(BUILD_DIR)/cases-$(SEED)/count
 
 test-1: $(BUILD_DIR)/butterflies-1/Vfft_unit_tb $(BUILD_DIR)/cases-$(SEED)/count.hex
 	$(call run_bench,1)
+
+# The same bench in the simulator that UNIT_SIM names, with a file list, the top and plusargs
+$(BUILD_DIR)/sim-%.f: $(SOURCES)
+	mkdir -p $(BUILD_DIR)
+	printf '%s\n' +define+FUNCTIONAL "-G NUM_BUTTERFLIES=$*" "-G CYCLE_LIMIT=$(CYCLE_LIMIT_$*)" \
+		$(abspath $(filter-out kit_models.vlt,$(SOURCES))) > $@
+
+sim-2 sim-1: sim-%: $(BUILD_DIR)/sim-%.f $(BUILD_DIR)/cases-$(SEED)/count.hex
+	@test -n "$(UNIT_SIM)" || { echo "UNIT FAIL: UNIT_SIM is not set"; exit 1; }
+	$(UNIT_SIM) $< fft_unit_tb +cases=$(BUILD_DIR)/cases-$(SEED) > $(BUILD_DIR)/sim-$*.log 2>&1; status=$$?; \
+	grep -E '^transforms|^PASS|FAIL' $(BUILD_DIR)/sim-$*.log; \
+	test $$status -eq 0 && grep -q '^PASS$$' $(BUILD_DIR)/sim-$*.log

@@ -1,6 +1,13 @@
 #!/bin/sh
-# Measurement and NRS unit test: golden stimulus, then the simulator
+# Measurement and NRS unit test: golden stimulus, then the simulator.
+# UNIT_SIM comes from the make include in tools/; it takes a file list, the
+# bench's top module and plusargs.
 set -eu
+
+if [ -z "${UNIT_SIM:-}" ]; then
+    echo "UNIT FAIL: UNIT_SIM is not set"
+    exit 1
+fi
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -30,5 +37,5 @@ $here/meas_unit_tb.sv
 LIST
 
 cd "$work"
-poppy sim -f files.f --top meas_unit_tb --seed "$seed" +case="$work/case" +seed="$seed" | tee sim.log
+$UNIT_SIM files.f meas_unit_tb +case="$work/case" +seed="$seed" | tee sim.log
 grep -q "^PASS" sim.log

@@ -1,0 +1,80 @@
+# Layout flow settings for mte on IHP SG13G2, read by OpenROAD-flow-scripts
+
+export DESIGN_NAME = mte
+export PLATFORM = ihp-sg13g2
+
+# Inputs
+# The netlist comes from the project's own synthesis, and the flow starts
+# from it as if its synthesis step had run.
+export VERILOG_FILES = build/synth/mte.v
+export SYNTH_NETLIST_FILES = build/synth/mte.v
+export SDC_FILE = constraints/func.sdc
+
+# SRAMs, from the kit since the platform lacks three of the four
+KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+        RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(KIT_SRAM)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(KIT_SRAM)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(KIT_SRAM)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(KIT_SRAM)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(KIT_SRAM)/lib/$(sram)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# Run
+export NUM_CORES ?= 4
+export SKIP_REPORT_METRICS = 1
+
+# Floorplan
+# The core holds the synthesized cells with scan flops swapped in, 754,218 um2,
+# and the SRAMs, 644,484 um2, at 52% utilization, north-south 1.4 times
+# east-west (scripts/outline.py). The core stands 10 um inside the die for
+# the pins' wiring.
+export DIE_AREA = 0 0 1267.68 1769.04
+export CORE_AREA = 10.08 11.34 1257.60 1757.70
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MACRO_PLACE_HALO = 20 20
+export TAPCELL_TCL = flow/rows.tcl
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/check_supply.tcl
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
+export PLACE_DENSITY = 0.62
+
+# ---------------------------------------------------------------------------
+# Clock tree, repair, routing and finishing
+
+# Clock tree
+# The sink clusters keep to the kit's fanout limit of 8, which binds clock
+# pins too. No buffer distance is given, because one of 200 um gave clk_core
+# a tree of 20 levels and 2.4 ns. The tree builder's own rule is off, because
+# the clock trunks get the grade's double-width rule after the tree is built.
+# The skew bound is an option of the router's own (tools/tools.mk).
+export CTS_ARGS = -sink_clustering_size 8 -apply_ndr none $(CTS_TOOL_ARGS)
+export PRE_CTS_TCL = flow/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/post_cts.tcl
+
+# Repair
+# SRAM inputs need about 0.1 ns of hold margin in this kit.
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+# Extracted wires load the long nets more than the global-route estimate,
+# so the repair after global routing keeps 20% below the slew and
+# capacitance limits.
+export PRE_GLOBAL_ROUTE_TCL = flow/route.tcl
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing
+# Decap cells break the kit's Metal1 spacing rule M1.b, so fill is plain.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
