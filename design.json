@@ -81,7 +81,8 @@
       "+test=ring_reset",
       "+test=ring_access",
       "+test=overflow",
-      "+test=wake_after_reset"
+      "+test=wake_after_reset",
+      "+test=wake_hold"
     ],
     "defines": [
       "FUNCTIONAL"

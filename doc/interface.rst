@@ -241,7 +241,10 @@ writes to several registers between        sent lowest address first, so the ord
 transfers                                  arrival at the core is free of the order written
 CELL_PCI_HI while the cell is filling      the fill restarts; the cell counts as filled only
                                            after the last one
-dsp_wake during a search                   held and acted on when the search ends
+dsp_wake during a search                   held, and acted on after the sample at which
+                                           writes resume; a new search is armed
+two dsp_wake strobes during one search     the counts add (modulo 2^24) and act as one wake,
+                                           since both the phase and the frame jump are sums
 dsp_wake while tracking                    acted on at once; tracking stops and a search is
                                            armed
 core reset during a transfer to the core   the transfer completes or is dropped; either way

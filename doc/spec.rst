@@ -301,10 +301,8 @@ Wake and window search
 After a sleep the DSP strobes ``dsp_wake`` with the number of sample periods slept. The engine
 adds ``fw * S`` to the NCO phase and ``S mod 19200`` to the frame position of the next sample,
 moves valid_from to the next sample and arms a search if tracking is enabled. Arming a search
-stops tracking and empties the active set. The arithmetic is
-sequential and finishes within 64 cycles, before the next sample may arrive. A wake that arrives
-while a search is armed or running waits until the search ends. A tracking start arms a search in
-the same way.
+stops tracking and empties the active set. The arithmetic is sequential and finishes within 64
+cycles, before the next sample may arrive. A tracking start arms a search in the same way.
 
 An armed search waits until the serving cell's NRS is filled, then takes the first slot n whose
 spos-663 sample arrives at or after valid_from. It collects that slot's samples up to spos 30 of
@@ -318,13 +316,22 @@ symbol-6 window at 832 + d and forms the metric
 
 The offset with the largest M wins, and on a tie the lower offset. The search then pushes its
 report, and writes resume at the first accepted sample whose spos is 0. That sample gets the frame
-position ``fpos - d_best`` and becomes valid_from, so the NRS windows of the next slots sit where
-the search found them. A report boundary then clears the accumulators and every cell's history,
+position ``(fpos - d_best) mod 19200`` and becomes valid_from, so the NRS windows of the next slots
+sit where the search found them. A positive d_best moves the sample back into the slot before, so a
+search in slot 18 with d_best = 11 resumes at fpos 19189 (slot 19, spos 949). A report boundary then clears the accumulators and every cell's history,
 so no estimate from before the search is used again, and tracking resumes.
 
 Resuming at a slot start, and not at the first sample after the search, keeps the outcome
 independent of the search's length: the search must end before slot n + 2 starts, which leaves
 it 55,740 cycles, and the requirement gives 57,600.
+
+A wake that arrives while a search is armed or running is held until the search ends. A second
+wake before then adds its count to the held one, modulo 2^24, because both jumps are sums: two
+sleeps S1 and S2 move the phase by fw * (S1 + S2) and the frame position by (S1 + S2) mod 19200.
+The held wake is acted on after the sample at which writes resume, so that sample keeps the
+position that the search gave it and the next sample carries the jump. A new search is then
+armed. For example, with the engine resuming at fpos 1925 and held counts of 41,917 and 97,917,
+the next sample gets fpos (1926 + 139,834) mod 19200 = 7360.
 
 Report stream
 -------------

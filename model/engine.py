@@ -11,6 +11,7 @@ SLOT_SAMPLES = 960
 SLOTS_PER_FRAME = 20
 ABS_MASK = (1 << 24) - 1
 PHASE_MASK = (1 << 24) - 1
+SLEEP_MASK = (1 << 24) - 1
 RING_MASK = 511
 
 # Symbol windows inside a slot
@@ -157,6 +158,7 @@ class Engine:
         self.complete_count = 0
         self.active = 0
         self.loop_pending = None
+        self.held_sleep = None
 
         # Measurement
         self.rsrp = [0] * NUM_CELLS
@@ -176,6 +178,7 @@ class Engine:
         self.report_boundaries = []
         self.clipped_inputs = 0
         self.pending_at_wake = False
+        self.held_wakes = []
         self.sample_index = -1
         self.timeline = [] if keep_timeline else None
 
@@ -193,8 +196,12 @@ class Engine:
         return self
 
     def wake(self, sleep_count):
+        # A wake during a search waits for its end, and a second one adds its count
         if self.state == "search":
-            raise NotImplementedError("a wake during a search is outside the model")
+            held = 0 if self.held_sleep is None else self.held_sleep
+            self.held_sleep = (held + sleep_count) & SLEEP_MASK
+            self.held_wakes.append((self.sample_index + 1, sleep_count))
+            return
         self.pending_at_wake = self.pending_at_wake or self.loop_pending is not None
         self.phase = (self.phase + self.freq_word * sleep_count) & PHASE_MASK
         self.fpos_next = (self.fpos_next + sleep_count % FRAME_SAMPLES) % FRAME_SAMPLES
@@ -238,14 +245,19 @@ class Engine:
         if self.timeline is not None:
             self.timeline.append((sample_abs, fpos, phase, write))
 
-        if not write:
-            return
-        self.ring[sample_abs & RING_MASK] = rotated
-        slot, spos = divmod(fpos, SLOT_SAMPLES)
-        if self.state == "track":
-            self._track_event(sample_abs, slot, spos)
-        elif self.state == "search":
-            self._search_event(index, sample_abs, slot, spos)
+        if write:
+            self.ring[sample_abs & RING_MASK] = rotated
+            slot, spos = divmod(fpos, SLOT_SAMPLES)
+            if self.state == "track":
+                self._track_event(sample_abs, slot, spos)
+            elif self.state == "search":
+                self._search_event(index, sample_abs, slot, spos)
+
+        # A held wake is acted on after the sample at which writes resume
+        if self.held_sleep is not None and self.state != "search":
+            sleep_count = self.held_sleep
+            self.held_sleep = None
+            self.wake(sleep_count)
 
     # Scheduler
 

@@ -117,19 +117,60 @@ def reset_base_case():
     return scenario, settings, expect
 
 
+def wake_hold_case():
+    seed = 4404
+    serving = Cell(pci=137, nrs_level_db=0.0, data_level_db=-10.0, doppler_hz=-25.0, phase=1.9)
+    cells = [serving] + neighbours(seed, [58, 413, 211], [-10, -20, -16])
+
+    # Two wakes come while the first search computes (its collection ends at sample
+    # 990) and one while the second does. The true sleeps differ from the counts
+    # given, by +5 and -13 samples for the held pair and by -11 for the third.
+    first_offset = -5
+    second_offset = 8
+    third_offset = 11
+    first_resume = 2 * SLOT_SAMPLES
+    second_slot = 7
+    landing_spos = 640
+
+    # The pair's summed count lands the engine on spos 640 of slot 7
+    first_count = 2 * FRAME_SAMPLES + 3517
+    after_first = (first_resume - first_offset + 1) % FRAME_SAMPLES
+    second_count = 5 * FRAME_SAMPLES + (second_slot * SLOT_SAMPLES + landing_spos - after_first
+                                        - first_count) % FRAME_SAMPLES
+
+    # The second search resumes at slot 9 as spos 952 of slot 8. The third count lands the
+    # engine on spos 640 of slot 18, so writes resume at slot 0 with a positive offset.
+    second_resume = first_resume + 1 + 2 * SLOT_SAMPLES - landing_spos
+    after_second = ((second_slot + 2) * SLOT_SAMPLES - second_offset + 1) % FRAME_SAMPLES
+    third_count = 31 * FRAME_SAMPLES + (18 * SLOT_SAMPLES + landing_spos - after_second) % FRAME_SAMPLES
+    wakes = [Wake(1300, first_count, first_count + 5),
+             Wake(1650, second_count, second_count - 5 - second_offset),
+             Wake(second_resume - 400, third_count, third_count - third_offset)]
+    scenario = Scenario(name="wake_hold", seed=seed, cells=cells, samples=10000, nrs_amplitude=5000.0,
+                        frame_offset=first_offset, cfo_hz=-180.0, noise_rms=40.0, wakes=wakes)
+    settings = dict(kf=6, kt=6, kc=12, report_interval=0, freq_init=frequency_word(-200.0))
+    expect = dict(offsets=[first_offset, second_offset, third_offset], slots=[0, second_slot, 18], held_wakes=3,
+                  loop_updates=1, same_vshift=1)
+    return scenario, settings, expect
+
+
 CASE_BUILDERS = {
     "workload": workload_case,
     "overflow": overflow_case,
     "reset_base": reset_base_case,
+    "wake_hold": wake_hold_case,
 }
 
 
 # Generation and checks
 
-def search_lines(engine, expected_offsets):
+def search_lines(engine, expected_offsets, expected_slots=None):
     lines = []
     if len(engine.searches) != len(expected_offsets):
         raise CaseError("%d searches, expected %d" % (len(engine.searches), len(expected_offsets)))
+    if expected_slots is not None and [search.slot for search in engine.searches] != expected_slots:
+        raise CaseError("searches in slots %s, expected %s" % ([search.slot for search in engine.searches],
+                                                               expected_slots))
     for number, (search, expected) in enumerate(zip(engine.searches, expected_offsets)):
         ranked = sorted(search.metrics, key=lambda item: -item[1])
         (best_offset, best_metric), (second_offset, second_metric) = ranked[0], ranked[1]
@@ -164,9 +205,12 @@ def build(name, folder):
     samples = samples[:length]
     engine = run(writes, samples, wakes)
 
-    lines = search_lines(engine, expect["offsets"])
+    lines = search_lines(engine, expect["offsets"], expect.get("slots"))
     if engine.pending_at_wake:
         raise CaseError("a loop update is pending at a wake")
+    if len(engine.held_wakes) != expect.get("held_wakes", 0):
+        raise CaseError("%d wakes held during a search, expected %d" % (len(engine.held_wakes),
+                                                                       expect.get("held_wakes", 0)))
     if len(engine.loop_updates) != expect["loop_updates"]:
         raise CaseError("%d loop updates after the cut" % len(engine.loop_updates))
     rotator = engine.saturation.get("rotator")

@@ -12,8 +12,7 @@ It rests on these assumptions, which the testbench must keep:
 * Every unit meets its deadlines: no slot is lost to an overrun, a wake is acted
   on before the next sample, and a search result is written before the sample
   at the start of slot n+2 (old numbering), where writes resume.
-* Wakes arrive only while tracking, and never while a loop update is pending.
-  The model refuses a wake during a search.
+* A wake never arrives while a loop update is pending.
 * A new frequency word is in effect for the sample whose abs is A + 480, so
   that sample's phase still comes from the old word and the next one's from
   the new word.
@@ -25,6 +24,11 @@ timing sum, so every cell is newly active at the boundary after the search and
 starts with an empty history; every report boundary restarts the count of
 complete subframes; the eight Doppler terms of a lag are summed and the sum is
 added with one saturation.
+
+A wake that arrives while a search is armed or running is held. A second wake
+before the search ends adds its count to the held one, modulo 2^24 as on the
+port, and the sum is acted on after the sample at which writes resume, before
+the next sample.
 
 Run as a script, it checks case folders against their expected outputs:
 ``python3 model/mte_model.py tests/cases/workload``.

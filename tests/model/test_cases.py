@@ -11,7 +11,7 @@ import unittest
 import support
 from mte_model import check_case
 
-CASE_NAMES = ("workload", "overflow", "reset_base")
+CASE_NAMES = ("workload", "overflow", "reset_base", "wake_hold")
 FILES = ("counts.hex", "ring_writes.hex", "samples.hex", "wakes.hex", "reports.hex", "loop.hex")
 
 

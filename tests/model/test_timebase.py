@@ -1,9 +1,11 @@
 """Time base, search pause and renumbering, wake and loop update timing."""
 
+import os
 import unittest
 
-import support  # noqa: F401
+import support
 from engine import Config, Engine, LoopUpdate
+from mte_model import read_case
 
 FREQ_INIT = 0x012345
 ZERO = 0
@@ -73,6 +75,54 @@ class TimeBaseTest(unittest.TestCase):
             with self.subTest(spos=woken_spos):
                 self.assertEqual(engine.timeline[3000][1], target)
                 self.assertEqual(engine.searches[1].slot, 4 + slot_step)
+
+    def test_wakes_during_a_search_are_held_and_add(self):
+        engine = tracking_engine()
+        first = 19200 * 2 + 3517
+        second = 19200 * 5 + 611
+        engine.run([ZERO] * 1300)
+        engine.wake(first)
+        for index in range(1300, 1650):
+            engine.accept(index, ZERO)
+        engine.wake(second)
+        for index in range(1650, 1922):
+            engine.accept(index, ZERO)
+        timeline = engine.timeline
+
+        # Nothing moves until writes resume at old spos 0 of slot 2
+        self.assertEqual(timeline[1300][:2], (1300, 1300))
+        self.assertEqual(timeline[1919][:2], (1919, 1919))
+        self.assertEqual(timeline[1920][:2], (0, 1920 + 32))
+        self.assertEqual([len(engine.held_wakes), engine.held_sleep], [2, None])
+
+        # One jump by the sum, from the sample after
+        resumed_phase = timeline[1920][2]
+        self.assertEqual(timeline[1921][:2], (1, (1920 + 32 + 1 + first + second) % 19200))
+        self.assertEqual(timeline[1921][2], (resumed_phase + FREQ_INIT * (1 + first + second)) & 0xFFFFFF)
+        self.assertEqual(engine.valid_from, 1)
+        self.assertEqual(engine.state, "search")
+        self.assertEqual(engine.searches[1:], [])
+
+    def test_held_sum_keeps_24_bits(self):
+        engine = tracking_engine()
+        engine.run([ZERO] * 1300)
+        engine.wake(0xFFFFF0)
+        engine.wake(0x000020)
+        self.assertEqual(engine.held_sleep, 0x000010)
+        for index in range(1300, 1922):
+            engine.accept(index, ZERO)
+        self.assertEqual(engine.timeline[1921][1], (1920 + 32 + 1 + 0x10) % 19200)
+
+    def test_resume_at_slot_zero_with_a_positive_offset(self):
+        _, writes, samples, wakes, _, _ = read_case(os.path.join(support.CASES, "wake_hold"))
+        engine = Engine(Config.from_ring_writes(writes), keep_timeline=True).run(samples, wakes)
+        search = engine.searches[2]
+        self.assertEqual((search.slot, search.best_offset), (18, 11))
+        resumed = engine.timeline[search.resume_index]
+        before = engine.timeline[search.resume_index - 1]
+        self.assertEqual((before[1], before[3]), (19199, False))
+        self.assertEqual((resumed[1], resumed[3]), (19189, True))
+        self.assertEqual(engine.timeline[search.resume_index + 11][1], 0)
 
     def test_loop_update_takes_effect_at_its_sample(self):
         engine = tracking_engine()
