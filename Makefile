@@ -143,7 +143,7 @@ unit:
 	BUILD_DIR=$(CURDIR)/$(UNIT_DIR)/sched SIMULATOR="$(UNIT_SIM_SOURCES)" sh tests/unit/sched/run.sh
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) place-timing
 	$(MAKE) check-layout check-layout-cases
 	$(MAKE) equivalence
@@ -175,6 +175,7 @@ SHIFT_ACTIVITY = $(OWN_CHECK_DIR)/scan/shift.saif
 
 .PHONY: own-checks own-check-cases scan-test xcheck ir-shift current-density clock-trunks
 
+# make -k own-checks runs every check even where one fails
 own-checks: scan-test xcheck ir-shift current-density clock-trunks
 
 # A check's report is kept under $(2) and shown; the check's exit decides

@@ -45,3 +45,47 @@ export MAX_ROUTING_LAYER = Metal5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export PLACE_DENSITY = 0.62
+
+# ---------------------------------------------------------------------------
+# Clock tree, repair, routing and finishing
+
+# Clock tree
+# The sink clusters keep to the kit's fanout limit of 8, which binds clock
+# pins too. No buffer distance is given, because one of 200 um gave clk_core
+# a tree of 20 levels and 2.4 ns. The tree builder's own rule is off, because
+# the clock trunks get the grade's double-width rule after the tree is built.
+# The skew bound is an option of the router's own (tools/tools.mk).
+export CTS_ARGS = -sink_clustering_size 8 -apply_ndr none $(CTS_TOOL_ARGS)
+export PRE_CTS_TCL = flow/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/post_cts.tcl
+
+# Repair
+# SRAM inputs need about 0.1 ns of hold margin in this kit.
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+# Extracted wires load the long nets more than the global-route estimate,
+# so the repair after global routing keeps 20% below the slew and
+# capacitance limits.
+export PRE_GLOBAL_ROUTE_TCL = flow/route.tcl
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL = tools/post_route.tcl
+
+# Repair on extracted wires after detailed routing
+# The flow drops the repair margins before this stage, so they are given
+# again under names of their own. Sign-off times the fast corner with
+# minimum RC, which took 0.08 ns of hold from the SRAM data inputs against
+# the flow's nominal extraction, so hold keeps 0.15 ns here. The slew and
+# capacitance margins cover the maximum RC at the slow corner.
+export ROUTED_SETUP_MARGIN = 0.05
+export ROUTED_HOLD_MARGIN = 0.15
+export ROUTED_LIMIT_MARGIN = 20
+
+# Finishing
+# Decap cells break the kit's Metal1 spacing rule M1.b, so fill is plain.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,317 @@
+# Clock tree finishing and timing repair in both modes
+
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+source flow/via_resistance.tcl
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+
+proc clock_port_net {clock} {
+    set block [ord::get_db_block]
+    [$block findBTerm [get_full_name [get_property [get_clocks $clock] sources]]] getNet
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_sink {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+        return 1
+    }
+    expr {[[$iterm getMTerm] getName] in {CLK GATE_N} && [$master findMTerm Q] ne "NULL"}
+}
+
+# Nets of the clock networks, from each port through buffers and gates
+proc clock_nets {} {
+    set nets {}
+    foreach clock [all_clocks] {
+        set queue [list [clock_port_net [get_name $clock]]]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            lappend nets $net
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] || [is_sink $iterm]} continue
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# The flop that a DOUT pin feeds, through the buffers and inverter pairs
+# that placement put on its wire
+proc read_flop {net} {
+    for {set depth 0} {$depth < 10} {incr depth} {
+        set next ""
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set inst [$load getInst]
+            if {[[$load getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+                return $inst
+            }
+            foreach output {X Y} {
+                set iterm [$inst findITerm $output]
+                if {[[$load getMTerm] getName] eq "A" && $iterm ne "NULL"} {
+                    set next [$iterm getNet]
+                }
+            }
+        }
+        if {$next eq ""} break
+        set net $next
+    }
+    return ""
+}
+
+proc location_um {inst} {
+    set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    lmap value [$inst getLocation] {format %.1f [expr {$value / $micron}]}
+}
+
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc driver_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+}
+
+# clk_core root
+# The tree builder buffers the wire from the west pin and puts the first
+# branching buffer where the register mass centres. The report below
+# confirms it.
+set core_registers [lmap pin [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+    $block findInst [get_full_name [get_property $pin instance]]
+}]
+set x 0.0
+set y 0.0
+foreach inst $core_registers {
+    lassign [$inst getLocation] left bottom
+    set x [expr {$x + $left}]
+    set y [expr {$y + $bottom}]
+}
+set centre [list [expr {$x / [llength $core_registers] / $micron}] [expr {$y / [llength $core_registers] / $micron}]]
+set loads [loads_of [clock_port_net clk_core]]
+while {[llength $loads] == 1} {
+    set root [[lindex $loads 0] getInst]
+    set loads [loads_of [[driver_output $root] getNet]]
+}
+lassign [location_um $root] root_x root_y
+puts [format "clock tree: clk_core root %s at %.0f %.0f um, register mass centred at %.0f %.0f um" \
+    [$root getName] $root_x $root_y {*}$centre]
+
+# SRAM clock pins on their read flops' leaf
+# The clock pins of each SRAM move to the leaf of its read flops that lies
+# nearest to them. Where that leaf is full, a flop of another register
+# trades places with the SRAM pin, so that no leaf exceeds the fanout limit
+# of 8. A leaf further than leaf_reach from the SRAM would stretch its wire
+# past the clock slew limit, so the pins then stay where the tree put them.
+set fanout_limit 8
+set leaf_reach 100.0
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    set clock_pins {}
+    set read_flops {}
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
+            lappend clock_pins $iterm
+        } elseif {[string match *_DOUT* [[$iterm getMTerm] getName]]} {
+            set flop [read_flop $net]
+            if {$flop ne ""} {
+                lappend read_flops $flop
+            }
+        }
+    }
+    if {![llength $clock_pins] || ![llength $read_flops]} continue
+
+    lassign [[lindex $clock_pins 0] getAvgXY] found pin_x pin_y
+    set leaves {}
+    foreach flop $read_flops {
+        set net [[$flop findITerm CLK] getNet]
+        lassign [[driver_of $net] getAvgXY] found x y
+        dict set leaves $net [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $micron}]
+    }
+    lassign [lsort -real -stride 2 -index 1 $leaves] leaf distance
+    if {$distance > $leaf_reach} {
+        utl::warn FLW 21 [format "%s: the nearest leaf of its read flops lies %.0f um away; its clock pins keep their own leaf" \
+            [$sram getName] $distance]
+        continue
+    }
+    foreach pin $clock_pins {
+        set old [$pin getNet]
+        if {$old eq $leaf} continue
+        if {[llength [$leaf getITerms]] > $fanout_limit} {
+            set other ""
+            foreach iterm [$leaf getITerms] {
+                if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+                if {[$iterm getInst] ni $read_flops} {
+                    set other $iterm
+                    break
+                }
+            }
+            if {$other eq ""} {
+                utl::warn FLW 20 "[$sram getName]: its read leaf holds read flops only"
+                continue
+            }
+            $other disconnect
+            $other connect $old
+        }
+        $pin disconnect
+        $pin connect $leaf
+    }
+    set parents {}
+    foreach flop $read_flops {
+        set buffer [[driver_of [[$flop findITerm CLK] getNet]] getInst]
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                dict incr parents [[$iterm getNet] getName]
+            }
+        }
+    }
+    set shared 0
+    foreach flop $read_flops {
+        if {[[$flop findITerm CLK] getNet] eq $leaf} {
+            incr shared
+        }
+    }
+    puts [format "clock tree: %s on %s with %d of %d read flops; its read flops hang on %d leaves under %d buffers" \
+        [$sram getName] [$leaf getName] $shared [llength $read_flops] [dict size $leaves] [dict size $parents]]
+}
+
+# Trunk and leaf wiring
+# Every clock net that drives no register is trunk, from the port through
+# the last buffer level, and takes the double-width rule on Metal4 and
+# Metal5. Leaf nets stay on the lower layers.
+source build/grade/clock_ndr.tcl
+source tools/clock_layers.tcl
+set trunks 0
+set leaf_nets 0
+foreach net [clock_nets] {
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [is_sink $iterm]} {
+            set leaf 1
+        }
+    }
+    if {$leaf} {
+        clock_net_layers $net Metal2-Metal3
+        incr leaf_nets
+    } else {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        clock_net_layers $net Metal4-Metal5
+        incr trunks
+    }
+}
+puts "clock tree: $trunks trunk nets on Metal4 and Metal5 at double width, $leaf_nets leaf nets on Metal2 and Metal3"
+estimate_parasitics -placement
+
+# clk_ring padding
+# Shift mode times both clocks from one tester edge, so a ring-to-core path
+# that the func mode leaves without a hold check has one there. Buffers on
+# the clk_ring trunk ahead of its first branch bring its mean arrival up to
+# that of clk_core at the slow corner, and the fast corner follows within a
+# fraction of a buffer. Each goes halfway along the longest hop of that
+# trunk, so the pads spread along the wire from the east pin to the ring
+# node instead of piling up at the pin.
+proc arrivals {} {
+    set found {}
+    foreach clock {clk_core clk_ring} {
+        foreach corner {slow fast} {
+            dict set found $clock $corner [mean_clock_arrival $clock $corner]
+        }
+    }
+    return $found
+}
+
+proc longest_hop {net} {
+    set longest ""
+    set length 0
+    set loads [loads_of $net]
+    while {[llength $loads] == 1} {
+        set load [lindex $loads 0]
+        set driver [driver_of $net]
+        if {$driver ne ""} {
+            lassign [$driver getAvgXY] found driver_x driver_y
+        } else {
+            set box [[lindex [$net getBTerms] 0] getBBox]
+            set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lassign [$load getAvgXY] found load_x load_y
+        set hop [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+        if {$hop > $length} {
+            set longest [list $load [expr {($load_x + $driver_x) / 2}] [expr {($load_y + $driver_y) / 2}]]
+            set length $hop
+        }
+        set net [[driver_output [$load getInst]] getNet]
+        set loads [loads_of $net]
+    }
+    return $longest
+}
+
+set pad_count 0
+set latency [arrivals]
+puts [format "clock tree: mean arrival before padding, clk_core %.3f/%.3f ns, clk_ring %.3f/%.3f ns (slow/fast)" \
+    [dict get $latency clk_core slow] [dict get $latency clk_core fast] [dict get $latency clk_ring slow] [dict get $latency clk_ring fast]]
+set pad_step 0.0
+while {$pad_count < 24} {
+    set gap [expr {[dict get $latency clk_core slow] - [dict get $latency clk_ring slow]}]
+    if {$gap < $pad_step / 2 || $gap <= 0} break
+    lassign [longest_hop [clock_port_net clk_ring]] load x y
+    set pad [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [[$load getInst] getName]/[[$load getMTerm] getName]] \
+        -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name clk_ring_pad_$pad_count -net_name clk_ring_pad_$pad_count]
+    set net [[driver_output [$block findInst [get_full_name $pad]]] getNet]
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    clock_net_layers $net Metal4-Metal5
+    detailed_placement
+    estimate_parasitics -placement
+    set before [dict get $latency clk_ring slow]
+    set latency [arrivals]
+    set pad_step [expr {[dict get $latency clk_ring slow] - $before}]
+    incr pad_count
+}
+foreach inst [$block getInsts] {
+    if {[string match clk_ring_pad_* [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+puts [format "clock tree: %d pad buffers; mean arrival clk_core %.3f/%.3f ns, clk_ring %.3f/%.3f ns (slow/fast)" $pad_count \
+    [dict get $latency clk_core slow] [dict get $latency clk_core fast] [dict get $latency clk_ring slow] [dict get $latency clk_ring fast]]
+
+# Both modes at both corners
+# The mode constraints are read again now that the tree exists, so that port
+# budgets count from the registers' mean arrival. Repair then sees the
+# shift mode's hold checks between the two clocks as well as func's paths.
+source flow/modes.tcl
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
