@@ -100,6 +100,63 @@ final: gds
 	cp $(FLOW_RESULTS)/6_final.sdc $(FINAL_DIR)/mte.sdc
 	STAGE=6_final FLOW_RESULTS=$(FLOW_RESULTS) STAGE_REPORTS=$(STAGE_REPORTS) $(call run_layout_script,flow/report_stage.tcl)
 	QT_QPA_PLATFORM=offscreen FINAL_DIR=$(FINAL_DIR) openroad -exit -no_init flow/picture.tcl
+	$(MAKE) sram-reads
+
+# Read registers against their SRAM's DOUT pins and clock leaf
+SRAM_READS_DATABASE ?= $(FINAL_DIR)/mte.odb
+
+.PHONY: sram-reads
+
+sram-reads:
+	mkdir -p $(STAGE_REPORTS)
+	DATABASE=$(SRAM_READS_DATABASE) REPORT=$(STAGE_REPORTS)/sram_reads.txt \
+		$(call run_layout_script,flow/report_sram_reads.tcl)
+
+# ---------------------------------------------------------------------------
+# Hand-off views for the chip top, taken from the final views that make final
+# writes
+
+VIEWS_DIR = build/views
+VIEW_LOGS = $(VIEWS_DIR)/logs
+VIEW_CORNERS = slow typ fast
+VIEWS = $(VIEWS_DIR)/mte.gds $(VIEWS_DIR)/mte.v $(VIEWS_DIR)/mte.lef \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mte_$(corner).lib $(VIEWS_DIR)/mte_$(corner).spef) \
+	$(VIEWS_DIR)/mte_func.sdc $(VIEWS_DIR)/mte_shift.sdc
+
+.PHONY: views
+
+views: $(VIEWS)
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --sdc constraints/func.sdc > $(VIEWS_DIR)/check.txt; \
+		status=$$?; cat $(VIEWS_DIR)/check.txt; exit $$status
+
+$(VIEWS_DIR)/mte.gds: $(FINAL_DIR)/mte.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/mte.v: $(FINAL_DIR)/mte.v
+	mkdir -p $(@D)
+	cp $< $@
+
+# Abstract, parasitics of the three corners and both modes' constraints
+$(VIEWS_DIR)/mte.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mte_$(corner).spef) \
+$(VIEWS_DIR)/mte_func.sdc $(VIEWS_DIR)/mte_shift.sdc &: $(FINAL_DIR)/mte.odb $(CONSTRAINTS) $(GRADE) \
+		flow/views.tcl flow/modes.tcl flow/via_resistance.tcl
+	mkdir -p $(VIEW_LOGS)
+	VIEWS_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) \
+		$(call run_layout_script,flow/views.tcl) > $(VIEW_LOGS)/views.log 2>&1 \
+		|| { tail -20 $(VIEW_LOGS)/views.log; exit 1; }
+
+# Functional constraints for the timing models, without driving cells
+$(VIEWS_DIR)/model_func.sdc: constraints/func.sdc constraints/common.sdc scripts/model_sdc.py
+	python3 scripts/model_sdc.py constraints/func.sdc --out $@
+
+# One timing model a session, with only that corner's libraries read
+$(VIEWS_DIR)/mte_%.lib: $(VIEWS_DIR)/mte_%.spef $(VIEWS_DIR)/model_func.sdc $(FINAL_DIR)/mte.odb $(GRADE) \
+		flow/timing_model.tcl
+	mkdir -p $(VIEW_LOGS)
+	CORNER=$* VIEWS_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) MODEL_SDC=$(VIEWS_DIR)/model_func.sdc \
+		$(call run_layout_script,flow/timing_model.tcl) > $(VIEW_LOGS)/model_$*.log 2>&1 \
+		|| { tail -20 $(VIEW_LOGS)/model_$*.log; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Checks of the placed design, unit tests and continuous integration
@@ -126,6 +183,7 @@ check-layout-cases:
 	$(call reject_layout,narrow_outline,--only outline --config $(LAYOUT_CASES)/narrow_outline/config.mk,utilization)
 	$(call reject_layout,lockup_after_first_stage,--only scan,chain 0 order: first stage)
 	$(call reject_layout,unbalanced_chains,--only scan,chain balance)
+	$(call reject_layout,far_read_flop,--only reads,read flops of)
 
 # The last netlist of the placement flow against the RTL
 equivalence:
@@ -280,3 +338,19 @@ own-check-cases: $(GRADE_DIR)/current_limits.csv $(GRADE_DIR)/clock_ndr.tcl
 		--current func:VDD tests/cases/current_density/other_header.csv,unexpected header)
 	$(call reject,clock_trunks,python3 scripts/clock_trunks.py --def tests/cases/clock_trunks/mte.def \
 		--rule $(GRADE_DIR)/clock_ndr.tcl,2 trunk nets break)
+
+# ---------------------------------------------------------------------------
+# Sign-off from a clean build
+
+# The layout flow does not see changes to its own scripts, so every earlier
+# result is removed first. The own checks run even when sign-off fails, and
+# either failing fails the target.
+.PHONY: signoff
+
+signoff:
+	rm -rf $(SYNTH_DIR) $(GRADE_DIR) $(FLOW_DIR) $(PLACE_DIR) $(FINAL_DIR) $(STAGE_REPORTS) $(OWN_CHECK_DIR) build/signoff/mte
+	$(MAKE) final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status

@@ -8,26 +8,43 @@ in :doc:`interface`.
 Views
 -----
 
+``make views`` writes every view for the top into ``build/views``, from the final layout that
+``make final`` leaves in ``build/final``.
+
 ==========================  =================================================================
-view                        made by
+view                        file in ``build/views``
 ==========================  =================================================================
-GDS                         ``make gds``, the routed layout merged with the kit's cells and
+GDS                         ``mte.gds``, the routed layout merged with the kit's cells and
                             SRAMs
-LEF                         ``make views``, the abstract with pins and obstructions
-Liberty, slow, typ, fast    ``make views``, one timing model for each corner, each written in
-                            a session of its own
-netlist                     ``make views``, the final Verilog netlist
-SPEF                        ``make views``, one for each corner
-SDC                         ``constraints/func.sdc`` and ``constraints/shift.sdc``
+LEF                         ``mte.lef``, the abstract with pins, obstructions and the VDD and
+                            VSS pins on TopMetal2
+Liberty, slow, typ, fast    ``mte_slow.lib``, ``mte_typ.lib``, ``mte_fast.lib``, one timing
+                            model of functional mode for each corner, each written in a
+                            session of its own
+netlist                     ``mte.v``, the final Verilog netlist
+SPEF                        ``mte_slow.spef``, ``mte_typ.spef``, ``mte_fast.spef``
+SDC                         ``mte_func.sdc`` and ``mte_shift.sdc``, each mode's constraints
+                            written out whole on the final layout
 ==========================  =================================================================
 
-The timing models are written from an SDC without ``set_driving_cell``, so that the top's own
-drivers are not counted twice.
+The timing models are written from the functional constraints without ``set_driving_cell``, so
+that the top's own drivers are not counted twice. They leave out exceptions given with
+``-through`` or ``-to``, which inside the block bound only the clock crossings and the scan
+lockup latches. The kit's extraction rules hold one nominal model, so ``mte_typ.spef`` is that
+extraction, and the slow and fast files scale its capacitance by 1.12 and 0.88 in their
+``*C_UNIT`` line, as sign-off does for maximum and minimum RC.
+
+The target ends with ``scripts/check_views.py``, which fails when the LEF's pins differ from the
+netlist's ports in name, direction or side, when a model does not load in OpenSTA with both clock
+pins and an arc at every timed port, or when any clock-to-output delay fails to shrink from slow
+to typ to fast.
 
 Clocks and resets
 -----------------
 
-``clk_core`` enters on the west edge and ``clk_ring`` on the east edge. The two are asynchronous
+``clk_core`` enters on the west edge and ``clk_ring`` on the east edge. The ``clk_core`` pin is a
+Metal5 shape 0.4 um wide, the width of the block's clock trunk, and the top's clock wire should
+meet it on Metal5 at that width. The two clocks are asynchronous
 in functional mode, and the block synchronizes every crossing itself. Both resets are
 asynchronous at the pins and released through synchronizers inside the block, so the top needs no
 reset synchronizer of its own. The block's clock insertion delays at each corner are in the

@@ -419,7 +419,7 @@ band       macros                                       logic
 north      cell state on the north edge, pins south     measurement
 sample     sample ring on the west edge, NRS store      front end, NRS
            further east, pins towards the logic
-transform  the four banks against the east edge         loader, multipliers, transform control
+transform  the four banks 20 um in from the east edge   loader, multipliers, transform control
                                                         west of the banks
 south      channel estimates                            Doppler, loops, scheduler, report queue,
                                                         ring node
@@ -430,10 +430,28 @@ edges facing across a channel of about 150 um. A channel holds only the read and
 the hold cells on the SRAM inputs and the add and subtract stages, about 30,000 to 40,000 um2 of
 cells (DR-4). The multipliers sit west of the banks, with a register stage each way for the wire.
 
-Every macro has a 20 um halo and may stand flush with the core edge. The narrowest core in which
-every band keeps its 60 um corridor is set by the sample band, whose two 416.6 um macros, two
-halos between them and the corridor need 416.6 + 20 + 60 + 20 + 416.6 = 933.2 um. The floorplan
-script checks this on the real outline and fails on a narrower one.
+Each SRAM's read registers stand in the three rows just outside its halo, in front of the DOUT
+pins. Every short run of DOUT pins gets a placement region there that holds the flops those pins
+feed, and each flop is set down in front of its own pin before legalization. No read flop may
+stand more than 60 um from its DOUT pin (from the pin to the flop's centre, along x and y), and no
+buffer may sit on a DOUT net. With the 20 um halo and three rows of 3.78 um, a flop right in
+front of its pin is 22 to 30 um away, and the rest allows for neighbours that share its row. The
+tie cells that hold the SRAMs' unused inputs are set down in the two rows behind the read rows.
+
+The flow's macro placer blocks the gaps between macros that it takes for narrow, the bank
+channels and the rows in front of the NRS store and the cell state among them. The floorplan
+removes those blockages, and the halos stay free because the rows under them are cut. The first
+80 um of each bank channel, and the corner south-west of bank 3, are held to 30% cell density
+instead, because every wire out of a channel and every wire between the east of the south band
+and the transform band passes there. The report queue's registers are held in the south band
+next to the DSP pins, in stripes of two rows with a free row between for their clock buffers.
+
+Every macro has a 20 um halo and may stand flush with the core edge. The banks stand 20 um in
+from the east edge instead, so that wires running north and south on the east side of the die
+pass beside them. The narrowest core in which every band keeps its 60 um corridor is set by the
+sample band, whose two 416.6 um macros, two halos between them and the corridor need
+416.6 + 20 + 60 + 20 + 416.6 = 933.2 um. The floorplan script checks this on the real outline and
+fails on a narrower one.
 
 The RF pins sit on the west edge beside the sample ring, the DSP and ring pins on the east edge
 of the south band, shm_in on the north edge, shm_out and the scan pins on the south edge.
@@ -441,11 +459,12 @@ of the south band, shm_in on the north edge, shm_out and the scan pins on the so
 Clock tree and power grid
 -------------------------
 
-The clk_core root buffer sits near the centre of the register mass. Its trunk, from the root to
-the last buffer level, runs on Metal4 and Metal5 at double width under a non-default rule derived
-from the technology LEF, and the leaf nets use the lower layers. clk_ring gets a local tree near
-the ring node, padded at its root to the insertion delay of clk_core at the slow and fast corners
-(DR-6).
+The clk_core root buffer sits near the centre of the register mass. Its trunk, from the pin
+through the last buffer level, runs on Metal4 and Metal5 at double width under a non-default rule
+derived from the technology LEF, and the leaf nets use the lower layers. The clk_core pin is
+therefore a Metal5 shape at the trunk width, because on a Metal3 pin the router narrowed the first
+10 um of the trunk to reach it. clk_ring gets a local tree near the ring node, padded at its root
+to the insertion delay of clk_core at the slow and fast corners (DR-6).
 
 The power grid uses Metal1 rails, TopMetal1 stripes running north-south and TopMetal2 stripes
 running east-west, with the block's supply pins on TopMetal2. Over every SRAM, Metal5 straps

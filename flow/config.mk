@@ -35,6 +35,7 @@ export CORE_AREA = 10.08 11.34 1396.32 1954.26
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export MACRO_PLACE_HALO = 20 20
+export POST_MACRO_PLACE_TCL = flow/open_channels.tcl
 export TAPCELL_TCL = flow/rows.tcl
 export PDN_TCL = flow/pdn.tcl
 export POST_PDN_TCL = flow/check_supply.tcl
@@ -42,9 +43,15 @@ export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 
 # Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export PLACE_DENSITY = 0.62
+# Cells in crowded spots swell until the routes there fill 90% of the tracks
+# instead of all of them, since global routing left single tracks over at
+# the bank corners.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+export PRE_DETAIL_PLACE_TCL = flow/sram_read_places.tcl
 
 # ---------------------------------------------------------------------------
 # Clock tree, repair, routing and finishing

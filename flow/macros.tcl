@@ -30,10 +30,13 @@ set nrs_store [plan::macros $plan::sram_1p_256x32 * 1]
 lassign [plan::size $nrs_store] width height
 place_sram $nrs_store [expr {$right - $width}] [expr {$sample_top - $height}] R0
 
-# Transform band: two facing pairs against the east edge
+# Transform band: two facing pairs near the east edge
+# The banks stand back from the edge, so that wires running north and south
+# on the east side, such as those of the report port, pass beside them. Flush
+# with the edge they had only the die margin and overflowed it.
 set banks [plan::macros $plan::sram_2p_256x32 * 4]
 lassign [plan::size [lindex $banks 0]] width height
-set x [expr {$right - $width}]
+set x [expr {$right - $width - $plan::bank_setback}]
 set y [lindex [dict get $bands transform] 1]
 foreach {upper lower} $banks {
     set y [expr {$y - $height}]

@@ -10,6 +10,14 @@ namespace eval plan {
     variable channel 150.0
     variable corridor 60.0
 
+    # routing channel between the banks and the east core edge
+    variable bank_setback 20.0
+
+    # SRAM read registers: rows in front of the DOUT pins, and the
+    # farthest a read flop may stand from its own pin
+    variable read_rows 3
+    variable read_reach 60.0
+
     variable sram_1p_512x32 RM_IHPSG13_1P_512x32_c2_bm_bist
     variable sram_1p_256x32 RM_IHPSG13_1P_256x32_c2_bm_bist
     variable sram_1p_64x64 RM_IHPSG13_1P_64x64_c2_bm_bist

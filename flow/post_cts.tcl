@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 source flow/via_resistance.tcl
+source flow/sram_reads.tcl
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -47,30 +48,6 @@ proc clock_nets {} {
         }
     }
     return $nets
-}
-
-# The flop that a DOUT pin feeds, through the buffers and inverter pairs
-# that placement put on its wire
-proc read_flop {net} {
-    for {set depth 0} {$depth < 10} {incr depth} {
-        set next ""
-        foreach load [$net getITerms] {
-            if {[$load isOutputSignal]} continue
-            set inst [$load getInst]
-            if {[[$load getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
-                return $inst
-            }
-            foreach output {X Y} {
-                set iterm [$inst findITerm $output]
-                if {[[$load getMTerm] getName] eq "A" && $iterm ne "NULL"} {
-                    set next [$iterm getNet]
-                }
-            }
-        }
-        if {$next eq ""} break
-        set net $next
-    }
-    return ""
 }
 
 proc location_um {inst} {
@@ -123,26 +100,33 @@ puts [format "clock tree: clk_core root %s at %.0f %.0f um, register mass centre
 # SRAM clock pins on their read flops' leaf
 # The clock pins of each SRAM move to the leaf of its read flops that lies
 # nearest to them. Where that leaf is full, a flop of another register
-# trades places with the SRAM pin, so that no leaf exceeds the fanout limit
-# of 8. A leaf further than leaf_reach from the SRAM would stretch its wire
-# past the clock slew limit, so the pins then stay where the tree put them.
+# trades places with the SRAM pin, or else the read flop farthest from the
+# leaf buffer, so that no leaf exceeds the fanout limit of 8. A leaf further
+# than leaf_reach from the SRAM would stretch its wire past the clock slew
+# limit, so the pins then stay where the tree put them.
 set fanout_limit 8
-set leaf_reach 100.0
-foreach sram [$block getInsts] {
-    if {![[$sram getMaster] isBlock]} continue
-    set clock_pins {}
-    set read_flops {}
-    foreach iterm [$sram getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
-            lappend clock_pins $iterm
-        } elseif {[string match *_DOUT* [[$iterm getMTerm] getName]]} {
-            set flop [read_flop $net]
-            if {$flop ne ""} {
-                lappend read_flops $flop
-            }
+set leaf_reach 150.0
+
+proc farthest_sink {net} {
+    lassign [[driver_of $net] getAvgXY] found driver_x driver_y
+    set farthest ""
+    set longest -1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $longest} {
+            set farthest $iterm
+            set longest $distance
         }
+    }
+    return $farthest
+}
+foreach sram [srams] {
+    set clock_pins [sram_clock_pins $sram]
+    set read_flops {}
+    foreach {pin flop} [sram_reads $sram] {
+        lappend read_flops $flop
     }
     if {![llength $clock_pins] || ![llength $read_flops]} continue
 
@@ -172,14 +156,21 @@ foreach sram [$block getInsts] {
                 }
             }
             if {$other eq ""} {
-                utl::warn FLW 20 "[$sram getName]: its read leaf holds read flops only"
-                continue
+                set other [farthest_sink $leaf]
             }
             $other disconnect
             $other connect $old
         }
         $pin disconnect
         $pin connect $leaf
+
+        # A leaf that clocked only the SRAM is left without sinks, so it goes
+        if {![llength [loads_of $old]]} {
+            set buffer [[driver_of $old] getInst]
+            puts "clock tree: [$buffer getName] clocked only [$sram getName] and is removed"
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $old
+        }
     }
     set parents {}
     foreach flop $read_flops {

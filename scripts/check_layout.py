@@ -16,6 +16,7 @@ UTILIZATION_TOLERANCE = 0.01
 ASPECT_TOLERANCE = 0.01
 HALO = 20.0
 CORRIDOR = 60.0
+READ_REACH = 60.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 # scan targets
@@ -46,7 +47,7 @@ SCAN_FLOPS = set(outline.SCAN_TWIN.values())
 LOCKUP_LATCH = "sg13g2_dllrq_1"
 FIRST_STAGE = re.compile(r"_sync\.stage1\$")
 
-PARTS = ["settings", "outline", "macros", "corridor", "pins", "layers", "scan"]
+PARTS = ["settings", "outline", "macros", "corridor", "reads", "pins", "layers", "scan"]
 
 
 class Unreadable(Exception):
@@ -323,10 +324,11 @@ class Checker:
         high = self.settings.get("MAX_ROUTING_LAYER")
         self.result((low, high) == (SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1]), "routing layer settings",
                     f"{low} to {high}, target {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}")
-        plan = read_tcl_numbers(self.args.plan, ["halo", "corridor"])
-        self.result(plan.get("halo") == HALO and plan.get("corridor") == CORRIDOR, "floorplan script settings",
-                    f"halo {plan.get('halo')} and corridor {plan.get('corridor')} um in {self.args.plan}, "
-                    f"target {HALO:g} and {CORRIDOR:g}")
+        plan = read_tcl_numbers(self.args.plan, ["halo", "corridor", "read_reach"])
+        self.result(plan.get("halo") == HALO and plan.get("corridor") == CORRIDOR and
+                    plan.get("read_reach") == READ_REACH, "floorplan script settings",
+                    f"halo {plan.get('halo')}, corridor {plan.get('corridor')} and read reach "
+                    f"{plan.get('read_reach')} um in {self.args.plan}, target {HALO:g}, {CORRIDOR:g} and {READ_REACH:g}")
         chains = read_tcl_numbers(self.args.stitch, ["chain_count"]).get("chain_count")
         self.result(chains == CHAINS, "scan stitch setting", f"chain_count {chains} in {self.args.stitch}, target {CHAINS}")
 
@@ -526,6 +528,55 @@ class Checker:
         self.result(width >= needed, "core width for the corridor",
                     f"every band keeps the corridor down to a core width of {needed:.2f} um{where}; "
                     f"the core is {width:.2f} um wide")
+
+    # SRAM read registers
+
+    def check_reads(self):
+        self.build_connectivity()
+        for name in self.sram_names:
+            component = self.components[name]
+            master = self.macros[component["master"]]
+            x, y, orient = component["place"]
+            width, height = master["size"]
+            distances = []
+            buffered = []
+            unread = []
+            for pin, entry in sorted(master["pins"].items()):
+                if "_DOUT" not in pin or not entry["boxes"]:
+                    continue
+                net = self.net_of.get((name, pin))
+                loads = [load for load in self.loads.get(net, [])
+                         if not self.components[load[0]]["master"].startswith("sg13g2_antenna")]
+                if not loads:
+                    continue
+                if any(self.repeater_output(instance) for instance, _ in loads):
+                    buffered.append(pin)
+                flops = [instance for instance, load_pin, inverted in self.reached(net)
+                         if load_pin == "D" and re.match(r"sg13g2_s?df", self.components[instance]["master"])]
+                if len(flops) != 1:
+                    unread.append(pin)
+                    continue
+                left, bottom, right, top = entry["boxes"][0]
+                px, py = orient_point((left + right) / 2, (bottom + top) / 2, width, height, orient)
+                flop = box_of(self.components[flops[0]], self.macros[self.components[flops[0]]["master"]])
+                distance = abs((flop[0] + flop[2]) / 2 - x - px) + abs((flop[1] + flop[3]) / 2 - y - py)
+                distances.append((distance, flops[0], pin))
+            if not distances:
+                self.result(False, f"read flops of {plain(name)}", "no DOUT pin drives a flop")
+                continue
+            worst, flop, pin = max(distances)
+            problems = []
+            if worst > READ_REACH:
+                far = sum(1 for distance, _, _ in distances if distance > READ_REACH)
+                problems.append(f"{far} stand over {READ_REACH:g} um from their DOUT pin, "
+                                f"the worst {plain(flop)} {worst:.1f} um from {pin}")
+            if buffered:
+                problems.append(f"{len(buffered)} DOUT nets buffered, such as {buffered[0]}")
+            if unread:
+                problems.append(f"{len(unread)} DOUT nets reach no single flop, such as {unread[0]}")
+            self.result(not problems, f"read flops of {plain(name)}",
+                        "; ".join(problems) if problems else
+                        f"{len(distances)} flops, the worst {worst:.1f} um from its DOUT pin, target {READ_REACH:g} um")
 
     # Pins
 

@@ -149,10 +149,43 @@ def chains(folder, lengths, wrong_stitch):
     layout.write(folder / "mte.def")
 
 
+# Read flops of one SRAM: one beside its DOUT pin, one far away and one behind a buffer
+
+def far_read_flop(folder):
+    macros = {}
+    for lef in check_layout.kit_lefs():
+        check_layout.read_lef(lef, macros)
+    master = macros[check_layout.SRAM_1P_512]
+    layout = Layout((600.0, 600.0))
+    macro = "u_smp.u_ram.u_macro"
+    left, bottom = 10.08, 300.51
+    layout.component(macro, check_layout.SRAM_1P_512, left, bottom, "N", "FIXED")
+    below = bottom - 20.0 - SITE[1]
+
+    def pin_x(index):
+        box = master["pins"][f"A_DOUT[{index}]"]["boxes"][0]
+        return left + (box[0] + box[2]) / 2
+
+    places = {0: (pin_x(0), below), 1: (pin_x(1) + 300.0, below - 150.0), 2: (pin_x(2), below)}
+    for index, (x, y) in places.items():
+        flop = f"u_smp.u_ram.rdata[{index}]$_DFF_P_"
+        layout.component(flop, FLOP, snap(x, 0.0, SITE[0]), snap(y, 0.0, SITE[1]))
+        net = f"u_smp.u_ram.dout[{index}]"
+        layout.connect(net, macro, f"A_DOUT[{index}]")
+        if index == 2:
+            layout.component("load_slew1", "sg13g2_buf_2", snap(x, 0.0, SITE[0]), snap(y - SITE[1], 0.0, SITE[1]))
+            layout.connect(net, "load_slew1", "A")
+            net = "net_load_slew1"
+            layout.connect(net, "load_slew1", "X")
+        layout.connect(net, flop, "D")
+    layout.write(folder / "mte.def")
+
+
 def main():
     narrow_outline(HERE / "narrow_outline")
     chains(HERE / "lockup_after_first_stage", [20, 20, 20, 20], wrong_stitch=True)
     chains(HERE / "unbalanced_chains", [20, 20, 20, 22], wrong_stitch=False)
+    far_read_flop(HERE / "far_read_flop")
 
 
 if __name__ == "__main__":

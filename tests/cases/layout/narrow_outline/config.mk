@@ -35,6 +35,7 @@ export CORE_AREA = 10.08 11.34 1257.60 1757.70
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export MACRO_PLACE_HALO = 20 20
+export POST_MACRO_PLACE_TCL = flow/open_channels.tcl
 export TAPCELL_TCL = flow/rows.tcl
 export PDN_TCL = flow/pdn.tcl
 export POST_PDN_TCL = flow/check_supply.tcl
@@ -42,6 +43,7 @@ export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 
 # Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/sram_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export PLACE_DENSITY = 0.62
@@ -74,6 +76,17 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL = tools/post_route.tcl
+
+# Repair on extracted wires after detailed routing
+# The flow drops the repair margins before this stage, so they are given
+# again under names of their own. Sign-off times the fast corner with
+# minimum RC, which took 0.08 ns of hold from the SRAM data inputs against
+# the flow's nominal extraction, so hold keeps 0.15 ns here. The slew and
+# capacitance margins cover the maximum RC at the slow corner.
+export ROUTED_SETUP_MARGIN = 0.05
+export ROUTED_HOLD_MARGIN = 0.15
+export ROUTED_LIMIT_MARGIN = 20
 
 # Finishing
 # Decap cells break the kit's Metal1 spacing rule M1.b, so fill is plain.
