@@ -456,6 +456,16 @@ fails on a narrower one.
 The RF pins sit on the west edge beside the sample ring, the DSP and ring pins on the east edge
 of the south band, shm_in on the north edge, shm_out and the scan pins on the south edge.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 71d028c. Its synthesis gives 44,382 cells and 1,307,742 um2 with the
+macros, and the outline above, a core of 1386.24 x 1942.92 um in a die of 1406.40 x 1965.60 um,
+holds the synthesized cells, the scan swap and the macros at 52.0% utilization with north-south
+1.402 times east-west. The routed layout holds 55% once the clock tree and repair buffers are in.
+After the freeze an RTL change needs a reason from a report, a review or a failing test, written
+in its commit and in ``runs/``.
+
 Clock tree and power grid
 -------------------------
 

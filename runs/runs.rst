@@ -15,9 +15,22 @@ route-2         0f6d2df   GDS         +0.375     0    +0.011    593       0    5
 route-3         0f6d2df   GDS         +0.900     0    +0.018    18        0    825,960
 route-4         0f6d2df   GDS         +0.613     0    +0.110    18        0    n/a                  route-4.rst
 route-6         0f6d2df   GDS         +0.936     0    +0.105    53        0    828,328 (54.7%)      route-6.rst
+route-7         6a33f03   global rt.  +0.544     0    +0.069    32        n/a  n/a                  closure-1.rst
+route-8         6a33f03   global rt.  +0.352     0    +0.066    54        n/a  n/a                  closure-1.rst
+route-9         6a33f03   global rt.  +0.452     0    +0.075    11        n/a  n/a                  closure-1.rst
+route-10        6a33f03   global rt.  +0.340     0    +0.079    6         n/a  n/a                  closure-1.rst
+route-11        6a33f03   global rt.  +0.365     0    +0.052    44        n/a  n/a                  closure-1.rst
+route-12        6a33f03   global rt.  +0.427     0    +0.039    1         n/a  n/a                  closure-1.rst
+route-13        6a33f03   GDS         +0.752     0    +0.091    0         0    55% placed           closure-1.rst
+route-14        6a33f03   GDS         +0.726     0    +0.044    0         0    1,478,888 (55%)      closure-1.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
-Place-1's hold is with ideal clocks, before the tree. Route-1b, route-2 and route-4 figures are the
+Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
+and give the flow's estimate there; route-13 and route-14 give sign-off's timing. Route-7 to
+route-14 were made from the RTL of commit 71d028c with the settings that commit 6a33f03 holds
+for route-14; the earlier runs of that series had intermediate settings, described in their
+record. Route-14's overflow was 1 track in the first pass and 0 after the repair's reroute, from
+which detailed routing started. Route-14 is the layout that the sign-off run signoff-1 judged. Route-1b, route-2 and route-4 figures are the
 flow's own report; route-3 and route-6 are sign-off's timing on the routed layout. The route runs were made
 with the settings of commit 0f6d2df on the placement of place-1. Utilization counts cells and
 macros over the core.
