@@ -4,6 +4,7 @@
 # past the slew and capacitance limits once extracted, and hold margins
 # shrink from the global-route estimate. The repair reroutes what it changes.
 source flow/modes.tcl
+source flow/repair_margins.tcl
 source flow/via_resistance.tcl
 repair_routed_timing \
     -setup_margin $::env(ROUTED_SETUP_MARGIN) \
