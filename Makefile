@@ -112,22 +112,108 @@ sram-reads:
 	DATABASE=$(SRAM_READS_DATABASE) REPORT=$(STAGE_REPORTS)/sram_reads.txt \
 		$(call run_layout_script,flow/report_sram_reads.tcl)
 
+# Closure reports of a routed layout: clock tree, cell growth and worst paths
+# Each reads the layout, the flow's stage databases, the synthesized netlist
+# and sign-off's parasitics and timing reports, and writes plain text under
+# CLOSURE_REPORTS. A layout session runs per corner and mode.
+CLOSURE_FINAL ?= $(FINAL_DIR)
+CLOSURE_RESULTS ?= $(FLOW_RESULTS)
+CLOSURE_SYNTH ?= $(SYNTH_DIR)
+CLOSURE_SIGNOFF ?= build/signoff/mte
+CLOSURE_REPORTS ?= $(STAGE_REPORTS)
+CLOSURE_WORK = $(CLOSURE_REPORTS)/closure
+CLOSURE_STAGES = 2_floorplan 3_place 4_cts 5_1_grt 5_2_route 6_final
+CLOSURE_PATHS = $(CLOSURE_SIGNOFF)/timing
+HOLD_MARGINS = $(shell sed -n 's/^export \(HOLD_SLACK_MARGIN\|ROUTED_HOLD_MARGIN\) = //p' flow/config.mk)
+
+# Sign-off times the slow corner with maximum RC and the fast one with minimum RC.
+SLOW_SPEF = $(CLOSURE_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+FAST_SPEF = $(CLOSURE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+# A layout session: $(1) script, $(2) log, $(3) variables
+define closure_session
+	$(3) $(call run_layout_script,$(1)) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+.PHONY: clock-report cell-growth paths
+
+clock-report: $(GRADE)
+	mkdir -p $(CLOSURE_WORK)
+	$(call closure_session,flow/report_clock_tree.tcl,$(CLOSURE_WORK)/clock_slow.log,DATABASE=$(CLOSURE_FINAL)/mte.odb \
+		SPEF=$(SLOW_SPEF) CORNER=slow MODE=func CLOCK_TABLE=$(CLOSURE_WORK)/clock_slow.tsv)
+	$(call closure_session,flow/report_clock_tree.tcl,$(CLOSURE_WORK)/clock_fast.log,DATABASE=$(CLOSURE_FINAL)/mte.odb \
+		SPEF=$(FAST_SPEF) CORNER=fast MODE=func CLOCK_TABLE=$(CLOSURE_WORK)/clock_fast.tsv)
+	python3 scripts/clock_report.py --corner slow=$(CLOSURE_WORK)/clock_slow.tsv \
+		--corner fast=$(CLOSURE_WORK)/clock_fast.tsv --out $(CLOSURE_REPORTS)/clock_tree.txt
+
+cell-growth: $(GRADE)
+	mkdir -p $(CLOSURE_WORK)
+	for stage in $(CLOSURE_STAGES); do \
+		$(call closure_session,flow/list_cells.tcl,$(CLOSURE_WORK)/cells_$$stage.log,\
+			DATABASE=$(CLOSURE_RESULTS)/$$stage.odb CELL_LIST=$(CLOSURE_WORK)/cells_$$stage.tsv); \
+	done
+	for mode in func shift; do \
+		$(call closure_session,flow/report_hold_cells.tcl,$(CLOSURE_WORK)/hold_$$mode.log,DATABASE=$(CLOSURE_FINAL)/mte.odb \
+			SPEF=$(FAST_SPEF) CORNER=fast MODE=$$mode HOLD_TABLE=$(CLOSURE_WORK)/hold_$$mode.tsv); \
+	done
+	python3 scripts/cell_growth.py --synth $(CLOSURE_SYNTH)/mte.v \
+		$(foreach stage,$(CLOSURE_STAGES),--stage $(stage)=$(CLOSURE_WORK)/cells_$(stage).tsv) \
+		--hold func=$(CLOSURE_WORK)/hold_func.tsv --hold shift=$(CLOSURE_WORK)/hold_shift.tsv \
+		$(foreach margin,$(HOLD_MARGINS),--margin $(margin)) --out $(CLOSURE_REPORTS)/cell_growth.txt
+
+# Setup and hold come from sign-off's own reports. Those keep five paths a
+# group, which leaves out most crossings, so these are timed here.
+paths: $(GRADE)
+	mkdir -p $(CLOSURE_WORK)
+	$(call closure_session,flow/report_crossings.tcl,$(CLOSURE_WORK)/crossings.log,DATABASE=$(CLOSURE_FINAL)/mte.odb \
+		SPEF=$(SLOW_SPEF) CORNER=slow MODE=func PATH_COUNT=5 CROSSING_DIR=$(CLOSURE_WORK))
+	python3 scripts/worst_paths.py \
+		--section "Setup, func, slow" 5 $(CLOSURE_PATHS)/func/slow_1p08V_125C/setup.rpt \
+		--section "Hold, func, fast" 5 $(CLOSURE_PATHS)/func/fast_1p32V_m40C/hold.rpt \
+		--section "Hold, shift, fast" 5 $(CLOSURE_PATHS)/shift/fast_1p32V_m40C/hold.rpt \
+		--section "Crossings from clk_ring to clk_core, max delay, func, slow" 3 $(CLOSURE_WORK)/clk_ring_to_clk_core.rpt \
+		--section "Crossings from clk_core to clk_ring, max delay, func, slow" 3 $(CLOSURE_WORK)/clk_core_to_clk_ring.rpt \
+		--out $(CLOSURE_REPORTS)/worst_paths.txt
+
 # ---------------------------------------------------------------------------
 # Hand-off views for the chip top, taken from the final views that make final
 # writes
 
 VIEWS_DIR = build/views
 VIEW_LOGS = $(VIEWS_DIR)/logs
+VIEW_WORK = $(VIEWS_DIR)/work
 VIEW_CORNERS = slow typ fast
-VIEWS = $(VIEWS_DIR)/mte.gds $(VIEWS_DIR)/mte.v $(VIEWS_DIR)/mte.lef \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mte_$(corner).lib $(VIEWS_DIR)/mte_$(corner).spef) \
-	$(VIEWS_DIR)/mte_func.sdc $(VIEWS_DIR)/mte_shift.sdc
+SHIFT_CORNERS = slow fast
+COMMITTED_VIEWS = views
 
-.PHONY: views
+# The top reads the text views from views/, where they are committed. GDS,
+# netlist and SPEF stay in the build, listed with their sizes and hashes in
+# the manifest. The scan definition is made with the scan checks.
+SCAN_VIEW = $(VIEWS_DIR)/mte.scandef
+TEXT_VIEWS = $(VIEWS_DIR)/mte.lef \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mte_$(corner).lib) \
+	$(foreach corner,$(SHIFT_CORNERS),$(VIEWS_DIR)/mte_shift_$(corner).lib) \
+	$(VIEWS_DIR)/mte_func.sdc $(VIEWS_DIR)/mte_shift.sdc $(SCAN_VIEW)
+BUILT_VIEWS = $(VIEWS_DIR)/mte.gds $(VIEWS_DIR)/mte.v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mte_$(corner).spef)
+VIEWS = $(TEXT_VIEWS) $(BUILT_VIEWS)
 
-views: $(VIEWS)
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --sdc constraints/func.sdc > $(VIEWS_DIR)/check.txt; \
+.PHONY: views views-commit model-check views-cases
+
+views: $(VIEWS_DIR)/manifest.txt model-check
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --sdc constraints/func.sdc --shift-sdc constraints/shift.sdc \
+		> $(VIEWS_DIR)/check.txt; \
 		status=$$?; cat $(VIEWS_DIR)/check.txt; exit $$status
+
+views-commit: views
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(TEXT_VIEWS) $(COMMITTED_VIEWS)/
+
+$(VIEWS_DIR)/manifest.txt: $(VIEWS)
+	{ echo "# Written by make views: bytes, sha256 and name of each view"; \
+		cd $(VIEWS_DIR) && for view in $(sort $(notdir $(VIEWS))); do \
+			echo "$$(stat -c %s $$view) $$(sha256sum $$view | cut -d ' ' -f 1) $$view"; \
+		done; } > $@
 
 $(VIEWS_DIR)/mte.gds: $(FINAL_DIR)/mte.gds
 	mkdir -p $(@D)
@@ -137,26 +223,127 @@ $(VIEWS_DIR)/mte.v: $(FINAL_DIR)/mte.v
 	mkdir -p $(@D)
 	cp $< $@
 
-# Abstract, parasitics of the three corners and both modes' constraints
-$(VIEWS_DIR)/mte.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mte_$(corner).spef) \
-$(VIEWS_DIR)/mte_func.sdc $(VIEWS_DIR)/mte_shift.sdc &: $(FINAL_DIR)/mte.odb $(CONSTRAINTS) $(GRADE) \
+# Abstract and both modes' constraints
+$(VIEWS_DIR)/mte.lef $(VIEWS_DIR)/mte_func.sdc $(VIEWS_DIR)/mte_shift.sdc &: $(FINAL_DIR)/mte.odb \
+		$(VIEWS_DIR)/mte_slow.spef $(VIEWS_DIR)/mte_fast.spef $(CONSTRAINTS) $(GRADE) \
 		flow/views.tcl flow/modes.tcl flow/via_resistance.tcl
 	mkdir -p $(VIEW_LOGS)
 	VIEWS_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) \
 		$(call run_layout_script,flow/views.tcl) > $(VIEW_LOGS)/views.log 2>&1 \
 		|| { tail -20 $(VIEW_LOGS)/views.log; exit 1; }
 
-# Functional constraints for the timing models, without driving cells
-$(VIEWS_DIR)/model_func.sdc: constraints/func.sdc constraints/common.sdc scripts/model_sdc.py
-	python3 scripts/model_sdc.py constraints/func.sdc --out $@
+# Parasitics of the three corners
+# They are extracted by OpenROAD from the final DEF, the same extraction
+# that sign-off times the block with. The router's own extraction gave
+# 3.5% more capacitance, so the timing models written from it timed the
+# ports up to 0.1 ns away from sign-off.
+OPENROAD ?= openroad
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/mte_$(corner).spef) &: $(FINAL_DIR)/mte.def \
+		flow/views_spef.tcl flow/via_resistance.tcl
+	mkdir -p $(VIEW_LOGS)
+	VIEWS_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) \
+		$(OPENROAD) -no_splash -no_init -threads $(NUM_CORES) -exit flow/views_spef.tcl \
+		> $(VIEW_LOGS)/views_spef.log 2>&1 || { tail -20 $(VIEW_LOGS)/views_spef.log; exit 1; }
+
+# Each mode's constraints without driving cells for the models, and only
+# what applies at the pins for the comparison
+$(VIEW_WORK)/model_%.sdc: constraints/%.sdc constraints/common.sdc scripts/model_sdc.py
+	mkdir -p $(VIEW_LOGS)
+	python3 scripts/model_sdc.py $< --out $@ > $(VIEW_LOGS)/model_$*_sdc.txt
+
+$(VIEW_WORK)/boundary_%.sdc: constraints/%.sdc constraints/common.sdc scripts/model_sdc.py
+	mkdir -p $(VIEW_LOGS)
+	python3 scripts/model_sdc.py $< --boundary --out $@ > $(VIEW_LOGS)/boundary_$*_sdc.txt
 
 # One timing model a session, with only that corner's libraries read
-$(VIEWS_DIR)/mte_%.lib: $(VIEWS_DIR)/mte_%.spef $(VIEWS_DIR)/model_func.sdc $(FINAL_DIR)/mte.odb $(GRADE) \
-		flow/timing_model.tcl
+define write_model
 	mkdir -p $(VIEW_LOGS)
-	CORNER=$* VIEWS_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) MODEL_SDC=$(VIEWS_DIR)/model_func.sdc \
-		$(call run_layout_script,flow/timing_model.tcl) > $(VIEW_LOGS)/model_$*.log 2>&1 \
-		|| { tail -20 $(VIEW_LOGS)/model_$*.log; exit 1; }
+	MODE=$(1) CORNER=$(2) LIBERTY=$@ SPEF=$(VIEWS_DIR)/mte_$(2).spef FINAL_DIR=$(FINAL_DIR) \
+		MODEL_SDC=$(VIEW_WORK)/model_$(1).sdc $(call run_layout_script,flow/timing_model.tcl) \
+		> $(VIEW_LOGS)/model_$(1)_$(2).log 2>&1 || { tail -20 $(VIEW_LOGS)/model_$(1)_$(2).log; exit 1; }
+endef
+
+$(VIEWS_DIR)/mte_%.lib: $(VIEWS_DIR)/mte_%.spef $(VIEW_WORK)/model_func.sdc $(FINAL_DIR)/mte.odb $(GRADE) \
+		flow/timing_model.tcl
+	$(call write_model,func,$*)
+
+$(VIEWS_DIR)/mte_shift_%.lib: $(VIEWS_DIR)/mte_%.spef $(VIEW_WORK)/model_shift.sdc $(FINAL_DIR)/mte.odb $(GRADE) \
+		flow/timing_model.tcl
+	$(call write_model,shift,$*)
+
+# Timing models against the block
+# Both sides read the same parasitics, the views' SPEF from which the
+# models were written, and the same boundary constraints, one session
+# each: the block flat, and each model in a wrapper.
+MODEL_CHECK_DIR = $(VIEW_WORK)/compare
+MODEL_RUNS = func_slow func_fast shift_slow shift_fast
+MODEL_CASES = tests/cases/timing_model
+
+# Port timing of the block or of a model in its wrapper: side, mode,
+# corner, table and the side's own inputs
+define time_ports
+	mkdir -p $(dir $(4))
+	SIDE=$(1) MODE=$(2) CORNER=$(3) OUT=$(4) BOUNDARY_SDC=$(VIEW_WORK)/boundary_$(2).sdc $(5) \
+		$(call run_layout_script,flow/model_compare.tcl) > $(basename $(4)).log 2>&1 \
+		|| { tail -20 $(basename $(4)).log; exit 1; }
+endef
+
+model_liberty = $(VIEWS_DIR)/mte_$(subst func_,,$(1)).lib
+model_runs = $(foreach run,$(1),--run $(subst _, ,$(run)) $(MODEL_CHECK_DIR)/block_$(run).tsv \
+	$(MODEL_CHECK_DIR)/model_$(run).tsv $(call model_liberty,$(run)))
+
+model-check: $(foreach run,$(MODEL_RUNS),$(MODEL_CHECK_DIR)/block_$(run).tsv $(MODEL_CHECK_DIR)/model_$(run).tsv)
+	python3 scripts/compare_model.py $(call model_runs,$(MODEL_RUNS)) > $(MODEL_CHECK_DIR)/report.txt; \
+		status=$$?; cat $(MODEL_CHECK_DIR)/report.txt; exit $$status
+
+$(MODEL_CHECK_DIR)/block_func_%.tsv: $(FINAL_DIR)/mte.odb $(VIEWS_DIR)/mte_%.spef $(VIEW_WORK)/boundary_func.sdc \
+		flow/model_compare.tcl
+	$(call time_ports,block,func,$*,$@,FINAL_DIR=$(FINAL_DIR) SPEF=$(VIEWS_DIR)/mte_$*.spef)
+
+$(MODEL_CHECK_DIR)/block_shift_%.tsv: $(FINAL_DIR)/mte.odb $(VIEWS_DIR)/mte_%.spef $(VIEW_WORK)/boundary_shift.sdc \
+		flow/model_compare.tcl
+	$(call time_ports,block,shift,$*,$@,FINAL_DIR=$(FINAL_DIR) SPEF=$(VIEWS_DIR)/mte_$*.spef)
+
+$(MODEL_CHECK_DIR)/model_func_%.tsv: $(VIEWS_DIR)/mte_%.lib $(VIEWS_DIR)/mte.v $(VIEW_WORK)/boundary_func.sdc \
+		flow/model_compare.tcl
+	$(call time_ports,model,func,$*,$@,LIBERTY=$< NETLIST=$(VIEWS_DIR)/mte.v)
+
+$(MODEL_CHECK_DIR)/model_shift_%.tsv: $(VIEWS_DIR)/mte_shift_%.lib $(VIEWS_DIR)/mte.v $(VIEW_WORK)/boundary_shift.sdc \
+		flow/model_compare.tcl
+	$(call time_ports,model,shift,$*,$@,LIBERTY=$< NETLIST=$(VIEWS_DIR)/mte.v)
+
+# Bad views that the checks must reject, each for the reason it holds: a
+# model with three arcs moved, the slow model offered as the fast one, and
+# abstracts with a pin on the wrong side, a supply pin off TopMetal2 and a
+# routing layer left open
+VIEW_CASES = tests/cases/views
+VIEW_CASE_DIR = $(VIEW_WORK)/cases
+
+define reject_view
+	mkdir -p $(VIEW_CASE_DIR)
+	! $(2) > $(VIEW_CASE_DIR)/$(1).txt
+	grep '$(3)' $(VIEW_CASE_DIR)/$(1).txt
+endef
+
+views-cases: model-check
+	python3 $(MODEL_CASES)/skew_model.py $(MODEL_CASES)/skew.txt $(VIEWS_DIR)/mte_fast.lib \
+		$(VIEW_CASE_DIR)/mte_fast_skewed.lib
+	$(call time_ports,model,func,fast,$(VIEW_CASE_DIR)/model_skewed.tsv,LIBERTY=$(VIEW_CASE_DIR)/mte_fast_skewed.lib \
+		NETLIST=$(VIEWS_DIR)/mte.v)
+	$(call reject_view,model_skewed,python3 scripts/compare_model.py --run func fast \
+		$(MODEL_CHECK_DIR)/block_func_fast.tsv $(VIEW_CASE_DIR)/model_skewed.tsv \
+		$(VIEW_CASE_DIR)/mte_fast_skewed.lib,dsp_report_ready setup on clk_core: .* optimistic)
+	$(call reject_view,model_slow_as_fast,python3 scripts/compare_model.py --run func fast \
+		$(MODEL_CHECK_DIR)/block_func_fast.tsv $(MODEL_CHECK_DIR)/model_func_slow.tsv \
+		$(VIEWS_DIR)/mte_slow.lib,dsp_report_valid clock to output min on clk_core: .* optimistic)
+	python3 scripts/check_views.py --only abstract --lef $(VIEW_CASES)/good.lef --netlist $(VIEW_CASES)/mte.v
+	$(call reject_view,lef_wrong_side,python3 scripts/check_views.py --only abstract \
+		--lef $(VIEW_CASES)/wrong_side.lef --netlist $(VIEW_CASES)/mte.v,FAIL  abstract pin sides: rf_iq\[1\])
+	$(call reject_view,lef_supply_layer,python3 scripts/check_views.py --only abstract \
+		--lef $(VIEW_CASES)/supply_layer.lef --netlist $(VIEW_CASES)/mte.v,FAIL  supply pin VDD)
+	$(call reject_view,lef_open_layer,python3 scripts/check_views.py --only abstract \
+		--lef $(VIEW_CASES)/open_layer.lef --netlist $(VIEW_CASES)/mte.v,FAIL  obstruction over Metal3)
 
 # ---------------------------------------------------------------------------
 # Checks of the placed design, unit tests and continuous integration
@@ -189,9 +376,14 @@ check-layout-cases:
 equivalence:
 	$(run_equivalence)
 
+# Pictures of the routed layout: the floorplan, a small copy of it and the
+# placement by unit
+PICTURE_DIR = build/picture
+
 picture:
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACE_DIR)/mte.def LAYOUT_PNG=build/picture/mte_place.png \
-		openroad -exit -no_init -threads $(NUM_CORES) scripts/picture.tcl
+	python3 scripts/picture.py --def $(FINAL_DIR)/mte.def --threads $(NUM_CORES) \
+		--layout $(PICTURE_DIR)/mte_layout.png --small $(PICTURE_DIR)/mte_layout_small.png \
+		--units $(PICTURE_DIR)/mte_units.png
 
 unit:
 	OUT=$(CURDIR)/$(UNIT_DIR)/fe UNIT_SIM=$(UNIT_SIM) sh tests/unit/fe/run.sh
@@ -246,16 +438,31 @@ $(OWN_CHECK_DIR)/place/mte.v: $(FLOW_RESULTS)/3_place.odb
 	mkdir -p $(@D)
 	DATABASE=$< NETLIST=$@ $(call run_layout_script,scripts/write_netlist.tcl)
 
-# Shift through the four chains; the run's switching activity feeds ir-shift
+# Shift through the four chains, then load, capture on one clock and unload,
+# once for each clock; the shift's switching activity feeds ir-shift
+SCAN_SIM = tools/scan_sim.sh
+SCAN_BENCH = tests/scan/scan_tb.sv tests/scan/capture_reference_tb.sv tests/scan/reference_flops.v
+
 scan-test: $(SHIFT_ACTIVITY)
 
 # The activity file is removed when the check fails, so that make runs it again.
-$(SHIFT_ACTIVITY): $(CHECK_NETLIST) $(SCAN_CHAINS) scripts/scan_shift_test.py tests/scan/scan_tb.sv tests/scan/scan_cells.v
+$(SHIFT_ACTIVITY): $(CHECK_NETLIST) $(SCAN_CHAINS) scripts/scan_test.py $(SCAN_BENCH) $(SCAN_SIM)
 	rm -f $@
 	mkdir -p $(@D)
-	python3 scripts/scan_shift_test.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
+	python3 scripts/scan_test.py --simulate $(SCAN_SIM) --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
 		--work $(OWN_CHECK_DIR)/scan --activity $@ > $(@D)/report.txt; status=$$?; \
 		cat $(@D)/report.txt; [ $$status -eq 0 ] || rm -f $@; exit $$status
+
+# Scan definition for the chip top's ATPG, from the final netlist and the
+# stitch's chain order
+.PHONY: scan-definition
+
+scan-definition: $(VIEWS_DIR)/mte.scandef
+
+$(VIEWS_DIR)/mte.scandef: $(FINAL_DIR)/mte.v $(SCAN_CHAINS) scripts/scan_definition.py
+	mkdir -p $(@D)
+	python3 scripts/scan_definition.py --netlist $(FINAL_DIR)/mte.v --chains $(SCAN_CHAINS) \
+		--def $@ --list $(VIEWS_DIR)/mte_scan_chains.txt
 
 # No control output unknown after each reset, in RTL and in the synthesized netlist
 xcheck: $(SYNTH_DIR)/mte.v
@@ -295,6 +502,7 @@ clock-trunks: $(GRADE_DIR)/clock_ndr.tcl
 
 # Each check on small bad inputs, which it must reject for the stated reason
 SCAN_CASES = tests/cases/scan_shift
+CAPTURE_CASES = tests/cases/scan_capture
 XCHECK_CASES = tests/cases/xcheck
 comma := ,
 
@@ -304,21 +512,43 @@ define reject
 	grep -q '$(3)' $(OWN_CHECK_DIR)/cases/$(1).txt
 endef
 
+# The capture cases shift correctly and fail only in capture: a flop whose scan
+# enable is test_mode takes its chain neighbour, a clk_ring flop clocked from
+# clk_core moves while clk_ring is held, and a flop outside the chains leaves
+# the reference unknown.
+
 own-check-cases: $(GRADE_DIR)/current_limits.csv $(GRADE_DIR)/clock_ndr.tcl
-	python3 scripts/scan_shift_test.py --netlist $(SCAN_CASES)/mte.v --chains $(SCAN_CASES)/chains.txt \
-		--work $(OWN_CHECK_DIR)/cases/scan_good
-	$(call reject,scan_swapped_order,python3 scripts/scan_shift_test.py --netlist $(SCAN_CASES)/mte.v \
+	python3 scripts/scan_test.py --simulate $(SCAN_SIM) --netlist $(SCAN_CASES)/mte.v \
+		--chains $(SCAN_CASES)/chains.txt --work $(OWN_CHECK_DIR)/cases/scan_good
+	$(call reject,scan_swapped_order,python3 scripts/scan_test.py --simulate $(SCAN_SIM) --netlist $(SCAN_CASES)/mte.v \
 		--chains $(SCAN_CASES)/swapped_order.txt --work $(OWN_CHECK_DIR)/cases/scan,does not follow the chain order)
-	$(call reject,scan_broken_chain,python3 scripts/scan_shift_test.py --netlist $(SCAN_CASES)/broken_chain.v \
+	$(call reject,scan_broken_chain,python3 scripts/scan_test.py --simulate $(SCAN_SIM) --netlist $(SCAN_CASES)/broken_chain.v \
 		--chains $(SCAN_CASES)/chains.txt --work $(OWN_CHECK_DIR)/cases/scan,3 in the chain order$(comma) 2 measured)
-	$(call reject,scan_gate_closed,python3 scripts/scan_shift_test.py --netlist $(SCAN_CASES)/gate_closed.v \
+	$(call reject,scan_gate_closed,python3 scripts/scan_test.py --simulate $(SCAN_SIM) --netlist $(SCAN_CASES)/gate_closed.v \
 		--chains $(SCAN_CASES)/chains.txt --work $(OWN_CHECK_DIR)/cases/scan,chain 1 length: 3 in the chain order$(comma) -1 measured)
-	$(call reject,scan_unbalanced,python3 scripts/scan_shift_test.py --netlist $(SCAN_CASES)/unbalanced.v \
+	$(call reject,scan_unbalanced,python3 scripts/scan_test.py --simulate $(SCAN_SIM) --netlist $(SCAN_CASES)/unbalanced.v \
 		--chains $(SCAN_CASES)/unbalanced.txt --work $(OWN_CHECK_DIR)/cases/scan,spread 25.00%)
-	$(call reject,scan_unreadable,python3 scripts/scan_shift_test.py --netlist $(SCAN_CASES)/mte.v \
+	$(call reject,scan_unreadable,python3 scripts/scan_test.py --simulate $(SCAN_SIM) --netlist $(SCAN_CASES)/mte.v \
 		--chains $(SCAN_CASES)/unreadable.txt --work $(OWN_CHECK_DIR)/cases/scan,unreadable line)
-	$(call reject,scan_no_netlist,python3 scripts/scan_shift_test.py --netlist $(SCAN_CASES)/none.v \
+	$(call reject,scan_no_netlist,python3 scripts/scan_test.py --simulate $(SCAN_SIM) --netlist $(SCAN_CASES)/none.v \
 		--chains $(SCAN_CASES)/chains.txt --work $(OWN_CHECK_DIR)/cases/scan,cannot read the netlist)
+	python3 scripts/scan_test.py --simulate $(SCAN_SIM) --netlist $(CAPTURE_CASES)/mte.v \
+		--chains $(CAPTURE_CASES)/chains.txt --work $(OWN_CHECK_DIR)/cases/capture_good
+	$(call reject,capture_scan_enable,python3 scripts/scan_test.py --simulate $(SCAN_SIM) \
+		--netlist $(CAPTURE_CASES)/scan_enable_on_test_mode.v --chains $(CAPTURE_CASES)/chains.txt \
+		--work $(OWN_CHECK_DIR)/cases/capture,clk_core: chain 0 flop 2 .*unloaded 1$(comma) reference 0)
+	$(call reject,capture_ring_flop,python3 scripts/scan_test.py --simulate $(SCAN_SIM) \
+		--netlist $(CAPTURE_CASES)/ring_flop_on_core_clock.v --chains $(CAPTURE_CASES)/chains.txt \
+		--work $(OWN_CHECK_DIR)/cases/capture,changed although clk_ring was held)
+	$(call reject,capture_unscanned_flop,python3 scripts/scan_test.py --simulate $(SCAN_SIM) \
+		--netlist $(CAPTURE_CASES)/unscanned_flop.v --chains $(CAPTURE_CASES)/chains.txt \
+		--work $(OWN_CHECK_DIR)/cases/capture,clk_core: chain 0 flop 1 .*reference x)
+	$(call reject,capture_no_simulator,python3 scripts/scan_test.py --simulate tools/none.sh \
+		--netlist $(CAPTURE_CASES)/mte.v --chains $(CAPTURE_CASES)/chains.txt \
+		--work $(OWN_CHECK_DIR)/cases/capture,cannot run tools/none.sh)
+	$(call reject,scan_definition_order,python3 scripts/scan_definition.py --netlist $(SCAN_CASES)/mte.v \
+		--chains $(SCAN_CASES)/swapped_order.txt --def $(OWN_CHECK_DIR)/cases/definition/mte.scandef \
+		--list $(OWN_CHECK_DIR)/cases/definition/mte_scan_chains.txt,does not come from scan_in)
 	$(call reject,xcheck_report_valid,python3 scripts/xcheck.py --simulate tools/xcheck.sh \
 		--rtl $(XCHECK_CASES)/report_valid_no_reset.sv --work $(OWN_CHECK_DIR)/cases/xcheck,dsp_report_valid is unknown)
 	$(call reject,xcheck_shm,python3 scripts/xcheck.py --simulate tools/xcheck.sh \

@@ -30,9 +30,15 @@ SDC                         ``mte_func.sdc`` and ``mte_shift.sdc``, each mode's 
 The timing models are written from the functional constraints without ``set_driving_cell``, so
 that the top's own drivers are not counted twice. They leave out exceptions given with
 ``-through`` or ``-to``, which inside the block bound only the clock crossings and the scan
-lockup latches. The kit's extraction rules hold one nominal model, so ``mte_typ.spef`` is that
-extraction, and the slow and fast files scale its capacitance by 1.12 and 0.88 in their
-``*C_UNIT`` line, as sign-off does for maximum and minimum RC.
+lockup latches.
+
+The SPEF files come from OpenROAD's own extraction of the final DEF, with the kit's OpenRCX rules
+and the via resistances of the technology LEF. This is the extraction that sign-off times the
+block with, and apart from an empty ``*DATE`` line the files are the ones that sign-off writes
+for the same layout. The timing models are written from them, so the models and sign-off see the
+same wires. The kit's rules hold one nominal model, so ``mte_typ.spef`` is that extraction, and
+the slow and fast files scale its capacitance by 1.12 and 0.88 in their ``*C_UNIT`` line, as
+sign-off does for maximum and minimum RC.
 
 The target ends with ``scripts/check_views.py``, which fails when the LEF's pins differ from the
 netlist's ports in name, direction or side, when a model does not load in OpenSTA with both clock

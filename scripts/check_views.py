@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the hand-off views to the final netlist's ports and to each other across corners."""
+"""Checks the hand-off views: the abstract's pins, sides and layers, and the models' arcs and corners."""
 
 import argparse
 import fnmatch
@@ -10,12 +10,14 @@ import tempfile
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_layout import PIN_SIDES  # noqa: E402
+from check_layout import PIN_SIDES, SIGNAL_LAYERS  # noqa: E402
 
-CORNERS = ["slow", "typ", "fast"]
+MODELS = {"func": ["slow", "typ", "fast"], "shift": ["slow", "fast"]}
 CLOCKS = {"clk_core", "clk_ring"}
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "TopMetal2"
+GRID_LAYERS = ["TopMetal1"]
+EDGE_UM = 0.005
 SHOWN_OUTPUTS = ["dsp_report_valid", "rf_freq_word[0]", "ring_out_valid", "shm_out_valid"]
 SHOWN_INPUTS = ["rf_iq_valid", "dsp_report_ready", "ring_in_valid", "shm_in_valid"]
 EDGE = re.compile(r"^\s*[\^v] -> [\^v]\s+([-\d.]+):([-\d.]+)")
@@ -70,17 +72,39 @@ def lef_macro(path, top):
         pins[name] = {"direction": direction.group(1) if direction else None,
                       "use": use.group(1) if use else "SIGNAL", "shapes": shapes}
     obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.S | re.M)
-    layers = re.findall(r"LAYER\s+(\S+)", obstruction.group(1)) if obstruction else []
-    return (width, height), pins, layers
+    obstructions = {}
+    if obstruction:
+        for layer, rects in re.findall(r"LAYER\s+(\S+)\s*;((?:\s*RECT[^;]*;)*)", obstruction.group(1)):
+            obstructions.setdefault(layer, []).extend(
+                tuple(map(float, rect.split())) for rect in re.findall(r"RECT\s+([-\d.\s]+);", rects))
+    return (width, height), pins, obstructions
 
 
 def side_of(shapes, size):
-    """The die edge nearest to the centre of a pin's shapes."""
-    xs = [(rect[0] + rect[2]) / 2 for _, rect in shapes]
-    ys = [(rect[1] + rect[3]) / 2 for _, rect in shapes]
-    x, y = sum(xs) / len(xs), sum(ys) / len(ys)
-    distance = {"west": x, "east": size[0] - x, "south": y, "north": size[1] - y}
-    return min(distance, key=distance.get)
+    """The die edge that a pin's shapes touch, or None where they touch none or several."""
+    gaps = {"west": min(rect[0] for _, rect in shapes), "east": size[0] - max(rect[2] for _, rect in shapes),
+            "south": min(rect[1] for _, rect in shapes), "north": size[1] - max(rect[3] for _, rect in shapes)}
+    touched = [side for side, gap in gaps.items() if abs(gap) <= EDGE_UM]
+    return touched[0] if len(touched) == 1 else None
+
+
+def covered(rects, size):
+    """Share of the outline that the rectangles cover, overlaps counted once."""
+    clipped = [(max(x0, 0), max(y0, 0), min(x1, size[0]), min(y1, size[1])) for x0, y0, x1, y1 in rects]
+    clipped = [rect for rect in clipped if rect[2] > rect[0] and rect[3] > rect[1]]
+    xs = sorted({x for rect in clipped for x in (rect[0], rect[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((rect[1], rect[3]) for rect in clipped if rect[0] <= left and rect[2] >= right)
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                area += (right - left) * (high - low)
+                top = high
+            elif high > top:
+                area += (right - left) * (high - top)
+                top = high
+    return area / (size[0] * size[1])
 
 
 def target_side(name):
@@ -161,33 +185,12 @@ def liberty_values(path, pin, timing_type):
     return values
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--views", required=True, help="folder of mte.lef, mte.v and mte_CORNER.lib")
-    parser.add_argument("--sdc", required=True, help="functional constraints, for the inputs held by case analysis")
-    parser.add_argument("--top", default="mte")
-    args = parser.parse_args()
-    views = Path(args.views)
-    check = Check()
-
-    # Sizes
-    for path in sorted(views.glob(f"{args.top}*")):
-        print(f"size  {path.name:18s} {path.stat().st_size / 1e6:10.3f} MB")
-
-    # Netlist ports
+def check_abstract(check, path, top, ports):
     try:
-        ports = netlist_ports(views / f"{args.top}.v", args.top)
-    except (OSError, ValueError) as error:
-        check.result(False, "netlist", str(error))
-        return 1
-    check.result(bool(ports), "netlist ports", f"{len(ports)} port bits")
-
-    # Abstract
-    try:
-        size, pins, obstructions = lef_macro(views / f"{args.top}.lef", args.top)
+        size, pins, obstructions = lef_macro(path, top)
     except (OSError, ValueError, AttributeError) as error:
         check.result(False, "abstract", str(error))
-        return 1
+        return
     signals = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
     missing = sorted(set(ports) - set(signals))
     extra = sorted(set(signals) - set(ports))
@@ -197,80 +200,135 @@ def main():
     wrong = [f"{name} {pin['direction']}" for name, pin in signals.items()
              if name in ports and (pin["direction"] or "").lower() != ports[name]]
     check.result(not wrong, "abstract pin directions", ", ".join(wrong[:4]))
+    layers = sorted({layer for pin in signals.values() for layer, _ in pin["shapes"]})
+    check.result(bool(layers) and set(layers) <= set(SIGNAL_LAYERS), "abstract signal pin layers", ", ".join(layers))
+
+    # A pin must touch the edge that its side names, and only that edge.
     sides = []
+    counts = {}
     for name, pin in sorted(signals.items()):
         target = target_side(name)
         actual = side_of(pin["shapes"], size) if pin["shapes"] else None
         if actual is None or actual != target:
-            sides.append(f"{name} on {actual}, target {target}")
-    check.result(not sides, "abstract pin sides", ", ".join(sides[:4]))
+            sides.append(f"{name} on {actual or 'no edge'}, target {target}")
+        else:
+            counts[actual] = counts.get(actual, 0) + 1
+    check.result(not sides, "abstract pin sides", ", ".join(sides[:4]) if sides
+                 else ", ".join(f"{side} {counts.get(side, 0)}" for side in PIN_SIDES))
+
     for supply, use in SUPPLIES.items():
         pin = pins.get(supply)
         layers = sorted({layer for layer, _ in pin["shapes"]}) if pin else []
         check.result(bool(pin) and pin["use"] == use and layers == [SUPPLY_LAYER], f"supply pin {supply}",
-                     f"{use} on {', '.join(layers)}, {len(pin['shapes'])} shapes" if pin else "none")
-    check.result(bool(obstructions), "abstract obstructions", ", ".join(obstructions))
+                     f"{pin['use']} on {', '.join(layers) or 'no layer'}, {len(pin['shapes'])} shapes"
+                     if pin else "none")
 
-    # Timing models, each loaded alone
-    constants = constant_inputs(args.sdc)
+    # The top may route over none of the block's signal or grid layers.
+    for layer in SIGNAL_LAYERS + GRID_LAYERS:
+        share = covered(obstructions.get(layer, []), size)
+        check.result(share >= 0.999, f"obstruction over {layer}", f"{share:.1%} of the outline")
+
+
+def check_models(check, views, top, ports, sdcs):
     delays = {}
     with tempfile.TemporaryDirectory() as work:
-        for corner in CORNERS:
-            lib = views / f"{args.top}_{corner}.lib"
-            if not lib.exists():
-                check.result(False, f"{corner} model", f"no {lib}")
-                continue
-            status, errors, model = read_liberty(lib, args.top, work)
-            check.result(status == 0 and not errors and model["library"] is not None,
-                         f"{corner} model loads", f"library {model['library']}" if not errors else errors[0])
-            buses = {name.split("[")[0] for name in model["pins"] if "[" in name}
-            model_pins = {name: value for name, value in model["pins"].items() if name not in buses}
-            check.result(set(model_pins) == set(ports), f"{corner} model pins against the netlist's ports",
-                         f"{len(model_pins)} pins")
-            clocks = sorted(name for name, (_, is_clock) in model_pins.items() if is_clock)
-            check.result(set(clocks) == CLOCKS, f"{corner} clock pins", " ".join(clocks))
-            roles = {}
-            for source, sink, role in model["arcs"]:
-                roles.setdefault(role, set()).add(sink)
-            outputs = {name for name, direction in ports.items() if direction == "output"}
-            timed = {name for name, direction in ports.items()
-                     if direction == "input" and name not in CLOCKS | constants}
-            check.result(outputs <= roles.get("Reg_Clk_to_Q", set()), f"{corner} clock-to-output arcs",
-                         f"{len(roles.get('Reg_Clk_to_Q', set()) & outputs)} of {len(outputs)} outputs")
-            check.result(timed <= roles.get("setup", set()), f"{corner} setup arcs",
-                         f"{len(roles.get('setup', set()) & timed)} of {len(timed)} inputs "
-                         f"(held by case analysis: {' '.join(sorted(constants))})")
-            print(f"      {corner} arcs by role: " + ", ".join(f"{role} {len(sinks)}" for role, sinks in sorted(roles.items())))
-            delays[corner] = {name: (min(values), max(values))
-                              for name, values in model["clock_to_output"].items() if values}
-            for clock in sorted(CLOCKS):
-                tree = liberty_values(lib, clock, "max_clock_tree_path")
-                print(f"      {corner} {clock} insertion delay (max clock tree path): "
-                      + (f"{max(tree):.3f} ns" if tree else "none"))
-            for output in SHOWN_OUTPUTS:
-                low, high = delays[corner].get(output, (float("nan"), float("nan")))
-                print(f"      {corner} clock to {output}: {low:.3f} to {high:.3f} ns")
-            for data in SHOWN_INPUTS:
-                setup = liberty_values(lib, data, "setup_rising")
-                hold = liberty_values(lib, data, "hold_rising")
-                print(f"      {corner} {data}: setup {max(setup, default=float('nan')):.3f} ns, "
-                      f"hold {max(hold, default=float('nan')):.3f} ns")
+        for mode, corners in MODELS.items():
+            constants = constant_inputs(sdcs[mode])
+            for corner in corners:
+                name = f"{top}_{corner}" if mode == "func" else f"{top}_{mode}_{corner}"
+                label = f"{mode} {corner}"
+                lib = views / f"{name}.lib"
+                if not lib.exists():
+                    check.result(False, f"{label} model", f"no {lib}")
+                    continue
+                status, errors, model = read_liberty(lib, top, work)
+                check.result(status == 0 and not errors and model["library"] == name, f"{label} model loads",
+                             f"library {model['library']}" if not errors else errors[0])
+                buses = {pin.split("[")[0] for pin in model["pins"] if "[" in pin}
+                model_pins = {pin: value for pin, value in model["pins"].items() if pin not in buses}
+                check.result(set(model_pins) == set(ports), f"{label} model pins against the netlist's ports",
+                             f"{len(model_pins)} pins")
+                clocks = sorted(pin for pin, (_, is_clock) in model_pins.items() if is_clock)
+                check.result(set(clocks) == CLOCKS, f"{label} clock pins", " ".join(clocks))
+                roles = {}
+                for source, sink, role in model["arcs"]:
+                    roles.setdefault(role, set()).add(sink)
+                outputs = {pin for pin, direction in ports.items() if direction == "output"}
+                timed = {pin for pin, direction in ports.items()
+                         if direction == "input" and pin not in CLOCKS | constants}
+                check.result(outputs <= roles.get("Reg_Clk_to_Q", set()), f"{label} clock-to-output arcs",
+                             f"{len(roles.get('Reg_Clk_to_Q', set()) & outputs)} of {len(outputs)} outputs")
+                check.result(timed <= roles.get("setup", set()), f"{label} setup arcs",
+                             f"{len(roles.get('setup', set()) & timed)} of {len(timed)} inputs "
+                             f"(held by case analysis: {' '.join(sorted(constants))})")
+                print(f"      {label} arcs by role: "
+                      + ", ".join(f"{role} {len(sinks)}" for role, sinks in sorted(roles.items())))
+                delays[mode, corner] = {pin: (min(values), max(values))
+                                        for pin, values in model["clock_to_output"].items() if values}
+                for clock in sorted(CLOCKS):
+                    early = liberty_values(lib, clock, "min_clock_tree_path")
+                    late = liberty_values(lib, clock, "max_clock_tree_path")
+                    print(f"      {label} {clock} insertion delay (clock tree path): "
+                          + (f"{min(early):.3f} to {max(late):.3f} ns" if early and late else "none"))
+                for output in SHOWN_OUTPUTS:
+                    low, high = delays[mode, corner].get(output, (float("nan"), float("nan")))
+                    print(f"      {label} clock to {output}: {low:.3f} to {high:.3f} ns")
+                for data in SHOWN_INPUTS:
+                    setup = liberty_values(lib, data, "setup_rising")
+                    hold = liberty_values(lib, data, "hold_rising")
+                    print(f"      {label} {data}: setup {max(setup, default=float('nan')):.3f} ns, "
+                          f"hold {max(hold, default=float('nan')):.3f} ns")
 
     # Corners against each other; a fast model with slow delays hides hold misses at the top
-    if all(corner in delays for corner in CORNERS):
-        for faster, slower in (("fast", "typ"), ("typ", "slow")):
-            late = [name for name in delays[slower]
-                    if name not in delays[faster] or delays[faster][name][1] >= delays[slower][name][1]]
-            early = [name for name in delays[slower]
-                     if name not in delays[faster] or delays[faster][name][0] >= delays[slower][name][0]]
-            worst = max(delays[faster].values(), key=lambda pair: pair[1], default=(0, 0))[1]
-            check.result(bool(delays[slower]) and not late and not early,
-                         f"{faster} clock-to-output below {slower}",
-                         f"longest {worst:.3f} ns at {faster} against "
-                         f"{max(pair[1] for pair in delays[slower].values()):.3f} ns at {slower}"
-                         if not late and not early else f"not below at {', '.join((late + early)[:4])}")
-    else:
-        check.result(False, "corners against each other", "a model is missing")
+    for mode, corners in MODELS.items():
+        for faster, slower in zip(corners[::-1], corners[-2::-1]):
+            if (mode, faster) not in delays or (mode, slower) not in delays:
+                check.result(False, f"{mode} {faster} against {slower}", "a model is missing")
+                continue
+            fast, slow = delays[mode, faster], delays[mode, slower]
+            late = [pin for pin in slow if pin not in fast or fast[pin][1] >= slow[pin][1]]
+            early = [pin for pin in slow if pin not in fast or fast[pin][0] >= slow[pin][0]]
+            check.result(bool(slow) and not late and not early,
+                         f"{mode} {faster} clock-to-output below {slower}",
+                         f"longest {max(pair[1] for pair in fast.values()):.3f} ns at {faster} against "
+                         f"{max(pair[1] for pair in slow.values()):.3f} ns at {slower}"
+                         if slow and fast and not late and not early
+                         else f"not below at {', '.join((late + early)[:4])}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", help="folder of mte.lef, mte.v and the models")
+    parser.add_argument("--lef", help="abstract, in place of the one in --views")
+    parser.add_argument("--netlist", help="netlist, in place of the one in --views")
+    parser.add_argument("--sdc", help="functional constraints, for the inputs held by case analysis")
+    parser.add_argument("--shift-sdc", help="shift constraints, for the inputs held by case analysis")
+    parser.add_argument("--only", choices=["abstract"], help="check the abstract alone")
+    parser.add_argument("--top", default="mte")
+    args = parser.parse_args()
+    if not args.views and not (args.only and args.lef and args.netlist):
+        parser.error("--views is needed, or --only abstract with --lef and --netlist")
+    if not args.only and not (args.sdc and args.shift_sdc):
+        parser.error("the models need --sdc and --shift-sdc")
+    views = Path(args.views) if args.views else None
+    check = Check()
+
+    # Sizes
+    if views:
+        for path in sorted(views.glob(f"{args.top}*")):
+            print(f"size  {path.name:22s} {path.stat().st_size / 1e6:10.3f} MB")
+
+    # Netlist ports
+    try:
+        ports = netlist_ports(args.netlist or views / f"{args.top}.v", args.top)
+    except (OSError, ValueError) as error:
+        check.result(False, "netlist", str(error))
+        return 1
+    check.result(bool(ports), "netlist ports", f"{len(ports)} port bits")
+
+    check_abstract(check, args.lef or views / f"{args.top}.lef", args.top, ports)
+    if not args.only:
+        check_models(check, views, args.top, ports, {"func": args.sdc, "shift": args.shift_sdc})
 
     print(f"{'FAIL' if check.failed else 'PASS'}  views: {check.failed} checks failed")
     return 1 if check.failed else 0

@@ -1,15 +1,17 @@
-// Shift through every scan chain of a stitched netlist and read each flop back
+// Shift through every scan chain of a stitched netlist, then load, capture and unload
 
 `timescale 1ns/1ps
 
 module scan_tb;
-  logic tester_clock;
+  logic core_clock;
+  logic ring_clock;
   logic reset_n;
   logic test_mode;
   logic scan_en;
 
   // chain lengths, the netlist instance and each chain's flop outputs
   `include "scan_dut.svh"
+  `include "scan_memories.svh"
 
   localparam int SHIFTS = 2 * MAX_LENGTH + 32;
   localparam real HALF_PERIOD = 20.0;
@@ -28,6 +30,20 @@ module scan_tb;
       lfsr = {lfsr[29:0], lfsr[30] ^ lfsr[27]};
     end
   endfunction
+
+  // One shift cycle on both clocks from the same tester edge, with scan_out
+  // sampled before the edge
+  task automatic shift_cycle(input logic [CHAINS-1:0] bits, output logic [CHAINS-1:0] seen);
+    scan_in = bits;
+    #(HALF_PERIOD / 2);
+    seen = scan_out;
+    #(HALF_PERIOD / 2);
+    core_clock = 1'b1;
+    ring_clock = 1'b1;
+    #(HALF_PERIOD);
+    core_clock = 1'b0;
+    ring_clock = 1'b0;
+  endtask
 
   // Flop i of a chain holds the bit shifted in i edges ago. Every edge
   // once the longest chain is full is checked, so that two flops out of
@@ -70,7 +86,9 @@ module scan_tb;
 
   // Toggles and high cycles of every flop during the shift, for the power
   // grid check. Flop outputs change only at the tester edge, so one sample a
-  // cycle counts them exactly.
+  // cycle counts them exactly. Counting starts once the longest chain is
+  // full, because a flop that is still unknown would count as quiet.
+  localparam int COUNTED = SHIFTS - MAX_LENGTH;
   string activity;
   int toggles [CHAINS][MAX_LENGTH];
   int high_cycles [CHAINS][MAX_LENGTH];
@@ -79,7 +97,7 @@ module scan_tb;
   task automatic count_activity(int cycle);
     for (int c = 0; c < CHAINS; c++) begin
       for (int i = 0; i < LENGTH[c]; i++) begin
-        if (cycle > 0 && chain_state[c][i] !== previous[c][i]) toggles[c][i]++;
+        if (cycle > MAX_LENGTH && chain_state[c][i] !== previous[c][i]) toggles[c][i]++;
         if (chain_state[c][i] === 1'b1) high_cycles[c][i]++;
       end
       previous[c] = chain_state[c];
@@ -88,15 +106,79 @@ module scan_tb;
 
   task automatic write_activity(string path);
     int file = $fopen(path, "w");
-    $fdisplay(file, "cycles %0d period_ns %0.1f", SHIFTS, 2 * HALF_PERIOD);
+    $fdisplay(file, "cycles %0d period_ns %0.1f", COUNTED, 2 * HALF_PERIOD);
     for (int c = 0; c < CHAINS; c++) begin
       for (int i = 0; i < LENGTH[c]; i++) $fdisplay(file, "%0d %0d %0d %0d", c, i, toggles[c][i], high_cycles[c][i]);
     end
     $fclose(file);
   endtask
 
+  // Capture rounds: round 0 pulses clk_core alone, round 1 clk_ring alone
+  localparam int ROUNDS = 2;
+  logic load_bits [ROUNDS * CHAINS * MAX_LENGTH];
+  logic [MAX_LENGTH-1:0] captured [CHAINS];
+  logic [MAX_LENGTH-1:0] unloaded [CHAINS];
+  string load_path;
+  string result_path;
+  int results;
+
+  function automatic logic load_bit(int round, int c, int i);
+    return load_bits[(round * CHAINS + c) * MAX_LENGTH + i];
+  endfunction
+
+  // One pass of MAX_LENGTH shifts: round r goes in and round r - 1 comes
+  // out, flop LENGTH - 1 first
+  task automatic load_and_unload(int round);
+    logic [CHAINS-1:0] bits;
+    logic [CHAINS-1:0] seen;
+    for (int t = 0; t < MAX_LENGTH; t++) begin
+      for (int c = 0; c < CHAINS; c++) begin
+        automatic int i = MAX_LENGTH - 1 - t;
+        bits[c] = (round < ROUNDS && i < LENGTH[c]) ? load_bit(round, c, i) : 1'b0;
+      end
+      shift_cycle(bits, seen);
+      for (int c = 0; c < CHAINS; c++) begin
+        if (t < LENGTH[c]) unloaded[c][LENGTH[c] - 1 - t] = seen[c];
+      end
+    end
+  endtask
+
+  task automatic check_load(int round);
+    for (int c = 0; c < CHAINS; c++) begin
+      int wrong = 0;
+      for (int i = 0; i < LENGTH[c]; i++) begin
+        if (chain_state[c][i] !== load_bit(round, c, i)) wrong++;
+      end
+      $display("round %0d chain %0d load: %0d of %0d flops as loaded", round, c, LENGTH[c] - wrong, LENGTH[c]);
+      if (wrong != 0) failures++;
+    end
+  endtask
+
+  // scan_en falls and rises while both clocks are low, so the clock gates'
+  // latches take their functional enable before the pulse.
+  task automatic capture(int round);
+    scan_en = 1'b0;
+    #(HALF_PERIOD);
+    if (round == 0) core_clock = 1'b1;
+    else ring_clock = 1'b1;
+    #(HALF_PERIOD);
+    core_clock = 1'b0;
+    ring_clock = 1'b0;
+    #(HALF_PERIOD);
+    for (int c = 0; c < CHAINS; c++) captured[c] = chain_state[c];
+    scan_en = 1'b1;
+    #(HALF_PERIOD);
+  endtask
+
+  task automatic write_round(int round);
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int i = 0; i < LENGTH[c]; i++) $fdisplay(results, "%0d %0d %0d %b %b", round, c, i, unloaded[c][i], captured[c][i]);
+    end
+  endtask
+
   initial begin
-    tester_clock = 1'b0;
+    core_clock = 1'b0;
+    ring_clock = 1'b0;
     reset_n = 1'b1;
     test_mode = 1'b1;
     scan_en = 1'b1;
@@ -110,18 +192,17 @@ module scan_tb;
         high_cycles[c][i] = 0;
       end
     end
+    preset_memories();
     #(HALF_PERIOD);
 
     // Shift, both clocks from the same tester edge
     for (int t = 0; t < SHIFTS; t++) begin
-      for (int c = 0; c < CHAINS; c++) scan_in[c] = pattern[c][t];
-      #(HALF_PERIOD / 2);
-      for (int c = 0; c < CHAINS; c++) observed[c][t] = scan_out[c];
-      #(HALF_PERIOD / 2);
-      tester_clock = 1'b1;
-      #(HALF_PERIOD);
-      tester_clock = 1'b0;
-      count_activity(t);
+      logic [CHAINS-1:0] bits;
+      logic [CHAINS-1:0] seen;
+      for (int c = 0; c < CHAINS; c++) bits[c] = pattern[c][t];
+      shift_cycle(bits, seen);
+      for (int c = 0; c < CHAINS; c++) observed[c][t] = seen[c];
+      if (t >= MAX_LENGTH) count_activity(t);
       if (t >= MAX_LENGTH - 1) check_content(t + 1);
     end
     report_content();
@@ -132,6 +213,21 @@ module scan_tb;
       automatic int length = measured_length(c);
       $display("chain %0d length: %0d in the chain order, %0d measured", c, LENGTH[c], length);
       if (length != LENGTH[c]) failures++;
+    end
+
+    // Load, capture and unload
+    if ($value$plusargs("load=%s", load_path) && $value$plusargs("results=%s", result_path)) begin
+      $readmemb(load_path, load_bits);
+      results = $fopen(result_path, "w");
+      for (int round = 0; round <= ROUNDS; round++) begin
+        load_and_unload(round);
+        if (round > 0) write_round(round - 1);
+        if (round < ROUNDS) begin
+          check_load(round);
+          capture(round);
+        end
+      end
+      $fclose(results);
     end
 
     if (failures == 0) $display("SCAN PASS");
