@@ -82,7 +82,8 @@
       "+test=ring_access",
       "+test=overflow",
       "+test=wake_after_reset",
-      "+test=wake_hold"
+      "+test=wake_hold",
+      "+test=stall_wake"
     ],
     "defines": [
       "FUNCTIONAL"

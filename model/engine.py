@@ -28,6 +28,9 @@ SEARCH_LAST_SPOS = SYMBOL6_LAST + SEARCH_FIRST_OFFSET + SEARCH_OFFSETS - 1 - SLO
 
 LOOP_APPLY_DELAY = 480
 
+# Report words that the queue and the output register hold while the DSP stalls
+REPORT_HELD_WORDS = 17
+
 # Register map
 REG_LOOP_GAIN = 0x20
 REG_COUPLING = 0x21
@@ -92,6 +95,10 @@ class LoopUpdate:
     e_f: int
     e_t: int
     sample_index: int = -1
+    timing_sum_q: int = 0
+    timing_qi: list = field(default_factory=list)
+    frequency_sum_q: int = 0
+    frequency_qi: list = field(default_factory=list)
 
 
 @dataclass
@@ -168,7 +175,13 @@ class Engine:
         self.channel = [[[(0, 0)] * 8 for _ in range(4)] for _ in range(NUM_CELLS)]
         self.subframe_pointer = 0
         self.timing_sum = [0, 0]
+        self.timing_qi = []
         self.slot_count = 0
+
+        # Report stream stalls, as (first, last) sample indices
+        self.stalls = []
+        self.blocked_until = -1
+        self.overruns = 0
 
         # Outputs and trace
         self.report_words = []
@@ -187,7 +200,8 @@ class Engine:
 
     # Samples and wakes
 
-    def run(self, samples, wakes=()):
+    def run(self, samples, wakes=(), stalls=()):
+        self.stalls = list(stalls)
         wake_before = {index: count for index, count in wakes}
         for index, word in enumerate(samples):
             if index in wake_before:
@@ -266,6 +280,7 @@ class Engine:
         self.search = SearchRecord(slot=-1, arm_abs=-1, metrics=[], best_offset=None)
         self.active = 0
         self.timing_sum = [0, 0]
+        self.timing_qi = []
         self.symbol5_slot = None
         self.even_slot_tracked = False
 
@@ -281,8 +296,11 @@ class Engine:
             start = (sample_abs - 127) & ABS_MASK
             self.symbol5_slot = None
             if abs_at_or_after(start, self.valid_from):
-                self.symbol5_bins = self._transform(start)
-                self.symbol5_slot = slot
+                if self.sample_index <= self.blocked_until:
+                    self.overruns += 1
+                else:
+                    self.symbol5_bins = self._transform(start)
+                    self.symbol5_slot = slot
         elif spos == SYMBOL6_LAST:
             tracked = self.symbol5_slot == slot
             self.symbol5_slot = None
@@ -379,6 +397,7 @@ class Engine:
                     real, imag = conj_product(estimates[second], estimates[first])
                     self.timing_sum[0] += real
                     self.timing_sum[1] += imag
+                    self.timing_qi.append(estimates[second][1] * estimates[first][0])
 
     def _subframe_end(self, complete, sample_abs):
         loop_inputs = None
@@ -403,20 +422,30 @@ class Engine:
                     accumulator[1] = sat32s(accumulator[1] + sum_q)
                 if cell == 0 and self.history[0] & 1:
                     frequency_sum_q = 0
+                    frequency_qi = []
                     for element in range(8):
-                        frequency_sum_q += conj_product(self.channel[0][pointer][element],
-                                                        self.channel[0][(pointer - 1) % 4][element])[1]
+                        current = self.channel[0][pointer][element]
+                        previous = self.channel[0][(pointer - 1) % 4][element]
+                        frequency_sum_q += conj_product(current, previous)[1]
+                        frequency_qi.append(current[1] * previous[0])
                     loop_inputs = (self.saturation.clamp16("e_f", frequency_sum_q >> 16),
                                    self.saturation.clamp16("e_t", self.timing_sum[1] >> 16))
             self.history[cell] = ((self.history[cell] << 1) | int(complete)) & 7
         self.subframe_pointer = (pointer + 1) % 4
+        timing_sum_q, timing_qi = self.timing_sum[1], self.timing_qi
         self.timing_sum = [0, 0]
+        self.timing_qi = []
 
         if loop_inputs is not None and self.config.loop_en:
             self._loop_update(loop_inputs[0], loop_inputs[1], sample_abs)
+            self.loop_pending.timing_sum_q = timing_sum_q
+            self.loop_pending.timing_qi = timing_qi
+            self.loop_pending.frequency_sum_q = frequency_sum_q
+            self.loop_pending.frequency_qi = frequency_qi
 
     def _report_boundary(self, report_mask, next_active):
         self.report_boundaries.append((self.sample_index, report_mask))
+        words_before = len(self.report_words)
         for cell in range(NUM_CELLS):
             if not (report_mask >> cell) & 1:
                 continue
@@ -428,6 +457,12 @@ class Engine:
                 real, imag = self.doppler[cell][lag]
                 words.append((((imag >> 16) & 0xFFFF) << 16) | ((real >> 16) & 0xFFFF))
             self.report_words.extend(words)
+
+        # A report that does not fit while the DSP stalls holds the measurement unit until the stall ends
+        if len(self.report_words) - words_before > REPORT_HELD_WORDS:
+            for first, last in self.stalls:
+                if first <= self.sample_index <= last:
+                    self.blocked_until = max(self.blocked_until, last)
 
         for cell in range(NUM_CELLS):
             self.rsrp[cell] = 0

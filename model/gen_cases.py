@@ -8,7 +8,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from engine import FRAME_SAMPLES, SLOT_SAMPLES, SYMBOL5_START, SYMBOL6_START  # noqa: E402
+from engine import (FRAME_SAMPLES, SEARCH_ARM_SPOS, SEARCH_FIRST_OFFSET, SEARCH_LAST_SPOS,  # noqa: E402
+                    SLOT_SAMPLES, SYMBOL5_LAST, SYMBOL5_START, SYMBOL6_LAST, SYMBOL6_START, Config, Engine)
 from mte_model import run, write_case  # noqa: E402
 from scenario import Cell, Scenario, Tone, Wake  # noqa: E402
 
@@ -17,6 +18,9 @@ CASES = os.path.join(REPOSITORY, "tests", "cases")
 
 # Least relative lead of the search peak over the runner-up
 MINIMUM_MARGIN = 0.005
+
+# Samples between a stall's ends and the window ends or a search
+STALL_MARGIN = 64
 
 
 class CaseError(Exception):
@@ -154,11 +158,49 @@ def wake_hold_case():
     return scenario, settings, expect
 
 
+def stall_wake_case():
+    # The seed leaves bits 15:0 of the loop update's frequency sum below four times the
+    # number of its Q x I products with bit 2 set, so those bits decide bit 16 of the sum.
+    # With KF and KT at 0 the loop outputs show e_f and e_t whole.
+    seed = 22290
+    serving = Cell(pci=233, nrs_level_db=0.0, data_level_db=-10.0, doppler_hz=18.0, phase=0.4)
+    cells = [serving] + neighbours(seed, [70, 302, 449], [-6, -10, -14])
+
+    # Tracking resumes at slot 2, where sample index = fpos + first_offset
+    first_offset = 5
+
+    def index_of(slot, spos):
+        return slot * SLOT_SAMPLES + spos + first_offset
+
+    # The report after slots 4 and 5 meets a stall that lasts to slot 10, so slots 6 to 9
+    # are skipped and two subframe ends wait behind it.
+    stalls = [(index_of(5, 300), index_of(10, 300))]
+
+    # The wake comes right after the symbol-5 window of slot 12 has been written, while
+    # its transform loads, and lands the engine on spos 663 of slot 16. The DSP sleeps
+    # 32 samples longer than it says, so the search finds -32, whose windows start with
+    # the two samples that the ring's holding buffer takes during that load.
+    wake_index = index_of(12, SYMBOL5_LAST + 1)
+    engine_fpos = 12 * SLOT_SAMPLES + SYMBOL5_LAST + 1
+    target_fpos = 16 * SLOT_SAMPLES + SYMBOL5_START + SEARCH_FIRST_OFFSET
+    sleep_count = 20 * FRAME_SAMPLES + (target_fpos - engine_fpos) % FRAME_SAMPLES
+    wake_offset = -32
+    scenario = Scenario(name="stall_wake", seed=seed, cells=cells, samples=wake_index + 400, nrs_amplitude=5500.0,
+                        frame_offset=first_offset, cfo_hz=240.0, noise_rms=40.0,
+                        wakes=[Wake(wake_index, sleep_count, sleep_count - wake_offset)], stalls=stalls)
+    settings = dict(kf=0, kt=0, kc=12, report_interval=0, freq_init=frequency_word(250.0))
+    expect = dict(offsets=[first_offset, wake_offset], slots=[0, 16], loop_updates=1,
+                  same_vshift=1, overruns=4, loop_carry=True, lag3_report=True,
+                  buffered_after_wake=2, end="search")
+    return scenario, settings, expect
+
+
 CASE_BUILDERS = {
     "workload": workload_case,
     "overflow": overflow_case,
     "reset_base": reset_base_case,
     "wake_hold": wake_hold_case,
+    "stall_wake": stall_wake_case,
 }
 
 
@@ -184,6 +226,86 @@ def search_lines(engine, expected_offsets, expected_slots=None):
     return lines
 
 
+def stall_lines(engine, stalls, expected_overruns):
+    """The stalls keep clear of window ends and searches, and skip the expected slots."""
+    lines = []
+    collected = SLOT_SAMPLES - SEARCH_ARM_SPOS + SEARCH_LAST_SPOS + 1
+    busy = [(search.pause_index - collected, search.resume_index) for search in engine.searches]
+    for first, last in stalls:
+        for edge in (first, last):
+            for index in range(max(0, edge - STALL_MARGIN), min(len(engine.timeline), edge + STALL_MARGIN + 1)):
+                _, fpos, _, write = engine.timeline[index]
+                if write and fpos % SLOT_SAMPLES in (SYMBOL5_LAST, SYMBOL6_LAST):
+                    raise CaseError("stall edge at sample %d lies within %d samples of spos %d"
+                                    % (edge, STALL_MARGIN, fpos % SLOT_SAMPLES))
+        for start, end in busy:
+            if start - STALL_MARGIN <= last and (end < 0 or first <= end + STALL_MARGIN):
+                raise CaseError("stall from sample %d to %d meets a search" % (first, last))
+        lines.append("stall of the report stream from sample %d to %d" % (first, last))
+    if engine.overruns != expected_overruns:
+        raise CaseError("%d overruns, expected %d" % (engine.overruns, expected_overruns))
+    if stalls:
+        lines.append("%d slots skipped behind the stalls" % engine.overruns)
+    return lines
+
+
+def carry_lines(engine):
+    """Bit 2 of the Q x I products in a discriminator sum decides a bit of e_f or e_t, and with
+    KF and KT at 0 the loop outputs show every bit of both."""
+    lines = []
+    if engine.config.kf != 0 or engine.config.kt != 0:
+        raise CaseError("KF and KT must be 0 for the discriminators' low bits to reach the ports")
+    for update in engine.loop_updates:
+        sums = (("frequency", update.frequency_sum_q, update.frequency_qi, update.e_f),
+                ("timing", update.timing_sum_q, update.timing_qi, update.e_t))
+        for name, total, terms, value in sums:
+            low = total & 0xFFFF
+            with_bit2 = sum(1 for term in terms if term & 4)
+            if low < 4 * with_bit2 and abs(value) < 0x7FFF:
+                lines.append("%s sum %d: bits 15:0 are %d, below 4 x %d Q x I terms with bit 2"
+                             % (name, total, low, with_bit2))
+    if not lines:
+        raise CaseError("no loop update where bit 2 of a Q x I product decides a bit of e_f or e_t")
+    return lines
+
+
+def buffered_lines(writes, samples, wakes, stalls, engine, count):
+    """Each of the first samples after the last wake changes the last search report, and nothing
+    before it."""
+    lines = []
+    wake_index = wakes[-1][0]
+    last_report = len(engine.report_words) - 4
+    for index in range(wake_index, wake_index + count):
+        changed = list(samples)
+        changed[index] = 0
+        words = run(writes, changed, wakes, stalls).report_words
+        differ = [number for number, (word, other) in enumerate(zip(engine.report_words, words)) if word != other]
+        if len(words) != len(engine.report_words) or not differ or differ[0] < last_report:
+            raise CaseError("sample %d after the wake does not reach the last search report alone" % index)
+        lines.append("sample %d after the wake changes search report word %d" % (index, differ[0] - last_report))
+    return lines
+
+
+def lag3_words(report_words):
+    """Word 5 of every measurement report, one list for each report phase."""
+    phases = []
+    position = 0
+    previous_cell = 16
+    while position < len(report_words):
+        word = report_words[position]
+        if word >> 28 == 2:
+            position += 4
+            previous_cell = 16
+            continue
+        cell = (word >> 24) & 0xF
+        if cell <= previous_cell:
+            phases.append([])
+        phases[-1].append(report_words[position + 5])
+        previous_cell = cell
+        position += 6
+    return phases
+
+
 def build(name, folder):
     scenario, settings, expect = CASE_BUILDERS[name]()
     writes = ring_writes(scenario.cells, settings)
@@ -196,14 +318,21 @@ def build(name, folder):
     if same_vshift != expect["same_vshift"]:
         raise CaseError("%d neighbours share the serving vshift, expected %d" % (same_vshift, expect["same_vshift"]))
 
-    # Cut the stimulus one sample after the last expected loop update takes effect
+    # Cut the stimulus one sample after the last expected loop update takes effect, or
+    # after the last sample that the last search collects
     samples = scenario.sample_words()
-    engine = run(writes, samples, wakes)
+    stalls = scenario.stalls
+    engine = run(writes, samples, wakes, stalls)
     if len(engine.loop_updates) < expect["loop_updates"]:
         raise CaseError("only %d loop updates in the long run" % len(engine.loop_updates))
-    length = engine.loop_updates[expect["loop_updates"] - 1].sample_index + 1
+    if expect.get("end") == "search":
+        if len(engine.searches) < len(expect["offsets"]):
+            raise CaseError("only %d searches in the long run" % len(engine.searches))
+        length = engine.searches[len(expect["offsets"]) - 1].pause_index
+    else:
+        length = engine.loop_updates[expect["loop_updates"] - 1].sample_index + 1
     samples = samples[:length]
-    engine = run(writes, samples, wakes)
+    engine = Engine(Config.from_ring_writes(writes), keep_timeline=True).run(samples, wakes, stalls)
 
     lines = search_lines(engine, expect["offsets"], expect.get("slots"))
     if engine.pending_at_wake:
@@ -219,8 +348,15 @@ def build(name, folder):
         raise CaseError("no rotator saturation")
     if expect.get("transform_saturation") and not transform:
         raise CaseError("no transform saturation")
+    lines += stall_lines(engine, stalls, expect.get("overruns", 0))
+    if expect.get("loop_carry"):
+        lines += carry_lines(engine)
+    if expect.get("lag3_report") and not any(lag3_words(engine.report_words)[-1]):
+        raise CaseError("the last report carries no lag-3 Doppler sum")
+    if expect.get("buffered_after_wake"):
+        lines += buffered_lines(writes, samples, wakes, stalls, engine, expect["buffered_after_wake"])
 
-    write_case(folder, writes, samples, wakes, engine)
+    write_case(folder, writes, samples, wakes, engine, stalls)
 
     measurement_reports = sum(1 for word in engine.report_words if word >> 28 == 1)
     print("%s: %d samples, %d cells, %d ring writes, %d wakes" % (name, len(samples), len(scenario.cells),

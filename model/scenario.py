@@ -76,6 +76,7 @@ class Scenario:
     tones: list = field(default_factory=list)
     gain_schedule: list = field(default_factory=list)
     forced_samples: dict = field(default_factory=dict)
+    stalls: list = field(default_factory=list)
 
     def true_times(self):
         times = np.arange(self.samples, dtype=np.int64)

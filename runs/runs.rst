@@ -36,5 +36,5 @@ with the settings of commit 0f6d2df on the placement of place-1. Utilization cou
 macros over the core.
 
 Other runs that decided something: ``mutant-read.rst`` (the bench on the RTL as the mutation flow
-reads it), ``survivors-1.rst`` (better tests for surviving mutants) and ``views-1.rst`` (the
-hand-off parasitics taken from sign-off's extraction).
+reads it), ``survivors-1.rst`` and ``survivors-2.rst`` (better tests for surviving mutants) and
+``views-1.rst`` (the hand-off parasitics taken from sign-off's extraction).

@@ -20,7 +20,7 @@ if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     exit 1
 fi
 
-tests=${*:-workload backpressure core_reset ring_reset ring_access overflow wake_after_reset wake_hold}
+tests=${*:-workload backpressure core_reset ring_reset ring_access overflow wake_after_reset wake_hold stall_wake}
 status=0
 for test in $tests; do
     start=$(date +%s.%N)

@@ -11,8 +11,7 @@ import unittest
 import support
 from mte_model import check_case
 
-CASE_NAMES = ("workload", "overflow", "reset_base", "wake_hold")
-FILES = ("counts.hex", "ring_writes.hex", "samples.hex", "wakes.hex", "reports.hex", "loop.hex")
+CASE_NAMES = ("workload", "overflow", "reset_base", "wake_hold", "stall_wake")
 
 
 class CaseTest(unittest.TestCase):
@@ -26,8 +25,10 @@ class CaseTest(unittest.TestCase):
             subprocess.run([sys.executable, os.path.join(support.MODEL, "gen_cases.py"), "--output", folder],
                            check=True, stdout=subprocess.DEVNULL)
             for name in CASE_NAMES:
+                committed = sorted(os.listdir(os.path.join(support.CASES, name)))
+                self.assertEqual((name, sorted(os.listdir(os.path.join(folder, name)))), (name, committed))
                 _, mismatch, errors = filecmp.cmpfiles(os.path.join(support.CASES, name),
-                                                       os.path.join(folder, name), FILES, shallow=False)
+                                                       os.path.join(folder, name), committed, shallow=False)
                 self.assertEqual((name, mismatch, errors), (name, [], []))
 
     def test_check_catches_a_changed_word(self):
@@ -38,6 +39,18 @@ class CaseTest(unittest.TestCase):
             with open(path) as handle:
                 lines = handle.readlines()
             lines[5] = "%08x\n" % (int(lines[5], 16) ^ 1)
+            with open(path, "w") as handle:
+                handle.writelines(lines)
+            self.assertTrue(check_case(copy))
+
+    def test_check_catches_a_changed_overrun_count(self):
+        with tempfile.TemporaryDirectory() as folder:
+            copy = os.path.join(folder, "stall_wake")
+            shutil.copytree(os.path.join(support.CASES, "stall_wake"), copy)
+            path = os.path.join(copy, "counts.hex")
+            with open(path) as handle:
+                lines = handle.readlines()
+            lines[6] = "%08x\n" % (int(lines[6], 16) + 1)
             with open(path, "w") as handle:
                 handle.writelines(lines)
             self.assertTrue(check_case(copy))
