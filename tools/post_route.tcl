@@ -11,3 +11,4 @@ repair_routed_timing \
     -hold_margin $::env(ROUTED_HOLD_MARGIN) \
     -design_args [list -slew_margin $::env(ROUTED_LIMIT_MARGIN) -cap_margin $::env(ROUTED_LIMIT_MARGIN)] \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
+source flow/repair_margins_off.tcl
