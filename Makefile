@@ -573,14 +573,22 @@ own-check-cases: $(GRADE_DIR)/current_limits.csv $(GRADE_DIR)/clock_ndr.tcl
 # Sign-off from a clean build
 
 # The layout flow does not see changes to its own scripts, so every earlier
-# result is removed first. The own checks run even when sign-off fails, and
-# either failing fails the target.
+# result is removed first. The views come before sign-off, which holds the
+# committed ones equal to them. The own checks and the closure reports run
+# even when sign-off fails, and any failure fails the target. A release is
+# made with SIGNOFF_ARGS="--release --record".
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
 
 signoff:
-	rm -rf $(SYNTH_DIR) $(GRADE_DIR) $(FLOW_DIR) $(PLACE_DIR) $(FINAL_DIR) $(STAGE_REPORTS) $(OWN_CHECK_DIR) build/signoff/mte
+	rm -rf $(SYNTH_DIR) $(GRADE_DIR) $(FLOW_DIR) $(PLACE_DIR) $(FINAL_DIR) $(STAGE_REPORTS) $(OWN_CHECK_DIR) \
+		$(VIEWS_DIR) $(PICTURE_DIR) build/signoff/mte
 	$(MAKE) final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) place-timing check-layout || status=1; \
+	$(MAKE) views || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k clock-report cell-growth paths picture || status=1; \
 	exit $$status

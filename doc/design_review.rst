@@ -3,8 +3,13 @@ Design review
 
 The architecture plan was reviewed before design work by reviewers who had only the requirements
 and the plan. Each finding below came with a failing case, and the plan was changed as the fix
-column says. A second reading of the plan and the requirements gave the findings R-1 to R-5. The
-last column names the test or run that covers each finding. Its state at the latest run is kept in
+column says. A second reading of the plan and the requirements gave the findings R-1 to R-5.
+Closure of the routed layout gave DR-12 to DR-15 and DR-17 (``runs/closure-2.rst``). The changes
+that these brought to the clock plan, the floorplan and the repair margins were reviewed in the
+same way, by a reviewer who had no part in them and had the requirements, the specification and
+the runs' reports. That review gave DR-16, corrected the reason of DR-12 and the figures of
+DR-13, and found no fault in the bus stages. The last column names the test or run that covers
+each finding. Its state at the latest run is kept in
 the README and in ``runs/``.
 
 .. list-table::
@@ -59,8 +64,8 @@ the README and in ``runs/``.
    * - DR-9
      - low
      - The SRAM clock-to-output was quoted at the table's fastest entry, 0.1 ns optimistic.
-     - Quote 7.06 ns derated; each SRAM's clock pin and its read flops share a leaf buffer.
-     - placed and routed timing of every SRAM read path at slow; clock tree check of the shared leaf
+     - Quote 7.06 ns derated. Each SRAM's clock pin and its read flops shared a leaf buffer up to route-18; since route-21 each SRAM has a leaf of its own (DR-13).
+     - placed and routed timing of every SRAM read path at slow; the SRAM read report of ``make final``
    * - DR-10
      - low
      - A clipped sample rotated by 45 degrees reaches -46341, and a full-scale tone reaches 39,554 in transform stage 3.
@@ -96,3 +101,33 @@ the README and in ``runs/``.
      - Scan capture across the two clocks relies on zero skew between pins on opposite sides of the block, which chip timing cannot check.
      - In capture only one of the two clocks pulses; the rule is in the scan specification and the integration notes.
      - integration notes and the scan section of the specification; no test at block level
+   * - DR-12
+     - medium
+     - Scan chain 0 began on a read register among the packed rows in front of the channel SRAM's pins. Its scan-in net needs delay cells for hold at the fast corner, the routed repair's cells there did not route and were put back, and sign-off read +0.044 ns (route-14).
+     - Each chain starts on the first lone flop of its order that no placement region holds.
+     - sign-off hold at the fast corner, +0.119 ns on route-15 with the SRAM inputs then worst
+   * - DR-13
+     - medium
+     - Moving each SRAM's clock pins onto its read flops' leaf pushed seven flops onto the SRAMs' own leaves, a level higher, which clocked them 0.2 ns early: 0.22 ns of the 0.420 ns of skew, and 0.395 ns off the channel SRAM's read path (route-14).
+     - The SRAM clock pins stay on the leaves that the tree builder gives them, and no register may share one. An SRAM is clocked about 0.22 ns before its read flops at slow, of which the read path keeps 0.11 ns after derates and the common-path credit; the inputs give up 0.35 ns of setup and keep 3.86 ns.
+     - the SRAM read report of ``make final``; ``make clock-report``; sign-off clock skew, 0.114 ns on route-23
+   * - DR-14
+     - medium
+     - Both stages of the through bus were placed in the south band, so the wire from the north pins to the first stage ran the height of the block inside the 4.3 ns input budget.
+     - A placement region within 120 um of each edge holds its stage.
+     - ``make check-layout`` in CI (every stage flop within 150 um of its edge)
+   * - DR-15
+     - low
+     - The routed repair extracts one nominal model, and sign-off's fast corner with minimum RC read hold, endpoint by endpoint, up to 0.031 ns lower on register paths and 0.059 ns lower on SRAM inputs (route-23), so the repair's 0.15 ns fell to 0.103 ns at sign-off.
+     - In the flow alone, the routed repair aims at 0.185 ns and the SRAM clock pins carry 0.075 ns of hold uncertainty.
+     - sign-off hold at the fast corner in both modes
+   * - DR-16
+     - medium
+     - A clock pin's uncertainty replaces its clock's, so the flow's hold uncertainty at the SRAM clock pins also took away the 0.25 ns of setup uncertainty at every SRAM input during repair, and the flow's final constraints carried the pin values.
+     - The pins get the setup uncertainty of clk_core with the hold value, and both go back to the clock's values once the routed repair is done.
+     - the constraints of the final layout (``build/final/mte.sdc``) hold no pin uncertainty; sign-off reads only ``constraints/``
+   * - DR-17
+     - low
+     - The placer does not follow the logic column of the floorplan's band table: the ring node stands between banks 0 and 1, and most of the transform's multipliers and add and subtract stages in the south band.
+     - None. Only the read registers, the report queue and the bus stages are held by regions, and the layout meets timing and routes clean as placed. The specification describes the placement as built.
+     - sign-off timing and routing; the placement picture in ``doc/``

@@ -387,8 +387,15 @@ stages, the first forming and reducing the partial products and the second doing
 
 The slowest macro read (the 512 x 32 single-port macro) takes 6.45 ns at the slow corner with a
 0.19 ns clock slew and 5 fF of load, 7.06 ns derated (DR-9). The read is registered beside the
-macro with no logic in that cycle, and each macro's clock pin and its read flops hang on the same
-leaf buffer, so that the clock derates fall on as little of the tree as possible.
+macro with no logic in that cycle. Each macro's clock pins hang on a leaf of their own, which the
+tree builder places a level or two above the register leaves, so the macro's clock arrives about
+0.22 ns before its read flops' at the slow corner and 0.10 ns before at the fast corner (DR-13).
+Part of that goes to the read path. With the late derate on the macro's clock, the early derate on
+the flop's and the credit for their common path, the read path of the sample ring gains 0.11 ns
+at slow. The rest goes to the macro's input hold of about 0.36 ns at the fast corner. The inputs
+give up about 0.35 ns of setup, and the tightest of them, a bank's memory enable, keeps 3.86 ns
+(run route-23). No register may share a macro's leaf, since it would be clocked early with the
+macro.
 
 Every functional port is registered at the boundary, except ``dsp_report_ready``. Its budget of
 4.5 ns from the mean clock arrival leaves 8.68 - 4.5 - 0.25 = 3.93 ns for the pin to reach the
@@ -407,8 +414,10 @@ Metal5 runs east-west in this kit and the macros block Metal1 to Metal4, so a no
 over a macro would run against Metal5's direction and cross every Metal5 strap of the macro grid.
 The floorplan keeps a macro-free corridor at least 60 um wide from the north edge to the south
 edge for the through bus, west of the cell state and the banks. The bus's first stage stands
-within 150 um of the north pins and its second within 150 um of the south pins. The corridor is
-still open to other logic.
+within 150 um of the north pins and its second within 150 um of the south pins. A placement
+region of 120 um under each row of pins holds that stage, because the placer left to itself put
+both stages in the south band and ran the whole height of the block inside the input budget. The
+corridor is still open to other logic.
 
 The macros stand in east-west bands, so that no band holds two macro columns and the corridor at
 once (DR-5). From north to south:
@@ -445,6 +454,13 @@ removes those blockages, and the halos stay free because the rows under them are
 instead, because every wire out of a channel and every wire between the east of the south band
 and the transform band passes there. The report queue's registers are held in the south band
 next to the DSP pins, in stripes of two rows with a free row between for their clock buffers.
+
+Only the read registers, the report queue and the bus stages are held by placement regions. The
+placer puts the rest of the logic by its wires and timing, and it does not follow the logic
+column of the table above everywhere (DR-17). In the routed layout the ring node stands in the
+channel between banks 0 and 1, most of the transform's multipliers and add and subtract stages
+sit in the south band east of the channel estimates, and the scheduler and loops sit west of the
+transform band beside the front end. The placement picture in ``doc/units.png`` shows the units.
 
 Every macro has a 20 um halo and may stand flush with the core edge. The banks stand 20 um in
 from the east edge instead, so that wires running north and south on the east side of the die
@@ -491,8 +507,11 @@ stitches four chains by location after global placement, balanced within 5% in l
 both domains are in the chains. A chain that passes from one domain to the other does so through
 a lockup latch. A synchronizer's stages follow each other in their chain, and a chain never
 changes domain right after a first stage, because a lockup latch on a first stage's output would
-fail the crossing check (DR-7). No chain ends on a first stage. The clock gates take scan_en as
-their test enable, so they are open during shift.
+fail the crossing check (DR-7). No chain ends on a first stage. Each chain starts on a flop that
+no placement region holds, because the net from its scan-in pin needs delay cells for hold at the
+fast corner, and among the packed read registers in front of an SRAM's pins the repair could not
+route them (DR-12). The clock gates take scan_en as their test enable, so they are open during
+shift.
 
 In the capture cycle only one of the two clocks may pulse, because the tester cannot hold the skew
 between clocks that enter on opposite sides of the block, so a functional crossing is never

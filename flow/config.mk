@@ -77,6 +77,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # so the repair after global routing keeps 20% below the slew and
 # capacitance limits.
 export PRE_GLOBAL_ROUTE_TCL = flow/route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/repair_margins_off.tcl
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
@@ -85,12 +86,15 @@ export POST_DETAIL_ROUTE_TCL = tools/post_route.tcl
 
 # Repair on extracted wires after detailed routing
 # The flow drops the repair margins before this stage, so they are given
-# again under names of their own. Sign-off times the fast corner with
-# minimum RC, which took 0.08 ns of hold from the SRAM data inputs against
-# the flow's nominal extraction, so hold keeps 0.15 ns here. The slew and
-# capacitance margins cover the maximum RC at the slow corner.
+# again under names of their own. Hold aims at 0.15 ns as sign-off reads it.
+# Sign-off times the fast corner with minimum RC, which read register paths
+# near the repair's aim up to 0.031 ns below the repair's nominal extraction
+# (route-23, endpoint by endpoint), so the repair keeps 0.185 ns. The SRAM
+# inputs, which lose more, get their own allowance in
+# flow/repair_margins.tcl. The slew and capacitance margins cover the
+# maximum RC at the slow corner.
 export ROUTED_SETUP_MARGIN = 0.05
-export ROUTED_HOLD_MARGIN = 0.15
+export ROUTED_HOLD_MARGIN = 0.185
 export ROUTED_LIMIT_MARGIN = 20
 
 # Finishing

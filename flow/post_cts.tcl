@@ -97,116 +97,53 @@ lassign [location_um $root] root_x root_y
 puts [format "clock tree: clk_core root %s at %.0f %.0f um, register mass centred at %.0f %.0f um" \
     [$root getName] $root_x $root_y {*}$centre]
 
-# SRAM clock pins on their read flops' leaf
-# The clock pins of each SRAM move to the leaf of its read flops that lies
-# nearest to them. Where that leaf is full, a flop of another register
-# trades places with the SRAM pin, or else the read flop farthest from the
-# leaf buffer, so that no leaf exceeds the fanout limit of 8. A leaf further
-# than leaf_reach from the SRAM would stretch its wire past the clock slew
-# limit, so the pins then stay where the tree put them.
-set fanout_limit 8
-set leaf_reach 150.0
-
-proc farthest_sink {net} {
-    lassign [[driver_of $net] getAvgXY] found driver_x driver_y
-    set farthest ""
-    set longest -1
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
-        lassign [$iterm getAvgXY] found x y
-        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-        if {$distance > $longest} {
-            set farthest $iterm
-            set longest $distance
-        }
-    }
-    return $farthest
-}
+# SRAM clock leaves
+# The tree builder hangs each SRAM's clock pins on a leaf of their own, a
+# level or two above the register leaves, so an SRAM is clocked about
+# 0.2 ns before its read flops at the slow corner. That time goes to the
+# read path, whose data is the latest arrival at those flops, and to the
+# SRAM's 0.36 ns of input hold at the fast corner. Address and write data
+# have several nanoseconds of setup to spare. The leaves stay as built, and
+# a register on one of them would be clocked early with the SRAM, so none
+# may be there.
 foreach sram [srams] {
-    set clock_pins [sram_clock_pins $sram]
-    set read_flops {}
-    foreach {pin flop} [sram_reads $sram] {
-        lappend read_flops $flop
-    }
-    if {![llength $clock_pins] || ![llength $read_flops]} continue
-
-    lassign [[lindex $clock_pins 0] getAvgXY] found pin_x pin_y
-    set leaves {}
-    foreach flop $read_flops {
-        set net [[$flop findITerm CLK] getNet]
-        lassign [[driver_of $net] getAvgXY] found x y
-        dict set leaves $net [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $micron}]
-    }
-    lassign [lsort -real -stride 2 -index 1 $leaves] leaf distance
-    if {$distance > $leaf_reach} {
-        utl::warn FLW 21 [format "%s: the nearest leaf of its read flops lies %.0f um away; its clock pins keep their own leaf" \
-            [$sram getName] $distance]
-        continue
-    }
-    foreach pin $clock_pins {
-        set old [$pin getNet]
-        if {$old eq $leaf} continue
-        if {[llength [$leaf getITerms]] > $fanout_limit} {
-            set other ""
-            foreach iterm [$leaf getITerms] {
-                if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
-                if {[$iterm getInst] ni $read_flops} {
-                    set other $iterm
-                    break
-                }
-            }
-            if {$other eq ""} {
-                set other [farthest_sink $leaf]
-            }
-            $other disconnect
-            $other connect $old
-        }
-        $pin disconnect
-        $pin connect $leaf
-
-        # A leaf that clocked only the SRAM is left without sinks, so it goes
-        if {![llength [loads_of $old]]} {
-            set buffer [[driver_of $old] getInst]
-            puts "clock tree: [$buffer getName] clocked only [$sram getName] and is removed"
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $old
-        }
-    }
-    set parents {}
-    foreach flop $read_flops {
-        set buffer [[driver_of [[$flop findITerm CLK] getNet]] getInst]
-        foreach iterm [$buffer getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                dict incr parents [[$iterm getNet] getName]
+    foreach pin [sram_clock_pins $sram] {
+        set net [$pin getNet]
+        set registers 0
+        foreach iterm [loads_of $net] {
+            if {[is_sink $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
+                incr registers
             }
         }
-    }
-    set shared 0
-    foreach flop $read_flops {
-        if {[[$flop findITerm CLK] getNet] eq $leaf} {
-            incr shared
+        if {$registers} {
+            utl::error FLW 21 "[$sram getName] [[$pin getMTerm] getName]: its leaf [$net getName] also clocks $registers registers"
         }
+        puts [format "clock tree: %s %s on %s with %d pins" [$sram getName] [[$pin getMTerm] getName] \
+            [$net getName] [llength [loads_of $net]]]
     }
-    puts [format "clock tree: %s on %s with %d of %d read flops; its read flops hang on %d leaves under %d buffers" \
-        [$sram getName] [$leaf getName] $shared [llength $read_flops] [dict size $leaves] [dict size $parents]]
 }
 
 # Trunk and leaf wiring
-# Every clock net that drives no register is trunk, from the port through
-# the last buffer level, and takes the double-width rule on Metal4 and
-# Metal5. Leaf nets stay on the lower layers.
+# Every clock net that drives buffers and no register is trunk, from the
+# port through the last buffer level, and takes the double-width rule on
+# Metal4 and Metal5. An SRAM clock pin on such a net is a branch of the
+# trunk. Leaf nets stay on the lower layers.
 source build/grade/clock_ndr.tcl
 source tools/clock_layers.tcl
 set trunks 0
 set leaf_nets 0
 foreach net [clock_nets] {
     set leaf 0
+    set buffers 0
     foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && [is_sink $iterm]} {
+        if {[$iterm isOutputSignal]} continue
+        if {![is_sink $iterm]} {
+            incr buffers
+        } elseif {![[[$iterm getInst] getMaster] isBlock]} {
             set leaf 1
         }
     }
-    if {$leaf} {
+    if {$leaf || !$buffers} {
         clock_net_layers $net Metal2-Metal3
         incr leaf_nets
     } else {
@@ -296,6 +233,7 @@ puts [format "clock tree: %d pad buffers; mean arrival clk_core %.3f/%.3f ns, cl
 # budgets count from the registers' mean arrival. Repair then sees the
 # shift mode's hold checks between the two clocks as well as func's paths.
 source flow/modes.tcl
+source flow/repair_margins.tcl
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
@@ -306,3 +244,4 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+source flow/repair_margins_off.tcl

@@ -115,3 +115,39 @@ foreach inst [$block getInsts] {
 }
 puts [format "report region: %d cells of the report queue in %d stripes, x %.2f to %.2f, y %.2f to %.2f um" \
     $count $stripes $x1 $x2 $y1 $y2]
+
+# Through-bus stages
+# Left free, both stages of the bus went to the south band beside the
+# channel estimates, and the wire from the north pins to the first stage ran
+# the whole height of the block inside the input budget. Each stage is held
+# within the first rows of its own edge, under its pins, so that the top sees
+# a short path at both ends and the long wire lies between the two stages.
+# The stripes leave a free row between pairs of rows for clock and hold
+# buffers, as in the report queue.
+set stage_depth 120.0
+lassign [plan::corridor_x] corridor_left corridor_right
+lassign [plan::core] core_left core_bottom core_right core_top
+set stage_boxes [dict create \
+    u_shm.u_north [list [expr {$corridor_left - 60}] [expr {$core_top - $stage_depth}] [expr {$corridor_right + 60}] $core_top] \
+    u_shm.u_south [list $corridor_left $core_bottom [expr {$corridor_right + 120}] [expr {$core_bottom + $stage_depth}]]]
+dict for {stage box} $stage_boxes {
+    lassign $box x1 y1 x2 y2
+    lassign [plan::snap $x1 $y1] x1 y1
+    set name [string map {. _} $stage]
+    set region [odb::dbRegion_create $block $name]
+    set stripes 0
+    for {set y $y1} {$y + $report_rows * $row_height <= $y2 + 1e-6} {set y [expr {$y + ($report_rows + 1) * $row_height}]} {
+        odb::dbBox_create $region [plan::dbu $x1] [plan::dbu $y] [plan::dbu $x2] [plan::dbu [expr {$y + $report_rows * $row_height}]]
+        incr stripes
+    }
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match $stage.* [$inst getName]] && [$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts [format "bus stage region: %d cells of %s in %d stripes, x %.2f to %.2f, y %.2f to %.2f um" \
+        $count $stage $stripes $x1 $x2 $y1 $y2]
+}

@@ -1,4 +1,4 @@
-# SRAM read registers: distance to their DOUT pins, buffers on DOUT, clock leaf
+# SRAM read registers: distance to their DOUT pins, buffers on DOUT; SRAM clock leaves
 
 source flow/plan.tcl
 source flow/sram_reads.tcl
@@ -14,7 +14,7 @@ proc say {line} {
     puts $line
 }
 
-say [format "%-44s %5s %8s %8s %9s  %s" sram reads "mean um" "worst um" buffered "clock pins on the read leaf"]
+say [format "%-44s %5s %8s %8s %9s  %s" sram reads "mean um" "worst um" buffered "registers on the clock leaf"]
 foreach sram [srams] {
     set reads [sram_reads $sram]
     set name [$sram getName]
@@ -22,7 +22,6 @@ foreach sram [srams] {
     set worst 0.0
     set worst_flop ""
     set buffered 0
-    set leaves {}
     foreach {pin flop} $reads {
         lassign [pin_xy $pin] pin_x pin_y
         set box [$flop getBBox]
@@ -44,7 +43,6 @@ foreach sram [srams] {
                 break
             }
         }
-        dict incr leaves [[[$flop findITerm CLK] getNet] getName]
     }
     set count [expr {[llength $reads] / 2}]
     if {!$count} {
@@ -52,14 +50,20 @@ foreach sram [srams] {
         continue
     }
 
-    # Clock pins that share a net with read flops, and how many flops each shares with
+    # Each clock pin on a leaf of the SRAM's own, which clocks no register
     set shared {}
     foreach pin [sram_clock_pins $sram] {
-        set net [[$pin getNet] getName]
-        set with [expr {[dict exists $leaves $net] ? [dict get $leaves $net] : 0}]
-        lappend shared "[[$pin getMTerm] getName] $with"
-        if {!$with} {
-            lappend misses "$name [[$pin getMTerm] getName] is on $net, which clocks none of its read flops"
+        set net [$pin getNet]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+            if {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
+                incr registers
+            }
+        }
+        lappend shared "[[$pin getMTerm] getName] $registers"
+        if {$registers} {
+            lappend misses "$name [[$pin getMTerm] getName] is on [$net getName], which also clocks $registers registers"
         }
     }
     say [format "%-44s %5d %8.1f %8.1f %9d  %s" $name $count [expr {$total / $count}] $worst $buffered [join $shared ", "]]

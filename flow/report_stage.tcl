@@ -33,7 +33,26 @@ if {$routed} {
     set_extraction_rules_file $platform/rcx_patterns.rules
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $::env(STAGE_REPORTS)/$stage.spef
-    read_spef $::env(STAGE_REPORTS)/$stage.spef
+
+    # Maximum RC at slow and minimum RC at fast
+    # The kit's rules hold one nominal model, and sign-off scales its
+    # capacitance by 1.12 and 0.88 for the two corners. The same copies are
+    # read here, one for each corner of both modes, so that hold at fast is not read on
+    # nominal wires.
+    set nominal [read [open $::env(STAGE_REPORTS)/$stage.spef]]
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set copy $::env(STAGE_REPORTS)/${stage}_$corner.spef
+        set file [open $copy w]
+        if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled]} {
+            utl::error FLW 30 "$stage.spef has no *C_UNIT 1 PF line to scale"
+        }
+        puts -nonewline $file $scaled
+        close $file
+        foreach scene [list $corner shift_$corner] {
+            read_spef -corner $scene $copy
+        }
+    }
+    unset nominal
 } elseif {$stage eq "5_1_grt"} {
     estimate_parasitics -global_routing
 } else {

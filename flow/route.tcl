@@ -1,6 +1,7 @@
 # Global routing layers and capacity
 
 source flow/modes.tcl
+source flow/repair_margins.tcl
 source flow/via_resistance.tcl
 
 # Signals keep to Metal1 to Metal5. Metal1 carries the rails and the cell

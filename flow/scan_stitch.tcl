@@ -169,6 +169,25 @@ foreach column $columns {
     lappend chains [concat [serpentine $west 1 $bin_height] [serpentine $east 0 $bin_height]]
 }
 
+# Chain heads outside the placement regions
+# The scan-in net needs hold delay cells at the fast corner. Chain 0 began
+# on a read register among the packed rows in front of an SRAM's pins, where
+# the routed repair's delay cells did not route and were put back, so each
+# chain starts on the first lone flop of its order that no region holds. It
+# moves from its place in the order to the front.
+proc outside_regions {unit} {
+    set members [lindex $unit 2]
+    expr {[llength $members] == 1 && [[lindex $members 0] getGroup] eq "NULL"}
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set order [lindex $chains $chain]
+    set head [lsearch -exact [lmap unit $order {outside_regions $unit}] 1]
+    if {$head < 0} {
+        utl::error FLW 11 "scan chain $chain has no flop outside the placement regions"
+    }
+    lset chains $chain [concat [lrange $order $head $head] [lreplace $order $head $head]]
+}
+
 # The ring stretch goes in where its column passes closest to it
 set latches {}
 if {[llength $ring_units]} {

@@ -23,6 +23,17 @@ route-11        6a33f03   global rt.  +0.365     0    +0.052    44        n/a  n
 route-12        6a33f03   global rt.  +0.427     0    +0.039    1         n/a  n/a                  closure-1.rst
 route-13        6a33f03   GDS         +0.752     0    +0.091    0         0    55% placed           closure-1.rst
 route-14        6a33f03   GDS         +0.726     0    +0.044    0         0    1,478,888 (55%)      closure-1.rst
+route-15        789e8dc+  GDS         +0.767     0    +0.119    1         0    1,477,174 (55%)      closure-2.rst
+route-16        789e8dc+  GDS         +0.508 f   0    +0.146 f  1         0    1,514,251 (56%)      closure-2.rst
+route-17        789e8dc+  GDS         +0.642 f   0    +0.057 f  1         0    1,483,985 (55%)      closure-2.rst
+route-18        789e8dc+  GDS         n/a        n/a  n/a       1         0    1,482,978 (55%)      closure-2.rst
+route-19        789e8dc+  GDS         +1.211     0    +0.110    1         0    1,482,180 (55%)      closure-2.rst
+route-20        789e8dc+  GDS         +0.804 f   0    +0.096 f  1         0    1,482,590 (55%)      closure-2.rst
+route-21        789e8dc+  GDS         +1.209     0    +0.103    1         0    1,481,015 (55%)      closure-2.rst
+route-22        789e8dc+  GDS         +1.088     0    +0.094    1         0    1,482,918 (55%)      closure-2.rst
+route-23        789e8dc+  GDS         +1.218     0    +0.138    1         0    1,486,242 (55%)      closure-2.rst
+route-24        789e8dc+  GDS         +1.217     0    +0.148    1         0    1,488,234 (55%)      closure-2.rst
+route-25        789e8dc+  GDS         +1.207     0    +0.165    1         0    1,496,925 (56%)      closure-2.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
@@ -34,6 +45,13 @@ which detailed routing started. Route-14 is the layout that the sign-off run sig
 flow's own report; route-3 and route-6 are sign-off's timing on the routed layout. The route runs were made
 with the settings of commit 0f6d2df on the placement of place-1. Utilization counts cells and
 macros over the core.
+
+Route-15 to route-25 were made from the RTL of commit 71d028c with the settings of commit 789e8dc
+and the changes that ``closure-2.rst`` describes for each, rebuilt from synthesis in a clean
+checkout. Their setup and hold are sign-off's (``signoff run --only slack``), except those marked
+f, which are the flow's report of the routed layout with capacitance scaled as sign-off scales it.
+Their overflow is the one gcell edge that ended one track over its adjusted capacity, with free
+tracks left. Area is the flow's design area with the macros.
 
 Other runs that decided something: ``mutant-read.rst`` (the bench on the RTL as the mutation flow
 reads it), ``survivors-1.rst`` and ``survivors-2.rst`` (better tests for surviving mutants) and

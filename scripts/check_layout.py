@@ -17,6 +17,8 @@ ASPECT_TOLERANCE = 0.01
 HALO = 20.0
 CORRIDOR = 60.0
 READ_REACH = 60.0
+BUS_STAGE_REACH = 150.0
+BUS_STAGES = {"u_shm.u_north.": "north", "u_shm.u_south.": "south"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 # scan targets
@@ -47,7 +49,7 @@ SCAN_FLOPS = set(outline.SCAN_TWIN.values())
 LOCKUP_LATCH = "sg13g2_dllrq_1"
 FIRST_STAGE = re.compile(r"_sync\.stage1\$")
 
-PARTS = ["settings", "outline", "macros", "corridor", "reads", "pins", "layers", "scan"]
+PARTS = ["settings", "outline", "macros", "corridor", "bus", "reads", "pins", "layers", "scan"]
 
 
 class Unreadable(Exception):
@@ -528,6 +530,30 @@ class Checker:
         self.result(width >= needed, "core width for the corridor",
                     f"every band keeps the corridor down to a core width of {needed:.2f} um{where}; "
                     f"the core is {width:.2f} um wide")
+
+    # Through-bus stages
+
+    def check_bus(self):
+        die = self.design["die"]
+        for prefix, side in BUS_STAGES.items():
+            flops = [name for name, component in self.components.items()
+                     if plain(name).startswith(prefix) and re.match(r"sg13g2_s?df", component["master"])]
+            if not flops:
+                self.result(False, f"bus stage {prefix.rstrip('.')}", "no flops found")
+                continue
+            distances = []
+            for name in flops:
+                component = self.components[name]
+                if component["place"] is None:
+                    raise Unreadable(f"{plain(name)} is not placed")
+                box = box_of(component, self.macros[component["master"]])
+                centre = (box[1] + box[3]) / 2
+                distances.append((die[3] - centre if side == "north" else centre - die[1], name))
+            worst, name = max(distances)
+            far = sum(1 for distance, _ in distances if distance > BUS_STAGE_REACH)
+            self.result(far == 0, f"bus stage {prefix.rstrip('.')}",
+                        f"{len(flops)} flops, {far} over {BUS_STAGE_REACH:g} um from the {side} edge, "
+                        f"the farthest {plain(name)} at {worst:.1f} um")
 
     # SRAM read registers
 

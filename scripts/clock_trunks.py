@@ -15,6 +15,9 @@ TRUNK_LAYERS = ["Metal4", "Metal5"]
 PASS_OUTPUT = [(re.compile(r"sg13g2_(buf|inv|dlygate|clkbuf|clkinv)\w*"), ["X", "Y"]),
                (re.compile(r"sg13g2_s?lgcp\w*"), ["GCLK"])]
 
+# SRAM clock pins are sinks that may hang on a trunk net
+MACRO = re.compile(r"RM_IHPSG13_\w+")
+
 # Antenna diodes hang on clock nets without loading them as sinks
 IGNORED = re.compile(r"sg13g2_antenna\w*")
 
@@ -201,18 +204,22 @@ def clock_nets(masters, nets):
             name, level = queue.pop(0)
             if name in found:
                 continue
-            trunk = True
+            registers = False
+            buffers = False
             next_nets = []
             for inst, pin in nets[name]["pins"]:
                 if inst == "PIN" or IGNORED.fullmatch(masters.get(inst, "")):
                     continue
                 outputs = passes_clock(masters.get(inst, ""))
                 if outputs is None:
-                    trunk = False
+                    if not MACRO.fullmatch(masters.get(inst, "")):
+                        registers = True
                 elif pin not in outputs:
+                    buffers = True
                     for output in outputs:
                         if (inst, output) in by_pin:
                             next_nets.append((by_pin[(inst, output)], level + 1))
+            trunk = buffers and not registers
             found[name] = (port, level, "trunk" if trunk else "leaf")
             queue.extend(next_nets)
     return found
