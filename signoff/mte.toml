@@ -163,3 +163,20 @@ reason = "scan flops are swapped in after the floorplan and the four chains are 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clk_core and clk_ring"
+
+# Hand-off views, committed under views/ by make views-commit
+[[rebuilt]]
+committed = "views/mte.lef"
+built = "build/views/mte.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/mte_*.sdc"
+built = "build/views/mte_*.sdc"
+
+[[rebuilt]]
+committed = "views/mte.scandef"
+built = "build/views/mte.scandef"
