@@ -399,6 +399,7 @@ ci:
 	$(MAKE) equivalence
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/mte.def --out build/signoff-early
 	$(MAKE) unit
+	$(MAKE) own-check-cases
 
 # ---------------------------------------------------------------------------
 # Own checks: scan shift, four-state reset, shift-mode IR drop, grid current
@@ -575,8 +576,9 @@ own-check-cases: $(GRADE_DIR)/current_limits.csv $(GRADE_DIR)/clock_ndr.tcl
 # The layout flow does not see changes to its own scripts, so every earlier
 # result is removed first. The views come before sign-off, which holds the
 # committed ones equal to them. The own checks and the closure reports run
-# even when sign-off fails, and any failure fails the target. A release is
-# made with SIGNOFF_ARGS="--release --record".
+# even when sign-off fails, and any failure fails the target. The run of
+# record takes SIGNOFF_ARGS=--record, and a release, which holds its figures
+# to that record, SIGNOFF_ARGS=--release.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff

@@ -144,8 +144,8 @@ routed with no detailed-routing marker, and global routing ended with one gcell 
 over its adjusted capacity, with free tracks left.
 
 Route-25 still carried the margins in the stages' constraints, as route-24 did. Taking them off
-before each stage writes its constraints came after it, so the layout of record is the clean
-rebuild of the committed settings (route-26), which run signoff-2 judged.
+before each stage writes its constraints came after it, in commit ab03c64, whose clean rebuild
+gave a DEF byte for byte equal to route-25's, so route-25 is the layout of record.
 
 Unchecked: route-16, route-17 and route-20 were judged on the flow's report alone. The 0.3 ns
 skew bound leaves the gated branches about 0.05 ns late against the ungated ones. The flow's
