@@ -1,0 +1,50 @@
+# Routing ECO after the routed repair
+
+# The a22oi cell _68724_ drives _30693_ from a Metal1 access point 0.08 um
+# below the top bar of its output pin. The router's patches between that
+# stub and the bar leave a notch and 55 nm slivers, which sign-off's routing
+# check marks as Metal1 spacing errors (run signoff-2 on route-25), while the
+# router's own check and the kit's DRC deck pass them. A plain reroute made
+# the same patches, and so did the cell flipped in its row. The net is routed
+# again with Metal1 blocked in that gap, so that the router takes the pin at
+# its top bar, and the blockage is removed afterwards. Each entry gives the
+# net, its driver and the blocked box in um, which must lie on the driver.
+set eco_reroutes {
+    _30693_ _68724_ {219.50 1340.50 220.30 1340.78}
+}
+
+set block [ord::get_db_block]
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set units [$block getDbUnitsPerMicron]
+set blockages {}
+set eco_nets {}
+foreach {name driver box} $eco_reroutes {
+    set net [$block findNet $name]
+    set inst [$block findInst $driver]
+    if {$net eq "NULL" || $inst eq "NULL"} {
+        error "ECO net $name or its driver $driver is not in the design"
+    }
+    if {[lsearch [lmap iterm [$net getITerms] { [$iterm getInst] getName }] $driver] < 0} {
+        error "ECO net $name is not driven by $driver"
+    }
+    lassign [lmap value $box { expr {round($value * $units)} }] x1 y1 x2 y2
+    set cell [$inst getBBox]
+    if {$x1 < [$cell xMin] || $x2 > [$cell xMax] || $y1 < [$cell yMin] || $y2 > [$cell yMax]} {
+        error "ECO blockage $box for $name lies off its driver $driver"
+    }
+    lappend blockages [odb::dbObstruction_create $block $metal1 $x1 $y1 $x2 $y2]
+    lappend eco_nets $net
+    odb::dbWire_destroy [$net getWire]
+}
+
+detailed_route -droute_end_iter 64 -verbose 1
+
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
+foreach net $eco_nets {
+    if {[$net getWire] eq "NULL"} {
+        error "ECO net [$net getName] is not routed"
+    }
+    puts "ECO: [$net getName] routed again"
+}
