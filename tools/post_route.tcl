@@ -12,3 +12,4 @@ repair_routed_timing \
     -design_args [list -slew_margin $::env(ROUTED_LIMIT_MARGIN) -cap_margin $::env(ROUTED_LIMIT_MARGIN)] \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 source flow/repair_margins_off.tcl
+source flow/eco_route.tcl
