@@ -5,10 +5,11 @@ The architecture plan was reviewed before design work by reviewers who had only 
 and the plan. Each finding below came with a failing case, and the plan was changed as the fix
 column says. A second reading of the plan and the requirements gave the findings R-1 to R-5.
 Closure of the routed layout gave DR-12 to DR-15 and DR-17 (``runs/closure-2.rst``). The changes
-that these brought to the clock plan, the floorplan and the repair margins were reviewed in the
-same way, by a reviewer who had no part in them and had the requirements, the specification and
-the runs' reports. That review gave DR-16, corrected the reason of DR-12 and the figures of
-DR-13, and found no fault in the bus stages. The last column names the test or run that covers
+that these brought to the clock plan, the floorplan and the repair margins were then read again
+apart from the runs that made them, against the requirements, the specification and the runs'
+reports. That reading gave DR-16, corrected the reason of DR-12 and the figures of DR-13, and
+found no fault in the bus stages. How each item of the closure list that run signoff-1 left came
+out is in ``runs/signoff-2.rst``. The last column names the test or run that covers
 each finding. Its state at the latest run is kept in
 the README and in ``runs/``.
 

@@ -21,16 +21,16 @@ element a line with its bit number, pins and clock. Before writing either file t
 follows every scan connection in the netlist through buffers, and every clock pin back to its
 port, and stops on any element that the chain order places differently.
 
-The chains of the routed netlist of run route-14 are below. Bit 0 is the flop next to
+The chains of the routed netlist of route-26 are below. Bit 0 is the flop next to
 ``scan_in``, and the last bit drives ``scan_out``.
 
 =====  ============  =============  ======  ===============================  ==========================
 chain  scan-in       scan-out       length  clocks, in shift order           lockup latches
 =====  ============  =============  ======  ===============================  ==========================
-0      scan_in[0]    scan_out[0]    1584    clk_core (bits 0 to 1177),       ``scan_lockup_0`` after
-                                            clk_ring (bits 1178 to 1576),    bit 1177 on clk_core,
-                                            clk_core (bits 1577 to 1583)     ``scan_lockup_1`` after
-                                                                             bit 1576 on clk_ring
+0      scan_in[0]    scan_out[0]    1584    clk_core (bits 0 to 109),        ``scan_lockup_0`` after
+                                            clk_ring (bits 110 to 508),      bit 109 on clk_core,
+                                            clk_core (bits 509 to 1583)      ``scan_lockup_1`` after
+                                                                             bit 508 on clk_ring
 1      scan_in[1]    scan_out[1]    1584    clk_core                         none
 2      scan_in[2]    scan_out[2]    1584    clk_core                         none
 3      scan_in[3]    scan_out[3]    1585    clk_core                         none
@@ -110,17 +110,17 @@ and both start every SRAM from the same contents and the same read data, so the 
 capture known values. The check fails on any mismatch, on any unknown value, on a flop of the
 held clock that changed, and on a capture that changed no flop.
 
-Results on the routed netlist of run route-14, 6,337 flops:
+Results on the routed netlist of route-26 in run signoff-3, 6,337 flops:
 
 ==========  ==============  ====================  ==========  ===================  =======
 capture     flops compared  changed by capture    mismatches  held flops changed   unknown
 ==========  ==============  ====================  ==========  ===================  =======
-clk_core    6,337           1,477                 0           0                    0
-clk_ring    6,337           27                    0           0                    0
+clk_core    6,337           1,446                 0           0                    0
+clk_ring    6,337           31                    0           0                    0
 ==========  ==============  ====================  ==========  ===================  =======
 
-The flush confirmed lengths of 1584, 1584, 1584 and 1585 (0.06% spread). The whole check took
-34 s at 4 threads.
+The flush confirmed lengths of 1584, 1584, 1584 and 1585 (0.06% spread). On route-14 the
+whole check took 34 s at 4 threads.
 
 This shows that the chains load and unload every flop in the stated order, that each flop's
 scan multiplexer selects its functional input when ``scan_en`` is low, that a capture on one

@@ -34,6 +34,7 @@ route-22        789e8dc+  GDS         +1.088     0    +0.094    1         0    1
 route-23        789e8dc+  GDS         +1.218     0    +0.138    1         0    1,486,242 (55%)      closure-2.rst
 route-24        789e8dc+  GDS         +1.217     0    +0.148    1         0    1,488,234 (55%)      closure-2.rst
 route-25        789e8dc+  GDS         +1.207     0    +0.165    1         0    1,496,925 (56%)      closure-2.rst
+route-26        c2b3e45   GDS         +1.207     0    +0.165    1         0    1,496,925 (56%)      signoff-3.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
@@ -52,6 +53,12 @@ checkout. Their setup and hold are sign-off's (``signoff run --only slack``), ex
 f, which are the flow's report of the routed layout with capacitance scaled as sign-off scales it.
 Their overflow is the one gcell edge that ended one track over its adjusted capacity, with free
 tracks left. Area is the flow's design area with the macros.
+
+Route-26 is route-25 with the routing ECO of ``signoff-2.rst``, rebuilt from a clean checkout
+by the run of record. Sign-off runs of a whole layout: ``signoff-1.rst`` (route-14, passed, on a
+layout that ``make final`` had left in ``build/``), ``signoff-2.rst`` (route-25 from a clean
+checkout, failed on one routing marker) and ``signoff-3.rst`` (route-26 from a clean checkout,
+passed, the run of record).
 
 Other runs that decided something: ``mutant-read.rst`` (the bench on the RTL as the mutation flow
 reads it), ``survivors-1.rst`` and ``survivors-2.rst`` (better tests for surviving mutants) and
