@@ -9,7 +9,7 @@ that these brought to the clock plan, the floorplan and the repair margins were 
 apart from the runs that made them, against the requirements, the specification and the runs'
 reports. That reading gave DR-16, corrected the reason of DR-12 and the figures of DR-13, and
 found no fault in the bus stages. How each item of the closure list that run signoff-1 left came
-out is in ``runs/signoff-2.rst``. The last column names the test or run that covers
+out is in ``runs/signoff-3.rst``. The last column names the test or run that covers
 each finding. Its state at the latest run is kept in
 the README and in ``runs/``.
 
@@ -132,3 +132,26 @@ the README and in ``runs/``.
      - The placer does not follow the logic column of the floorplan's band table: the ring node stands between banks 0 and 1, and most of the transform's multipliers and add and subtract stages in the south band.
      - None. Only the read registers, the report queue and the bus stages are held by regions, and the layout meets timing and routes clean as placed. The specification describes the placement as built.
      - sign-off timing and routing; the placement picture in ``doc/``
+
+Closure items
+-------------
+
+Run signoff-1 left eight closure items. By number, with the rows above that cover them:
+
+====  ===============================  ==============================================================
+item  subject                          outcome
+====  ===============================  ==============================================================
+1     outline in the limits            die-area goal in ``signoff/mte.limits.toml``; goals group
+                                       passes (signoff-3, release-1)
+2     clean rebuild                    repeats byte for byte; one routing marker found by
+                                       signoff-2 and cleared by the routing ECO; signoff-3 passes
+3     fast-corner hold margin          DR-12, DR-15, DR-16; +0.168 ns func, +0.165 ns shift
+4     clock skew                       DR-13; register skew 0.420 to 0.148 ns at slow
+5     cell growth                      table in ``runs/signoff-3.rst``; hold cells come from the
+                                       SRAMs' hold time and the repair margin (DR-15), not from
+                                       clock arrival
+6     worst paths                      excerpts with their limits in ``runs/signoff-3.rst``
+7     layout pictures                  ``doc/layout.png`` and ``doc/units.png`` (DR-17)
+8     surviving mutants                three caught by ``stall_wake``, one unreachable and listed
+                                       (``runs/survivors-2.rst``)
+====  ===============================  ==============================================================

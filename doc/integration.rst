@@ -1,104 +1,190 @@
 Integration notes
 =================
 
-The engine is delivered to the chip top as a hardened partition named ``mte``. This page lists
-what the top needs to place, connect, time and test it. The functional behaviour at the ports is
-in :doc:`interface`.
+The engine is delivered to the chip top as a hardened partition named ``mte``, a block of
+1406.40 x 1965.60 um with eight SRAM macros inside. This page gives what the top needs to place,
+connect, time and test it. The behaviour at the ports is in :doc:`interface`, and the scan test
+in :doc:`test`. Every figure below is from run release-1, which signed off release 1.0 on commit
+2267203, unless the text names another run.
 
 Views
 -----
 
-``make views`` writes every view for the top into ``build/views``, from the final layout that
-``make final`` leaves in ``build/final``.
+The text views that the top reads are committed in ``views/``, and sign-off holds them equal to
+the ones that it has just built. ``make views`` writes them, with the GDS, the netlist and the
+parasitics, into ``build/views``, from the final layout that ``make final`` leaves in
+``build/final``. ``build/views/manifest.txt`` lists every view with its size and SHA-256, and the
+release record quotes it.
 
-==========================  =================================================================
-view                        file in ``build/views``
-==========================  =================================================================
-GDS                         ``mte.gds``, the routed layout merged with the kit's cells and
-                            SRAMs
-LEF                         ``mte.lef``, the abstract with pins, obstructions and the VDD and
-                            VSS pins on TopMetal2
-Liberty, slow, typ, fast    ``mte_slow.lib``, ``mte_typ.lib``, ``mte_fast.lib``, one timing
-                            model of functional mode for each corner, each written in a
-                            session of its own
-netlist                     ``mte.v``, the final Verilog netlist
-SPEF                        ``mte_slow.spef``, ``mte_typ.spef``, ``mte_fast.spef``
-SDC                         ``mte_func.sdc`` and ``mte_shift.sdc``, each mode's constraints
-                            written out whole on the final layout
-==========================  =================================================================
+==========================  =====================================================================
+view                        file
+==========================  =====================================================================
+abstract                    ``views/mte.lef``: signal pins on their sides, VDD and VSS on
+                            TopMetal2, obstructions over Metal1 to TopMetal2
+Liberty, functional mode    ``views/mte_slow.lib``, ``mte_typ.lib``, ``mte_fast.lib``
+Liberty, scan shift         ``views/mte_shift_slow.lib``, ``mte_shift_fast.lib``
+constraints                 ``views/mte_func.sdc``, ``views/mte_shift.sdc``, each mode written
+                            out whole on the final layout
+scan definition             ``views/mte.scandef`` (DEF ``SCANCHAINS``)
+GDS                         ``build/views/mte.gds``, merged with the kit's cells and SRAMs
+netlist                     ``build/views/mte.v``
+parasitics                  ``build/views/mte_slow.spef``, ``mte_typ.spef``, ``mte_fast.spef``
+==========================  =====================================================================
 
-The timing models are written from the functional constraints without ``set_driving_cell``, so
-that the top's own drivers are not counted twice. They leave out exceptions given with
-``-through`` or ``-to``, which inside the block bound only the clock crossings and the scan
-lockup latches.
+Each timing model is written in a session of its own, with only its corner's libraries read, so
+the fast model carries the fast corner's delays. The models are written from the mode's
+constraints without ``set_driving_cell``, so that the top's own drivers are not counted twice.
+The SPEF files come from the extraction that sign-off uses (the kit's OpenRCX rules and the via
+resistances of the technology LEF), and apart from an empty ``*DATE`` line they are the files
+that sign-off writes for the same layout. The kit's rules hold one nominal model, so
+``mte_typ.spef`` is that extraction, and the slow and fast files scale its capacitance by 1.12
+and 0.88, as sign-off does for maximum and minimum RC.
 
-The SPEF files come from OpenROAD's own extraction of the final DEF, with the kit's OpenRCX rules
-and the via resistances of the technology LEF. This is the extraction that sign-off times the
-block with, and apart from an empty ``*DATE`` line the files are the ones that sign-off writes
-for the same layout. The timing models are written from them, so the models and sign-off see the
-same wires. The kit's rules hold one nominal model, so ``mte_typ.spef`` is that extraction, and
-the slow and fast files scale its capacitance by 1.12 and 0.88 in their ``*C_UNIT`` line, as
-sign-off does for maximum and minimum RC.
+``make views`` times every port of the block flat on those parasitics and compares it with each
+model in a wrapper, in both modes at slow and fast: input setup and hold, clock to output, the
+ready path and the ring ports. A model may be at most 0.5 ps optimistic, and at most 1% or 0.5 ps
+pessimistic, whichever is larger. On this layout the worst model is 0.3 ps optimistic and
+9.3 ps pessimistic (late clock to output, where the model's delay arcs carry no derate
+and the top's 1.09 also falls on the block's wire).
 
-The target ends with ``scripts/check_views.py``, which fails when the LEF's pins differ from the
-netlist's ports in name, direction or side, when a model does not load in OpenSTA with both clock
-pins and an arc at every timed port, or when any clock-to-output delay fails to shrink from slow
-to typ to fast.
+Using the models:
 
-Clocks and resets
------------------
+* Apply the grade's cell derates to the model instance as to any cell (late 1.09 at the slow
+  corner, early 0.95). The setup and hold arcs already hold the block's derates, the delay and
+  clock-tree arcs do not.
+* Use the functional models for functional timing and the shift models for scan shift. In shift
+  mode ``test_mode`` sends the reset pins to every flop's reset, so their timing differs from
+  functional mode, and ``scan_en`` has arcs of its own.
+* The reset pins' ``set_max_delay -ignore_clock_latency`` of the block's constraints is not in the
+  models. In shift mode at slow the resets need about 5.7 ns (clk_core) and 2.4 ns (clk_ring) of
+  setup.
 
-``clk_core`` enters on the west edge and ``clk_ring`` on the east edge. The ``clk_core`` pin is a
-Metal5 shape 0.4 um wide, the width of the block's clock trunk, and the top's clock wire should
-meet it on Metal5 at that width. The two clocks are asynchronous
-in functional mode, and the block synchronizes every crossing itself. Both resets are
-asynchronous at the pins and released through synchronizers inside the block, so the top needs no
-reset synchronizer of its own. The block's clock insertion delays at each corner are in the
-timing models and in ``runs/``, and the top's tree must allow for them.
+Pins
+----
 
-Port timing
------------
+Pin positions are in the abstract. Buses on the north and south edges are in index order from
+west to east. Those on the west and east edges are grouped by bus, but the pin placer did not keep
+index order within a bus.
 
-Every budget counts from the mean clock arrival at the block's registers. Every minimum delay is
-0 ns.
+=================================  ======  =========  =================================================
+pins                               side    layer      place along the edge, um from the south-west
+                                                      corner
+=================================  ======  =========  =================================================
+clk_core                           west    Metal5     y 1070.4, a 0.4 um shape at the trunk width
+rst_core_n                         west    Metal3     y 1050.7
+rf_freq_word, rf_iq, rf_iq_valid,  west    Metal3     y 1514.4 to 1584.5, beside the sample ring
+rf_timing_adjust, _valid
+dsp_report_*, dsp_sleep_count,     east    Metal3     y 391.2 to 625.4, in the south band
+dsp_wake
+ring_*, clk_ring, rst_ring_n       east    Metal3     y 583.2 to 601.4
+shm_in_addr, _strb, _valid,        north   Metal2     x 456.5 to 537.2, over the bus corridor
+_wdata
+shm_out_addr, _strb, _valid,       south   Metal2     x 482.6 to 563.2
+_wdata
+test_mode, scan_en, scan_in,       south   Metal2     x 647.2 to 746.3, east of the bus
+scan_out
+VDD, VSS                           all     TopMetal2  east-west stripes across the block
+=================================  ======  =========  =================================================
 
-=========================  ==========  ===========  ===========  ==========================
-ports                      clock       input, ns    output, ns   side
-=========================  ==========  ===========  ===========  ==========================
-rf_*                       clk_core    3.5          3.5          west
-dsp_*                      clk_core    4.5          4.5          east
-ring_*                     clk_ring    12.0         12.0         east
-shm_in_*, shm_out_*        clk_core    4.3          4.3          north (in), south (out)
-=========================  ==========  ===========  ===========  ==========================
-
-``dsp_report_ready`` is the only input that is not registered at the pin. It drives the report
-output register's load enable inside its 4.5 ns budget.
-
-The through bus takes exactly two clk_core cycles from ``shm_in`` to ``shm_out``. The first stage
-stands near the north pins and the second near the south pins, so the top sees a short path at
-each end.
+The top's clock wire should meet ``clk_core`` on Metal5 at 0.4 um, because on a narrower pin the
+router narrowed the first 10 um of the block's trunk.
 
 Power and routing
 -----------------
 
-The block's supply pins (VDD and VSS) are TopMetal2 stripes running east-west. The block uses
-TopMetal1 and TopMetal2 for its power grid and Metal1 to Metal5 for signals. The static IR drop
-limit of 3% is the block's own share, measured from its TopMetal2 pins. The chip top's drop above
-those pins adds to it and must be budgeted at the top.
+VDD and VSS are TopMetal2 stripes 2.2 um wide, running east-west across the whole block every
+75.6 um. The top connects to them from its own grid where its stripes cross them, or by
+abutment on TopMetal2. The block uses Metal1 to Metal5 for signals and TopMetal1 and TopMetal2 for
+its grid, and the abstract obstructs every layer up to TopMetal2 over the whole block, so the top
+routes nothing over it.
+
+On the sustained workload the block takes 38.24 mW at the typical corner (sign-off's power
+check, run release-1). The static IR drop, fed at the TopMetal2 pins, is 0.106% on VDD and 0.089% on VSS at functional
+activity (sign-off) and 0.84% on VDD and 0.53% on VSS at scan-shift activity (the project's own check on the same
+layout), against the block's limit of 3% per rail. That limit is the block's own share. The
+chip top's drop above the pins adds to it and must be budgeted at the top. The worst grid current
+density is 32.7% of half the technology LEF's DC limits.
+
+Clocks and resets
+-----------------
+
+``clk_core`` (115.2 MHz) enters on the west edge and ``clk_ring`` (38.4 MHz) on the east edge.
+The two are asynchronous in functional mode, and the block synchronizes every crossing itself.
+The top's clock tree must allow for the block's insertion delays, the mean arrival at the block's
+registers, as sign-off gives them:
+
+==========  ============  ============  ============
+clock       slow, ns      typical, ns   fast, ns
+==========  ============  ============  ============
+clk_core    1.266         0.815         0.561
+clk_ring    1.216         0.742         0.487
+==========  ============  ============  ============
+
+The register skew inside the block is 0.148 ns at slow. The SRAMs are clocked about 0.21 ns
+before their read flops on purpose (DR-13). clk_ring is padded to about the arrival of clk_core,
+because shift mode times both clocks from one tester edge (DR-6).
+
+Both resets assert asynchronously at the pins and are released through two-stage synchronizers
+inside the block, so the top needs no reset synchronizer of its own, and either reset may come
+alone and in any order. A port accepts its first transfer at the third rising edge of its clock
+after the pin rises (the interface document, section Resets). After a core reset the core asks
+the register ring for the whole register file, and after a ring reset the ring sends its reset
+values in the same way. The DSP sees the reload finish in the status register's reload-done bit.
+A wake strobe right after a core reset is acted on at once, but no search starts until
+``TRACK_EN`` arrives in the reload and the serving cell is filled (R-1, R-4).
+
+Port timing
+-----------
+
+Every budget counts from the mean clock arrival at the block's registers, and every minimum delay
+is 0 ns. Sign-off holds every port to its budget in both modes and at every corner.
+
+=========================  ==========  ===========  ===========
+ports                      clock       input, ns    output, ns
+=========================  ==========  ===========  ===========
+rf_*                       clk_core    3.5          3.5
+dsp_*                      clk_core    4.5          4.5
+ring_*                     clk_ring    12.0         12.0
+shm_in_*, shm_out_*        clk_core    4.3          4.3
+scan_* in shift mode       tester      16.0         16.0
+=========================  ==========  ===========  ===========
+
+Every functional port is registered at the pin except ``dsp_report_ready``. That input drives
+the load enable of the report output register through its handshake logic, inside its 4.5 ns
+budget, which leaves the block 8.68 - 4.5 - 0.25 = 3.93 ns for it (DR-1). The top must deliver
+it within the budget like any other input.
+
+The through bus takes exactly two clk_core cycles from ``shm_in`` to ``shm_out``, in every cycle
+and whatever either reset does (the interface document, section Through bus). Its first stage
+stands within 150 um of the north pins and its second within 150 um of the south pins, so the
+top sees a short path at each end (DR-2, DR-14). The bus's own stages have no reset, so its
+outputs are unknown until two cycles of defined input have passed.
 
 Test
 ----
 
 The block has four scan chains from ``scan_in[3:0]`` to ``scan_out[3:0]`` on the south edge,
-balanced within 5% in length. ``scan_en`` holds every clock gate open and keeps the SRAMs
-disabled during shift. ``test_mode`` bypasses the reset synchronizers so that the reset pins
-control the flops. Shift runs at 25 MHz on both clocks from the same tester edge, with a lockup
-latch wherever a chain changes domain.
+1584, 1584, 1584 and 1585 flops long, with one stretch of clk_ring flops between two lockup latches on chain 0.
+``views/mte.scandef`` gives their order. During shift ``test_mode`` and ``scan_en`` are high,
+``scan_en`` holds every clock gate open and keeps the SRAMs disabled, and both reset pins stay
+high. Shift runs at 25 MHz on both clocks from the same tester edge. In a capture cycle only one
+of ``clk_core`` and ``clk_ring`` may pulse, because the chip's clock paths to the two pins differ
+and their skew is not in the block's timing model (R-5). :doc:`test` gives the full protocol and
+what the project's scan test shows. No stuck-at fault coverage figure is given. The SRAMs' BIST
+inputs are tied off inside the wrappers, so memory test is not available through this block.
 
-In a capture cycle only one of ``clk_core`` and ``clk_ring`` may pulse. The block's shift mode
-times the two clocks together with 50 ps of hold uncertainty, but the chip's clock paths to the
-two pins differ and their skew is not visible in the block's timing model, so a capture with both
-clocks pulsing could catch a functional crossing wrongly.
+Listed misses
+-------------
 
-The SRAMs' BIST inputs are tied off inside the wrappers, so memory test is not available through
-this block.
+None of these fails a target of the specification. They are kept in the README and in
+``runs/``.
+
+* One mutant survives the bench, because no input can make it visible at a port
+  (``runs/survivors-2.rst``).
+* Equivalence in CI proves the placed netlist with registers free, not paired one to one.
+* The placed cell count, 55,649, is well above the requirements' estimate of 33,000.
+* The placer does not follow the logic column of the floorplan's band table (DR-17).
+* No stuck-at fault coverage is measured.
+* The flow's own report reads 0.45 ns of slew at the output of the clk_ring pad buffer, over the
+  0.4 ns clock limit. Sign-off's timing reads 0.385 ns there at slow with maximum RC, 15 ps inside
+  the limit, and its slew check passed, but its report does not show that pin.

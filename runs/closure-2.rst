@@ -53,17 +53,22 @@ and the builder then hung the SRAMs on single-pin leaves deep in the tree, which
 their early clock away: setup fell from +1.209 to +1.088 ns and hold from +0.103 to +0.094 ns. The
 bound stays at 0.3 ns. The gated branches are left as the builder balances them.
 
-========================  ==========  ==========  =========================
-clk_core at slow, ns      route-14    route-23    note
-========================  ==========  ==========  =========================
-register latency          1.060-1.480 1.222-1.336 ``make clock-report``
-register skew             0.419       0.115
-skew at fast              0.211       0.066
-SRAM clock pins, mean     1.371       1.059       0.22 ns before the reads
-SRAM read flops, mean     1.338       1.281
-sign-off clock_skew_ns    0.420       0.114
-sign-off port_skew_ns     0.288       0.067
-========================  ==========  ==========  =========================
+========================  ===========  ===========  ===========  ==========================
+clk_core at slow, ns      route-14     route-23     route-26     note
+========================  ===========  ===========  ===========  ==========================
+register latency          1.060-1.480  1.222-1.336  1.209-1.357  ``make clock-report``
+register skew             0.419        0.115        0.148
+skew at fast              0.211        0.066        0.091
+SRAM clock pins, mean     1.371        1.059        1.068        0.22 ns before the reads
+SRAM read flops, mean     1.338        1.281        1.277
+sign-off clock_skew_ns    0.420        0.114        0.148
+sign-off port_skew_ns     0.288        0.067        0.091
+========================  ===========  ===========  ===========  ==========================
+
+Route-26, the layout of record (``signoff-3.rst``), has 0.033 ns more register skew at slow than
+route-23. Its earliest registers are the scheduler's timebase flops at 1.209 ns and its latest the
+write registers of transform bank 3, all on one leaf buffer, at 1.357 ns. The repair margins of
+route-24 and route-25 changed the steps around the tree, and the tree was not studied again.
 
 Hold margin at the fast corner
 ------------------------------

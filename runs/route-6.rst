@@ -1,5 +1,5 @@
 Run route-6: first layout to pass sign-off's timing and routing checks
-=====================================================================
+======================================================================
 
 Route-6 placed the database of run place-1 again with the tree, repair and routing settings of
 route-1 to route-4, and reached GDS in 8 minutes 44 seconds at eight threads. Sign-off's slack,

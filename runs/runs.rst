@@ -57,8 +57,8 @@ tracks left. Area is the flow's design area with the macros.
 Route-26 is route-25 with the routing ECO of ``signoff-2.rst``, rebuilt from a clean checkout
 by the run of record. Sign-off runs of a whole layout: ``signoff-1.rst`` (route-14, passed, on a
 layout that ``make final`` had left in ``build/``), ``signoff-2.rst`` (route-25 from a clean
-checkout, failed on one routing marker) and ``signoff-3.rst`` (route-26 from a clean checkout,
-passed, the run of record).
+checkout, failed on one routing marker), ``signoff-3.rst`` (route-26 from a clean checkout,
+passed, the run of record) and ``release-1.rst`` (route-26 again, passed with the release bars).
 
 Other runs that decided something: ``mutant-read.rst`` (the bench on the RTL as the mutation flow
 reads it), ``survivors-1.rst`` and ``survivors-2.rst`` (better tests for surviving mutants) and

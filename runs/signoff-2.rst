@@ -1,5 +1,5 @@
 Run signoff-2: clean rebuild with --record, failed on one routing marker
-=======================================================================
+========================================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in a clean checkout of commit 36a3822 with ``build/``
 empty, at 4 threads. The flow rebuilt route-25 byte for byte (the final DEF's MD5 sum,

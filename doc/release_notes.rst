@@ -1,0 +1,66 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 hands the Recorder-MTE engine to the chip top as a hardened partition. It is the
+layout that ``make signoff SIGNOFF_ARGS=--release`` builds from a clean checkout of
+commit 2267203, and run release-1 signed it off with the release bars (SIGNOFF PASS). The text views that
+the top reads are committed in ``views/``, and sign-off held them equal to the ones that the run
+built. GDS, netlist and SPEF are rebuilt by ``make views`` and listed with their sizes and
+checksums in the release record, ``runs/release-1.rst``.
+
+What is closed
+~~~~~~~~~~~~~~
+
+* Every target of the specification at the long-life grade, in both modes and at every corner,
+  as the README's table gives them with their figures from run release-1.
+* One routing marker that sign-off's routing check found on route-25 and the router's own check
+  did not, cleared by a routing ECO (``runs/signoff-2.rst``).
+* The hold margin that the flow aims at, 0.15 ns as sign-off reads the fast corner with minimum
+  RC, in both modes (+0.168 ns in func and +0.165 ns in shift).
+* Clock skew at its causes: 0.148 ns of register skew against 0.420 ns before
+  (``runs/closure-2.rst``).
+* The through bus's stages at their edges, and the scan chains' heads outside the placement
+  regions.
+* Timing models that match the block timed flat at every port, in functional and shift mode, and
+  parasitics equal to sign-off's.
+* A scan test of shift and of one capture on each clock, and a scan definition for the top's ATPG.
+* Three of the four mutants that survived the first mutation run, now caught by the bench run
+  ``stall_wake``.
+
+Listed misses
+~~~~~~~~~~~~~
+
+These stand in the README and in ``runs/``. None of them fails a target.
+
+* One mutant survives (``meas_unit.sv``, the operand register of the complex multiplier), because
+  no input sequence can make it visible at a port (``runs/survivors-2.rst``).
+* Equivalence in CI proves the placed netlist with registers free, not paired one to one, because
+  synthesis drops RTL register bits that nothing reads (``tools/README.rst``).
+* The placed design holds 55,649 cells against the 33,000 that the requirements estimate. The
+  estimate was corrected, not the design (``runs/place-1.rst``), and the hold margin adds about
+  2,600 delay cells (``runs/signoff-3.rst``).
+* The placer does not follow the logic column of the floorplan's band table (DR-17). The layout
+  meets timing and routes clean as placed.
+* No stuck-at fault coverage figure is given, because no ATPG or fault simulation was run
+  (``doc/test.rst``).
+* The flow's own report of the routed layout reads 0.45 ns of slew at the output of the clk_ring
+  pad buffer against the 0.4 ns clock limit. Sign-off's timing reads 0.385 ns there at slow with
+  maximum RC, and its slew check passed, but its report does not show that pin. The two
+  extractions differ by about 3.5% of capacitance.
+* Sign-off's equivalence of the RTL with the final netlist is not a full proof: 392 of 21,159
+  compare points, all in the rotator's multiplier, rest on 20,000 random cycles.
+* Sign-off leaves out the kit's extra DRC rules and its density rules in a design of over 10,000
+  cells, and the SRAMs are black boxes to DRC and LVS.
+* The timing models carry no typical-corner model of shift mode.
+
+Left to a later release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* An ATPG run on the scan definition, with a stuck-at coverage figure.
+* A hold repair that times the fast corner on minimum RC itself, which would remove most of the
+  margin's delay cells.
+* Regions or fences for the transform's multipliers if the top needs the south band for its own
+  wiring.
