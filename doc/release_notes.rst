@@ -5,10 +5,10 @@ Release 1.0
 -----------
 
 Release 1.0 hands the Recorder-MTE engine to the chip top as a hardened partition. It is the
-layout that ``make signoff SIGNOFF_ARGS=--release`` builds from a clean checkout of
-commit 2267203, and run release-1 signed it off with the release bars (SIGNOFF PASS). The text views that
-the top reads are committed in ``views/``, and sign-off held them equal to the ones that the run
-built. GDS, netlist and SPEF are rebuilt by ``make views`` and listed with their sizes and
+layout that ``make signoff SIGNOFF_ARGS=--release`` builds from a clean checkout of commit
+2267203, and run release-1 signed it off with the release bars (SIGNOFF PASS). The text views
+that the top reads are committed in ``views/``, and sign-off held them equal to the ones that the
+run built. GDS, netlist and SPEF are rebuilt by ``make views`` and listed with their sizes and
 checksums in the release record, ``runs/release-1.rst``.
 
 What is closed

@@ -19,15 +19,18 @@ Cause
 -----
 
 Net ``_30693_`` leaves the output pin of the a22oi cell ``_68724_`` on a Metal1 stub 0.08 um below
-the pin's top bar. The router fills that gap with patches, among them two slivers 55 nm wide, and
-the merged shape keeps a notch of 65 nm. The router's own check, in the flow, reports no marker
-there, and neither does the kit's DRC deck on the GDS (the drc group passed). Sign-off's routing
-check marks it under each of its three tilings. The stock router of the flow scripts, run as a
-diagnosis on the DEF over a 20 um box, marked it the same way::
+the pin's top bar. The router fills that gap with patches, two of them only 25 nm tall, and
+the merged shape keeps a notch. Sign-off's routing check marks it under each of its three tilings,
+for example::
 
     violation type: Metal Spacing
         srcs: net:_30693_
-        bbox = (219.7650, 1340.4950) - (219.8200, 1340.7850) on Layer Metal1
+        bbox = (219.8600, 1340.5350) - (219.9350, 1340.7450) on Layer Metal1
+
+The router's own check, in the flow, reports no marker there, and neither did its check_drc run
+again on the final database with three other gcell grids. The kit's DRC deck on the GDS passed as
+well (the drc group). The stock OpenROAD's checker, run as a diagnosis on the DEF of one of the
+trials below over a 20 um box, marked the same spot, so the two routers' checkers differ on it.
 
 Two fixes were tried on the routed database, each judged by ``signoff run --only routing``. A
 reroute of the net alone gave patches of another shape at the same stub, and sign-off still marked
