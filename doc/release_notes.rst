@@ -64,3 +64,8 @@ Left to a later release
   margin's delay cells.
 * Regions or fences for the transform's multipliers if the top needs the south band for its own
   wiring.
+* A stronger clk_ring pad buffer, or one placed next to its load, so that the flow's own report
+  also reads the pad's output within 0.4 ns. The pad's delay must then come back elsewhere, since
+  the ring-to-core hold paths in shift mode depend on it.
+* A full proof of the rotator's multiplier in the RTL-to-netlist equivalence, which now rests in
+  part on random cycles.
