@@ -34,8 +34,48 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Clock gates
+# Each load enable shared by at least CLOCK_GATE_MIN_BITS registers becomes a
+# latch-based clock gate of the kit with a test enable, whose SCE pin the
+# scan swap joins to scan_en. A gate's own clock pin costs about as much
+# power as one and a half register clock pins, so smaller groups keep their
+# multiplexers. Eight registers at most sit behind one gate, the kit's
+# fanout limit, so each gate drives its registers without a tree of its own.
+set gate_min_bits [expr {[info exists ::env(CLOCK_GATE_MIN_BITS)] ? $::env(CLOCK_GATE_MIN_BITS) : 4}]
+set gate_max_bits [expr {[info exists ::env(CLOCK_GATE_MAX_BITS)] ? $::env(CLOCK_GATE_MAX_BITS) : 8}]
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits $gate_min_bits -max_bits $gate_max_bits
+
 read_rtl -top mte [lsort [glob rtl/*.sv]]
-read_sdc -read_dir /opt/signoff -read_dir build/grade constraints/func.sdc
+
+# Functional constraints for synthesis
+# gatesyn gates no enable of a register whose asynchronous clear it cannot
+# time: the clears come from the reset synchronizers through the test-mode
+# bypass, so the reset pins' exceptions and an untimed test_mode, which
+# case analysis holds only in timing, leave every enable with its
+# multiplexer. Synthesis therefore reads the functional constraints without
+# the two exceptions on the reset pins and with test_mode timed like them;
+# layout and sign-off read constraints/func.sdc as written.
+set sdc_in [open constraints/func.sdc]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set sdc_lines {}
+set dropped 0
+foreach line [split $sdc_text "\n"] {
+    if {[string match {set_*-from \[get_ports {rst_core_n rst_ring_n}\]} $line]} {
+        incr dropped
+        continue
+    }
+    lappend sdc_lines [string map [list {source constraints/} "source [file normalize constraints]/"] $line]
+}
+if {$dropped != 2} {
+    error "synthesis constraints: expected the two exceptions on the reset pins in constraints/func.sdc, found $dropped"
+}
+lappend sdc_lines {set_input_delay 0 -clock clk_core [get_ports test_mode]}
+set sdc_out [open $out/synth.sdc w]
+puts $sdc_out "# Written by tools/synth.tcl from constraints/func.sdc for synthesis only"
+puts $sdc_out [join $sdc_lines "\n"]
+close $sdc_out
+read_sdc -read_dir /opt/signoff -read_dir build/grade -read_dir constraints $out/synth.sdc
 
 synthesize -stages $out/stages
 report_results > $out/results.txt
