@@ -1,16 +1,15 @@
 # Routing ECO after the routed repair
 
-# The a22oi cell _68724_ drives _30693_ from a Metal1 access point 0.08 um
-# below the top bar of its output pin. The router's patches between that
-# stub and the bar leave a notch and 55 nm slivers, which sign-off's routing
-# check marks as Metal1 spacing errors (run signoff-2 on route-25), while the
-# router's own check and the kit's DRC deck pass them. A plain reroute made
-# the same patches, and so did the cell flipped in its row. The net is routed
-# again with Metal1 blocked in that gap, so that the router takes the pin at
-# its top bar, and the blockage is removed afterwards. Each entry gives the
-# net, its driver and the blocked box in um, which must lie on the driver.
-set eco_reroutes {
-    _30693_ _68724_ {219.50 1340.50 220.30 1340.78}
+# A net whose routing the sign-off check marks, while the router's own check
+# and the kit's DRC deck pass it, is routed again here with Metal1 blocked in
+# a box on its driver's pin, so that the router takes the pin elsewhere, and
+# the blockage is removed afterwards. Each entry gives the net, its driver
+# and the blocked box in um, which must lie on the driver. Route-25 needed
+# one (runs/signoff-2.rst); the layout with clock gates has none so far.
+set eco_reroutes {}
+if {![llength $eco_reroutes]} {
+    puts "ECO: no net to route again"
+    return
 }
 
 set block [ord::get_db_block]

@@ -127,18 +127,29 @@ foreach sram [srams] {
 # Every clock net that drives buffers and no register is trunk, from the
 # port through the last buffer level, and takes the double-width rule on
 # Metal4 and Metal5. An SRAM clock pin on such a net is a branch of the
-# trunk. Leaf nets stay on the lower layers.
+# trunk. Clock gates sit at the leaves beside their registers, so the trunk
+# ends at the gates: a net that reaches a gate, and every net behind one,
+# is a leaf net. Leaf nets stay on the lower layers.
 source build/grade/clock_ndr.tcl
 source tools/clock_layers.tcl
 set trunks 0
 set leaf_nets 0
+set gated_nets {}
 foreach net [clock_nets] {
-    set leaf 0
+    set behind_gate [expr {[lsearch -exact $gated_nets $net] >= 0}]
+    set leaf $behind_gate
     set buffers 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        if {![is_sink $iterm]} {
+        set output [driver_output [$iterm getInst]]
+        if {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+            set leaf 1
+            lappend gated_nets [$output getNet]
+        } elseif {![is_sink $iterm]} {
             incr buffers
+            if {$behind_gate && $output ne ""} {
+                lappend gated_nets [$output getNet]
+            }
         } elseif {![[[$iterm getInst] getMaster] isBlock]} {
             set leaf 1
         }
@@ -162,7 +173,9 @@ estimate_parasitics -placement
 # that of clk_core at the slow corner, and the fast corner follows within a
 # fraction of a buffer. Each goes halfway along the longest hop of that
 # trunk, so the pads spread along the wire from the east pin to the ring
-# node instead of piling up at the pin.
+# node instead of piling up at the pin. Each pad is an eight-drive buffer,
+# since a buf_2 there drove its long trunk wire to 0.51 ns of slew in the
+# flow's routed report, over the 0.4 ns clock limit.
 proc arrivals {} {
     set found {}
     foreach clock {clk_core clk_ring} {
@@ -208,7 +221,7 @@ while {$pad_count < 24} {
     set gap [expr {[dict get $latency clk_core slow] - [dict get $latency clk_ring slow]}]
     if {$gap < $pad_step / 2 || $gap <= 0} break
     lassign [longest_hop [clock_port_net clk_ring]] load x y
-    set pad [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [[$load getInst] getName]/[[$load getMTerm] getName]] \
+    set pad [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [[$load getInst] getName]/[[$load getMTerm] getName]] \
         -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name clk_ring_pad_$pad_count -net_name clk_ring_pad_$pad_count]
     set net [[driver_output [$block findInst [get_full_name $pad]]] getNet]
     assign_ndr -ndr clock_trunk -net [$net getName]

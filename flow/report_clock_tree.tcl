@@ -119,10 +119,11 @@ foreach clock {clk_core clk_ring} {
     set port [get_full_name [get_property [get_clocks $clock] sources]]
     set net [[$block findBTerm $port] getNet]
     emit net $clock [$net getName] 0 trunk [wire_um $net] [expr {[$net getNonDefaultRule] eq "NULL" ? "-" : [[$net getNonDefaultRule] getName]}] 0
-    set queue [list $net 0]
+    set queue [list $net 0 0]
     while {[llength $queue]} {
-        set queue [lassign $queue net level]
+        set queue [lassign $queue net level behind_gate]
         set sinks 0
+        set gates 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
@@ -142,10 +143,15 @@ foreach clock {clk_core clk_ring} {
             set output_pin [get_full_name [get_pins [$output getName]]]
             emit cell $clock [$inst getName] [[$inst getMaster] getName] [expr {$level + 1}] $kind {*}[centre_um $inst] \
                 [latency [get_pins $input_pin] $clock clock] [latency [get_pins $output_pin] $clock clock]
-            lappend queue [$output getNet] [expr {$level + 1}]
+            if {$kind eq "gate"} {
+                incr gates
+            }
+            lappend queue [$output getNet] [expr {$level + 1}] [expr {$behind_gate || $kind eq "gate"}]
         }
+
+        # The trunk ends at the clock gates, as in the tree step.
         set rule [$net getNonDefaultRule]
-        set role [expr {$sinks ? "leaf" : "trunk"}]
+        set role [expr {$sinks || $gates || $behind_gate ? "leaf" : "trunk"}]
         if {$level} {
             emit net $clock [$net getName] $level $role [wire_um $net] [expr {$rule eq "NULL" ? "-" : [$rule getName]}] $sinks
         }

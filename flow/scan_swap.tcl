@@ -39,3 +39,40 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan swap: $swapped flops replaced by scan flops"
+
+# Clock gates open in shift
+# Synthesis ties the test enable of the gates that it infers low. Each gate's
+# SCE moves to scan_en, and a tie cell left without loads goes.
+set opened 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SCE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set ties [[$iterm getInst] getName] $net
+            }
+        }
+        $test_enable disconnect
+    }
+    $test_enable connect $scan_enable
+    incr opened
+}
+set removed 0
+dict for {name net} $ties {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy [$block findInst $name]
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+puts "scan swap: $opened clock gates take scan_en on SCE, $removed tie cells removed"

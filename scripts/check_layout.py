@@ -365,10 +365,13 @@ class Checker:
         _, cells, scan = outline.placed_area(usage)
         core_area = width * height
         utilization = (macro_area + cells + scan) / core_area
-        self.result(abs(utilization - outline.UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
+
+        # The outline was sized at RTL freeze and stays. A later netlist may
+        # fill it less, as the clock gates' netlist does, but never more.
+        self.result(utilization <= outline.UTILIZATION + UTILIZATION_TOLERANCE, "utilization",
                     f"{utilization:.1%} of {core_area:.0f} um2 (macros {macro_area:.0f}, synthesized cells "
-                    f"{cells:.0f}, scan swap {scan:.0f} um2), target {outline.UTILIZATION:.0%} "
-                    f"within {UTILIZATION_TOLERANCE:.0%}")
+                    f"{cells:.0f}, scan swap {scan:.0f} um2), target {outline.UTILIZATION:.0%} at RTL freeze, "
+                    f"at most {outline.UTILIZATION + UTILIZATION_TOLERANCE:.0%} after it")
 
         placed = [c for c in self.components.values()
                   if c["place"] and self.macros[c["master"]]["class"] != "BLOCK"]

@@ -12,8 +12,12 @@ CLOCK_PORTS = ["clk_core", "clk_ring"]
 TRUNK_LAYERS = ["Metal4", "Metal5"]
 
 # Cells that pass a clock on: buffers, inverters and clock gates, by output pin
+# Clock gates stand at the leaves beside their registers, so the trunk ends
+# at the gates: a net that reaches a gate, and every net behind one, is a
+# leaf net.
+GATE = re.compile(r"sg13g2_s?lgcp\w*")
 PASS_OUTPUT = [(re.compile(r"sg13g2_(buf|inv|dlygate|clkbuf|clkinv)\w*"), ["X", "Y"]),
-               (re.compile(r"sg13g2_s?lgcp\w*"), ["GCLK"])]
+               (GATE, ["GCLK"])]
 
 # SRAM clock pins are sinks that may hang on a trunk net
 MACRO = re.compile(r"RM_IHPSG13_\w+")
@@ -199,9 +203,9 @@ def clock_nets(masters, nets):
         start = by_pin.get(("PIN", port))
         if start is None:
             raise CheckError(f"no net on the port {port}")
-        queue = [(start, 0)]
+        queue = [(start, 0, False)]
         while queue:
-            name, level = queue.pop(0)
+            name, level, behind_gate = queue.pop(0)
             if name in found:
                 continue
             registers = False
@@ -215,11 +219,13 @@ def clock_nets(masters, nets):
                     if not MACRO.fullmatch(masters.get(inst, "")):
                         registers = True
                 elif pin not in outputs:
-                    buffers = True
+                    gate = bool(GATE.fullmatch(masters.get(inst, "")))
+                    registers = registers or gate
+                    buffers = buffers or not gate
                     for output in outputs:
                         if (inst, output) in by_pin:
-                            next_nets.append((by_pin[(inst, output)], level + 1))
-            trunk = buffers and not registers
+                            next_nets.append((by_pin[(inst, output)], level + 1, behind_gate or gate))
+            trunk = buffers and not registers and not behind_gate
             found[name] = (port, level, "trunk" if trunk else "leaf")
             queue.extend(next_nets)
     return found
