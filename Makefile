@@ -161,6 +161,39 @@ cell-growth: $(GRADE)
 		--hold func=$(CLOSURE_WORK)/hold_func.tsv --hold shift=$(CLOSURE_WORK)/hold_shift.tsv \
 		$(foreach margin,$(HOLD_MARGINS),--margin $(margin)) --out $(CLOSURE_REPORTS)/cell_growth.txt
 
+# Enable timing of every clock gate, setup and hold, in both modes at slow
+# and fast
+GATING_RUNS = func_slow func_fast shift_slow shift_fast
+
+.PHONY: gating-report
+
+gating-report: $(GRADE)
+	mkdir -p $(CLOSURE_WORK)
+	for run in $(GATING_RUNS); do \
+		mode=$${run%_*}; corner=$${run#*_}; \
+		spef=$$([ $$corner = slow ] && echo $(SLOW_SPEF) || echo $(FAST_SPEF)); \
+		$(call closure_session,flow/report_gating.tcl,$(CLOSURE_WORK)/gating_$$run.log,DATABASE=$(CLOSURE_FINAL)/mte.odb \
+			SPEF=$$spef CORNER=$$corner MODE=$$mode PATH_COUNT=3 GATING_DIR=$(CLOSURE_WORK)); \
+	done
+	python3 scripts/gating_report.py $(foreach run,$(GATING_RUNS),--table $(subst _, ,$(run)) \
+		$(CLOSURE_WORK)/gating_$(run).tsv) > $(CLOSURE_REPORTS)/gating.txt; \
+		status=$$?; cat $(CLOSURE_REPORTS)/gating.txt; exit $$status
+
+# Power by class, unit, register group and clock gate, from sign-off's power
+# table and the workload's activity. A register is quiet when its output
+# changes on fewer than one cycle in 50, that is under 1% of its clock pin's
+# transitions.
+POWER_RUN ?= $(CLOSURE_SIGNOFF)
+
+.PHONY: power-report
+
+power-report:
+	mkdir -p $(CLOSURE_REPORTS)
+	python3 scripts/power_breakdown.py --instances $(CLOSURE_SIGNOFF)/power/instances.tsv \
+		--activity $(CLOSURE_SIGNOFF)/activity/activity.tcl --netlist $(CLOSURE_FINAL)/mte.v \
+		--def $(CLOSURE_FINAL)/mte.def --clock clk_core=8.6806 --clock clk_ring=26.0417 --quiet-share 0.02 \
+		--run $(POWER_RUN) --out $(CLOSURE_REPORTS)/power.txt
+
 # Setup and hold come from sign-off's own reports. Those keep five paths a
 # group, which leaves out most crossings, so these are timed here.
 paths: $(GRADE)
@@ -505,11 +538,12 @@ clock-trunks: $(GRADE_DIR)/clock_ndr.tcl
 SCAN_CASES = tests/cases/scan_shift
 CAPTURE_CASES = tests/cases/scan_capture
 XCHECK_CASES = tests/cases/xcheck
+POWER_CASES = tests/cases/power_breakdown
 comma := ,
 
 define reject
 	mkdir -p $(OWN_CHECK_DIR)/cases
-	! $(2) > $(OWN_CHECK_DIR)/cases/$(1).txt
+	! $(2) > $(OWN_CHECK_DIR)/cases/$(1).txt 2>&1
 	grep -q '$(3)' $(OWN_CHECK_DIR)/cases/$(1).txt
 endef
 
@@ -569,6 +603,14 @@ own-check-cases: $(GRADE_DIR)/current_limits.csv $(GRADE_DIR)/clock_ndr.tcl
 		--current func:VDD tests/cases/current_density/other_header.csv,unexpected header)
 	$(call reject,clock_trunks,python3 scripts/clock_trunks.py --def tests/cases/clock_trunks/mte.def \
 		--rule $(GRADE_DIR)/clock_ndr.tcl,2 trunk nets break)
+	$(call reject,power_short_row,python3 scripts/power_breakdown.py \
+		--instances $(POWER_CASES)/instances_short_row.tsv --activity $(POWER_CASES)/activity.tcl \
+		--netlist $(POWER_CASES)/netlist.v --clock clk_core=8.6806 --run cases \
+		--out $(OWN_CHECK_DIR)/cases/power.txt,instances_short_row.tsv:3: 5 fields where 6 are expected)
+	$(call reject,power_bad_activity,python3 scripts/power_breakdown.py \
+		--instances $(POWER_CASES)/instances.tsv --activity $(POWER_CASES)/activity_bad_line.tcl \
+		--netlist $(POWER_CASES)/netlist.v --clock clk_core=8.6806 --run cases \
+		--out $(OWN_CHECK_DIR)/cases/power.txt,activity_bad_line.tcl:6: cannot parse)
 
 # ---------------------------------------------------------------------------
 # Sign-off from a clean build
@@ -592,5 +634,5 @@ signoff:
 	$(MAKE) views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) -k clock-report cell-growth paths picture || status=1; \
+	$(MAKE) -k clock-report cell-growth paths gating-report power-report picture || status=1; \
 	exit $$status

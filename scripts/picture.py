@@ -50,6 +50,7 @@ METALS = [
 
 PHYSICAL_CELL = re.compile(r"sg13g2_(fill|decap|antenna)")
 CLOCK_CELL = re.compile(r"sg13g2_(buf|inv|slgcp|lgcp)")
+GATE_CELL = re.compile(r"sg13g2_s?lgcp\w*")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
@@ -172,24 +173,27 @@ def assign_units(cells, nets, clock_nets, clock_cells):
     return unit_of
 
 
-# Clock tree cells and the domain of each clock net
-def trace_clocks(cells, nets, clock_nets):
+# Clock tree cells, the domain of each clock net and the gated nets
+def trace_clocks(cells, nets, clock_nets, gates):
     on_clock = {}
     for net in clock_nets:
         for instance, pin in nets[net]:
             if instance in cells and (CLOCK_CELL.match(cells[instance][0]) or instance.startswith("clk")):
                 on_clock.setdefault(instance, []).append(net)
     domain = {}
+    gated = set()
     for root in ("clk_core", "clk_ring"):
-        queue = [root]
+        queue = [(root, False)]
         while queue:
-            net = queue.pop()
+            net, behind_gate = queue.pop()
             if net in domain or net not in clock_nets:
                 continue
             domain[net] = root
+            if behind_gate:
+                gated.add(net)
             for instance, pin in nets[net]:
-                queue.extend(on_clock.get(instance, []))
-    return set(on_clock), domain
+                queue.extend((other, behind_gate or instance in gates) for other in on_clock.get(instance, []))
+    return set(on_clock), domain, gated
 
 
 # Routing shapes of the DEF, with their nets
@@ -393,16 +397,26 @@ def draw_layout(args, die, cells, routing, bus_nets, bus_width, plan):
     print("picture: %s, %d x %d px" % ((args.small,) + size))
 
 
+# Clock gate marker, about 13 pixels across at the default width
+def gate_marker(centre, size=8.0):
+    points = [db.DPoint(centre.x - size, centre.y), db.DPoint(centre.x, centre.y + size),
+              db.DPoint(centre.x + size, centre.y), db.DPoint(centre.x, centre.y - size)]
+    return db.DPolygon(points)
+
+
 # Picture of the placement by unit, with the clock tree
-def draw_units(args, die, cells, unit_of, routing, domain):
+def draw_units(args, die, cells, unit_of, routing, domain, gated, gates):
     canvas = Canvas("#ffffff", "#000000")
     canvas.layer("die", "#f4f4f4", "#404040", width=2)
     canvas.layer("sram", "#d8d8d8", "#404040", width=2)
     for unit, prefixes, colour, shown in UNITS:
         canvas.layer(unit, colour)
+    canvas.layer("clk_core gated", "#8c8c8c")
+    canvas.layer("clk_ring gated", "#f08080")
     canvas.layer("clk_core", "#000000")
     canvas.layer("clk_ring", "#c00000")
     canvas.layer("clock cell", "#000000")
+    canvas.layer("clock gate", "#ffffff", "#000000", width=2)
     canvas.layer("label box", "#ffffff", "#404040")
 
     left, bottom, right, top = die
@@ -413,17 +427,21 @@ def draw_units(args, die, cells, unit_of, routing, domain):
         unit = unit_of.get(name)
         if master.startswith("RM_"):
             canvas.box("sram", box)
+        elif name in gates:
+            canvas.polygon("clock gate", gate_marker(box.center()))
         elif unit == "clock tree":
             canvas.box("clock cell", box.enlarged(1.5, 1.5))
         elif unit:
             canvas.box(unit, box)
-        if unit:
+        if unit and name not in gates:
             counts[unit] = counts.get(unit, 0) + 1
 
     for metal, colour in METALS:
         for root in ("clk_core", "clk_ring"):
-            for polygon in routing_shapes(routing, metal, lambda net: domain.get(net) == root):
+            for polygon in routing_shapes(routing, metal, lambda net: domain.get(net) == root and net not in gated):
                 canvas.polygon(root, polygon.sized(0.3))
+            for polygon in routing_shapes(routing, metal, lambda net: domain.get(net) == root and net in gated):
+                canvas.polygon(root + " gated", polygon.sized(0.3))
 
     for name, (master, box) in cells.items():
         if master.startswith("RM_"):
@@ -443,12 +461,21 @@ def draw_units(args, die, cells, unit_of, routing, domain):
     y -= 20
     canvas.text("Clock tree", x, y, 24, anchor="left")
     y -= 50
-    trees = {root: sum(1 for net in domain if domain[net] == root) for root in ("clk_core", "clk_ring")}
-    for layer, caption, detail in (("clk_core", "clk_core nets", "%d nets" % trees["clk_core"]),
-                                   ("clk_ring", "clk_ring nets", "%d nets" % trees["clk_ring"]),
-                                   ("clock cell", "clock buffers and gates",
-                                    "%d cells" % counts.get("clock tree", 0))):
-        canvas.box(layer, db.DBox(x, y - 4, x + 30, y + 4))
+    rows = []
+    for root in ("clk_core", "clk_ring"):
+        free = sum(1 for net in domain if domain[net] == root and net not in gated)
+        behind_gates = sum(1 for net in gated if domain[net] == root)
+        rows.append((root, root + " nets", "%d nets" % free))
+        if behind_gates:
+            rows.append((root + " gated", "gated %s nets" % root, "%d nets" % behind_gates))
+    masters = ", ".join(sorted({cells[name][0] for name in gates}))
+    rows.append(("clock cell", "clock buffers", "%d cells" % counts.get("clock tree", 0)))
+    rows.append(("clock gate", "clock gates", "%s, %d cells" % (masters, len(gates))))
+    for layer, caption, detail in rows:
+        if layer == "clock gate":
+            canvas.polygon(layer, gate_marker(db.DPoint(x + 15, y)))
+        else:
+            canvas.box(layer, db.DBox(x, y - 4, x + 30, y + 4))
         canvas.text(caption, x + 42, y + 8, 19, anchor="left")
         canvas.text(detail, x + 42, y - 20, 14, anchor="left")
         y -= 62
@@ -485,7 +512,8 @@ def main():
 
     start = time.time()
     die, cells, nets, clock_nets = read_def(args.def_file, read_lef_sizes(lef_files[1:]))
-    clock_cells, domain = trace_clocks(cells, nets, clock_nets)
+    gates = {name for name, (master, box) in cells.items() if GATE_CELL.match(master)}
+    clock_cells, domain, gated = trace_clocks(cells, nets, clock_nets, gates)
     unit_of = assign_units(cells, nets, clock_nets, clock_cells)
     routing = read_routing(args.def_file, lef_files)
     print("read %d cells and %d nets in %.0f s" % (len(cells), len(nets), time.time() - start))
@@ -503,7 +531,7 @@ def main():
     print("through bus: %d bits, %d nets" % (bus_width, len(bus_nets)))
 
     draw_layout(args, die, cells, routing, bus_nets, bus_width, read_plan(args.plan))
-    draw_units(args, die, cells, unit_of, routing, domain)
+    draw_units(args, die, cells, unit_of, routing, domain, gated, gates)
     print("pictures drawn in %.0f s" % (time.time() - start))
 
 
