@@ -68,9 +68,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 
 # Repair
-# SRAM inputs need about 0.1 ns of hold margin in this kit.
+# SRAM inputs need about 0.1 ns of hold margin in this kit. Scan hops between
+# registers behind different clock gates lost up to 0.13 ns from the global
+# route to the routed layout, which the routed repair could not win back
+# among crowded wires, so the repair before routing aims at 0.2 ns.
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.2
 
 # Routing
 # Extracted wires load the long nets more than the global-route estimate,
