@@ -62,8 +62,11 @@ module fe_unit (
         end
     end
 
+    // Read only under accept, so it loads only with a valid sample
     always_ff @(posedge clk) begin
-        port_iq <= rf_iq;
+        if (rf_iq_valid) begin
+            port_iq <= rf_iq;
+        end
     end
 
     // Phase accumulator, a load overrides the step

@@ -2,6 +2,8 @@
 module meas_mul16 (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               operand_valid,
+    input  logic               partial_valid,
     input  logic signed [15:0] a,
     input  logic signed [15:0] b,
     output logic signed [31:0] product
@@ -20,7 +22,7 @@ module meas_mul16 (
         if (!rst_n) begin
             partial_low <= 25'sd0;
             partial_high <= 24'sd0;
-        end else begin
+        end else if (operand_valid) begin
             partial_low <= a * b_low;
             partial_high <= a * b_high;
         end
@@ -30,7 +32,7 @@ module meas_mul16 (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             product <= 32'sd0;
-        end else begin
+        end else if (partial_valid) begin
             product <= (32'(partial_high) <<< 8) + 32'(partial_low);
         end
     end

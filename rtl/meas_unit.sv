@@ -822,15 +822,19 @@ module meas_unit (
         end
     end
 
+    // Stages load alongside the tags, and mul_re and mul_im are read only under acc_valid
     meas_cmul u_cmul (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .x_i   (mul_x_i),
-        .x_q   (mul_x_q),
-        .y_i   (mul_y_i),
-        .y_q   (mul_y_q),
-        .re    (mul_re),
-        .im    (mul_im)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .operand_valid (m1_valid),
+        .partial_valid (m2_valid),
+        .product_valid (m3_valid),
+        .x_i           (mul_x_i),
+        .x_q           (mul_x_q),
+        .y_i           (mul_y_i),
+        .y_q           (mul_y_q),
+        .re            (mul_re),
+        .im            (mul_im)
     );
 
     // Tags alongside the multiplier

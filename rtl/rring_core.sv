@@ -187,6 +187,7 @@ module rring_core (
     logic       send_load;
     logic       send_pending;
 
+    // A byte loads only when it differs, which gates its clock while it is steady
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int a = 0; a < 8; a++) begin
@@ -194,7 +195,9 @@ module rring_core (
             end
         end else begin
             for (int a = 0; a < 8; a++) begin
-                status_now[a] <= status_regs[8 * a +: 8];
+                if (status_regs[8 * a +: 8] != status_now[a]) begin
+                    status_now[a] <= status_regs[8 * a +: 8];
+                end
             end
         end
     end

@@ -10,6 +10,7 @@ module wrap_sram_1p_256x32 (
 );
 
     logic          access;
+    logic          read_done;
     logic [32-1:0] dout;
 
     // Shift must neither write nor read the array
@@ -35,9 +36,18 @@ module wrap_sram_1p_256x32 (
         .A_BIST_BM   ({32{1'b0}})
     );
 
-    // Read register, with no logic between DOUT and its D pins
+    // Read register, loaded in the cycle after a read
+    // DOUT changes only on a read (A_REN is low on a write), so holding between
+    // reads keeps the same word. The enable becomes a clock gate in synthesis,
+    // which leaves no logic between DOUT and the D pins.
     always_ff @(posedge clk) begin
-        rdata <= dout;
+        read_done <= access & ~we;
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_done) begin
+            rdata <= dout;
+        end
     end
 
 endmodule
