@@ -21,9 +21,11 @@ endef
 # Clock tree options of the place-and-route tool
 # The skew bound holds port registers near the mean arrival; without one the
 # tree builder spends up to 0.8 ns of skew on timing. With the clock gates
-# the builder's own skew at 0.3 ns rose to 0.33 ns and left hold paths
-# between gated groups at 0.11 ns; 0.15 ns brought both back.
-export CTS_TOOL_ARGS = -max_skew 0.15
+# the builder's own skew at a bound of 0.3 ns rose to 0.33 ns and left hold
+# paths between gated groups at 0.11 ns. A bound of 0.1 ns gave a tree of 7
+# levels with 0.156 ns of its own skew, where 0.15 ns gave 9 levels and
+# 0.224 ns, and sign-off's setup rose from 0.771 to 0.959 ns.
+export CTS_TOOL_ARGS = -max_skew 0.1
 
 # Equivalence of the placed netlist with the RTL
 run_equivalence = PLACE_ROUTE=$(PLACE_ROUTE) FLOW_RESULTS=$(FLOW_RESULTS) SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORES) sh tools/eqcheck.sh
