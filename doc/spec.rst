@@ -482,6 +482,10 @@ holds the synthesized cells, the scan swap and the macros at 52.0% utilization w
 After the freeze an RTL change needs a reason from a report, a review or a failing test, written
 in its commit and in ``runs/``.
 
+Release 1.1 keeps this outline. Its clock gates replace the load-enable multiplexers, so its
+synthesis gives 39,065 cells and the same outline holds it at about 50.6%. The layout check
+allows any figure up to 53% after the freeze.
+
 Clock tree and power grid
 -------------------------
 
@@ -499,6 +503,32 @@ Current density in every layer and via stays within half of the technology LEF's
 static IR drop within 3% per rail at both functional and shift activity. The chip top owns the
 drop above the block's pins, and the two add, so the block's 3% is its own share.
 
+Clock gates
+~~~~~~~~~~~
+
+A register that loads only under an enable gets its clock through a latch-based clock gate of
+the kit (``sg13g2_slgcp_1``), so that its clock pin toggles only in the cycles that load it.
+Synthesis makes the gates from the enables that the RTL already has: every enable that four or
+more register bits share gets a gate for each eight of them, eight being the kit's fanout limit.
+A gate's own clock pin costs about 1.7 uW on the workload against about 4.3 uW for a quiet
+register, so at four bits it takes about a tenth of what it saves, and a smaller group keeps its
+multiplexer. Release 1.1 has 519 such gates over 3,848 register bits, beside the two gates that
+the RTL instantiates for the rotator and the transform.
+
+Some pipelines that ran every cycle although their data changed rarely now load only with valid
+data, so that they are gated too. The complex multiplier's three stages in the measurement unit
+load on the tags that travel with them (``m1_valid``, ``m2_valid``, ``m3_valid``), and its result
+is read only under ``acc_valid``, which implies all three. The read register of each single-port
+SRAM loads in the cycle after a read, from a registered read strobe, and DOUT still drives its D
+pins with no logic between. DOUT changes only on a read, because ``A_REN`` is low on a write, so
+the register holds the last word read either way. The front end's sample register loads on
+``rf_iq_valid`` and is read only under ``accept``, which follows it by a cycle. Each status byte
+on the ring's core side loads only when its source differs from it.
+
+The tree builder treats each gate's clock pin as a sink of the free-running tree and builds a
+branch behind the gate, usually a single buffer. The trunk ends at the gates: a net that reaches a
+gate, and every net behind one, is a leaf net on Metal2 and Metal3.
+
 Scan
 ----
 
@@ -510,8 +540,10 @@ changes domain right after a first stage, because a lockup latch on a first stag
 fail the crossing check (DR-7). No chain ends on a first stage. Each chain starts on a flop that
 no placement region holds, because the net from its scan-in pin needs delay cells for hold at the
 fast corner, and among the packed read registers in front of an SRAM's pins the repair could not
-route them (DR-12). The clock gates take scan_en as their test enable, so they are open during
-shift.
+route them (DR-12). Every clock gate takes scan_en as its test enable, so it is open during
+shift. Synthesis ties the test enable of the gates that it makes low, and the scan swap joins it
+to scan_en. In the capture cycle scan_en is low, so each gate follows its enable, which the
+loaded state sets: capture tests the gating logic with the rest of the logic.
 
 In the capture cycle only one of the two clocks may pulse, because the tester cannot hold the skew
 between clocks that enter on opposite sides of the block, so a functional crossing is never

@@ -92,12 +92,12 @@ export POST_DETAIL_ROUTE_TCL = tools/post_route.tcl
 # again under names of their own. Hold aims at 0.15 ns as sign-off reads it.
 # Sign-off times the fast corner with minimum RC, which read register paths
 # near the repair's aim up to 0.031 ns below the repair's nominal extraction
-# (route-23, endpoint by endpoint), so the repair keeps 0.185 ns. The SRAM
-# inputs, which lose more, get their own allowance in
-# flow/repair_margins.tcl. The slew and capacitance margins cover the
-# maximum RC at the slow corner.
+# (route-23, endpoint by endpoint), and paths from the DSP input pins up to
+# 0.036 ns below (route-33), so the repair keeps 0.21 ns. The SRAM inputs,
+# which lose more, get their own allowance in flow/repair_margins.tcl. The
+# slew and capacitance margins cover the maximum RC at the slow corner.
 export ROUTED_SETUP_MARGIN = 0.05
-export ROUTED_HOLD_MARGIN = 0.185
+export ROUTED_HOLD_MARGIN = 0.21
 export ROUTED_LIMIT_MARGIN = 20
 
 # Finishing

@@ -253,12 +253,12 @@ def main():
             groups[key][1] += rows[name][4]
 
     head = f"Power breakdown of run {arguments.run}"
-    report = [head, "=" * len(head), "",
+    report = [head, "=" * len(head), "", "Written by scripts/power_breakdown.py (make power-report) from:", "",
               f"instances {arguments.instances}", f"activity {arguments.activity}", f"netlist {arguments.netlist}"]
     if arguments.layout:
         report.append(f"DEF {arguments.layout}")
     report += [", ".join(f"{name} {period * 1e9:g} ns" for name, period in periods.items())
-               + f", quiet below {arguments.quiet_share:g} Q toggles a cycle", ""]
+               + f", quiet below {arguments.quiet_share:g} Q transitions a cycle", ""]
 
     report += ["1. Total and class", ""]
     report += table(["class", "cells", "internal mW", "switching mW", "leakage mW", "total mW"],
