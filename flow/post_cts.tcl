@@ -123,6 +123,83 @@ foreach sram [srams] {
     }
 }
 
+# SRAM clocks ahead of gated read registers
+# A single-port SRAM's read register loads only after a read, so its flops
+# sit behind clock gates, and the tree builder balances those branches
+# coarsely: on route-35 the channel estimates were clocked 0.18 ns after
+# their read flops instead of before them, and their read path was the worst
+# setup path. Each SRAM whose read flops are gated takes its clock from the
+# net that feeds the gate of most of them, one buffer and one gate ahead of
+# the flops, where no register hangs. A buffer that then drives nothing goes.
+proc gate_feed {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+            return [[$inst findITerm CLK] getNet]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc registers_on {net} {
+    set count 0
+    foreach iterm [loads_of $net] {
+        if {[is_sink $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+foreach sram [srams] {
+    set feeds {}
+    foreach {pin flop} [sram_reads $sram] {
+        set feed [gate_feed $flop]
+        if {$feed ne ""} {
+            dict incr feeds [$feed getName]
+        }
+    }
+    if {![dict size $feeds]} continue
+    set pins [sram_clock_pins $sram]
+    set chosen ""
+    foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $feeds] {
+        set net [$block findNet $name]
+        if {![registers_on $net] && [llength [loads_of $net]] + [llength $pins] <= 8} {
+            set chosen $net
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        puts "clock tree: [$sram getName] keeps its leaf, since no net that feeds its read flops' gates has room"
+        continue
+    }
+    foreach pin $pins {
+        set old [$pin getNet]
+        $pin disconnect
+        $pin connect $chosen
+        while {![llength [loads_of $old]] && [set driver [driver_of $old]] ne ""} {
+            set buffer [$driver getInst]
+            set upstream [[$buffer findITerm A] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $old
+            set old $upstream
+        }
+    }
+    puts [format "clock tree: %s clock pins moved to %s, which feeds the gates of %d of its read flops" \
+        [$sram getName] [$chosen getName] [dict get $feeds [$chosen getName]]]
+}
+estimate_parasitics -placement
+
 # Trunk and leaf wiring
 # Every clock net that drives buffers and no register is trunk, from the
 # port through the last buffer level, and takes the double-width rule on

@@ -50,13 +50,14 @@ foreach sram [srams] {
         continue
     }
 
-    # Each clock pin on a leaf of the SRAM's own, which clocks no register
+    # Each clock pin on a net that clocks no register; clock gates may share it
     set shared {}
     foreach pin [sram_clock_pins $sram] {
         set net [$pin getNet]
         set registers 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal] || [$master isBlock] || [$master findMTerm GCLK] ne "NULL"} continue
             if {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
                 incr registers
             }
