@@ -35,13 +35,15 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Clock gates
-# Each load enable shared by at least CLOCK_GATE_MIN_BITS registers becomes a
-# latch-based clock gate of the kit with a test enable, whose SCE pin the
-# scan swap joins to scan_en. A gate's own clock pin costs about as much
-# power as one and a half register clock pins, so smaller groups keep their
-# multiplexers. Eight registers at most sit behind one gate, the kit's
-# fanout limit, so each gate drives its registers without a tree of its own.
-set gate_min_bits [expr {[info exists ::env(CLOCK_GATE_MIN_BITS)] ? $::env(CLOCK_GATE_MIN_BITS) : 4}]
+# Each load enable becomes a latch-based clock gate of the kit with a test
+# enable, whose SCE pin the scan swap joins to scan_en. On the workload a
+# gate costs about 2.5 uW, 1.7 uW of its own and 0.8 uW for its 5.0 fF clock
+# pin on the tree, and a quiet register's clock costs about 4.8 uW, 4.3 uW of
+# its own and 0.5 uW for its 2.9 fF pin. A gate therefore pays for itself
+# from one register while its enable is on in under about half the cycles,
+# and no enable reaches 13% on the workload, so every group is gated, however
+# small. Eight registers at most sit behind one gate, the kit's fanout limit.
+set gate_min_bits [expr {[info exists ::env(CLOCK_GATE_MIN_BITS)] ? $::env(CLOCK_GATE_MIN_BITS) : 1}]
 set gate_max_bits [expr {[info exists ::env(CLOCK_GATE_MAX_BITS)] ? $::env(CLOCK_GATE_MAX_BITS) : 8}]
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits $gate_min_bits -max_bits $gate_max_bits
 
