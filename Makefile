@@ -603,6 +603,8 @@ own-check-cases: $(GRADE_DIR)/current_limits.csv $(GRADE_DIR)/clock_ndr.tcl
 		--current func:VDD tests/cases/current_density/other_header.csv,unexpected header)
 	$(call reject,clock_trunks,python3 scripts/clock_trunks.py --def tests/cases/clock_trunks/mte.def \
 		--rule $(GRADE_DIR)/clock_ndr.tcl,2 trunk nets break)
+	$(call reject,clock_trunk_below_leaf,python3 scripts/clock_trunks.py \
+		--def tests/cases/clock_trunks/trunk_below_leaf.def --rule $(GRADE_DIR)/clock_ndr.tcl,clknet_east .*below a leaf net)
 	$(call reject,power_short_row,python3 scripts/power_breakdown.py \
 		--instances $(POWER_CASES)/instances_short_row.tsv --activity $(POWER_CASES)/activity.tcl \
 		--netlist $(POWER_CASES)/netlist.v --clock clk_core=8.6806 --run cases \

@@ -103,9 +103,9 @@ puts [format "clock tree: clk_core root %s at %.0f %.0f um, register mass centre
 # 0.2 ns before its read flops at the slow corner. That time goes to the
 # read path, whose data is the latest arrival at those flops, and to the
 # SRAM's 0.36 ns of input hold at the fast corner. Address and write data
-# have several nanoseconds of setup to spare. The leaves stay as built, and
-# a register on one of them would be clocked early with the SRAM, so none
-# may be there.
+# have several nanoseconds of setup to spare. A register on such a leaf
+# would be clocked early with the SRAM, so none may be there. The leaves
+# of the two-port banks stay as built; the single-port SRAMs move below.
 foreach sram [srams] {
     foreach pin [sram_clock_pins $sram] {
         set net [$pin getNet]
@@ -203,31 +203,24 @@ estimate_parasitics -placement
 # Trunk and leaf wiring
 # Every clock net that drives buffers and no register is trunk, from the
 # port through the last buffer level, and takes the double-width rule on
-# Metal4 and Metal5. An SRAM clock pin on such a net is a branch of the
-# trunk. Clock gates sit at the leaves beside their registers, so the trunk
-# ends at the gates: a net that reaches a gate, and every net behind one,
-# is a leaf net. Leaf nets stay on the lower layers.
+# Metal4 and Metal5. An SRAM's or a gate's clock pin on such a net is a
+# branch of the trunk, so neither makes the net a leaf. Each gate roots a
+# tree of its own, trunk from the gate through its last buffer level in the
+# same way. Leaf nets stay on the lower layers.
 source build/grade/clock_ndr.tcl
 source tools/clock_layers.tcl
 set trunks 0
 set leaf_nets 0
-set gated_nets {}
 foreach net [clock_nets] {
-    set behind_gate [expr {[lsearch -exact $gated_nets $net] >= 0}]
-    set leaf $behind_gate
+    set leaf 0
     set buffers 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        set output [driver_output [$iterm getInst]]
-        if {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
-            set leaf 1
-            lappend gated_nets [$output getNet]
-        } elseif {![is_sink $iterm]} {
+        set master [[$iterm getInst] getMaster]
+        if {[$master findMTerm GCLK] ne "NULL"} continue
+        if {![is_sink $iterm]} {
             incr buffers
-            if {$behind_gate && $output ne ""} {
-                lappend gated_nets [$output getNet]
-            }
-        } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+        } elseif {![$master isBlock]} {
             set leaf 1
         }
     }

@@ -119,16 +119,20 @@ foreach clock {clk_core clk_ring} {
     set port [get_full_name [get_property [get_clocks $clock] sources]]
     set net [[$block findBTerm $port] getNet]
     emit net $clock [$net getName] 0 trunk [wire_um $net] [expr {[$net getNonDefaultRule] eq "NULL" ? "-" : [[$net getNonDefaultRule] getName]}] 0
-    set queue [list $net 0 0]
+    set queue [list $net 0]
     while {[llength $queue]} {
-        set queue [lassign $queue net level behind_gate]
+        set queue [lassign $queue net level]
         set sinks 0
-        set gates 0
+        set registers 0
+        set buffers 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             if {[is_sink $iterm]} {
                 incr sinks
+                if {![[$inst getMaster] isBlock]} {
+                    incr registers
+                }
                 set pin [$iterm getName]
                 set edge [expr {[[$iterm getMTerm] getName] eq "GATE_N" ? "fall" : "rise"}]
                 emit sink $clock [get_full_name [get_pins $pin]] [[$inst getMaster] getName] $level [driver_name $net] \
@@ -143,15 +147,15 @@ foreach clock {clk_core clk_ring} {
             set output_pin [get_full_name [get_pins [$output getName]]]
             emit cell $clock [$inst getName] [[$inst getMaster] getName] [expr {$level + 1}] $kind {*}[centre_um $inst] \
                 [latency [get_pins $input_pin] $clock clock] [latency [get_pins $output_pin] $clock clock]
-            if {$kind eq "gate"} {
-                incr gates
+            if {$kind ne "gate"} {
+                incr buffers
             }
-            lappend queue [$output getNet] [expr {$level + 1}] [expr {$behind_gate || $kind eq "gate"}]
+            lappend queue [$output getNet] [expr {$level + 1}]
         }
 
-        # The trunk ends at the clock gates, as in the tree step.
+        # A gate's or an SRAM's clock pin is a branch, as in the tree step
         set rule [$net getNonDefaultRule]
-        set role [expr {$sinks || $gates || $behind_gate ? "leaf" : "trunk"}]
+        set role [expr {$buffers && !$registers ? "trunk" : "leaf"}]
         if {$level} {
             emit net $clock [$net getName] $level $role [wire_um $net] [expr {$rule eq "NULL" ? "-" : [$rule getName]}] $sinks
         }

@@ -12,9 +12,9 @@ CLOCK_PORTS = ["clk_core", "clk_ring"]
 TRUNK_LAYERS = ["Metal4", "Metal5"]
 
 # Cells that pass a clock on: buffers, inverters and clock gates, by output pin
-# Clock gates stand at the leaves beside their registers, so the trunk ends
-# at the gates: a net that reaches a gate, and every net behind one, is a
-# leaf net.
+# A gate's clock pin is a branch, like an SRAM's: it makes a net neither
+# trunk nor leaf. The gate roots a tree of its own, which is trunk from the
+# gate through its last buffer level like the tree from a clock pin.
 GATE = re.compile(r"sg13g2_s?lgcp\w*")
 PASS_OUTPUT = [(re.compile(r"sg13g2_(buf|inv|dlygate|clkbuf|clkinv)\w*"), ["X", "Y"]),
                (GATE, ["GCLK"])]
@@ -203,9 +203,9 @@ def clock_nets(masters, nets):
         start = by_pin.get(("PIN", port))
         if start is None:
             raise CheckError(f"no net on the port {port}")
-        queue = [(start, 0, False)]
+        queue = [(start, 0, "trunk")]
         while queue:
-            name, level, behind_gate = queue.pop(0)
+            name, level, parent = queue.pop(0)
             if name in found:
                 continue
             registers = False
@@ -220,14 +220,13 @@ def clock_nets(masters, nets):
                         registers = True
                 elif pin not in outputs:
                     gate = bool(GATE.fullmatch(masters.get(inst, "")))
-                    registers = registers or gate
                     buffers = buffers or not gate
                     for output in outputs:
                         if (inst, output) in by_pin:
-                            next_nets.append((by_pin[(inst, output)], level + 1, behind_gate or gate))
-            trunk = buffers and not registers and not behind_gate
-            found[name] = (port, level, "trunk" if trunk else "leaf")
-            queue.extend(next_nets)
+                            next_nets.append((by_pin[(inst, output)], level + 1, gate))
+            kind = "trunk" if buffers and not registers else "leaf"
+            found[name] = (port, level, kind, parent)
+            queue.extend((net, next_level, "trunk" if gate else kind) for net, next_level, gate in next_nets)
     return found
 
 
@@ -260,7 +259,7 @@ def main():
     table = [f"{'net':40s} {'clock':8s} {'level':>5s}  wires (layer: um at width um)  verdict"]
     faults = 0
     trunks = 0
-    for name, (clock, level, kind) in sorted(found.items(), key=lambda item: (item[1][0], item[1][1], item[0])):
+    for name, (clock, level, kind, parent) in sorted(found.items(), key=lambda item: (item[1][0], item[1][1], item[0])):
         if kind != "trunk":
             continue
         trunks += 1
@@ -268,6 +267,10 @@ def main():
         ndr = rules.get(net["rule"], {}) if net["rule"] else {}
         totals = defaultdict(float)
         problems = []
+
+        # A trunk runs unbroken from its clock pin or gate: none hangs below a leaf net
+        if parent != "trunk":
+            problems.append("below a leaf net")
         for layer, length, taper in net["wires"]:
             width = defaults.get(layer, 0.0) if taper else ndr.get(layer, defaults.get(layer, 0.0))
             totals[(layer, width)] += length
