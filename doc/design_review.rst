@@ -13,6 +13,12 @@ out is in ``runs/signoff-3.rst``. The last column names the test or run that cov
 each finding. Its state at the latest run is kept in
 the README and in ``runs/``.
 
+Release 1.1 gates the clocks. Its runs gave DR-18, DR-19, DR-21 and DR-22 (``runs/closure-3.rst``).
+The change was then read apart from the runs, against the requirements, the specification and
+the RTL, constraint and flow changes, and that reading gave DR-20, DR-23 and DR-24. It worked
+each valid enable through its readers, around either reset, in shift and capture and across SRAM
+writes, and found no reader that sees a different value.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 30 30 26
@@ -65,7 +71,7 @@ the README and in ``runs/``.
    * - DR-9
      - low
      - The SRAM clock-to-output was quoted at the table's fastest entry, 0.1 ns optimistic.
-     - Quote 7.06 ns derated. Each SRAM's clock pin and its read flops shared a leaf buffer up to route-18; since route-21 each SRAM has a leaf of its own (DR-13).
+     - Quote 7.06 ns derated. Each SRAM's clock pin and its read flops shared a leaf buffer up to route-18; from route-21 each SRAM had a leaf of its own (DR-13), and from route-37 the single-port SRAMs take the net that feeds their read flops' gates (DR-21).
      - placed and routed timing of every SRAM read path at slow; the SRAM read report of ``make final``
    * - DR-10
      - low
@@ -110,7 +116,7 @@ the README and in ``runs/``.
    * - DR-13
      - medium
      - Moving each SRAM's clock pins onto its read flops' leaf pushed seven flops onto the SRAMs' own leaves, a level higher, which clocked them 0.2 ns early: 0.22 ns of the 0.420 ns of skew, and 0.395 ns off the channel SRAM's read path (route-14).
-     - The SRAM clock pins stay on the leaves that the tree builder gives them, and no register may share one. An SRAM is clocked about 0.22 ns before its read flops at slow, of which the read path keeps 0.11 ns after derates and the common-path credit; the inputs give up 0.35 ns of setup and keep 3.86 ns.
+     - The SRAM clock pins stay on the leaves that the tree builder gives them (the two-port banks; the single-port SRAMs since DR-21), and no register may share one. An SRAM is clocked about 0.22 ns before its read flops at slow, of which the read path keeps 0.11 ns after derates and the common-path credit; the inputs give up 0.35 ns of setup and keep 3.86 ns.
      - the SRAM read report of ``make final``; ``make clock-report``; sign-off clock skew, 0.114 ns on route-23
    * - DR-14
      - medium
@@ -132,6 +138,42 @@ the README and in ``runs/``.
      - The placer does not follow the logic column of the floorplan's band table: the ring node stands between banks 0 and 1, and most of the transform's multipliers and add and subtract stages in the south band.
      - None. Only the read registers, the report queue and the bus stages are held by regions, and the layout meets timing and routes clean as placed. The specification describes the placement as built.
      - sign-off timing and routing; the placement picture in ``doc/``
+
+   * - DR-18
+     - medium
+     - With clock gating on, synthesis gated no enable at all, because it takes an asynchronous clear behind the reset pins' exceptions, or behind ``test_mode``, which case analysis holds only in timing, as untimed, and leaves every enable behind such a clear with its multiplexer.
+     - Synthesis reads a copy of the functional constraints without the two exceptions on the reset pins and with ``test_mode`` timed; layout and sign-off read the constraints as written.
+     - the synthesis log's gate count; sign-off's RTL proof and equivalence and CI's equivalence on the gated netlist
+   * - DR-19
+     - medium
+     - Scan hops between registers behind different gates lost hold: +0.114 ns with a tree skew bound of 0.3 ns (route-28) and +0.131 ns with 0.15 ns (route-30), where the routed repair could not win back what detailed routing took.
+     - Tree skew bound 0.1 ns, hold repair before routing aimed at 0.2 ns, routed repair at 0.21 ns.
+     - sign-off hold at the fast corner with minimum RC in both modes
+   * - DR-20
+     - high
+     - A trunk rule that ended the trunk at the gates made the root net of clk_core a leaf, because the transform's gate hangs on it beside the four buffers of the next level: the root ran at single width on Metal2 and Metal3, and 48 trunk nets stood below leaf nets, while the trunk check passed (route-37).
+     - A gate's clock pin is a branch like an SRAM's and makes no net a leaf; every net that drives a buffer and no register is trunk, behind a gate too. The trunk check fails on a trunk net below a leaf net.
+     - the clock trunk check, with its bad input ``trunk_below_leaf``
+   * - DR-21
+     - medium
+     - The single-port SRAMs' read registers sit behind gates, and the tree builder clocked the channel estimates SRAM 0.18 ns after its read flops instead of before them; its read became the worst setup path, +0.959 ns (route-35).
+     - After the tree, each single-port SRAM whose read flops are gated takes its clock from the net that feeds the gate of most of them, which carries no register.
+     - the SRAM read report of ``make final``; sign-off setup at slow
+   * - DR-22
+     - low
+     - The clk_ring pad buffer, ``sg13g2_buf_2``, drove its trunk wire to 0.51 ns of slew in the flow's routed report (route-28), over the 0.4 ns clock limit.
+     - The pads are ``sg13g2_buf_8``.
+     - the flow's routed report and sign-off's slew check
+   * - DR-23
+     - low
+     - The smallest gated group of four bits rested on a gate costing about one and a half registers' clock power, where the power report gives 2.5 uW for a gate and 4.8 uW for a quiet register, so groups of one to three bits were left ungated although they save power.
+     - Every group is gated, since a gate pays for itself from one register while its enable is on in under half the cycles, and no enable reaches 13% on the workload.
+     - the gate table of the power report of the run of record
+   * - DR-24
+     - low
+     - The specification still hung each SRAM on a leaf of its own, and the integration and test notes gave release 1.0's figures after the views had changed.
+     - The documents describe release 1.1 and take its figures from its run of record.
+     - ``doc/spec.rst``, ``doc/integration.rst``, ``doc/test.rst``
 
 Closure items
 -------------

@@ -4,8 +4,9 @@ Integration notes
 The engine is delivered to the chip top as a hardened partition named ``mte``, a block of
 1406.40 x 1965.60 um with eight SRAM macros inside. This page gives what the top needs to place,
 connect, time and test it. The behaviour at the ports is in :doc:`interface`, and the scan test
-in :doc:`test`. Every figure below is from run release-1, which signed off release 1.0 on commit
-2267203, unless the text names another run.
+in :doc:`test`. Every figure below is from run release-2, which signed off release 1.1 on commit
+@RELEASE_COMMIT@, unless the text names another run. Release 1.1 gates the clocks of the quiet
+registers; its ports, pins, outline and constraints are those of release 1.0.
 
 Views
 -----
@@ -43,9 +44,9 @@ and 0.88, as sign-off does for maximum and minimum RC.
 ``make views`` times every port of the block flat on those parasitics and compares it with each
 model in a wrapper, in both modes at slow and fast: input setup and hold, clock to output, the
 ready path and the ring ports. A model may be at most 0.5 ps optimistic, and at most 1% or 0.5 ps
-pessimistic, whichever is larger. On this layout the worst model is 0.3 ps optimistic and
-9.3 ps pessimistic (late clock to output, where the model's delay arcs carry no derate
-and the top's 1.09 also falls on the block's wire).
+pessimistic, whichever is larger. On this layout the worst model is 0.1 ps optimistic and
+13.2 ps pessimistic (late clock to output of the ring ports, where the model's delay arcs carry no
+derate and the top's 1.09 also falls on the block's wire).
 
 Using the models:
 
@@ -56,7 +57,7 @@ Using the models:
   mode ``test_mode`` sends the reset pins to every flop's reset, so their timing differs from
   functional mode, and ``scan_en`` has arcs of its own.
 * The reset pins' ``set_max_delay -ignore_clock_latency`` of the block's constraints is not in the
-  models. In shift mode at slow the resets need about 5.7 ns (clk_core) and 2.4 ns (clk_ring) of
+  models. In shift mode at slow the resets need about 4.4 ns (clk_core) and 3.7 ns (clk_ring) of
   setup.
 
 Pins
@@ -98,12 +99,14 @@ abutment on TopMetal2. The block uses Metal1 to Metal5 for signals and TopMetal1
 its grid, and the abstract obstructs every layer up to TopMetal2 over the whole block, so the top
 routes nothing over it.
 
-On the sustained workload the block takes 38.24 mW at the typical corner (sign-off's power
-check, run release-1). The static IR drop, fed at the TopMetal2 pins, is 0.106% on VDD and 0.089% on VSS at functional
-activity (sign-off) and 0.84% on VDD and 0.53% on VSS at scan-shift activity (the project's own check on the same
-layout), against the block's limit of 3% per rail. That limit is the block's own share. The
-chip top's drop above the pins adds to it and must be budgeted at the top. The worst grid current
-density is 32.7% of half the technology LEF's DC limits.
+On the sustained workload the block takes @POWER@ mW at the typical corner (sign-off's power
+check), against 38.24 mW in release 1.0, because 561 clock gates stop the clocks of the registers
+that do not load. In scan shift every gate is open, so the shift activity clocks every register
+as before. The static IR drop, fed at the TopMetal2 pins, is 0.1125% on VDD and 0.088% on VSS at
+functional activity (sign-off) and @IRSHIFT@ at scan-shift activity (the project's own check on
+the same layout), against the block's limit of 3% per rail. That limit is the block's own share.
+The chip top's drop above the pins adds to it and must be budgeted at the top. The worst grid
+current density is @CURRENT@ of half the technology LEF's DC limits.
 
 Clocks and resets
 -----------------
@@ -116,13 +119,15 @@ registers, as sign-off gives them:
 ==========  ============  ============  ============
 clock       slow, ns      typical, ns   fast, ns
 ==========  ============  ============  ============
-clk_core    1.266         0.815         0.561
-clk_ring    1.216         0.742         0.487
+clk_core    1.367         0.869         0.584
+clk_ring    1.464         0.927         0.623
 ==========  ============  ============  ============
 
-The register skew inside the block is 0.148 ns at slow. The SRAMs are clocked about 0.21 ns
-before their read flops on purpose (DR-13). clk_ring is padded to about the arrival of clk_core,
-because shift mode times both clocks from one tester edge (DR-6).
+Release 1.0's delays were 1.266, 0.815 and 0.561 ns for clk_core and 1.216, 0.742 and 0.487 ns
+for clk_ring, so a top balanced to release 1.0 must be balanced again. The register skew inside
+the block is 0.179 ns at slow. The single-port SRAMs are clocked 0.30 to 0.34 ns before their
+read flops at slow, and the two-port banks 0.01 to 0.06 ns (DR-13, DR-21). clk_ring is padded to
+about the arrival of clk_core, because shift mode times both clocks from one tester edge (DR-6).
 
 Both resets assert asynchronously at the pins and are released through two-stage synchronizers
 inside the block, so the top needs no reset synchronizer of its own, and either reset may come
@@ -164,7 +169,7 @@ Test
 ----
 
 The block has four scan chains from ``scan_in[3:0]`` to ``scan_out[3:0]`` on the south edge,
-1584, 1584, 1584 and 1585 flops long, with one stretch of clk_ring flops between two lockup latches on chain 0.
+1586, 1586, 1586 and 1587 flops long, with one stretch of clk_ring flops between two lockup latches on chain 0.
 ``views/mte.scandef`` gives their order. During shift ``test_mode`` and ``scan_en`` are high,
 ``scan_en`` holds every clock gate open and keeps the SRAMs disabled, and both reset pins stay
 high. Shift runs at 25 MHz on both clocks from the same tester edge. In a capture cycle only one
@@ -179,12 +184,10 @@ Listed misses
 None of these fails a target of the specification. They are kept in the README and in
 ``runs/``.
 
+* Register skew is 0.179 ns at slow, above release 1.0's 0.148 ns (``runs/closure-3.rst``).
 * One mutant survives the bench, because no input can make it visible at a port
-  (``runs/survivors-2.rst``).
+  (``runs/survivors-3.rst``).
 * Equivalence in CI proves the placed netlist with registers free, not paired one to one.
-* The placed cell count, 55,649, is well above the requirements' estimate of 33,000.
+* The placed cell count, @CELLS@, is well above the requirements' estimate of 33,000.
 * The placer does not follow the logic column of the floorplan's band table (DR-17).
 * No stuck-at fault coverage is measured.
-* The flow's own report reads 0.45 ns of slew at the output of the clk_ring pad buffer, over the
-  0.4 ns clock limit. Sign-off's timing reads 0.385 ns there at slow with maximum RC, 15 ps inside
-  the limit, and its slew check passed, but its report does not show that pin.

@@ -1,6 +1,68 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 gates the clocks of the registers that stay quiet on the workload, with the same
+function, clocks, outline and targets as release 1.0. It is the layout that ``make signoff
+SIGNOFF_ARGS=--release`` builds from a clean checkout of commit @RELEASE_COMMIT@, and run release-2
+signed it off with the release bars (SIGNOFF PASS). The run of record is signoff-4.
+
+What changed
+~~~~~~~~~~~~
+
+* Synthesis turns every load enable into latch-based clock gates of the kit, eight registers a gate
+  at most: 559 gates over 3,961 register bits, beside the two gates that the RTL instantiates. It
+  reads its own copy of the functional constraints for that (``tools/README.rst``).
+* The pipelines that ran every cycle although their data changed rarely now load only with valid
+  data: the complex multiplier's stages, the single-port SRAMs' read registers, the front end's
+  sample register and the ring's status bytes. Each change's reason, and why no reader sees a
+  difference, is in its commit and in ``runs/power-1.rst``.
+* Every gate takes scan_en on its test enable, so it is open during shift.
+* The clock tree is built through the gates with a skew bound of 0.1 ns. A gate's clock pin is a
+  branch of the tree, and each gate roots a tree of its own whose nets to its last buffer level
+  are trunk. Each single-port SRAM takes its clock from the net that feeds its read flops' gates.
+* The clk_ring pads are ``sg13g2_buf_8``, which closes release 1.0's listed miss at the pad: the
+  flow's own routed report reads at most 0.15 ns there and sign-off's timing 0.12 ns, against the
+  0.4 ns clock limit.
+* The repairs aim at 0.2 ns of hold before routing and 0.21 ns after it.
+
+Power
+~~~~~
+
+Sign-off's power on the workload at the typical corner fell from 38.24 mW to @POWER@ mW,
+@POWER_CUT@ lower, against the release's bar of 24 mW. Registers took 24.28 mW and take 7.71 mW, the
+clock tree 7.91 and 6.00 mW, of which the gates take 0.95 mW. The quiet enabled registers' gates
+alone reached 22.95 to 23.13 mW; the valid enables of the pipelines took about 3 mW more. The
+breakdown by class, unit and register group, and the gate table, are in ``runs/power-1.rst``.
+
+What the gates cost
+~~~~~~~~~~~~~~~~~~~
+
+Setup at slow is @SETUP@ ns against release 1.0's +1.207 ns. The worst path is the transform's
+multiplier behind the RTL's transform gate, which the clock gates do not touch: its data path comes
+out 0.40 ns longer than on the same endpoint of release 1.0 (7.15 against 6.75 ns), as synthesis of
+the gated netlist builds it, with the same 0.16 ns of capture-before-launch skew. The worst gate
+enable has +1.57 ns of setup and +0.23 ns of hold. Register skew is 0.179 ns at slow against
+0.148 ns, because the tree builder balances the branches behind the gates against the free-running
+ones only coarsely (``runs/closure-3.rst``). Hold at the fast corner is +0.192 ns in both modes. The placed design has @CELLS@ cells
+against 55,649, and its synthesized netlist 39,006 against 44,374, because the gates replace the
+enable multiplexers.
+
+Listed misses
+~~~~~~~~~~~~~
+
+* Register skew is 0.179 ns at slow, above release 1.0's 0.148 ns (``runs/closure-3.rst``).
+* One mutant of the new draw survives, because no input can make it visible at a port
+  (``runs/survivors-3.rst``).
+* 347 quiet enabled registers on clk_core and the ring node's 345 stay ungated, because synthesis
+  finds their enables late or untimed, 2.2 mW in all; 326 quiet free-running registers still run,
+  1.46 mW.
+* The placed cell count, the band table's logic column, the missing stuck-at coverage, CI's
+  equivalence with free registers, the random cycles in sign-off's RTL proof and the DRC rules that
+  sign-off leaves out stand as in release 1.0.
+
 Release 1.0
 -----------
 

@@ -387,15 +387,18 @@ stages, the first forming and reducing the partial products and the second doing
 
 The slowest macro read (the 512 x 32 single-port macro) takes 6.45 ns at the slow corner with a
 0.19 ns clock slew and 5 fF of load, 7.06 ns derated (DR-9). The read is registered beside the
-macro with no logic in that cycle. Each macro's clock pins hang on a leaf of their own, which the
-tree builder places a level or two above the register leaves, so the macro's clock arrives about
-0.22 ns before its read flops' at the slow corner and 0.10 ns before at the fast corner (DR-13).
-Part of that goes to the read path. With the late derate on the macro's clock, the early derate on
+macro with no logic in that cycle. Each two-port bank's clock pins hang on a leaf of their own,
+which the tree builder places a level or two above the register leaves, so the macro's clock
+arrived about 0.2 ns before its read flops' at the slow corner in release 1.0 (DR-13); in release
+1.1 the builder put them 0.01 to 0.06 ns ahead at slow, and up to 0.01 ns behind at fast. A
+single-port macro's read flops sit behind clock gates, and the macro takes its clock from the net
+that feeds those gates, a gate and a buffer ahead of the flops: 0.30 to 0.34 ns at slow and 0.12
+to 0.16 ns at fast (DR-21). Part of that time goes to the read path. With the late derate on the macro's clock, the early derate on
 the flop's and the credit for their common path, the read path of the sample ring gains 0.11 ns
 at slow. The rest goes to the macro's input hold of about 0.36 ns at the fast corner. The inputs
 give up about 0.35 ns of setup, and the tightest of them, a bank's memory enable, keeps 3.86 ns
-(run route-23). No register may share a macro's leaf, since it would be clocked early with the
-macro.
+(run route-23). No register may share a macro's clock net, since it would be clocked early with
+the macro; clock gates may.
 
 Every functional port is registered at the boundary, except ``dsp_report_ready``. Its budget of
 4.5 ns from the mean clock arrival leaves 8.68 - 4.5 - 0.25 = 3.93 ns for the pin to reach the
@@ -483,7 +486,7 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
 in its commit and in ``runs/``.
 
 Release 1.1 keeps this outline. Its clock gates replace the load-enable multiplexers, so its
-synthesis gives 39,065 cells and the same outline holds it at about 50.6%. The layout check
+synthesis gives 39,006 cells and the same outline holds it at about 50.6%. The layout check
 allows any figure up to 53% after the freeze.
 
 Clock tree and power grid
@@ -508,12 +511,14 @@ Clock gates
 
 A register that loads only under an enable gets its clock through a latch-based clock gate of
 the kit (``sg13g2_slgcp_1``), so that its clock pin toggles only in the cycles that load it.
-Synthesis makes the gates from the enables that the RTL already has: every enable that four or
-more register bits share gets a gate for each eight of them, eight being the kit's fanout limit.
-A gate's own clock pin costs about 1.7 uW on the workload against about 4.3 uW for a quiet
-register, so at four bits it takes about a tenth of what it saves, and a smaller group keeps its
-multiplexer. Release 1.1 has 519 such gates over 3,848 register bits, beside the two gates that
-the RTL instantiates for the rotator and the transform.
+Synthesis makes the gates from the enables that the RTL already has, a gate for each eight
+registers of an enable at most, eight being the kit's fanout limit. On the workload a gate costs
+about 2.5 uW, its own clock power and its clock pin's load on the tree, and a quiet register's
+clock about 4.8 uW, so a gate pays for itself even for one register while its enable is on in
+under about half the cycles. No enable reaches 13% on the workload, so groups of every size are
+gated. Synthesis leaves out the enables that it finds late or untimed, mostly those of the
+ring's configuration registers. Release 1.1 has 559 gates from synthesis over 3,961 register
+bits, beside the two gates that the RTL instantiates for the rotator and the transform.
 
 Some pipelines that ran every cycle although their data changed rarely now load only with valid
 data, so that they are gated too. The complex multiplier's three stages in the measurement unit
@@ -526,8 +531,11 @@ the register holds the last word read either way. The front end's sample registe
 on the ring's core side loads only when its source differs from it.
 
 The tree builder treats each gate's clock pin as a sink of the free-running tree and builds a
-branch behind the gate, usually a single buffer. The trunk ends at the gates: a net that reaches a
-gate, and every net behind one, is a leaf net on Metal2 and Metal3.
+branch behind the gate, usually a single buffer. A gate's clock pin hangs on the tree as an
+SRAM's does, as a branch, and makes no net a leaf, so the trunk of the free-running tree runs
+from the pin through its last buffer level whatever gates hang on it. Each gate roots a tree of
+its own, which is trunk from the gate through its last buffer level in the same way: a gate's
+output net that drives a buffer takes the trunk rule.
 
 Scan
 ----

@@ -70,11 +70,15 @@ ATPG may use them as ordinary inputs. The shift constraints time them from the t
 
 During shift ``scan_en`` is high. It is the test enable of every clock gate
 (``sg13g2_slgcp_1``), so all flops behind a gate see the clock, and every SRAM enable is gated
-with it, so the shift neither reads nor writes a memory. Both clocks shift at 25 MHz (40 ns) from
+with it, so the shift neither reads nor writes a memory. Release 1.1 has 521 gates, 519 of them
+made by synthesis from load enables, whose test enable the scan swap joins to ``scan_en``. Both clocks shift at 25 MHz (40 ns) from
 the same tester edge, and the block's shift mode is timed and signed off at that rate.
 
 In a capture cycle ``scan_en`` is low, the clock gates follow their functional enables, and the
-SRAMs may be read or written. Exactly one of the two clocks pulses, and the other stays low. The
+SRAMs may be read or written. Each gate's latch is open while its clock is low, so before the
+capture edge it takes the enable that the loaded state sets, and the capture tests the gating
+logic with the rest of the logic. A flop whose gate stays closed keeps its loaded bit. A single-port
+SRAM's read register loads only when the loaded state holds its read strobe. Exactly one of the two clocks pulses, and the other stays low. The
 block times both clocks together in shift mode with 50 ps of hold uncertainty, but the chip's
 clock paths to ``clk_core`` on the west edge and ``clk_ring`` on the east edge are not matched,
 and that skew is not in the block's timing model. A capture with both clocks could therefore

@@ -1,4 +1,4 @@
-Runs route-27 to route-35: clock gates
+Runs route-27 to route-38: clock gates
 =======================================
 
 Release 1.1 gates the clocks of the quiet registers (``power-1.rst``). These runs took the gated
@@ -40,6 +40,9 @@ route-32  quiet pipelines load only valid data (519 gates)   +0.771    +0.161   
 route-33  tree skew bound 0.1 ns                             +0.959    +0.150    0.259  20.15
 route-34  as route-32, setup repair aims at 1.0 ns           +0.903    +0.132    0.269  19.95
 route-35  route-33, routed hold repair aims at 0.21 ns       +0.959    +0.159    0.261  20.20
+route-36  route-35 with tree skew bound 0.05 ns              +0.928    +0.176    0.248  20.71
+route-37  route-35, SRAMs clocked ahead of gated reads       +1.071    +0.196    0.196  20.12
+route-38  every enable gated, trunk through the gates        +0.901    +0.192    0.179  19.62
 ========  =================================================  ========  ========  =====  =====
 
 Route-27 routed, and then stopped in the routing ECO of release 1.0, whose net no longer existed
@@ -82,5 +85,56 @@ repair had aimed at 0.185 ns: sign-off's minimum RC takes 0.036 ns more from the
 wires than from register paths. The routed repair now aims at 0.21 ns, and route-35, which is
 route-33 routed again from its global route with that aim, read +0.159 ns on the same inputs. Its
 routing, antenna, clock, slack and electrical checks pass, static IR drop is 0.153%, and the
-flow's own routed report shows no slew, capacitance or fanout violation. Route-35 is the layout
-of release 1.1.
+flow's own routed report shows no slew, capacitance or fanout violation.
+
+SRAM clocks behind gated reads
+------------------------------
+
+Route-35's worst setup path was the channel estimates SRAM's read, +0.959 ns::
+
+       1.5067 ^ u_meas.u_chan.u_macro/A_CLK        on clkbuf_leaf_166_clk_core (buf_1), level 7
+       8.5354 ^ u_meas.u_chan.u_macro/A_DOUT[4]
+      10.0110 ^ u_meas.u_chan.rdata[4]$_DFFE_PP_/CLK, behind clockgate$_322 and a buf_2
+
+The read register now loads only after a read, so its flops sit behind gates, and the tree
+builder hung the gates at level 5 and the SRAM on a leaf of its own at level 7: the SRAM was
+clocked 0.18 ns after its read flops, where the specification plans about 0.2 ns before them
+(DR-13). A tighter skew bound of 0.05 ns (route-36) deepened the tree by 0.2 ns of latency, added
+0.5 mW of clock power, left 0.248 ns of skew and a net over the slew limit, and was not kept.
+After the tree is built, the flow now moves the clock pin of each single-port SRAM whose read
+flops are gated to the net that feeds the gate of most of them. That net drives gates and no
+register, so the rule that no register shares an SRAM's leaf still holds, and the SRAM is clocked
+a gate and a buffer ahead of its flops. The leaf buffers left without a load are removed.
+Route-37 moved all four single-port SRAMs this way. Setup rose to +1.071 ns, now on the
+transform's multiplier again, register skew fell to 0.196 ns and port skew to 0.113 ns, and hold
+rose to +0.196 ns.
+
+The trunk through the gates
+---------------------------
+
+A reading of the change against the requirements found that the rule of route-30, which ended
+the trunk at the gates, cut the trunk at its root (DR-20). The transform's gate hangs on the root
+net of clk_core beside the four buffers of the next level, so the rule made the root a leaf net,
+and route-37's root ran 1,066 um on Metal2 and 1,192 um on Metal3 at single width, while 48 trunk
+nets stood below leaf nets. The trunk check passed, since it judged each net alone. A gate's
+clock pin is now a branch like an SRAM's, which makes no net a leaf, and each gate roots a tree of
+its own that is trunk from the gate through its last buffer level. The check now also fails on a
+trunk net below a leaf net of its tree; it fails route-37's DEF on 561 nets and passes route-38.
+
+The same reading found that the smallest gated group of four bits rested on a gate costing one
+and a half registers' clock power, where the power report gives about 2.5 uW for a gate and 4.8
+uW for a quiet register (DR-23). Synthesis now gates every enable, however small: 559 gates for
+3,961 bits in place of 519 for 3,848.
+
+Route-38 has both changes. It routed 642 trunk nets (623 on clk_core, 19 on clk_ring) at double
+width on Metal4 and Metal5 without a marker, its skew came to 0.179 ns, and power to 19.62 mW.
+Setup, +0.901 ns, is again the transform's multiplier, ``twiddle_q[31]`` to ``high_q[23]``
+behind the RTL's transform gate: 7.15 ns of data, with the capture flop clocked 0.16 ns before
+the launch flop. Route-38 is the layout of release 1.1.
+
+Register skew stays above release 1.0's 0.148 ns, at 0.179 ns. From the 1st to the 99th
+percentile the clk_core registers lie within 0.131 ns of each other (1.300 to 1.431 ns at slow);
+the extremes are the clk_core lockup latch and three of the rotator's product flops early, at 1.268
+to 1.275 ns, and a leaf of the report queue late, at 1.446 ns. The single-port SRAMs are clocked
+at 1.02 to 1.07 ns, about 0.3 ns ahead of their read flops, and the two-port banks at 1.34 to 1.35
+ns.

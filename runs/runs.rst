@@ -35,6 +35,18 @@ route-23        789e8dc+  GDS         +1.218     0    +0.138    1         0    1
 route-24        789e8dc+  GDS         +1.217     0    +0.148    1         0    1,488,234 (55%)      closure-2.rst
 route-25        789e8dc+  GDS         +1.207     0    +0.165    1         0    1,496,925 (56%)      closure-2.rst
 route-26        c2b3e45   GDS         +1.207     0    +0.165    1         0    1,496,925 (56%)      signoff-3.rst
+route-27        bffcd07+  GDS         n/a        n/a  n/a       n/a       0    n/a                  closure-3.rst
+route-28        084b3d6+  GDS         +1.164     0    +0.114    n/a       0    n/a                  closure-3.rst
+route-29        084b3d6+  GDS         +1.011     0    +0.162    n/a       0    n/a                  closure-3.rst
+route-30        1824a36   GDS         +1.008     0    +0.131    n/a       0    n/a                  closure-3.rst
+route-31        cbe02c4+  GDS         +1.046     0    +0.153    n/a       0    n/a                  closure-3.rst
+route-32        8dae066   GDS         +0.771     0    +0.161    n/a       0    n/a                  closure-3.rst
+route-33        8dae066+  GDS         +0.959     0    +0.150    n/a       0    n/a                  closure-3.rst
+route-34        8dae066+  GDS         +0.903     0    +0.132    n/a       0    n/a                  closure-3.rst
+route-35        2661822   GDS         +0.959     0    +0.159    n/a       0    1,501,955 (56%)      closure-3.rst
+route-36        2661822+  GDS         +0.928     0    +0.176    n/a       0    n/a                  closure-3.rst
+route-37        2353212   GDS         +1.071     0    +0.196    n/a       0    n/a                  closure-3.rst
+route-38        87f1808   GDS         +0.901     0    +0.192    n/a       0    1,501,565 (56%)      closure-3.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
@@ -59,6 +71,14 @@ by the run of record. Sign-off runs of a whole layout: ``signoff-1.rst`` (route-
 layout that ``make final`` had left in ``build/``), ``signoff-2.rst`` (route-25 from a clean
 checkout, failed on one routing marker), ``signoff-3.rst`` (route-26 from a clean checkout,
 passed, the run of record) and ``release-1.rst`` (route-26 again, passed with the release bars).
+
+Route-27 to route-38 gate the clocks of release 1.1 (``closure-3.rst``, ``power-1.rst``). Their
+setup and hold are sign-off's (``signoff run --only``), except route-27, which stopped in the
+routing ECO of release 1.0. A commit with + is that commit with the one setting that
+``closure-3.rst`` names for the run. Their overflow was not recorded, and their DRC count is the
+detailed router's. Route-30 also had a whole sign-off, in which every check but the views and the
+record passed. Route-38 is the layout of release 1.1, rebuilt from a clean checkout by the run of
+record, signoff-4.
 
 Other runs that decided something: ``mutant-read.rst`` (the bench on the RTL as the mutation flow
 reads it), ``survivors-1.rst`` and ``survivors-2.rst`` (better tests for surviving mutants) and

@@ -142,7 +142,7 @@ def trace_clocks(ports, cells, pins, clocks):
             while feeder and feeder not in tree:
                 tree.add(feeder)
                 feeder = source[pins[feeder].get("A") or pins[feeder]["CLK"]][2]
-    return sinks, tree
+    return sinks, tree, source
 
 
 def unit_of(name):
@@ -207,7 +207,7 @@ def main():
             fail(f"{arguments.netlist}: instance {name} has no row in {arguments.instances}")
 
     # Classes and units
-    sinks, tree = trace_clocks(ports, cells, pins, periods)
+    sinks, tree, source = trace_clocks(ports, cells, pins, periods)
     kind = {}
     by_class = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     by_unit = collections.defaultdict(lambda: collections.defaultdict(float))
@@ -264,6 +264,22 @@ def main():
     report += table(["class", "cells", "internal mW", "switching mW", "leakage mW", "total mW"],
                     [[name, by_class[name][0]] + [mw(value) for value in by_class[name][1:]]
                      for name in CLASSES + ("total",)])
+
+    # Clock tree above the gates, the gates, and the branches behind them
+    parts = collections.defaultdict(lambda: [0, 0.0])
+    for name in tree:
+        if cells[name] == CLOCK_GATE:
+            part = "clock gates"
+        elif source.get(pins[name].get("A"), (None, None))[1]:
+            part = "behind the gates"
+        else:
+            part = "above the gates"
+        parts[part][0] += 1
+        parts[part][1] += rows[name][4]
+    report += ["Clock tree by part", ""]
+    report += table(["part", "cells", "total mW"],
+                    [[part, parts[part][0], mw(parts[part][1])]
+                     for part in ("above the gates", "clock gates", "behind the gates")])
 
     report += ["2. Unit (mW)", ""]
     units = sorted(by_unit, key=lambda unit: (unit in OTHER_UNITS, -sum(by_unit[unit].values())))
