@@ -146,7 +146,8 @@ foreach clock {clk_core clk_ring} {
             set input_pin [get_full_name [get_pins [$iterm getName]]]
             set output_pin [get_full_name [get_pins [$output getName]]]
             emit cell $clock [$inst getName] [[$inst getMaster] getName] [expr {$level + 1}] $kind {*}[centre_um $inst] \
-                [latency [get_pins $input_pin] $clock clock] [latency [get_pins $output_pin] $clock clock]
+                [latency [get_pins $input_pin] $clock clock] [latency [get_pins $output_pin] $clock clock] \
+                [driver_name $net]
             if {$kind ne "gate"} {
                 incr buffers
             }

@@ -18,7 +18,7 @@ GROUPS = (
     ("synchronizer", "crossing synchronizers"),
     ("rest", "the rest"),
 )
-FIELDS = {"band": 4, "sink": 11, "cell": 10, "net": 8, "pair": 6, "end": 2}
+FIELDS = {"band": 4, "sink": 11, "cell": 11, "net": 8, "pair": 6, "end": 2}
 
 
 class ReportError(Exception):
@@ -53,9 +53,10 @@ class Corner:
                                    fanout=int(fanout) - 1, group=group, x=float(x), y=float(y),
                                    latency=float(latency), inst=pin.rsplit("/", 1)[0]))
         self.cells = {}
-        for _, clock, inst, master, level, kind, x, y, arrival_in, arrival_out in table["cell"]:
+        for _, clock, inst, master, level, kind, x, y, arrival_in, arrival_out, parent in table["cell"]:
             self.cells[inst] = dict(clock=clock, master=master, level=int(level), kind=kind, x=float(x),
-                                    y=float(y), arrival_in=float(arrival_in), arrival_out=float(arrival_out))
+                                    y=float(y), arrival_in=float(arrival_in), arrival_out=float(arrival_out),
+                                    parent=parent)
         self.nets = [dict(clock=clock, name=name, level=int(level), role=role, length=float(length), rule=rule,
                           sinks=int(sinks))
                      for _, clock, name, level, role, length, rule, sinks in table["net"]]
@@ -190,6 +191,51 @@ def structure_section(corners):
     return lines + table_text(["clock", "item", "value"], rows, [8, 22, 0])
 
 
+def gate_of(corner, sink):
+    # The clock gate that the sink's clock passes last, or None if no gate stands above it
+    name = sink["driver"]
+    seen = set()
+    while name in corner.cells and name not in seen:
+        seen.add(name)
+        cell = corner.cells[name]
+        if cell["kind"] == "gate":
+            return name
+        name = cell["parent"]
+    return None
+
+
+def gates_section(corner, count):
+    # Manhattan distance from each gate's centre to the registers behind it, through its buffers
+    behind = collections.defaultdict(list)
+    for sink in corner.registers("clk_core") + corner.registers("clk_ring"):
+        gate = gate_of(corner, sink)
+        if gate:
+            cell = corner.cells[gate]
+            behind[gate].append((abs(sink["x"] - cell["x"]) + abs(sink["y"] - cell["y"]), sink["inst"]))
+    lines = ["Clock gates and the registers behind them, Manhattan distance from the gate, um", ""]
+    if not behind:
+        return lines + ["no register stands behind a clock gate"]
+    farthest = sorted((max(distances)[0], gate, len(distances)) for gate, distances in behind.items())
+    every = sorted(distance for distances in behind.values() for distance, _ in distances)
+
+    def share(values, limit):
+        return f"{100.0 * sum(1 for value in values if value <= limit) / len(values):.1f}%"
+
+    rows = [["gates with registers behind them", len(behind)],
+            ["registers behind a gate", len(every)],
+            ["register distance, median and mean", f"{statistics.median(every):.1f}, {statistics.mean(every):.1f}"],
+            ["registers within 50 / 100 / 200 um", " / ".join(share(every, limit) for limit in (50, 100, 200))],
+            ["farthest register of a gate, median", f"{statistics.median(row[0] for row in farthest):.1f}"],
+            ["gates whose registers lie within 50 / 100 / 200 um",
+             " / ".join(share([row[0] for row in farthest], limit) for limit in (50, 100, 200))]]
+    lines += table_text(["item", "value"], rows, [50, 0])
+    lines += ["", f"Gates with the farthest registers at {corner.name}", ""]
+    lines += table_text(["gate", "registers", "farthest um"],
+                        [[gate, registers, f"{distance:.1f}"] for distance, gate, registers in farthest[-count:]],
+                        [40, 9, 11])
+    return lines
+
+
 def extremes_section(corner, count):
     sinks = sorted(corner.registers("clk_core"), key=lambda sink: sink["latency"])
     lines = [f"Earliest and latest clk_core sinks at {corner.name}, ns", ""]
@@ -245,7 +291,7 @@ def main():
         slow = corners[names.index("slow")]
         fast = corners[names.index("fast")]
         sections = [latency_section(corners), group_section(corners), structure_section(corners),
-                    unit_section(slow), extremes_section(slow, arguments.extremes),
+                    gates_section(slow, 5), unit_section(slow), extremes_section(slow, arguments.extremes),
                     pairs_section(slow, "max", arguments.extremes), pairs_section(fast, "min", arguments.extremes)]
     except ReportError as error:
         print(f"clock report: FAIL {error}", file=sys.stderr)
