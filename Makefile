@@ -200,12 +200,16 @@ paths: $(GRADE)
 	mkdir -p $(CLOSURE_WORK)
 	$(call closure_session,flow/report_crossings.tcl,$(CLOSURE_WORK)/crossings.log,DATABASE=$(CLOSURE_FINAL)/mte.odb \
 		SPEF=$(SLOW_SPEF) CORNER=slow MODE=func PATH_COUNT=5 CROSSING_DIR=$(CLOSURE_WORK))
+	$(call closure_session,flow/report_crossings.tcl,$(CLOSURE_WORK)/crossings_shift.log,DATABASE=$(CLOSURE_FINAL)/mte.odb \
+		SPEF=$(FAST_SPEF) CORNER=fast MODE=shift PATH_DELAY=min PATH_COUNT=5 CROSSING_DIR=$(CLOSURE_WORK))
 	python3 scripts/worst_paths.py \
 		--section "Setup, func, slow" 5 $(CLOSURE_PATHS)/func/slow_1p08V_125C/setup.rpt \
 		--section "Hold, func, fast" 5 $(CLOSURE_PATHS)/func/fast_1p32V_m40C/hold.rpt \
 		--section "Hold, shift, fast" 5 $(CLOSURE_PATHS)/shift/fast_1p32V_m40C/hold.rpt \
 		--section "Crossings from clk_ring to clk_core, max delay, func, slow" 3 $(CLOSURE_WORK)/clk_ring_to_clk_core.rpt \
 		--section "Crossings from clk_core to clk_ring, max delay, func, slow" 3 $(CLOSURE_WORK)/clk_core_to_clk_ring.rpt \
+		--section "Hold from clk_ring to clk_core, shift, fast" 3 $(CLOSURE_WORK)/clk_ring_to_clk_core_min.rpt \
+		--section "Hold from clk_core to clk_ring, shift, fast" 3 $(CLOSURE_WORK)/clk_core_to_clk_ring_min.rpt \
 		--out $(CLOSURE_REPORTS)/worst_paths.txt
 
 # ---------------------------------------------------------------------------
