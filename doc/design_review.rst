@@ -197,3 +197,45 @@ item  subject                          outcome
 8     surviving mutants                three caught by ``stall_wake``, one unreachable and listed
                                        (``runs/survivors-2.rst``)
 ====  ===============================  ==============================================================
+
+Release 1.1 items
+-----------------
+
+Release 1.1 was asked to recover power by clock gating in eight items. By number, with the rows
+above that cover them and the record that holds the figures:
+
+====  ===============================  ==============================================================
+item  subject                          outcome
+====  ===============================  ==============================================================
+1     baseline on record               38.24 mW by class, unit and register group from
+                                       ``make power-report`` on release 1.0's layout
+                                       (``runs/power-1.rst``); the workload and its 12.0% of wake
+                                       search are stated there
+2     clock gates                      inferred by synthesis from the RTL's enables (DR-18), every
+                                       group gated (DR-23); valid enables on four quiet pipelines;
+                                       561 gates over 4,726 of 6,347 registers (74.5%), each gate's
+                                       registers and duty in ``runs/signoff-4-power.txt``; open in
+                                       shift by ``scan_en``, following its enable in capture
+                                       (``doc/test.rst``)
+3     target of 24 mW                  19.62 mW, 48.7% below release 1.0 (signoff-4, release-2);
+                                       quiet enabled registers alone 22.95 to 23.13 mW; clock tree
+                                       above the gates 4.85 mW
+4     clock tree with gates            gates placed by their connections, registers 26 um from their
+                                       gate at the median; tree through the gates, trunk unbroken
+                                       (DR-20), SRAM clocks ahead of gated reads (DR-21); register
+                                       skew 0.179 ns at slow, a listed miss against 0.148 ns; enable
+                                       timing in both modes, worst +1.565 ns setup and +0.228 ns
+                                       hold; clk_ring pads ``sg13g2_buf_8`` (DR-22), shift hold
+                                       +0.238 ns ring to core and +0.220 ns core to ring
+5     every target met                 signoff-4 and release-2 pass in both modes at every corner;
+                                       hold +0.192 ns (DR-19); setup +0.901 ns against +1.207 ns,
+                                       the transform's multiplier, not a gate path
+6     function unchanged               locked bench, RTL proof, equivalence, gate-level simulation,
+                                       mutants, scan test and four-state reset pass on the gated
+                                       netlist; survivor 107 listed (``runs/survivors-3.rst``)
+7     records                          ``runs/power-1.rst``, ``runs/closure-3.rst``,
+                                       ``runs/signoff-4.rst``; pictures rebuilt by ``make picture``
+                                       with the gates drawn
+8     release 1.1                      record signoff-4, release run release-2
+                                       (``runs/release-2.rst``), views rebuilt and committed (DR-24)
+====  ===============================  ==============================================================

@@ -5,7 +5,7 @@ The engine is delivered to the chip top as a hardened partition named ``mte``, a
 1406.40 x 1965.60 um with eight SRAM macros inside. This page gives what the top needs to place,
 connect, time and test it. The behaviour at the ports is in :doc:`interface`, and the scan test
 in :doc:`test`. Every figure below is from run release-2, which signed off release 1.1 on commit
-@RELEASE_COMMIT@, unless the text names another run. Release 1.1 gates the clocks of the quiet
+16d0c26, unless the text names another run. Release 1.1 gates the clocks of the quiet
 registers; its ports, pins, outline and constraints are those of release 1.0.
 
 Views
@@ -99,14 +99,14 @@ abutment on TopMetal2. The block uses Metal1 to Metal5 for signals and TopMetal1
 its grid, and the abstract obstructs every layer up to TopMetal2 over the whole block, so the top
 routes nothing over it.
 
-On the sustained workload the block takes @POWER@ mW at the typical corner (sign-off's power
+On the sustained workload the block takes 19.62 mW at the typical corner (sign-off's power
 check), against 38.24 mW in release 1.0, because 561 clock gates stop the clocks of the registers
 that do not load. In scan shift every gate is open, so the shift activity clocks every register
 as before. The static IR drop, fed at the TopMetal2 pins, is 0.1125% on VDD and 0.088% on VSS at
-functional activity (sign-off) and @IRSHIFT@ at scan-shift activity (the project's own check on
-the same layout), against the block's limit of 3% per rail. That limit is the block's own share.
+functional activity (sign-off) and 0.37% on VDD and 0.37% on VSS at scan-shift activity (the
+project's own check on the same layout), against the block's limit of 3% per rail. That limit is the block's own share.
 The chip top's drop above the pins adds to it and must be budgeted at the top. The worst grid
-current density is @CURRENT@ of half the technology LEF's DC limits.
+current density is 44.6% of half the technology LEF's DC limits.
 
 Clocks and resets
 -----------------
@@ -185,9 +185,11 @@ None of these fails a target of the specification. They are kept in the README a
 ``runs/``.
 
 * Register skew is 0.179 ns at slow, above release 1.0's 0.148 ns (``runs/closure-3.rst``).
+* The worst data slew is 0.7993 ns at slow with maximum RC against the 0.8 ns limit, on one
+  internal net.
 * One mutant survives the bench, because no input can make it visible at a port
   (``runs/survivors-3.rst``).
 * Equivalence in CI proves the placed netlist with registers free, not paired one to one.
-* The placed cell count, @CELLS@, is well above the requirements' estimate of 33,000.
+* The placed cell count, 54,596, is well above the requirements' estimate of 33,000.
 * The placer does not follow the logic column of the floorplan's band table (DR-17).
 * No stuck-at fault coverage is measured.

@@ -6,7 +6,7 @@ Release 1.1
 
 Release 1.1 gates the clocks of the registers that stay quiet on the workload, with the same
 function, clocks, outline and targets as release 1.0. It is the layout that ``make signoff
-SIGNOFF_ARGS=--release`` builds from a clean checkout of commit @RELEASE_COMMIT@, and run release-2
+SIGNOFF_ARGS=--release`` builds from a clean checkout of commit 16d0c26, and run release-2
 signed it off with the release bars (SIGNOFF PASS). The run of record is signoff-4.
 
 What changed
@@ -31,8 +31,8 @@ What changed
 Power
 ~~~~~
 
-Sign-off's power on the workload at the typical corner fell from 38.24 mW to @POWER@ mW,
-@POWER_CUT@ lower, against the release's bar of 24 mW. Registers took 24.28 mW and take 7.71 mW, the
+Sign-off's power on the workload at the typical corner fell from 38.24 mW to 19.62 mW,
+48.7% lower, against the release's bar of 24 mW. Registers took 24.28 mW and take 7.71 mW, the
 clock tree 7.91 and 6.00 mW, of which the gates take 0.95 mW. The quiet enabled registers' gates
 alone reached 22.95 to 23.13 mW; the valid enables of the pipelines took about 3 mW more. The
 breakdown by class, unit and register group, and the gate table, are in ``runs/power-1.rst``.
@@ -40,20 +40,27 @@ breakdown by class, unit and register group, and the gate table, are in ``runs/p
 What the gates cost
 ~~~~~~~~~~~~~~~~~~~
 
-Setup at slow is @SETUP@ ns against release 1.0's +1.207 ns. The worst path is the transform's
+Setup at slow is +0.901 ns against release 1.0's +1.207 ns. The worst path is the transform's
 multiplier behind the RTL's transform gate, which the clock gates do not touch: its data path comes
 out 0.40 ns longer than on the same endpoint of release 1.0 (7.15 against 6.75 ns), as synthesis of
 the gated netlist builds it, with the same 0.16 ns of capture-before-launch skew. The worst gate
 enable has +1.57 ns of setup and +0.23 ns of hold. Register skew is 0.179 ns at slow against
 0.148 ns, because the tree builder balances the branches behind the gates against the free-running
-ones only coarsely (``runs/closure-3.rst``). Hold at the fast corner is +0.192 ns in both modes. The placed design has @CELLS@ cells
-against 55,649, and its synthesized netlist 39,006 against 44,374, because the gates replace the
-enable multiplexers.
+ones only coarsely (``runs/closure-3.rst``). Hold at the fast corner is +0.192 ns in both modes.
+The synthesized netlist has 38,998 cells against 44,374 (sign-off's count), because a gate
+replaces the enable multiplexers of up to eight registers, and the placed design 54,596 against
+55,649 with 857,081 um2 of cell area against 852,441. The hold repair's higher aims added about
+4,000 delay cells on scan paths (``runs/signoff-4.rst``).
 
 Listed misses
 ~~~~~~~~~~~~~
 
 * Register skew is 0.179 ns at slow, above release 1.0's 0.148 ns (``runs/closure-3.rst``).
+* The worst data slew is 0.7993 ns at slow with maximum RC, against the 0.8 ns limit, on one net
+  (``net6863``, an ``inv_1`` driving four loads). The flow's own slow extraction of signoff-4's
+  layout reads 0.781 ns there, inside the limit but over the 20% margin that its repairs aim at,
+  and the repair after routing left it. A resize of that driver by a routed ECO is left for a
+  later release.
 * One mutant of the new draw survives, because no input can make it visible at a port
   (``runs/survivors-3.rst``).
 * 347 quiet enabled registers on clk_core and the ring node's 345 stay ungated, because synthesis

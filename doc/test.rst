@@ -21,19 +21,19 @@ element a line with its bit number, pins and clock. Before writing either file t
 follows every scan connection in the netlist through buffers, and every clock pin back to its
 port, and stops on any element that the chain order places differently.
 
-The chains of the routed netlist of route-26 are below. Bit 0 is the flop next to
+The chains of the routed netlist of route-38 (release 1.1, run signoff-4) are below. Bit 0 is the flop next to
 ``scan_in``, and the last bit drives ``scan_out``.
 
 =====  ============  =============  ======  ===============================  ==========================
 chain  scan-in       scan-out       length  clocks, in shift order           lockup latches
 =====  ============  =============  ======  ===============================  ==========================
-0      scan_in[0]    scan_out[0]    1584    clk_core (bits 0 to 109),        ``scan_lockup_0`` after
-                                            clk_ring (bits 110 to 508),      bit 109 on clk_core,
-                                            clk_core (bits 509 to 1583)      ``scan_lockup_1`` after
-                                                                             bit 508 on clk_ring
-1      scan_in[1]    scan_out[1]    1584    clk_core                         none
-2      scan_in[2]    scan_out[2]    1584    clk_core                         none
-3      scan_in[3]    scan_out[3]    1585    clk_core                         none
+0      scan_in[0]    scan_out[0]    1586    clk_core (bits 0 to 34),         ``scan_lockup_0`` after
+                                            clk_ring (bits 35 to 433),       bit 34 on clk_core,
+                                            clk_core (bits 434 to 1585)      ``scan_lockup_1`` after
+                                                                             bit 433 on clk_ring
+1      scan_in[1]    scan_out[1]    1586    clk_core                         none
+2      scan_in[2]    scan_out[2]    1586    clk_core                         none
+3      scan_in[3]    scan_out[3]    1587    clk_core                         none
 =====  ============  =============  ======  ===============================  ==========================
 
 The 399 flops of the clk_ring domain form one stretch of chain 0. Each lockup latch is clocked by
@@ -70,15 +70,17 @@ ATPG may use them as ordinary inputs. The shift constraints time them from the t
 
 During shift ``scan_en`` is high. It is the test enable of every clock gate
 (``sg13g2_slgcp_1``), so all flops behind a gate see the clock, and every SRAM enable is gated
-with it, so the shift neither reads nor writes a memory. Release 1.1 has 521 gates, 519 of them
-made by synthesis from load enables, whose test enable the scan swap joins to ``scan_en``. Both clocks shift at 25 MHz (40 ns) from
+with it, so the shift neither reads nor writes a memory. Release 1.1 has 561 gates, 559 of them
+made by synthesis from load enables, whose test enable the scan swap joins to ``scan_en``. Both
+clocks shift at 25 MHz (40 ns) from
 the same tester edge, and the block's shift mode is timed and signed off at that rate.
 
 In a capture cycle ``scan_en`` is low, the clock gates follow their functional enables, and the
 SRAMs may be read or written. Each gate's latch is open while its clock is low, so before the
 capture edge it takes the enable that the loaded state sets, and the capture tests the gating
-logic with the rest of the logic. A flop whose gate stays closed keeps its loaded bit. A single-port
-SRAM's read register loads only when the loaded state holds its read strobe. Exactly one of the two clocks pulses, and the other stays low. The
+logic with the rest of the logic. A flop whose gate stays closed keeps its loaded bit. A
+single-port SRAM's read register loads only when the loaded state holds its read strobe. Exactly
+one of the two clocks pulses, and the other stays low. The
 block times both clocks together in shift mode with 50 ps of hold uncertainty, but the chip's
 clock paths to ``clk_core`` on the west edge and ``clk_ring`` on the east edge are not matched,
 and that skew is not in the block's timing model. A capture with both clocks could therefore
@@ -114,16 +116,18 @@ and both start every SRAM from the same contents and the same read data, so the 
 capture known values. The check fails on any mismatch, on any unknown value, on a flop of the
 held clock that changed, and on a capture that changed no flop.
 
-Results on the routed netlist of route-26 in run signoff-3, 6,337 flops:
+Results on the routed netlist of route-38 in run signoff-4, 6,345 flops:
 
 ==========  ==============  ====================  ==========  ===================  =======
 capture     flops compared  changed by capture    mismatches  held flops changed   unknown
 ==========  ==============  ====================  ==========  ===================  =======
-clk_core    6,337           1,446                 0           0                    0
-clk_ring    6,337           31                    0           0                    0
+clk_core    6,345           1,297                 0           0                    0
+clk_ring    6,345           31                    0           0                    0
 ==========  ==============  ====================  ==========  ===================  =======
 
-The flush confirmed lengths of 1584, 1584, 1584 and 1585 (0.06% spread). On route-14 the
+The flush confirmed lengths of 1586, 1586, 1586 and 1587 (0.06% spread). Release 1.0's
+route-26 (run signoff-3) had 6,337 flops in chains of 1584, 1584, 1584 and 1585, and its
+clk_core capture changed 1,446 of them. On route-14 the
 whole check took 34 s at 4 threads.
 
 This shows that the chains load and unload every flop in the stated order, that each flop's

@@ -79,7 +79,9 @@ routing ECO of release 1.0. A commit with + is that commit with the one setting 
 ``closure-3.rst`` names for the run. Their overflow was not recorded, and their DRC count is the
 detailed router's. Route-30 also had a whole sign-off, in which every check but the views and the
 record passed. Route-38 is the layout of release 1.1, rebuilt from a clean checkout of d7f3693 by the run
-of record, ``signoff-4.rst`` (passed), whose text views equal those committed from route-38.
+of record, ``signoff-4.rst`` (passed), whose text views equal those committed from route-38,
+and again by ``release-2.rst`` (passed with the release bars), whose final DEF is signoff-4's
+byte for byte.
 
 Other runs that decided something: ``mutant-read.rst`` (the bench on the RTL as the mutation flow
 reads it), ``survivors-1.rst``, ``survivors-2.rst`` and ``survivors-3.rst`` (surviving mutants and better

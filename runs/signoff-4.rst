@@ -130,6 +130,31 @@ and late arrival, in ns):
    clk_ring         tree cells  buffer 67 pad 3
    clk_ring      padding, slow  3 x buf_8 at levels 1-4, 0.650 ns (0.060 to 0.710)
 
+``make clock-report`` of commit e5e2585, run again on this run's layout and parasitics, adds the
+distance from each gate to the registers behind it (Manhattan, gate centre to register centre):
+
+.. code-block:: text
+
+   gates with registers behind them                    561
+   registers behind a gate                             4726
+   register distance, median and mean                  26.3, 78.5
+   registers within 50 / 100 / 200 um                  74.4% / 83.5% / 88.3%
+   farthest register of a gate, median                 38.4
+   gates whose registers lie within 50 / 100 / 200 um  71.5% / 93.9% / 98.4%
+
+   gate                                      registers  farthest um
+   u_fe.u_rotator_gate.u_cell                       48        260.1
+   clockgate$_242                                    8        263.0
+   clockgate$_27                                     8        310.3
+   clockgate$_246                                    9        682.7
+   u_fft.u_clock_gate.u_cell                       716        929.0
+
+No step of the flow places the gates by a rule of its own: the placer sets each one by its
+connections, between its enable's driver and its registers, and the tree builder puts a buffer
+or a small tree behind it. The two gates of the RTL drive whole units through trees of their own,
+and ``clockgate$_246`` carries the clk_core scan lockup latch, which the stitch hangs on the clock
+of the chain's last clk_core flop and places at the domain boundary, 680 um away.
+
 The earliest clk_core sinks are the scan lockup latch (1.268 ns) and the rotator's product flops
 on one leaf (1.274 ns); the latest are a leaf of the report queue and the read flops of transform
 bank 2 (1.446 ns). The single-port SRAMs are clocked about 0.3 ns before their read flops, as
@@ -141,9 +166,9 @@ its limit.
 Cell growth
 -----------
 
-From ``make cell-growth``: synthesis gives 38,439 standard cells (the script counts without the
-ties and fill that sign-off's 38,998 holds) and the routed layout 54,596 without taps, fill and
-macros (+42.0% in cells, +40.0% in area). Cells added, net of removals:
+From ``make cell-growth``: synthesis gives 38,439 standard cells besides its 559 clock gates,
+which the script lists as new at the floorplan (sign-off's count with them is 38,998), and the
+routed layout 54,596 without taps, fill and macros (+42.0% in cells, +40.0% in area). Cells added, net of removals:
 
 .. code-block:: text
 
@@ -159,8 +184,8 @@ macros (+42.0% in cells, +40.0% in area). Cells added, net of removals:
    other (the 559 gates from synthesis)         559                                                           559
 
 Against release 1.0 (signoff-3): 1,053 fewer cells in all and 4,640 um2 more area. Synthesis
-gives 5,935 fewer cells, since a gate replaces the multiplexers of up to eight registers, and
-4,003 more hold cells stand in the layout (6,585 against 2,582). The hold cells by where they sit:
+gives 5,376 fewer cells by sign-off's count (38,998 against 44,374), since a gate replaces the
+multiplexers of up to eight registers, and 4,003 more hold cells stand in the layout (6,585 against 2,582). The hold cells by where they sit:
 
 .. code-block:: text
 
@@ -203,6 +228,20 @@ sign-off's parasitics):
    +7.4506  u_rring_node.config_data[1] -> u_rring_core.config_held_data[1]   data 0.910
    +7.3666  u_rring_core.status_addr[2] -> u_rring_node.status_held_addr[2]   data 0.975
 
+``make paths`` of commit b36d4a2, run again on this run's layout and parasitics, adds the hold
+paths between the two clocks in shift mode, where both come from one tester edge and the
+clk_ring pad sets their skew:
+
+.. code-block:: text
+
+   Hold from clk_ring to clk_core, shift, fast
+   +0.2380  u_rring_node.config_req -> u_rring_core.u_config_req_sync.stage1  skew +0.034
+   +0.2382  u_rring_node.config_data[3] -> u_rring_core.config_held_data[3]   skew +0.057
+
+   Hold from clk_core to clk_ring, shift, fast
+   +0.2199  u_rring_core.config_ack -> u_rring_node.u_config_ack_sync.stage1  skew +0.119
+   +0.2211  u_rring_core.status_addr[1] -> u_rring_node.status_held_addr[1]   skew +0.118
+
 What limits each:
 
 * Setup is limited by the transform's multipliers behind the RTL's transform gate, which the
@@ -213,7 +252,9 @@ What limits each:
   unit's complex multiply loses 0.22 ns to skew between leaves.
 * Hold is limited by a transform bank's write data (the macro's 0.368 ns hold time) and by direct
   connections with 0.07 to 0.11 ns of capture-after-launch skew, all above the 0.15 ns margin.
-* The crossings use under 1.0 ns of their 8.68 ns bound.
+* The crossings use under 1.0 ns of their 8.68 ns bound. In shift mode the clk_ring tree, with
+  its three ``buf_8`` pads, arrives 0.04 ns after clk_core at fast, so hold from ring to core
+  keeps +0.238 ns and from core to ring +0.220 ns, both above the 0.15 ns margin.
 
 Clock gates
 -----------
