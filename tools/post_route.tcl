@@ -6,10 +6,27 @@
 source flow/modes.tcl
 source flow/repair_margins.tcl
 source flow/via_resistance.tcl
+
+# The routed repair calls repair_design only where a limit is broken, so the
+# slew margin that it passes on never acts on a net that detailed routing took
+# from under the margin to just under the limit: route-38 had one at 0.781 ns
+# in the flow's slow extraction and 0.7993 ns at sign-off's maximum RC. The
+# repair therefore times data nets against ROUTED_DATA_SLEW, and the grade's
+# limits come back before the stage writes its constraints.
+foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition $::env(ROUTED_DATA_SLEW) [current_design]
+}
+set_mode func
 repair_routed_timing \
     -setup_margin $::env(ROUTED_SETUP_MARGIN) \
     -hold_margin $::env(ROUTED_HOLD_MARGIN) \
     -design_args [list -slew_margin $::env(ROUTED_LIMIT_MARGIN) -cap_margin $::env(ROUTED_LIMIT_MARGIN)] \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
+foreach mode {func shift} {
+    set_mode $mode
+    source build/grade/transition.sdc
+}
+set_mode func
 source flow/repair_margins_off.tcl
 source flow/eco_route.tcl
