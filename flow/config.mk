@@ -95,10 +95,14 @@ export POST_DETAIL_ROUTE_TCL = tools/post_route.tcl
 # (route-23, endpoint by endpoint), and paths from the DSP input pins up to
 # 0.036 ns below (route-33), so the repair keeps 0.21 ns. The SRAM inputs,
 # which lose more, get their own allowance in flow/repair_margins.tcl. The
-# slew and capacitance margins cover the maximum RC at the slow corner.
+# repair calls repair_design only on a broken limit, so it times data nets
+# against 0.68 ns, 15% under the grade's 0.8 ns, since sign-off's maximum RC
+# reads about 13% more slew than the repair's nominal extraction; the slew
+# and capacitance margins then apply to the nets that it repairs.
 export ROUTED_SETUP_MARGIN = 0.05
 export ROUTED_HOLD_MARGIN = 0.21
 export ROUTED_LIMIT_MARGIN = 20
+export ROUTED_DATA_SLEW = 0.68
 
 # Finishing
 # Decap cells break the kit's Metal1 spacing rule M1.b, so fill is plain.
