@@ -15,7 +15,8 @@ the README and in ``runs/``.
 
 Release 1.1 gates the clocks. Its runs gave DR-18, DR-19, DR-21 and DR-22 (``runs/closure-3.rst``).
 The change was then read apart from the runs, against the requirements, the specification and
-the RTL, constraint and flow changes, and that reading gave DR-20, DR-23 and DR-24. It worked
+the RTL, constraint and flow changes, and that reading gave DR-20, DR-23 and DR-24. A reading of
+the record of route-38 gave DR-25. It worked
 each valid enable through its readers, around either reset, in shift and capture and across SRAM
 writes, and found no reader that sees a different value.
 
@@ -174,6 +175,11 @@ writes, and found no reader that sees a different value.
      - The specification still hung each SRAM on a leaf of its own, and the integration and test notes gave release 1.0's figures after the views had changed.
      - The documents describe release 1.1 and take its figures from its run of record.
      - ``doc/spec.rst``, ``doc/integration.rst``, ``doc/test.rst``
+   * - DR-25
+     - low
+     - The repair after routing calls ``repair_design`` only where a limit is broken, so the 20% slew margin that it passes on never acted: route-38 left a net at 0.781 ns in the flow's slow extraction and 0.7993 ns at sign-off's maximum RC, against the 0.8 ns limit, with the flow's report clean.
+     - The routed repair times data nets against 0.68 ns and gives the grade's limits back before the stage writes its constraints.
+     - sign-off's slew check at slow with maximum RC (0.6944 ns on route-39)
 
 Closure items
 -------------
@@ -214,10 +220,10 @@ item  subject                          outcome
 2     clock gates                      inferred by synthesis from the RTL's enables (DR-18), every
                                        group gated (DR-23); valid enables on four quiet pipelines;
                                        561 gates over 4,726 of 6,347 registers (74.5%), each gate's
-                                       registers and duty in ``runs/signoff-4-power.txt``; open in
+                                       registers and duty in ``runs/signoff-5-power.txt``; open in
                                        shift by ``scan_en``, following its enable in capture
                                        (``doc/test.rst``)
-3     target of 24 mW                  19.62 mW, 48.7% below release 1.0 (signoff-4, release-2);
+3     target of 24 mW                  19.62 mW, 48.7% below release 1.0 (signoff-5, release-3);
                                        quiet enabled registers alone 22.95 to 23.13 mW; clock tree
                                        above the gates 4.85 mW
 4     clock tree with gates            gates placed by their connections, registers 26 um from their
@@ -227,15 +233,17 @@ item  subject                          outcome
                                        timing in both modes, worst +1.565 ns setup and +0.228 ns
                                        hold; clk_ring pads ``sg13g2_buf_8`` (DR-22), shift hold
                                        +0.238 ns ring to core and +0.220 ns core to ring
-5     every target met                 signoff-4 and release-2 pass in both modes at every corner;
+5     every target met                 signoff-5 and release-3 pass in both modes at every corner;
                                        hold +0.192 ns (DR-19); setup +0.901 ns against +1.207 ns,
                                        the transform's multiplier, not a gate path
 6     function unchanged               locked bench, RTL proof, equivalence, gate-level simulation,
                                        mutants, scan test and four-state reset pass on the gated
                                        netlist; survivor 107 listed (``runs/survivors-3.rst``)
 7     records                          ``runs/power-1.rst``, ``runs/closure-3.rst``,
-                                       ``runs/signoff-4.rst``; pictures rebuilt by ``make picture``
+                                       ``runs/signoff-5.rst``; pictures rebuilt by ``make picture``
                                        with the gates drawn
-8     release 1.1                      record signoff-4, release run release-2
-                                       (``runs/release-2.rst``), views rebuilt and committed (DR-24)
+8     release 1.1                      record signoff-5, release run release-3
+                                       (``runs/release-3.rst``), views rebuilt and committed (DR-24);
+                                       route-38 passed first as release-2, and route-39 keeps the
+                                       worst data slew at 0.6944 ns (DR-25)
 ====  ===============================  ==============================================================

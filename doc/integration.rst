@@ -4,8 +4,8 @@ Integration notes
 The engine is delivered to the chip top as a hardened partition named ``mte``, a block of
 1406.40 x 1965.60 um with eight SRAM macros inside. This page gives what the top needs to place,
 connect, time and test it. The behaviour at the ports is in :doc:`interface`, and the scan test
-in :doc:`test`. Every figure below is from run release-2, which signed off release 1.1 on commit
-16d0c26, unless the text names another run. Release 1.1 gates the clocks of the quiet
+in :doc:`test`. Every figure below is from run release-3, which signed off release 1.1 on commit
+365a27e, unless the text names another run. Release 1.1 gates the clocks of the quiet
 registers; its ports, pins, outline and constraints are those of release 1.0.
 
 Views
@@ -185,11 +185,9 @@ None of these fails a target of the specification. They are kept in the README a
 ``runs/``.
 
 * Register skew is 0.179 ns at slow, above release 1.0's 0.148 ns (``runs/closure-3.rst``).
-* The worst data slew is 0.7993 ns at slow with maximum RC against the 0.8 ns limit, on one
-  internal net.
 * One mutant survives the bench, because no input can make it visible at a port
   (``runs/survivors-3.rst``).
 * Equivalence in CI proves the placed netlist with registers free, not paired one to one.
-* The placed cell count, 54,596, is well above the requirements' estimate of 33,000.
+* The placed cell count, 54,600, is well above the requirements' estimate of 33,000.
 * The placer does not follow the logic column of the floorplan's band table (DR-17).
 * No stuck-at fault coverage is measured.

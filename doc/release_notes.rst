@@ -6,8 +6,10 @@ Release 1.1
 
 Release 1.1 gates the clocks of the registers that stay quiet on the workload, with the same
 function, clocks, outline and targets as release 1.0. It is the layout that ``make signoff
-SIGNOFF_ARGS=--release`` builds from a clean checkout of commit 16d0c26, and run release-2
-signed it off with the release bars (SIGNOFF PASS). The run of record is signoff-4.
+SIGNOFF_ARGS=--release`` builds from a clean checkout of commit 365a27e, and run release-3
+signed it off with the release bars (SIGNOFF PASS). The run of record is signoff-5. Its layout is
+route-39, which differs from route-38 (signed off as release-2 on commit 16d0c26) only in the
+repair after routing.
 
 What changed
 ~~~~~~~~~~~~
@@ -27,6 +29,9 @@ What changed
   flow's own routed report reads at most 0.15 ns there and sign-off's timing 0.12 ns, against the
   0.4 ns clock limit.
 * The repairs aim at 0.2 ns of hold before routing and 0.21 ns after it.
+* The repair after routing times data nets against 0.68 ns. It calls ``repair_design`` only on a
+  broken limit, so its slew margin had never acted, and route-38 left a net at 0.7993 ns against
+  the 0.8 ns limit at slow with maximum RC; route-39's worst is 0.6944 ns.
 
 Power
 ~~~~~
@@ -48,19 +53,14 @@ enable has +1.57 ns of setup and +0.23 ns of hold. Register skew is 0.179 ns at 
 0.148 ns, because the tree builder balances the branches behind the gates against the free-running
 ones only coarsely (``runs/closure-3.rst``). Hold at the fast corner is +0.192 ns in both modes.
 The synthesized netlist has 38,998 cells against 44,374 (sign-off's count), because a gate
-replaces the enable multiplexers of up to eight registers, and the placed design 54,596 against
-55,649 with 857,081 um2 of cell area against 852,441. The hold repair's higher aims added about
-4,000 delay cells on scan paths (``runs/signoff-4.rst``).
+replaces the enable multiplexers of up to eight registers, and the placed design 54,600 against
+55,649 with 857,112 um2 of cell area against 852,441. The hold repair's higher aims added about
+4,000 delay cells on scan paths (``runs/signoff-5.rst``).
 
 Listed misses
 ~~~~~~~~~~~~~
 
 * Register skew is 0.179 ns at slow, above release 1.0's 0.148 ns (``runs/closure-3.rst``).
-* The worst data slew is 0.7993 ns at slow with maximum RC, against the 0.8 ns limit, on one net
-  (``net6863``, an ``inv_1`` driving four loads). The flow's own slow extraction of signoff-4's
-  layout reads 0.781 ns there, inside the limit but over the 20% margin that its repairs aim at,
-  and the repair after routing left it. A resize of that driver by a routed ECO is left for a
-  later release.
 * One mutant of the new draw survives, because no input can make it visible at a port
   (``runs/survivors-3.rst``).
 * 347 quiet enabled registers on clk_core and the ring node's 345 stay ungated, because synthesis

@@ -21,7 +21,7 @@ element a line with its bit number, pins and clock. Before writing either file t
 follows every scan connection in the netlist through buffers, and every clock pin back to its
 port, and stops on any element that the chain order places differently.
 
-The chains of the routed netlist of route-38 (release 1.1, run signoff-4) are below. Bit 0 is the flop next to
+The chains of the routed netlist of route-39 (release 1.1, run signoff-5) are below. Bit 0 is the flop next to
 ``scan_in``, and the last bit drives ``scan_out``.
 
 =====  ============  =============  ======  ===============================  ==========================
@@ -116,7 +116,7 @@ and both start every SRAM from the same contents and the same read data, so the 
 capture known values. The check fails on any mismatch, on any unknown value, on a flop of the
 held clock that changed, and on a capture that changed no flop.
 
-Results on the routed netlist of route-38 in run signoff-4, 6,345 flops:
+Results on the routed netlist of route-39 in run signoff-5, 6,345 flops:
 
 ==========  ==============  ====================  ==========  ===================  =======
 capture     flops compared  changed by capture    mismatches  held flops changed   unknown

@@ -43,6 +43,7 @@ route-35  route-33, routed hold repair aims at 0.21 ns       +0.959    +0.159   
 route-36  route-35 with tree skew bound 0.05 ns              +0.928    +0.176    0.248  20.71
 route-37  route-35, SRAMs clocked ahead of gated reads       +1.071    +0.196    0.196  20.12
 route-38  every enable gated, trunk through the gates        +0.901    +0.192    0.179  19.62
+route-39  routed repair times data nets against 0.68 ns      +0.901    +0.192    0.179  19.62
 ========  =================================================  ========  ========  =====  =====
 
 Route-27 routed, and then stopped in the routing ECO of release 1.0, whose net no longer existed
@@ -130,7 +131,8 @@ Route-38 has both changes. It routed 642 trunk nets (623 on clk_core, 19 on clk_
 width on Metal4 and Metal5 without a marker, its skew came to 0.179 ns, and power to 19.62 mW.
 Setup, +0.901 ns, is again the transform's multiplier, ``twiddle_q[31]`` to ``high_q[23]``
 behind the RTL's transform gate: 7.15 ns of data, with the capture flop clocked 0.16 ns before
-the launch flop. Route-38 is the layout of release 1.1.
+the launch flop. Route-38 passed a whole sign-off as run of record (signoff-4) and with the release
+bars (release-2).
 
 Register skew stays above release 1.0's 0.148 ns, at 0.179 ns. From the 1st to the 99th
 percentile the clk_core registers lie within 0.131 ns of each other (1.300 to 1.431 ns at slow);
@@ -138,3 +140,21 @@ the extremes are the clk_core lockup latch and three of the rotator's product fl
 to 1.275 ns, and a leaf of the report queue late, at 1.446 ns. The single-port SRAMs are clocked
 at 1.02 to 1.07 ns, about 0.3 ns ahead of their read flops, and the two-port banks at 1.34 to 1.35
 ns.
+
+Slew margin after routing
+-------------------------
+
+Route-38's worst data slew at sign-off was 0.7993 ns, at slow with maximum RC, against the 0.8 ns
+limit: an ``inv_1`` of the setup repair driving four loads (``net6863``). The flow's own slow
+extraction read 0.781 ns there, over the 20% slew margin that the routed repair passes to
+``repair_design``. The repair, however, calls ``repair_design`` only where a limit is broken, and
+its log showed ``pins at or over limits 0`` in every round, so the margin never acted after
+routing. The routed repair now times data nets against 0.68 ns, 15% under the limit, since
+sign-off's maximum RC reads about 13% more slew than the repair's nominal extraction, and the
+grade's limits come back before the stage writes its constraints. The repair found eight pins over
+0.68 ns and mended them in its first round.
+
+Route-39 is route-38 with that change; every stage before routing is the same byte for byte.
+Sign-off's worst data slew fell to 0.6944 ns (``_39959_/A1``), while setup (+0.901 ns), hold
+(+0.192 ns), skew (0.179 ns) and power (19.616 mW) stayed as they were (``signoff run --only`` on
+the layout of commit 11d1051). Route-39 is the layout of release 1.1.

@@ -11,8 +11,10 @@ so its figure does not split search from tracking.
 The tables come from ``make power-report`` (``scripts/power_breakdown.py``), which reads
 sign-off's per-instance power table (``power/instances.tsv``), the workload's activity and the
 final netlist and DEF. Before is release 1.0's layout, route-26, rebuilt from commit e369c7b;
-sign-off ``--only power`` on it gave 38.235 mW again. After is route-38, the layout of release
-1.1 (``closure-3.rst``). A register counts as quiet when its output changes on fewer than one
+sign-off ``--only power`` on it gave 38.235 mW again. After is route-38 (run signoff-4,
+``closure-3.rst``). Release 1.1 is route-39, which differs from route-38 only by the repair of
+eight nets after routing and takes 19.616 mW against 19.617 mW (run signoff-5); its power report
+is ``signoff-5-power.txt``. A register counts as quiet when its output changes on fewer than one
 cycle in 50, which is under 1% of its clock pin's transitions; with that rule the before figures
 are 3,473 quiet enabled registers and 15.62 mW. The clock tree is every buffer, inverter and clock
 gate between a clock pin of the block and the clock pins of registers and SRAMs.

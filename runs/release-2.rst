@@ -1,5 +1,9 @@
-Run release-2: release 1.1
-==========================
+Run release-2: route-38 with the release bars
+=============================================
+
+This run signed off route-38 as release 1.1 first. Route-39, which keeps the worst data slew at
+0.6944 ns where route-38 had 0.7993 ns, replaced it, and run release-3 signed that off
+(``release-3.rst``).
 
 ``make signoff SIGNOFF_ARGS=--release NUM_CORES=4`` ran in a clean checkout of commit 16d0c26
 with ``build/`` an empty folder. It rebuilt synthesis, the layout to GDS and the hand-off views,

@@ -48,6 +48,7 @@ route-36        2661822+  GDS         +0.928     0    +0.176    n/a       0    n
 route-37        2353212   GDS         +1.071     0    +0.196    n/a       0    n/a                  closure-3.rst
 route-38        87f1808   GDS         +0.901     0    +0.192    n/a       0    1,501,565 (56%)      closure-3.rst
 route-38        d7f3693   GDS         +0.901     0    +0.192    n/a       0    1,501,565 (56%)      signoff-4.rst
+route-39        11d1051   GDS         +0.901     0    +0.192    n/a       0    1,501,596 (56%)      signoff-5.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
@@ -78,10 +79,12 @@ setup and hold are sign-off's (``signoff run --only``), except route-27, which s
 routing ECO of release 1.0. A commit with + is that commit with the one setting that
 ``closure-3.rst`` names for the run. Their overflow was not recorded, and their DRC count is the
 detailed router's. Route-30 also had a whole sign-off, in which every check but the views and the
-record passed. Route-38 is the layout of release 1.1, rebuilt from a clean checkout of d7f3693 by the run
-of record, ``signoff-4.rst`` (passed), whose text views equal those committed from route-38,
-and again by ``release-2.rst`` (passed with the release bars), whose final DEF is signoff-4's
-byte for byte.
+record passed. Route-38 was rebuilt from a clean checkout of d7f3693 by the run of record
+``signoff-4.rst`` (passed), whose text views equal those committed from route-38, and again by
+``release-2.rst`` (passed with the release bars), whose final DEF is signoff-4's byte for byte.
+Route-39, route-38 with the routed repair's data slew limit of ``closure-3.rst``, is the layout of
+release 1.1: the run of record ``signoff-5.rst`` rebuilt it from a clean checkout of 11d1051, and
+``release-3.rst`` signed it off with the release bars.
 
 Other runs that decided something: ``mutant-read.rst`` (the bench on the RTL as the mutation flow
 reads it), ``survivors-1.rst``, ``survivors-2.rst`` and ``survivors-3.rst`` (surviving mutants and better

@@ -1,5 +1,9 @@
-Run signoff-4: the run of record of release 1.1, SIGNOFF PASS on route-38
-=========================================================================
+Run signoff-4: run of record of route-38, SIGNOFF PASS
+======================================================
+
+Route-38 was the first gated layout to pass a whole sign-off. Release 1.1 is route-39, which
+differs from it only in the repair after routing (``closure-3.rst``); its run of record is
+``signoff-5.rst``. This record stays because route-39's runs point to its analyses.
 
 ``make signoff SIGNOFF_ARGS=--record NUM_CORES=4`` ran in a clean checkout of commit d7f3693 with
 ``build/`` an empty folder. It rebuilt synthesis, the layout to GDS (route-38 of
