@@ -48,7 +48,7 @@ def read_synthesis(path):
     except OSError as error:
         raise ReportError(f"cannot read {path}: {error}")
     cells = {}
-    for master, name in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", text, re.M):
+    for master, name in re.findall(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M):
         if master != "module":
             cells[bare(name)] = master
     if not cells:
