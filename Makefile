@@ -161,6 +161,34 @@ cell-growth: $(GRADE)
 		--hold func=$(CLOSURE_WORK)/hold_func.tsv --hold shift=$(CLOSURE_WORK)/hold_shift.tsv \
 		$(foreach margin,$(HOLD_MARGINS),--margin $(margin)) --out $(CLOSURE_REPORTS)/cell_growth.txt
 
+# Area by cell class of a routed layout, and what its hold cells, setup and
+# electrical buffers and tie cells serve. It reads the tables that
+# cell-growth writes, lists two more placement databases, and times every
+# repeater at slow in func mode on sign-off's parasitics.
+CLOSURE_LOGS ?= $(subst /results/,/logs/,$(CLOSURE_RESULTS))
+AREA_RUN ?=
+AREA_STAGES = 2_floorplan 3_3_place_gp 3_4_place_resized 3_place 4_cts 5_1_grt 5_2_route 6_final
+AREA_LOGS = 2_1_floorplan 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt 5_2_route
+
+.PHONY: area-report
+
+area-report: $(GRADE)
+	mkdir -p $(CLOSURE_WORK)
+	for stage in 3_3_place_gp 3_4_place_resized; do \
+		$(call closure_session,flow/list_cells.tcl,$(CLOSURE_WORK)/cells_$$stage.log,\
+			DATABASE=$(CLOSURE_RESULTS)/$$stage.odb CELL_LIST=$(CLOSURE_WORK)/cells_$$stage.tsv); \
+	done
+	$(call closure_session,flow/report_buffer_need.tcl,$(CLOSURE_WORK)/buffer_need.log,DATABASE=$(CLOSURE_FINAL)/mte.odb \
+		SPEF=$(SLOW_SPEF) CORNER=slow MODE=func BUFFER_TABLE=$(CLOSURE_WORK)/buffer_need.tsv)
+	python3 scripts/cell_classes.py --final $(CLOSURE_FINAL)/mte.v --synth $(CLOSURE_SYNTH)/mte.v \
+		$(foreach stage,$(AREA_STAGES),--stage $(stage)=$(CLOSURE_WORK)/cells_$(stage).tsv) \
+		--hold func=$(CLOSURE_WORK)/hold_func.tsv --hold shift=$(CLOSURE_WORK)/hold_shift.tsv \
+		--buffers $(CLOSURE_WORK)/buffer_need.tsv --growth $(CLOSURE_REPORTS)/cell_growth.txt \
+		$(foreach log,$(AREA_LOGS),--log $(CLOSURE_LOGS)/$(log).log) \
+		--setup $(CLOSURE_PATHS)/func/slow_1p08V_125C/setup.rpt $(foreach margin,$(HOLD_MARGINS),--margin $(margin)) \
+		$(if $(AREA_RUN),--run $(AREA_RUN)) --buffer-list $(CLOSURE_WORK)/buffer_classes.tsv \
+		--out $(CLOSURE_REPORTS)/cell_classes.txt
+
 # Enable timing of every clock gate, setup and hold, in both modes at slow
 # and fast
 GATING_RUNS = func_slow func_fast shift_slow shift_fast
@@ -640,5 +668,5 @@ signoff:
 	$(MAKE) views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) -k clock-report cell-growth paths gating-report power-report picture || status=1; \
+	$(MAKE) -k clock-report cell-growth area-report paths gating-report power-report picture || status=1; \
 	exit $$status
