@@ -51,7 +51,16 @@ export PLACE_DENSITY = 0.62
 # instead of all of them, since global routing left single tracks over at
 # the bank corners.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+# Timing-driven placement weights the nets by slack and keeps none of its
+# own repairs. Route-39 kept the two that it made at overflow 0.29 and 0.17,
+# before the cells had spread: 6,172 buffers and inverters (45,886 um2) on
+# paths with +1.04 ns or more of worst slack. The placement repair now
+# buffers the spread placement for slew, capacitance and fanout alone
+# (route-40: 5,190 buffers).
+export GPL_KEEP_OVERFLOW = 0
 export PRE_DETAIL_PLACE_TCL = flow/sram_read_places.tcl
+# Tie cells shared among nearby pins (flow/share_ties.tcl)
+export POST_RESIZE_TCL = flow/share_ties.tcl
 
 # ---------------------------------------------------------------------------
 # Clock tree, repair, routing and finishing
@@ -68,12 +77,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 
 # Repair
-# SRAM inputs need about 0.1 ns of hold margin in this kit. Scan hops between
-# registers behind different clock gates lost up to 0.13 ns from the global
-# route to the routed layout, which the routed repair could not win back
-# among crowded wires, so the repair before routing aims at 0.2 ns.
+# SRAM inputs need about 0.1 ns of hold margin in this kit, given them in
+# flow/repair_margins.tcl. Release 1.1 aimed this repair at 0.2 ns, because
+# scan hops between registers behind different clock gates lost up to
+# 0.13 ns from the global route to the routed layout; that aim padded 5,029
+# of 5,055 scan hops, whose bare slack is 0.168 ns on average (route-39).
+# The chains now follow the clock leaves (flow/scan_restitch.tcl), which
+# took the hops between gates from 2,551 to about 620, and the routed repair
+# below mends hold on extracted wires, so this repair aims at 0.12 ns: it
+# inserted 828 cells there against 1,257 at 0.16 ns (route-66, route-63),
+# and the routed repair added about 320 in both.
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.12
 
 # Routing
 # Extracted wires load the long nets more than the global-route estimate,
@@ -86,21 +101,33 @@ export CAP_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL = tools/post_route.tcl
+# Window of clk_core arrivals into which the routed clock leaves are sized
+# (flow/clock_skew_eco.tcl), the corners at which it holds, and the most
+# slew at a clock pin there. The target of register skew is at slow. At
+# fast, the flow's early arrivals on minimum RC read the registers within
+# 0.123 ns where sign-off read 0.162 ns (route-55), so that corner is not
+# balanced here. Sign-off holds clock pins to 150 ps at typical, which was
+# 0.264 ns at slow where it read 0.169 ns at typical (route-53).
+export CLOCK_SKEW_WINDOW = 0.11
+export CLOCK_SKEW_SPAN = 0.13
+export CLOCK_SKEW_CORNERS = slow
+export CLOCK_SKEW_SLEW = 0.21
 
 # Repair on extracted wires after detailed routing
 # The flow drops the repair margins before this stage, so they are given
-# again under names of their own. Hold aims at 0.15 ns as sign-off reads it.
-# Sign-off times the fast corner with minimum RC, which read register paths
-# near the repair's aim up to 0.031 ns below the repair's nominal extraction
-# (route-23, endpoint by endpoint), and paths from the DSP input pins up to
-# 0.036 ns below (route-33), so the repair keeps 0.21 ns. The SRAM inputs,
-# which lose more, get their own allowance in flow/repair_margins.tcl. The
+# again under names of their own. Hold aims at 0.17 ns: sign-off times the
+# fast corner with minimum RC, one corner a session, which read register
+# paths up to 0.011 ns below the repair's aim of 0.165 ns (route-44: 0.1554
+# ns on u_nrs.pending_pci) and shift paths between the clocks 0.015 ns below
+# it (route-66: 0.1499 ns), and the SRAM inputs, which lose more, get their
+# own allowance in flow/repair_margins.tcl. Release 1.1 kept 0.21 ns for read register and
+# DSP input paths (route-23, route-33), which padded every scan hop. The
 # repair calls repair_design only on a broken limit, so it times data nets
 # against 0.68 ns, 15% under the grade's 0.8 ns, since sign-off's maximum RC
 # reads about 13% more slew than the repair's nominal extraction; the slew
 # and capacitance margins then apply to the nets that it repairs.
 export ROUTED_SETUP_MARGIN = 0.05
-export ROUTED_HOLD_MARGIN = 0.21
+export ROUTED_HOLD_MARGIN = 0.17
 export ROUTED_LIMIT_MARGIN = 20
 export ROUTED_DATA_SLEW = 0.68
 

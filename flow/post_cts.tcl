@@ -311,6 +311,16 @@ foreach inst [$block getInsts] {
 puts [format "clock tree: %d pad buffers; mean arrival clk_core %.3f/%.3f ns, clk_ring %.3f/%.3f ns (slow/fast)" $pad_count \
     [dict get $latency clk_core slow] [dict get $latency clk_core fast] [dict get $latency clk_ring slow] [dict get $latency clk_ring fast]]
 
+# Scan chains by clock leaf
+# The chains are stitched again now that each flop's leaf is known, so that
+# few shift hops cross a leaf or a gate ahead of the hold repair below. A
+# flop's output may now drive its scan successor directly where a repeater
+# stood, so the limits are repaired again.
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+
 # Both modes at both corners
 # The mode constraints are read again now that the tree exists, so that port
 # budgets count from the registers' mean arrival. Repair then sees the
