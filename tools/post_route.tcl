@@ -1,5 +1,8 @@
 # Repair on extracted wires after detailed routing, in the router's own command
 
+# Register skew, mended on the routed wires ahead of the routed repair
+source flow/clock_skew_eco.tcl
+
 # Long read-data wires that detour round the SRAM bands load their drivers
 # past the slew and capacitance limits once extracted, and hold margins
 # shrink from the global-route estimate. The repair reroutes what it changes.

@@ -27,6 +27,13 @@ endef
 # 0.224 ns, and sign-off's setup rose from 0.771 to 0.959 ns.
 export CTS_TOOL_ARGS = -max_skew 0.1
 
+# Setup moves of the repairs before routing: sizing and pin swaps
+# Setup holds about 0.6 ns after the tree, yet the repair there took out
+# 2,367 of the placement repair's buffers and put 2,779 back for no gain in
+# slack (route-44), and did so again with -skip_buffering (2,867 out, 3,246
+# in, route-50), so buffering is left out of its moves.
+export SETUP_MOVE_SEQUENCE = size,swap
+
 # Equivalence of the placed netlist with the RTL
 run_equivalence = PLACE_ROUTE=$(PLACE_ROUTE) FLOW_RESULTS=$(FLOW_RESULTS) SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORES) sh tools/eqcheck.sh
 
