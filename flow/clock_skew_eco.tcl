@@ -31,7 +31,7 @@ global skew_corners skew_delay_cells skew_inserted skew_span
 set skew_window $::env(CLOCK_SKEW_WINDOW)
 set skew_slew_limit $::env(CLOCK_SKEW_SLEW)
 set skew_span $::env(CLOCK_SKEW_SPAN)
-set skew_delay_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set skew_delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set skew_clock clk_core
 set block [ord::get_db_block]
 
@@ -242,7 +242,9 @@ proc skew_try {cell step corner} {
 # driver would break the slew limit, takes a buffer ahead of its driver, or
 # ahead of its parent where the leaf alone cannot take one. The step stands
 # on the same terms as a resize, else the buffer goes again.
-set skew_inserted 0
+if {![info exists skew_inserted]} {
+    set skew_inserted 0
+}
 
 # One buffer ahead of a cell, on its input pin; returns the buffer
 proc skew_add_buffer {leaf input master} {
@@ -268,9 +270,10 @@ proc skew_remove_buffer {buffer input old_net} {
     odb::dbNet_destroy $net
 }
 
-# Each buffer kind from the least added delay to the most is tried; the
-# first that brings the registers into the window stands, else the one that
-# came nearest
+# Each buffer kind from the least power to the most is tried; the first
+# that brings the registers into the window without passing its top stands,
+# else the one that came nearest (each buffer toggles at the clock rate:
+# 155 of them added about 0.5 mW on route-69)
 proc skew_insert {leaf corner} {
     set input [$leaf findITerm A]
     if {$input eq "NULL"} {

@@ -83,12 +83,14 @@ export POST_CTS_TCL = flow/post_cts.tcl
 # 0.13 ns from the global route to the routed layout; that aim padded 5,029
 # of 5,055 scan hops, whose bare slack is 0.168 ns on average (route-39).
 # The chains now follow the clock leaves (flow/scan_restitch.tcl), which
-# took the hops between gates from 2,551 to about 620, and the routed repair
-# below mends hold on extracted wires, so this repair aims at 0.12 ns: it
-# inserted 828 cells there against 1,257 at 0.16 ns (route-66, route-63),
-# and the routed repair added about 320 in both.
+# took the hops between gates from 2,551 to about 620, so this repair aims
+# at 0.16 ns, just above what sign-off must read, and the routed repair
+# below finishes on extracted wires. At 0.12 ns it inserted 828 cells
+# against 1,257 (route-66, route-63), but a scan hop between two gates that
+# it left at 0.128 ns stayed there through the routed repair, and sign-off
+# read 0.130 ns (route-72).
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.12
+export HOLD_SLACK_MARGIN = 0.16
 
 # Routing
 # Extracted wires load the long nets more than the global-route estimate,
@@ -102,12 +104,15 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL = tools/post_route.tcl
 # Window of clk_core arrivals into which the routed clock leaves are sized
-# (flow/clock_skew_eco.tcl), the corners at which it holds, and the most
-# slew at a clock pin there. The target of register skew is at slow. At
-# fast, the flow's early arrivals on minimum RC read the registers within
-# 0.123 ns where sign-off read 0.162 ns (route-55), so that corner is not
-# balanced here. Sign-off holds clock pins to 150 ps at typical, which was
-# 0.264 ns at slow where it read 0.169 ns at typical (route-53).
+# (flow/clock_skew_eco.tcl), the spread that it aims at where late leaves
+# cannot be mended, the corners at which it holds, and the most slew at a
+# clock pin there. The target of register skew is at slow. At fast, the
+# flow's early arrivals on minimum RC read the registers within 0.123 ns
+# where sign-off read 0.162 ns (route-55), so that corner is not balanced
+# here. Sign-off read 0.013 ns more at slow than the ECO's last reading
+# (route-71: 0.151 against 0.164 ns), so it aims at 0.12 ns. Sign-off holds
+# clock pins to 150 ps at typical, which was 0.264 ns at slow where it read
+# 0.169 ns at typical (route-53).
 export CLOCK_SKEW_WINDOW = 0.11
 export CLOCK_SKEW_SPAN = 0.13
 export CLOCK_SKEW_CORNERS = slow

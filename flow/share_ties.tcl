@@ -9,14 +9,16 @@
 # takes one tie cell, set at the group's centre for the detailed placement
 # to legalize. The kit's fanout limit of 8 binds tie cells too.
 # Groups within 40 um left 699 ties on route-44, and within 60 um 570 on
-# route-60; at least 491 are needed for groups of eight. A tie that drives a
+# route-60; at least 491 are needed for groups of eight. 40 um stands: the
+# placement with 60 um gave a clock tree 0.25 ns deeper, and route-68 took
+# 19.98 mW against 19.52 mW for route-70 with 40 um. A tie that drives a
 # port, or is dont_touch, keeps its loads. The router's
 # tree builder splits ties again by a wire rule of its own (1,338 ties added
 # on route-41), so the shared tie nets are dont_touch; the sign-off limits of
 # fanout, capacitance and slew still hold them.
 
 set tie_loads 8
-set tie_span 60.0
+set tie_span 40.0
 
 proc tie_compare {loads a b} {
     set ya [lindex $loads $a 2]
