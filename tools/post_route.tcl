@@ -1,7 +1,10 @@
 # Repair on extracted wires after detailed routing, in the router's own command
 
-# Register skew, mended on the routed wires ahead of the routed repair
-source flow/clock_skew_eco.tcl
+# Register skew, mended on the routed wires ahead of the routed repair, in
+# two rounds: the second reads the wires that the first routed again
+foreach round {1 2} {
+    source flow/clock_skew_eco.tcl
+}
 
 # Long read-data wires that detour round the SRAM bands load their drivers
 # past the slew and capacitance limits once extracted, and hold margins
@@ -25,7 +28,7 @@ repair_routed_timing \
     -setup_margin $::env(ROUTED_SETUP_MARGIN) \
     -hold_margin $::env(ROUTED_HOLD_MARGIN) \
     -design_args [list -slew_margin $::env(ROUTED_LIMIT_MARGIN) -cap_margin $::env(ROUTED_LIMIT_MARGIN)] \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)]
+    -extract_args [list -ext_model_file $::env(RCX_RULES) -exact]
 foreach mode {func shift} {
     set_mode $mode
     source build/grade/transition.sdc
