@@ -32,6 +32,10 @@ def parse_path(block, source):
         if not found:
             raise ReportError(f"{source}: a path without '{key}'")
         fields[key] = found.group(1)
+        if key in ("Startpoint", "Endpoint"):
+            # A latch or port names its kind on the same line: "scan_lockup_1 (negative
+            # level-sensitive latch clocked by clk_ring)"
+            fields[key] = re.sub(r"\s+\([^()]*\)$", "", fields[key])
     slack = re.search(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)", block, re.M)
     if not slack:
         raise ReportError(f"{source}: no slack for the path to {fields['Endpoint']}")
