@@ -320,6 +320,11 @@ proc skew_insert {leaf corner} {
         return 0
     }
     set buffer [skew_add_buffer $leaf $input $best]
+    # The buffer drives a clock cell, so its output net is trunk: the double
+    # width rule on Metal4 and Metal5, as the tree step gives the others
+    set net [[$buffer findITerm X] getNet]
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    clock_net_layers $net Metal4-Metal5
     puts [format "clock skew ECO: %s (%s) ahead of %s for %s, its %d registers %.3f-%.3f -> %.3f ns at least" \
         [$buffer getName] $best [$leaf getName] $corner [llength $names] $low $high $best_low]
     return 1

@@ -84,13 +84,14 @@ export POST_CTS_TCL = flow/post_cts.tcl
 # of 5,055 scan hops, whose bare slack is 0.168 ns on average (route-39).
 # The chains now follow the clock leaves (flow/scan_restitch.tcl), which
 # took the hops between gates from 2,551 to about 620, so this repair aims
-# at 0.16 ns, just above what sign-off must read, and the routed repair
-# below finishes on extracted wires. At 0.12 ns it inserted 828 cells
-# against 1,257 (route-66, route-63), but a scan hop between two gates that
-# it left at 0.128 ns stayed there through the routed repair, and sign-off
-# read 0.130 ns (route-72).
+# at 0.14 ns and the routed repair below finishes on extracted wires. At
+# 0.12 ns a scan hop between two gates that it left at 0.128 ns stayed there
+# through the routed repair, and sign-off read 0.130 ns (route-72). At 0.16
+# ns the router tapered the clk_ring trunk between two pads to the default
+# width along the east edge, against the trunk rule (route-74, route-76);
+# route-77 at 0.14 ns keeps every trunk at the rule's width.
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.16
+export HOLD_SLACK_MARGIN = 0.14
 
 # Routing
 # Extracted wires load the long nets more than the global-route estimate,
