@@ -2,6 +2,7 @@
 
 # Register skew, mended on the routed wires ahead of the routed repair, in
 # two rounds: the second reads the wires that the first routed again
+source tools/clock_layers.tcl
 foreach round {1 2} {
     source flow/clock_skew_eco.tcl
 }
