@@ -16,7 +16,7 @@ the README and in ``runs/``.
 Release 1.1 gates the clocks. Its runs gave DR-18, DR-19, DR-21 and DR-22 (``runs/closure-3.rst``).
 The change was then read apart from the runs, against the requirements, the specification and
 the RTL, constraint and flow changes, and that reading gave DR-20, DR-23 and DR-24. A reading of
-the record of route-38 gave DR-25. It worked
+the record of route-38 gave DR-25. Release 1.2's runs gave DR-26 to DR-33 (``runs/closure-4.rst``). It worked
 each valid enable through its readers, around either reset, in shift and capture and across SRAM
 writes, and found no reader that sees a different value.
 
@@ -181,6 +181,47 @@ writes, and found no reader that sees a different value.
      - The routed repair times data nets against 0.68 ns and gives the grade's limits back before the stage writes its constraints.
      - sign-off's slew check at slow with maximum RC (0.6944 ns on route-39)
 
+   * - DR-26
+     - medium
+     - Timing-driven placement kept the two repairs that it made at overflow 0.29 and 0.17, before the cells had spread: 6,172 buffers and inverters (45,886 um2) on paths with over 1 ns of slack (route-39, ``runs/area-1.rst``).
+     - Placement keeps none of its own repairs; the placement repair buffers the spread placement, and the repairs before routing only size cells and swap pins for setup.
+     - cell counts of route-40 and route-52 (``runs/closure-4.rst``); sign-off's setup (+1.118 ns on route-77)
+   * - DR-27
+     - medium
+     - The hold aims of 0.2 and 0.21 ns padded 5,029 of 5,055 scan hops, whose bare slack is 0.168 ns on average, because chains stitched by place crossed clock leaves (3,530 hops) and gates (2,551) and those hops lost slack after routing.
+     - Chains stitched again by clock leaf after the tree (about 1,090 hops between leaves, 620 between gates); aims 0.16 ns after the tree and 0.17 ns after routing, SRAM inputs 0.045 ns more.
+     - ``make area-report`` hold classes; ``make scan-test``; sign-off's hold (+0.158 ns on route-77)
+   * - DR-28
+     - low
+     - The tree builder splits tie cells again by a wire rule of its own: 1,338 ties came back on route-41 after they had been shared.
+     - The shared tie nets are dont_touch; sign-off's fanout, capacitance and slew limits still hold them.
+     - sign-off's electrical check; tie count in ``make area-report``
+   * - DR-29
+     - medium
+     - Register skew is set after routing: the latest registers of a routed layout sat at the median at the tree stage and at global route (correlation 0.74), and the tree builder's own bounds and its repair did not bring it under 0.15 ns (route-43 to route-49).
+     - A clock skew ECO on the routed layout, on the wires as sign-off extracts them, in two rounds, within 0.21 ns of clock-pin slew at slow, since downsizing leaves broke sign-off's 150 ps at typical (route-53); buffers of least power first.
+     - sign-off's clocks check and latencies (0.134 ns at slow on route-77); ``make clock-report``
+   * - DR-30
+     - medium
+     - The ECO reads the registers' latencies up to 0.01 ns lower than sign-off (0.130 against 0.142 ns on route-74), balances slow alone, since the flow's fast arrivals read 0.123 ns where sign-off read 0.162 ns (route-55), and comes out differently from one placement to the next (route-75: 0.157 ns at slow and 0.187 ns at fast with a span of 0.135 ns).
+     - Listed as a weakness: the ECO aims at 0.13 ns, and each layout's skew is read from sign-off at every corner.
+     - sign-off's latencies at slow, typical and fast (0.134, 0.154, 0.156 ns on route-77)
+   * - DR-31
+     - medium
+     - With the hold repair after the tree aiming at 0.12 ns, a scan hop between two gates left at 0.128 ns stayed there through the routed repair, which aims at 0.17 ns, and sign-off read 0.130 ns (route-72). The layout's own parasitics read 0.128 ns on it in a session of one corner; why the routed repair, which times both corners in one session, did not mend it was not found.
+     - The repair after the tree aims at 0.14 ns, and the routed repair extracts every net exactly. The cause stays open and is listed.
+     - sign-off's hold (+0.158 ns on route-77, +0.130 ns on route-72)
+   * - DR-32
+     - low
+     - The cell growth report skipped the synthesized names that hold a ``$``, so release 1.1's growth counted the 559 clock gates of synthesis as added in floorplan (16,161 against 15,602).
+     - The name pattern takes ``$``.
+     - ``make cell-growth`` on route-39 (38,998 synthesized cells, sign-off's count)
+   * - DR-33
+     - medium
+     - The clock trunk check failed after sign-off passed (run signoff-6, route-74): the router tapered the clk_ring trunk between two pads to 0.2 um for 76 um along the east edge, and the ECO's buffers drove nets that took no trunk rule (route-73).
+     - The ECO's new nets take the trunk rule; the repair after the tree aims at 0.14 ns, whose routing keeps every trunk whole (route-77). Why the router tapers the net on the other routings was not found.
+     - ``make clock-trunks`` (0 trunk nets off the rule on route-77, 1 on route-74)
+
 Closure items
 -------------
 
@@ -246,4 +287,41 @@ item  subject                          outcome
                                        (``runs/release-3.rst``), views rebuilt and committed (DR-24);
                                        route-38 passed first as release-2, and route-39 keeps the
                                        worst data slew at 0.6944 ns (DR-25)
+====  ===============================  ==============================================================
+
+Release 1.2 items
+-----------------
+
+Release 1.2 was asked to recover the area that layout added, in ten items. By number, with the
+rows above that cover them and the record that holds the figures:
+
+====  ===============================  ==============================================================
+item  subject                          outcome
+====  ===============================  ==============================================================
+1     baseline on record               ``runs/area-1.rst`` from ``make area-report`` on route-39:
+                                       cells and area by class and cause, hold cells by path class,
+                                       setup and electrical buffers by stage and what they serve,
+                                       ties by what they tie (DR-32)
+2     scan order                       chains stitched again by clock leaf after the tree (DR-27);
+                                       1586, 1586, 1586, 1587 flops; lockup latches only where the
+                                       chain changes clock; scan test and scan definition follow
+3     hold cells                       aims 0.14 and 0.17 ns, SRAM inputs 0.045 ns more (DR-31); the
+                                       repairs pick the kit's delay cells where more than a buffer's
+                                       delay is needed; before and after by class in
+                                       ``runs/signoff-7.rst``
+4     setup and electrical buffers     placement keeps none of its own repairs, setup repairs before
+                                       routing only size and swap (DR-26); balanced high-fanout trees
+                                       tried and dropped (``runs/closure-4.rst``)
+5     ties                             up to eight pins within 40 um to a tie, nets dont_touch
+                                       (DR-28)
+6     targets                          47,784 cells (miss, at most 47,000); 803,137 um2; 19.459 mW;
+                                       register skew 0.134 ns at slow (DR-29, DR-30, DR-33)
+7     every target met                 setup +1.118 ns, hold +0.158 ns in both modes; chains within
+                                       5%; IR, current density and trunks by the own checks
+8     function unchanged               locked bench, RTL proof, equivalence, gate-level simulation,
+                                       mutants, scan test and four-state reset (signoff-7, release-4)
+9     records                          ``runs/area-1.rst``, ``runs/closure-4.rst``,
+                                       ``runs/signoff-7.rst``; pictures from ``make picture``
+10    release 1.2                      record signoff-7, release run release-4, views rebuilt and
+                                       committed
 ====  ===============================  ==============================================================

@@ -4,9 +4,11 @@ Integration notes
 The engine is delivered to the chip top as a hardened partition named ``mte``, a block of
 1406.40 x 1965.60 um with eight SRAM macros inside. This page gives what the top needs to place,
 connect, time and test it. The behaviour at the ports is in :doc:`interface`, and the scan test
-in :doc:`test`. Every figure below is from run release-3, which signed off release 1.1 on commit
-365a27e, unless the text names another run. Release 1.1 gates the clocks of the quiet
-registers; its ports, pins, outline and constraints are those of release 1.0.
+in :doc:`test`. Every figure below is from run release-4, which signed off release 1.2 on commit
+3c32a51, unless the text names another run; run signoff-7, the record of the same layout, gave the
+same figures. Release 1.2 takes out cells that layout added to release 1.1; its ports, pins,
+outline and constraints are those of release 1.0, and release 1.1 gated the clocks of the quiet
+registers.
 
 Views
 -----
@@ -45,7 +47,7 @@ and 0.88, as sign-off does for maximum and minimum RC.
 model in a wrapper, in both modes at slow and fast: input setup and hold, clock to output, the
 ready path and the ring ports. A model may be at most 0.5 ps optimistic, and at most 1% or 0.5 ps
 pessimistic, whichever is larger. On this layout the worst model is 0.1 ps optimistic and
-13.2 ps pessimistic (late clock to output of the ring ports, where the model's delay arcs carry no
+13.7 ps pessimistic (late clock to output of the ring ports, where the model's delay arcs carry no
 derate and the top's 1.09 also falls on the block's wire).
 
 Using the models:
@@ -99,14 +101,15 @@ abutment on TopMetal2. The block uses Metal1 to Metal5 for signals and TopMetal1
 its grid, and the abstract obstructs every layer up to TopMetal2 over the whole block, so the top
 routes nothing over it.
 
-On the sustained workload the block takes 19.62 mW at the typical corner (sign-off's power
-check), against 38.24 mW in release 1.0, because 561 clock gates stop the clocks of the registers
-that do not load. In scan shift every gate is open, so the shift activity clocks every register
-as before. The static IR drop, fed at the TopMetal2 pins, is 0.1125% on VDD and 0.088% on VSS at
-functional activity (sign-off) and 0.37% on VDD and 0.37% on VSS at scan-shift activity (the
-project's own check on the same layout), against the block's limit of 3% per rail. That limit is the block's own share.
-The chip top's drop above the pins adds to it and must be budgeted at the top. The worst grid
-current density is 44.6% of half the technology LEF's DC limits.
+On the sustained workload the block takes 19.46 mW at the typical corner in release 1.2
+(sign-off's power check), against 19.62 mW in release 1.1 and 38.24 mW in release 1.0, because
+561 clock gates stop the clocks of the registers that do not load and release 1.2 has 6,816 fewer
+cells. In scan shift every gate is open, so the shift activity clocks every register as before.
+The static IR drop, fed at the TopMetal2 pins, is 0.108% on VDD and 0.083% on VSS at functional
+activity (sign-off) and 0.42% on VDD and 0.37% on VSS at scan-shift activity (the project's own
+check on the same layout), against the block's limit of 3% per rail. That limit is the block's own
+share. The chip top's drop above the pins adds to it and must be budgeted at the top. The worst
+grid current density is 46.4% of half the technology LEF's DC limits.
 
 Clocks and resets
 -----------------
@@ -114,20 +117,22 @@ Clocks and resets
 ``clk_core`` (115.2 MHz) enters on the west edge and ``clk_ring`` (38.4 MHz) on the east edge.
 The two are asynchronous in functional mode, and the block synchronizes every crossing itself.
 The top's clock tree must allow for the block's insertion delays, the mean arrival at the block's
-registers, as sign-off gives them:
+registers, as sign-off gives them for release 1.2:
 
 ==========  ============  ============  ============
 clock       slow, ns      typical, ns   fast, ns
 ==========  ============  ============  ============
-clk_core    1.367         0.869         0.584
-clk_ring    1.464         0.927         0.623
+clk_core    1.347         0.867         0.592
+clk_ring    1.356         0.877         0.610
 ==========  ============  ============  ============
 
-Release 1.0's delays were 1.266, 0.815 and 0.561 ns for clk_core and 1.216, 0.742 and 0.487 ns
-for clk_ring, so a top balanced to release 1.0 must be balanced again. The register skew inside
-the block is 0.179 ns at slow. The single-port SRAMs are clocked 0.30 to 0.34 ns before their
-read flops at slow, and the two-port banks 0.01 to 0.06 ns (DR-13, DR-21). clk_ring is padded to
-about the arrival of clk_core, because shift mode times both clocks from one tester edge (DR-6).
+Release 1.1's delays were 1.367, 0.869 and 0.584 ns for clk_core and 1.464, 0.927 and 0.623 ns
+for clk_ring, so a top balanced to release 1.1 must be balanced again, by 0.02 ns on clk_core and
+0.11 ns on clk_ring at slow. The register skew inside the block is 0.134 ns at slow, 0.154 ns at
+typical and 0.156 ns at fast: release 1.2 balances the routed tree at slow. The single-port SRAMs
+are clocked up to 0.42 ns before their read flops at slow, and the two-port banks close to them
+(DR-13, DR-21). clk_ring is padded to about the arrival of clk_core, because shift mode times both
+clocks from one tester edge (DR-6).
 
 Both resets assert asynchronously at the pins and are released through two-stage synchronizers
 inside the block, so the top needs no reset synchronizer of its own, and either reset may come
@@ -169,7 +174,7 @@ Test
 ----
 
 The block has four scan chains from ``scan_in[3:0]`` to ``scan_out[3:0]`` on the south edge,
-1586, 1586, 1586 and 1587 flops long, with one stretch of clk_ring flops between two lockup latches on chain 0.
+1586, 1586, 1586 and 1587 flops long, with one stretch of clk_ring flops between two lockup latches on chain 3.
 ``views/mte.scandef`` gives their order. During shift ``test_mode`` and ``scan_en`` are high,
 ``scan_en`` holds every clock gate open and keeps the SRAMs disabled, and both reset pins stay
 high. Shift runs at 25 MHz on both clocks from the same tester edge. In a capture cycle only one
@@ -184,10 +189,12 @@ Listed misses
 None of these fails a target of the specification. They are kept in the README and in
 ``runs/``.
 
-* Register skew is 0.179 ns at slow, above release 1.0's 0.148 ns (``runs/closure-3.rst``).
+* Register skew is 0.134 ns at slow, but 0.154 ns at typical and 0.156 ns at fast, above release
+  1.1's 0.111 and 0.093 ns, because the routed tree is balanced at slow (``runs/closure-4.rst``).
 * One mutant survives the bench, because no input can make it visible at a port
   (``runs/survivors-3.rst``).
 * Equivalence in CI proves the placed netlist with registers free, not paired one to one.
-* The placed cell count, 54,600, is well above the requirements' estimate of 33,000.
+* The placed cell count, 47,784, is above release 1.2's aim of 47,000 and the requirements'
+  estimate of 33,000.
 * The placer does not follow the logic column of the floorplan's band table (DR-17).
 * No stuck-at fault coverage is measured.

@@ -1,6 +1,62 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 takes out cells that layout added to release 1.1, with the same RTL, synthesized
+netlist, clocks, outline and targets. It is the layout that ``make signoff SIGNOFF_ARGS=--release``
+builds from a clean checkout of the commit that the README names, signed off by run release-4
+with the release bars; the run of record is signoff-7. Its layout is route-77
+(``runs/closure-4.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+* Timing-driven placement keeps none of its own repairs, which release 1.1 made before the cells
+  had spread; the placement repair buffers the spread placement for slew, capacitance and fanout.
+* The repairs before routing size cells and swap pins for setup, and add no buffers.
+* Tied pins share tie cells, up to eight within 40 um, after the placement repair.
+* The scan chains are stitched again once the clock tree stands: flops on one clock leaf follow
+  each other, then the leaves behind one gate, with the clk_ring stretch, its lockup latches and
+  the chain heads as before. The clk_ring stretch is now in chain 3, and the scan definition view
+  follows the new order.
+* The hold repair after the tree aims at 0.14 ns and the routed repair at 0.17 ns, against 0.2 and
+  0.21 ns; the SRAM inputs keep 0.045 ns more.
+* The routed repair extracts every net exactly.
+* A clock skew ECO on the routed layout, in two rounds, sizes clock cells and puts buffers ahead
+  of early leaves until clk_core's registers lie within 0.13 ns at slow, on the wires as sign-off
+  extracts them, and routes the changed nets again before the routed repair. Its new nets take the
+  trunk rule.
+
+Cells, area and power
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed layout holds 47,784 standard cells with 803,137 um2, against 54,600 and 857,112 um2
+(without taps, fill and macros): 6,816 fewer cells and 53,975 um2 less. Power on the workload at
+typical is 19.459 mW against 19.616 mW. By class and cause, before and after, in
+``runs/area-1.rst`` and ``runs/signoff-7.rst``.
+
+Timing and skew
+~~~~~~~~~~~~~~~
+
+Setup at slow is +1.118 ns against +0.901 ns, hold at fast +0.158 ns against +0.192 ns. Register
+skew at slow is 0.134 ns against 0.179 ns, which closes release 1.1's listed miss; at typical and
+fast it is 0.154 and 0.156 ns against 0.111 and 0.093 ns. The clock ECO puts 22 buffers ahead of
+clock cells.
+
+Listed misses
+~~~~~~~~~~~~~
+
+* The placed cell count is 47,784 against the release's aim of at most 47,000. The placement
+  repair's buffers on high-fanout nets and long wires and the SRAM inputs' delay cells stand; what
+  each attempt gave is in ``runs/closure-4.rst``.
+* Register skew at typical and fast is above release 1.1's; the ECO balances slow, where the
+  target stands.
+* Release 1.1's other misses stand: one surviving mutant, the quiet registers left ungated, the
+  band table's logic column, the missing stuck-at coverage, CI's equivalence with free registers,
+  the random cycles in sign-off's RTL proof and the DRC rules that sign-off leaves out.
+
 Release 1.1
 -----------
 

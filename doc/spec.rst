@@ -449,6 +449,7 @@ stand more than 60 um from its DOUT pin (from the pin to the flop's centre, alon
 buffer may sit on a DOUT net. With the 20 um halo and three rows of 3.78 um, a flop right in
 front of its pin is 22 to 30 um away, and the rest allows for neighbours that share its row. The
 tie cells that hold the SRAMs' unused inputs are set down in the two rows behind the read rows.
+Tied pins share tie cells, up to eight pins within 40 um to a tie (release 1.2).
 
 The flow's macro placer blocks the gaps between macros that it takes for narrow, the bank
 channels and the rows in front of the NRS store and the cell state among them. The floorplan
@@ -537,6 +538,14 @@ from the pin through its last buffer level whatever gates hang on it. Each gate 
 its own, which is trunk from the gate through its last buffer level in the same way: a gate's
 output net that drives a buffer takes the trunk rule.
 
+The tree builder balances the branches behind the gates against the free-running ones only
+coarsely, and routing moves some leaves later than the placement said. Once the layout is routed,
+a clock skew ECO reads the registers' arrivals at slow on the wires as sign-off extracts them and
+evens them out: leaves after the window that holds the most registers get stronger drivers, or
+their parents do; leaves before it get weaker ones, or a buffer ahead; no clock pin may then see
+more than 0.21 ns of slew at slow. It runs twice, the second time on the wires that the first
+routed again, and the routed repair follows (release 1.2: 0.134 ns at slow against 0.179 ns).
+
 Scan
 ----
 
@@ -552,6 +561,14 @@ route them (DR-12). Every clock gate takes scan_en as its test enable, so it is 
 shift. Synthesis ties the test enable of the gates that it makes low, and the scan swap joins it
 to scan_en. In the capture cycle scan_en is low, so each gate follows its enable, which the
 loaded state sets: capture tests the gating logic with the rest of the logic.
+
+Once the clock tree stands, the clk_core flops are stitched again by clock leaf, so that a shift
+hop has little skew and needs no hold cell: flops on one leaf follow each other, the leaves behind
+one gate follow each other, and each step goes to the nearest leaf left. Runs of flops in which
+one feeds the next one's D, the synchronizers among them, stay together and in order; the clk_ring
+stretch with its two lockup latches stays behind the same clk_core flop; the chains are cut to
+equal lengths again and each starts on a flop that no region holds (release 1.2: hops between
+leaves fell from 3,530 to about 1,090, between gates from 2,551 to about 620).
 
 In the capture cycle only one of the two clocks may pulse, because the tester cannot hold the skew
 between clocks that enter on opposite sides of the block, so a functional crossing is never

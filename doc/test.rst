@@ -4,8 +4,8 @@ Recorder-MTE scan test
 Every flop of the engine is a scan flop with an asynchronous reset (``sg13g2_sdfrbpq``), and
 all of them sit on four scan chains that run from ``scan_in[3:0]`` to ``scan_out[3:0]`` on the
 south edge. Synthesis maps plain flops, and the layout flow swaps them for scan flops after the
-floorplan and stitches the chains by location after global placement, as the
-:doc:`spec` describes in its section Scan. The chip top's ATPG sees the block through the scan
+floorplan, stitches the chains by location after global placement and stitches them again by
+clock leaf once the clock tree stands, as the :doc:`spec` describes in its section Scan. The chip top's ATPG sees the block through the scan
 definition and the shift-mode constraints (``mte_shift.sdc``) that ``make views`` writes.
 
 Scan definition
@@ -21,22 +21,22 @@ element a line with its bit number, pins and clock. Before writing either file t
 follows every scan connection in the netlist through buffers, and every clock pin back to its
 port, and stops on any element that the chain order places differently.
 
-The chains of the routed netlist of route-39 (release 1.1, run signoff-5) are below. Bit 0 is the flop next to
+The chains of the routed netlist of route-77 (release 1.2, run signoff-7) are below. Bit 0 is the flop next to
 ``scan_in``, and the last bit drives ``scan_out``.
 
 =====  ============  =============  ======  ===============================  ==========================
 chain  scan-in       scan-out       length  clocks, in shift order           lockup latches
 =====  ============  =============  ======  ===============================  ==========================
-0      scan_in[0]    scan_out[0]    1586    clk_core (bits 0 to 34),         ``scan_lockup_0`` after
-                                            clk_ring (bits 35 to 433),       bit 34 on clk_core,
-                                            clk_core (bits 434 to 1585)      ``scan_lockup_1`` after
-                                                                             bit 433 on clk_ring
+0      scan_in[0]    scan_out[0]    1586    clk_core                         none
 1      scan_in[1]    scan_out[1]    1586    clk_core                         none
 2      scan_in[2]    scan_out[2]    1586    clk_core                         none
-3      scan_in[3]    scan_out[3]    1587    clk_core                         none
+3      scan_in[3]    scan_out[3]    1587    clk_core (bits 0 to 394),        ``scan_lockup_0`` after
+                                            clk_ring (bits 395 to 793),      bit 394 on clk_core,
+                                            clk_core (bits 794 to 1586)      ``scan_lockup_1`` after
+                                                                             bit 793 on clk_ring
 =====  ============  =============  ======  ===============================  ==========================
 
-The 399 flops of the clk_ring domain form one stretch of chain 0. Each lockup latch is clocked by
+The 399 flops of the clk_ring domain form one stretch of chain 3. Each lockup latch is clocked by
 the flop before it and is open while that clock is low, so the bit that the last flop of one
 domain launches reaches the first flop of the other domain half a cycle late, whatever the skew
 between the two trees. A later layout may order the chains differently, so the generated file of

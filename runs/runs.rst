@@ -49,6 +49,44 @@ route-37        2353212   GDS         +1.071     0    +0.196    n/a       0    n
 route-38        87f1808   GDS         +0.901     0    +0.192    n/a       0    1,501,565 (56%)      closure-3.rst
 route-38        d7f3693   GDS         +0.901     0    +0.192    n/a       0    1,501,565 (56%)      signoff-4.rst
 route-39        11d1051   GDS         +0.901     0    +0.192    n/a       0    1,501,596 (56%)      signoff-5.rst
+route-40        1d561f3+  GDS         +0.596 f   0    +0.123 f  n/a       0    1,460,373 (54%)      closure-4.rst
+route-41        1d561f3+  GDS         +0.800 f   0    +0.119 f  n/a       0    1,455,800 (54%)      closure-4.rst
+route-42        1d561f3+  GDS         +0.956 f   0    +0.118 f  n/a       0    1,456,898 (54%)      closure-4.rst
+route-44        1d561f3+  GDS         +1.357     0    +0.139    n/a       0    1,444,319 (54%)      closure-4.rst
+route-45        1d561f3+  GDS         +0.684 f   0    +0.116 f  n/a       0    1,444,139 (54%)      closure-4.rst
+route-46        1d561f3+  GDS         +0.692 f   0    +0.115 f  n/a       0    1,445,398 (54%)      closure-4.rst
+route-47        1d561f3+  GDS         +0.707 f   0    +0.102 f  n/a       0    1,445,654 (54%)      closure-4.rst
+route-48        1d561f3+  GDS         +0.682 f   0    +0.123 f  n/a       0    1,442,250 (54%)      closure-4.rst
+route-49        1d561f3+  GDS         +0.833 f   0    +0.135 f  n/a       0    1,447,664 (54%)      closure-4.rst
+route-50        1d561f3+  GDS         +0.852 f   0    +0.127 f  n/a       0    1,445,531 (54%)      closure-4.rst
+route-51        1d561f3+  GDS         +0.973 f   0    +0.116 f  n/a       0    1,445,436 (54%)      closure-4.rst
+route-52        1d561f3+  GDS         +0.786 f   0    +0.109 f  n/a       0    1,447,033 (54%)      closure-4.rst
+route-53        1d561f3+  GDS         +1.357     0    +0.155    n/a       0    1,445,558 (54%)      closure-4.rst
+route-54        1d561f3+  GDS         +0.336 f   0    +0.082 f  n/a       0    1,441,904 (54%)      closure-4.rst
+route-55        1d561f3+  GDS         +1.357     0    +0.149    n/a       0    1,445,725 (54%)      closure-4.rst
+route-56        1d561f3+  GDS         +0.738 f   0    +0.109 f  n/a       0    1,446,643 (54%)      closure-4.rst
+route-57        1d561f3+  GDS         +0.972 f   0    +0.085 f  n/a       0    1,445,471 (54%)      closure-4.rst
+route-58        1d561f3+  GDS         +0.972 f   0    +0.132 f  n/a       0    1,445,770 (54%)      closure-4.rst
+route-59        1d561f3+  GDS         +0.383 f   0    +0.115 f  n/a       0    1,447,381 (54%)      closure-4.rst
+route-60        1d561f3+  GDS         +0.206 f   0    +0.106 f  n/a       0    1,446,166 (54%)      closure-4.rst
+route-62        1d561f3+  GDS         +0.508 f   0    +0.131 f  n/a       0    1,452,177 (54%)      closure-4.rst
+route-63        1d561f3+  GDS         +0.555 f   0    +0.103 f  n/a       0    1,446,062 (54%)      closure-4.rst
+route-64        1d561f3+  GDS         +0.695 f   0    +0.113 f  n/a       0    1,448,521 (54%)      closure-4.rst
+route-65        1d561f3+  GDS         +0.747 f   0    +0.130 f  n/a       0    1,447,396 (54%)      closure-4.rst
+route-66        1d561f3+  GDS         +0.982     0    +0.150    n/a       0    1,445,003 (54%)      closure-4.rst
+route-67        1d561f3+  GDS         +0.977     0    +0.150    n/a       0    1,445,496 (54%)      closure-4.rst
+route-68        1d561f3+  GDS         +0.955     0    +0.154    n/a       0    1,448,376 (54%)      closure-4.rst
+route-69        1d561f3+  GDS         +0.512 f   0    +0.113 f  n/a       0    1,448,878 (54%)      closure-4.rst
+route-70        1d561f3+  GDS         +1.219     0    +0.131    n/a       0    1,448,835 (54%)      closure-4.rst
+route-71        1d561f3+  GDS         +1.218     0    +0.131    n/a       0    1,448,905 (54%)      closure-4.rst
+route-72        1d561f3+  GDS         +1.218     0    +0.130    n/a       0    1,448,336 (54%)      closure-4.rst
+route-73        1d561f3+  GDS         +1.142     0    +0.158    n/a       0    1,453,004 (54%)      closure-4.rst
+route-74        d176cb7   GDS         +1.110     0    +0.159    n/a       0    1,452,278 (54%)      closure-4.rst
+route-75        1d561f3+  GDS         +0.747 f   0    +0.120 f  n/a       0    1,450,047 (54%)      closure-4.rst
+route-76        1d561f3+  GDS         +0.653 f   0    +0.124 f  n/a       0    1,452,278 (54%)      closure-4.rst
+route-77        a20792a   GDS         +1.118     0    +0.158    n/a       0    1,447,621 (54%)      closure-4.rst
+route-78        1d561f3+  GDS         +0.653 f   0    +0.124 f  n/a       0    1,452,233 (54%)      closure-4.rst
+route-77        ff85901   GDS         +1.118     0    +0.158    n/a       0    1,447,621 (54%)      signoff-7.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
@@ -85,6 +123,15 @@ record passed. Route-38 was rebuilt from a clean checkout of d7f3693 by the run 
 Route-39, route-38 with the routed repair's data slew limit of ``closure-3.rst``, is the layout of
 release 1.1: the run of record ``signoff-5.rst`` rebuilt it from a clean checkout of 11d1051, and
 ``release-3.rst`` signed it off with the release bars.
+
+Route-40 to route-78 recover area for release 1.2 (``closure-4.rst``, baseline ``area-1.rst``).
+A commit with + is 1d561f3 with the settings that ``closure-4.rst`` names for the run; route-74
+is the settings of commit d176cb7 and route-77 those of a20792a. The run of record of route-74,
+``signoff-6`` on 8331d6d, passed sign-off but failed the clock trunk check and the worst-path
+excerpts (``closure-4.rst``); route-77 is the layout of release 1.2, recorded by ``signoff-7.rst``. Their setup and hold are sign-off's (``signoff run --only``)
+where given without f, else the flow's report of the routed layout with capacitance scaled as
+sign-off scales it. Route-43 (the router's own tree repair, undone) and route-61 (stopped on a
+script error) reached no layout. Area is the cells' area with the macros over the core.
 
 Other runs that decided something: ``mutant-read.rst`` (the bench on the RTL as the mutation flow
 reads it), ``survivors-1.rst``, ``survivors-2.rst`` and ``survivors-3.rst`` (surviving mutants and better
