@@ -21,7 +21,7 @@ CLASSES = (
     ("other", "other"),
 )
 REPAIR_PREFIXES = ("rebuffer", "split", "wire", "fanout", "load_slew", "max_", "buffer", "gain")
-CLOCK_PREFIXES = ("clkbuf", "clkload", "clk_ring_pad", "cts")
+CLOCK_PREFIXES = ("clkbuf", "clkload", "clk_ring_pad", "cts", "clock_skew_delay")
 REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate)")
 TIE = re.compile(r"sg13g2_tie(hi|lo)$")
 

@@ -95,7 +95,7 @@ def classify(name, master, masters, synthesized):
         return "tie"
     if name.startswith("hold"):
         return "hold"
-    if name.startswith(("clkbuf", "clkload", "clk_ring_pad", "cts")):
+    if name.startswith(("clkbuf", "clkload", "clk_ring_pad", "cts", "clock_skew_delay")):
         return "clock"
     if name.startswith(("input", "output")):
         return "port"
