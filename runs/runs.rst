@@ -128,7 +128,8 @@ Route-40 to route-78 recover area for release 1.2 (``closure-4.rst``, baseline `
 A commit with + is 1d561f3 with the settings that ``closure-4.rst`` names for the run; route-74
 is the settings of commit d176cb7 and route-77 those of a20792a. The run of record of route-74,
 ``signoff-6`` on 8331d6d, passed sign-off but failed the clock trunk check and the worst-path
-excerpts (``closure-4.rst``); route-77 is the layout of release 1.2, recorded by ``signoff-7.rst``. Their setup and hold are sign-off's (``signoff run --only``)
+excerpts (``closure-4.rst``); route-77 is the layout of release 1.2, recorded by ``signoff-7.rst`` and signed off with the
+release bars by ``release-4.rst`` on 3c32a51, whose final DEF is signoff-7's byte for byte. Their setup and hold are sign-off's (``signoff run --only``)
 where given without f, else the flow's report of the routed layout with capacitance scaled as
 sign-off scales it. Route-43 (the router's own tree repair, undone) and route-61 (stopped on a
 script error) reached no layout. Area is the cells' area with the macros over the core.
