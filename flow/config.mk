@@ -59,8 +59,15 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 # (route-40: 5,190 buffers).
 export GPL_KEEP_OVERFLOW = 0
 export PRE_DETAIL_PLACE_TCL = flow/sram_read_places.tcl
-# Tie cells shared among nearby pins (flow/share_ties.tcl)
-export POST_RESIZE_TCL = flow/share_ties.tcl
+# Tie cells shared among nearby pins (flow/share_ties.tcl), and the repair's
+# buffers that no limit needs taken out (flow/trim_buffers.tcl): those of
+# the names that the repair gives its buffers for fanout and load slew,
+# where the merged net keeps at least this much setup slack. The same
+# trim follows the repair after the clock tree (flow/post_cts.tcl). On
+# route-86 the two took out 1,116 and 991 buffers.
+export POST_RESIZE_TCL = flow/post_resize.tcl
+export TRIM_PATTERNS = fanout* load_slew*
+export TRIM_SETUP_SLACK = 0.5
 
 # ---------------------------------------------------------------------------
 # Clock tree, repair, routing and finishing
@@ -95,10 +102,20 @@ export HOLD_SLACK_MARGIN = 0.14
 
 # Routing
 # Extracted wires load the long nets more than the global-route estimate,
-# so the repair after global routing keeps 20% below the slew and
-# capacitance limits.
+# so the repairs of limits keep 20% below the slew and capacitance limits.
+# The flow's repair of limits on the global routes is skipped, and only its
+# timing repair runs there (flow/grt_repair.tcl): that repair of limits
+# split 315 nets of seven and eight loads on route-77, which no limit asked
+# for. Hold aims at 0.16 ns on the global routes, between the 0.14 ns after
+# the tree and the routed repair's 0.17 ns: with 0.14 ns there the routed
+# repair was left with endpoints that it could not mend, because the cells
+# round them were put back with their wires when their routing broke a rule
+# (route-82: 0.1492 ns at sign-off, route-83: 0.112 ns), and with 0.17 ns
+# route-84 ended the same way with 258 more cells.
 export PRE_GLOBAL_ROUTE_TCL = flow/route.tcl
-export POST_GLOBAL_ROUTE_TCL = flow/repair_margins_off.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/grt_repair.tcl
+export GRT_HOLD_MARGIN = 0.16
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

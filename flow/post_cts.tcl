@@ -319,6 +319,8 @@ puts [format "clock tree: %d pad buffers; mean arrival clk_core %.3f/%.3f ns, cl
 source flow/scan_restitch.tcl
 estimate_parasitics -placement
 repair_design_helper
+source flow/trim_buffers.tcl
+trim_repair_buffers $::env(TRIM_PATTERNS)
 detailed_placement
 
 # Both modes at both corners
