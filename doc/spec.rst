@@ -451,6 +451,13 @@ front of its pin is 22 to 30 um away, and the rest allows for neighbours that sh
 tie cells that hold the SRAMs' unused inputs are set down in the two rows behind the read rows.
 Tied pins share tie cells, up to eight pins within 40 um to a tie (release 1.2).
 
+The place-and-route tool's repair of slew, capacitance and fanout also splits nets that meet every
+limit, against the wiring still to come. The flow takes those buffers out again after the
+placement repair and after the repair that follows the scan stitch behind the tree, wherever the
+merged net keeps at most 8 loads, 0.64 ns of slew at slow and 0.5 ns of setup slack, and it runs
+only the timing repair on the global routes; limits that the wires then break are repaired on the
+extracted wires after detailed routing (release 1.2: 46,713 placed cells).
+
 The flow's macro placer blocks the gaps between macros that it takes for narrow, the bank
 channels and the rows in front of the NRS store and the cell state among them. The floorplan
 removes those blockages, and the halos stay free because the rows under them are cut. The first
@@ -544,7 +551,7 @@ a clock skew ECO reads the registers' arrivals at slow on the wires as sign-off 
 evens them out: leaves after the window that holds the most registers get stronger drivers, or
 their parents do; leaves before it get weaker ones, or a buffer ahead; no clock pin may then see
 more than 0.21 ns of slew at slow. It runs twice, the second time on the wires that the first
-routed again, and the routed repair follows (release 1.2: 0.134 ns at slow against 0.179 ns).
+routed again, and the routed repair follows (release 1.2: 0.141 ns at slow against 0.179 ns).
 
 Scan
 ----

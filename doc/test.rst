@@ -21,7 +21,7 @@ element a line with its bit number, pins and clock. Before writing either file t
 follows every scan connection in the netlist through buffers, and every clock pin back to its
 port, and stops on any element that the chain order places differently.
 
-The chains of the routed netlist of route-77 (release 1.2, run signoff-7) are below. Bit 0 is the flop next to
+The chains of the routed netlist of route-86 (release 1.2, run signoff-8) are below. Bit 0 is the flop next to
 ``scan_in``, and the last bit drives ``scan_out``.
 
 =====  ============  =============  ======  ===============================  ==========================

@@ -87,6 +87,14 @@ route-76        1d561f3+  GDS         +0.653 f   0    +0.124 f  n/a       0    1
 route-77        a20792a   GDS         +1.118     0    +0.158    n/a       0    1,447,621 (54%)      closure-4.rst
 route-78        1d561f3+  GDS         +0.653 f   0    +0.124 f  n/a       0    1,452,233 (54%)      closure-4.rst
 route-77        ff85901   GDS         +1.118     0    +0.158    n/a       0    1,447,621 (54%)      signoff-7.rst
+route-79        088f6a2+  GDS         +0.796 f   0    +0.103 f  n/a       0    1,452,124 (54%)      closure-5.rst
+route-80        088f6a2+  GDS         +0.693 f   0    +0.081 f  n/a       0    1,448,651 (54%)      closure-5.rst
+route-81        088f6a2+  GDS         +0.775 f   0    +0.119 f  n/a       0    1,449,597 (54%)      closure-5.rst
+route-82        088f6a2+  GDS         +1.054     0    +0.149    n/a       0    1,437,582 (53%)      closure-5.rst
+route-83        088f6a2+  GDS         +1.057     0    +0.112    n/a       0    1,434,691 (53%)      closure-5.rst
+route-84        088f6a2+  GDS         +0.579 f   0    +0.065 f  n/a       1    1,440,035 (53%)      closure-5.rst
+route-85        088f6a2+  GDS         +1.065     0    +0.155    n/a       0    1,436,210 (53%)      closure-5.rst
+route-86        710bdef   GDS         +1.038     0    +0.160    n/a       0    1,437,994 (53%)      closure-5.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
@@ -133,6 +141,11 @@ release bars by ``release-4.rst`` on 3c32a51, whose final DEF is signoff-7's byt
 where given without f, else the flow's report of the routed layout with capacitance scaled as
 sign-off scales it. Route-43 (the router's own tree repair, undone) and route-61 (stopped on a
 script error) reached no layout. Area is the cells' area with the macros over the core.
+
+Route-79 to route-86 bring the cell count of release 1.2 under its limit (``closure-5.rst``). A
+commit with + is 088f6a2 with the settings that ``closure-5.rst`` names for the run; route-86 is
+the settings of commit 710bdef. Route-84's detailed routing left one Metal1 spacing marker; it
+was not taken further.
 
 Other runs that decided something: ``mutant-read.rst`` (the bench on the RTL as the mutation flow
 reads it), ``survivors-1.rst``, ``survivors-2.rst`` and ``survivors-3.rst`` (surviving mutants and better
