@@ -16,7 +16,9 @@ the README and in ``runs/``.
 Release 1.1 gates the clocks. Its runs gave DR-18, DR-19, DR-21 and DR-22 (``runs/closure-3.rst``).
 The change was then read apart from the runs, against the requirements, the specification and
 the RTL, constraint and flow changes, and that reading gave DR-20, DR-23 and DR-24. A reading of
-the record of route-38 gave DR-25. Release 1.2's runs gave DR-26 to DR-33 (``runs/closure-4.rst``). It worked
+the record of route-38 gave DR-25. Release 1.2's runs gave DR-26 to DR-33 (``runs/closure-4.rst``)
+and DR-34 to DR-36 (``runs/closure-5.rst``), and a corrected note on writing timing views gave
+DR-37. The release 1.1 reading worked
 each valid enable through its readers, around either reset, in shift and capture and across SRAM
 writes, and found no reader that sees a different value.
 
@@ -200,17 +202,17 @@ writes, and found no reader that sees a different value.
      - medium
      - Register skew is set after routing: the latest registers of a routed layout sat at the median at the tree stage and at global route (correlation 0.74), and the tree builder's own bounds and its repair did not bring it under 0.15 ns (route-43 to route-49).
      - A clock skew ECO on the routed layout, on the wires as sign-off extracts them, in two rounds, within 0.21 ns of clock-pin slew at slow, since downsizing leaves broke sign-off's 150 ps at typical (route-53); buffers of least power first.
-     - sign-off's clocks check and latencies (0.134 ns at slow on route-77); ``make clock-report``
+     - sign-off's clocks check and latencies (0.134 ns at slow on route-77, 0.141 ns on route-86); ``make clock-report``
    * - DR-30
      - medium
      - The ECO reads the registers' latencies up to 0.01 ns lower than sign-off (0.130 against 0.142 ns on route-74), balances slow alone, since the flow's fast arrivals read 0.123 ns where sign-off read 0.162 ns (route-55), and comes out differently from one placement to the next (route-75: 0.157 ns at slow and 0.187 ns at fast with a span of 0.135 ns).
      - Listed as a weakness: the ECO aims at 0.13 ns, and each layout's skew is read from sign-off at every corner.
-     - sign-off's latencies at slow, typical and fast (0.134, 0.154, 0.156 ns on route-77)
+     - sign-off's latencies at slow, typical and fast (0.134, 0.154, 0.156 ns on route-77; 0.141, 0.144, 0.142 ns on route-86)
    * - DR-31
      - medium
      - With the hold repair after the tree aiming at 0.12 ns, a scan hop between two gates left at 0.128 ns stayed there through the routed repair, which aims at 0.17 ns, and sign-off read 0.130 ns (route-72). The layout's own parasitics read 0.128 ns on it in a session of one corner; why the routed repair, which times both corners in one session, did not mend it was not found.
      - The repair after the tree aims at 0.14 ns, and the routed repair extracts every net exactly. The cause stays open and is listed.
-     - sign-off's hold (+0.158 ns on route-77, +0.130 ns on route-72)
+     - sign-off's hold (+0.158 ns on route-77, +0.160 ns on route-86, +0.130 ns on route-72)
    * - DR-32
      - low
      - The cell growth report skipped the synthesized names that hold a ``$``, so release 1.1's growth counted the 559 clock gates of synthesis as added in floorplan (16,161 against 15,602).
@@ -220,7 +222,27 @@ writes, and found no reader that sees a different value.
      - medium
      - The clock trunk check failed after sign-off passed (run signoff-6, route-74): the router tapered the clk_ring trunk between two pads to 0.2 um for 76 um along the east edge, and the ECO's buffers drove nets that took no trunk rule (route-73).
      - The ECO's new nets take the trunk rule; the repair after the tree aims at 0.14 ns, whose routing keeps every trunk whole (route-77). Why the router tapers the net on the other routings was not found.
-     - ``make clock-trunks`` (0 trunk nets off the rule on route-77, 1 on route-74)
+     - ``make clock-trunks`` (0 trunk nets off the rule on route-77 and route-86, 1 on route-74)
+   * - DR-34
+     - medium
+     - The place-and-route tool's repair of limits on estimated wires splits nets that meet every limit: on route-77's placement 859 of its buffers split nets that would have had at most 8 loads, and a second call at no margin put 873 back for 7 slew and 5 fanout violations; no setting of the tool leaves them (``runs/closure-5.rst``).
+     - ``flow/trim_buffers.tcl`` takes them out after the placement repair and after the repair behind the tree, within 8 loads, 0.64 ns of slew at slow and 0.5 ns of setup slack, batch by batch with undo, and stops the flow on any new slew, capacitance or fanout violation (seen to fail with the slew bound widened).
+     - sign-off's electrical check and cell count (route-86: 1,116 and 991 buffers out, 46,713 cells)
+   * - DR-35
+     - medium
+     - The repair of limits on the global routes inserted 351 buffers for 39 slew violations on route-77, 315 of them on nets of seven and eight loads. Without it and with the hold aim of 0.14 ns there, the routed repair put back hold fixes whose routing broke a rule and ended short of its aim (sign-off +0.1492 ns on route-82, +0.1119 ns on route-83).
+     - The global-route stage runs the timing repair alone (``flow/grt_repair.tcl``) with a hold aim of 0.16 ns; limits are repaired on the extracted wires after detailed routing.
+     - sign-off's hold and electrical checks (route-86: +0.1596 ns, electrical 19 of 19)
+   * - DR-36
+     - low
+     - Clocking the SRAMs earlier takes hold cells off their inputs (971 to 615 after the tree on route-79), but taps on the tree's own nets spread the registers behind them to 0.305 ns at slow, and a tree of the SRAMs' own from the root buffer's input gave 0.151 and 0.153 ns of register skew at sign-off (route-83, route-85).
+     - Not taken: the SRAMs keep the clocks of release 1.2 (``runs/closure-5.rst``).
+     - sign-off's latencies of route-83 and route-85
+   * - DR-37
+     - low
+     - A timing view written with several corners loaded can take the slow corner's clock-to-output into the fast view and hide hold misses at the top.
+     - None needed: each of the six timing views is written in a session of its own with only its corner's libraries read (``make views``), and the views are compared with the block timed flat at slow and fast in both modes.
+     - ``make views`` (model comparison), sign-off's ``rebuilt``
 
 Closure items
 -------------
@@ -305,23 +327,30 @@ item  subject                          outcome
 2     scan order                       chains stitched again by clock leaf after the tree (DR-27);
                                        1586, 1586, 1586, 1587 flops; lockup latches only where the
                                        chain changes clock; scan test and scan definition follow
-3     hold cells                       aims 0.14 and 0.17 ns, SRAM inputs 0.045 ns more (DR-31); the
-                                       repairs pick the kit's delay cells where more than a buffer's
-                                       delay is needed; before and after by class in
-                                       ``runs/signoff-7.rst``
+3     hold cells                       aims 0.14 ns after the tree, 0.16 ns on the global routes
+                                       (DR-35) and 0.17 ns routed, SRAM inputs 0.045 ns more
+                                       (DR-31); the repairs pick the kit's delay cells where more
+                                       than a buffer's delay is needed; 1,833 by stage, before and
+                                       after by class in ``runs/signoff-8.rst``
 4     setup and electrical buffers     placement keeps none of its own repairs, setup repairs before
-                                       routing only size and swap (DR-26); balanced high-fanout trees
-                                       tried and dropped (``runs/closure-4.rst``)
+                                       routing only size and swap (DR-26); the repair's buffers on
+                                       nets that meet every limit taken out again (DR-34), no repair
+                                       of limits on the global routes (DR-35): 4,520 against 7,294;
+                                       balanced high-fanout trees and earlier SRAM clocks tried and
+                                       dropped (``runs/closure-4.rst``, DR-36)
 5     ties                             up to eight pins within 40 um to a tie, nets dont_touch
                                        (DR-28)
-6     targets                          47,784 cells (miss, at most 47,000); 803,137 um2; 19.459 mW;
-                                       register skew 0.134 ns at slow (DR-29, DR-30, DR-33)
-7     every target met                 setup +1.118 ns, hold +0.158 ns in both modes; chains within
+6     targets                          46,713 cells (at most 47,000); 793,510 um2; 1,833 hold cells;
+                                       19.285 mW; register skew 0.141 ns at slow (DR-29, DR-30,
+                                       DR-33); route-77's 47,784 cells missed the first
+7     every target met                 setup +1.038 ns, hold +0.160 ns in both modes; chains within
                                        5%; IR, current density and trunks by the own checks
 8     function unchanged               locked bench, RTL proof, equivalence, gate-level simulation,
-                                       mutants, scan test and four-state reset (signoff-7, release-4)
+                                       mutants, scan test and four-state reset (signoff-8, release-5)
 9     records                          ``runs/area-1.rst``, ``runs/closure-4.rst``,
-                                       ``runs/signoff-7.rst``; pictures from ``make picture``
-10    release 1.2                      record signoff-7, release run release-4, views rebuilt and
-                                       committed
+                                       ``runs/closure-5.rst``, ``runs/signoff-8.rst``; pictures
+                                       from ``make picture``
+10    release 1.2                      record signoff-8, release run release-5, views rebuilt and
+                                       committed (DR-37); the first build's records signoff-7 and
+                                       release-4 stay
 ====  ===============================  ==============================================================

@@ -4,8 +4,8 @@ Integration notes
 The engine is delivered to the chip top as a hardened partition named ``mte``, a block of
 1406.40 x 1965.60 um with eight SRAM macros inside. This page gives what the top needs to place,
 connect, time and test it. The behaviour at the ports is in :doc:`interface`, and the scan test
-in :doc:`test`. Every figure below is from run release-4, which signed off release 1.2 on commit
-3c32a51, unless the text names another run; run signoff-7, the record of the same layout, gave the
+in :doc:`test`. Every figure below is from run release-5, which signed off release 1.2 on commit
+1f95f98, unless the text names another run; run signoff-8, the record of the same layout, gave the
 same figures. Release 1.2 takes out cells that layout added to release 1.1; its ports, pins,
 outline and constraints are those of release 1.0, and release 1.1 gated the clocks of the quiet
 registers.
@@ -101,15 +101,15 @@ abutment on TopMetal2. The block uses Metal1 to Metal5 for signals and TopMetal1
 its grid, and the abstract obstructs every layer up to TopMetal2 over the whole block, so the top
 routes nothing over it.
 
-On the sustained workload the block takes 19.46 mW at the typical corner in release 1.2
+On the sustained workload the block takes 19.29 mW at the typical corner in release 1.2
 (sign-off's power check), against 19.62 mW in release 1.1 and 38.24 mW in release 1.0, because
-561 clock gates stop the clocks of the registers that do not load and release 1.2 has 6,816 fewer
+561 clock gates stop the clocks of the registers that do not load and release 1.2 has 7,887 fewer
 cells. In scan shift every gate is open, so the shift activity clocks every register as before.
-The static IR drop, fed at the TopMetal2 pins, is 0.108% on VDD and 0.083% on VSS at functional
-activity (sign-off) and 0.42% on VDD and 0.37% on VSS at scan-shift activity (the project's own
+The static IR drop, fed at the TopMetal2 pins, is 0.101% on VDD and 0.093% on VSS at functional
+activity (sign-off) and 0.46% on VDD and 0.37% on VSS at scan-shift activity (the project's own
 check on the same layout), against the block's limit of 3% per rail. That limit is the block's own
 share. The chip top's drop above the pins adds to it and must be budgeted at the top. The worst
-grid current density is 46.4% of half the technology LEF's DC limits.
+grid current density is 32.0% of half the technology LEF's DC limits.
 
 Clocks and resets
 -----------------
@@ -122,16 +122,17 @@ registers, as sign-off gives them for release 1.2:
 ==========  ============  ============  ============
 clock       slow, ns      typical, ns   fast, ns
 ==========  ============  ============  ============
-clk_core    1.347         0.867         0.592
-clk_ring    1.356         0.877         0.610
+clk_core    1.389         0.885         0.593
+clk_ring    1.412         0.905         0.623
 ==========  ============  ============  ============
 
 Release 1.1's delays were 1.367, 0.869 and 0.584 ns for clk_core and 1.464, 0.927 and 0.623 ns
 for clk_ring, so a top balanced to release 1.1 must be balanced again, by 0.02 ns on clk_core and
-0.11 ns on clk_ring at slow. The register skew inside the block is 0.134 ns at slow, 0.154 ns at
-typical and 0.156 ns at fast: release 1.2 balances the routed tree at slow. The single-port SRAMs
-are clocked up to 0.42 ns before their read flops at slow, and the two-port banks close to them
-(DR-13, DR-21). clk_ring is padded to about the arrival of clk_core, because shift mode times both
+0.05 ns on clk_ring at slow; the first build of release 1.2 (route-77, release-4) gave 1.347,
+0.867 and 0.592 ns and 1.356, 0.877 and 0.610 ns. The register skew inside the block is 0.141 ns
+at slow, 0.144 ns at typical and 0.142 ns at fast: release 1.2 balances the routed tree at slow.
+The SRAMs' clock pins are clocked at 0.95 to 1.31 ns at slow, before their read flops at 1.35 to
+1.44 ns (DR-13, DR-21). clk_ring is padded to about the arrival of clk_core, because shift mode times both
 clocks from one tester edge (DR-6).
 
 Both resets assert asynchronously at the pins and are released through two-stage synchronizers
@@ -189,12 +190,12 @@ Listed misses
 None of these fails a target of the specification. They are kept in the README and in
 ``runs/``.
 
-* Register skew is 0.134 ns at slow, but 0.154 ns at typical and 0.156 ns at fast, above release
+* Register skew is 0.141 ns at slow, but 0.144 ns at typical and 0.142 ns at fast, above release
   1.1's 0.111 and 0.093 ns, because the routed tree is balanced at slow (``runs/closure-4.rst``).
 * One mutant survives the bench, because no input can make it visible at a port
   (``runs/survivors-3.rst``).
 * Equivalence in CI proves the placed netlist with registers free, not paired one to one.
-* The placed cell count, 47,784, is above release 1.2's aim of 47,000 and the requirements'
-  estimate of 33,000.
+* The placed cell count, 46,713, is within release 1.2's limit of 47,000 but above the
+  requirements' estimate of 33,000.
 * The placer does not follow the logic column of the floorplan's band table (DR-17).
 * No stuck-at fault coverage is measured.

@@ -6,15 +6,22 @@ Release 1.2
 
 Release 1.2 takes out cells that layout added to release 1.1, with the same RTL, synthesized
 netlist, clocks, outline and targets. It is the layout that ``make signoff SIGNOFF_ARGS=--release``
-builds from a clean checkout of the commit that the README names, signed off by run release-4
-with the release bars; the run of record is signoff-7. Its layout is route-77
-(``runs/closure-4.rst``).
+builds from a clean checkout of the commit that the README names, signed off by run release-5
+with the release bars; the run of record is signoff-8. Its layout is route-86
+(``runs/closure-5.rst``). A first build, route-77 (release-4 on commit 3c32a51, record signoff-7),
+held 47,784 cells against the release's limit of 47,000 and is replaced; its records stay.
 
 What changed
 ~~~~~~~~~~~~
 
 * Timing-driven placement keeps none of its own repairs, which release 1.1 made before the cells
   had spread; the placement repair buffers the spread placement for slew, capacitance and fanout.
+* The buffers that the repair of limits puts on nets that meet every limit, against the wiring
+  still to come, are taken out again after the placement repair and after the repair behind the
+  tree, wherever the merged net keeps at most 8 loads, 0.64 ns of slew at slow and 0.5 ns of setup
+  slack; a new slew, capacitance or fanout violation stops the flow.
+* The global routes get the timing repair alone, with a hold aim of 0.16 ns; limits that the
+  wires break are repaired on the extracted wires after detailed routing.
 * The repairs before routing size cells and swap pins for setup, and add no buffers.
 * Tied pins share tie cells, up to eight within 40 um, after the placement repair.
 * The scan chains are stitched again once the clock tree stands: flops on one clock leaf follow
@@ -32,27 +39,25 @@ What changed
 Cells, area and power
 ~~~~~~~~~~~~~~~~~~~~~
 
-The routed layout holds 47,784 standard cells with 803,137 um2, against 54,600 and 857,112 um2
-(without taps, fill and macros): 6,816 fewer cells and 53,975 um2 less. Power on the workload at
-typical is 19.459 mW against 19.616 mW. By class and cause, before and after, in
-``runs/area-1.rst`` and ``runs/signoff-7.rst``.
+The routed layout holds 46,713 standard cells with 793,510 um2, against 54,600 and 857,112 um2
+(without taps, fill and macros): 7,887 fewer cells and 63,602 um2 less. Power on the workload at
+typical is 19.285 mW against 19.616 mW. By class and cause, before and after, in
+``runs/area-1.rst`` and ``runs/signoff-8.rst``.
 
 Timing and skew
 ~~~~~~~~~~~~~~~
 
-Setup at slow is +1.118 ns against +0.901 ns, hold at fast +0.158 ns against +0.192 ns. Register
-skew at slow is 0.134 ns against 0.179 ns, which closes release 1.1's listed miss; at typical and
-fast it is 0.154 and 0.156 ns against 0.111 and 0.093 ns. The clock ECO puts 22 buffers ahead of
+Setup at slow is +1.038 ns against +0.901 ns, hold at fast +0.160 ns against +0.192 ns. Register
+skew at slow is 0.141 ns against 0.179 ns, which closes release 1.1's listed miss; at typical and
+fast it is 0.144 and 0.142 ns against 0.111 and 0.093 ns. The clock ECO puts 387 buffers ahead of
 clock cells.
 
 Listed misses
 ~~~~~~~~~~~~~
 
-* The placed cell count is 47,784 against the release's aim of at most 47,000. The placement
-  repair's buffers on high-fanout nets and long wires and the SRAM inputs' delay cells stand; what
-  each attempt gave is in ``runs/closure-4.rst``.
 * Register skew at typical and fast is above release 1.1's; the ECO balances slow, where the
   target stands.
+* The clock skew ECO's count of buffers moves with the routing (22 on route-77, 387 on route-86).
 * Release 1.1's other misses stand: one surviving mutant, the quiet registers left ungated, the
   band table's logic column, the missing stuck-at coverage, CI's equivalence with free registers,
   the random cycles in sign-off's RTL proof and the DRC rules that sign-off leaves out.

@@ -95,6 +95,7 @@ route-83        088f6a2+  GDS         +1.057     0    +0.112    n/a       0    1
 route-84        088f6a2+  GDS         +0.579 f   0    +0.065 f  n/a       1    1,440,035 (53%)      closure-5.rst
 route-85        088f6a2+  GDS         +1.065     0    +0.155    n/a       0    1,436,210 (53%)      closure-5.rst
 route-86        710bdef   GDS         +1.038     0    +0.160    n/a       0    1,437,994 (53%)      closure-5.rst
+route-86        89c287b   GDS         +1.038     0    +0.160    n/a       0    1,437,994 (53%)      signoff-8.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
@@ -145,7 +146,9 @@ script error) reached no layout. Area is the cells' area with the macros over th
 Route-79 to route-86 bring the cell count of release 1.2 under its limit (``closure-5.rst``). A
 commit with + is 088f6a2 with the settings that ``closure-5.rst`` names for the run; route-86 is
 the settings of commit 710bdef. Route-84's detailed routing left one Metal1 spacing marker; it
-was not taken further.
+was not taken further. Route-86 is the layout of release 1.2: the run of record ``signoff-8.rst``
+rebuilt it from a clean checkout of 89c287b, and ``release-5.rst`` signed it off with the release
+bars on 1f95f98, whose final DEF is signoff-8's byte for byte. It replaces route-77.
 
 Other runs that decided something: ``mutant-read.rst`` (the bench on the RTL as the mutation flow
 reads it), ``survivors-1.rst``, ``survivors-2.rst`` and ``survivors-3.rst`` (surviving mutants and better
