@@ -141,6 +141,17 @@ word  bits   content
 
 Bits not listed are 0.
 
+In the ECO 1 revision of release 1.3, search report word 0 carries one more field in bits 27:24:
+the number of window searches completed since the last accepted ``dsp_wake`` strobe, this search
+included, saturating at 15. A search counts in the clock cycle in which its word 0 enters the
+report queue. A strobe that the core accepts (``dsp_wake`` high at a rising clk_core edge while
+the core is out of reset) clears the count at the next rising edge. If that clear falls in the
+cycle in which a search's word 0 enters the queue, the report carries the count with its search,
+and the count is 0 after it. A core reset clears the count. Searches armed by a tracking start
+count like those armed by a wake, and a tracking stop or a ring reset leaves the count as it is.
+The DSP reads from it how many searches a wake took. Everything else at the ports and registers
+is the same in both revisions.
+
 Register ring
 -------------
 

@@ -514,6 +514,8 @@ Current density in every layer and via stays within half of the technology LEF's
 static IR drop within 3% per rail at both functional and shift activity. The chip top owns the
 drop above the block's pins, and the two add, so the block's 3% is its own share.
 
+.. _clock-gates:
+
 Clock gates
 ~~~~~~~~~~~
 
@@ -580,6 +582,93 @@ leaves fell from 3,530 to about 1,090, between gates from 2,551 to about 620).
 In the capture cycle only one of the two clocks may pulse, because the tester cannot hold the skew
 between clocks that enter on opposite sides of the block, so a functional crossing is never
 captured in test.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.3 the base layers carry spare cells, so that a functional change after tape-out
+can be made on the metal layers alone. The spares stand in clusters spread over the standard-cell
+area. A change is written as RTL and synthesized as usual, and a script maps the logic that
+differs onto the nearest free spares and rewires them on the routed database. No cell is added,
+moved or resized, so the base layers stay as they were sent to mask.
+
+Each cluster holds these cells:
+
+======================  =====  ====================================================
+cell                    count  use
+======================  =====  ====================================================
+sg13g2_nand2_1          2      general logic
+sg13g2_nor2_1           2      general logic
+sg13g2_inv_1            2      inversion, and a pair as a small delay
+sg13g2_buf_2            1      a longer wire or a load of several pins
+sg13g2_a21oi_1          1      AND-OR-invert, for enables and select terms
+sg13g2_o21ai_1          1      OR-AND-invert
+sg13g2_mux2_1           1      selects and register feedback
+sg13g2_xor2_1           1      counters, comparators and parity
+sg13g2_dlygate4sd3_1    2      hold delay on short new paths
+sg13g2_sdfrbpq_1        2      registers, with reset, on the scan chains
+======================  =====  ====================================================
+
+The clusters stand on a square grid of 140 um over the core, so that no point lies more than
+99 um from a cluster's centre. A new net from a spare to its loads is then at most about 100 um
+longer than the net it replaces, which costs under 0.15 ns at slow on a cell of drive 1. A grid
+point inside a macro, its halo or a placement region moves to the nearest free rows within half a
+pitch, and is dropped where there are none. The flow checks after placement that every logic cell
+has a cluster's centre within 100 um, and stops if one has not. Spare cells are named
+``spare_`` followed by their cluster and cell, and the flow lists every cluster with its centre
+and cells.
+
+The spares are placed after global placement, so that they do not move the logic, and before the
+clock tree. Every input of a combinational spare sits on a tie-low cell that serves up to eight
+spare pins of its cluster, and the outputs stay open. The combinational spares are
+``dont_touch``, so that no repair resizes or removes them. A spare register's clock must not
+toggle in the base, because the block has 0.33 mW of margin to its power bar and a register on
+the free-running tree costs about 4.8 uW (:ref:`clock gates <clock-gates>`), so 200 of them would
+take 0.96 mW. The spare registers of a two-by-two group of clusters therefore hang behind one
+spare clock gate (``sg13g2_slgcp_1``) whose enable is tied low and whose test enable is on
+``scan_en``. In the base the gate stays closed in functional mode, and only its own clock pin
+toggles, about 2.5 uW. In shift mode it passes the clock, so the spare registers sit on the scan
+chains like the others and the chains stay balanced. The registers take the core's synchronized
+reset and their D pins are tied low. The flops and gates are not ``dont_touch``, because the tree
+builder stops on a ``dont_touch`` sink.
+
+A change that needs a register takes spare registers of a group and connects the group's gate
+enable to the register's load enable, or to a tie-high cell for a register that loads on every
+cycle. The enable sees every cycle, so the register counts every event that its enable names,
+whatever other gates do. A used spare register stays on its chain, so it is tested by scan like
+the base's registers.
+
+In a metal-only change, hold on a new path can only be mended with the delay cells and inverter
+pairs of the clusters, and antenna ratios on the new wires only by the router's choice of layers,
+because no diode can be added. The change picks spares next to their loads to keep the new wires
+short.
+
+The method of a change:
+
+#. The change is written as a patch to the RTL and the testbench under ``eco/``. The repository
+   keeps the frozen RTL, scripts and base database as they are, and make applies the patch to a
+   copy.
+#. The patched RTL is synthesized with the project's synthesis script.
+#. A script compares the patched netlist with the base's routed netlist by function. Register
+   outputs (paired by name), input ports and SRAM outputs are the free variables, both netlists
+   are simulated on random words in functional mode, and each register's next state and each
+   output are compared. New registers and endpoints whose function differs are the change.
+#. From each changed endpoint the script walks back through the patched netlist and stops at every
+   net whose function equals a net of the base, which the patch reuses. The rest is new logic.
+   Where every load of a base net wants the same new function, the patch drives that net in place
+   of its old driver, so that only one new wire reaches the loads.
+#. The new logic is synthesized again with only the spare cell types allowed. A new register
+   behind a clock gate in the patched netlist keeps that enable on its spare gate.
+#. Each mapped cell takes the nearest free spare of its type. The script disconnects the spares'
+   inputs from their ties, connects the new nets, removes the wires of every net whose pins
+   changed, and routes those nets again. It then checks that every cell of the base keeps its
+   master, place and orientation.
+#. The new paths are timed at every corner, and hold cells are taken from the clusters' delay
+   cells where a path is short.
+#. The change has its own sign-off configuration with the same limits. Its frozen check compares
+   the base layers, pins, outline and ports with the base's routed database, equivalence compares
+   the final netlist with the patched RTL's synthesis, and the bench and mutants run on the
+   patched RTL and bench.
 
 Verification
 ------------
