@@ -1,6 +1,7 @@
 # gatesyn script: flat netlist of mte for the layout flow
 
 set out [expr {[info exists ::env(SYNTH_DIR)] ? $::env(SYNTH_DIR) : "build/synth"}]
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macros {
@@ -47,7 +48,7 @@ set gate_min_bits [expr {[info exists ::env(CLOCK_GATE_MIN_BITS)] ? $::env(CLOCK
 set gate_max_bits [expr {[info exists ::env(CLOCK_GATE_MAX_BITS)] ? $::env(CLOCK_GATE_MAX_BITS) : 8}]
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits $gate_min_bits -max_bits $gate_max_bits
 
-read_rtl -top mte [lsort [glob rtl/*.sv]]
+read_rtl -top mte [lsort [glob $rtl_dir/*.sv]]
 
 # Functional constraints for synthesis
 # gatesyn gates no enable of a register whose asynchronous clear it cannot

@@ -41,3 +41,21 @@ run_equivalence = PLACE_ROUTE=$(PLACE_ROUTE) FLOW_RESULTS=$(FLOW_RESULTS) SYNTH_
 # UNIT_SIM_SOURCES takes source files, --top and plusargs.
 UNIT_SIM = $(CURDIR)/tools/unit_sim.sh
 UNIT_SIM_SOURCES = $(SIMULATOR) sim --timescale 1ns/1ps --seed 1
+
+# Synthesis of the RTL in the folder $(1) into the folder $(2), for an ECO
+define run_synthesis_of
+	mkdir -p $(2)
+	RTL_DIR=$(1) SYNTH_DIR=$(2) NUM_CORES=$(NUM_CORES) $(SYNTHESIS) tools/synth.tcl > $(2)/synth.log 2>&1 \
+		|| { tail -20 $(2)/synth.log; exit 1; }
+	grep -E '^(Warning|Note): \[(FLOW-040|FLOW-046|PROOF-001|SDC-002)\]' $(2)/synth.log || true
+endef
+
+# An ECO patch module $(1) mapped onto the cell types $(3) into $(2)
+define run_eco_mapping
+	mkdir -p $(dir $(2))
+	ECO_PATCH=$(1) ECO_MAPPED=$(2) ECO_CELLS="$(3)" $(SYNTHESIS) tools/eco_map.tcl > $(basename $(2)).log 2>&1 \
+		|| { tail -20 $(basename $(2)).log; exit 1; }
+	grep -E '^(Warning|Note): \[FLOW-040\]' $(basename $(2)).log
+	grep -E '^Note: \[PROOF-001\] self-check: proved' $(basename $(2)).log \
+		|| { echo "the mapping of $(1) is not proved equal to it"; exit 1; }
+endef
