@@ -85,9 +85,10 @@ proc skew_driver {net} {
 set half_period [expr {[lindex [[lindex [get_clocks $skew_clock] 0] waveform] 1]}]
 set half_period [sta::time_sta_ui $half_period]
 set skew_sinks {}
+# Spare registers are left out: they matter only once a change uses them.
 foreach pin [all_registers -clock [get_clocks $skew_clock] -clock_pins] {
     set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
     dict set skew_sinks [get_full_name $pin] [list $iterm [expr {[get_property $pin lib_pin_name] eq "GATE_N"}]]
 }

@@ -58,7 +58,13 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 # buffers the spread placement for slew, capacitance and fanout alone
 # (route-40: 5,190 buffers).
 export GPL_KEEP_OVERFLOW = 0
-export PRE_DETAIL_PLACE_TCL = flow/sram_read_places.tcl
+export PRE_DETAIL_PLACE_TCL = flow/detail_place.tcl
+# Spare cells for metal-only changes (flow/spares.tcl), added ahead of
+# detailed placement and before the clock tree, so that the tree takes the
+# spare flops. Every other standard cell lies within SPARE_REACH um of a
+# cluster's centre, which flow/spares_placed.tcl checks after legalization.
+export SPARE_REACH = 100
+export POST_DETAIL_PLACE_TCL = flow/spares_placed.tcl
 # Tie cells shared among nearby pins (flow/share_ties.tcl), and the repair's
 # buffers that no limit needs taken out (flow/trim_buffers.tcl): those of
 # the names that the repair gives its buffers for fanout and load slew,

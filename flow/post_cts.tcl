@@ -200,6 +200,60 @@ foreach sram [srams] {
 }
 estimate_parasitics -placement
 
+# Spare clock gates
+# Each spare gate's clock pin joins the clk_core net, free-running and with
+# room for one more load, that has a pin nearest to it: a leaf net or a net
+# that feeds the logic's clock gates. The spare registers behind it are then
+# clocked about when the registers near them are. Spare registers do not
+# count in the register skew and the clock skew ECO leaves them alone: their
+# arrival matters only once a change uses them, and the change times its
+# paths. Joined to the nearest such net by its driver's place, some gates
+# hung 300 um from their net, which slowed the logic's registers on it, and
+# the clock skew ECO took 1,660 buffers (route-93).
+set core_root [clock_port_net clk_core]
+set spare_nets {}
+foreach net [clock_nets] {
+    if {[llength [loads_of $net]] >= 8} continue
+    set root $net
+    while {[set driver [driver_of $root]] ne "" && [[$driver getInst] findITerm A] ne "NULL"} {
+        set root [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$root ne $core_root || $net eq $core_root} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getLocation]
+    }
+    dict set spare_nets [$net getName] [list $net $pins]
+}
+set spare_gates 0
+set farthest 0.0
+foreach inst [$block getInsts] {
+    if {![string match spare_*_slgcp_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance inf
+    dict for {name item} $spare_nets {
+        lassign $item net pins
+        if {[llength [loads_of $net]] >= 8} continue
+        foreach place $pins {
+            set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 96 "spare gate [$inst getName]: no free-running clk_core net has room"
+    }
+    [$inst findITerm CLK] connect $best
+    set farthest [expr {max($farthest, $best_distance / $micron)}]
+    incr spare_gates
+}
+puts [format "clock tree: %d spare gates joined to clk_core nets, the farthest %.1f um from a pin of its net" \
+    $spare_gates $farthest]
+estimate_parasitics -placement
+
 # Trunk and leaf wiring
 # Every clock net that drives buffers and no register is trunk, from the
 # port through the last buffer level, and takes the double-width rule on

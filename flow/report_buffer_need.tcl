@@ -118,10 +118,11 @@ dict for {name master} $masters {
 # Repeaters
 # A repeater's driver and loads are those of the net it would leave behind
 # if it were taken out: its input net's driver, and the loads of both nets.
+# Spare buffers and inverters drive nothing, so they are left out.
 set repeaters 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^sg13g2_(buf|inv)_} $master]} continue
+    if {![regexp {^sg13g2_(buf|inv)_} $master] || [string match spare_* [$inst getName]]} continue
     set input [input_iterm $inst]
     set output [output_iterm $inst]
     if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {

@@ -10,8 +10,11 @@ proc emit {args} {
 }
 
 # Hold repair names its cells hold*, and resizes port and repair buffers into
-# delay cells in place.
+# delay cells in place. The spare delay cells hold nothing.
 proc is_hold_cell {inst} {
+    if {[string match spare_* [$inst getName]]} {
+        return 0
+    }
     expr {[string match hold* [$inst getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]}
 }
 

@@ -18,6 +18,7 @@ CLASSES = (
     ("tie", "ties"),
     ("antenna", "antenna diodes"),
     ("lockup", "scan lockup latches"),
+    ("spare", "spare cells"),
     ("other", "other"),
 )
 REPAIR_PREFIXES = ("rebuffer", "split", "wire", "fanout", "load_slew", "max_", "buffer", "gain")
@@ -453,6 +454,8 @@ def classify(name, master, kind, synthesized):
         return "fill"
     if name.startswith("TAP") or kind == "CORE_WELLTAP":
         return "tap"
+    if name.startswith("spare_"):
+        return "spare"
     if name.startswith("ANTENNA") or kind == "CORE_ANTENNACELL":
         return "antenna"
     if master.startswith("sg13g2_slgcp"):
@@ -474,7 +477,7 @@ def classify(name, master, kind, synthesized):
     return "other"
 
 
-def class_section(final, synth, final_table, masters, growth, run):
+def class_section(final, synth, final_table, masters, growth, connectivity, run):
     _, final_cells = final_table
     physical = {name: master for name, master in final_cells.items()
                 if classify(name, master, masters[master][1], {}) in ("tap", "fill", "antenna")}
@@ -487,6 +490,21 @@ def class_section(final, synth, final_table, masters, growth, run):
     classes = {}
     for name, master in final_cells.items():
         classes[name] = classify(name, master, masters[master][1], synth.cells)
+
+    # A tie cell that holds only spare pins is spare too, and so is a clock
+    # buffer that the tree builder put behind a spare clock gate
+    changed = True
+    while changed:
+        changed = False
+        for name, kind in list(classes.items()):
+            if kind not in ("tie", "clock"):
+                continue
+            net = connectivity.output_net(name)
+            loads = connectivity.loads.get(net, []) if net else []
+            if loads and all(load != "port" and classes.get(load) == "spare" for load, _ in loads):
+                classes[name] = "spare"
+                changed = True
+
     counts = collections.Counter()
     areas = collections.Counter()
     added = collections.Counter()
@@ -525,6 +543,7 @@ def class_section(final, synth, final_table, masters, growth, run):
     lines = [f"Cells and area of the routed layout{run} by class, without taps, fill and macros", ""]
     lines += table_text(["class", "cells", "um2", "area", "synthesized", "change", "change um2"], rows,
                         [28, 7, 9, 6, 11, 8, 10])
+    lines += ["", f"Without the spare cells: {total - counts['spare']:,} cells and {area - areas['spare']:,.0f} um2."]
     lines += ["", f"The totals equal those of the cell growth report ({growth_total:,} cells, {growth_area:,} um2). "
               f"Macros: {counts['macro']}; fill: {counts['fill']:,}; taps: {counts['tap']}; "
               f"antenna diodes are in the cell tables only, not in the netlist."]
@@ -878,6 +897,7 @@ def buffer_section(classes, final_cells, masters, stages, connectivity, repeater
 
 def tie_section(classes, final_cells, masters, connectivity, ties, logs):
     names = sorted(name for name, kind in classes.items() if kind == "tie")
+    ties = {name: loads for name, loads in ties.items() if classes.get(name) != "spare"}
     if set(names) != set(ties):
         extra = sorted(set(names) ^ set(ties))[:3]
         raise ReportError(f"the tie cells of the netlist and of the layout table differ: {extra}")
@@ -1031,7 +1051,7 @@ def main():
         connectivity = Connectivity(final, directions)
 
         sections = []
-        lines, classes = class_section(final, synth, stages[-1][1], masters, growth, run)
+        lines, classes = class_section(final, synth, stages[-1][1], masters, growth, connectivity, run)
         sections.append(lines)
         final_cells = stages[-1][1][1]
         sections.append(hold_section(modes, classes, final_cells, masters, connectivity, logs, arguments.margin))

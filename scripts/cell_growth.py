@@ -27,6 +27,7 @@ CLASSES = (
     ("tie", "tie cells"),
     ("antenna", "antenna diodes"),
     ("lockup", "scan lockup latches"),
+    ("spare", "spare cells"),
     ("synthesis", "logic from synthesis"),
     ("other", "other"),
 )
@@ -87,6 +88,9 @@ def classify(name, master, masters, synthesized):
         return "fill"
     if name.startswith("TAP") or kind == "CORE_WELLTAP":
         return "tap"
+    # the tree builder names the buffers behind a spare clock gate after its net
+    if name.startswith("spare_") or (name.startswith("clkbuf") and "_spare_" in name):
+        return "spare"
     if name.startswith("ANTENNA") or "antenna" in master:
         return "antenna"
     if name.startswith("scan_lockup") and "dll" in master:
@@ -226,8 +230,13 @@ def reconcile(synthesis, stages, masters, added, resized):
         raise ReportError(f"cell areas do not add up: {start_area:.0f} + {table_area:.0f} + {resize_area:.0f} "
                           f"!= {end_area:.0f}")
     macros = sum(1 for master in stages[-1][2].values() if masters[master][1] == "BLOCK")
+    spares = [master for name, master in stages[-1][2].items()
+              if classify(name, master, masters, synthesis) == "spare"]
+    spare_area = sum(masters[master][0] for master in spares)
     return [f"Synthesized standard cells: {start_count:,} ({start_area:,.0f} um2); routed, without taps, fill "
             f"and macros: {end_count:,} ({end_area:,.0f} um2); {macros} macros.",
+            f"Without the {len(spares):,} spare cells ({spare_area:,.0f} um2): {end_count - len(spares):,} cells "
+            f"({end_area - spare_area:,.0f} um2).",
             f"Growth: {end_count - start_count:,} cells ({end_count / start_count - 1:.1%}), "
             f"{end_area - start_area:,.0f} um2 ({end_area / start_area - 1:.1%}).", ""]
 

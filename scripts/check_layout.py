@@ -373,12 +373,21 @@ class Checker:
                     f"{cells:.0f}, scan swap {scan:.0f} um2), target {outline.UTILIZATION:.0%} at RTL freeze, "
                     f"at most {outline.UTILIZATION + UTILIZATION_TOLERANCE:.0%} after it")
 
-        placed = [c for c in self.components.values()
-                  if c["place"] and self.macros[c["master"]]["class"] != "BLOCK"]
+        # Spare cells stand outside the synthesized netlist, so the held figure
+        # leaves them out, and the placed one is given with and without them.
+        placed = {name: c for name, c in self.components.items()
+                  if c["place"] and self.macros[c["master"]]["class"] != "BLOCK"}
         if placed:
-            cell_area = sum(self.macros[c["master"]]["size"][0] * self.macros[c["master"]]["size"][1] for c in placed)
+            def area(names):
+                return sum(self.macros[placed[name]["master"]]["size"][0] *
+                           self.macros[placed[name]["master"]]["size"][1] for name in names)
+            cell_area = area(placed)
+            spares = [name for name in placed if name.startswith("spare_")]
+            spare_area = area(spares)
             print(f"note  placed utilization {(cell_area + macro_area) / core_area:.1%} "
-                  f"with {len(placed)} standard cells of {cell_area:.0f} um2, repair buffers included")
+                  f"with {len(placed)} standard cells of {cell_area:.0f} um2, repair buffers and spares included; "
+                  f"{(cell_area - spare_area + macro_area) / core_area:.1%} without the {len(spares)} spare cells "
+                  f"of {spare_area:.0f} um2")
 
     def row_height(self):
         heights = {self.macros[c["master"]]["size"][1] for c in self.components.values()
@@ -738,7 +747,7 @@ class Checker:
         flops = {name for name, c in self.components.items() if c["master"] in SCAN_FLOPS}
         latches = {name for name, c in self.components.items() if c["master"] == LOCKUP_LATCH}
         other_registers = [plain(name) for name, c in self.components.items()
-                       if re.match(r"sg13g2_(s?df|dl)", c["master"])
+                       if re.match(r"sg13g2_(s?df|dl[hl])", c["master"])
                        and c["master"] not in SCAN_FLOPS and c["master"] != LOCKUP_LATCH]
         self.result(not other_registers, "every flop a scan flop", ", ".join(other_registers[:5]))
         if not flops:

@@ -69,8 +69,13 @@ class Corner:
                 raise ReportError(f"{name}: no register of {clock}")
 
     def registers(self, clock):
-        # Sign-off's latency and skew count register clock pins, not the SRAMs'
-        return [sink for sink in self.sinks if sink["clock"] == clock and sink["group"] != "sram_clock"]
+        # Sign-off's latency and skew count register clock pins, not the SRAMs'. The register skew
+        # leaves out the spare registers, which matter only once a change uses them.
+        return [sink for sink in self.sinks if sink["clock"] == clock and sink["group"] != "sram_clock"
+                and not sink["inst"].startswith("spare_")]
+
+    def spares(self, clock):
+        return [sink for sink in self.sinks if sink["clock"] == clock and sink["inst"].startswith("spare_")]
 
     def leaf_wire(self, sink):
         driver = self.cells.get(sink["driver"])
@@ -98,8 +103,24 @@ def latency_section(corners):
             low, high, mean, skew = spread([sink["latency"] for sink in corner.registers(clock)])
             rows.append([clock, corner.name, len(corner.registers(clock)), f"{low:.3f}", f"{high:.3f}",
                          f"{mean:.3f}", f"{skew:.3f}"])
-    return ["Latency and skew, ns (register clock pins, midway between early and late)", ""] + \
-        table_text(["clock", "corner", "sinks", "min", "max", "mean", "skew"], rows, [8, 6, 6, 7, 7, 7, 7])
+    spare_rows = []
+    for clock in CLOCKS:
+        for corner in corners:
+            spares = corner.spares(clock)
+            if not spares:
+                continue
+            low, high, mean, _ = spread([sink["latency"] for sink in spares])
+            everything = corner.registers(clock) + spares
+            spare_rows.append([clock, corner.name, len(spares), f"{low:.3f}", f"{high:.3f}", f"{mean:.3f}",
+                               f"{spread([sink['latency'] for sink in everything])[3]:.3f}"])
+    lines = ["Latency and skew, ns (register clock pins, midway between early and late, spare registers",
+             "left out)", ""] + table_text(["clock", "corner", "sinks", "min", "max", "mean", "skew"], rows,
+                                            [8, 6, 6, 7, 7, 7, 7])
+    if spare_rows:
+        lines += ["", "Spare registers, and the skew with them counted", ""] + \
+            table_text(["clock", "corner", "spares", "min", "max", "mean", "skew with"], spare_rows,
+                       [8, 6, 6, 7, 7, 7, 9])
+    return lines
 
 
 def group_section(corners):

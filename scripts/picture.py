@@ -37,6 +37,7 @@ UNITS = [
     ("through bus", ["u_shm"], "#ffe119", "u_shm"),
     ("resets and scan lockups", ["u_core_reset_sync", "u_ring_reset_sync", "scan_lockup"], "#808000",
      "u_*_reset_sync, scan_lockup_*"),
+    ("spare cells", ["spare"], "#469990", "spare_*"),
     ("high-fanout nets", [], "#a0a0a0", "only on nets of over %d pins" % LARGE_NET),
 ]
 
@@ -131,8 +132,10 @@ def read_def(path, sizes):
 # Every cell by unit
 # Only registers and SRAM ties keep their RTL names after synthesis. A gate
 # or repair buffer takes the unit that most of its neighbours on small nets
-# have, in rings outwards from the named cells. Cells left over sit only on
-# large nets, such as the reset and scan enable trees.
+# have, in rings outwards from the named cells. Spare cells give no unit to
+# their neighbours, since a spare flop shares only its scan and control nets.
+# Cells left over sit only on large nets, such as the reset and scan enable
+# trees.
 def assign_units(cells, nets, clock_nets, clock_cells):
     unit_of = {}
     for name in cells:
@@ -160,7 +163,7 @@ def assign_units(cells, nets, clock_nets, clock_cells):
             votes = {}
             for other in neighbours.get(name, []):
                 unit = unit_of.get(other)
-                if unit and unit != "clock tree":
+                if unit and unit not in ("clock tree", "spare cells"):
                     votes[unit] = votes.get(unit, 0) + 1
             if votes:
                 found[name] = max(sorted(votes), key=votes.get)
@@ -194,6 +197,25 @@ def trace_clocks(cells, nets, clock_nets, gates):
             for instance, pin in nets[net]:
                 queue.extend((other, behind_gate or instance in gates) for other in on_clock.get(instance, []))
     return set(on_clock), domain, gated
+
+
+# Spare clusters of the flow's list: name and cell names of each
+def read_spares(path):
+    clusters = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#") or words[0] == "coverage":
+                continue
+            if words[0] == "cluster" and len(words) == 5:
+                clusters.setdefault(words[1], [])
+            elif words[0] == "cell" and len(words) == 6:
+                clusters.setdefault(words[1], []).append(clean(words[2]))
+            else:
+                raise SystemExit("picture: %s:%d: unreadable line" % (path, number))
+    if not clusters:
+        raise SystemExit("picture: %s lists no spare cluster" % path)
+    return clusters
 
 
 # Routing shapes of the DEF, with their nets
@@ -322,13 +344,14 @@ class Canvas:
 
 
 # Picture of the floorplan: routing, SRAMs, through bus and corridor
-def draw_layout(args, die, cells, routing, bus_nets, bus_width, plan):
+def draw_layout(args, die, cells, routing, bus_nets, bus_width, plan, spares):
     canvas = Canvas("#0b0e14", "#ffffff")
     canvas.layer("die", "#161b24", "#9aa4b8", width=2)
     canvas.layer("sram", "#2b3342", "#c8d0e0", width=2)
     for metal, colour in METALS:
         canvas.layer(metal, colour, hollow=False)
     canvas.layer("bus", "#ffe135")
+    canvas.layer("spare", "#3dff8b", "#0b0e14")
     canvas.layer("corridor", "#2fd6ff", width=3, hollow=True, line_style=3)
     canvas.layer("band", "#5d6780", width=1, hollow=True, line_style=2)
     canvas.layer("label box", "#0b0e14", "#c8d0e0", width=1)
@@ -345,6 +368,17 @@ def draw_layout(args, die, cells, routing, bus_nets, bus_width, plan):
             canvas.polygon(metal, polygon)
         for polygon in routing_shapes(routing, metal, lambda net: net in bus_nets):
             canvas.polygon("bus", polygon.sized(0.6))
+
+    # Spare clusters, each its cells' bounding box enlarged to show at this scale
+    for cluster, names in sorted(spares.items()):
+        boxes = [cells[name][1] for name in names if name in cells]
+        if len(boxes) != len(names):
+            raise SystemExit("picture: spare cluster %s: %d of its %d cells are not in the DEF"
+                             % (cluster, len(names) - len(boxes), len(names)))
+        outline = boxes[0]
+        for box in boxes[1:]:
+            outline = outline + box
+        canvas.box("spare", outline.enlarged(5, 5))
 
     # Corridor just east of the sample ring's halo
     ring = srams["u_smp.u_ram.u_macro"]
@@ -379,6 +413,7 @@ def draw_layout(args, die, cells, routing, bus_nets, bus_width, plan):
     # Legend
     rows = [[("sram", "SRAM macro"), ("bus", "through-bus nets"), ("corridor", "corridor"),
              ("band", "band boundary")],
+            [("spare", "spare cell cluster, %d clusters" % len(spares))],
             [(metal, metal) for metal, colour in METALS]]
     y = bottom - 80
     for row in rows:
@@ -495,6 +530,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan", default="flow/plan.tcl")
+    parser.add_argument("--spares", required=True, help="the flow's list of spare cells")
     parser.add_argument("--layout", required=True)
     parser.add_argument("--small", required=True)
     parser.add_argument("--units", required=True)
@@ -530,7 +566,7 @@ def main():
                      if instance == "PIN" and pin.startswith("shm_in")})
     print("through bus: %d bits, %d nets" % (bus_width, len(bus_nets)))
 
-    draw_layout(args, die, cells, routing, bus_nets, bus_width, read_plan(args.plan))
+    draw_layout(args, die, cells, routing, bus_nets, bus_width, read_plan(args.plan), read_spares(args.spares))
     draw_units(args, die, cells, unit_of, routing, domain, gated, gates)
     print("pictures drawn in %.0f s" % (time.time() - start))
 
