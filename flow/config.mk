@@ -136,9 +136,11 @@ export POST_DETAIL_ROUTE_TCL = tools/post_route.tcl
 # here. Sign-off read 0.013 ns more at slow than the ECO's last reading
 # (route-71: 0.151 against 0.164 ns), so it aims at 0.12 ns. Sign-off holds
 # clock pins to 150 ps at typical, which was 0.264 ns at slow where it read
-# 0.169 ns at typical (route-53).
+# 0.169 ns at typical (route-53). With the spare cells, sign-off read 0.167
+# ns where the ECO's last pass read 0.130 ns (route-95), so the span where
+# late leaves stay is 0.11 ns (route-96: 0.143 ns at sign-off).
 export CLOCK_SKEW_WINDOW = 0.11
-export CLOCK_SKEW_SPAN = 0.13
+export CLOCK_SKEW_SPAN = 0.11
 export CLOCK_SKEW_CORNERS = slow
 export CLOCK_SKEW_SLEW = 0.21
 
