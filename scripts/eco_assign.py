@@ -114,6 +114,9 @@ def main():
     parser.add_argument("--points", required=True, help="spare cells to time, one a line")
     parser.add_argument("--json", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--buffer", default="sg13g2_buf_2", help="spare master that drives long nets")
+    parser.add_argument("--buffer-reach", type=float, default=150.0,
+                        help="um from a net's driver to its farthest load above which the net gets a buffer")
     args = parser.parse_args()
 
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
@@ -218,7 +221,12 @@ def main():
             if net not in layout.nets:
                 sys.exit("eco_assign: base net %s is not in the layout" % net)
             anchors[port] = ("near", [layout.position(*pin) for pin in layout.nets[net]])
+    # A re-driven net keeps its wire from the old driver's place, where the
+    # spare that now drives it should stand.
     for port, item in outputs.items():
+        if item["kind"] == "redrive":
+            anchors[port] = ("near", [layout.position(*item["driver"])])
+            continue
         pins = [tuple(load) for load in item["loads"]]
         points = [layout.position(*pin) for pin in pins]
         box = (min(p[0] for p in points), min(p[1] for p in points), max(p[0] for p in points), max(p[1] for p in points))
@@ -318,10 +326,76 @@ def main():
             if node.startswith("register "):
                 gate_of_enable.setdefault(register["enable_port"], spare_gate(best)[1])
 
+    # Long nets get a spare buffer beside their driver, which then drives the
+    # long wire: a spare of drive 1 (or a weak driver of the base) put 1.19
+    # ns of slew at slow on a 400 um net between clusters.
+    def driver_point(net):
+        if net in inputs:
+            item = inputs[net]
+            if item["kind"] == "base":
+                driver = base.drivers.get(item["net"])
+                return layout.position(*driver) if driver else None
+            return layout.centres[chosen["register " + item["register"]]]
+        for name, pin in mapped_nets.get(net, []):
+            if pin in cells[mapped.instances[name].master].outputs:
+                return layout.centres[chosen[name]]
+        return None
+
+    def load_points(net):
+        points = [layout.centres[chosen[name]] for name, pin in mapped_nets.get(net, [])
+                  if pin in cells[mapped.instances[name].master].inputs]
+        if net in outputs and outputs[net]["kind"] == "pins":
+            points += [layout.position(*load) for load in outputs[net]["loads"] if load[0] != "PIN"]
+        if net in registers:
+            points.append(layout.centres[chosen["register " + registers[net]["name"]]])
+        if net in enable_ports:
+            points.append(layout.centres[gate_of_enable[net]])
+        return points
+
+    # Nets driven by a cell of the base choose their buffer first, since
+    # their driver cannot move: an old driver kept for the patch stood 238 um
+    # from the nearest buffer that other nets had left.
+    to_buffer = {}
+    for net in sorted(set(mapped_nets) | set(registers) | set(enable_ports),
+                      key=lambda net: (not (net in inputs and inputs[net]["kind"] == "base"), net)):
+        if net in outputs and outputs[net]["kind"] == "redrive":
+            continue
+        start = driver_point(net)
+        points = load_points(net)
+        if start is None or not points:
+            continue
+        # the farthest load, and the wire of a star from the driver, which
+        # stood for 400 um on a NAND2 with four loads 140 um away (0.89 ns)
+        reach = max(abs(point[0] - start[0]) + abs(point[1] - start[1]) for point in points)
+        star = sum(abs(point[0] - start[0]) + abs(point[1] - start[1]) for point in points)
+        if reach <= args.buffer_reach and star <= 2 * args.buffer_reach:
+            continue
+        candidates = [name for name in free.get(args.buffer, []) if name not in taken]
+        if not candidates:
+            sys.exit("eco_assign: spares of %s run out for a net of %.0f um" % (args.buffer, reach))
+        spare = min(candidates, key=lambda name: (abs(layout.centres[name][0] - start[0]) +
+                                                  abs(layout.centres[name][1] - start[1]), name))
+        taken.add(spare)
+        to_buffer[net] = (spare, reach)
+
     # Connections
     commands = ["# Written by scripts/eco_assign.py: the router's edits, one a line"]
     physical = {}
     created = []
+    buffered = {}
+
+    def load_net(net):
+        """The physical net that the loads of a patch net take, behind its buffer if it has one."""
+        if net not in to_buffer:
+            return physical[net]
+        if net not in buffered:
+            spare = to_buffer[net][0]
+            name = new_net("%s_%s_b" % (args.prefix, re.sub(r"[^A-Za-z0-9]+", "_", net).strip("_")))
+            commands.append("untie %s A" % spare)
+            commands.append("connect %s A %s" % (spare, physical[net]))
+            commands.append("connect %s X %s" % (spare, name))
+            buffered[net] = name
+        return buffered[net]
 
     def new_net(name):
         if name in layout.nets or name in created:
@@ -355,28 +429,26 @@ def main():
                 commands.append("release %s %s %s" % (item["driver"][0], item["driver"][1], item["net"]))
             physical[port] = item["net"]
         else:
-            net = new_net("%s_%s" % (args.prefix, port))
+            physical[port] = new_net("%s_%s" % (args.prefix, port))
             for instance, pin in item["loads"]:
                 if instance == "PIN":
                     sys.exit("eco_assign: an output port would need a new driver (%s)" % pin)
                 commands.append("release %s %s %s" % (instance, pin, item["net"]))
-                commands.append("connect %s %s %s" % (instance, pin, net))
-            physical[port] = net
+                commands.append("connect %s %s %s" % (instance, pin, load_net(port)))
     for port, item in sorted(registers.items()):
         net = new_net("%s_d_%s" % (args.prefix, re.sub(r"[^A-Za-z0-9]+", "_", item["name"].split("$")[0]).strip("_")))
         flop = chosen["register " + item["name"]]
+        physical[port] = net
         commands.append("flop %s %s %s" % (flop, item["clock"], item["reset_like"]))
         commands.append("untie %s D" % flop)
-        commands.append("connect %s D %s" % (flop, net))
-        physical[port] = net
+        commands.append("connect %s D %s" % (flop, load_net(port)))
     # Each enable drives the pin of its spare gate, which gives up the spare
     # flop output that held it closed
     for port in enable_ports:
         gate = gate_of_enable[port]
-        net = new_net("%s_%s" % (args.prefix, port))
+        physical[port] = new_net("%s_%s" % (args.prefix, port))
         commands.append("release %s GATE %s" % (gate, layout.net_of[(gate, "GATE")]))
-        commands.append("connect %s GATE %s" % (gate, net))
-        physical[port] = net
+        commands.append("connect %s GATE %s" % (gate, load_net(port)))
     internal = sorted({net for net in mapped_nets if net not in physical})
     for index, net in enumerate(internal):
         physical[net] = new_net("%s_n%d" % (args.prefix, index + 1))
@@ -388,7 +460,9 @@ def main():
         for pin, net in sorted(instance.pins.items()):
             if pin in cells[instance.master].inputs:
                 commands.append("untie %s %s" % (spare, pin))
-            commands.append("connect %s %s %s" % (spare, pin, physical[net]))
+                commands.append("connect %s %s %s" % (spare, pin, load_net(net)))
+            else:
+                commands.append("connect %s %s %s" % (spare, pin, physical[net]))
 
     with open(args.connections, "w") as handle:
         handle.write("\n".join(commands) + "\n")
@@ -401,6 +475,8 @@ def main():
         else:
             for pin in sorted(cells[mapped.instances[node].master].outputs):
                 points.append("logic %s %s" % (spare, pin))
+    for net, (spare, reach) in sorted(to_buffer.items()):
+        points.append("logic %s X" % spare)
     with open(args.points, "w") as handle:
         handle.write("\n".join(points) + "\n")
 
@@ -416,6 +492,10 @@ def main():
         used.append({"spare": spare, "master": layout.masters[spare], "for": stands,
                      "x": round(layout.centres[spare][0], 2), "y": round(layout.centres[spare][1], 2),
                      "estimate_um": round(cost(node, layout.centres[spare]), 1)})
+    for net, (spare, reach) in sorted(to_buffer.items()):
+        used.append({"spare": spare, "master": layout.masters[spare], "for": "buffer of %s, %.0f um" % (net, reach),
+                     "x": round(layout.centres[spare][0], 2), "y": round(layout.centres[spare][1], 2),
+                     "estimate_um": round(reach, 1)})
     for port in enable_ports:
         gate = gate_of_enable[port]
         used.append({"spare": gate, "master": layout.masters[gate], "for": "clock gate, enable %s" % port,

@@ -274,6 +274,34 @@ def main():
                 pin = ["PIN", member["name"]] if member["kind"] == "port" else [member["name"], "D"]
                 outputs.append({"kind": "pins", "net": member["base_net"], "loads": [pin], "members": [member]})
 
+    # A re-driven net whose old driver is an inverter or a buffer keeps that
+    # driver, which the base sized for the net's wire and loads: the patch
+    # drives the driver's input instead, inverted through an inverter. A
+    # spare of drive 1 in the old driver's place broke the slew limit on the
+    # queue's push-word nets (2.07 ns at slow).
+    changed_nets = set()
+    for output in outputs:
+        if output["kind"] != "redrive":
+            continue
+        instance = base.netlist.instances[output["driver"][0]]
+        cell = cells.get(instance.master)
+        if cell is None or cell.sequential or cell.clock_gate or len(cell.inputs) != 1 or len(cell.outputs) != 1:
+            continue
+        function = list(cell.outputs.values())[0]
+        pin = cell.inputs[0]
+        if function not in (pin, "!%s" % pin, "!(%s)" % pin):
+            continue
+        pending = [output["net"]]
+        while pending:
+            net = pending.pop()
+            changed_nets.add(net)
+            for instance_name, load_pin in base.netlist.loads.get(net, []):
+                load = base.netlist.instances[instance_name]
+                if eco_logic.buffer_input(cells, load) == load_pin:
+                    pending.extend(out_net for out_pin, out_net in load.pins.items() if out_pin != load_pin)
+        output.update({"kind": "pins", "through": output["net"], "net": instance.pins[pin],
+                       "loads": [[instance.name, pin]], "invert": function != pin})
+
     # Nets whose function the patch changes: the re-driven nets and their
     # buffers. Only the head of such a tree can be reused, and then its old
     # driver keeps a net of its own for the patch.
@@ -304,11 +332,16 @@ def main():
     def base_match(net):
         word = new.word(net)
         for candidate_word, inverted in ((word, False), (word ^ mask, True)):
-            nets = by_word.get(candidate_word)
+            nets = [item for item in by_word.get(candidate_word, []) if item not in changed_nets]
             if nets:
                 nets = sorted({redriven.get(item, item) for item in nets})
-                # the head of a buffer chain, then the shortest name
-                heads = sorted(nets, key=lambda item: (base.root_net(item) != item, len(item), item))
+                # a net with room for another load, the head of a buffer
+                # chain, then the shortest name: a ninth load broke the
+                # kit's fanout limit
+                heads = sorted(nets, key=lambda item: (len(base.netlist.loads.get(item, [])) >= 8,
+                                                       base.root_net(item) != item, len(item), item))
+                if len(base.netlist.loads.get(heads[0], [])) >= 8:
+                    continue
                 return heads[0], inverted
         return None
 
@@ -446,7 +479,7 @@ def main():
         port = port_name("out_", output["net"])
         output["port"] = port
         if member["mux"] is None:
-            assigns.append("    assign %s = %s;" % (port, wire(member["new_net"])))
+            assigns.append("    assign %s = %s%s;" % (port, "~" if output.get("invert") else "", wire(member["new_net"])))
         else:
             state_net = base_registers[member["name"]].pins.get("Q")
             state_port = [item["port"] for item in inputs if item["net"] == state_net]
