@@ -479,8 +479,10 @@ def classify(name, master, kind, synthesized):
 
 def class_section(final, synth, final_table, masters, growth, connectivity, run):
     _, final_cells = final_table
+    # the netlist leaves out cells without logic, spare antenna diodes among them
     physical = {name: master for name, master in final_cells.items()
-                if classify(name, master, masters[master][1], {}) in ("tap", "fill", "antenna")}
+                if classify(name, master, masters[master][1], {}) in ("tap", "fill", "antenna")
+                or masters[master][1] == "CORE_ANTENNACELL"}
     logical = {name: master for name, master in final_cells.items() if name not in physical}
     if logical != final.cells:
         missing = sorted(set(logical) ^ set(final.cells))[:3]
