@@ -104,7 +104,7 @@ def read_def(path, sizes):
         if len(words) < 3 or words[0] != "-":
             continue
         name, master = clean(words[1]), words[2]
-        if PHYSICAL_CELL.match(master) or master not in sizes:
+        if (PHYSICAL_CELL.match(master) and not name.startswith("spare_")) or master not in sizes:
             continue
         match = re.search(r"(PLACED|FIXED)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", statement)
         if not match:
