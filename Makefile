@@ -685,6 +685,7 @@ signoff:
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-cases || status=1; \
 	$(MAKE) -k clock-report cell-growth area-report paths gating-report power-report picture eco-picture || status=1; \
 	exit $$status
 

@@ -18,7 +18,9 @@ The change was then read apart from the runs, against the requirements, the spec
 the RTL, constraint and flow changes, and that reading gave DR-20, DR-23 and DR-24. A reading of
 the record of route-38 gave DR-25. Release 1.2's runs gave DR-26 to DR-33 (``runs/closure-4.rst``)
 and DR-34 to DR-36 (``runs/closure-5.rst``), and a corrected note on writing timing views gave
-DR-37. The release 1.1 reading worked
+DR-37. The spare cells and the metal-only change method of release 1.3 were reviewed before their
+scripts by a reader who had only the requirements, the specification and the request, and that
+review gave SR-1 to SR-12. Writing the patched testbench gave SR-13 and SR-14. The release 1.1 reading worked
 each valid enable through its readers, around either reset, in shift and capture and across SRAM
 writes, and found no reader that sees a different value.
 
@@ -243,6 +245,76 @@ writes, and found no reader that sees a different value.
      - A timing view written with several corners loaded can take the slow corner's clock-to-output into the fast view and hide hold misses at the top.
      - None needed: each of the six timing views is written in a session of its own with only its corner's libraries read (``make views``), and the views are compared with the block timed flat at slow and fast in both modes.
      - ``make views`` (model comparison), sign-off's ``rebuilt``
+   * - SR-1
+     - high
+     - Grid points that move out of the bus stages' regions or stop short of a read region leave logic cells up to 118 um from every cluster, so the coverage check stops the flow.
+     - Clusters are added in the free rows nearest to every uncovered cell, inside the report queue's and bus stages' region stripes where no free rows reach, until every logic cell is within 100 um; the check runs in the placement stage, so CI runs it too.
+     - flow stage ``spares`` and its coverage check (route-87: 121 grid clusters left 1,295 cells out of reach, 13 added clusters brought the worst to 99.00 um); ``make spare-check-case`` sees the check fail at a reach of 20 um
+   * - SR-2
+     - medium
+     - The change method has no electrical step: a new load on a base net merged to eight loads breaks the fanout limit, and a new load at 100 um on an ``sg13g2_o21ai_1`` net at 0.64 ns takes it to about 0.85 ns.
+     - Found true at the first run of record (signoff-9): 34 pins over the slew limit (2.07 ns) and a fanout of 9 on the ECO layout. The patch now reuses only base nets with room for a load, keeps a base inverter or buffer as the driver of a net it re-drives, places a re-driving spare where the old driver stood, and gives nets over 150 um (or 300 um of star wire) a spare buffer beside the driver. ``make eco`` itself checks no limit; sign-off does.
+     - sign-off ``electrical`` on the ECO layout (signoff-9 failed, signoff-10); ``runs/eco-1.rst``
+   * - SR-3
+     - medium
+     - The router also rewires neighbouring nets and clock wires when it routes the touched nets, and the base has 10 ps of hold margin and 9 ps of skew margin.
+     - The change script counts every net whose wiring differs from the base's, and sign-off times the whole ECO layout again against the base's margins as goals.
+     - ``make eco`` layout report (nets changed beyond the touched ones); the ECO configuration's goals on setup and hold
+   * - SR-4
+     - medium
+     - With no diode to add, a delay cell's input takes only 109 um of gate-side wire before the antenna ratio fails.
+     - Each cluster carries an ``sg13g2_antennanp`` with its pin on the cluster's tie. The change script repairs antenna faults on the new nets with jumpers only; wiring a spare diode onto a net is not scripted yet, since ECO 1 needed none.
+     - sign-off ``antenna`` on the ECO layout; ``make eco`` router log
+   * - SR-5
+     - medium
+     - Random simulation misses a difference that shows only when a 24-bit compare is equal, and the first plan compared only register next states and outputs.
+     - SRAM inputs are compared too, and each register's next state takes its clock gates' enables; the final ECO netlist is compared again by simulation, and sign-off proves it equal to the patched synthesis.
+     - ``make eco`` function report; sign-off ``equiv`` and ``rtl`` of the ECO configuration
+   * - SR-6
+     - medium
+     - A spare gate's enable tied low is a constant to the timer, so every spare register is unclocked in functional mode (312 unconstrained endpoints on route-89's global routes), and a tree built behind such a gate counts as clock power.
+     - The gate's enable comes from the first spare flop behind it, which resets to 0 and loads 0, so timing sees a clock and the gate stays closed. The gate and its four flops stand in one cluster, and the gate's clock pin joins the tree only after it is built, because as a sink of the tree builder it made the tree 0.26 ns deeper and 1.3 mW dearer (route-91). Power is taken on simulated activity, in which the closed gates' outputs stand still (67 uW for the 39 gates).
+     - sign-off ``constrained``, ``clocks`` and ``power`` on the base; route-89 to route-96 in ``runs/closure-6.rst``
+   * - SR-7
+     - medium
+     - The edge at which word 0 enters the report queue is not visible at the ports, so a wake near the end of a search has two possible outcomes, and the first wording counted a search at edge E + 1 before a wake at E.
+     - The interface defines the wake's effect at E + 1 and states the window in which both outcomes are correct; the bench accepts exactly the two outcomes there and checks every other report exactly.
+     - patched bench, run ``search_count`` (six wakes swept across the window)
+   * - SR-8
+     - low
+     - A wake during a search makes that search report 1 and the search that the held wake arms report 2.
+     - Kept, as the field counts searches completed since the wake; the interface says so.
+     - patched bench, runs ``wake_hold`` and ``search_count``
+   * - SR-9
+     - low
+     - The 99 um coverage is a straight-line figure; a route to the cluster can be 140 um and cost 0.155 ns at slow.
+     - The specification gives both figures and the 140 um cost.
+     - the ECO's timing report of every new path
+   * - SR-10
+     - low
+     - The clusters hold no tie-high cell for a register that loads on every cycle.
+     - The constant 1 comes from an unused spare inverter whose input stays on its tie-low.
+     - none yet: ECO 1's registers load under an enable
+   * - SR-11
+     - medium
+     - The spares serve clk_core only, so a change in the ring node needs registers on clk_ring with the ring's reset.
+     - None in release 1.3: such a change cannot be made on metal alone, and the specification says so.
+     - listed in the README
+   * - SR-12
+     - low
+     - The spare delay cells have the hold cells' master and could be counted against the limit of 2,500 hold cells.
+     - Hold cells are counted without spares, which are a class of their own in both cell reports.
+     - ``make cell-growth``, ``make area-report``
+   * - SR-13
+     - low
+     - A mutant that clears the count one cycle late only moves a report from one of the two correct outcomes to the other, so no test at the ports can catch it.
+     - None: the interface leaves the queue's latency free, so the port cannot show the edge. Listed.
+     - hand mutants of the patched bench
+   * - SR-14
+     - low
+     - A configuration write that follows a ring reset at once can merge with the reload of the reset values, so the core never sees ``TRACK_EN`` low and keeps tracking, where the interface says that a ring reset stops tracking.
+     - Not changed in release 1.3; the interface's outcome holds only for a ring reset that no write follows during the reload. Listed.
+     - seen while writing the patched bench's ``search_count`` run, which turns tracking off before its ring reset
 
 Closure items
 -------------
@@ -354,3 +426,74 @@ item  subject                          outcome
                                        committed (DR-37); the first build's records signoff-7 and
                                        release-4 stay
 ====  ===============================  ==============================================================
+
+Release 1.3 items
+-----------------
+
+Release 1.3 was asked for spare cells in the base layers and, on them, ECO 1 as a metal-only
+change, in nine items. By number, with the rows above that cover them:
+
+====  ===============================  ==============================================================
+item  subject                          outcome
+====  ===============================  ==============================================================
+1     plan and review                  the specification's section on spare cells and metal-only
+                                       changes, reviewed before the scripts (SR-1 to SR-12); the five
+                                       cases of the request are answered below
+2     spares in the base               132 clusters, every logic cell within 100 um of one (SR-1);
+                                       ties shared, dont_touch; 39 closed spare gates with 156 scan
+                                       flops (SR-6); spares a class of their own in ``make
+                                       cell-growth`` and ``make area-report``, marked in the picture
+3     base targets                     route-96 (``runs/closure-6.rst``), with the sign-off figures
+                                       of the runs of record in the README
+4     the ECO flow                     ``make eco``: patch, synthesis, changed logic by function,
+                                       mapping onto the spare types, nearest spares, edits and
+                                       reroute of the touched nets, checks (SR-2, SR-3, SR-5)
+5     ECO sign-off                     ``signoff/mte_eco1.toml``: the same limits, the base as frozen
+                                       start (base layers, pins, outline, ports), equivalence with the
+                                       patched synthesis, RTL proof with the patched RTL, the patched
+                                       bench and its mutants; goals of no cell added, removed, moved
+                                       or resized and the base's margins
+6     tests                            the patched bench's field check in every run and its run
+                                       ``search_count``, seen to fail on the base RTL; hand mutants
+                                       (SR-7, SR-8, SR-13); CI runs the patched bench at RTL
+7     checks that cannot serve         none: sign-off's frozen, equivalence and structure checks
+                                       passed on the ECO's layout, with no 'tool:' row;
+                                       ``signoff/pending`` holds one row, of the project's own clock
+                                       trunk check
+8     records                          ``runs/closure-6.rst`` (route-87 to route-96), ``runs/eco-1.rst``,
+                                       the runs of record and the pictures of ``make picture`` and
+                                       ``make eco-picture``
+9     release 1.3                      records of both configurations first; the release run from a
+                                       clean checkout follows them (README)
+====  ===============================  ==============================================================
+
+The five cases of the request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**A spare flop on a gated leaf counts only while its gate is on.** No spare register hangs behind
+a gate of the logic. Each group of four spare registers has a spare gate of its own on the
+free-running clk_core tree, and ECO 1 drives that gate's enable with the counter's load enable
+(an accepted wake, or word 0 of a search report entering the queue), so the counter sees every
+wake and every search end whatever the logic's gates do. The patched bench's runs ``wake_hold``
+and ``search_count`` check it.
+
+**Spare flops and gates on the free-running clock cost power.** A free-running spare flop cost
+about 10 uW with its share of the tree (route-87, 1.29 mW for 134). The spare registers therefore
+sit behind closed spare gates, which draw 1.73 uW each on the workload, and the gates join the
+tree only once it is built, because as sinks of the tree builder they deepened the tree by 0.26 ns
+and cost 1.3 mW (route-91). Route-96 takes 19.251 mW against the bar of 19.62 mW (SR-6).
+
+**Hold and antennas with no cell added.** Each cluster holds two delay cells and an antenna diode.
+The ECO estimates hold on the placed spares before routing and puts spare delay cells where the
+estimate is short. ECO 1 needed none: its new paths hold at least 0.2 ns at fast after routing.
+Antenna faults on new nets are repaired by the router's jumpers (SR-4). Sign-off's hold and
+antenna checks run on the ECO layout.
+
+**A used spare flop must stay testable.** Every spare flop is on a scan chain from the base on,
+and the ECO changes only its D pin and its gate's enable, so the chains, their lengths (within
+0.2%) and the scan definition stay as in the base. The scan test runs on the ECO layout.
+
+**Unused spares to the structure and equivalence checks.** Combinational spares have tied inputs
+and open outputs, and the spare flops reset to 0, load 0 and feed only the scan path. Sign-off's
+structure check passed on the base and on the ECO layout with no entry for them, and equivalence
+passed with the unused spare flops as registers that no compared point reads.

@@ -143,14 +143,20 @@ Bits not listed are 0.
 
 In the ECO 1 revision of release 1.3, search report word 0 carries one more field in bits 27:24:
 the number of window searches completed since the last accepted ``dsp_wake`` strobe, this search
-included, saturating at 15. A search counts in the clock cycle in which its word 0 enters the
-report queue. A strobe that the core accepts (``dsp_wake`` high at a rising clk_core edge while
-the core is out of reset) clears the count at the next rising edge. If that clear falls in the
-cycle in which a search's word 0 enters the queue, the report carries the count with its search,
-and the count is 0 after it. A core reset clears the count. Searches armed by a tracking start
-count like those armed by a wake, and a tracking stop or a ring reset leaves the count as it is.
-The DSP reads from it how many searches a wake took. Everything else at the ports and registers
-is the same in both revisions.
+included, saturating at 15. A search is completed at the rising edge at which its word 0 enters
+the report queue. A strobe that the core accepts (``dsp_wake`` high at a rising clk_core edge E
+while the core is out of reset) takes effect at edge E + 1, and a search completed at E + 1 or
+earlier counts before it. A wake during a search therefore makes that search the first one after
+the wake, and the search that the held wake then arms reports 2. A core reset clears the count.
+Searches armed by a tracking start count like those armed by a wake, and a tracking stop or a ring
+reset leaves the count as it is. The DSP reads from it how many searches a wake took. Everything
+else at the ports and registers is the same in both revisions.
+
+The ports do not show the edge at which word 0 enters the queue. It lies after the search's last
+sample (spos 30 of slot n + 1) and no later than the edge at which word 0 appears on
+``dsp_report_data``. For a wake accepted inside that window, both outcomes are correct: the report
+counts its search before the wake (and the next search reports 1), or after it (this report 1,
+the next 2).
 
 Register ring
 -------------

@@ -1,6 +1,43 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 carries spare cells in its base layers and, on them, ECO 1, a functional change made
+on metal alone. The base (route-96, ``runs/closure-6.rst``) is release 1.2's layout with the
+spares, built by the same flow from the same RTL, synthesized netlist, clocks, outline and
+targets. ECO 1 (``runs/eco-1.rst``) rewires spares of that base: no cell of the base is added,
+removed, moved or resized. The hand-off views are those of the ECO 1 revision.
+
+What changed
+~~~~~~~~~~~~
+
+* 132 spare clusters stand over the standard-cell area, every logic cell within 100 um of one,
+  each with two NAND2, two NOR2, two inverters, a buffer, an AND-OR-invert, an OR-AND-invert, a
+  multiplexer, an XOR, two delay cells and an antenna diode, their inputs on shared tie cells,
+  their outputs open, ``dont_touch``.
+* One cluster in each group of up to four holds four scan flops behind a spare clock gate, 156
+  flops and 39 gates in all. The gates stay closed in functional mode, their enable taken from the
+  first flop behind them, and open in shift, so the spare flops are on the scan chains. The gates
+  join the clock tree after it is built.
+* Spare registers are left out of the register skew and out of the clock skew ECO, whose span is
+  now 0.11 ns.
+* ECO 1: search report word 0, bits 27:24, carries the number of searches since the last
+  accepted wake, this search included, saturating at 15 (``doc/interface.rst``). The RTL and
+  testbench changes are patches under ``eco/``; ``make eco`` makes the change on the base's routed
+  database with 27 spares and 19 new nets.
+* ``signoff/mte_eco1.toml`` signs off the ECO revision against the base as its frozen start;
+  ``signoff/mte_partition.toml`` holds the settings that both configurations share.
+
+Compatibility
+~~~~~~~~~~~~~
+
+Pins, outline, constraints and port budgets are those of release 1.2. The ECO 1 revision adds
+the field above, and everything else at the ports and registers is unchanged; a DSP that ignores
+bits 27:24 of search word 0 sees no difference. The clock insertion delays and the scan chains'
+lengths change (``doc/integration.rst``), so a top balanced to release 1.2 must be balanced again.
+
 Release 1.2
 -----------
 

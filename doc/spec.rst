@@ -606,42 +606,66 @@ sg13g2_o21ai_1          1      OR-AND-invert
 sg13g2_mux2_1           1      selects and register feedback
 sg13g2_xor2_1           1      counters, comparators and parity
 sg13g2_dlygate4sd3_1    2      hold delay on short new paths
-sg13g2_sdfrbpq_1        2      registers, with reset, on the scan chains
+sg13g2_antennanp        1      a diode for a new net whose antenna ratio fails
+sg13g2_sdfrbpq_1        4      registers with reset, on the scan chains, in one
+                               cluster of each group of four
+sg13g2_slgcp_1          1      the clock gate of those four registers
 ======================  =====  ====================================================
 
 The clusters stand on a square grid of 140 um over the core, so that no point lies more than
-99 um from a cluster's centre. A new net from a spare to its loads is then at most about 100 um
-longer than the net it replaces, which costs under 0.15 ns at slow on a cell of drive 1. A grid
-point inside a macro, its halo or a placement region moves to the nearest free rows within half a
-pitch, and is dropped where there are none. The flow checks after placement that every logic cell
-has a cluster's centre within 100 um, and stops if one has not. Spare cells are named
-``spare_`` followed by their cluster and cell, and the flow lists every cluster with its centre
-and cells.
+99 um in a straight line from a cluster's centre, or 140 um along the routing directions. A new
+net from a spare to its loads is then at most about 140 um longer than the net it replaces, which
+costs about 0.16 ns at slow on a cell of drive 1 (an ``sg13g2_o21ai_1`` driving 140 um of Metal2
+and one load). A grid point inside a macro, its halo or a placement region moves to the nearest
+free rows. Where that leaves logic cells more than 100 um from every cluster, as under the bus
+stages' regions along the north and south edges and in front of the SRAMs' read rows, a cluster
+is added in the free rows nearest to them, until every logic cell has a cluster's centre within
+100 um. The flow then checks the coverage and stops if a cell is still uncovered. Spare cells are
+named ``spare_`` followed by their cluster and cell, and the flow lists every cluster with its
+centre and cells.
 
 The spares are placed after global placement, so that they do not move the logic, and before the
-clock tree. Every input of a combinational spare sits on a tie-low cell that serves up to eight
-spare pins of its cluster, and the outputs stay open. The combinational spares are
-``dont_touch``, so that no repair resizes or removes them. A spare register's clock must not
-toggle in the base, because the block has 0.33 mW of margin to its power bar and a register on
-the free-running tree costs about 4.8 uW (:ref:`clock gates <clock-gates>`), so 200 of them would
-take 0.96 mW. The spare registers of a two-by-two group of clusters therefore hang behind one
-spare clock gate (``sg13g2_slgcp_1``) whose enable is tied low and whose test enable is on
-``scan_en``. In the base the gate stays closed in functional mode, and only its own clock pin
-toggles, about 2.5 uW. In shift mode it passes the clock, so the spare registers sit on the scan
-chains like the others and the chains stay balanced. The registers take the core's synchronized
-reset and their D pins are tied low. The flops and gates are not ``dont_touch``, because the tree
-builder stops on a ``dont_touch`` sink.
+clock tree. They are fixed where they stand, and the legalizer moves the logic round them. Every
+input of a combinational spare sits on a tie-low cell that serves up to eight spare pins of its
+cluster, and the outputs stay open. The combinational spares are ``dont_touch``, so that no
+repair resizes or removes them. A spare register's clock must not toggle in the base, because the
+block has 0.33 mW of margin to its power bar and a free-running spare register cost about 10 uW
+with its share of the tree (route-87). The clusters therefore stand in groups of up to four, and
+the cluster of each group with the most logic flops near it holds four spare registers behind a
+spare clock gate (``sg13g2_slgcp_1``) whose test enable is on ``scan_en``. The gate's enable is
+the output of the first register behind it, which resets to 0 and loads 0, so the gate stays
+closed in functional mode. A tie on the enable would hold the gate closed too, but the timer
+would then see no clock at the spare registers and leave them unconstrained. In shift mode the
+gate passes the clock, so the spare registers sit on the scan chains like the others and the
+chains stay balanced. The registers take the core's synchronized reset, and their D pins are
+tied low. The gates are taken off the clock net before the tree is built and joined afterwards
+to the free-running clk_core net with room for one more load that has a pin nearest to them,
+because as sinks of the tree builder they made the tree 0.26 ns deeper and cost 1.3 mW
+(route-91). A closed gate draws about 1.7 uW of its own on the workload. Release 1.3 has 132
+clusters, 39 of them with registers, and 2,571 spare cells of 33,144 um2 with their ties.
 
 A change that needs a register takes spare registers of a group and connects the group's gate
-enable to the register's load enable, or to a tie-high cell for a register that loads on every
-cycle. The enable sees every cycle, so the register counts every event that its enable names,
-whatever other gates do. A used spare register stays on its chain, so it is tested by scan like
-the base's registers.
+enable to the register's load enable, or to a constant 1 for a register that loads on every
+cycle. The clusters have no tie-high cell, so the constant 1 comes from an unused spare inverter
+whose input stays on its tie-low. The enable is evaluated on every clk_core cycle, so the register
+sees every event that its enable names, whatever the base's gates do. A used spare register stays
+on its chain, so it is tested by scan like the base's registers. Unused spare registers shift with
+their chain but keep their value in a capture cycle, because their gate is closed.
 
 In a metal-only change, hold on a new path can only be mended with the delay cells and inverter
-pairs of the clusters, and antenna ratios on the new wires only by the router's choice of layers,
-because no diode can be added. The change picks spares next to their loads to keep the new wires
-short.
+pairs of the clusters. A delay cell adds about 0.26 ns at fast. A new net whose antenna ratio
+fails takes the cluster's diode. The change picks spares next to their loads to keep the new
+wires short, and a new load on a base net is allowed only where that net keeps at most eight
+loads and its slew and capacitance limits. Otherwise the patch taps the net's driver side ahead
+of its buffers, or drives the new loads through a spare buffer.
+
+The spare registers get clock arrivals in timing, although their clocks stand still in
+functional mode. Their arrival matters only once a change uses them, and the change times its
+own paths, so the register skew and the clock skew ECO leave them out. Power is taken on the
+workload's simulated activity, in which a closed gate's output does not toggle.
+
+The spares serve clk_core logic only. A change on the register ring node's side needs registers
+on clk_ring with the ring's reset, which the clusters do not have.
 
 The method of a change:
 
@@ -651,18 +675,27 @@ The method of a change:
 #. The patched RTL is synthesized with the project's synthesis script.
 #. A script compares the patched netlist with the base's routed netlist by function. Register
    outputs (paired by name), input ports and SRAM outputs are the free variables, both netlists
-   are simulated on random words in functional mode, and each register's next state and each
-   output are compared. New registers and endpoints whose function differs are the change.
+   are simulated on random words in functional mode, and each register's next state (through its
+   clock gates' enables), each SRAM input and each output are compared. New registers and endpoints whose
+   function differs are the change. Random words can miss a difference that shows only when a wide
+   compare is equal. The routed change is compared with the patched synthesis by simulation
+   again, and sign-off's equivalence check proves it.
 #. From each changed endpoint the script walks back through the patched netlist and stops at every
-   net whose function equals a net of the base, which the patch reuses. The rest is new logic.
+   net whose function equals a net of the base with room for another load, which the patch
+   reuses. The rest is new logic.
    Where every load of a base net wants the same new function, the patch drives that net in place
    of its old driver, so that only one new wire reaches the loads.
 #. The new logic is synthesized again with only the spare cell types allowed. A new register
    behind a clock gate in the patched netlist keeps that enable on its spare gate.
-#. Each mapped cell takes the nearest free spare of its type. The script disconnects the spares'
-   inputs from their ties, connects the new nets, removes the wires of every net whose pins
-   changed, and routes those nets again. It then checks that every cell of the base keeps its
-   master, place and orientation.
+#. Each mapped cell takes the nearest free spare of its type. A net whose farthest load lies over
+   150 um from its driver, or whose wire to its loads adds up to over 300 um, takes a spare buffer
+   beside its driver. A base net that an inverter or buffer drives keeps that driver, sized for the
+   net, and the patch drives its input instead; a spare that drives a base net stands where the
+   old driver stood. The script disconnects the spares' inputs from their ties, connects the new
+   nets, removes the wires of every net whose pins changed, routes those nets again, and checks
+   that every cell of the base keeps its master, place and orientation. Slew, capacitance and
+   fanout are judged by sign-off on the routed change. The router may also move the wires of neighbouring nets, so the script counts every
+   net whose wiring differs from the base's, and sign-off times the whole layout again.
 #. The new paths are timed at every corner, and hold cells are taken from the clusters' delay
    cells where a path is short.
 #. The change has its own sign-off configuration with the same limits. Its frozen check compares

@@ -21,20 +21,25 @@ element a line with its bit number, pins and clock. Before writing either file t
 follows every scan connection in the netlist through buffers, and every clock pin back to its
 port, and stops on any element that the chain order places differently.
 
-The chains of the routed netlist of route-86 (release 1.2, run signoff-8) are below. Bit 0 is the flop next to
-``scan_in``, and the last bit drives ``scan_out``.
+The chains of the routed netlist of release 1.3 (route-96 with ECO 1, run signoff-10) are below,
+the 156 spare flops among them. Bit 0 is the flop next to ``scan_in``, and the last bit drives
+``scan_out``. ECO 1 changed no chain.
 
 =====  ============  =============  ======  ===============================  ==========================
 chain  scan-in       scan-out       length  clocks, in shift order           lockup latches
 =====  ============  =============  ======  ===============================  ==========================
-0      scan_in[0]    scan_out[0]    1586    clk_core                         none
-1      scan_in[1]    scan_out[1]    1586    clk_core                         none
-2      scan_in[2]    scan_out[2]    1586    clk_core                         none
-3      scan_in[3]    scan_out[3]    1587    clk_core (bits 0 to 394),        ``scan_lockup_0`` after
-                                            clk_ring (bits 395 to 793),      bit 394 on clk_core,
-                                            clk_core (bits 794 to 1586)      ``scan_lockup_1`` after
-                                                                             bit 793 on clk_ring
+0      scan_in[0]    scan_out[0]    1625    clk_core                         none
+1      scan_in[1]    scan_out[1]    1625    clk_core                         none
+2      scan_in[2]    scan_out[2]    1625    clk_core                         none
+3      scan_in[3]    scan_out[3]    1626    clk_core (bits 0 to 414),        ``scan_lockup_0`` after
+                                            clk_ring (bits 415 to 813),      bit 414 on clk_core,
+                                            clk_core (bits 814 to 1625)      ``scan_lockup_1`` after
+                                                                             bit 813 on clk_ring
 =====  ============  =============  ======  ===============================  ==========================
+
+Each spare flop sits behind a spare clock gate whose test enable is ``scan_en``, so it shifts with
+its chain. In a capture cycle an unused spare flop keeps its value, because its gate stays closed,
+and the four flops of ECO 1 capture under the counter's enable like any gated register.
 
 The 399 flops of the clk_ring domain form one stretch of chain 3. Each lockup latch is clocked by
 the flop before it and is open while that clock is low, so the bit that the last flop of one

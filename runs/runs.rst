@@ -96,6 +96,16 @@ route-84        088f6a2+  GDS         +0.579 f   0    +0.065 f  n/a       1    1
 route-85        088f6a2+  GDS         +1.065     0    +0.155    n/a       0    1,436,210 (53%)      closure-5.rst
 route-86        710bdef   GDS         +1.038     0    +0.160    n/a       0    1,437,994 (53%)      closure-5.rst
 route-86        89c287b   GDS         +1.038     0    +0.160    n/a       0    1,437,994 (53%)      signoff-8.rst
+route-87        dc20a07+  GDS         +1.100     0    +0.159    n/a       1    1,471,968 (55%)      closure-6.rst
+route-88        dc20a07+  GDS         +1.253     0    +0.162    n/a       0    1,457,181 (54%)      closure-6.rst
+route-89        dc20a07+  routing     n/a        n/a  n/a       n/a       n/a  n/a                  closure-6.rst
+route-90        dc20a07+  GDS         +0.916     0    +0.151    n/a       0    1,487,563 (55%)      closure-6.rst
+route-91        dc20a07+  GDS         +0.977     0    +0.159    n/a       0    1,470,568 (55%)      closure-6.rst
+route-92        dc20a07+  GDS         +0.940     0    +0.146    n/a       0    n/a                  closure-6.rst
+route-93        dc20a07+  routing     n/a        n/a  n/a       n/a       n/a  n/a                  closure-6.rst
+route-94        dc20a07+  GDS         +1.009     0    +0.142    n/a       0    n/a                  closure-6.rst
+route-95        dc20a07   GDS         +1.208     0    +0.154    n/a       0    n/a                  closure-6.rst
+route-96        5e36de1   GDS         +1.209     0    +0.156    n/a       0    1,473,538 (55%)      closure-6.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
@@ -149,6 +159,14 @@ the settings of commit 710bdef. Route-84's detailed routing left one Metal1 spac
 was not taken further. Route-86 is the layout of release 1.2: the run of record ``signoff-8.rst``
 rebuilt it from a clean checkout of 89c287b, and ``release-5.rst`` signed it off with the release
 bars on 1f95f98, whose final DEF is signoff-8's byte for byte. It replaces route-77.
+
+Route-87 to route-96 put spare cells into the base layers of release 1.3 (``closure-6.rst``). A
+commit with + is dc20a07 with the spare registers and their clocks as ``closure-6.rst`` describes
+for the run; the setup and hold columns are sign-off's (``--only slack,clocks,power,electrical,
+constrained``), and the area column the flow's, with the macros. Route-87 routed with one Metal1
+spacing marker and one antenna fault. Route-89 stopped in routing, where the clock skew ECO met
+spare registers without a clock, and route-93 was stopped after the clock skew ECO took 1,660
+buffers. Route-96 is the base of release 1.3, and ECO 1 on it is ``eco-1.rst``.
 
 Other runs that decided something: ``mutant-read.rst`` (the bench on the RTL as the mutation flow
 reads it), ``survivors-1.rst``, ``survivors-2.rst`` and ``survivors-3.rst`` (surviving mutants and better
