@@ -491,7 +491,7 @@ antenna checks run on the ECO layout.
 
 **A used spare flop must stay testable.** Every spare flop is on a scan chain from the base on,
 and the ECO changes only its D pin and its gate's enable, so the chains, their lengths (within
-0.2%) and the scan definition stay as in the base. The scan test runs on the ECO layout.
+0.06%) and the scan definition stay as in the base. The scan test runs on the ECO layout.
 
 **Unused spares to the structure and equivalence checks.** Combinational spares have tied inputs
 and open outputs, and the spare flops reset to 0, load 0 and feed only the scan path. Sign-off's

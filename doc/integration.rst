@@ -4,19 +4,34 @@ Integration notes
 The engine is delivered to the chip top as a hardened partition named ``mte``, a block of
 1406.40 x 1965.60 um with eight SRAM macros inside. This page gives what the top needs to place,
 connect, time and test it. The behaviour at the ports is in :doc:`interface`, and the scan test
-in :doc:`test`. Every figure below is from run release-5, which signed off release 1.2 on commit
-1f95f98, unless the text names another run; run signoff-8, the record of the same layout, gave the
-same figures. Release 1.2 takes out cells that layout added to release 1.1; its ports, pins,
-outline and constraints are those of release 1.0, and release 1.1 gated the clocks of the quiet
-registers.
+in :doc:`test`. The views in ``views/`` are those of release 1.3's ECO 1 revision, and every figure
+below is from run signoff-10, the run of record of release 1.3, unless the text names another run.
+Release 1.3 puts spare cells into the base layers of release 1.2 and makes ECO 1 on them by metal
+alone; its ports, pins, outline and constraints are those of release 1.0, release 1.1 gated the
+clocks of the quiet registers, and release 1.2 took out cells that layout had added.
+
+Release 1.3 for the chip top
+----------------------------
+
+* Pins, outline, port budgets and constraints are unchanged from release 1.2.
+* The ECO 1 revision adds one field at the ports: bits 27:24 of search report word 0 count the
+  searches since the last wake (:doc:`interface`). A DSP that ignores those bits sees no change.
+* The base layers hold 132 spare clusters and 156 spare scan flops (``runs/closure-6.rst``). A
+  later functional change can come as a new GDS of the partition with the same base layers, pins
+  and outline, so the top's masks below the block's metal stay as they are.
+* The scan chains are 39 or 40 flops longer (1625, 1625, 1625 and 1626), with the spare flops
+  on them, and ``views/mte.scandef`` follows.
+* The clock insertion delays moved (below), so a top balanced to release 1.2 must be balanced
+  again.
+* Power on the workload is 19.25 mW (release 1.2: 19.29 mW).
 
 Views
 -----
 
 The text views that the top reads are committed in ``views/``, and sign-off holds them equal to
 the ones that it has just built. ``make views`` writes them, with the GDS, the netlist and the
-parasitics, into ``build/views``, from the final layout that ``make final`` leaves in
-``build/final``. ``build/views/manifest.txt`` lists every view with its size and SHA-256, and the
+parasitics, into ``build/views``, from the final layout that ``make views FINAL_DIR=build/eco/final`` names, the ECO
+revision that ``make eco`` leaves in ``build/eco/final``. ``build/views/manifest.txt`` lists every view with its size and SHA-256, and the
 release record quotes it.
 
 ==========================  =====================================================================
@@ -46,8 +61,8 @@ and 0.88, as sign-off does for maximum and minimum RC.
 ``make views`` times every port of the block flat on those parasitics and compares it with each
 model in a wrapper, in both modes at slow and fast: input setup and hold, clock to output, the
 ready path and the ring ports. A model may be at most 0.5 ps optimistic, and at most 1% or 0.5 ps
-pessimistic, whichever is larger. On this layout the worst model is 0.1 ps optimistic and
-13.7 ps pessimistic (late clock to output of the ring ports, where the model's delay arcs carry no
+pessimistic, whichever is larger. On the ECO 1 revision the worst model is 0.1 ps optimistic and
+13.5 ps pessimistic (late clock to output of the ring ports, where the model's delay arcs carry no
 derate and the top's 1.09 also falls on the block's wire).
 
 Using the models:
@@ -101,15 +116,16 @@ abutment on TopMetal2. The block uses Metal1 to Metal5 for signals and TopMetal1
 its grid, and the abstract obstructs every layer up to TopMetal2 over the whole block, so the top
 routes nothing over it.
 
-On the sustained workload the block takes 19.29 mW at the typical corner in release 1.2
-(sign-off's power check), against 19.62 mW in release 1.1 and 38.24 mW in release 1.0, because
-561 clock gates stop the clocks of the registers that do not load and release 1.2 has 7,887 fewer
-cells. In scan shift every gate is open, so the shift activity clocks every register as before.
-The static IR drop, fed at the TopMetal2 pins, is 0.101% on VDD and 0.093% on VSS at functional
-activity (sign-off) and 0.46% on VDD and 0.37% on VSS at scan-shift activity (the project's own
-check on the same layout), against the block's limit of 3% per rail. That limit is the block's own
-share. The chip top's drop above the pins adds to it and must be budgeted at the top. The worst
-grid current density is 32.0% of half the technology LEF's DC limits.
+On the sustained workload the block takes 19.25 mW at the typical corner in the ECO 1 revision
+(sign-off's power check), against 19.29 mW in release 1.2, 19.62 mW in release 1.1 and 38.24 mW
+in release 1.0, because 561 clock gates stop the clocks of the registers that do not load. The
+spare registers' gates stay closed and draw about 1.7 uW each. In scan shift every gate is open,
+so the shift activity clocks every register, the spares included. The static IR drop, fed at the
+TopMetal2 pins, is 0.115% on VDD and 0.082% on VSS at functional activity (sign-off) and 0.43% on
+VDD and 0.39% on VSS at scan-shift activity (the project's own check on the same layout), against
+the block's limit of 3% per rail. That limit is the block's own share. The chip top's drop above
+the pins adds to it and must be budgeted at the top. The worst grid current density is 30.2% of
+half the technology LEF's DC limits.
 
 Clocks and resets
 -----------------
@@ -117,23 +133,25 @@ Clocks and resets
 ``clk_core`` (115.2 MHz) enters on the west edge and ``clk_ring`` (38.4 MHz) on the east edge.
 The two are asynchronous in functional mode, and the block synchronizes every crossing itself.
 The top's clock tree must allow for the block's insertion delays, the mean arrival at the block's
-registers, as sign-off gives them for release 1.2:
+registers, as sign-off gives them for the ECO 1 revision of release 1.3:
 
 ==========  ============  ============  ============
 clock       slow, ns      typical, ns   fast, ns
 ==========  ============  ============  ============
-clk_core    1.389         0.885         0.593
-clk_ring    1.412         0.905         0.623
+clk_core    1.465         0.922         0.610
+clk_ring    1.443         0.920         0.639
 ==========  ============  ============  ============
 
+Release 1.2's delays were 1.389, 0.885 and 0.593 ns for clk_core and 1.412, 0.905 and 0.623 ns
+for clk_ring, so a top balanced to release 1.2 must be balanced again, by 0.08 ns on clk_core
+and 0.03 ns on clk_ring at slow. The register skew inside the block is 0.143 ns at slow, 0.099
+ns at typical and 0.094 ns at fast. The spare registers hang on the tree without balance and are
+not counted there.
+
 Release 1.1's delays were 1.367, 0.869 and 0.584 ns for clk_core and 1.464, 0.927 and 0.623 ns
-for clk_ring, so a top balanced to release 1.1 must be balanced again, by 0.02 ns on clk_core and
-0.05 ns on clk_ring at slow; the first build of release 1.2 (route-77, release-4) gave 1.347,
-0.867 and 0.592 ns and 1.356, 0.877 and 0.610 ns. The register skew inside the block is 0.141 ns
-at slow, 0.144 ns at typical and 0.142 ns at fast: release 1.2 balances the routed tree at slow.
-The SRAMs' clock pins are clocked at 0.95 to 1.31 ns at slow, before their read flops at 1.35 to
-1.44 ns (DR-13, DR-21). clk_ring is padded to about the arrival of clk_core, because shift mode times both
-clocks from one tester edge (DR-6).
+for clk_ring. The SRAMs' clock pins are clocked at 1.07 to 1.43 ns at slow, and their read flops
+at 1.43 to 1.53 ns (DR-13, DR-21). clk_ring is padded to about the arrival of clk_core, because
+shift mode times both clocks from one tester edge (DR-6).
 
 Both resets assert asynchronously at the pins and are released through two-stage synchronizers
 inside the block, so the top needs no reset synchronizer of its own, and either reset may come
@@ -175,7 +193,8 @@ Test
 ----
 
 The block has four scan chains from ``scan_in[3:0]`` to ``scan_out[3:0]`` on the south edge,
-1586, 1586, 1586 and 1587 flops long, with one stretch of clk_ring flops between two lockup latches on chain 3.
+1625, 1625, 1625 and 1626 flops long, the 156 spare flops among them, with one stretch of clk_ring
+flops between two lockup latches on chain 3.
 ``views/mte.scandef`` gives their order. During shift ``test_mode`` and ``scan_en`` are high,
 ``scan_en`` holds every clock gate open and keeps the SRAMs disabled, and both reset pins stay
 high. Shift runs at 25 MHz on both clocks from the same tester edge. In a capture cycle only one
@@ -190,12 +209,15 @@ Listed misses
 None of these fails a target of the specification. They are kept in the README and in
 ``runs/``.
 
-* Register skew is 0.141 ns at slow, but 0.144 ns at typical and 0.142 ns at fast, above release
-  1.1's 0.111 and 0.093 ns, because the routed tree is balanced at slow (``runs/closure-4.rst``).
-* One mutant survives the bench, because no input can make it visible at a port
-  (``runs/survivors-3.rst``).
+* The project's clock trunk check fails on one trunk net, ``clknet_leaf_38_clk_core``, which the
+  router tapered to 0.2 um for 13.5 um near its pins (``signoff/pending``).
+* The spare registers are not balanced on the clock tree; a later change that uses them times its
+  own paths.
+* One mutant of the base survives the bench, because no input can make it visible at a port
+  (``runs/survivors-3.rst``), and a mutant of ECO 1 that clears the new count one cycle late
+  cannot be seen at the ports.
 * Equivalence in CI proves the placed netlist with registers free, not paired one to one.
-* The placed cell count, 46,713, is within release 1.2's limit of 47,000 but above the
+* The placed cell count, 46,759 without spares, is within the limit of 47,000 but above the
   requirements' estimate of 33,000.
 * The placer does not follow the logic column of the floorplan's band table (DR-17).
 * No stuck-at fault coverage is measured.

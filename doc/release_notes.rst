@@ -26,9 +26,21 @@ What changed
 * ECO 1: search report word 0, bits 27:24, carries the number of searches since the last
   accepted wake, this search included, saturating at 15 (``doc/interface.rst``). The RTL and
   testbench changes are patches under ``eco/``; ``make eco`` makes the change on the base's routed
-  database with 27 spares and 19 new nets.
+  database with 49 spares and 44 new nets.
 * ``signoff/mte_eco1.toml`` signs off the ECO revision against the base as its frozen start;
   ``signoff/mte_partition.toml`` holds the settings that both configurations share.
+
+Status
+~~~~~~
+
+Run signoff-10, the run of record from a clean checkout of 2cb1c22, gave SIGNOFF PASS for the
+base and for the ECO 1 revision. One own check fails: a clock trunk net of the base tapered by
+the router (``signoff/pending``), so the release run from a clean checkout has not been made, and
+release 1.2 stays the signed-off release until it is.
+
+Figures (signoff-10, base and ECO 1): setup +1.208 ns at slow, hold +0.156 ns at fast, register
+skew 0.143 ns at slow, 19.251 and 19.253 mW, 46,759 placed cells and 795,910 um2 without the
+2,571 spare cells, 1,942 hold cells. ECO 1 uses 49 spares and adds no cell.
 
 Compatibility
 ~~~~~~~~~~~~~

@@ -121,19 +121,24 @@ and both start every SRAM from the same contents and the same read data, so the 
 capture known values. The check fails on any mismatch, on any unknown value, on a flop of the
 held clock that changed, and on a capture that changed no flop.
 
-Results on the routed netlist of route-39 in run signoff-5, 6,345 flops:
+Results on the routed netlists of release 1.3 in run signoff-10, 6,501 flops with the 156 spare
+flops:
 
-==========  ==============  ====================  ==========  ===================  =======
-capture     flops compared  changed by capture    mismatches  held flops changed   unknown
-==========  ==============  ====================  ==========  ===================  =======
-clk_core    6,345           1,297                 0           0                    0
-clk_ring    6,345           31                    0           0                    0
-==========  ==============  ====================  ==========  ===================  =======
+==========  ===========  ==============  ====================  ==========  ===================  =======
+layout      capture      flops compared  changed by capture    mismatches  held flops changed   unknown
+==========  ===========  ==============  ====================  ==========  ===================  =======
+base        clk_core     6,501           1,278                 0           0                    0
+base        clk_ring     6,501           29                    0           0                    0
+ECO 1       clk_core     6,501           1,277                 0           0                    0
+ECO 1       clk_ring     6,501           29                    0           0                    0
+==========  ===========  ==============  ====================  ==========  ===================  =======
 
-The flush confirmed lengths of 1586, 1586, 1586 and 1587 (0.06% spread). Release 1.0's
-route-26 (run signoff-3) had 6,337 flops in chains of 1584, 1584, 1584 and 1585, and its
-clk_core capture changed 1,446 of them. On route-14 the
-whole check took 34 s at 4 threads.
+The flush confirmed lengths of 1625, 1625, 1625 and 1626 (0.06% spread) on both. Release 1.2's
+route-86 (run signoff-8) had chains of 1586, 1586, 1586 and 1587. Release 1.1's route-39 (run
+signoff-5) compared 6,345 flops, of which its clk_core capture changed 1,297 and its clk_ring
+capture 31. Release 1.0's route-26 (run signoff-3) had 6,337 flops in chains of 1584, 1584, 1584
+and 1585, and its clk_core capture changed 1,446 of them. On route-14 the whole check took 34 s
+at 4 threads.
 
 This shows that the chains load and unload every flop in the stated order, that each flop's
 scan multiplexer selects its functional input when ``scan_en`` is low, that a capture on one

@@ -17,25 +17,28 @@ a cluster's centre. The runs below are about the spare registers and their clock
 Runs
 ----
 
+Route-89 stopped in routing and route-93 was stopped after the clock skew ECO; neither was signed
+off.
+
 ========  ==================================================================  ======  =======  ==============  ======
 run       spare registers and their clock                                     setup   hold     skew slow       mW
 ========  ==================================================================  ======  =======  ==============  ======
 route-87  one free-running scan flop in every cluster (134)                   +1.100  +0.1591  0.182 (0.182)   20.576
 route-88  no spare registers (experiment)                                     +1.253  +0.1617  0.133           19.126
-route-89  two flops in every cluster, four clusters' flops behind one closed  stopped in routing
+route-89  two flops in every cluster, four clusters' flops behind one closed  n/a     n/a      n/a             n/a
           spare gate whose enable is on a tie
 route-90  route-89, the gate's enable from the first flop behind it           +0.916  +0.1510  0.167 (0.182)   20.403
 route-91  four flops and their gate in one cluster of four, the gate a sink   +0.977  +0.1593  0.140 (0.140)   20.412
           of the tree builder
 route-92  route-91, the gates joined after the tree to nets that feed the     +0.940  +0.1463  0.134 (0.134)   19.842
           logic's clock gates
-route-93  route-91, the gates joined after the tree to the nearest leaf by    stopped after the clock skew ECO
+route-93  route-91, the gates joined after the tree to the nearest leaf by    n/a     n/a      n/a             n/a
           its driver's place; spare registers out of the clock skew ECO
 route-94  route-91 with the registers in the cluster of most logic flops,     +1.009  +0.1416  0.131 (0.214)   19.778
           spare registers out of the clock skew ECO
 route-95  route-94, the gates joined after the tree to the free-running net   +1.208  +0.1543  0.167 (0.733)   19.121
           with room whose nearest pin is closest
-route-96  route-95 with the clock skew ECO's span at 0.11 ns                  see below
+route-96  route-95 with the clock skew ECO's span at 0.11 ns                  +1.209  +0.1563  0.143 (0.733)   19.251
 ========  ==================================================================  ======  =======  ==============  ======
 
 What each run showed
@@ -73,10 +76,17 @@ took 127 buffers, and power came back to 19.121 mW with setup +1.208 ns and hold
 register skew at slow rose to 0.167 ns at sign-off, although the flow's own ECO read 0.130 ns on
 its last pass.
 
+**Route-96** narrows the span that the clock skew ECO leaves where late leaves stay from 0.13 to
+0.11 ns, since sign-off read 0.037 ns more than the ECO's last pass on route-95. It took 317
+buffers ahead of clock cells, and every target of the base holds: setup +1.209 ns, hold +0.156
+ns, register skew 0.143 ns at slow (0.099 ns typical, 0.094 ns fast) and 19.251 mW. The runs of
+record rebuilt it byte for byte (final DEF MD5 6d3d78f6...) and it is the base of release 1.3.
+
 Spare registers do not count in the register skew from route-93 on, and the clock skew ECO
 leaves them alone. Their arrival matters only once a change uses them, and the change times its
 own paths (route-95's spare registers sit 1.045 to 1.778 ns at slow against the logic's 1.373 to
 1.539 ns).
 
 Not run on these layouts: the full sign-off (routing, antenna, DRC, LVS, equivalence, the
-benches), the own checks and the cell reports. Route-95 goes on to the runs of record.
+benches), the own checks and the cell reports; the runs of record (``signoff-9.rst``,
+``signoff-10.rst``) give them for route-96.

@@ -28,7 +28,7 @@ check                  base                                  ECO 1
 scan test              PASS, chains 1625, 1625, 1625, 1626   PASS, the same chains
 four-state reset       PASS                                  PASS, patched RTL and its synthesis
 shift IR drop          0.43% VDD, 0.39% VSS                  0.43% VDD, 0.39% VSS               
-current density        PASS, worst 30.2% of the halved limit PASS
+current density        PASS, worst 30.2% of half the limit   PASS
 clock trunks           FAIL, 1 of 1,061 trunk nets           FAIL, the same net
 SRAM reads             PASS                                  PASS
 =====================  ====================================  ====================================
