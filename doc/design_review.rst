@@ -20,7 +20,8 @@ the record of route-38 gave DR-25. Release 1.2's runs gave DR-26 to DR-33 (``run
 and DR-34 to DR-36 (``runs/closure-5.rst``), and a corrected note on writing timing views gave
 DR-37. The spare cells and the metal-only change method of release 1.3 were reviewed before their
 scripts by a reader who had only the requirements, the specification and the request, and that
-review gave SR-1 to SR-12. Writing the patched testbench gave SR-13 and SR-14. The release 1.1 reading worked
+review gave SR-1 to SR-12. Writing the patched testbench gave SR-13 and SR-14, and the runs of
+record of release 1.3 gave DR-38. The release 1.1 reading worked
 each valid enable through its readers, around either reset, in shift and capture and across SRAM
 writes, and found no reader that sees a different value.
 
@@ -245,6 +246,11 @@ writes, and found no reader that sees a different value.
      - A timing view written with several corners loaded can take the slow corner's clock-to-output into the fast view and hide hold misses at the top.
      - None needed: each of the six timing views is written in a session of its own with only its corner's libraries read (``make views``), and the views are compared with the block timed flat at slow and fast in both modes.
      - ``make views`` (model comparison), sign-off's ``rebuilt``
+   * - DR-38
+     - medium
+     - Route-96's ``clknet_leaf_38_clk_core``, a net of the tree builder that drives a level-5 buffer and six clock gates and so takes the trunk rule from the tree stage on, was routed with 13.5 um of Metal4 and Metal5 at 0.2 um where the router tapered the rule near its pins; the own clock trunk check fails on it in both layouts of release 1.3.
+     - None yet: the cause is not found, as for DR-33; listed in ``signoff/pending``, and release 1.3's release run waits for it.
+     - own check ``clock-trunks`` (runs signoff-9 and signoff-10)
    * - SR-1
      - high
      - Grid points that move out of the bus stages' regions or stop short of a read region leave logic cells up to 118 um from every cluster, so the coverage check stops the flow.
