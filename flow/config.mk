@@ -162,6 +162,14 @@ export ROUTED_HOLD_MARGIN = 0.17
 export ROUTED_LIMIT_MARGIN = 20
 export ROUTED_DATA_SLEW = 0.68
 
+# Clock trunk nets that the router tapered along their way, beyond pin access,
+# are routed again after the routed repair (flow/trunk_reroute.tcl). The own
+# clock trunk check allows 2 um of pin access a piece; the stage acts on
+# pieces over 1.5 um of drawn shape, so a piece near the allowance is routed
+# again too, for up to three rounds.
+export TRUNK_TAPER_UM = 1.5
+export TRUNK_REROUTE_ROUNDS = 3
+
 # Finishing
 # Decap cells break the kit's Metal1 spacing rule M1.b, so fill is plain.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -81,6 +81,11 @@ if {$antennas} {
     repair_antennas -jumper_only
     detailed_route {*}$arguments
 }
+
+# Clock trunk nets that the router tapered, touched or moved as neighbours,
+# are routed again as in the base (flow/trunk_reroute.tcl)
+source flow/trunk_reroute.tcl
+reroute_tapered_trunks $block $arguments
 puts "ECO: detailed route took [expr {[clock seconds] - $start}] s"
 
 # No cell added, removed, moved, resized or turned

@@ -6,13 +6,17 @@
 # the blockage is removed afterwards. Each entry gives the net, its driver
 # and the blocked box in um, which must lie on the driver. Route-25 needed
 # one (runs/signoff-2.rst); the layout with clock gates has none so far.
+# Then clock trunk nets that the router tapered beyond pin access are routed
+# again (flow/trunk_reroute.tcl).
 set eco_reroutes {}
+set block [ord::get_db_block]
 if {![llength $eco_reroutes]} {
     puts "ECO: no net to route again"
+    source flow/trunk_reroute.tcl
+    reroute_tapered_trunks $block {-droute_end_iter 64 -verbose 1}
     return
 }
 
-set block [ord::get_db_block]
 set metal1 [[ord::get_db_tech] findLayer Metal1]
 set units [$block getDbUnitsPerMicron]
 set blockages {}
@@ -47,3 +51,6 @@ foreach net $eco_nets {
     }
     puts "ECO: [$net getName] routed again"
 }
+
+source flow/trunk_reroute.tcl
+reroute_tapered_trunks $block {-droute_end_iter 64 -verbose 1}
