@@ -10,7 +10,7 @@ mte,exceptions,15
 mte,hold_slack_ns,0.156333
 mte,max_delays_ns,8.68
 mte,period_ns,8.6806
-mte,power_mw,19.2505
+mte,power_mw,19.2503
 mte,setup_slack_ns,1.20846
 mte,synth_cells,38998
 mte,timed_endpoints,43455
@@ -23,11 +23,11 @@ mte_eco1,core_area_um2,2.69335e+06
 mte_eco1,die_area_um2,2.76442e+06
 mte_eco1,excepted_endpoints,78
 mte_eco1,exceptions,15
-mte_eco1,hold_slack_ns,0.15633
+mte_eco1,hold_slack_ns,0.156351
 mte_eco1,max_delays_ns,8.68
 mte_eco1,period_ns,8.6806
 mte_eco1,power_mw,19.2534
 mte_eco1,setup_slack_ns,1.20846
 mte_eco1,synth_cells,38890
 mte_eco1,timed_endpoints,43463
-mte_eco1,wire_length_um,2.9805e+06
+mte_eco1,wire_length_um,2.98047e+06
