@@ -1,4 +1,4 @@
-Runs route-87 to route-96: spare cells in the base layers
+Runs route-87 to route-97: spare cells in the base layers
 ==========================================================
 
 Release 1.3 puts spare cells into the base layers of release 1.2's layout (route-86), so that a
@@ -39,6 +39,8 @@ route-94  route-91 with the registers in the cluster of most logic flops,     +1
 route-95  route-94, the gates joined after the tree to the free-running net   +1.208  +0.1543  0.167 (0.733)   19.121
           with room whose nearest pin is closest
 route-96  route-95 with the clock skew ECO's span at 0.11 ns                  +1.209  +0.1563  0.143 (0.733)   19.251
+route-97  route-96 with the clock trunk nets that the router tapered routed     +1.209  +0.1563  0.143 (0.732)   19.250
+          again after the routed repair
 ========  ==================================================================  ======  =======  ==============  ======
 
 What each run showed
@@ -80,7 +82,25 @@ its last pass.
 0.11 ns, since sign-off read 0.037 ns more than the ECO's last pass on route-95. It took 317
 buffers ahead of clock cells, and every target of the base holds: setup +1.209 ns, hold +0.156
 ns, register skew 0.143 ns at slow (0.099 ns typical, 0.094 ns fast) and 19.251 mW. The runs of
-record rebuilt it byte for byte (final DEF MD5 6d3d78f6...) and it is the base of release 1.3.
+record rebuilt it byte for byte (final DEF MD5 6d3d78f6...), and it was the base of release 1.3
+until route-97 mended its one tapered clock trunk net.
+
+**Route-97** mends the one clock trunk net that the own clock trunk check failed on route-96
+(DR-38). Where the router cannot keep a non-default rule's width and spacing, it writes the wire
+there at the default width, marked as taper, and says so only by count: route-96's routing log
+reports DRT-9920 (the rule's spacing not kept at one place) and DRT-9919 (21.2 um of such wire on
+10 nets), most of it pin access. On ``clknet_leaf_38_clk_core``, which drives a level-5 buffer
+and six clock gates, that left 13.5 um of Metal4 and Metal5 at 0.2 um on the way from the trunk to
+a clock gate. A new step after the routed repair (``flow/trunk_reroute.tcl``) finds every trunk
+net with a narrow piece over 1.5 um on Metal4 or Metal5, destroys its wires and routes it again,
+for up to three rounds; the ECO's routing ends with the same step. On route-96's routed database
+it found that net alone (a piece of 5.96 um) in its first round; routed again with every other
+wire in place, the net kept its rule whole, the router's count fell to 3.1 um on 9 nets, all of
+it pin access, and the second round found nothing. Route-97 was laid out from route-96's global
+routes, which the step does not change, and sign-off's figures moved by less than a picosecond:
+setup +1.2085 ns, hold +0.1563 ns at fast, register skew 0.143 / 0.099 / 0.094 ns at slow /
+typical / fast and 19.250 mW. The own clock trunk check passed on its base and on ECO 1 on it
+(1,061 trunk nets, none tapered), and ECO 1's routing needed no round of the step.
 
 Spare registers do not count in the register skew from route-93 on, and the clock skew ECO
 leaves them alone. Their arrival matters only once a change uses them, and the change times its
@@ -89,4 +109,4 @@ own paths (route-95's spare registers sit 1.045 to 1.778 ns at slow against the 
 
 Not run on these layouts: the full sign-off (routing, antenna, DRC, LVS, equivalence, the
 benches), the own checks and the cell reports; the runs of record (``signoff-9.rst``,
-``signoff-10.rst``) give them for route-96.
+``signoff-10.rst``) give them for route-96, and ``signoff-11.rst`` for route-97.

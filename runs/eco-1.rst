@@ -10,6 +10,13 @@ specification's section on metal-only changes lists. The figures below are from 
 a clean build of commit abddb38 at four threads (about 2 minutes), which the run of record
 signoff-10 repeated.
 
+Release 1.3's base is now route-97: route-96 with one tapered clock trunk net routed again
+(``runs/closure-6.rst``, DR-38). On it, the same scripts (commit 05f7ffc, whose ECO routing ends
+with the step that routes tapered trunk nets again) made the same edits with the same 49 spares
+and 44 new nets, and routed the same 40 nets again; 91 nets of the base moved against its DEF, 51
+of them beside the ECO's nets, and no clock net. The trunk step found no tapered trunk net. The
+run of record signoff-11 repeated it and signed it off, with 135 nets rerouted at sign-off.
+
 The change, found by function
 -----------------------------
 

@@ -108,6 +108,8 @@ route-95        dc20a07   GDS         +1.208     0    +0.154    n/a       0    n
 route-96        5e36de1   GDS         +1.209     0    +0.156    n/a       0    1,473,538 (55%)      closure-6.rst
 route-96        39d346c   GDS         +1.208     0    +0.156    n/a       0    1,473,538 (55%)      signoff-9.rst
 route-96        2cb1c22   GDS         +1.208     0    +0.156    n/a       0    1,473,538 (55%)      signoff-10.rst
+route-97        05f7ffc   GDS         +1.209     0    +0.156    n/a       0    1,473,538 (55%)      closure-6.rst
+route-97        4c25b06   GDS         +1.208     0    +0.156    n/a       0    1,473,538 (55%)      signoff-11.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
@@ -168,9 +170,14 @@ for the run; the setup and hold columns are sign-off's (``--only slack,clocks,po
 constrained``), and the area column the flow's, with the macros. Route-87 routed with one Metal1
 spacing marker and one antenna fault. Route-89 stopped in routing, where the clock skew ECO met
 spare registers without a clock, and route-93 was stopped after the clock skew ECO took 1,660
-buffers. Route-96 is the base of release 1.3, and ECO 1 on it is ``eco-1.rst``. The runs of record
-signoff-9 (ECO 1 failed the slew limit) and signoff-10 (both configurations SIGNOFF PASS) rebuilt
-it from clean checkouts; their rows give the base's figures.
+buffers. ECO 1 on route-96 is ``eco-1.rst``. The runs of record signoff-9 (ECO 1 failed the slew
+limit) and signoff-10 (both configurations SIGNOFF PASS, the own clock trunk check failing on one
+net) rebuilt route-96 from clean checkouts; their rows give its figures. Route-97 is route-96 with
+that tapered clock trunk net routed again, laid out from route-96's global routes with the new
+step; it is the base of release 1.3, rebuilt from a clean checkout by the run of record
+signoff-11 (both configurations SIGNOFF PASS, every own check passing), and ``release-6.rst``
+signed it and its ECO 1 off with the release bars on 2178256, whose final DEFs are signoff-11's
+byte for byte.
 
 Other runs that decided something: ``mutant-read.rst`` (the bench on the RTL as the mutation flow
 reads it), ``survivors-1.rst``, ``survivors-2.rst`` and ``survivors-3.rst`` (surviving mutants and better
