@@ -224,7 +224,7 @@ writes, and found no reader that sees a different value.
    * - DR-33
      - medium
      - The clock trunk check failed after sign-off passed (run signoff-6, route-74): the router tapered the clk_ring trunk between two pads to 0.2 um for 76 um along the east edge, and the ECO's buffers drove nets that took no trunk rule (route-73).
-     - The ECO's new nets take the trunk rule; the repair after the tree aims at 0.14 ns, whose routing keeps every trunk whole (route-77). Why the router tapers the net on the other routings was not found.
+     - The ECO's new nets take the trunk rule; the repair after the tree aims at 0.14 ns, whose routing keeps every trunk whole (route-77). The cause was found with DR-38: the router writes wire that cannot keep the rule's spacing at the default width, as taper, and counts it only in a warning (DRT-9919, DRT-9920); since route-97 such nets are routed again.
      - ``make clock-trunks`` (0 trunk nets off the rule on route-77 and route-86, 1 on route-74)
    * - DR-34
      - medium
@@ -249,8 +249,8 @@ writes, and found no reader that sees a different value.
    * - DR-38
      - medium
      - Route-96's ``clknet_leaf_38_clk_core``, a net of the tree builder that drives a level-5 buffer and six clock gates and so takes the trunk rule from the tree stage on, was routed with 13.5 um of Metal4 and Metal5 at 0.2 um where the router tapered the rule near its pins; the own clock trunk check fails on it in both layouts of release 1.3.
-     - None yet: the cause is not found, as for DR-33; listed in ``signoff/pending``, and release 1.3's release run waits for it.
-     - own check ``clock-trunks`` (runs signoff-9 and signoff-10)
+     - Cause: where the router cannot keep the rule's spacing it writes the wire at the default width as taper and warns only by count (DRT-9919, DRT-9920). A step after the routed repair and after the ECO's routing (``flow/trunk_reroute.tcl``) routes again every trunk net with a narrow piece over 1.5 um on Metal4 or Metal5, up to three rounds; on route-96's database it found this net alone, which then routed whole (route-97, ``runs/closure-6.rst``).
+     - own check ``clock-trunks`` failing on route-96 (runs signoff-9 and signoff-10) and passing on route-97 and its ECO 1 (run signoff-11)
    * - SR-1
      - high
      - Grid points that move out of the bus stages' regions or stop short of a read region leave logic cells up to 118 um from every cluster, so the coverage check stops the flow.
@@ -449,7 +449,8 @@ item  subject                          outcome
                                        ties shared, dont_touch; 39 closed spare gates with 156 scan
                                        flops (SR-6); spares a class of their own in ``make
                                        cell-growth`` and ``make area-report``, marked in the picture
-3     base targets                     route-96 (``runs/closure-6.rst``), with the sign-off figures
+3     base targets                     route-97 (``runs/closure-6.rst``), route-96 with its tapered
+                                       clock trunk net routed again (DR-38), with the sign-off figures
                                        of the runs of record in the README
 4     the ECO flow                     ``make eco``: patch, synthesis, changed logic by function,
                                        mapping onto the spare types, nearest spares, edits and
@@ -464,13 +465,15 @@ item  subject                          outcome
                                        (SR-7, SR-8, SR-13); CI runs the patched bench at RTL
 7     checks that cannot serve         none: sign-off's frozen, equivalence and structure checks
                                        passed on the ECO's layout, with no 'tool:' row;
-                                       ``signoff/pending`` holds one row, of the project's own clock
-                                       trunk check
-8     records                          ``runs/closure-6.rst`` (route-87 to route-96), ``runs/eco-1.rst``,
+                                       ``signoff/pending`` is empty since the clock trunk net of
+                                       DR-38 was mended
+8     records                          ``runs/closure-6.rst`` (route-87 to route-97), ``runs/eco-1.rst``,
                                        the runs of record and the pictures of ``make picture`` and
                                        ``make eco-picture``
-9     release 1.3                      records of both configurations first; the release run from a
-                                       clean checkout follows them (README)
+9     release 1.3                      records of both configurations in run signoff-11, then the
+                                       release run release-6 from a clean checkout with ``build/``
+                                       empty: SIGNOFF PASS with the release bars for both, every own
+                                       check passing on both layouts (README)
 ====  ===============================  ==============================================================
 
 The five cases of the request

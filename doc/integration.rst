@@ -5,7 +5,7 @@ The engine is delivered to the chip top as a hardened partition named ``mte``, a
 1406.40 x 1965.60 um with eight SRAM macros inside. This page gives what the top needs to place,
 connect, time and test it. The behaviour at the ports is in :doc:`interface`, and the scan test
 in :doc:`test`. The views in ``views/`` are those of release 1.3's ECO 1 revision, and every figure
-below is from run signoff-10, the run of record of release 1.3, unless the text names another run.
+below is from run signoff-11, the run of record of release 1.3, unless the text names another run.
 Release 1.3 puts spare cells into the base layers of release 1.2 and makes ECO 1 on them by metal
 alone; its ports, pins, outline and constraints are those of release 1.0, release 1.1 gated the
 clocks of the quiet registers, and release 1.2 took out cells that layout had added.
@@ -209,8 +209,6 @@ Listed misses
 None of these fails a target of the specification. They are kept in the README and in
 ``runs/``.
 
-* The project's clock trunk check fails on one trunk net, ``clknet_leaf_38_clk_core``, which the
-  router tapered to 0.2 um for 13.5 um near its pins (``signoff/pending``).
 * The spare registers are not balanced on the clock tree; a later change that uses them times its
   own paths.
 * One mutant of the base survives the bench, because no input can make it visible at a port

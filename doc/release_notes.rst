@@ -5,7 +5,7 @@ Release 1.3
 -----------
 
 Release 1.3 carries spare cells in its base layers and, on them, ECO 1, a functional change made
-on metal alone. The base (route-96, ``runs/closure-6.rst``) is release 1.2's layout with the
+on metal alone. The base (route-97, ``runs/closure-6.rst``) is release 1.2's layout with the
 spares, built by the same flow from the same RTL, synthesized netlist, clocks, outline and
 targets. ECO 1 (``runs/eco-1.rst``) rewires spares of that base: no cell of the base is added,
 removed, moved or resized. The hand-off views are those of the ECO 1 revision.
@@ -29,17 +29,41 @@ What changed
   database with 49 spares and 44 new nets.
 * ``signoff/mte_eco1.toml`` signs off the ECO revision against the base as its frozen start;
   ``signoff/mte_partition.toml`` holds the settings that both configurations share.
+* Clock trunk nets that the router tapered beyond pin access, where it could not keep the
+  trunk rule's spacing, are routed again after the routed repair and after the ECO's routing
+  (DR-38). Route-96 had one such net; route-97 is route-96 with it mended.
+
+The nine items of release 1.3, by number
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Plan and review: the specification's section on spare cells and metal-only changes, reviewed
+   before the scripts; SR-1 to SR-14 and the five worked cases in ``doc/design_review.rst``.
+2. Spares in the base: 132 clusters, every logic cell within 99.86 um of one; 2,571 spare cells
+   and 33,144 um2, with 39 closed spare gates and 156 spare scan flops on the chains.
+3. Base targets: all met on route-97 (figures below); no target missed.
+4. The ECO flow: ``make eco``, from the patches in ``eco/`` to the ECO's database, GDS, netlist
+   and its report of spares and new nets (``runs/eco-1.rst``).
+5. ECO sign-off: ``signoff/mte_eco1.toml``, SIGNOFF PASS with frozen 4 of 4 and goals 11 of 11.
+6. Tests: the patched bench's run ``search_count`` and field check, failing on the base RTL and
+   passing on the patched RTL and the ECO's netlist; CI runs it at RTL; one hand mutant that
+   clears the count a cycle late survives (SR-13).
+7. Checks that cannot serve: none, and no 'tool:' row.
+8. Records: ``runs/closure-6.rst``, ``runs/eco-1.rst``, ``runs/signoff-9.rst`` to
+   ``runs/signoff-11.rst``, ``runs/release-6.rst`` and the pictures in ``doc/``.
+9. Release: record signoff-11, then release run release-6 (below).
 
 Status
 ~~~~~~
 
-Run signoff-10, the run of record from a clean checkout of 2cb1c22, gave SIGNOFF PASS for the
-base and for the ECO 1 revision. One own check fails: a clock trunk net of the base tapered by
-the router (``signoff/pending``), so the release run from a clean checkout has not been made, and
-release 1.2 stays the signed-off release until it is.
+Run release-6, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of 2178256 with
+``build/`` empty, gave SIGNOFF PASS with the release bars for the base and for the ECO 1
+revision, and every own check passed on both layouts. Its run of record is signoff-11 (clean
+checkout of 4c25b06). The first runs of record, signoff-9 (ECO 1 broke the slew limit) and
+signoff-10 on route-96 (both passed; the own clock trunk check failed on one net), are kept in
+``runs/``.
 
-Figures (signoff-10, base and ECO 1): setup +1.208 ns at slow, hold +0.156 ns at fast, register
-skew 0.143 ns at slow, 19.251 and 19.253 mW, 46,759 placed cells and 795,910 um2 without the
+Figures (signoff-11, base and ECO 1): setup +1.208 ns at slow, hold +0.156 ns at fast, register
+skew 0.143 ns at slow, 19.250 and 19.253 mW, 46,759 placed cells and 795,910 um2 without the
 2,571 spare cells, 1,942 hold cells. ECO 1 uses 49 spares and adds no cell.
 
 Compatibility

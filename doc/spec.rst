@@ -505,7 +505,10 @@ through the last buffer level, runs on Metal4 and Metal5 at double width under a
 derived from the technology LEF, and the leaf nets use the lower layers. The clk_core pin is
 therefore a Metal5 shape at the trunk width, because on a Metal3 pin the router narrowed the first
 10 um of the trunk to reach it. clk_ring gets a local tree near the ring node, padded at its root
-to the insertion delay of clk_core at the slow and fast corners (DR-6).
+to the insertion delay of clk_core at the slow and fast corners (DR-6). Where the router cannot
+keep the rule's spacing it draws the wire at the default width, as taper; after the routed repair,
+and after an ECO's routing, every trunk net with such a piece over 1.5 um on Metal4 or Metal5 is
+routed again, up to three rounds (DR-38).
 
 The power grid uses Metal1 rails, TopMetal1 stripes running north-south and TopMetal2 stripes
 running east-west, with the block's supply pins on TopMetal2. Over every SRAM, Metal5 straps

@@ -21,7 +21,7 @@ element a line with its bit number, pins and clock. Before writing either file t
 follows every scan connection in the netlist through buffers, and every clock pin back to its
 port, and stops on any element that the chain order places differently.
 
-The chains of the routed netlist of release 1.3 (route-96 with ECO 1, run signoff-10) are below,
+The chains of the routed netlist of release 1.3 (route-97 with ECO 1, run signoff-11) are below,
 the 156 spare flops among them. Bit 0 is the flop next to ``scan_in``, and the last bit drives
 ``scan_out``. ECO 1 changed no chain.
 
@@ -121,7 +121,7 @@ and both start every SRAM from the same contents and the same read data, so the 
 capture known values. The check fails on any mismatch, on any unknown value, on a flop of the
 held clock that changed, and on a capture that changed no flop.
 
-Results on the routed netlists of release 1.3 in run signoff-10, 6,501 flops with the 156 spare
+Results on the routed netlists of release 1.3 in run signoff-11, 6,501 flops with the 156 spare
 flops:
 
 ==========  ===========  ==============  ====================  ==========  ===================  =======
