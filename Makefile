@@ -3,12 +3,34 @@
 include tools/tools.mk
 
 NUM_CORES ?= 4
+
+# Layout variants: release 1.3's base, and the wide derivative of release
+# 1.4 (VARIANT=wide), which carries ECO 1 in its RTL and is laid out fresh
+# in its own outline. Each reads its floorplan description, flow/plans/
+# VARIANT.plan, and builds under a folder of its own: the base under build/,
+# the derivative under build/wide/ from the patched RTL's synthesis, which
+# ECO 1 also uses (build/eco/synth).
+VARIANT ?= base
+PLAN_FILE = flow/plans/$(VARIANT).plan
+ifeq ($(VARIANT),base)
+BUILD_DIR = build
 SYNTH_DIR = build/synth
+SIGNOFF_NAME = mte
+XCHECK_DESIGN ?= design.json
+COMMITTED_VIEWS = views
+else
+BUILD_DIR = build/$(VARIANT)
+SYNTH_DIR = build/eco/synth
+SIGNOFF_NAME = mte_$(VARIANT)
+XCHECK_DESIGN ?= eco/design.json
+COMMITTED_VIEWS = views/$(VARIANT)
+endif
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 GRADE_DIR = build/grade
-FLOW_DIR = build/flow
-FLOW_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/mte/base
-FLOW_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/mte/base
-PLACE_DIR = build/place
+FLOW_DIR = $(BUILD_DIR)/flow
+FLOW_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/mte/$(VARIANT)
+FLOW_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/mte/$(VARIANT)
+PLACE_DIR = $(BUILD_DIR)/place
 
 RTL = $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS = $(wildcard constraints/*.sdc)
@@ -33,17 +55,19 @@ $(GRADE_DIR)/clock_ndr.tcl: scripts/grade/clock_ndr.py scripts/grade/kit.py
 $(GRADE_DIR)/current_limits.csv: scripts/grade/current_limits.py scripts/grade/kit.py
 	python3 scripts/grade/current_limits.py --out $@
 
-# Synthesis
+# Synthesis; the derivative's is the patched RTL's, below with ECO 1
 synth: $(SYNTH_DIR)/mte.v
 
+ifeq ($(VARIANT),base)
 $(SYNTH_DIR)/mte.v: $(RTL) $(CONSTRAINTS) $(GRADE) tools/synth.tcl
 	$(run_synthesis)
+endif
 
 # Layout through global placement
 # The flow takes the netlist and constraints as its synthesis results, and
 # make is told not to remake them.
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_DIR) \
-	NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PLACE_ROUTE) \
+	NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PLACE_ROUTE) FLOW_VARIANT=$(VARIANT) PLAN_FILE=$(PLAN_FILE) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/mte.v
@@ -71,8 +95,8 @@ clean-flow:
 # ---------------------------------------------------------------------------
 # Clock tree, routing and the final views
 
-FINAL_DIR = build/final
-STAGE_REPORTS = build/reports
+FINAL_DIR = $(BUILD_DIR)/final
+STAGE_REPORTS = $(BUILD_DIR)/reports
 
 .PHONY: cts route gds final
 
@@ -119,7 +143,7 @@ sram-reads:
 CLOSURE_FINAL ?= $(FINAL_DIR)
 CLOSURE_RESULTS ?= $(FLOW_RESULTS)
 CLOSURE_SYNTH ?= $(SYNTH_DIR)
-CLOSURE_SIGNOFF ?= build/signoff/mte
+CLOSURE_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)
 CLOSURE_REPORTS ?= $(STAGE_REPORTS)
 CLOSURE_WORK = $(CLOSURE_REPORTS)/closure
 CLOSURE_STAGES = 2_floorplan 3_place 4_cts 5_1_grt 5_2_route 6_final
@@ -244,12 +268,11 @@ paths: $(GRADE)
 # Hand-off views for the chip top, taken from the final views that make final
 # writes
 
-VIEWS_DIR = build/views
+VIEWS_DIR = $(BUILD_DIR)/views
 VIEW_LOGS = $(VIEWS_DIR)/logs
 VIEW_WORK = $(VIEWS_DIR)/work
 VIEW_CORNERS = slow typ fast
 SHIFT_CORNERS = slow fast
-COMMITTED_VIEWS = views
 
 # The top reads the text views from views/, where they are committed. GDS,
 # netlist and SPEF stay in the build, listed with their sizes and hashes in
@@ -413,16 +436,15 @@ views-cases: model-check
 # ---------------------------------------------------------------------------
 # Checks of the placed design, unit tests and continuous integration
 
-SIGNOFF_CONFIG = signoff/mte.toml
 LAYOUT_CASES = tests/cases/layout
-CHECK_DIR = build/checks
+CHECK_DIR = $(BUILD_DIR)/checks
 UNIT_DIR = build/unit
 
 .PHONY: check-layout check-layout-cases spare-check-case equivalence picture unit ci
 
 # Floorplan and scan targets on the placed design
 check-layout:
-	python3 scripts/check_layout.py $(PLACE_DIR)/mte.def
+	python3 scripts/check_layout.py $(PLACE_DIR)/mte.def --plan $(PLAN_FILE) --cells $(SYNTH_DIR)/cells.txt
 
 # Small layouts that the check must reject, each for the miss that it holds
 define reject_layout
@@ -436,6 +458,9 @@ check-layout-cases:
 	$(call reject_layout,lockup_after_first_stage,--only scan,chain 0 order: first stage)
 	$(call reject_layout,unbalanced_chains,--only scan,chain balance)
 	$(call reject_layout,far_read_flop,--only reads,read flops of)
+	! python3 scripts/check_layout.py tests/cases/layout_plan/macro_in_corridor/mte.def --plan flow/plans/wide.plan \
+		--only corridor > $(CHECK_DIR)/layout_macro_in_corridor.txt
+	grep '^FAIL  corridor free of macros and halos' $(CHECK_DIR)/layout_macro_in_corridor.txt
 
 # The spare cells' reach on the placed layout, checked again with a reach
 # that the grid of clusters cannot meet
@@ -451,12 +476,12 @@ equivalence:
 
 # Pictures of the routed layout: the floorplan, a small copy of it and the
 # placement by unit
-PICTURE_DIR = build/picture
+PICTURE_DIR = $(BUILD_DIR)/picture
 
 picture:
 	python3 scripts/picture.py --def $(FINAL_DIR)/mte.def --spares $(FLOW_REPORTS)/spares.txt --threads $(NUM_CORES) \
 		--layout $(PICTURE_DIR)/mte_layout.png --small $(PICTURE_DIR)/mte_layout_small.png \
-		--units $(PICTURE_DIR)/mte_units.png
+		--units $(PICTURE_DIR)/mte_units.png --plan $(PLAN_FILE)
 
 unit:
 	OUT=$(CURDIR)/$(UNIT_DIR)/fe UNIT_SIM=$(UNIT_SIM) sh tests/unit/fe/run.sh
@@ -473,6 +498,9 @@ ci:
 	$(MAKE) check-layout check-layout-cases spare-check-case
 	$(MAKE) equivalence
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/mte.def --out build/signoff-early
+	$(MAKE) place-timing VARIANT=wide
+	$(MAKE) check-layout VARIANT=wide
+	signoff run signoff/mte_wide.toml --early build/wide/place/mte.def --out build/signoff-early-wide
 	$(MAKE) unit
 	$(MAKE) own-check-cases
 
@@ -480,9 +508,9 @@ ci:
 # Own checks: scan shift, four-state reset, shift-mode IR drop, grid current
 # density and clock trunks
 
-OWN_CHECK_DIR ?= build/checks
-SIGNOFF_IR ?= build/signoff/mte/ir
-FINAL_TIMING ?= build/reports/6_final.txt
+OWN_CHECK_DIR ?= $(BUILD_DIR)/checks
+SIGNOFF_IR ?= build/signoff/$(SIGNOFF_NAME)/ir
+FINAL_TIMING ?= $(STAGE_REPORTS)/6_final.txt
 
 # The routed design by default; CHECK_STAGE=place takes the placed database
 # and a netlist written from it, whose chains are already stitched.
@@ -492,12 +520,11 @@ CHECK_DATABASE = $(FLOW_RESULTS)/3_place.odb
 CHECK_NETLIST = $(OWN_CHECK_DIR)/place/mte.v
 CHECK_SPEF =
 else
-CHECK_DATABASE ?= build/final/mte.odb
-CHECK_NETLIST ?= build/final/mte.v
-CHECK_SPEF ?= build/reports/6_final.spef
+CHECK_DATABASE ?= $(FINAL_DIR)/mte.odb
+CHECK_NETLIST ?= $(FINAL_DIR)/mte.v
+CHECK_SPEF ?= $(STAGE_REPORTS)/6_final.spef
 endif
-CHECK_DEF ?= build/final/mte.def
-XCHECK_DESIGN ?= design.json
+CHECK_DEF ?= $(FINAL_DIR)/mte.def
 SCAN_CHAINS = $(FLOW_REPORTS)/scan_chains.txt
 SHIFT_ACTIVITY = $(OWN_CHECK_DIR)/scan/shift.saif
 
@@ -663,31 +690,50 @@ own-check-cases: $(GRADE_DIR)/current_limits.csv $(GRADE_DIR)/clock_ndr.tcl
 
 # The layout flow does not see changes to its own scripts, so every earlier
 # result is removed first. The base is built, then ECO 1 on its routed
-# database. The hand-off views are the ECO's, and they come before sign-off,
-# which holds the committed ones equal to them. Both layouts are signed off
-# in turn, one run at a time. The own checks and the closure reports run
-# even when sign-off fails, and any failure fails the target. The run of
-# record takes SIGNOFF_ARGS=--record, and a release, which holds its figures
-# to that record, SIGNOFF_ARGS=--release.
+# database, and beside them the wide derivative from the patched RTL, whose
+# synthesis comes first since both read it. The base's hand-off views are
+# the ECO's, and they come before sign-off, which holds the committed ones
+# equal to them. The three layouts are signed off in turn, one run at a
+# time. The own checks and the closure reports run even when sign-off
+# fails, and any failure fails the target. The run of record takes
+# SIGNOFF_ARGS=--record, and a release, which holds its figures to that
+# record, SIGNOFF_ARGS=--release.
 SIGNOFF_ARGS ?=
+WIDE = VARIANT=wide
 
-.PHONY: signoff
+.PHONY: signoff signoff-layouts signoff-base signoff-wide
 
 signoff:
 	rm -rf $(SYNTH_DIR) $(GRADE_DIR) $(FLOW_DIR) $(PLACE_DIR) $(FINAL_DIR) $(STAGE_REPORTS) $(OWN_CHECK_DIR) \
-		$(VIEWS_DIR) $(PICTURE_DIR) $(ECO_DIR) build/signoff/mte build/signoff/mte_$(ECO_NAME)
-	$(MAKE) final
-	$(MAKE) eco
+		$(VIEWS_DIR) $(PICTURE_DIR) $(ECO_DIR) build/wide build/signoff/mte build/signoff/mte_$(ECO_NAME) \
+		build/signoff/mte_wide
+	$(MAKE) grade $(ECO_SYNTH)/mte.v
+	$(MAKE) -j 2 signoff-layouts
 	status=0; \
 	$(MAKE) place-timing check-layout || status=1; \
+	$(MAKE) place-timing check-layout $(WIDE) || status=1; \
 	$(MAKE) views FINAL_DIR=$(ECO_FINAL) || status=1; \
+	$(MAKE) views $(WIDE) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/mte_wide.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) -k own-checks $(WIDE) || status=1; \
 	$(MAKE) eco-cases || status=1; \
 	$(MAKE) -k clock-report cell-growth area-report paths gating-report power-report picture eco-picture || status=1; \
+	$(MAKE) -k clock-report cell-growth area-report paths gating-report power-report picture $(WIDE) || status=1; \
 	exit $$status
+
+# The base with its ECO, and the derivative, side by side
+signoff-layouts: signoff-base signoff-wide
+
+signoff-base:
+	$(MAKE) final
+	$(MAKE) eco
+
+signoff-wide:
+	$(MAKE) final $(WIDE)
 
 # ---------------------------------------------------------------------------
 # ECO 1: a metal-only change on the spare cells of the routed base

@@ -26,12 +26,12 @@ export NUM_CORES ?= 4
 export SKIP_REPORT_METRICS = 1
 
 # Floorplan
-# The core holds the synthesized cells with scan flops swapped in, 754,218 um2,
-# and the SRAMs, 644,484 um2, at 52% utilization, north-south 1.4 times
-# east-west (scripts/outline.py). The core stands 10 um inside the die for
-# the pins' wiring.
-export DIE_AREA = 0 0 1406.40 1965.60
-export CORE_AREA = 10.08 11.34 1396.32 1954.26
+# The outline, macro places, pin order, placement regions and power grid of
+# a variant come from its floorplan description, PLAN_FILE: release 1.3's
+# base by default, flow/plans/wide.plan for the wide derivative.
+export PLAN_FILE ?= flow/plans/base.plan
+export DIE_AREA := $(shell sed -n 's/^die //p' $(PLAN_FILE))
+export CORE_AREA := $(shell sed -n 's/^core //p' $(PLAN_FILE))
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export MACRO_PLACE_HALO = 20 20
@@ -46,7 +46,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY := $(shell sed -n 's/^place_density //p' $(PLAN_FILE))
 # Cells in crowded spots swell until the routes there fill 90% of the tracks
 # instead of all of them, since global routing left single tracks over at
 # the bank corners.

@@ -23,8 +23,7 @@ puts "open channels: $removed soft blockages of the macro placer removed"
 # of bank 3 are held to mouth_density. The read rows in front of the bank
 # pins stay out of it, because their regions need every site.
 source flow/plan.tcl
-set mouth_depth 80.0
-set mouth_density 30
+lassign [plan::record mouths] mouth_depth mouth_density
 set row_height [plan::um [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
 set read_depth [expr {($plan::read_rows + 1) * $row_height}]
 set banks [plan::macros $plan::sram_2p_256x32 * 4]

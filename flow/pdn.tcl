@@ -14,8 +14,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # are its TopMetal2 straps, carried out to the die edge for the chip top.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
+# Widths, pitches and offsets come from the floorplan description.
+source flow/plan.tcl
+foreach record [plan::records strap] {
+    lassign $record layer width pitch offset
+    set extend [expr {$layer eq "TopMetal2" ? "-extend_to_boundary" : ""}]
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset {*}$extend
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -24,6 +29,9 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # cross them and reach TopMetal1 above. Two or more straps land on the lower
 # supply pins of every SRAM, which end 39 um from the pin edge.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0
+foreach record [plan::records sram_strap] {
+    lassign $record layer width pitch offset
+    add_pdn_stripe -grid sram -layer $layer -width $width -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

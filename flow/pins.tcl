@@ -10,37 +10,39 @@ proc port_names {patterns} {
     lsort -dictionary $names
 }
 
-set bands [plan::bands]
-lassign [plan::corridor_x] corridor_left corridor_right
-
-# West: RF front end beside the sample ring, clk_core and rst_core_n mid-transform
-lassign [dict get $bands sample] low high
-set_io_pin_constraint -pin_names [port_names {rf_*}] -region left:$low-$high
-lassign [dict get $bands transform] low high
-set middle [expr {($low + $high) / 2}]
-set_io_pin_constraint -pin_names rst_core_n -region left:[expr {$middle - 20}]-[expr {$middle + 20}]
-
-# The clk_core trunk leaves its pin on Metal5 at the trunk width. On a
-# Metal3 pin the router narrowed the first 10 um of the trunk to reach it.
-lassign [plan::die] die_left
-place_pin -pin_name clk_core -layer Metal5 -location [list $die_left $middle] -pin_size {2.0 0.4} -force_to_die_boundary
-
-# East: modem DSP and register ring in the south band
-lassign [dict get $bands south] low high
-set_io_pin_constraint -pin_names [port_names {dsp_* ring_* clk_ring rst_ring_n}] -region right:$low-$high
-
-# North and south: the through bus over its corridor, bits in the same order at both ends
-# The channel estimates stand west of the corridor on the south edge, so the
-# shm_out pins start at the corridor and spread east. Pins beside that macro
-# left their wires one way out, along the die edge.
-set low [expr {$corridor_left - 60}]
-set high [expr {$corridor_right + 60}]
-set_io_pin_constraint -pin_names [port_names shm_in_*] -region top:$low-$high
-set_io_pin_constraint -pin_names [port_names shm_in_*] -group -order
-set high [expr {$corridor_right + 120}]
-set_io_pin_constraint -pin_names [port_names shm_out_*] -region bottom:$corridor_left-$high
-set_io_pin_constraint -pin_names [port_names shm_out_*] -group -order
-
-# South: scan and test controls east of the bus
-set low [expr {$high + 20}]
-set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region bottom:$low-[expr {$low + 100}]
+# Each pins record constrains its ports to a range of one side, in the
+# description's order; an ordered group keeps the bits in the same order at
+# both ends of the through bus. A pin record places one port on a layer at
+# a given width: the clk_core trunk leaves its pin on Metal5 at the trunk
+# width, because on a Metal3 pin the router narrowed the first 10 um of the
+# trunk to reach it.
+lassign [plan::die] die_left die_bottom die_right die_top
+foreach record $plan::records {
+    switch -- [lindex $record 0] {
+        pins {
+            lassign $record - side patterns low high order
+            set names [port_names $patterns]
+            if {![llength $names]} {
+                utl::error FLW 26 "$plan::file: no port matches $patterns"
+            }
+            set_io_pin_constraint -pin_names $names -region $side:$low-$high
+            if {$order eq "ordered"} {
+                set_io_pin_constraint -pin_names $names -group -order
+            } elseif {$order ne ""} {
+                utl::error FLW 27 "$plan::file: pins $patterns: unknown option $order"
+            }
+        }
+        pin {
+            lassign $record - port side at layer width depth
+            switch -- $side {
+                left { set location [list $die_left $at] }
+                right { set location [list $die_right $at] }
+                bottom { set location [list $at $die_bottom] }
+                top { set location [list $at $die_top] }
+                default { utl::error FLW 28 "$plan::file: pin $port: unknown side $side" }
+            }
+            place_pin -pin_name $port -layer $layer -location $location -pin_size [list $width $depth] \
+                -force_to_die_boundary
+        }
+    }
+}

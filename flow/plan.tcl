@@ -1,17 +1,15 @@
-# Floorplan geometry shared by the macro, pin and check scripts
+# Floorplan geometry shared by the macro, pin, region and check scripts
+#
+# The outline, macro places, pin order, regions and grid of a variant come
+# from its floorplan description, PLAN_FILE (flow/plans/base.plan when
+# unset); the records are listed at the head of base.plan. The constants
+# below are the method's, the same for every variant.
 
 namespace eval plan {
-    # band heights from the north edge, in um
-    variable north_band 150.0
-    variable sample_band 290.0
-
     # keep-outs
     variable halo 20.0
     variable channel 150.0
     variable corridor 60.0
-
-    # routing channel between the banks and the east core edge
-    variable bank_setback 20.0
 
     # SRAM read registers: rows in front of the DOUT pins, and the
     # farthest a read flop may stand from its own pin
@@ -22,6 +20,54 @@ namespace eval plan {
     variable sram_1p_256x32 RM_IHPSG13_1P_256x32_c2_bm_bist
     variable sram_1p_64x64 RM_IHPSG13_1P_64x64_c2_bm_bist
     variable sram_2p_256x32 RM_IHPSG13_2P_256x32_c2_bm_bist
+
+    variable file [expr {[info exists ::env(PLAN_FILE)] ? $::env(PLAN_FILE) : "flow/plans/base.plan"}]
+    variable records {}
+}
+
+# The description's records, each a Tcl list, comments and blank lines left out
+proc plan::read_file {} {
+    variable file
+    variable records
+    if {[catch {open $file} channel]} {
+        utl::error FLW 21 "cannot read the floorplan description $file"
+    }
+    set number 0
+    foreach line [split [read $channel] "\n"] {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[catch {llength $line}] || [lindex $line 0] ni {die core aspect utilization corridor band macro pins pin
+                region mouths strap sram_strap place_density}} {
+            close $channel
+            utl::error FLW 22 "$file:$number: cannot read the record '$line'"
+        }
+        lappend records $line
+    }
+    close $channel
+}
+plan::read_file
+
+# every record of one kind, without its first word
+proc plan::records {kind} {
+    variable records
+    set found {}
+    foreach record $records {
+        if {[lindex $record 0] eq $kind} {
+            lappend found [lrange $record 1 end]
+        }
+    }
+    return $found
+}
+
+# the one record of a kind
+proc plan::record {kind} {
+    variable file
+    set found [records $kind]
+    if {[llength $found] != 1} {
+        utl::error FLW 23 "$file: expected one '$kind' record, found [llength $found]"
+    }
+    lindex $found 0
 }
 
 proc plan::um {value} {
@@ -72,30 +118,17 @@ proc plan::size {inst} {
     list [um [$master getWidth]] [um [$master getHeight]]
 }
 
-# {bottom top} of each band, from the north edge down; the transform band
-# holds two facing pairs of banks with a double halo between the pairs
+# {bottom top} of each band, from the description, north first
 proc plan::bands {} {
-    variable north_band
-    variable sample_band
-    variable channel
-    variable halo
-    variable sram_2p_256x32
-    lassign [core] left bottom right top
-    set sample_top [expr {$top - $north_band}]
-    set transform_top [expr {$sample_top - $sample_band}]
-    set bank_height [lindex [size [lindex [macros $sram_2p_256x32 *] 0]] 1]
-    set transform_bottom [expr {$transform_top - 4 * $bank_height - 2 * $channel - 2 * $halo}]
-    dict create north [list $sample_top $top] sample [list $transform_top $sample_top] \
-        transform [list $transform_bottom $transform_top] south [list $bottom $transform_bottom]
+    set bands [dict create]
+    foreach band [records band] {
+        lassign $band name bottom top
+        dict set bands $name [list $bottom $top]
+    }
+    return $bands
 }
 
-# x range of the bus corridor: just east of the sample ring's halo
+# x range of the bus corridor
 proc plan::corridor_x {} {
-    variable halo
-    variable corridor
-    variable sram_1p_512x32
-    lassign [core] left
-    set width [lindex [size [lindex [macros $sram_1p_512x32 *] 0]] 0]
-    set start [expr {$left + $width + $halo}]
-    list $start [expr {$start + $corridor}]
+    record corridor
 }

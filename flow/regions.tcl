@@ -83,71 +83,41 @@ foreach sram [srams] {
 }
 puts "read regions: $flop_count read flops in $region_count regions"
 
-# Report queue
+# Report queue and through-bus stages
 # Left free, the placer put the report queue in the sample band beside the
 # measurement logic that fills it, and the DSP port's wires ran up the east
 # edge past every bank, where they overflowed. The queue's registers are held
-# in the south band by the DSP pins, as the floorplan plans. The region is
-# cut into stripes of report_rows rows with one free row between, because a
-# region is closed to every other cell, and the queue's clock buffers and
-# read multiplexers need rows among its flops.
-set report_rows 2
-set report_width 480.0
-set report_height 300.0
-set south_top [lindex [dict get [plan::bands] south] 1]
-set x2 [expr {$core_right - 2 * $plan::halo}]
-set x1 [expr {$x2 - $report_width}]
-set y2 [expr {$south_top - 2 * $plan::halo}]
-lassign [plan::snap $x1 [expr {$y2 - $report_height}]] x1 y1
-set region [odb::dbRegion_create $block report_queue]
-set stripes 0
-for {set y $y1} {$y + $report_rows * $row_height <= $y2} {set y [expr {$y + ($report_rows + 1) * $row_height}]} {
-    odb::dbBox_create $region [plan::dbu $x1] [plan::dbu $y] [plan::dbu $x2] [plan::dbu [expr {$y + $report_rows * $row_height}]]
-    incr stripes
-}
-set group [odb::dbGroup_create $region report_queue]
-set count 0
-foreach inst [$block getInsts] {
-    if {[string match u_rpt.* [$inst getName]] && [$inst getGroup] eq "NULL"} {
-        $group addInst $inst
-        incr count
-    }
-}
-puts [format "report region: %d cells of the report queue in %d stripes, x %.2f to %.2f, y %.2f to %.2f um" \
-    $count $stripes $x1 $x2 $y1 $y2]
-
-# Through-bus stages
-# Left free, both stages of the bus went to the south band beside the
-# channel estimates, and the wire from the north pins to the first stage ran
-# the whole height of the block inside the input budget. Each stage is held
-# within the first rows of its own edge, under its pins, so that the top sees
-# a short path at both ends and the long wire lies between the two stages.
-# The stripes leave a free row between pairs of rows for clock and hold
-# buffers, as in the report queue.
-set stage_depth 120.0
-lassign [plan::corridor_x] corridor_left corridor_right
-lassign [plan::core] core_left core_bottom core_right core_top
-set stage_boxes [dict create \
-    u_shm.u_north [list [expr {$corridor_left - 60}] [expr {$core_top - $stage_depth}] [expr {$corridor_right + 60}] $core_top] \
-    u_shm.u_south [list $corridor_left $core_bottom [expr {$corridor_right + 120}] [expr {$core_bottom + $stage_depth}]]]
-dict for {stage box} $stage_boxes {
-    lassign $box x1 y1 x2 y2
+# by the DSP pins, as the floorplan plans. Left free, both stages of the bus
+# went to the south band beside the channel estimates, and the wire from the
+# north pins to the first stage ran the whole height of the block inside the
+# input budget. Each stage is held within the first rows of its own edge,
+# under its pins, so that the top sees a short path at both ends and the
+# long wire lies between the two stages. Each region record gives a box,
+# whose south-west corner moves onto the site grid, and the cells that it
+# holds. A region is closed to every other cell, and the clock buffers,
+# hold buffers and read multiplexers need rows among its cells, so the box
+# is cut into stripes of region_rows rows with one free row between.
+set region_rows 2
+foreach record [plan::records region] {
+    lassign $record name pattern x1 y1 x2 y2
     lassign [plan::snap $x1 $y1] x1 y1
-    set name [string map {. _} $stage]
     set region [odb::dbRegion_create $block $name]
     set stripes 0
-    for {set y $y1} {$y + $report_rows * $row_height <= $y2 + 1e-6} {set y [expr {$y + ($report_rows + 1) * $row_height}]} {
-        odb::dbBox_create $region [plan::dbu $x1] [plan::dbu $y] [plan::dbu $x2] [plan::dbu [expr {$y + $report_rows * $row_height}]]
+    for {set y $y1} {$y + $region_rows * $row_height <= $y2 + 1e-6} {set y [expr {$y + ($region_rows + 1) * $row_height}]} {
+        odb::dbBox_create $region [plan::dbu $x1] [plan::dbu $y] [plan::dbu $x2] [plan::dbu [expr {$y + $region_rows * $row_height}]]
         incr stripes
     }
     set group [odb::dbGroup_create $region $name]
     set count 0
     foreach inst [$block getInsts] {
-        if {[string match $stage.* [$inst getName]] && [$inst getGroup] eq "NULL"} {
+        if {[string match $pattern [$inst getName]] && [$inst getGroup] eq "NULL"} {
             $group addInst $inst
             incr count
         }
     }
-    puts [format "bus stage region: %d cells of %s in %d stripes, x %.2f to %.2f, y %.2f to %.2f um" \
-        $count $stage $stripes $x1 $x2 $y1 $y2]
+    if {!$count} {
+        utl::error FLW 29 "$plan::file: region $name holds no cell matching $pattern"
+    }
+    puts [format "region %s: %d cells of %s in %d stripes, x %.2f to %.2f, y %.2f to %.2f um" \
+        $name $count $pattern $stripes $x1 $x2 $y1 $y2]
 }

@@ -205,6 +205,23 @@ proc nearest_free {x y radius} {
     return $best
 }
 
+# The parts of one list of {low high} ranges that lie in another
+proc intersect_ranges {ranges others} {
+    set both {}
+    foreach range $ranges {
+        lassign $range low high
+        foreach other $others {
+            lassign $other other_low other_high
+            set x1 [expr {max($low, $other_low)}]
+            set x2 [expr {min($high, $other_high)}]
+            if {$x1 <= $x2} {
+                lappend both [list $x1 $x2]
+            }
+        }
+    }
+    return $both
+}
+
 # Nearest place inside an open region's stripes, clear of other clusters:
 # {distance left bottom region} or empty
 proc nearest_in_region {x y radius} {
@@ -215,6 +232,9 @@ proc nearest_in_region {x y radius} {
                 set dy [expr {$bottom + $::cluster_height / 2.0 - $y}]
                 if {abs($dy) > $radius} continue
                 set ranges [list [list [$box xMin] [expr {[$box xMax] - $::cluster_width}]]]
+                # only where the rows stand: a stripe may reach past the
+                # end of a row that a macro's halo cuts back
+                set ranges [intersect_ranges $ranges [free_lefts $bottom {}]]
                 foreach footprint $::footprints {
                     lassign $footprint x1 y1 x2 y2
                     if {$y1 >= $bottom + $::cluster_height || $y2 <= $bottom} continue

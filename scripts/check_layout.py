@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -10,10 +11,9 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import outline  # noqa: E402
+from plan import ORIENTATIONS, Plan, PlanError  # noqa: E402
 
 # floorplan targets
-UTILIZATION_TOLERANCE = 0.01
-ASPECT_TOLERANCE = 0.01
 HALO = 20.0
 CORRIDOR = 60.0
 READ_REACH = 60.0
@@ -25,24 +25,13 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHAINS = 4
 BALANCE = 0.05
 
-PIN_SIDES = {
-    "west": ["rf_*", "clk_core", "rst_core_n"],
-    "east": ["dsp_*", "ring_*", "clk_ring", "rst_ring_n"],
-    "north": ["shm_in_*"],
-    "south": ["shm_out_*", "scan_*", "test_mode"],
-}
+# The views check compares the abstract's pins with the base's sides.
+PIN_SIDES = Plan(Path(__file__).resolve().parents[1] / "flow" / "plans" / "base.plan").pin_sides()
 
-# macros of each band from north to south: (role, master, instance pattern, count)
 SRAM_1P_512 = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 SRAM_1P_256 = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 SRAM_1P_64 = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 SRAM_2P_256 = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-BANDS = [
-    ("north", [("cell state", SRAM_1P_64, "*", 1)]),
-    ("sample", [("sample ring", SRAM_1P_512, "u_smp.*", 1), ("NRS store", SRAM_1P_256, "*", 1)]),
-    ("transform", [("transform bank", SRAM_2P_256, "*", 4)]),
-    ("south", [("channel estimates", SRAM_1P_512, "u_meas.*", 1)]),
-]
 SRAMS = [SRAM_1P_512, SRAM_1P_256, SRAM_1P_64, SRAM_2P_256]
 
 SCAN_FLOPS = set(outline.SCAN_TWIN.values())
@@ -240,18 +229,6 @@ def gap(a, b):
     return max(dx, dy) if min(dx, dy) == 0.0 else (dx * dx + dy * dy) ** 0.5
 
 
-def free_spans(left, right, blocked):
-    spans = []
-    cursor = left
-    for start, end in sorted(blocked):
-        if start > cursor:
-            spans.append((cursor, start))
-        cursor = max(cursor, end)
-    if cursor < right:
-        spans.append((cursor, right))
-    return spans
-
-
 # Flow settings
 
 def read_make_settings(path):
@@ -261,7 +238,7 @@ def read_make_settings(path):
         raise Unreadable(f"cannot read {path}: {error}")
     settings = {}
     for line in text.splitlines():
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
     return settings
@@ -289,19 +266,15 @@ class Checker:
             read_lef(path, self.macros)
         self.design = read_def(args.def_file)
         self.settings = read_make_settings(args.config)
+        self.plan = Plan(args.plan)
         self.components = self.design["components"]
         for name, component in self.components.items():
             if component["master"] not in self.macros:
                 raise Unreadable(f"{name}: no LEF for {component['master']}")
 
-        # core from the flow's settings
-        try:
-            self.core = tuple(float(value) for value in self.settings["CORE_AREA"].split())
-            self.die_setting = tuple(float(value) for value in self.settings["DIE_AREA"].split())
-        except (KeyError, ValueError):
-            raise Unreadable(f"{args.config}: no numeric DIE_AREA and CORE_AREA")
-        if len(self.core) != 4 or len(self.die_setting) != 4:
-            raise Unreadable(f"{args.config}: DIE_AREA and CORE_AREA need four numbers")
+        # outline as the flow takes it
+        self.die_setting, self.die_source = self.outline_setting("DIE_AREA")
+        self.core, self.core_source = self.outline_setting("CORE_AREA")
 
         self.sram_names = sorted(name for name, component in self.components.items()
                                  if self.macros[component["master"]]["class"] == "BLOCK")
@@ -310,6 +283,23 @@ class Checker:
                 raise Unreadable(f"macro {plain(name)} is not placed")
         self.sram_boxes = {name: box_of(self.components[name], self.macros[self.components[name]["master"]])
                            for name in self.sram_names}
+
+    def outline_setting(self, name):
+        """Four numbers of DIE_AREA or CORE_AREA and where they come from. config.mk reads them from
+        the description's die and core records; numbers written in their place stand as they are."""
+        value = self.settings.get(name)
+        if value is None:
+            raise Unreadable(f"{self.args.config}: no {name}")
+        match = re.fullmatch(r"\$\(shell sed -n 's/\^(\w+) //p' \$\(PLAN_FILE\)\)", value)
+        if match:
+            return self.plan.numbers(match.group(1)), f"the {match.group(1)} record"
+        try:
+            numbers = tuple(float(word) for word in value.split())
+        except ValueError:
+            numbers = ()
+        if len(numbers) != 4:
+            raise Unreadable(f"{self.args.config}: {name} is neither four numbers nor a record of the description")
+        return numbers, f"numbers in {self.args.config}"
 
     def result(self, ok, what, detail=""):
         print(f"{'PASS' if ok else 'FAIL'}  {what}{': ' + detail if detail else ''}")
@@ -326,11 +316,17 @@ class Checker:
         high = self.settings.get("MAX_ROUTING_LAYER")
         self.result((low, high) == (SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1]), "routing layer settings",
                     f"{low} to {high}, target {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}")
-        plan = read_tcl_numbers(self.args.plan, ["halo", "corridor", "read_reach"])
-        self.result(plan.get("halo") == HALO and plan.get("corridor") == CORRIDOR and
-                    plan.get("read_reach") == READ_REACH, "floorplan script settings",
-                    f"halo {plan.get('halo')}, corridor {plan.get('corridor')} and read reach "
-                    f"{plan.get('read_reach')} um in {self.args.plan}, target {HALO:g}, {CORRIDOR:g} and {READ_REACH:g}")
+        constants = read_tcl_numbers(self.args.plan_tcl, ["halo", "corridor", "read_reach"])
+        self.result(constants.get("halo") == HALO and constants.get("corridor") == CORRIDOR and
+                    constants.get("read_reach") == READ_REACH, "floorplan script settings",
+                    f"halo {constants.get('halo')}, corridor {constants.get('corridor')} and read reach "
+                    f"{constants.get('read_reach')} um in {self.args.plan_tcl}, target {HALO:g}, {CORRIDOR:g} and "
+                    f"{READ_REACH:g}")
+        same = all(abs(a - b) < 0.005 for a, b in zip(self.die_setting + self.core,
+                                                      self.plan.numbers("die") + self.plan.numbers("core")))
+        self.result(same, "outline settings",
+                    f"DIE_AREA from {self.die_source}, CORE_AREA from {self.core_source}, "
+                    f"{'equal to' if same else 'other than'} the die and core of {self.args.plan}")
         chains = read_tcl_numbers(self.args.stitch, ["chain_count"]).get("chain_count")
         self.result(chains == CHAINS, "scan stitch setting", f"chain_count {chains} in {self.args.stitch}, target {CHAINS}")
 
@@ -346,10 +342,11 @@ class Checker:
 
         width = right - left
         height = top - bottom
-        ratio = height / width
-        self.result(abs(ratio / outline.ASPECT - 1) <= ASPECT_TOLERANCE, "aspect",
-                    f"core {width:.2f} x {height:.2f} um, north-south {ratio:.3f} times east-west, "
-                    f"target {outline.ASPECT} within {ASPECT_TOLERANCE:.0%}")
+        side, target, tolerance = self.plan.aspect()
+        ratio, other = (height / width, "east-west") if side == "north-south" else (width / height, "north-south")
+        self.result(abs(ratio / target - 1) <= tolerance, "aspect",
+                    f"core {width:.2f} x {height:.2f} um, {side} {ratio:.3f} times {other}, "
+                    f"target {target:g} within {tolerance:.0%}")
 
         rows = self.design["rows"]
         if rows:
@@ -366,12 +363,12 @@ class Checker:
         core_area = width * height
         utilization = (macro_area + cells + scan) / core_area
 
-        # The outline was sized at RTL freeze and stays. A later netlist may
-        # fill it less, as the clock gates' netlist does, but never more.
-        self.result(utilization <= outline.UTILIZATION + UTILIZATION_TOLERANCE, "utilization",
+        # The outline stays once it is set. A later netlist may fill it less,
+        # as the clock gates' netlist does, but never more than the ceiling.
+        ceiling = self.plan.numbers("utilization")[0] / 100
+        self.result(utilization <= ceiling, "utilization",
                     f"{utilization:.1%} of {core_area:.0f} um2 (macros {macro_area:.0f}, synthesized cells "
-                    f"{cells:.0f}, scan swap {scan:.0f} um2), target {outline.UTILIZATION:.0%} at RTL freeze, "
-                    f"at most {outline.UTILIZATION + UTILIZATION_TOLERANCE:.0%} after it")
+                    f"{cells:.0f}, scan swap {scan:.0f} um2), at most {ceiling:.0%}")
 
         # Spare cells stand outside the synthesized netlist, so the held figure
         # leaves them out, and the placed one is given with and without them.
@@ -394,25 +391,42 @@ class Checker:
                    if self.macros[c["master"]]["class"] == "CORE"}
         return min(heights) if heights else 3.78
 
-    # Macros: count, halo, bands and orientation
+    # Macros: place and orientation, halo and pin edges
 
-    def band_members(self):
-        members = []
-        for band, roles in BANDS:
-            for role, master, pattern, count in roles:
-                found = [name for name in self.sram_names
-                         if self.components[name]["master"] == master and fnmatch.fnmatchcase(plain(name), pattern)]
-                self.result(len(found) == count, f"{role} macros", f"{len(found)} of {master} matching {pattern}, "
-                            f"expected {count}")
-                members.append((band, role, found))
-        return members
+    def snap(self, x, y):
+        """A point moved down and west onto the site grid of the core."""
+        left, bottom = self.core[:2]
+        return (left + math.floor((x - left) / outline.SITE_WIDTH + 1e-6) * outline.SITE_WIDTH,
+                bottom + math.floor((y - bottom) / outline.ROW_HEIGHT + 1e-6) * outline.ROW_HEIGHT)
+
+    def described_macros(self):
+        """Each macro record with its place on the site grid and its box, by plain instance name."""
+        described = {}
+        for record in self.plan.macros():
+            master = self.macros.get(record["master"])
+            if master is None:
+                raise Unreadable(f"{self.args.plan}: macro {record['role']}: no LEF for {record['master']}")
+            place = self.snap(record["x"], record["y"]) + (ORIENTATIONS[record["orientation"]],)
+            described[plain(record["instance"])] = dict(record, place=place, box=box_of({"place": place}, master))
+        return described
 
     def check_macros(self):
         core = self.core
-        members = self.band_members()
-        assigned = {name for _, _, names in members for name in names}
-        unassigned = [plain(name) for name in self.sram_names if name not in assigned]
-        self.result(not unassigned, "every macro in a band", ", ".join(unassigned))
+        described = self.described_macros()
+        srams = {plain(name): name for name in self.sram_names}
+        unrecorded = sorted(name for name in srams if name not in described)
+        self.result(not unrecorded, "every macro has a record", ", ".join(unrecorded) if unrecorded
+                    else f"{len(srams)} macros in {self.args.plan}")
+        for instance, record in described.items():
+            name = srams.get(instance)
+            if name is None or self.components[name]["master"] != record["master"]:
+                self.result(False, f"macro {record['role']}", f"no {record['master']} named {instance}")
+                continue
+            x, y, orient = self.components[name]["place"]
+            want_x, want_y, want_orient = record["place"]
+            ok = abs(x - want_x) < 0.005 and abs(y - want_y) < 0.005 and orient == want_orient
+            self.result(ok, f"macro {record['role']} {instance}",
+                        f"at ({x:.2f}, {y:.2f}) {orient}, target ({want_x:.2f}, {want_y:.2f}) {want_orient}")
 
         # inside the core, on their keep-outs
         for name, box in self.sram_boxes.items():
@@ -444,21 +458,6 @@ class Checker:
         self.result(not row_hits, "rows cut back by the halos",
                     f"{len(row_hits)} rows, such as the {row_hits[0]}" if row_hits else "")
 
-        # bands from north to south
-        previous = None
-        for band, _, found in members:
-            if not found:
-                continue
-            boxes = [self.sram_boxes[name] for name in found]
-            low, high = min(b[1] for b in boxes), max(b[3] for b in boxes)
-            if previous and previous[0] == band:
-                previous = (band, min(previous[1], low), max(previous[2], high))
-                continue
-            if previous:
-                self.result(high <= previous[1] + 1e-6, f"band order {previous[0]} above {band}",
-                            f"{band} reaches {high:.2f} um, {previous[0]} starts at {previous[1]:.2f} um")
-            previous = (band, low, high)
-
         # pins facing their logic
         facing = {}
         for name in self.sram_names:
@@ -485,12 +484,16 @@ class Checker:
                         f"pin edge {side}, its cells centre on ({centre[0]:.0f}, {centre[1]:.0f})")
 
         # transform banks in facing pairs, the upper one's pins to the south
-        banks = sorted((name for band, _, found in members if band == "transform" for name in found),
+        banks = sorted((name for name in self.sram_names if self.components[name]["master"] == SRAM_2P_256),
                        key=lambda name: -self.sram_boxes[name][3])
-        pattern = [facing[name] for name in banks]
-        expected = ["south", "north"] * (len(banks) // 2)
-        self.result(pattern == expected, "transform banks in facing pairs",
-                    f"pin edges from north to south: {' '.join(str(side) for side in pattern)}")
+        if banks:
+            pattern = [facing[name] for name in banks]
+            expected = ["south", "north"] * (len(banks) // 2)
+            channels = [self.sram_boxes[upper][1] - self.sram_boxes[lower][3]
+                        for upper, lower in zip(banks[0::2], banks[1::2])]
+            self.result(pattern == expected, "transform banks in facing pairs",
+                        f"pin edges from north to south: {' '.join(str(side) for side in pattern)}; channels "
+                        f"{' and '.join(f'{channel:.2f}' for channel in channels)} um")
 
     def logic_centre(self, macro):
         xs, ys = [], []
@@ -514,34 +517,45 @@ class Checker:
 
     def check_corridor(self):
         left, bottom, right, top = self.core
-        kept = [(b[0] - HALO, b[1] - HALO, b[2] + HALO, b[3] + HALO) for b in self.sram_boxes.values()]
+        corridor_left, corridor_right = self.plan.numbers("corridor")
+        width = corridor_right - corridor_left
+        inside = left <= corridor_left and corridor_right <= right
+        self.result(width >= CORRIDOR and inside, "corridor width",
+                    f"x {corridor_left:.2f} to {corridor_right:.2f} um, {width:.2f} um wide, target {CORRIDOR:g} um "
+                    f"inside the core")
+        strip = (corridor_left, bottom, corridor_right, top)
+        blocked = [f"{plain(name)} {'stands' if overlaps(box, strip) else 'has its halo'} in it"
+                   for name, box in sorted(self.sram_boxes.items())
+                   if overlaps((box[0] - HALO, box[1] - HALO, box[2] + HALO, box[3] + HALO), strip)]
+        self.result(not blocked, "corridor free of macros and halos",
+                    "; ".join(blocked) if blocked else f"over the core height, y {bottom:.2f} to {top:.2f} um")
+
+        # Narrowest core that keeps the corridor
+        # At every height, the described macros west and east of the corridor
+        # need their own width and one halo each, since they may stand
+        # against the core edges.
+        described = self.described_macros()
+        across = [name for name, record in described.items()
+                  if record["box"][0] < corridor_right and corridor_left < record["box"][2]]
+        if across:
+            self.result(False, "core width for the corridor", f"described across the corridor: {', '.join(across)}")
+            return
+        kept = [(b[0] - HALO, b[1] - HALO, b[2] + HALO, b[3] + HALO)
+                for b in (record["box"] for record in described.values())]
         cuts = sorted({bottom, top} | {min(max(v, bottom), top) for b in kept for v in (b[1], b[3])})
-        narrowest = None
-        needed = 0.0
+        needed = width
         needed_at = None
         for low, high in zip(cuts, cuts[1:]):
             if high - low < 1e-6:
                 continue
             middle = (low + high) / 2
-            across = [b for b in kept if b[1] < middle < b[3]]
-            spans = free_spans(left, right, [(max(b[0], left), min(b[2], right)) for b in across])
-            widest = max((end - start for start, end in spans), default=0.0)
-            if narrowest is None or widest < narrowest[0]:
-                narrowest = (widest, low, high)
-
-            # Macros stand against the core edges, so each needs its own width and one halo.
-            need = sum(min(b[2], right + HALO) - max(b[0], left - HALO) - HALO for b in across) + CORRIDOR
+            need = sum(b[2] - b[0] - HALO for b in kept if b[1] < middle < b[3]) + width
             if need > needed:
                 needed, needed_at = need, (low, high)
-        widest, low, high = narrowest
-        self.result(widest >= CORRIDOR, "bus corridor in every band",
-                    f"narrowest macro-free gap {widest:.2f} um between y {low:.2f} and {high:.2f}, "
-                    f"target {CORRIDOR:g} um")
-        width = right - left
         where = f" (y {needed_at[0]:.2f} to {needed_at[1]:.2f})" if needed_at else ""
-        self.result(width >= needed, "core width for the corridor",
-                    f"every band keeps the corridor down to a core width of {needed:.2f} um{where}; "
-                    f"the core is {width:.2f} um wide")
+        self.result(right - left >= needed, "core width for the corridor",
+                    f"with the described macros west and east of it, each with one halo, the corridor needs "
+                    f"a core {needed:.2f} um wide{where}; the core is {right - left:.2f} um wide")
 
     # Through-bus stages
 
@@ -620,6 +634,7 @@ class Checker:
 
     def check_pins(self):
         die = self.design["die"]
+        pin_sides = self.plan.pin_sides()
         wrong = []
         unplaced = []
         unknown = []
@@ -627,8 +642,8 @@ class Checker:
             if pin["use"] in ("POWER", "GROUND"):
                 continue
             bare = plain(name)
-            sides = [side for side, patterns in PIN_SIDES.items()
-                     if any(fnmatch.fnmatchcase(bare, pattern) for pattern in patterns)]
+            sides = sorted({side for side, patterns in pin_sides.items()
+                            if any(fnmatch.fnmatchcase(bare, pattern) for pattern in patterns)})
             if len(sides) != 1:
                 unknown.append(bare)
                 continue
@@ -892,7 +907,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", nargs="?", default="build/place/mte.def", metavar="DEF")
     parser.add_argument("--config", default="flow/config.mk")
-    parser.add_argument("--plan", default="flow/plan.tcl")
+    parser.add_argument("--plan", default="flow/plans/base.plan", help="floorplan description")
+    parser.add_argument("--plan-tcl", default="flow/plan.tcl", help="the floorplan scripts' constants")
     parser.add_argument("--stitch", default="flow/scan_stitch.tcl")
     parser.add_argument("--cells", default="build/synth/cells.txt", help="synthesized cell usage")
     parser.add_argument("--lef", action="append", help="LEF files in place of the kit's cells and SRAMs")
@@ -906,7 +922,7 @@ def main():
         return 2
     try:
         misses = Checker(args).run(parts)
-    except (Unreadable, SystemExit) as error:
+    except (Unreadable, PlanError, SystemExit) as error:
         print(f"FAIL  {error}")
         print("LAYOUT CHECK FAIL: input unreadable")
         return 1

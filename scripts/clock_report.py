@@ -7,17 +7,11 @@ import statistics
 import sys
 
 CLOCKS = ("clk_core", "clk_ring")
-GROUPS = (
-    ("sram_clock", "SRAM clock pins"),
-    ("sram_read", "SRAM read registers"),
-    ("band_north", "north band flops"),
-    ("band_sample", "sample band flops"),
-    ("band_transform", "transform band flops"),
-    ("band_south", "south band flops"),
-    ("lockup", "lockup latches"),
-    ("synchronizer", "crossing synchronizers"),
-    ("rest", "the rest"),
-)
+
+# sink groups before and after the floorplan's bands, which the table lists
+FIRST_GROUPS = (("sram_clock", "SRAM clock pins"), ("sram_read", "SRAM read registers"))
+LAST_GROUPS = (("lockup", "lockup latches"), ("synchronizer", "crossing synchronizers"), ("rest", "the rest"))
+
 FIELDS = {"band": 4, "sink": 11, "cell": 11, "net": 8, "pair": 6, "end": 2}
 
 
@@ -47,6 +41,7 @@ def read_table(path):
 class Corner:
     def __init__(self, name, table):
         self.name = name
+        self.bands = [band_name for _, band_name, _, _ in table["band"]]
         self.sinks = []
         for _, clock, pin, master, level, driver, fanout, group, x, y, latency in table["sink"]:
             self.sinks.append(dict(clock=clock, pin=pin, master=master, level=int(level), driver=driver,
@@ -62,6 +57,10 @@ class Corner:
                      for _, clock, name, level, role, length, rule, sinks in table["net"]]
         self.pairs = [dict(side=side, slack=float(slack), start=start, capture=capture, end=end)
                       for _, side, slack, start, capture, end in table["pair"]]
+        known = {key for key, _ in FIRST_GROUPS + LAST_GROUPS} | {f"band_{band}" for band in self.bands}
+        unknown = sorted({sink["group"] for sink in self.sinks} - known)
+        if unknown:
+            raise ReportError(f"{name}: sink groups outside the listed bands: {' '.join(unknown)}")
         self.by_inst = {sink["inst"]: sink for sink in self.sinks}
         self.by_pin = {sink["pin"]: sink for sink in self.sinks}
         for clock in CLOCKS:
@@ -127,9 +126,10 @@ def group_section(corners):
     lines = ["Sink groups, ns", "",
              "Leaf wire is the mean delay from the leaf buffer's output to the sink; fanout counts the",
              "sinks on the sink's leaf net.", ""]
+    bands = tuple((f"band_{name}", f"{name} band flops") for name in corners[0].bands)
     rows = []
     for clock in CLOCKS:
-        for key, label in GROUPS:
+        for key, label in FIRST_GROUPS + bands + LAST_GROUPS:
             for corner in corners:
                 sinks = [sink for sink in corner.sinks if sink["clock"] == clock and sink["group"] == key]
                 if not sinks:
@@ -311,6 +311,8 @@ def main():
             raise ReportError("the report needs the slow and the fast corner")
         slow = corners[names.index("slow")]
         fast = corners[names.index("fast")]
+        if slow.bands != fast.bands:
+            raise ReportError(f"the corners list different bands: {' '.join(slow.bands)} and {' '.join(fast.bands)}")
         sections = [latency_section(corners), group_section(corners), structure_section(corners),
                     gates_section(slow, 5), unit_section(slow), extremes_section(slow, arguments.extremes),
                     pairs_section(slow, "max", arguments.extremes), pairs_section(fast, "min", arguments.extremes)]

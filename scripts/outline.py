@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Core outline at the target utilization and aspect ratio, from the synthesized cell usage."""
+"""Core outline at the target utilization and the floorplan description's aspect, from the synthesized
+cell usage, and the utilization of the description's own core."""
 
 import argparse
 import math
@@ -8,8 +9,10 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from plan import Plan, PlanError  # noqa: E402
+
 UTILIZATION = 0.52
-ASPECT = 1.4
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 
@@ -49,18 +52,47 @@ def placed_area(usage):
     return macros, cells, scan
 
 
+def size_core(area, side, ratio):
+    """Width and height of a core of the given area, the named side ratio times the other."""
+    if side == "north-south":
+        width = math.ceil(math.sqrt(area / ratio) / SITE_WIDTH) * SITE_WIDTH
+        height = math.ceil(width * ratio / ROW_HEIGHT) * ROW_HEIGHT
+    else:
+        height = math.ceil(math.sqrt(area / ratio) / ROW_HEIGHT) * ROW_HEIGHT
+        width = math.ceil(height * ratio / SITE_WIDTH) * SITE_WIDTH
+    return width, height
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cells", nargs="?", default="build/synth/cells.txt")
+    parser.add_argument("--plan", default="flow/plans/base.plan", help="floorplan description")
     args = parser.parse_args()
+
+    try:
+        plan = Plan(args.plan)
+        side, ratio, _ = plan.aspect()
+        core_box = plan.numbers("core") if plan.has("core") else None
+        ceiling = plan.numbers("utilization")[0] if plan.has("utilization") else None
+    except PlanError as error:
+        sys.exit(f"outline: {error}")
 
     macros, cells, scan = placed_area(cell_usage(args.cells))
     core = (macros + cells + scan) / UTILIZATION
-    width = math.ceil(math.sqrt(core / ASPECT) / SITE_WIDTH) * SITE_WIDTH
-    height = math.ceil(width * ASPECT / ROW_HEIGHT) * ROW_HEIGHT
+    width, height = size_core(core, side, ratio)
     print(f"macros {macros:.0f} um2, cells {cells:.0f} um2, scan swap {scan:.0f} um2")
     print(f"core {core:.0f} um2 at {UTILIZATION:.0%}: {width:.2f} x {height:.2f} um "
           f"({width / SITE_WIDTH:.0f} sites, {height / ROW_HEIGHT:.0f} rows)")
+
+    # The description's own core, where it has one
+    if core_box:
+        left, bottom, right, top = core_box
+        width, height = right - left, top - bottom
+        shape, other = (height / width, "east-west") if side == "north-south" else (width / height, "north-south")
+        limit = f", ceiling {ceiling:g}%" if ceiling is not None else ""
+        print(f"{args.plan}: core {width:.2f} x {height:.2f} um, {width * height:.0f} um2, "
+              f"{side} {shape:.3f} times {other}, utilization "
+              f"{(macros + cells + scan) / (width * height):.1%}{limit}")
 
 
 if __name__ == "__main__":

@@ -5,10 +5,14 @@ import argparse
 import glob
 import os
 import re
+import sys
 import time
 
 import klayout.db as db
 import klayout.lay as lay
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from plan import Plan, PlanError  # noqa: E402
 
 SRAM_FUNCTIONS = {
     "u_meas.u_state.u_macro": "cell state",
@@ -57,17 +61,6 @@ CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 def clean(name):
     return name.replace("\\", "")
-
-
-# Floorplan constants
-def read_plan(path):
-    plan = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*variable\s+(\w+)\s+([\d.]+)\s*$", line)
-            if match:
-                plan[match.group(1)] = float(match.group(2))
-    return plan
 
 
 def read_lef_sizes(paths):
@@ -380,33 +373,25 @@ def draw_layout(args, die, cells, routing, bus_nets, bus_width, plan, spares):
             outline = outline + box
         canvas.box("spare", outline.enlarged(5, 5))
 
-    # Corridor just east of the sample ring's halo
-    ring = srams["u_smp.u_ram.u_macro"]
-    corridor_left = ring.right + plan["halo"]
-    corridor_right = corridor_left + plan["corridor"]
+    # Through-bus corridor
+    corridor_left, corridor_right = plan["corridor"]
     canvas.box("corridor", db.DBox(corridor_left, bottom, corridor_right, top))
 
-    # Bands, from the north edge down
-    core_top = max(box.top for box in srams.values())
-    core_bottom = min(box.bottom for box in srams.values())
-    banks = sorted((box for name, box in srams.items() if "g_bank" in name), key=lambda box: box.bottom)
-    sample_top = core_top - plan["north_band"]
-    transform_top = sample_top - plan["sample_band"]
-    transform_bottom = banks[0].bottom
-    for y in (sample_top, transform_top, transform_bottom):
+    # Band boundaries inside the core, each band named beside the die
+    core_bottom, core_top = plan["core"][1::2]
+    edges = {edge for _, low, high in plan["bands"] for edge in (low, high) if core_bottom < edge < core_top}
+    for y in sorted(edges):
         canvas.box("band", db.DBox(right + 10, y, right + 200, y))
     height = 18.0
-    for name, low, high in (("north band", sample_top, core_top), ("sample band", transform_top, sample_top),
-                            ("transform band", transform_bottom, transform_top),
-                            ("south band", core_bottom, transform_bottom)):
-        canvas.text(name, right + 20, (low + high) / 2, height, anchor="left")
+    for name, low, high in plan["bands"]:
+        canvas.text(name + " band", right + 20, (low + high) / 2, height, anchor="left")
 
     for name, box in srams.items():
         canvas.label([SRAM_FUNCTIONS.get(name, "SRAM"), name], box.center().x, box.center().y, height)
 
     # Corridor and bus captions above and below the die
     middle = (corridor_left + corridor_right) / 2
-    canvas.text("through-bus corridor, %d um" % plan["corridor"], middle, top + 62, 22)
+    canvas.text("through-bus corridor, %.0f um" % (corridor_right - corridor_left), middle, top + 62, 22)
     canvas.text("shm_in, %d bits" % bus_width, middle, top + 30, 20)
     canvas.text("shm_out, %d bits" % bus_width, middle, bottom - 30, 20)
 
@@ -529,7 +514,7 @@ def draw_units(args, die, cells, unit_of, routing, domain, gated, gates):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--plan", default="flow/plan.tcl")
+    parser.add_argument("--plan", default="flow/plans/base.plan", help="floorplan description")
     parser.add_argument("--spares", required=True, help="the flow's list of spare cells")
     parser.add_argument("--layout", required=True)
     parser.add_argument("--small", required=True)
@@ -545,6 +530,13 @@ def main():
     lef_files += sorted(glob.glob(os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_*_c2_bm_bist.lef")))
     for path in (args.layout, args.small, args.units):
         os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+
+    try:
+        description = Plan(args.plan)
+        plan = {"corridor": description.numbers("corridor"), "core": description.numbers("core"),
+                "bands": description.bands()}
+    except PlanError as error:
+        raise SystemExit("picture: %s" % error)
 
     start = time.time()
     die, cells, nets, clock_nets = read_def(args.def_file, read_lef_sizes(lef_files[1:]))
@@ -566,7 +558,7 @@ def main():
                      if instance == "PIN" and pin.startswith("shm_in")})
     print("through bus: %d bits, %d nets" % (bus_width, len(bus_nets)))
 
-    draw_layout(args, die, cells, routing, bus_nets, bus_width, read_plan(args.plan), read_spares(args.spares))
+    draw_layout(args, die, cells, routing, bus_nets, bus_width, plan, read_spares(args.spares))
     draw_units(args, die, cells, unit_of, routing, domain, gated, gates)
     print("pictures drawn in %.0f s" % (time.time() - start))
 
