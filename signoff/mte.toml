@@ -6,6 +6,13 @@ synth = "build/synth/mte.v"
 def = "build/final/mte.def"
 gds = "build/final/mte.gds"
 
+# Design rule decks
+# The kit's extra rules are left out, as a release over 10,000 cells leaves
+# them out ('signoff help decks'). They run on one core each, and each took
+# over 40 minutes on this block; signoff/mte_extra_rules.toml runs them.
+[decks]
+extra_rules = false
+
 # Targets of release 1.3's base, beyond the specification's limits
 [[goal]]
 figure = "setup_slack_ns"

@@ -8,6 +8,13 @@ synth = "build/eco/synth/mte.v"
 def = "build/eco/final/mte.def"
 gds = "build/eco/final/mte.gds"
 
+# Design rule decks
+# The kit's extra rules are left out, as a release over 10,000 cells leaves
+# them out ('signoff help decks'). They run on one core each, and each took
+# over 40 minutes on this block; signoff/mte_extra_rules.toml runs them.
+[decks]
+extra_rules = false
+
 # The base's routed layout is the start: no cell may be added, removed,
 # moved or resized, and the pins, outline and ports stay.
 [frozen]

@@ -14,13 +14,6 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# Design rule decks
-# The kit's extra rules are left out, as a release over 10,000 cells leaves
-# them out ('signoff help decks'). They run on one core each, and each took
-# over 40 minutes on this block.
-[decks]
-extra_rules = false
-
 # Modes
 [[mode]]
 name = "func"
