@@ -206,6 +206,9 @@ if {[llength $ring_units]} {
         }
         incr index
     }
+    # A clk_core flop must follow the stretch, or its second lockup latch has
+    # nothing to clock and the chain ends in the ring domain.
+    set best [expr {min($best, [llength $column] - 2)}]
     lset chains $ring_column [concat [lrange $column 0 $best] [list lockup] $ring_order [list lockup] [lrange $column [expr {$best + 1}] end]]
 }
 
@@ -277,6 +280,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts "scan stitch: chain $chain holds $length flops"
 }
 close $report
+if {$ring_count && $lockup_count != 2} {
+    utl::error FLW 12 "scan stitch: $lockup_count lockup latches where the clk_ring stretch needs 2"
+}
 
 # The latches and their ties come after the grid, so they join the supply nets here.
 global_connect
