@@ -528,10 +528,12 @@ CHECK_DEF ?= $(FINAL_DIR)/mte.def
 SCAN_CHAINS = $(FLOW_REPORTS)/scan_chains.txt
 SHIFT_ACTIVITY = $(OWN_CHECK_DIR)/scan/shift.saif
 
-.PHONY: own-checks own-check-cases scan-test xcheck ir-shift current-density clock-trunks
+.PHONY: own-checks own-check-cases scan-test xcheck ir-shift current-density clock-trunks spare-reach
 
-# make -k own-checks runs every check even where one fails
-own-checks: scan-test xcheck ir-shift current-density clock-trunks
+# make -k own-checks runs every check even where one fails. The derivative's
+# spare reach is judged on its routed layout too, hold and clock cells
+# included.
+own-checks: scan-test xcheck ir-shift current-density clock-trunks $(if $(filter wide,$(VARIANT)),spare-reach)
 
 # A check's report is kept under $(2) and shown; the check's exit decides
 define own_check
@@ -599,6 +601,11 @@ current-density: ir-shift $(GRADE_DIR)/current_limits.csv
 		--current func:VDD $(SIGNOFF_IR)/VDD.current.csv --current func:VSS $(SIGNOFF_IR)/VSS.current.csv \
 		--current shift:VDD $(OWN_CHECK_DIR)/ir/VDD.current.csv \
 		--current shift:VSS $(OWN_CHECK_DIR)/ir/VSS.current.csv,$(OWN_CHECK_DIR)/current/report.txt)
+
+# Every standard cell of the routed layout within the reach of a spare cluster
+spare-reach:
+	$(call own_check,DATABASE=$(CHECK_DATABASE) SPARE_REACH=100 $(call run_layout_script,flow/spares_placed.tcl) 2>&1,\
+		$(OWN_CHECK_DIR)/spares/report.txt)
 
 # Layers and widths of every trunk net, and both clocks' insertion delays
 clock-trunks: $(GRADE_DIR)/clock_ndr.tcl

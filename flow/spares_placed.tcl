@@ -62,6 +62,21 @@ dict for {cluster centre} $centres {
     lassign $centre x y
     dict lappend bins [list [expr {int(floor($x / $reach))}] [expr {int(floor($y / $reach))}]] $centre
 }
+# Buffers and inverters of a built clock tree are left out: a metal-only
+# change does not rebuild the tree, and the clusters hold no clock buffer.
+# Clock gates are logic of the design and stay in.
+proc clock_tree_cell {inst} {
+    if {[$inst findITerm GATE] ne "NULL"} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set checked 0
 set beyond {}
 set worst 0.0
@@ -69,7 +84,7 @@ set worst_cell ""
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}
-            || [string match spare_* [$inst getName]]} continue
+            || [string match spare_* [$inst getName]] || [clock_tree_cell $inst]} continue
     incr checked
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
