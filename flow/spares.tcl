@@ -301,8 +301,11 @@ set grid_count [llength $clusters]
 
 # Cells out of reach of the grid
 # Cluster centres go into bins of the reach, so that every centre within
-# reach of a cell lies in the cell's bin or its eight neighbours.
+# reach of a cell lies in the cell's bin or its eight neighbours. A cell
+# counts as covered within the reach less the description's spare margin,
+# since legalization still moves it.
 set reach_dbu [plan::dbu $reach]
+set cover_dbu [plan::dbu [expr {$reach - [plan::record spare_margin]}]]
 set bins {}
 foreach footprint $footprints {
     lassign $footprint x1 y1 x2 y2
@@ -336,7 +339,7 @@ foreach inst [$block getInsts] {
             set key [list [expr {$bin_x + $dx}] [expr {$bin_y + $dy}]]
             if {![dict exists $bins $key]} continue
             foreach centre [dict get $bins $key] {
-                if {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y) <= $reach_dbu} {
+                if {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y) <= $cover_dbu} {
                     set covered 1
                     break
                 }
@@ -399,7 +402,7 @@ while {[llength $uncovered]} {
     set still_distances {}
     foreach cell $uncovered nearest $distances {
         set nearest [expr {min($nearest, hypot($centre_x - [lindex $cell 0], $centre_y - [lindex $cell 1]))}]
-        if {$nearest > $reach_dbu} {
+        if {$nearest > $cover_dbu} {
             lappend still $cell
             lappend still_distances $nearest
         }

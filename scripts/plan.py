@@ -16,6 +16,7 @@ SHAPES = {
     "strap": "wnnn",
     "sram_strap": "wnnn",
     "place_density": "n",
+    "spare_margin": "n",
 }
 
 SIDES = {"left": "west", "right": "east", "bottom": "south", "top": "north"}
