@@ -326,6 +326,12 @@ proc skew_insert {leaf corner} {
     set net [[$buffer findITerm X] getNet]
     assign_ndr -ndr clock_trunk -net [$net getName]
     clock_net_layers $net Metal4-Metal5
+    # Ahead of a clock gate, the leaf net now drives the buffer and becomes
+    # trunk as well (route-102)
+    if {[$old_net getNonDefaultRule] eq "NULL"} {
+        assign_ndr -ndr clock_trunk -net [$old_net getName]
+        clock_net_layers $old_net Metal4-Metal5
+    }
     puts [format "clock skew ECO: %s (%s) ahead of %s for %s, its %d registers %.3f-%.3f -> %.3f ns at least" \
         [$buffer getName] $best [$leaf getName] $corner [llength $names] $low $high $best_low]
     return 1
@@ -368,7 +374,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         lassign $item leaf corner
         incr pass_changes [skew_try $leaf -1 $corner]
         lassign [skew_range [dict get $below $name] $corner] low high
-        if {$low >= [dict get $window_low $corner]} continue
+        if {$low >= [dict get $window_low $corner] || $::skew_round > $::env(CLOCK_SKEW_INSERT_ROUNDS)} continue
         set inserted [skew_insert $leaf $corner]
         set parent [skew_parent $leaf]
         if {!$inserted && $parent ne "" && [dict exists $below [$parent getName]]} {

@@ -103,7 +103,11 @@ export POST_CTS_TCL = flow/post_cts.tcl
 # ns the router tapered the clk_ring trunk between two pads to the default
 # width along the east edge, against the trunk rule (route-74, route-76);
 # route-77 at 0.14 ns keeps every trunk at the rule's width.
-export SETUP_SLACK_MARGIN = 0.05
+# The wide derivative's repairs aim at 0.9 ns of setup, so that its +0.80 ns
+# target does not hang on where the placer puts the multipliers: at 0.05 ns
+# sign-off read +0.832 ns on route-99 and +1.066 ns on route-101, and at 0.9
+# ns +1.132 ns on route-102, for 0.52 mW.
+export SETUP_SLACK_MARGIN = $(if $(filter wide,$(FLOW_VARIANT)),0.9,0.05)
 export HOLD_SLACK_MARGIN = 0.14
 
 # Routing
@@ -143,6 +147,14 @@ export CLOCK_SKEW_WINDOW = 0.11
 export CLOCK_SKEW_SPAN = 0.11
 export CLOCK_SKEW_CORNERS = slow
 export CLOCK_SKEW_SLEW = 0.21
+# Rounds of the ECO, and the rounds in which an early leaf may take a buffer
+# ahead of it. Such a buffer's wires are first estimated, and on the wide
+# derivative (route-102) the registers behind them came out up to 0.06 ns
+# later once routed, the latest of the block: sign-off read 0.166 ns where
+# the ECO's last pass read 0.110 ns. The derivative therefore runs a third
+# round on the routed wires that only resizes.
+export CLOCK_SKEW_ROUNDS = $(if $(filter wide,$(FLOW_VARIANT)),3,2)
+export CLOCK_SKEW_INSERT_ROUNDS = 2
 
 # Repair on extracted wires after detailed routing
 # The flow drops the repair margins before this stage, so they are given
