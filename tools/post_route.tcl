@@ -1,9 +1,9 @@
 # Repair on extracted wires after detailed routing, in the router's own command
 
 # Register skew, mended on the routed wires ahead of the routed repair, in
-# two rounds: the second reads the wires that the first routed again
+# CLOCK_SKEW_ROUNDS rounds, each on the wires that the one before routed again
 source tools/clock_layers.tcl
-foreach round {1 2} {
+for {set ::skew_round 1} {$::skew_round <= $::env(CLOCK_SKEW_ROUNDS)} {incr ::skew_round} {
     source flow/clock_skew_eco.tcl
 }
 
