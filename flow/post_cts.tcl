@@ -210,10 +210,14 @@ estimate_parasitics -placement
 # paths. Joined to the nearest such net by its driver's place, some gates
 # hung 300 um from their net, which slowed the logic's registers on it, and
 # the clock skew ECO took 1,660 buffers (route-93).
+# A net that clocks a lockup latch is left out: the tree gives a lone latch
+# a weak leaf of its own, and two spare gates joined to it 250 um away
+# took the latch's gate pin to 159 ps of slew at typical (route-106).
 set core_root [clock_port_net clk_core]
 set spare_nets {}
 foreach net [clock_nets] {
     if {[llength [loads_of $net]] >= 8} continue
+    if {[lsearch -glob [lmap iterm [$net getITerms] {[$iterm getInst] getName}] scan_lockup_*] >= 0} continue
     set root $net
     while {[set driver [driver_of $root]] ne "" && [[$driver getInst] findITerm A] ne "NULL"} {
         set root [[[$driver getInst] findITerm A] getNet]

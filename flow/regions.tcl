@@ -93,8 +93,8 @@ puts "read regions: $flop_count read flops in $region_count regions"
 # input budget. Each stage is held within the first rows of its own edge,
 # under its pins, so that the top sees a short path at both ends and the
 # long wire lies between the two stages. Each region record gives a box,
-# whose south-west corner moves onto the site grid, and the cells that it
-# holds. A region is closed to every other cell, and the clock buffers,
+# whose south-west corner moves onto the site grid, and the patterns of the
+# cells that it holds. A region is closed to every other cell, and the clock buffers,
 # hold buffers and read multiplexers need rows among its cells, so the box
 # is cut into stripes of region_rows rows with one free row between.
 set region_rows 2
@@ -110,9 +110,13 @@ foreach record [plan::records region] {
     set group [odb::dbGroup_create $region $name]
     set count 0
     foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]] && [$inst getGroup] eq "NULL"} {
-            $group addInst $inst
-            incr count
+        if {[$inst getGroup] ne "NULL"} continue
+        foreach one $pattern {
+            if {[string match $one [$inst getName]]} {
+                $group addInst $inst
+                incr count
+                break
+            }
         }
     }
     if {!$count} {
