@@ -283,11 +283,6 @@ proc skew_insert {leaf corner} {
     if {$input eq "NULL" || [$input getNet] eq "NULL" || [$leaf isDoNotTouch]} {
         return 0
     }
-    # Only on a trunk net: ahead of a clock gate on a leaf net, the leaf net
-    # would come to drive a buffer at the default width (route-102)
-    if {[[$input getNet] getNonDefaultRule] eq "NULL"} {
-        return 0
-    }
     set names [dict get $::below [$leaf getName]]
     set parent [skew_parent $leaf]
     set scope $names
@@ -331,6 +326,12 @@ proc skew_insert {leaf corner} {
     set net [[$buffer findITerm X] getNet]
     assign_ndr -ndr clock_trunk -net [$net getName]
     clock_net_layers $net Metal4-Metal5
+    # Ahead of a clock gate, the leaf net now drives the buffer and becomes
+    # trunk as well (route-102)
+    if {[$old_net getNonDefaultRule] eq "NULL"} {
+        assign_ndr -ndr clock_trunk -net [$old_net getName]
+        clock_net_layers $old_net Metal4-Metal5
+    }
     puts [format "clock skew ECO: %s (%s) ahead of %s for %s, its %d registers %.3f-%.3f -> %.3f ns at least" \
         [$buffer getName] $best [$leaf getName] $corner [llength $names] $low $high $best_low]
     return 1

@@ -9,10 +9,7 @@
 # Routed again alone, with every other wire in place, that net kept its rule
 # whole. So each trunk net with a narrow piece on Metal4 or Metal5 longer
 # than TRUNK_TAPER_UM loses its wires and is routed again, for up to
-# TRUNK_REROUTE_ROUNDS rounds. A net still tapered after its first round
-# takes the wires of every other signal net within 2 um of its tapered piece
-# on that layer with it: on the wide derivative (route-107) one net tapered
-# at the same place three times alone. Nets left tapered are listed by name; the own
+# TRUNK_REROUTE_ROUNDS rounds. Nets left tapered are listed by name; the own
 # clock trunk check (scripts/clock_trunks.py, 2 um of pin access) judges them.
 #
 # The flow sources this inside a procedure: the procedures use no globals.
@@ -31,7 +28,6 @@ proc tapered_trunks {block allowance_um} {
         set wire [$net getWire]
         if {$rule eq "NULL" || $wire eq "NULL"} continue
         set longest 0
-        set where {}
         set iterator [odb::dbWireShapeItr]
         $iterator begin $wire
         while {[$iterator next $shape]} {
@@ -44,38 +40,10 @@ proc tapered_trunks {block allowance_um} {
             set length [expr {max([$shape getDX], [$shape getDY])}]
             if {$width < [$layer_rule getWidth] && $length > $longest} {
                 set longest $length
-                set where [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             }
         }
         if {$longest > $allowance_um * $units} {
-            lappend found $net [expr {double($longest) / $units}] $where
-        }
-    }
-    return $found
-}
-
-# Signal nets with a wire on the tapered piece's layer within 2 um of it
-proc trunk_neighbours {block trunk where} {
-    lassign $where layer x1 y1 x2 y2
-    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-    set x1 [expr {$x1 - $margin}]
-    set y1 [expr {$y1 - $margin}]
-    set x2 [expr {$x2 + $margin}]
-    set y2 [expr {$y2 + $margin}]
-    set found {}
-    set shape [odb::dbShape]
-    foreach net [$block getNets] {
-        if {$net eq $trunk || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        set iterator [odb::dbWireShapeItr]
-        $iterator begin $wire
-        while {[$iterator next $shape]} {
-            if {[$shape isVia] || [$shape getTechLayer] ne $layer} continue
-            if {[$shape xMax] >= $x1 && [$shape xMin] <= $x2 && [$shape yMax] >= $y1 && [$shape yMin] <= $y2} {
-                lappend found $net
-                break
-            }
+            lappend found $net [expr {double($longest) / $units}]
         }
     }
     return $found
@@ -90,27 +58,15 @@ proc reroute_tapered_trunks {block route_arguments} {
             puts "trunk reroute: no clock trunk net has a tapered piece over $allowance um on Metal4 or Metal5"
             return 0
         }
-        foreach {net length where} $tapered {
+        foreach {net length} $tapered {
             puts [format "trunk reroute: round %d: %s has a tapered piece of %.2f um" $round [$net getName] $length]
         }
         if {$round > $rounds} {
-            puts "trunk reroute: [expr {[llength $tapered] / 3}] clock trunk nets stay tapered after $rounds rounds"
-            return [expr {[llength $tapered] / 3}]
-        }
-        set ripped {}
-        foreach {net length where} $tapered {
-            dict set ripped [$net getName] $net
-            if {$round > 1} {
-                foreach neighbour [trunk_neighbours $block $net $where] {
-                    dict set ripped [$neighbour getName] $neighbour
-                }
-            }
-        }
-        if {$round > 1} {
-            puts "trunk reroute: round $round: [dict size $ripped] nets routed again round the tapered pieces"
+            puts "trunk reroute: [expr {[llength $tapered] / 2}] clock trunk nets stay tapered after $rounds rounds"
+            return [expr {[llength $tapered] / 2}]
         }
         global_route -start_incremental
-        dict for {name net} $ripped {
+        foreach {net length} $tapered {
             odb::dbWire_destroy [$net getWire]
         }
         global_route -end_incremental
