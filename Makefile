@@ -732,15 +732,17 @@ signoff:
 	$(MAKE) -k clock-report cell-growth area-report paths gating-report power-report picture $(WIDE) || status=1; \
 	exit $$status
 
-# The base with its ECO, and the derivative, side by side
+# The base with its ECO, and the derivative, side by side. Each runs the
+# layout flow on its own, one stage at a time, since the flow's makefile
+# does not order its stages for parallel jobs.
 signoff-layouts: signoff-base signoff-wide
 
 signoff-base:
-	$(MAKE) final
-	$(MAKE) eco
+	$(MAKE) -j 1 final
+	$(MAKE) -j 1 eco
 
 signoff-wide:
-	$(MAKE) final $(WIDE)
+	$(MAKE) -j 1 final $(WIDE)
 
 # ---------------------------------------------------------------------------
 # ECO 1: a metal-only change on the spare cells of the routed base
