@@ -103,11 +103,13 @@ export POST_CTS_TCL = flow/post_cts.tcl
 # ns the router tapered the clk_ring trunk between two pads to the default
 # width along the east edge, against the trunk rule (route-74, route-76);
 # route-77 at 0.14 ns keeps every trunk at the rule's width.
-# The wide derivative's repairs aim at 0.9 ns of setup, so that its +0.80 ns
-# target does not hang on where the placer puts the multipliers: at 0.05 ns
-# sign-off read +0.832 ns on route-99 and +1.066 ns on route-101, and at 0.9
-# ns +1.132 ns on route-102, for 0.52 mW.
-export SETUP_SLACK_MARGIN = $(if $(filter wide,$(FLOW_VARIANT)),0.9,0.05)
+export SETUP_SLACK_MARGIN = 0.05
+# The wide derivative's repairs after the tree and on the global routes aim
+# at 0.9 ns of setup, so that its +0.80 ns target does not hang on where the
+# placer puts the multipliers: at 0.05 ns sign-off read +0.832 ns on route-99
+# and +1.066 ns on route-101, and at 0.9 ns +1.132 ns on route-102, for 0.52
+# mW. The floorplan's repair keeps 0.05 ns, as those runs had it.
+export TREE_SETUP_MARGIN = $(if $(filter wide,$(FLOW_VARIANT)),0.9,0.05)
 export HOLD_SLACK_MARGIN = 0.14
 
 # Routing

@@ -14,6 +14,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(TREE_SETUP_MARGIN)
 repair_timing_helper
 global_route -start_incremental
 detailed_placement

@@ -391,6 +391,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+set ::env(SETUP_SLACK_MARGIN) $::env(TREE_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
