@@ -21,7 +21,10 @@ and DR-34 to DR-36 (``runs/closure-5.rst``), and a corrected note on writing tim
 DR-37. The spare cells and the metal-only change method of release 1.3 were reviewed before their
 scripts by a reader who had only the requirements, the specification and the request, and that
 review gave SR-1 to SR-12. Writing the patched testbench gave SR-13 and SR-14, and the runs of
-record of release 1.3 gave DR-38. The release 1.1 reading worked
+record of release 1.3 gave DR-38. The wide derivative's floorplan plan of release 1.4 was reviewed
+before its first layout by a reader who had only the requirements, the specification and the
+request, and that review gave WR-1 to WR-10; its runs (``runs/closure-7.rst``) gave DR-39 to
+DR-43. The release 1.1 reading worked
 each valid enable through its readers, around either reset, in shift and capture and across SRAM
 writes, and found no reader that sees a different value.
 
@@ -321,6 +324,81 @@ writes, and found no reader that sees a different value.
      - A configuration write that follows a ring reset at once can merge with the reload of the reset values, so the core never sees ``TRACK_EN`` low and keeps tracking, where the interface says that a ring reset stops tracking.
      - Not changed in release 1.3; the interface's outcome holds only for a ring reset that no write follows during the reload. Listed.
      - seen while writing the patched bench's ``search_count`` run, which turns tracking off before its ring reset
+   * - WR-1
+     - high
+     - The cell state stands in the north-east corner, while measurement, which reads and writes it on every accumulator update (about 137 nets), sits in the west column: about 1 mm to 1.9 mm of wire for each net, and 270 to 410 buffers.
+     - Tried: route-100 moved the cell state west along the north edge, over the middle rows. Setup was the same (+0.827 against +0.832 ns, the worst paths of both in measurement's group sums and the transform's multipliers), power 0.51 mW higher and hold 0.138 ns, so the cell state stays in the north-east corner.
+     - route-99 and route-100 (``runs/closure-7.rst``)
+   * - WR-2
+     - medium
+     - The west column's rows (about 317,000 um2 after read and tie rows) cannot hold the front end, NRS unit, measurement, loops and scheduler, about 445,000 um2 once routed, and no region holds them there.
+     - The plan's unit places are the placer's to choose, as in the base (DR-17); the specification now says so and names where they stood on route-99. The placement density of 0.74 lets each unit gather where its wires pull it.
+     - ``doc/wide_units.png`` from the run of record; ``make check-layout VARIANT=wide``
+   * - WR-3
+     - medium
+     - Flops at the west ends of the bus stage regions lie 118 to 180 um from any free row, and cells added after placement (clock, repair and hold cells) are never checked for spare reach.
+     - The spare step adds clusters inside the regions' free stripes too, which the specification now says (route-98 put 9 of its 13 added clusters there, the farthest cell at 99.00 um). The reach is checked again on the routed layout, clock tree buffers left out (``make spare-reach``, an own check of the derivative); the same check on release 1.3's routed base finds 9 hold cells at up to 126.5 um, listed there.
+     - ``make spare-reach VARIANT=wide``; ``make spare-check-case``
+   * - WR-4
+     - medium
+     - The requirements fix the outline at north-south 1.4 times east-west and 52% utilization, and the derivative departs from both; its 60% ceiling rests on the base's netlist.
+     - The specification states that the requirements' outline is the base's and the derivative's is its slot's, held by the die area and aspect goals of ``signoff/mte_wide.toml``. The 58.7% is the patched RTL's synthesis over the derivative's core (``scripts/outline.py --plan flow/plans/wide.plan``).
+     - sign-off goals ``die_area_um2`` and ``die_aspect``; ``make check-layout VARIANT=wide``
+   * - WR-5
+     - low
+     - Slips: row heights quoted between macro edges, not rows; the widest macro row is the north one (1,301 um), not a bank row; the corridor claim worded as bands; coordinates mixed between die and core.
+     - Corrected in the specification: every place in die coordinates, rows after halos (202 and 577 um), the widest row, and the corridor free of macros and halos, which the layout check tests with the narrowest core from the description.
+     - ``make check-layout VARIANT=wide`` (corridor, narrowest core)
+   * - WR-6
+     - low
+     - The NRS store's reason was wrong: it is filled by the Gold generator when a cell is added and read for descrambling.
+     - Corrected in the specification's macro table.
+     - none needed
+   * - WR-7
+     - low
+     - The clock plan leaves the root, the trunk's routes over macros and the skew ECO unstated, and the base met its skew by 9 ps only after the ECO.
+     - The skew did come out high (route-98 to route-102: 0.146 to 0.177 ns). The ECO's inserted delay buffers came out later once routed; the derivative runs a third skew round that only resizes (DR-41). The trunk rule held on every layout that passed the own trunk check, which sign-off's clock slew and the own check judge.
+     - own clock trunk check; register skew from sign-off's sink latencies
+   * - WR-8
+     - low
+     - The pin order is given only as ranges, and the base's density holds at the channel mouths and the corner of bank 3 are not carried over.
+     - The specification gives the order along each side. The holds are the same step (``mouths`` of the description), applied to the bank column in both outlines.
+     - ``make check-layout VARIANT=wide`` (pin sides)
+   * - WR-9
+     - low
+     - The plan quotes figures from unnamed placements.
+     - The figures now name their runs (route-98, route-101) in ``runs/closure-7.rst``.
+     - ``runs/closure-7.rst``
+   * - WR-10
+     - low
+     - The grid's feed is unstated: straps per net and the edges that feed them.
+     - Each net has 18 TopMetal2 straps from the west to the east die edge, both ends supply pins; the specification and the integration notes say so.
+     - sign-off ``ir``; own shift IR drop and current density checks
+   * - DR-39
+     - high
+     - On route-99 and route-100 the scan stitch placed the clk_ring stretch at the end of its column, so the second lockup latch was never made and a clk_ring flop fed a clk_core flop's scan input: sign-off setup -1.160 ns in func, hold +0.090 ns in shift.
+     - The stretch goes in ahead of the column's last flop at the latest, and the stitch stops unless it made two latches. The base's stretch stands mid-column and its layout is unchanged.
+     - route-101 on; sign-off ``slack``; scan test
+   * - DR-40
+     - medium
+     - On route-101 the legalizer moved a cell from within the spare reach to 100.2 um, and the placement stopped.
+     - The derivative's spare step gives a cluster to every cell beyond 95 um (spare margin 5 um in its description; the base keeps 0).
+     - the spare reach check at placement and ``make spare-reach``
+   * - DR-41
+     - medium
+     - Route-102's skew ECO read 0.110 ns at the end of both rounds and sign-off 0.166 ns: registers behind buffers that the ECO had inserted came out up to 0.06 ns later once their wires were routed.
+     - A third round on the routed wires that only resizes, for the derivative (route-104: 0.136 ns). A window of 0.08 ns (route-103) and a third round that inserts buffers (route-105) were tried and dropped.
+     - register skew at sign-off
+   * - DR-42
+     - medium
+     - On route-102 the ECO put a buffer ahead of a clock gate, so the gate's leaf net drove a buffer at the default width and the own clock trunk check failed.
+     - That leaf net takes the trunk rule with the buffer's output net.
+     - own clock trunk check
+   * - DR-43
+     - medium
+     - On route-102 and route-104 the timing model read ring_out_data[4]'s minimum clock to output at slow 0.6 ps later than the block, over the 0.5 ps allowed: the ring node stood 1.2 mm from its pins. Once the ring's stages were held by the pins (route-106), a lone lockup latch's leaf took two spare gates and reached 159 ps of clock slew at typical.
+     - The ring's pass-through stages are held by the east pins by a region of stripes, and a spare gate no longer joins a net that clocks a lockup latch.
+     - ``make views VARIANT=wide`` (model check); sign-off ``clocks``
 
 Closure items
 -------------
@@ -506,3 +584,74 @@ and the ECO changes only its D pin and its gate's enable, so the chains, their l
 and open outputs, and the spare flops reset to 0, load 0 and feed only the scan path. Sign-off's
 structure check passed on the base and on the ECO layout with no entry for them, and equivalence
 passed with the unused spare flops as registers that no compared point reads.
+
+Release 1.4 items
+-----------------
+
+Release 1.4 was asked for a derivative of the engine in a wide outline, carrying ECO 1 in its RTL,
+and for one run of the kit's extra design rules, in seven items. By number, with the rows above
+that cover them:
+
+====  ===============================  ==============================================================
+item  subject                          outcome
+====  ===============================  ==============================================================
+1     plan and review                  the specification's section on the wide derivative, reviewed
+                                       before its first layout (WR-1 to WR-10); the five cases of the
+                                       request are answered below
+2     one flow, two outlines           ``flow/plans/base.plan`` and ``wide.plan`` feed the floorplan,
+                                       pin, region, grid, spare and check steps; release 1.3's base
+                                       and ECO 1 rebuild byte for byte (final DEFs a28854b3 and
+                                       c208e153 in run signoff-12); changes of shared steps found on
+                                       the derivative (DR-39 to DR-43) leave the base as it was
+3     derivative targets               route-107 (``runs/closure-7.rst``) meets every target of the
+                                       item; the own clock trunk check fails on two of its trunk nets
+                                       (a listed miss)
+4     sign-off                         ``signoff/mte_wide.toml``: locked limits and the partition's
+                                       settings, the patched RTL and bench, the die area and aspect
+                                       among its goals, its views in ``views/wide`` held by
+                                       ``[[rebuilt]]``; the views are compared with the block timed
+                                       flat (DR-43)
+5     extra design rules               ``signoff/mte_extra_rules.toml``, ``--only drc`` in a folder of
+                                       its own, on the final GDS of both: no rule broken, so nothing
+                                       to fix; density stays with the chip top
+                                       (``runs/drc-extra-1.rst``)
+6     records                          ``runs/closure-7.rst`` (route-98 to route-108), the runs of
+                                       record and release, the extra-rule runs, and the derivative's
+                                       pictures beside release 1.3's; CI places the derivative and
+                                       runs its layout check and early sign-off
+7     release 1.4                      record of the three configurations, then the release run from
+                                       a clean checkout with ``build/`` empty (README)
+====  ===============================  ==============================================================
+
+The five cases of the derivative's request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Paths across 1.7 mm.** Every functional port is registered at the boundary, so the long wires
+lie between registers with a whole clk_core cycle, and the port budgets see only the wire from
+the pin to its register. On route-107 at slow the worst paths that cross the die are from the
+ring's configuration in the core to the loops (+1.51 ns), from the loop filter to the RF timing
+adjust register (+1.95 ns), from ``dsp_sleep_count`` to the wake counter (+1.93 ns within the
+4.5 ns budget), from ``dsp_report_ready`` to the output register's load enable (+2.63 ns) and from
+the ring node's configuration to the core's held copy (+6.93 ns). The block's worst path stays
+inside butterfly 1's multiplier (+0.81 ns), which no long wire crosses once the units gather at a
+placement density of 0.74.
+
+**Congestion at 63%.** Global route ended with at most a few tracks over on as many gcell edges
+and free tracks beside each, on every run (``runs/closure-7.rst``), and the tightest area stayed
+below what detailed routing can fill. The corridor's 60 um and the 530 um of rows between the
+columns carry the bus on Metal2 and Metal4, and the bank wires leave the channels' west mouths on
+Metal3 and Metal5, so they cross at right angles. The channel mouths and the corner south-west of
+bank 3 keep the base's 30% density holds.
+
+**IR drop and current density.** Each net has 18 TopMetal2 straps, fed from both die edges, where
+the base has 26. Run signoff-12 reads the functional drop, and the own checks the shift drop and
+the grid's current density; their figures are in the README and the integration notes.
+
+**Insertion delay and skew.** The wider, shorter tree takes clk_core to the registers in about the
+base's time. The skew came out over 0.15 ns on five of the first seven layouts; a third skew
+round that only resizes (DR-41) brought it to 0.136 ns on route-104 and 0.140 ns on route-107.
+The trunk rule holds on every trunk net but two of route-107's (listed).
+
+**Spare reach.** The 140 um grid (109 clusters) and 40 added ones cover every logic cell within 95.9 um at
+placement and every cell but the clock tree's own buffers within 100 um on the routed layout
+(``make spare-reach``), with 149 clusters and 2,927 spare cells.

@@ -1,6 +1,39 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 adds the wide derivative, the engine laid out fresh for a second modem whose chip top
+gives it a wide, shorter slot, and keeps release 1.3's base and its ECO 1 revision as they were
+released. The derivative carries ECO 1's function in new base layers, from the patched RTL under
+``eco/``, with its own spares, scan chains and clock gating. Its layout is route-107
+(``runs/closure-7.rst``), and its configuration ``signoff/mte_wide.toml``.
+
+What changed
+~~~~~~~~~~~~
+
+* Each layout reads its floorplan from a description of its own, ``flow/plans/base.plan`` and
+  ``flow/plans/wide.plan``: outline, macro places, pin order, placement regions, grid straps,
+  placement density and spare margin. No script holds a coordinate of either, and ``make ...
+  VARIANT=wide`` builds the derivative under ``build/wide``. Release 1.3's base and ECO 1 rebuild
+  byte for byte.
+* The derivative's outline is 1729.44 x 1383.48 um, 2,392,645 um2 with east-west 1.2501 times
+  north-south. The bank column and its channels stay as in the base, by the east edge, and the
+  sample ring, NRS store and channel estimates stand in a column on the west edge.
+* The scan stitch keeps a clk_core flop after the clk_ring stretch, and stops unless it made both
+  lockup latches (DR-39).
+* The derivative places at a density of 0.74, gives a spare cluster to every cell beyond 95 um,
+  aims its repairs at 0.9 ns of setup, runs a third clock skew round that only resizes, and holds
+  the ring's pass-through stages by the east pins (DR-40, DR-41, DR-43).
+* A spare gate no longer joins a net that clocks a lockup latch, and the leaf net ahead of a buffer
+  that the skew ECO puts before a clock gate takes the trunk rule (DR-42, DR-43).
+* ``make spare-reach`` checks the spare reach on the routed layout, an own check of the
+  derivative.
+* The derivative's hand-off views are committed in ``views/wide``.
+* The kit's extra design rules ran once on the final GDS of the base and of the derivative with
+  ``signoff/mte_extra_rules.toml`` (``runs/drc-extra-1.rst``), and broke none.
+
 Release 1.3
 -----------
 

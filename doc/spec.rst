@@ -622,7 +622,8 @@ costs about 0.16 ns at slow on a cell of drive 1 (an ``sg13g2_o21ai_1`` driving 
 and one load). A grid point inside a macro, its halo or a placement region moves to the nearest
 free rows. Where that leaves logic cells more than 100 um from every cluster, as under the bus
 stages' regions along the north and south edges and in front of the SRAMs' read rows, a cluster
-is added in the free rows nearest to them, until every logic cell has a cluster's centre within
+is added in the free rows nearest to them, or in a free stripe of the report queue's or a bus
+stage's region, as a member of its group, until every logic cell has a cluster's centre within
 100 um. The flow then checks the coverage and stops if a cell is still uncovered. Spare cells are
 named ``spare_`` followed by their cluster and cell, and the flow lists every cluster with its
 centre and cells.
@@ -705,6 +706,130 @@ The method of a change:
    the base layers, pins, outline and ports with the base's routed database, equivalence compares
    the final netlist with the patched RTL's synthesis, and the bench and mutants run on the
    patched RTL and bench.
+
+Wide derivative
+---------------
+
+Release 1.4 adds a derivative of the engine for a second modem, whose chip top gives the engine a
+wide, shorter slot. Its function is that of the ECO 1 revision, carried in new base layers by the
+patched RTL (``eco/``), and it is laid out fresh with the same flow, its own spares, scan chains
+and clock gating. Each layout reads its floorplan from a description of its own,
+``flow/plans/base.plan`` for release 1.3's base and ``flow/plans/wide.plan`` for the derivative:
+outline, macro places, pin order, placement regions, grid straps, placement density and the spare
+margin. No script holds a coordinate of either. All places below are in die coordinates, x east
+and y north from the die's south-west corner.
+
+The requirements' outline, north-south 1.4 times east-west at 52% utilization, is the base's.
+The derivative's outline is set by its slot instead, and its sign-off configuration holds the die
+area and the aspect as goals.
+
+Outline
+~~~~~~~
+
+The die is at most 2,400,000 um2, with its east-west side 1.25 times its north-south side within
+1%. A die of 1729.44 x 1383.48 um (2,392,645 um2, 1.2501) keeps the base's margins between die and
+core, 10.08 um east and west and 11.34 um north and south, and gives a core of 1709.28 x 1360.80 um,
+3,561 sites by 360 rows. The core is 13.6% smaller than the base's, 2,325,988 um2 against
+2,693,353 um2. On the layout check's count (macros, the patched RTL's synthesized cells and scan
+swap) it holds 58.7%, and with the routed cells and spares about 63%, against 50.7% and 54.7% in
+the base. The layout check allows up to 60% on its count for the derivative.
+
+Macros
+~~~~~~
+
+The base's transform band alone is 888 um tall: two facing pairs of banks with a 150 um channel
+inside each pair and two halos between the pairs. That band fits the derivative's 1,361 um core
+height, but the base's north and sample bands above it and the south band below do not. The
+derivative therefore keeps the bank column and its channels as they are and moves the other
+macros into a column on the west edge, so that the bands become columns.
+
+=================  ================  ============  ===============================================
+macro              lower-left, um    pins          reason
+=================  ================  ============  ===============================================
+sample ring        10.08, 1179.36    south (R0)    written by the front end beside the RF pins,
+                                                   read by the transform loader east of the
+                                                   corridor
+NRS store          10.08, 820.26     south (R0)    filled by the NRS unit's Gold generator when a
+                                                   cell is added and read by its descrambler,
+                                                   beside the front end
+channel estimates  10.08, 11.34      north (MX)    written and read by the Doppler step of
+                                                   measurement
+banks 0 to 3       996.48, 1084.86   facing pairs  as in the base, a 20 um lane east of them for
+                   to 332.64         (R0 over MX)  wires running north and south
+cell state         934.56, 1304.10   south (R0)    north-east corner above bank 0
+=================  ================  ============  ===============================================
+
+The top of bank 0 stands 150 um below the core's north edge, as the top of the base's transform
+band stands 150 um below its sample band, which leaves the cell state and its read rows above
+bank 0. Below bank 3 lie 300 um of rows by the east edge, which hold the report queue and the ring
+node beside the DSP and ring pins. Between the west column's halo and the bank column's halo
+there are 530 um of rows (468 um in the top 84 um, beside the cell state's halo): the through-bus
+corridor at their west side, then the transform's loader, multipliers and control, west of the
+bank channels' mouths. The west column's rows, after the halos, are 202 um tall between the sample
+ring and the NRS store and 577 um between the NRS store and the channel estimates.
+
+The placer puts the logic by its wires and timing, and only the read registers, the report queue
+and the bus stages are held by regions, as in the base. On route-99 most of measurement and the
+loops stood in the west column and the middle rows, the transform's multipliers in the middle
+rows and below bank 3, and the ring node south of the middle rows, as ``doc/wide_units.png``
+shows for the release layout. With 61% of the free rows filled, the base's placement density of
+0.62 spread every unit evenly over the core, and a multiplier of the transform stood 700 um wide
+(route-98, setup +0.30 ns), so the derivative places at a target density of 0.74.
+
+The corridor runs the whole core height, 1,361 um against 1,943 um in the base, at x 446.72 to
+506.72 um, just east of the west column's halo, and no macro or halo stands in it. The widest row
+of macros is the north one: the sample ring, the corridor with a halo each side and the cell
+state need 416.6 + 20 + 60 + 20 + 784.5 = 1,301 um of the core's 1,709 um. The bus's first stage is
+held in the first 120 um under the north pins and its second in the first 120 um over the south
+pins, both between the corridor's west edge and 180 um east of it. The first 80 um of each bank
+channel's west mouth and the corner south-west of bank 3 are held to 30% cell density, as in the
+base, because the wires between the rows below bank 3 and the rest pass there.
+
+Pins
+~~~~
+
+The pins keep their sides by interface. Along each side they follow in this order.
+
+======  ==========================================  =============================  ===============
+side    ports, in order                             place                          beside
+======  ==========================================  =============================  ===============
+west    ``rf_*``, north to south                    y 960 to 1159 um               front end
+west    ``rst_core_n``, ``clk_core``                y 672 to 712 um, clk_core on   mid-height
+                                                    Metal5 at 691.7 um
+east    ``dsp_*``, ``ring_*``, ``clk_ring``,        y 11 to 313 um                 report queue
+        ``rst_ring_n``                                                             and ring node
+north   ``shm_in_*``, bits in the order of          x 447 to 627 um                first bus stage
+        ``shm_out_*``
+south   ``shm_out_*``, then ``scan_*`` and          x 447 to 627 um, then          second bus
+        ``test_mode``                               647 to 747 um                  stage
+======  ==========================================  =============================  ===============
+
+Within a group the pin placer orders the pins by their nets, except the bus, whose bits keep the
+same order at both ends. The RF pins do not sit behind the sample ring, which stands flush with
+the west edge: on route-98 68 of their nets had 37 tracks to leave by (PPL-0301).
+
+Power grid, clock tree and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the base's: Metal1 rails, TopMetal1 straps north-south and TopMetal2 straps east-west,
+2.2 um wide at a 75.6 um pitch, and Metal5 straps over every SRAM. The die is 23% wider and 30%
+shorter, so each net has 18 TopMetal2 straps where the base has 26, each 23% longer, and 22 or 23
+TopMetal1 straps where the base has 18 or 19. Every TopMetal2 strap runs from the west die edge to
+the east one, and both its ends are supply pins, so the chip top feeds each strap from both sides.
+The same power then flows through 13.6% less grid: each strap of a net carries about 1.4 times the
+base's current over 1.23 times its length.
+
+The clk_core pin stands at mid-height on the west edge, and the tree builder sets its root by the
+register mass, which now spreads 1.71 mm east-west and 1.36 mm north-south. The trunk takes Metal4
+and Metal5 at double width; it runs east-west on Metal5, the layer's own direction, and crosses
+the west column and the bank column over their macros on that layer. The clock skew ECO evens out
+the registers' arrivals on the routed layout as in the base.
+
+The spares keep the 140 um grid and the 100 um reach. Global placement in the derivative's fuller
+rows leaves the legalizer less room, and on route-101 it moved a cell from within the reach to
+100.2 um, so the spare step covers every cell within 95 um of a cluster before legalization. The
+reach is checked again on the routed layout, where the hold cells stand (``make spare-reach``),
+with the clock tree's own buffers left out, since a metal-only change does not rebuild the tree.
 
 Verification
 ------------

@@ -110,6 +110,17 @@ route-96        39d346c   GDS         +1.208     0    +0.156    n/a       0    1
 route-96        2cb1c22   GDS         +1.208     0    +0.156    n/a       0    1,473,538 (55%)      signoff-10.rst
 route-97        05f7ffc   GDS         +1.209     0    +0.156    n/a       0    1,473,538 (55%)      closure-6.rst
 route-97        4c25b06   GDS         +1.208     0    +0.156    n/a       0    1,473,538 (55%)      signoff-11.rst
+route-98        721177d   GDS         +0.297     0    +0.152    2         n/a  1,468,802 (63%)      closure-7.rst
+route-99        721177d+  GDS         +0.832 s   0    +0.090    1         n/a  1,470,967 (63%)      closure-7.rst
+route-100       721177d+  GDS         +0.827 s   0    +0.095    6         n/a  1,479,859 (64%)      closure-7.rst
+route-101       c620ba1+  GDS         +1.066     0    +0.125    1         n/a  1,469,416 (63%)      closure-7.rst
+route-102       c620ba1+  GDS         +1.132     0    +0.155    1         n/a  1,483,359 (64%)      closure-7.rst
+route-103       e9c8385+  GDS         +1.116     0    +0.154    1         n/a  1,489,417 (64%)      closure-7.rst
+route-104       6eaebd0   GDS         +1.175     0    +0.155    1         n/a  1,483,492 (64%)      closure-7.rst
+route-105       6eaebd0+  GDS         +1.102     0    +0.155    1         n/a  1,485,654 (64%)      closure-7.rst
+route-106       6eaebd0+  GDS         +0.869     0    +0.157    1         n/a  1,478,783 (64%)      closure-7.rst
+route-107       86f9671   GDS         +0.812     0    +0.153    1         n/a  1,478,090 (64%)      closure-7.rst
+route-108       3fdd8f9   GDS         +0.810     0    +0.154    1         n/a  1,478,177 (64%)      closure-7.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
@@ -183,3 +194,15 @@ Other runs that decided something: ``mutant-read.rst`` (the bench on the RTL as 
 reads it), ``survivors-1.rst``, ``survivors-2.rst`` and ``survivors-3.rst`` (surviving mutants and better
 tests for them), ``power-1.rst`` (power before and after the clock gates) and
 ``views-1.rst`` (the hand-off parasitics taken from sign-off's extraction).
+
+Route-98 to route-108 lay out the wide derivative of release 1.4 from the patched RTL
+(``closure-7.rst``), each with ``make final VARIANT=wide`` at four threads, and their timing is
+sign-off's (``signoff run signoff/mte_wide.toml --only slack,clocks,power,electrical,constrained``).
+A commit with + is that commit with the change that ``closure-7.rst`` gives for the run: route-99
+and route-100 a placement density of 0.74 (route-100 also the cell state moved west), route-101
+and route-102 the spare margin (route-102 also the setup aim of 0.9 ns), route-103 the skew window
+of 0.08 ns, route-105 skew buffers in the third round, and route-106 the ring's region. Setup
+marked s leaves out the scan hop with no lockup latch (DR-39), which read -1.160 and -1.171 ns.
+Area is the cells, spares included, and the macros, over the core. The detailed router's markers
+were not collected for these runs; sign-off's routing check of the run of record judges route-107.
+
