@@ -183,6 +183,7 @@ export ROUTED_DATA_SLEW = 0.68
 # again too, for up to three rounds.
 export TRUNK_TAPER_UM = 1.5
 export TRUNK_REROUTE_ROUNDS = 3
+export TRUNK_ACCESS_UM = 2.0
 
 # Finishing
 # Decap cells break the kit's Metal1 spacing rule M1.b, so fill is plain.
