@@ -24,7 +24,7 @@ review gave SR-1 to SR-12. Writing the patched testbench gave SR-13 and SR-14, a
 record of release 1.3 gave DR-38. The wide derivative's floorplan plan of release 1.4 was reviewed
 before its first layout by a reader who had only the requirements, the specification and the
 request, and that review gave WR-1 to WR-10; its runs (``runs/closure-7.rst``) gave DR-39 to
-DR-43. The release 1.1 reading worked
+DR-44. The release 1.1 reading worked
 each valid enable through its readers, around either reset, in shift and capture and across SRAM
 writes, and found no reader that sees a different value.
 
@@ -399,6 +399,11 @@ writes, and found no reader that sees a different value.
      - On route-102 and route-104 the timing model read ring_out_data[4]'s minimum clock to output at slow 0.6 ps later than the block, over the 0.5 ps allowed: the ring node stood 1.2 mm from its pins. Once the ring's stages were held by the pins (route-106), a lone lockup latch's leaf took two spare gates and reached 159 ps of clock slew at typical.
      - The ring's pass-through stages are held by the east pins by a region of stripes, and a spare gate no longer joins a net that clocks a lockup latch.
      - ``make views VARIANT=wide`` (model check); sign-off ``clocks``
+   * - DR-44
+     - medium
+     - Route-107 failed the own clock trunk check on two nets: a leaf that became trunk (DR-42) kept 2.9 um of Metal3 to its load's pin, which the step that routes tapered trunks again did not look for, and a trunk that came down on the Metal4 track over its driver's upright output pin was tapered for the pin's length in every reroute, since the cell sites and the Metal4 tracks share the 0.48 um pitch.
+     - The step also routes again a trunk net with a piece below Metal4 longer than the check's 2 um of pin access, and a net tapered again after a round of its own is routed once more with its tapered tracks blocked, the blockages then removed (route-109). Route-108's attempts (no skew buffer on a leaf net, neighbours routed with the tapered net) had not mended either.
+     - own clock trunk check on route-109 and in the run of record; the base's final DEF unchanged
 
 Closure items
 -------------
@@ -602,10 +607,10 @@ item  subject                          outcome
                                        pin, region, grid, spare and check steps; release 1.3's base
                                        and ECO 1 rebuild byte for byte (final DEFs a28854b3 and
                                        c208e153 in run signoff-12); changes of shared steps found on
-                                       the derivative (DR-39 to DR-43) leave the base as it was
-3     derivative targets               route-107 (``runs/closure-7.rst``) meets every target of the
-                                       item; the own clock trunk check fails on two of its trunk nets
-                                       (a listed miss)
+                                       the derivative (DR-39 to DR-44) leave the base as it was
+3     derivative targets               route-109 (``runs/closure-7.rst``, run signoff-12) meets every
+                                       target of the item, and every own check passes on it; the
+                                       trunk check's two faults on route-107 were mended by DR-44
 4     sign-off                         ``signoff/mte_wide.toml``: locked limits and the partition's
                                        settings, the patched RTL and bench, the die area and aspect
                                        among its goals, its views in ``views/wide`` held by
@@ -615,7 +620,7 @@ item  subject                          outcome
                                        its own, on the final GDS of both: no rule broken, so nothing
                                        to fix; density stays with the chip top
                                        (``runs/drc-extra-1.rst``)
-6     records                          ``runs/closure-7.rst`` (route-98 to route-108), the runs of
+6     records                          ``runs/closure-7.rst`` (route-98 to route-109), the runs of
                                        record and release, the extra-rule runs, and the derivative's
                                        pictures beside release 1.3's; CI places the derivative and
                                        runs its layout check and early sign-off
@@ -628,7 +633,8 @@ The five cases of the derivative's request
 
 **Paths across 1.7 mm.** Every functional port is registered at the boundary, so the long wires
 lie between registers with a whole clk_core cycle, and the port budgets see only the wire from
-the pin to its register. On route-107 at slow the worst paths that cross the die are from the
+the pin to its register. On route-107 at slow (route-109 differs from it in three clock nets'
+wires only, with the same worst setup) the worst paths that cross the die are from the
 ring's configuration in the core to the loops (+1.51 ns), from the loop filter to the RF timing
 adjust register (+1.95 ns), from ``dsp_sleep_count`` to the wake counter (+1.93 ns within the
 4.5 ns budget), from ``dsp_report_ready`` to the output register's load enable (+2.63 ns) and from
@@ -649,8 +655,9 @@ the grid's current density; their figures are in the README and the integration 
 
 **Insertion delay and skew.** The wider, shorter tree takes clk_core to the registers in about the
 base's time. The skew came out over 0.15 ns on five of the first seven layouts; a third skew
-round that only resizes (DR-41) brought it to 0.136 ns on route-104 and 0.140 ns on route-107.
-The trunk rule holds on every trunk net but two of route-107's (listed).
+round that only resizes (DR-41) brought it to 0.136 ns on route-104 and 0.138 ns on route-109.
+The trunk rule held on every trunk net but two of route-107's, and on every one of route-109's
+once the reroute step looked for low-layer pieces and blocked a tapered track (DR-44).
 
 **Spare reach.** The 140 um grid (109 clusters) and 40 added ones cover every logic cell within 95.9 um at
 placement and every cell but the clock tree's own buffers within 100 um on the routed layout

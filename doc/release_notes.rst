@@ -7,7 +7,7 @@ Release 1.4
 Release 1.4 adds the wide derivative, the engine laid out fresh for a second modem whose chip top
 gives it a wide, shorter slot, and keeps release 1.3's base and its ECO 1 revision as they were
 released. The derivative carries ECO 1's function in new base layers, from the patched RTL under
-``eco/``, with its own spares, scan chains and clock gating. Its layout is route-107
+``eco/``, with its own spares, scan chains and clock gating. Its layout is route-109
 (``runs/closure-7.rst``), and its configuration ``signoff/mte_wide.toml``.
 
 What changed
@@ -28,6 +28,9 @@ What changed
   the ring's pass-through stages by the east pins (DR-40, DR-41, DR-43).
 * A spare gate no longer joins a net that clocks a lockup latch, and the leaf net ahead of a buffer
   that the skew ECO puts before a clock gate takes the trunk rule (DR-42, DR-43).
+* The step that routes tapered clock trunks again also routes a trunk net with a piece below
+  Metal4 longer than 2 um, and routes a net that stays tapered with its tapered track blocked
+  (DR-44). The base finds nothing more, and its layout is unchanged.
 * ``make spare-reach`` checks the spare reach on the routed layout, an own check of the
   derivative.
 * The derivative's hand-off views are committed in ``views/wide``.

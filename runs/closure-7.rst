@@ -1,4 +1,4 @@
-Runs route-98 to route-106: the wide derivative
+Runs route-98 to route-109: the wide derivative
 ===============================================
 
 Release 1.4 lays the engine out again in a wide outline, die 1729.44 x 1383.48 um (2,392,645
@@ -41,6 +41,9 @@ route-107  route-106, no spare gate on a lockup latch's    +0.812   +0.1533   0.
            net
 route-108  route-107, no skew buffer on a leaf net, and a  +0.810   +0.1539   0.183  18.892  46,328  794,863  1626
            tapered trunk's neighbours routed again
+route-109  route-107 with trunk nets routed again where    +0.812   +0.1533   0.138  18.863  46,321  794,776  1614
+           they run below Metal4 past pin access, and a
+           tapered one with its track blocked
 =========  ==============================================  =======  ========  =====  ======  ======  =======  ====
 
 \* Route-99 and route-100 had a clk_ring flop feeding a clk_core flop's scan input with no lockup
@@ -127,10 +130,10 @@ buffer, and the step that hangs the spare gates on the tree after it is built ha
 spare gates to that leaf, 250 um away. A spare gate now skips a net that clocks a lockup latch
 (route-107). The base's latches stand on gated nets, which no spare gate joins.
 
-The layout of record
---------------------
+Clock trunks
+------------
 
-Route-107 meets every target of the derivative: setup +0.812 ns, hold +0.1533 ns, register skew
+Route-107 met every target of the derivative: setup +0.812 ns, hold +0.1533 ns, register skew
 0.140 ns, 18.863 mW, 46,321 cells and about 795,000 um2 without the spares, 1,614 hold cells. Its
 views passed the model check, and the scan test, the four-state reset check, shift-mode IR drop
 and the spare reach passed on it. Setup has 12 ps over the target, on butterfly 1's multiplier
@@ -145,5 +148,30 @@ The own clock trunk check failed on route-107 on two nets:
 
 Route-108 tried both: no skew buffer on a leaf net, and the tapered net's neighbours routed with
 it from its second reroute. The first left the early leaves as they were, and skew rose to
-0.183 ns; the second left the piece where it was. Both were taken out again, and route-107 is
-the derivative of release 1.4 with the two trunk nets listed as a miss.
+0.183 ns; the second left the piece where it was. Both were taken out again.
+
+Route-109 looked at the two nets' wires instead (DR-44). The step that routes tapered trunk nets
+again looked only for narrow pieces on Metal4 and Metal5, so it never saw the first net's Metal3
+piece, which is marked as taper too: the router had reached its load's pin, 2.94 um away, on
+Metal3. The second net's driver, a drive-2 inverter 1.92 um wide, has an upright Metal1 output pin
+2.57 um long, and the trunk came down on the Metal4 track over it. The router tapers a rule
+within a pin's reach, so it drew the Metal4 at 0.2 um for the pin's length, and since the cell
+sites and the Metal4 tracks are both 0.48 um apart, the same track lies over the pin wherever the
+cell stands; each reroute drew it again. The step now also routes again a trunk net (one that
+drives clock buffers and no register, as the own check counts it) with a piece below Metal4
+longer than the check's 2 um, and a net that comes back tapered after a round of its own is
+routed once more with its tapered pieces' tracks blocked, the blockages removed afterwards. On
+route-107's flow the first net kept 0.1 um of Metal3 after round 1, and the second took its pin from
+the side in round 2, going round the blocked track on Metal5 and Metal4 (45.0 um of wire against 28.5 um);
+then no trunk net had a piece over the limits. Setup, hold and power came out as route-107's,
+and register skew 0.138 ns. The base's reroute finds only the net that it found before
+(``clknet_leaf_38_clk_core``, round 1), and its final DEF is unchanged (a28854b3).
+
+The layout of record
+--------------------
+
+Route-109 is the derivative of release 1.4. It meets every target of the derivative: setup
++0.812 ns, hold +0.1533 ns, register skew 0.138 ns, 18.863 mW, 46,321 cells and about 795,000
+um2 without the spares, 1,614 hold cells, the same cells as route-107. Setup has 12 ps over the
+target, on butterfly 1's multiplier (``twiddle_q[25]`` to ``high_i[23]``). The figures of its run
+of record are in ``runs/signoff-12.rst``.

@@ -121,6 +121,7 @@ route-105       6eaebd0+  GDS         +1.102     0    +0.155    1         n/a  1
 route-106       6eaebd0+  GDS         +0.869     0    +0.157    1         n/a  1,478,783 (64%)      closure-7.rst
 route-107       86f9671   GDS         +0.812     0    +0.153    1         n/a  1,478,090 (64%)      closure-7.rst
 route-108       3fdd8f9   GDS         +0.810     0    +0.154    1         n/a  1,478,177 (64%)      closure-7.rst
+route-109       917f139   GDS         +0.812     0    +0.153    1         n/a  1,478,090 (64%)      closure-7.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
@@ -195,7 +196,7 @@ reads it), ``survivors-1.rst``, ``survivors-2.rst`` and ``survivors-3.rst`` (sur
 tests for them), ``power-1.rst`` (power before and after the clock gates) and
 ``views-1.rst`` (the hand-off parasitics taken from sign-off's extraction).
 
-Route-98 to route-108 lay out the wide derivative of release 1.4 from the patched RTL
+Route-98 to route-109 lay out the wide derivative of release 1.4 from the patched RTL
 (``closure-7.rst``), each with ``make final VARIANT=wide`` at four threads, and their timing is
 sign-off's (``signoff run signoff/mte_wide.toml --only slack,clocks,power,electrical,constrained``).
 A commit with + is that commit with the change that ``closure-7.rst`` gives for the run: route-99
@@ -204,5 +205,6 @@ and route-102 the spare margin (route-102 also the setup aim of 0.9 ns), route-1
 of 0.08 ns, route-105 skew buffers in the third round, and route-106 the ring's region. Setup
 marked s leaves out the scan hop with no lockup latch (DR-39), which read -1.160 and -1.171 ns.
 Area is the cells, spares included, and the macros, over the core. The detailed router's markers
-were not collected for these runs; sign-off's routing check of the run of record judges route-107.
+were not collected for these runs; sign-off's routing check of the run of record judges route-109,
+the layout of record of the derivative.
 
