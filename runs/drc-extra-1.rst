@@ -24,8 +24,9 @@ drc-extra-1   release 1.3 base, route-97 (final DEF        none          0      
               a28854b3 of run release-6)
 drc-extra-2   wide derivative, route-104 (before the       none          0        1,731 s, drc PASS
               layout of record)
-drc-extra-3   wide derivative, route-107 (the layout of    see below
-              record)
+drc-extra-3   wide derivative, route-109, the layout of    none          0        1,823 s, drc PASS
+              record (final DEF 8babfe80 of run
+              signoff-12)
 ============  ===========================================  ============  =======  =====================
 
 From drc-extra-1's reports:
@@ -39,5 +40,11 @@ From drc-extra-1's reports:
    extra0.log: Number of DRC errors for maximum rule set: 0
    extra1.log to extra4.log (LU.a, LU.d, LU.d1, LU.c, LU.c1): 0 error(s) each
 
-No rule is broken, so nothing was fixed and no marker lies anywhere. The block's own shapes break
+Drc-extra-3's reports read ``ran 862 KLayout rules``, 0 shapes missing from
+the GDS, 0 cells differing from the database, and 0 errors in every log and 0 items in every
+marker database (``extra0.lyrdb`` to ``extra5.lyrdb``, ``front``, ``back``, ``wells``).
+Drc-extra-3 ran on a copy of the final folder of ``make final VARIANT=wide`` at commit 105b9d2,
+whose DEF matched the run of record's.
+
+No rule is broken on any of the three layouts, so nothing was fixed and no marker lies anywhere. The block's own shapes break
 none of the extra rules, and the integration notes leave the density rules to the chip top.

@@ -31,3 +31,20 @@ mte_eco1,setup_slack_ns,1.20846
 mte_eco1,synth_cells,38890
 mte_eco1,timed_endpoints,43463
 mte_eco1,wire_length_um,2.98047e+06
+mte_wide,bench_transform_cycles,332
+mte_wide,bench_wake_offsets,64
+mte_wide,bench_wake_search_cycles,42909
+mte_wide,cell_area_um2,831525
+mte_wide,core_area_um2,2.32599e+06
+mte_wide,die_area_um2,2.39265e+06
+mte_wide,die_aspect,1.25007
+mte_wide,excepted_endpoints,78
+mte_wide,exceptions,15
+mte_wide,hold_slack_ns,0.153278
+mte_wide,max_delays_ns,8.68
+mte_wide,period_ns,8.6806
+mte_wide,power_mw,18.8626
+mte_wide,setup_slack_ns,0.811512
+mte_wide,synth_cells,38890
+mte_wide,timed_endpoints,43719
+mte_wide,wire_length_um,2.76495e+06
