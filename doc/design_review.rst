@@ -617,15 +617,19 @@ item  subject                          outcome
                                        ``[[rebuilt]]``; the views are compared with the block timed
                                        flat (DR-43)
 5     extra design rules               ``signoff/mte_extra_rules.toml``, ``--only drc`` in a folder of
-                                       its own, on the final GDS of both: no rule broken, so nothing
-                                       to fix; density stays with the chip top
-                                       (``runs/drc-extra-1.rst``)
+                                       its own, on the final GDS of both (drc-extra-1 on route-97,
+                                       drc-extra-2 on route-104, drc-extra-3 on route-109): 862 rules,
+                                       none broken, so nothing to fix; density stays with the chip
+                                       top (``runs/drc-extra-1.rst``)
 6     records                          ``runs/closure-7.rst`` (route-98 to route-109), the runs of
                                        record and release, the extra-rule runs, and the derivative's
                                        pictures beside release 1.3's; CI places the derivative and
                                        runs its layout check and early sign-off
-7     release 1.4                      record of the three configurations, then the release run from
-                                       a clean checkout with ``build/`` empty (README)
+7     release 1.4                      record of the three configurations (signoff-12 on 105b9d2,
+                                       ``runs/signoff.csv`` of 45c511b), then the release run
+                                       release-7 from a clean checkout of 45c511b with ``build/``
+                                       empty: SIGNOFF PASS with the release bars for the three, every
+                                       own check passing on the three layouts (``runs/release-7.rst``)
 ====  ===============================  ==============================================================
 
 The five cases of the derivative's request

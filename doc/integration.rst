@@ -6,6 +6,9 @@ The engine is delivered to the chip top as a hardened partition named ``mte``, a
 connect, time and test it. The behaviour at the ports is in :doc:`interface`, and the scan test
 in :doc:`test`. The views in ``views/`` are those of release 1.3's ECO 1 revision, and every figure
 below is from run signoff-11, the run of record of release 1.3, unless the text names another run.
+Release 1.4 adds the wide derivative, a second partition with the same ports and function as the
+ECO 1 revision in a wide outline; its views are in ``views/wide`` and its chip-top view is in the
+section `The wide derivative`_ below, with figures from run signoff-12.
 Release 1.3 puts spare cells into the base layers of release 1.2 and makes ECO 1 on them by metal
 alone; its ports, pins, outline and constraints are those of release 1.0, release 1.1 gated the
 clocks of the quiet registers, and release 1.2 took out cells that layout had added.
@@ -24,6 +27,82 @@ Release 1.3 for the chip top
 * The clock insertion delays moved (below), so a top balanced to release 1.2 must be balanced
   again.
 * Power on the workload is 19.25 mW (release 1.2: 19.29 mW).
+
+The wide derivative
+-------------------
+
+Release 1.4 adds a derivative of the block for a chip top that gives it a wide, shorter slot. It
+is a separate partition, ``mte`` like the base, built by ``make ... VARIANT=wide`` from the
+patched RTL of ECO 1, so its function at the ports is the ECO 1 revision's (:doc:`interface`,
+with the search count in bits 27:24 of search report word 0). Its layout is route-109
+(``runs/closure-7.rst``), and every figure in this section is from run signoff-12, its run of
+record, or from the project's own checks on the same layout.
+
+* Outline: 1729.44 x 1383.48 um, 2,392,645 um2, east-west 1.2501 times north-south, against the
+  base's 1406.40 x 1965.60 um. The eight SRAMs stand inside; the abstract obstructs every layer up
+  to TopMetal2 over the whole block, as in the base.
+* Views: ``views/wide`` holds the abstract, the five timing models, both modes' constraints and
+  the scan definition, written and checked as the base's (below). ``make views VARIANT=wide``
+  writes them with the GDS, netlist and parasitics into ``build/wide/views``.
+* Ports and port budgets are the base's; the pins keep their sides by interface, in the places
+  below.
+* Power on the workload at typical: 18.863 mW with the spares in (the ECO 1 revision of the base:
+  19.253 mW).
+* Static IR drop fed at the TopMetal2 pins: 0.097% on VDD and 0.083% on VSS at functional
+  activity (sign-off), and 0.62% on VDD and 0.53% on VSS at scan-shift activity (own check),
+  against the block's 3% per rail. Each net has 18 TopMetal2
+  straps from the west to the east die edge, both ends pins, where the base has 26; the chip top
+  should feed them from both edges. The worst grid current density is 30.1% of half the
+  technology LEF's DC limits.
+* Scan: four chains of 1636, 1636, 1636 and 1637 flops (the spare flops among them), with one
+  clk_ring stretch between two lockup latches on chain 3, ``views/wide/mte.scandef``.
+* The density rules of the kit need the filled chip and stay with the chip top, for the base
+  and the derivative alike; the block's own shapes break none of the kit's other rules, extra
+  rules included (``runs/drc-extra-1.rst``).
+
+=================================  ======  =========  =================================================
+pins of the wide derivative        side    layer      place along the edge, um from the south-west
+                                                      corner
+=================================  ======  =========  =================================================
+clk_core                           west    Metal5     y 691.7, a 0.4 um shape at the trunk width
+rst_core_n                         west    Metal3     y 672.5
+rf_freq_word, rf_iq, rf_iq_valid,  west    Metal3     y 960.5 to 1159.2
+rf_timing_adjust, _valid
+dsp_report_*, dsp_sleep_count,     east    Metal3     y 12.0 to 85.9
+dsp_wake
+ring_*, clk_ring, rst_ring_n       east    Metal3     y 67.7 to 205.9
+shm_in_addr, _strb, _valid,        north   Metal2     x 478.4 to 559.0, over the bus corridor
+_wdata
+shm_out_addr, _strb, _valid,       south   Metal2     x 503.6 to 584.2
+_wdata
+test_mode, scan_en, scan_in,       south   Metal2     x 647.2 to 746.3, east of the bus
+scan_out
+VDD, VSS                           both    TopMetal2  east-west straps from the west to the east edge,
+                                   ends               both ends pins
+=================================  ======  =========  =================================================
+
+The clocks' insertion delays, the mean arrival at the block's registers, at the three corners:
+
+==========  ============  ============  ============
+clock       slow, ns      typical, ns   fast, ns
+==========  ============  ============  ============
+clk_core    1.559         0.979         0.647
+clk_ring    1.452         0.912         0.621
+==========  ============  ============  ============
+
+They are 0.094 ns (clk_core) and 0.009 ns (clk_ring) longer at slow than the base's ECO 1
+revision, so a top cannot take the base's balance for the derivative. The register skew inside
+the block is 0.138 ns (0.107 ns at typical, 0.087 ns at fast) at slow.
+
+What differs from release 1.3 for the chip top:
+
+* the outline, the pin places and the supply straps (18 a net from edge to edge);
+* the insertion delays and the timing models, which are the derivative's own;
+* the scan chains, 1636 or 1637 flops, with the derivative's own order;
+* the spares: 149 clusters on the base's 140 um grid and 100 um reach, 2,927 spare
+  cells, the reach judged again on the routed layout;
+* the function is the ECO 1 revision's, so the base layers of the derivative carry the search
+  count in their RTL and no metal-only change is applied to them.
 
 Views
 -----

@@ -37,6 +37,44 @@ What changed
 * The kit's extra design rules ran once on the final GDS of the base and of the derivative with
   ``signoff/mte_extra_rules.toml`` (``runs/drc-extra-1.rst``), and broke none.
 
+The seven items of release 1.4, by number
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Plan and review: the specification's section on the wide derivative, reviewed before its first
+   layout; WR-1 to WR-10, DR-39 to DR-44 and the five worked cases in ``doc/design_review.rst``.
+2. One flow, two outlines: the plan files above; the release 1.3 base and ECO 1 rebuild byte for
+   byte (final DEFs a28854b3 and c208e153 in signoff-12 and release-7).
+3. Derivative targets: all met on route-109 (figures below); no target missed. Setup has 12 ps
+   over its target, a listed weakness.
+4. Sign-off: ``signoff/mte_wide.toml``, SIGNOFF PASS with goals 10 of 10 and rebuilt 9 of 9.
+5. Extra design rules: drc-extra-1 (base, route-97), drc-extra-2 (route-104) and drc-extra-3
+   (route-109), 862 rules each, none broken; density stays with the chip top.
+6. Records: ``runs/closure-7.rst`` (route-98 to route-109), ``runs/signoff-12.rst``,
+   ``runs/release-7.rst``, ``runs/drc-extra-1.rst`` and the derivative's pictures in ``doc/``;
+   CI places the derivative and runs its layout check and early sign-off.
+7. Release: record signoff-12, then release run release-7 (below).
+
+Status
+~~~~~~
+
+Run release-7, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of 45c511b with
+``build/`` empty, gave SIGNOFF PASS with the release bars for the base, the ECO 1 revision and
+the derivative, and every own check passed on the three layouts. Its run of record is signoff-12
+(clean checkout of 105b9d2).
+
+Figures (signoff-12, derivative): die 2,392,646 um2, aspect 1.2501; setup +0.812 ns at slow, hold
++0.153 ns at fast in both modes, register skew 0.138 ns at slow, 18.863 mW, 46,321 placed cells
+and 792,695 um2 without the 2,927 spare cells, 1,614 hold cells, every logic cell within 95.94 um
+of a spare cluster on the routed layout. The base's and ECO 1's figures are release 1.3's.
+
+Compatibility
+~~~~~~~~~~~~~
+
+The derivative has the ECO 1 revision's ports, function, constraints and port budgets, in its own
+outline with its own pin places, supply straps, insertion delays, timing models and scan chains
+(``doc/integration.rst``, ``views/wide``). The release 1.3 base, its ECO 1 revision and their views
+in ``views/`` are unchanged.
+
 Release 1.3
 -----------
 

@@ -122,6 +122,8 @@ route-106       6eaebd0+  GDS         +0.869     0    +0.157    1         n/a  1
 route-107       86f9671   GDS         +0.812     0    +0.153    1         n/a  1,478,090 (64%)      closure-7.rst
 route-108       3fdd8f9   GDS         +0.810     0    +0.154    1         n/a  1,478,177 (64%)      closure-7.rst
 route-109       917f139   GDS         +0.812     0    +0.153    1         n/a  1,478,090 (64%)      closure-7.rst
+route-97        105b9d2   GDS         +1.208     0    +0.156    n/a       0    1,473,538 (55%)      signoff-12.rst
+route-109       105b9d2   GDS         +0.812     0    +0.153    n/a       0    1,478,090 (64%)      signoff-12.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
@@ -207,4 +209,11 @@ marked s leaves out the scan hop with no lockup latch (DR-39), which read -1.160
 Area is the cells, spares included, and the macros, over the core. The detailed router's markers
 were not collected for these runs; sign-off's routing check of the run of record judges route-109,
 the layout of record of the derivative.
+
+Release 1.4's run of record, ``signoff-12.rst``, rebuilt route-97 with ECO 1 and route-109 from a
+clean checkout of 105b9d2 (the three configurations SIGNOFF PASS, every own check passing, final
+DEFs a28854b3, c208e153 and 8babfe80, each the same as the run that chose it; its DRC column is
+sign-off's routing markers), and ``release-7.rst`` signed the three off with the release bars on
+45c511b. The kit's extra design rules ran on the final GDS of route-97 (drc-extra-1), route-104
+(drc-extra-2) and route-109 (drc-extra-3), ``drc-extra-1.rst``.
 
