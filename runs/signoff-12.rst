@@ -71,7 +71,10 @@ wire length                         2,764,949 um     2,969,487 um     2,980,473 
 
 Register skew is the spread of sign-off's clk_core sink latencies (``sink`` rows of
 ``timing/func/CORNER/sta.tsv`` whose pin is a register's CLK), spare registers and SRAM clock
-pins left out: 5,950 registers on the derivative and 5,946 on the base. Insertion delay is
+pins left out: 5,950 registers on the derivative and 5,946 on the base. ``make clock-report`` of
+the same run, which takes each register clock pin's latency midway between early and late and
+counts 5,951 and 5,947 pins, reads 0.139 / 0.087 ns (slow / fast) on the derivative and 0.144 /
+0.094 ns on the base. Insertion delay is
 sign-off's mean clock arrival at the registers (``clock_arrival_*`` of each report). Placed cells
 and area without spares are from ``make cell-growth``: 49,248 cells and 831,525 um2 with the
 spares on the derivative, 49,330 and 829,054 um2 on the base. Utilization is sign-off's, the
