@@ -4,25 +4,22 @@ include tools/tools.mk
 
 NUM_CORES ?= 4
 
-# Layout variants: release 1.3's base, and the wide derivative of release
-# 1.4 (VARIANT=wide), which carries ECO 1 in its RTL and is laid out fresh
-# in its own outline. Each reads its floorplan description, flow/plans/
-# VARIANT.plan, and builds under a folder of its own: the base under build/,
-# the derivative under build/wide/ from the patched RTL's synthesis, which
-# ECO 1 also uses (build/eco/synth).
+# Layout variants: the base outline, and the wide derivative (VARIANT=wide)
+# in its own outline. Both are laid out from the one RTL and its synthesis in
+# build/synth. Each reads its floorplan description, flow/plans/VARIANT.plan,
+# and builds under a folder of its own: the base under build/, the
+# derivative under build/wide/.
 VARIANT ?= base
 PLAN_FILE = flow/plans/$(VARIANT).plan
+SYNTH_DIR = build/synth
+XCHECK_DESIGN ?= design.json
 ifeq ($(VARIANT),base)
 BUILD_DIR = build
-SYNTH_DIR = build/synth
 SIGNOFF_NAME = mte
-XCHECK_DESIGN ?= design.json
 COMMITTED_VIEWS = views
 else
 BUILD_DIR = build/$(VARIANT)
-SYNTH_DIR = build/eco/synth
 SIGNOFF_NAME = mte_$(VARIANT)
-XCHECK_DESIGN ?= eco/design.json
 COMMITTED_VIEWS = views/$(VARIANT)
 endif
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
@@ -55,13 +52,32 @@ $(GRADE_DIR)/clock_ndr.tcl: scripts/grade/clock_ndr.py scripts/grade/kit.py
 $(GRADE_DIR)/current_limits.csv: scripts/grade/current_limits.py scripts/grade/kit.py
 	python3 scripts/grade/current_limits.py --out $@
 
-# Synthesis; the derivative's is the patched RTL's, below with ECO 1
+# Synthesis
 synth: $(SYNTH_DIR)/mte.v
 
-ifeq ($(VARIANT),base)
 $(SYNTH_DIR)/mte.v: $(RTL) $(CONSTRAINTS) $(GRADE) tools/synth.tcl
 	$(run_synthesis)
-endif
+
+# Testbench: the top testbench with the search count's patch, which must
+# apply exactly. The folder is replaced, and its stamp touched, only when its
+# content changes.
+BENCH_SRC = build/src
+BENCH_PATCH = eco/eco1-bench.patch
+
+.PHONY: bench-source
+
+bench-source: $(BENCH_SRC)/tb.stamp
+
+$(BENCH_SRC)/tb.stamp: $(wildcard tb/*.sv) $(BENCH_PATCH)
+	rm -rf $(BENCH_SRC)/new
+	mkdir -p $(BENCH_SRC)/new
+	cp -r tb $(BENCH_SRC)/new/
+	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(BENCH_SRC)/new -i $(CURDIR)/$(BENCH_PATCH) \
+		< /dev/null || { rm -rf $(BENCH_SRC)/new; exit 1; }
+	if ! diff -r -q $(BENCH_SRC)/new/tb $(BENCH_SRC)/tb > /dev/null 2>&1 || [ ! -e $@ ]; then \
+		rm -rf $(BENCH_SRC)/tb; mv $(BENCH_SRC)/new/tb $(BENCH_SRC)/tb; touch $@; \
+	fi
+	rm -rf $(BENCH_SRC)/new
 
 # Layout through global placement
 # The flow takes the netlist and constraints as its synthesis results, and
@@ -491,9 +507,8 @@ unit:
 	BUILD_DIR=$(CURDIR)/$(UNIT_DIR)/sched SIMULATOR="$(UNIT_SIM_SOURCES)" sh tests/unit/sched/run.sh
 
 ci:
+	$(MAKE) bench-source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
-	$(MAKE) eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci-$(ECO_NAME)
 	$(MAKE) place-timing
 	$(MAKE) check-layout check-layout-cases spare-check-case
 	$(MAKE) equivalence
@@ -530,10 +545,9 @@ SHIFT_ACTIVITY = $(OWN_CHECK_DIR)/scan/shift.saif
 
 .PHONY: own-checks own-check-cases scan-test xcheck ir-shift current-density clock-trunks spare-reach
 
-# make -k own-checks runs every check even where one fails. The derivative's
-# spare reach is judged on its routed layout too, hold and clock cells
-# included.
-own-checks: scan-test xcheck ir-shift current-density clock-trunks $(if $(filter wide,$(VARIANT)),spare-reach)
+# make -k own-checks runs every check even where one fails. The spare reach
+# is judged on the routed layout, hold cells included.
+own-checks: scan-test xcheck ir-shift current-density clock-trunks spare-reach
 
 # A check's report is kept under $(2) and shown; the check's exit decides
 define own_check
@@ -696,15 +710,14 @@ own-check-cases: $(GRADE_DIR)/current_limits.csv $(GRADE_DIR)/clock_ndr.tcl
 # Sign-off from a clean build
 
 # The layout flow does not see changes to its own scripts, so every earlier
-# result is removed first. The base is built, then ECO 1 on its routed
-# database, and beside them the wide derivative from the patched RTL, whose
-# synthesis comes first since both read it. The base's hand-off views are
-# the ECO's, and they come before sign-off, which holds the committed ones
-# equal to them. The three layouts are signed off in turn, one run at a
-# time. The own checks and the closure reports run even when sign-off
-# fails, and any failure fails the target. The run of record takes
-# SIGNOFF_ARGS=--record, and a release, which holds its figures to that
-# record, SIGNOFF_ARGS=--release.
+# result is removed first. Synthesis comes first, since both layouts read it,
+# and then the base and the wide derivative are laid out side by side. The
+# hand-off views come before sign-off, which holds the committed ones equal
+# to them. The two layouts are signed off in turn, one run at a time. The own
+# checks and the closure reports run even when sign-off fails, and any
+# failure fails the target. The run of record takes SIGNOFF_ARGS=--record,
+# and a release, which holds its figures to that record,
+# SIGNOFF_ARGS=--release.
 SIGNOFF_ARGS ?=
 WIDE = VARIANT=wide
 
@@ -712,288 +725,28 @@ WIDE = VARIANT=wide
 
 signoff:
 	rm -rf $(SYNTH_DIR) $(GRADE_DIR) $(FLOW_DIR) $(PLACE_DIR) $(FINAL_DIR) $(STAGE_REPORTS) $(OWN_CHECK_DIR) \
-		$(VIEWS_DIR) $(PICTURE_DIR) $(ECO_DIR) build/wide build/signoff/mte build/signoff/mte_$(ECO_NAME) \
-		build/signoff/mte_wide
-	$(MAKE) grade $(ECO_SYNTH)/mte.v
+		$(VIEWS_DIR) $(PICTURE_DIR) $(BENCH_SRC) build/wide build/signoff/mte build/signoff/mte_wide
+	$(MAKE) grade $(SYNTH_DIR)/mte.v bench-source
 	$(MAKE) -j 2 signoff-layouts
 	status=0; \
 	$(MAKE) place-timing check-layout || status=1; \
 	$(MAKE) place-timing check-layout $(WIDE) || status=1; \
-	$(MAKE) views FINAL_DIR=$(ECO_FINAL) || status=1; \
+	$(MAKE) views || status=1; \
 	$(MAKE) views $(WIDE) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/mte_wide.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) -k own-checks $(WIDE) || status=1; \
-	$(MAKE) eco-cases || status=1; \
-	$(MAKE) -k clock-report cell-growth area-report paths gating-report power-report picture eco-picture || status=1; \
+	$(MAKE) -k clock-report cell-growth area-report paths gating-report power-report picture || status=1; \
 	$(MAKE) -k clock-report cell-growth area-report paths gating-report power-report picture $(WIDE) || status=1; \
 	exit $$status
 
-# The base with its ECO, and the derivative, side by side. Each runs the
-# layout flow on its own, one stage at a time, since the flow's makefile
-# does not order its stages for parallel jobs.
+# Each layout runs the flow on its own, one stage at a time, since the flow's
+# makefile does not order its stages for parallel jobs.
 signoff-layouts: signoff-base signoff-wide
 
 signoff-base:
 	$(MAKE) -j 1 final
-	$(MAKE) -j 1 eco
 
 signoff-wide:
 	$(MAKE) -j 1 final $(WIDE)
-
-# ---------------------------------------------------------------------------
-# ECO 1: a metal-only change on the spare cells of the routed base
-
-# The frozen design is built as usual (make final) into ECO_BASE, and the
-# ECO reads its final views and the flow's routed database from there. Its
-# own files all go under ECO_DIR, with the layout as variant eco1 of the
-# flow in ECO_DIR/flow.
-ECO_BASE ?= build
-ECO_NAME = eco1
-ECO_DIR = build/eco
-ECO_BASE_FINAL = $(ECO_BASE)/final
-ECO_BASE_RESULTS = $(ECO_BASE)/flow/results/ihp-sg13g2/mte/base
-ECO_SRC = $(ECO_DIR)/src
-ECO_SYNTH = $(ECO_DIR)/synth
-ECO_PATCH = $(ECO_DIR)/patch
-ECO_MAP = $(ECO_DIR)/map
-ECO_ASSIGN = $(ECO_DIR)/assign
-ECO_FLOW_DIR = $(ECO_DIR)/flow
-ECO_RESULTS = $(ECO_FLOW_DIR)/results/ihp-sg13g2/mte/$(ECO_NAME)
-ECO_LOGS = $(ECO_FLOW_DIR)/logs/ihp-sg13g2/mte/$(ECO_NAME)
-ECO_FINAL = $(ECO_DIR)/final
-ECO_REPORTS = $(ECO_DIR)/reports
-ECO_PATCHES = eco/$(ECO_NAME)-rtl.patch $(wildcard eco/$(ECO_NAME)-bench.patch eco/$(ECO_NAME)-notes.patch)
-ECO_LOGIC = scripts/eco_logic.py scripts/eco_patch.py
-
-# Types of the logic spares that the patch may use. The spare delay cells
-# are left out, so that they stay free for hold.
-ECO_CELLS = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_a21oi_1 sg13g2_o21ai_1 \
-	sg13g2_mux2_1 sg13g2_xor2_1
-
-ECO_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_FLOW_DIR) \
-	NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PLACE_ROUTE) FLOW_VARIANT=$(ECO_NAME)
-
-.PHONY: eco eco-source eco-picture
-
-ECO_SIGNOFF_CONFIG = signoff/mte_$(ECO_NAME).toml
-
-eco-source: $(ECO_SRC)/rtl.stamp
-
-eco: $(ECO_REPORTS)/function.txt $(ECO_REPORTS)/layout.txt $(ECO_REPORTS)/spares.txt $(ECO_REPORTS)/timing.txt
-
-# Source: a copy of the RTL and testbench with the ECO's patches, which must
-# apply exactly. A folder is replaced, and its stamp touched, only when its
-# content changes, so that a testbench patch leaves synthesis as it is.
-$(ECO_SRC)/rtl.stamp $(ECO_SRC)/tb.stamp &: $(RTL) $(wildcard tb/*.sv) tests/bench/README.rst $(ECO_PATCHES)
-	rm -rf $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new/tests $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC).new/
-	cp -r tests/bench $(ECO_SRC).new/tests/
-	for patch in $(ECO_PATCHES); do \
-		patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch || exit 1; \
-	done
-	rm -rf $(ECO_SRC)/tests
-	mv $(ECO_SRC).new/tests $(ECO_SRC)/tests
-	for folder in rtl tb; do \
-		if ! diff -r -q $(ECO_SRC).new/$$folder $(ECO_SRC)/$$folder > /dev/null 2>&1 \
-				|| [ ! -e $(ECO_SRC)/$$folder.stamp ]; then \
-			rm -rf $(ECO_SRC)/$$folder; mv $(ECO_SRC).new/$$folder $(ECO_SRC)/$$folder; touch $(ECO_SRC)/$$folder.stamp; \
-		fi; \
-	done
-	rm -rf $(ECO_SRC).new
-
-# Synthesis of the patched RTL by the project's own script
-$(ECO_SYNTH)/mte.v: $(ECO_SRC)/rtl.stamp $(CONSTRAINTS) $(GRADE) tools/synth.tcl
-	$(call run_synthesis_of,$(ECO_SRC)/rtl,$(ECO_SYNTH))
-
-# Changed logic, found by random simulation of both netlists, as a patch
-# module and its connections to the base
-ECO_PATCH_FILES = $(ECO_PATCH)/$(ECO_NAME)_patch.v $(ECO_PATCH)/$(ECO_NAME)_patch.json
-
-$(ECO_PATCH_FILES) &: $(ECO_SYNTH)/mte.v $(ECO_BASE_FINAL)/mte.v $(ECO_LOGIC)
-	mkdir -p $(ECO_PATCH)
-	python3 scripts/eco_patch.py --base $(ECO_BASE_FINAL)/mte.v --new $(ECO_SYNTH)/mte.v \
-		--module $(ECO_NAME)_patch --seed $(ECO_NAME) --verilog $(ECO_PATCH)/$(ECO_NAME)_patch.v \
-		--json $(ECO_PATCH)/$(ECO_NAME)_patch.json --report $(ECO_PATCH)/report.txt
-
-# The patch on the spares' cell types
-$(ECO_MAP)/$(ECO_NAME)_mapped.v: $(ECO_PATCH)/$(ECO_NAME)_patch.v tools/eco_map.tcl
-	$(call run_eco_mapping,$<,$@,$(ECO_CELLS))
-
-# A spare for every mapped cell and new register, and the router's edits.
-# A draft assignment comes first, on which hold is estimated before routing;
-# the patch then gets spare delay cells where that estimate is short, and
-# the final assignment places them with the rest.
-ECO_ASSIGN_INPUTS = $(ECO_PATCH)/$(ECO_NAME)_patch.json $(ECO_BASE_FINAL)/mte.def $(ECO_BASE_FINAL)/mte.v \
-	scripts/eco_assign.py $(ECO_LOGIC)
-
-define eco_assign
-	mkdir -p $(2)
-	python3 scripts/eco_assign.py --def $(ECO_BASE_FINAL)/mte.def --netlist $(ECO_BASE_FINAL)/mte.v \
-		--patch $(ECO_PATCH)/$(ECO_NAME)_patch.json --mapped $(1) --prefix $(ECO_NAME) \
-		--connections $(2)/edits.txt --points $(2)/points.txt --json $(2)/assignment.json --report $(2)/report.txt
-endef
-
-$(ECO_ASSIGN)/draft/edits.txt $(ECO_ASSIGN)/draft/points.txt $(ECO_ASSIGN)/draft/assignment.json &: \
-		$(ECO_MAP)/$(ECO_NAME)_mapped.v $(ECO_ASSIGN_INPUTS)
-	$(call eco_assign,$(ECO_MAP)/$(ECO_NAME)_mapped.v,$(ECO_ASSIGN)/draft)
-
-# Hold at fast in both modes, with every net estimated from placement. On
-# the first runs the routed hold into the new registers and through the
-# drivers of the patch's outputs came out up to 0.23 ns below this
-# estimate, so an output gets delay cells until its estimate reaches the
-# target plus ECO_HOLD_GUARD. One spare delay cell (sg13g2_dlygate4sd3_1)
-# adds 0.24 ns at fast under the lightest load in the kit's Liberty.
-ECO_HOLD_GUARD = 0.25
-ECO_DELAY_CELL_NS = 0.24
-
-$(ECO_ASSIGN)/draft/hold_%.tsv: $(ECO_ASSIGN)/draft/edits.txt $(ECO_ASSIGN)/draft/points.txt \
-		$(ECO_BASE_RESULTS)/6_final.odb flow/eco_hold_estimate.tcl flow/eco_edits.tcl flow/eco_points.tcl $(CONSTRAINTS)
-	DATABASE=$(ECO_BASE_RESULTS)/6_final.odb ECO_EDITS=$(ECO_ASSIGN)/draft/edits.txt MODE=$* \
-		ECO_POINTS=$(ECO_ASSIGN)/draft/points.txt ECO_TIMING_TABLE=$@ ECO_TIMING_REPORT=$(ECO_ASSIGN)/draft/hold_$*.rpt \
-		$(call run_layout_script,flow/eco_hold_estimate.tcl) > $(ECO_ASSIGN)/draft/hold_$*.log 2>&1 \
-		|| { rm -f $@; tail -20 $(ECO_ASSIGN)/draft/hold_$*.log; exit 1; }
-
-$(ECO_MAP)/$(ECO_NAME)_hold.v: $(ECO_MAP)/$(ECO_NAME)_mapped.v $(ECO_ASSIGN)/draft/assignment.json \
-		$(ECO_ASSIGN)/draft/hold_func.tsv $(ECO_ASSIGN)/draft/hold_shift.tsv scripts/eco_hold.py
-	python3 scripts/eco_hold.py --mapped $(ECO_MAP)/$(ECO_NAME)_mapped.v --patch $(ECO_PATCH)/$(ECO_NAME)_patch.json \
-		--assignment $(ECO_ASSIGN)/draft/assignment.json --estimate $(ECO_ASSIGN)/draft/hold_func.tsv \
-		--estimate $(ECO_ASSIGN)/draft/hold_shift.tsv --target 0.15 --guard $(ECO_HOLD_GUARD) \
-		--cell-delay $(ECO_DELAY_CELL_NS) --out $@ --report $(ECO_MAP)/hold.txt
-
-ECO_ASSIGN_FILES = $(ECO_ASSIGN)/edits.txt $(ECO_ASSIGN)/points.txt $(ECO_ASSIGN)/assignment.json
-
-$(ECO_ASSIGN_FILES) &: $(ECO_MAP)/$(ECO_NAME)_hold.v $(ECO_ASSIGN_INPUTS)
-	$(call eco_assign,$(ECO_MAP)/$(ECO_NAME)_hold.v,$(ECO_ASSIGN))
-
-# The edits on a copy of the base's routed database, written as the fill
-# stage of the flow's ECO variant, whose final steps then run as usual
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_ASSIGN)/edits.txt $(ECO_BASE_RESULTS)/6_final.odb $(ECO_BASE_RESULTS)/6_final.sdc \
-		flow/eco_apply.tcl flow/route.tcl flow/config.mk $(GRADE)
-	rm -rf $(ECO_FLOW_DIR) $(ECO_FINAL)
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	cp $(ECO_BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
-	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
-	$(ECO_FLOW) run RUN_SCRIPT=flow/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_EDITS=$(ECO_ASSIGN)/edits.txt \
-		ECO_NET_TABLE=$(ECO_REPORTS)/nets.tsv > $(ECO_DIR)/apply.log 2>&1 || { tail -20 $(ECO_DIR)/apply.log; exit 1; }
-	grep -E '^ECO: |Number of violations|ANT-000[12]' $(ECO_LOGS)/6_0_eco.log | tail -12
-	cp $(ECO_RESULTS)/6_0_base.sdc $(ECO_RESULTS)/6_1_fill.sdc
-
-ECO_FINAL_VIEWS = $(foreach view,odb def gds v sdc,$(ECO_FINAL)/mte.$(view))
-
-$(ECO_FINAL_VIEWS) &: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_FLOW) do-6_report do-gds > $(ECO_DIR)/final.log 2>&1 || { tail -20 $(ECO_DIR)/final.log; exit 1; }
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	mkdir -p $(ECO_FINAL)
-	for view in odb def gds v sdc; do cp $(ECO_RESULTS)/6_final.$$view $(ECO_FINAL)/mte.$$view; done
-
-# Checks of the ECO layout: no cell changed, every net routed, and the
-# final netlist equal to the new one on random words. A failed check keeps
-# its report as .failed, so that make runs it again.
-ECO_BASE_REPORTS = $(ECO_BASE)/flow/reports/ihp-sg13g2/mte/base
-ECO_ROUTE_REPORTS = $(ECO_FLOW_DIR)/reports/ihp-sg13g2/mte/$(ECO_NAME)
-
-$(ECO_REPORTS)/layout.txt: $(ECO_FINAL)/mte.def $(ECO_BASE_FINAL)/mte.def scripts/eco_check_layout.py
-	python3 scripts/eco_check_layout.py --base $(ECO_BASE_FINAL)/mte.def --eco $(ECO_FINAL)/mte.def \
-		--nets $(ECO_REPORTS)/nets.tsv --drc $(ECO_ROUTE_REPORTS)/6_0_eco_drc.rpt \
-		--base-drc $(ECO_BASE_REPORTS)/5_route_drc.rpt --antennas $(ECO_ROUTE_REPORTS)/6_0_eco_antennas.log \
-		--base-antennas $(ECO_BASE_REPORTS)/drt_antennas.log --out $@ || { mv $@ $@.failed; exit 1; }
-
-$(ECO_REPORTS)/function.txt: $(ECO_FINAL)/mte.v $(ECO_SYNTH)/mte.v $(ECO_ASSIGN)/assignment.json $(ECO_LOGIC)
-	python3 scripts/eco_patch.py --base $(ECO_FINAL)/mte.v --new $(ECO_SYNTH)/mte.v --seed $(ECO_NAME)-check \
-		--rename $(ECO_ASSIGN)/assignment.json --expect-equal --report $@ || { mv $@ $@.failed; exit 1; }
-
-$(ECO_REPORTS)/spares.txt: $(ECO_ASSIGN)/assignment.json $(ECO_FINAL)/mte.odb scripts/eco_report.py
-	python3 scripts/eco_report.py --assignment $(ECO_ASSIGN)/assignment.json --nets $(ECO_REPORTS)/nets.tsv --out $@
-
-# Timing of every path through the ECO's cells: setup at slow and hold at
-# fast in both modes, against the base's margins, on wires extracted from
-# the final DEF as for the hand-off views, which is the extraction that
-# sign-off times with
-ECO_TIMING_RUNS = func_slow shift_slow func_fast shift_fast
-ECO_SPEF = $(foreach corner,slow typ fast,$(ECO_REPORTS)/mte_$(corner).spef)
-
-$(ECO_SPEF) &: $(ECO_FINAL)/mte.def flow/views_spef.tcl flow/via_resistance.tcl
-	VIEWS_DIR=$(ECO_REPORTS) FINAL_DIR=$(ECO_FINAL) \
-		$(OPENROAD) -no_splash -no_init -threads $(NUM_CORES) -exit flow/views_spef.tcl \
-		> $(ECO_REPORTS)/spef.log 2>&1 || { tail -20 $(ECO_REPORTS)/spef.log; exit 1; }
-
-$(ECO_REPORTS)/timing_%.tsv: $(ECO_SPEF) $(ECO_FINAL)/mte.odb $(ECO_ASSIGN)/points.txt flow/eco_timing.tcl \
-		flow/eco_points.tcl flow/corner_timing.tcl $(CONSTRAINTS) $(GRADE)
-	run=$*; mode=$${run%_*}; corner=$${run#*_}; \
-	DATABASE=$(ECO_FINAL)/mte.odb SPEF=$(ECO_REPORTS)/mte_$$corner.spef CORNER=$$corner MODE=$$mode \
-		ECO_POINTS=$(ECO_ASSIGN)/points.txt ECO_TIMING_TABLE=$@ ECO_TIMING_REPORT=$(ECO_REPORTS)/timing_$*.rpt \
-		$(call run_layout_script,flow/eco_timing.tcl) > $(ECO_REPORTS)/timing_$*.log 2>&1 \
-		|| { rm -f $@; tail -20 $(ECO_REPORTS)/timing_$*.log; exit 1; }
-
-$(ECO_REPORTS)/timing.txt: $(foreach run,$(ECO_TIMING_RUNS),$(ECO_REPORTS)/timing_$(run).tsv) scripts/eco_timing.py
-	python3 scripts/eco_timing.py $(foreach run,$(ECO_TIMING_RUNS),--table $(ECO_REPORTS)/timing_$(run).tsv) \
-		--setup 0.80 --hold 0.15 --out $@ || { mv $@ $@.failed; exit 1; }
-
-# The ECO's nets and spares over the routed layout, in the style of make picture
-eco-picture: $(ECO_REPORTS)/spares.txt
-	python3 scripts/eco_picture.py --def $(ECO_FINAL)/mte.def --assignment $(ECO_ASSIGN)/assignment.json \
-		--nets $(ECO_REPORTS)/nets.tsv --threads $(NUM_CORES) \
-		--layout $(ECO_DIR)/picture/eco1_layout.png --detail $(ECO_DIR)/picture/eco1_detail.png
-
-# The own checks on the ECO's layout: the scan test through the base's
-# chains, four-state reset of the patched RTL and its synthesis, shift-mode
-# IR drop and grid current density on the ECO's wires and sign-off's
-# functional run of the ECO, clock trunks, and the SRAM read registers
-ECO_STAGE_REPORTS = $(ECO_DIR)/stage_reports
-ECO_OWN_CHECKS = OWN_CHECK_DIR=$(ECO_DIR)/checks CHECK_DATABASE=$(ECO_FINAL)/mte.odb CHECK_NETLIST=$(ECO_FINAL)/mte.v \
-	CHECK_SPEF=$(ECO_STAGE_REPORTS)/6_final.spef CHECK_DEF=$(ECO_FINAL)/mte.def SYNTH_DIR=$(ECO_SYNTH) \
-	XCHECK_DESIGN=eco/design.json SIGNOFF_IR=build/signoff/mte_$(ECO_NAME)/ir FINAL_TIMING=$(ECO_STAGE_REPORTS)/6_final.txt
-
-.PHONY: eco-own-checks
-
-$(ECO_STAGE_REPORTS)/6_final.txt: $(ECO_FINAL)/mte.odb flow/report_stage.tcl
-	mkdir -p $(ECO_STAGE_REPORTS)
-	STAGE=6_final FLOW_RESULTS=$(ECO_RESULTS) STAGE_REPORTS=$(ECO_STAGE_REPORTS) $(call run_layout_script,flow/report_stage.tcl)
-
-eco-own-checks: $(ECO_STAGE_REPORTS)/6_final.txt
-	$(MAKE) -k own-checks $(ECO_OWN_CHECKS) || status=1; \
-	$(MAKE) sram-reads SRAM_READS_DATABASE=$(ECO_FINAL)/mte.odb STAGE_REPORTS=$(ECO_STAGE_REPORTS) || status=1; \
-	exit $${status:-0}
-
-# Each ECO check on a bad input made from the ECO's own files, which it must
-# reject for the stated reason: a spare moved by 0.48 um, the base's netlist
-# in place of the ECO's, a path 1 ps short of the setup target, spares taken
-# from one cluster only, and a register of the report queue, which sits
-# behind a clock gate, offered as a spare flip-flop
-ECO_CASES = $(ECO_DIR)/cases
-
-define eco_reject
-	! $(2) > $(ECO_CASES)/$(1).log 2>&1
-	grep -q '$(3)' $(ECO_CASES)/$(1).log
-endef
-
-.PHONY: eco-cases
-
-eco-cases: $(ECO_REPORTS)/layout.txt $(ECO_REPORTS)/timing.txt
-	mkdir -p $(ECO_CASES)
-	spare=$$(sed -n 's/^logic \(spare[^ ]*\) .*/\1/p' $(ECO_ASSIGN)/points.txt | head -1); \
-		awk -v name="$$spare" '$$1 == "-" && $$2 == name { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 480; break } } \
-			{ print }' $(ECO_FINAL)/mte.def > $(ECO_CASES)/moved.def
-	$(call eco_reject,eco_moved_spare,python3 scripts/eco_check_layout.py --base $(ECO_BASE_FINAL)/mte.def \
-		--eco $(ECO_CASES)/moved.def --out $(ECO_CASES)/moved.txt,cell spare.* moved from)
-	$(call eco_reject,eco_base_netlist,python3 scripts/eco_patch.py --base $(ECO_BASE_FINAL)/mte.v --new $(ECO_SYNTH)/mte.v \
-		--seed $(ECO_NAME)-check --expect-equal --report $(ECO_CASES)/function.txt,FAIL  .* endpoints differ)
-	awk -F '\t' -v OFS='\t' 'NR == 2 { $$6 = "0.7990" } { print }' $(ECO_REPORTS)/timing_func_slow.tsv \
-		> $(ECO_CASES)/timing_short.tsv
-	$(call eco_reject,eco_short_setup,python3 scripts/eco_timing.py --table $(ECO_CASES)/timing_short.tsv \
-		--out $(ECO_CASES)/timing.txt,setup in func at slow: 0.7990 ns$(comma) below 0.80 ns)
-	$(call eco_reject,eco_spares_run_out,python3 scripts/eco_assign.py --def $(ECO_BASE_FINAL)/mte.def \
-		--netlist $(ECO_BASE_FINAL)/mte.v --patch $(ECO_PATCH)/$(ECO_NAME)_patch.json \
-		--mapped $(ECO_MAP)/$(ECO_NAME)_hold.v --spares '$(shell sed -n 's/^register \(spare_[^_]*\)_.*/\1/p' \
-		$(ECO_ASSIGN)/points.txt 2>/dev/null | head -1)_*' --connections $(ECO_CASES)/edits.txt \
-		--points $(ECO_CASES)/points.txt --json $(ECO_CASES)/assignment.json --report $(ECO_CASES)/assign.txt,spares run out)
-	sed -n 's/^flop [^ ]* \(.*\)/flop u_rpt.queue[0][24]$$_DFFE_PP_ \1/p' $(ECO_ASSIGN)/edits.txt | head -1 \
-		> $(ECO_CASES)/gated_flop.txt
-	$(call eco_reject,eco_gated_flop,env DATABASE=$(ECO_BASE_RESULTS)/6_final.odb ECO_EDITS=$(ECO_CASES)/gated_flop.txt \
-		MODE=func ECO_POINTS=$(ECO_ASSIGN)/points.txt ECO_TIMING_TABLE=$(ECO_CASES)/gated_flop.tsv \
-		ECO_TIMING_REPORT=$(ECO_CASES)/gated_flop.rpt $(call run_layout_script,flow/eco_hold_estimate.tcl),is clocked from cell)

@@ -65,9 +65,9 @@
   "bench": {
     "top": "mte_tb",
     "files": [
-      "tb/mte_tb_shm.sv",
-      "tb/mte_tb_ring.sv",
-      "tb/mte_tb.sv"
+      "build/src/tb/mte_tb_shm.sv",
+      "build/src/tb/mte_tb_ring.sv",
+      "build/src/tb/mte_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -83,7 +83,8 @@
       "+test=overflow",
       "+test=wake_after_reset",
       "+test=wake_hold",
-      "+test=stall_wake"
+      "+test=stall_wake",
+      "+test=search_count"
     ],
     "defines": [
       "FUNCTIONAL"

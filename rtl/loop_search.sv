@@ -9,6 +9,7 @@ module loop_search (
     input  logic        rst_n,
 
     input  logic        arm,
+    input  logic        wake_seen,
     input  logic        stop,
     input  logic        cell0_filled,
 
@@ -237,8 +238,9 @@ module loop_search (
     logic        push_active;
     logic [1:0]  push_index;
     logic [31:0] report_word [4];
+    logic [3:0]  searches_counted;
 
-    assign report_word[0] = {4'h2, 4'h0, best_offset, 8'd64, 3'd0, search_slot};
+    assign report_word[0] = {4'h2, searches_counted, best_offset, 8'd64, 3'd0, search_slot};
     assign report_word[1] = best_metric[35:4];
     assign report_word[2] = {16'd0, search_cycles};
     assign report_word[3] = {16'd0, longest_transform};
@@ -259,6 +261,24 @@ module loop_search (
             if (push_index == 2'd3) begin
                 push_active <= 1'b0;
             end
+        end
+    end
+
+    // Searches since the last wake. A search counts when its word 0 enters the queue, and a wake
+    // in that same cycle clears the count after it, so the report still includes this search.
+    logic [3:0]  searches_since_wake;
+    logic        report_head;
+
+    assign report_head = srch_push && push_index == 2'd0;
+    assign searches_counted = (searches_since_wake == 4'd15) ? 4'd15 : searches_since_wake + 4'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            searches_since_wake <= 4'd0;
+        end else if (wake_seen) begin
+            searches_since_wake <= 4'd0;
+        end else if (report_head) begin
+            searches_since_wake <= searches_counted;
         end
     end
 

@@ -14,6 +14,7 @@ module loop_wake (
     input  logic        allow,
     input  logic        cancel,
 
+    output logic        wake_seen,
     output logic        apply,
     output logic [23:0] phase_step,
     output logic [4:0]  jump_slot,
@@ -37,6 +38,8 @@ module loop_wake (
             count_port <= dsp_sleep_count;
         end
     end
+
+    assign wake_seen = wake_port;
 
     // wake latch
     logic        latched;

@@ -84,6 +84,7 @@ module sched_unit (
     logic        track_stop;
     logic        wake_allow;
     logic        wake_apply;
+    logic        wake_seen;
     logic [23:0] wake_phase_step;
     logic [4:0]  wake_slot;
     logic [9:0]  wake_spos;
@@ -150,6 +151,7 @@ module sched_unit (
         .freq_word       (freq_word),
         .allow           (wake_allow),
         .cancel          (track_start),
+        .wake_seen       (wake_seen),
         .apply           (wake_apply),
         .phase_step      (wake_phase_step),
         .jump_slot       (wake_slot),
@@ -210,6 +212,7 @@ module sched_unit (
         .clk               (clk),
         .rst_n             (rst_n),
         .arm               (search_arm),
+        .wake_seen         (wake_seen),
         .stop              (track_stop),
         .cell0_filled      (filled[0]),
         .tb_valid          (tb_valid),

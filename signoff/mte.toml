@@ -13,7 +13,24 @@ gds = "build/final/mte.gds"
 [decks]
 extra_rules = false
 
-# Targets of release 1.3's base, beyond the specification's limits
+# Hand-off views, committed under views/ by make views-commit
+[[rebuilt]]
+committed = "views/mte.lef"
+built = "build/views/mte.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/mte_*.sdc"
+built = "build/views/mte_*.sdc"
+
+[[rebuilt]]
+committed = "views/mte.scandef"
+built = "build/views/mte.scandef"
+
+# Targets of the base, beyond the specification's limits
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.80

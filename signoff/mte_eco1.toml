@@ -1,5 +1,8 @@
 # ECO 1 of release 1.3: searches since the last wake in search report word 0,
-# made on metal alone over the base's spare cells
+# made on metal alone over the base's spare cells. The RTL now carries this
+# function and both layouts are laid out from it, so this configuration, the
+# patches in eco/ and the ECO scripts run only at commit 6766e86, whose make
+# eco builds build/eco.
 include = ["signoff/mte.limits.toml", "signoff/mte_partition.toml"]
 design = "eco/design.json"
 

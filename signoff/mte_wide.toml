@@ -1,10 +1,10 @@
-# Wide derivative of release 1.4: ECO 1's function in new base layers, laid
-# out fresh in an outline with east-west 1.25 times north-south
+# Wide derivative: the engine laid out in an outline with east-west 1.25
+# times north-south
 include = ["signoff/mte.limits.toml", "signoff/mte_partition.toml"]
-design = "eco/design.json"
+design = "design.json"
 
 [files]
-synth = "build/eco/synth/mte.v"
+synth = "build/synth/mte.v"
 def = "build/wide/final/mte.def"
 gds = "build/wide/final/mte.gds"
 
