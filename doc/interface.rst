@@ -44,7 +44,8 @@ scan_out                   out  4      south  scan chain outputs
 =========================  ===  =====  =====  ==================================================
 
 Samples arrive one every 60 clk_core cycles, never closer than 56 cycles. After a ``dsp_wake``
-the DSP sends no sample for at least 64 cycles. In functional operation ``scan_en`` and
+the DSP sends no sample for at least 64 cycles. A sample accepted in the same cycle as
+``dsp_wake`` belongs before the sleep. In functional operation ``scan_en`` and
 ``test_mode`` are low.
 
 Resets
@@ -99,7 +100,12 @@ only at a tracking start (to ``FREQ_INIT``) and at a loop update. A loop update 
 whose last sample has index A takes effect between the acceptance of samples A + 479 and A + 480,
 so sample A + 480 is the first one whose phase step uses the new word. ``rf_timing_adjust`` takes
 the new timing correction in the same cycle as ``rf_freq_word`` and ``rf_timing_adjust_valid`` is
-high for that one cycle. With ``LOOP_EN`` off neither output changes.
+high for that one cycle. A tracking start loads ``rf_freq_word`` and leaves ``rf_timing_adjust``
+as it is, with no strobe.
+
+``LOOP_EN`` is taken when a subframe ends. An update computed then takes effect at sample A + 480
+even if ``LOOP_EN`` goes off or a wake arrives in between. A subframe that ends with ``LOOP_EN``
+off gives no update, and ``TRACK_EN`` going to 0 cancels a pending update.
 
 Report stream
 -------------
@@ -135,7 +141,7 @@ word  bits   content
 0     15:8   offsets tested on both NRS symbols (64)
 0     4:0    slot searched
 1     31:0   bits 35:4 of the best metric
-2     31:0   cycles from the pause of ring writes to the search result
+2     31:0   cycles from the pause of ring writes to the search's last metric
 3     15:0   longest transform of this search, in cycles
 ====  =====  ===================================================================================
 
@@ -218,13 +224,14 @@ changes, so a read can lag the core by a few clk_ring cycles.
 Cell 0 is the serving cell. To add or change a cell, write ``CELL_PCI_LO`` and then
 ``CELL_PCI_HI`` with the enable bit. The core fills the cell's NRS sequences when
 ``CELL_PCI_HI`` arrives with the enable bit set. A ``CELL_PCI_LO`` write, or a ``CELL_PCI_HI``
-write with the enable bit clear, removes the cell until its next fill. A filled cell joins the
-measurements at the next report boundary.
+write with the enable bit clear, removes the cell from the active set at once until its next
+fill, so it sends no report at the next boundary. A filled cell joins the measurements at the next
+report boundary.
 
 Writing ``TRACK_EN`` from 0 to 1 restarts the time base (the next sample gets index 0 and frame
 position 0), loads ``FREQ_INIT`` into the frequency word and arms a search. Writing it to 0 stops
-tracking and any search at once, and the frequency word holds. ``LOOP_EN`` and ``REPORT_EN`` take
-effect at the next loop update and the next report boundary.
+tracking and any search at once, and the frequency word holds. ``LOOP_EN`` takes effect at the
+next subframe end and ``REPORT_EN`` at the next report boundary.
 
 Transfers to the core
 ~~~~~~~~~~~~~~~~~~~~~
@@ -256,8 +263,17 @@ register write while that register is      the register is dirty again and is se
 being sent                                 so the core ends with the last value written
 writes to several registers between        sent lowest address first, so the order of
 transfers                                  arrival at the core is free of the order written
+register write while a slot's              it may or may not apply to that subframe's end
+measurement runs                           and boundary
+wake or TRACK_EN write to 0 while a        the step that is running (slot, subframe end or
+slot's measurement, its subframe end or    boundary) completes and the later ones are
+its boundary runs                          dropped, so a report is never cut; an update from
+                                           a completed subframe end still takes effect after
+                                           a wake and is cancelled by TRACK_EN going to 0
 CELL_PCI_HI while the cell is filling      the fill restarts; the cell counts as filled only
                                            after the last one
+cell 0 filled again while a search         the best offset of that search is free, and the
+collects or runs                           next search uses the new cell
 dsp_wake during a search                   held, and acted on after the sample at which
                                            writes resume; a new search is armed
 two dsp_wake strobes during one search     the counts add (modulo 2^24) and act as one wake,

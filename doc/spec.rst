@@ -105,8 +105,9 @@ Front end
 
 The NCO phase accumulator is a 24-bit one-cycle loop. Sample n is rotated by phase(n), and
 phase(n+1) = phase(n) + fw(n) modulo 2^24, where fw(n) is the frequency word on
-``rf_freq_word`` when sample n is accepted. The loop has a load path, used at a tracking start
-and a wake.
+``rf_freq_word`` when sample n is accepted. After a tracking start, fw(0) is ``FREQ_INIT``, even
+where ``rf_freq_word`` still showed the old word at the edge that accepted sample 0. The loop has a
+load path, used at a tracking start and a wake.
 
 The rotator indexes a 256-entry table with ``phase[23:16]``.
 
@@ -120,7 +121,7 @@ The rotator indexes a 256-entry table with ``phase[23:16]``.
 The table amplitude is 23170, which is 32768 divided by the square root of 2. A clipped sample
 (-32768, -32768) has a magnitude of 46341, and rotated by any angle it stays within 32767, so
 the rotator cannot wrap (design review finding DR-10). The outputs saturate anyway. For example,
-(-32768, -32768) at index 32 (45 degrees) becomes (0, -32767).
+(-32768, -32768) at index 32 (45 degrees) becomes (-32768, 0).
 
 Sample ring
 -----------
@@ -246,7 +247,8 @@ tracked. For every active cell of a complete subframe, and every lag L from 1 to
 bit says that the subframe L back was complete for that cell, the eight products
 ``P = H * conj(G)`` of the current estimates H with those of L subframes back G are each
 shifted right by 8 and summed, and the sum is added to the lag-L accumulator with saturation. The history shifts in the completion bit, and the
-subframe pointer ``sf_ptr`` advances at every subframe end.
+subframe pointer ``sf_ptr`` advances at every subframe end. A cell's history is cleared when it
+joins the active set.
 
 The serving cell (cell 0) also gives the loop discriminators. The timing discriminator Ct sums,
 over the slots of the subframe, ``H_q * conj(H_p)`` over the three neighbouring pairs of its four
@@ -272,7 +274,10 @@ Complete subframes are counted, and every ``REPORT_INTERVAL + 1`` of them a repo
 follows. Every boundary, including the one after a search, restarts that count. At a boundary each active cell sends one measurement report (if ``REPORT_EN`` is set),
 all accumulators are cleared, and the active set becomes the enabled cells whose NRS store is
 filled. A cell whose fill is restarted drops out of the active set at once and joins again at the
-next boundary. The report formats are in :doc:`interface`.
+next boundary. A register write that reaches the core while a slot's measurement, its subframe end
+or its boundary is still running may or may not apply to that subframe end and boundary. A wake
+or a ``TRACK_EN`` write to 0 lets the step that is running (slot, subframe end or boundary) finish
+and drops the later ones, so a report is never cut. The report formats are in :doc:`interface`.
 
 Frequency and timing loops
 --------------------------
@@ -323,7 +328,9 @@ so no estimate from before the search is used again, and tracking resumes.
 
 Resuming at a slot start, and not at the first sample after the search, keeps the outcome
 independent of the search's length: the search must end before slot n + 2 starts, which leaves
-it 55,740 cycles, and the requirement gives 57,600.
+it 55,740 cycles, and the requirement gives 57,600. The metrics use the measurement unit, so
+while that unit waits for queue room the search waits too. Writes resume at the first slot start
+after the search's last metric, even while its report still waits for queue room.
 
 A wake that arrives while a search is armed or running is held until the search ends. A second
 wake before then adds its count to the held one, modulo 2^24, because both jumps are sums: two
