@@ -237,7 +237,7 @@ inside the block, so the top needs no reset synchronizer of its own, and either 
 alone and in any order. A port accepts its first transfer at the third rising edge of its clock
 after the pin rises (the interface document, section Resets). After a core reset the core asks
 the register ring for the whole register file, and after a ring reset the ring sends its reset
-values in the same way. The DSP sees the reload finish in the status register's reload-done bit.
+values in the same way, with any write made meanwhile behind them. The DSP sees the reload finish in the status register's reload-done bit.
 A wake strobe right after a core reset is acted on at once, but no search starts until
 ``TRACK_EN`` arrives in the reload and the serving cell is filled (R-1, R-4).
 

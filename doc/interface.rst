@@ -80,8 +80,16 @@ After a core reset the core starts from reset values (tracking off, no cell fill
 0) and asks the ring for the whole register file. The ring sends every configuration register,
 lowest address first, so ``CTRL`` arrives last. Filled cells are filled again as their
 ``CELL_PCI_HI`` registers arrive, and tracking restarts with a search when ``CTRL`` turns
-``TRACK_EN`` on. After a ring reset the ring's registers take their reset values and are sent to
-the core in the same way, so the core stops tracking (``TRACK_EN`` is 0 again). A wake strobe
+``TRACK_EN`` on. After a ring reset the ring's registers take their reset values and are sent to the core in the
+same way, so the core stops tracking (``TRACK_EN`` is 0 again). The ring accepts writes from E2
+on, and a read returns the written value at once, but a write reaches the core only after the
+reload's ``CTRL``, so the core always takes the reset values first. For example, ``CTRL`` = 0x07
+written at E2 stops tracking when the reload's ``CTRL`` arrives and then starts it again, with the
+time base restarted and the frequency word at ``FREQ_INIT`` (0 unless it was written too). The
+status registers read 0 after a ring reset until the core has sent them again, which is complete
+at most 74 clk_ring cycles after ``rst_ring_n`` rises while the core's status values hold still.
+The reload-done bit of ``STATE`` is clear from then until ``CTRL`` of the reload has reached the
+core. A wake strobe
 that arrives before the reload is complete is acted on at once (phase and frame jump), but no
 search starts until ``TRACK_EN`` is on and the serving cell is filled.
 
@@ -219,7 +227,9 @@ address    name            reset  access       fields
 =========  ==============  =====  ===========  ================================================
 
 The status registers 0x30 to 0x37 are copies that the core sends to the ring when a value
-changes, so a read can lag the core by a few clk_ring cycles.
+changes, one byte at a time and lowest address first, so a read lags the core. When all eight
+change together, the last one reaches the ring at most 64 clk_ring cycles after the change, or 71
+cycles if a status transfer was already under way.
 
 Cell 0 is the serving cell. To add or change a cell, write ``CELL_PCI_LO`` and then
 ``CELL_PCI_HI`` with the enable bit. The core fills the cell's NRS sequences when
@@ -237,8 +247,10 @@ Transfers to the core
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each configuration register has a dirty bit that a write sets. The ring sends the lowest dirty
-register next and clears its dirty bit when it loads the held data. A transfer takes about six
-clk_ring cycles. The core applies each register when it arrives.
+register next and clears its dirty bit when it loads the held data. After a ring reset it first
+sends the reset values of all 39 registers in address order, and the dirty registers follow. Back-to-back transfers start 7 to 9 clk_ring cycles apart, because
+each edge of the four-phase handshake passes a two-stage synchronizer that takes it at the first
+or the second edge of the receiving clock. The core applies each register when it arrives.
 
 Where requests meet
 -------------------
@@ -280,6 +292,11 @@ two dsp_wake strobes during one search     the counts add (modulo 2^24) and act 
                                            since both the phase and the frame jump are sums
 dsp_wake while tracking                    acted on at once; tracking stops and a search is
                                            armed
+ring write during the reload after a       stored at once, so a read returns it; sent after
+ring reset                                 the reload's CTRL, so the core takes the reset
+                                           values first and the write after them
+ring reset while tracking                  tracking stops when the reload's CTRL reaches the
+                                           core; STATE's reload-done bit is clear until then
 core reset during a transfer to the core   the transfer completes or is dropped; either way
                                            the reload after the reset sends every register
 ring reset during a transfer to the core   the held data has no reset, so the core captures

@@ -357,7 +357,11 @@ The configuration registers sit in the ring node on clk_ring and are written and
 3-byte frames on the 8-bit ring. Each register has a dirty bit, and the lowest dirty register is
 sent to the core next, so a write that races its own transfer is sent again. When either reset
 ends the whole file is sent again, so after any reset the core runs on the values that the ring
-reads back. The frame format, the register map and every reset case are in :doc:`interface`.
+reads back. After a ring reset the node sends the constant reset values first and holds back the
+dirty registers until the reload's ``CTRL`` is out, since a write in the first frames would
+otherwise merge with the reload and the core would never see ``TRACK_EN`` at 0. The node takes a
+core reset from the fall of ``core_ready``, because its synchronizer also shows a rise after every
+ring reset. The frame format, the register map and every reset case are in :doc:`interface`.
 
 Through bus
 -----------

@@ -2,7 +2,8 @@
 // ring are captured once their request is seen synchronized, then decoded into
 // the core copy of the register file. Status bytes that changed are sent back to
 // the ring one at a time, lowest address first, and all of them again whenever
-// the ring node comes out of reset.
+// the ring node comes out of reset. The reload-done flag drops while the ring
+// node is seen in reset and returns when CTRL of its reload arrives.
 module rring_core (
     input  logic         clk,
     input  logic         rst_n,
@@ -94,7 +95,6 @@ module rring_core (
             cfg_track_en <= 1'b0;
             cfg_loop_en <= 1'b0;
             cfg_report_en <= 1'b0;
-            cfg_reload_done <= 1'b0;
         end else if (config_held_valid) begin
             for (int k = 0; k < 16; k++) begin
                 if (held_cell && held_cell_idx == 4'(k)) begin
@@ -120,10 +120,24 @@ module rring_core (
                     cfg_track_en <= config_held_data[0];
                     cfg_loop_en <= config_held_data[1];
                     cfg_report_en <= config_held_data[2];
-                    cfg_reload_done <= 1'b1;
                 end
                 default: ;
             endcase
+        end
+    end
+
+    // reload done
+    // A word of the old file can still arrive just after a ring reset, so the
+    // clear wins for as long as the synchronized ring_ready is low.
+    logic ring_ready_sync;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_reload_done <= 1'b0;
+        end else if (!ring_ready_sync) begin
+            cfg_reload_done <= 1'b0;
+        end else if (config_held_valid && config_held_addr == 6'h26) begin
+            cfg_reload_done <= 1'b1;
         end
     end
 
@@ -144,7 +158,6 @@ module rring_core (
 
     // ready after reset
     logic       status_ack_sync;
-    logic       ring_ready_sync;
     logic       ring_ready_seen;
     logic [4:0] ready_count;
 

@@ -3,7 +3,9 @@
 // and the output register, so every byte leaves exactly four cycles after it
 // arrived, and a frame for this node is marked done, answered or stored on its
 // way through. Written registers are sent to the core one at a time, lowest
-// dirty address first, and status registers come back the other way.
+// dirty address first, and status registers come back the other way. After a
+// ring reset the reset values of all registers go first and writes wait behind
+// them, so the core takes the reset state before any write that follows.
 module rring_node (
     input  logic       clk,
     input  logic       rst_n,
@@ -312,38 +314,74 @@ module rring_node (
 
     // dirty registers, lowest address first
     logic [NUM_CONFIG-1:0] dirty;
+    logic                  reload_active;
+    logic [5:0]            reload_index;
+    logic [5:0]            dirty_index;
     logic [5:0]            send_index;
     logic                  send_load;
     logic                  send_pending;
+    logic                  core_restart;
 
     always_comb begin
-        send_index = 6'd0;
+        dirty_index = 6'd0;
         for (int i = NUM_CONFIG - 1; i >= 0; i--) begin
             if (dirty[i]) begin
-                send_index = 6'(i);
+                dirty_index = 6'(i);
             end
         end
     end
 
+    assign send_index = reload_active ? reload_index : dirty_index;
     assign send_load = !config_req && !send_pending && !config_ack_sync && ring_ready && core_ready_seen
-                       && dirty != '0;
+                       && (reload_active || dirty != '0);
+
+    // A core reset is taken from the fall of core_ready. Its rise cannot be used,
+    // because the synchronizer shows a rise after every ring reset too.
+    assign core_restart = core_ready_seen && !core_ready_sync;
+
+    // reload of the reset values
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reload_active <= 1'b1;
+            reload_index <= 6'd0;
+        end else if (core_restart) begin
+            reload_active <= 1'b0;
+        end else if (send_load && reload_active) begin
+            reload_index <= reload_index + 6'd1;
+            if (reload_index == 6'(NUM_CONFIG - 1)) begin
+                reload_active <= 1'b0;
+            end
+        end
+    end
 
     // A ring write sets its bit after the clear of a load in the same cycle,
     // so a value written during its own transfer is sent again.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            dirty <= '1;
-        end else if (core_ready_sync && !core_ready_seen) begin
+            dirty <= '0;
+        end else if (core_restart) begin
             dirty <= '1;
         end else begin
             for (int i = 0; i < NUM_CONFIG; i++) begin
                 if (write_strobe && frame_addr == 8'(i)) begin
                     dirty[i] <= 1'b1;
-                end else if (send_load && send_index == 6'(i)) begin
+                end else if (send_load && !reload_active && send_index == 6'(i)) begin
                     dirty[i] <= 1'b0;
                 end
             end
         end
+    end
+
+    // reset words
+    logic [7:0] reset_word;
+
+    always_comb begin
+        case (reload_index)
+            6'h20: reset_word = 8'h66;
+            6'h21: reset_word = 8'h0C;
+            6'h22: reset_word = 8'h01;
+            default: reset_word = 8'h00;
+        endcase
     end
 
     // config request
@@ -352,7 +390,7 @@ module rring_node (
     always_ff @(posedge clk) begin
         if (send_load) begin
             config_addr <= send_index;
-            config_data <= config_word[send_index];
+            config_data <= reload_active ? reset_word : config_word[send_index];
         end
     end
 

@@ -28,6 +28,7 @@ module rring_tb;
     logic        core_ready;
     logic        ring_ready;
     logic [63:0] status_regs;
+    logic [63:0] status_to_core;
 
     logic         cfg_track_en;
     logic         cfg_loop_en;
@@ -93,7 +94,7 @@ module rring_tb;
         .status_data         (status_data),
         .core_ready          (core_ready),
         .ring_ready          (ring_ready),
-        .status_regs         (status_regs),
+        .status_regs         (status_to_core),
         .cfg_track_en        (cfg_track_en),
         .cfg_loop_en         (cfg_loop_en),
         .cfg_report_en       (cfg_report_en),
@@ -113,7 +114,12 @@ module rring_tb;
     // clocks
     // The core period swings between 8.60 and 8.76 ns every 500 cycles with a
     // little jitter, so the core edges drift through every phase of the ring clock.
+    // With core_locked set the core runs at exactly three times the ring rate, and
+    // every third rising edge lies within 15 ps of a ring edge. The jitter then
+    // decides on which edge each synchronizer takes a change, as metastability
+    // does in silicon when the two clocks hold their phase.
     int core_cycles = 0;
+    bit core_locked = 1'b0;
 
     initial begin
         clk_ring = 1'b0;
@@ -125,14 +131,33 @@ module rring_tb;
     initial begin
         real half;
         int jitter;
+        realtime origin;
+        realtime ring_period;
+        int locked_count;
         clk_core = 1'b0;
         forever begin
-            jitter = $urandom_range(60);
-            half = ((core_cycles / 500) % 2 == 1) ? 4.38 : 4.30;
-            half = half + 0.001 * (jitter - 30);
-            #(half) clk_core = 1'b1;
-            #(half) clk_core = 1'b0;
-            core_cycles = core_cycles + 1;
+            if (core_locked) begin
+                @(posedge clk_ring);
+                origin = $realtime;
+                @(posedge clk_ring);
+                ring_period = $realtime - origin;
+                origin = $realtime;
+                locked_count = 1;
+                while (core_locked) begin
+                    jitter = $urandom_range(30);
+                    #(origin + locked_count * ring_period / 3.0 + 0.001 * (jitter - 15) - $realtime) clk_core = 1'b1;
+                    #(ring_period / 6.0) clk_core = 1'b0;
+                    locked_count = locked_count + 1;
+                    core_cycles = core_cycles + 1;
+                end
+            end else begin
+                jitter = $urandom_range(60);
+                half = ((core_cycles / 500) % 2 == 1) ? 4.38 : 4.30;
+                half = half + 0.001 * (jitter - 30);
+                #(half) clk_core = 1'b1;
+                #(half) clk_core = 1'b0;
+                core_cycles = core_cycles + 1;
+            end
         end
     end
 
@@ -266,6 +291,7 @@ module rring_tb;
     bit         hit_at [int];
     bit         write_at [int];
     logic [7:0] addr_at [int];
+    bit         state_watch = 1'b0;
 
     always @(negedge rst_ring_n) begin
         reset_since_edge = 1'b1;
@@ -335,6 +361,9 @@ module rring_tb;
                     end else begin
                         expected_data = model_read(addr_at[k - 2], known);
                         frames_answered = frames_answered + 1;
+                        if (state_watch && addr_at[k - 2] == 8'h30) begin
+                            note_state_read(ring_out_data);
+                        end
                     end
                 end
             end
@@ -470,6 +499,219 @@ module rring_tb;
                 errors = errors + 1;
                 $error("cell %0d low event with pci %h", k, cfg_cell_pci[9 * k +: 8]);
             end
+        end
+    end
+
+    // STATE as the engine builds it: bit 3 reload done, bits 1:0 at 2 while tracking
+    bit state_follows_core = 1'b0;
+
+    assign status_to_core = state_follows_core
+                            ? {status_regs[63:8], 4'd0, cfg_reload_done, 1'b0, cfg_track_en, 1'b0}
+                            : status_regs;
+
+    // CTRL applied by the core
+    int ctrl_applied = 0;
+
+    always @(posedge clk_core) begin
+        if (u_core.config_held_valid === 1'b1 && u_core.config_held_addr == 6'h26) begin
+            ctrl_applied = ctrl_applied + 1;
+        end
+    end
+
+    // reload done after a ring reset, at the core and in STATE reads
+    bit done_watch = 1'b0;
+    bit ring_released = 1'b0;
+    int ctrl_before = 0;
+    int state_reads_before = 0;
+    int state_tracking_before = 0;
+    int done_errors = 0;
+    int state_errors = 0;
+
+    always @(posedge rst_ring_n) begin
+        ring_released = 1'b1;
+    end
+
+    always @(posedge clk_core) begin
+        if (done_watch && ring_released && rst_ring_n === 1'b1 && ctrl_applied == ctrl_before
+            && cfg_reload_done !== 1'b0) begin
+            done_errors = done_errors + 1;
+            if (done_errors == 1) begin
+                errors = errors + 1;
+                $error("reload done set after the ring reset before CTRL of the reload reached the core");
+            end
+        end
+    end
+
+    function automatic void note_state_read(input logic [7:0] value);
+        if (ctrl_applied != ctrl_before) begin
+            return;
+        end
+        state_reads_before = state_reads_before + 1;
+        if (value == 8'h02) begin
+            state_tracking_before = state_tracking_before + 1;
+        end
+        if (value[3] !== 1'b0) begin
+            errors = errors + 1;
+            state_errors = state_errors + 1;
+            if (state_errors <= 3) begin
+                $error("STATE read %h after the ring reset before CTRL of the reload reached the core", value);
+            end
+        end
+    endfunction
+
+    // TRACK_EN at the core after a ring reset, and the values a tracking start takes
+    bit         track_watch = 1'b0;
+    bit         track_low_seen = 1'b0;
+    bit         track_start_seen = 1'b0;
+    logic [23:0] start_freq_init;
+    logic        start_cell_enable;
+
+    always @(posedge clk_core) begin
+        if (track_watch && ring_released) begin
+            if (cfg_track_en === 1'b0) begin
+                track_low_seen = 1'b1;
+            end else if (track_low_seen && !track_start_seen) begin
+                track_start_seen = 1'b1;
+                start_freq_init = cfg_freq_init;
+                start_cell_enable = cfg_cell_en[0];
+            end
+        end
+    end
+
+    // Back-to-back config transfers: an interval counts only if the node loaded
+    // its next word at the first edge after the handshake of the last one ended,
+    // that is with config_req low and the synchronized acknowledge seen high and
+    // then low again.
+    localparam int TRANSFER_MIN = 7;
+    localparam int TRANSFER_MAX = 9;
+    int transfer_start = 0;
+    bit transfer_back_to_back = 1'b0;
+    int transfer_phase = 2;
+    int transfer_count [2];
+    int transfer_shortest [2];
+    int transfer_longest [2];
+    int transfer_histogram [2][int];
+
+    initial begin
+        for (int m = 0; m < 2; m++) begin
+            transfer_count[m] = 0;
+            transfer_shortest[m] = 1000;
+            transfer_longest[m] = 0;
+        end
+    end
+
+    always @(posedge clk_ring) begin
+        if (transfer_phase == 0 && u_node.config_ack_sync === 1'b1) begin
+            transfer_phase = 1;
+        end else if (transfer_phase == 1 && u_node.config_ack_sync === 1'b0 && config_req === 1'b0) begin
+            transfer_phase = 2;
+            if (u_node.send_load !== 1'b1) begin
+                transfer_back_to_back = 1'b0;
+            end
+        end
+    end
+
+    always @(negedge rst_ring) begin
+        transfer_back_to_back = 1'b0;
+    end
+
+    always @(posedge config_req) begin
+        int interval;
+        int m;
+        interval = ring_edge - transfer_start;
+        m = int'(core_locked);
+        if (transfer_back_to_back && rst_ring === 1'b1) begin
+            transfer_count[m] = transfer_count[m] + 1;
+            if (interval < transfer_shortest[m]) begin
+                transfer_shortest[m] = interval;
+            end
+            if (interval > transfer_longest[m]) begin
+                transfer_longest[m] = interval;
+            end
+            if (transfer_histogram[m].exists(interval)) begin
+                transfer_histogram[m][interval] = transfer_histogram[m][interval] + 1;
+            end else begin
+                transfer_histogram[m][interval] = 1;
+            end
+            if (interval < TRANSFER_MIN || interval > TRANSFER_MAX) begin
+                errors = errors + 1;
+                $error("back-to-back transfers %0d ring cycles apart", interval);
+            end
+        end
+        transfer_start = ring_edge;
+        transfer_back_to_back = 1'b1;
+        transfer_phase = 0;
+    end
+
+    // Status copies back after a ring reset, counted in ring edges from the pin's
+    // rise. Only resets with all eight bytes nonzero and steady, and no core
+    // reset meanwhile, are measured.
+    localparam int STATUS_BACK_MAX = 74;
+    bit          back_measuring = 1'b0;
+    int          back_edges = 0;
+    logic [63:0] back_value;
+    int          back_count [2];
+    int          back_longest [2];
+
+    initial begin
+        for (int m = 0; m < 2; m++) begin
+            back_count[m] = 0;
+            back_longest[m] = 0;
+        end
+    end
+
+    function automatic bit copies_hold(input logic [63:0] value);
+        for (int a = 0; a < 8; a++) begin
+            if (u_node.status_copy[a] !== value[8 * a +: 8]) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic bit bytes_nonzero(input logic [63:0] value);
+        for (int a = 0; a < 8; a++) begin
+            if (value[8 * a +: 8] == 8'h00) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    always @(posedge rst_ring_n) begin
+        #0.01;
+        back_measuring = bytes_nonzero(status_to_core) && rst_core_n === 1'b1;
+        back_edges = 0;
+        back_value = status_to_core;
+    end
+
+    always @(negedge rst_ring_n) begin
+        back_measuring = 1'b0;
+    end
+
+    always @(negedge clk_ring) begin
+        if (back_measuring) begin
+            if (status_to_core !== back_value || rst_core_n !== 1'b1) begin
+                back_measuring = 1'b0;
+            end else if (copies_hold(back_value)) begin
+                int m;
+                m = int'(core_locked);
+                back_measuring = 1'b0;
+                back_count[m] = back_count[m] + 1;
+                if (back_edges > back_longest[m]) begin
+                    back_longest[m] = back_edges;
+                end
+                if (back_edges > STATUS_BACK_MAX) begin
+                    errors = errors + 1;
+                    $error("status registers back %0d ring cycles after a ring reset", back_edges);
+                end
+            end
+        end
+    end
+
+    always @(posedge clk_ring) begin
+        if (back_measuring) begin
+            back_edges = back_edges + 1;
         end
     end
 
@@ -616,9 +858,94 @@ module rring_tb;
         settle_and_check(label);
     endtask
 
+    // Status lag: all eight bytes change together, right after a core edge, with
+    // the status crossing idle. The lag runs to the ring edge that loads the last
+    // copy.
+    localparam int STATUS_LAG_MAX = 64;
+    int status_lag_count [2];
+    int status_lag_longest [2];
+    int status_lag_shortest [2];
+
+    initial begin
+        for (int m = 0; m < 2; m++) begin
+            status_lag_count[m] = 0;
+            status_lag_longest[m] = 0;
+            status_lag_shortest[m] = 1000;
+        end
+    end
+
+    task automatic measure_status_lag();
+        logic [63:0] value;
+        int          start;
+        int          lag;
+        int          m;
+        wait_quiet();
+        #($urandom_range(30000) / 1000.0);
+        @(posedge clk_core);
+        #0.1;
+        value = status_regs;
+        for (int a = 0; a < 8; a++) begin
+            logic [7:0] next;
+            do begin
+                next = 8'($urandom_range(255, 1));
+            end while (next == value[8 * a +: 8]);
+            value[8 * a +: 8] = next;
+        end
+        status_regs = value;
+        start = ring_edge;
+        do begin
+            @(negedge clk_ring);
+        end while (!copies_hold(value) && ring_edge - start < 200);
+        lag = ring_edge - start;
+        m = int'(core_locked);
+        status_lag_count[m] = status_lag_count[m] + 1;
+        if (lag > status_lag_longest[m]) begin
+            status_lag_longest[m] = lag;
+        end
+        if (lag < status_lag_shortest[m]) begin
+            status_lag_shortest[m] = lag;
+        end
+        if (lag > STATUS_LAG_MAX) begin
+            errors = errors + 1;
+            $error("status copies %0d ring cycles behind the core", lag);
+        end
+    endtask
+
+    // tracking on the serving cell
+    task automatic start_tracking();
+        ring_write(8'h23, 8'hCD);
+        ring_write(8'h24, 8'hFD);
+        ring_write(8'h25, 8'hFF);
+        ring_write(8'h00, 8'h2A);
+        ring_write(8'h01, 8'h81);
+        ring_write(8'h26, 8'h07);
+        drain_ring();
+        wait_quiet();
+        if (cfg_track_en !== 1'b1 || cfg_freq_init !== 24'hFFFDCD || cfg_cell_en[0] !== 1'b1
+            || cfg_reload_done !== 1'b1) begin
+            errors = errors + 1;
+            $error("tracking set-up not at the core: TRACK_EN %b, FREQ_INIT %h, cell 0 %b, reload done %b",
+                   cfg_track_en, cfg_freq_init, cfg_cell_en[0], cfg_reload_done);
+        end
+    endtask
+
+    // A ring reset released at a random phase, then edges E0 and E1, so that a
+    // frame pushed next starts at E2
+    task automatic ring_reset_cycles(input int cycles);
+        @(posedge clk_ring);
+        #($urandom_range(20000) / 1000.0 + 1.0);
+        rst_ring_n = 1'b0;
+        repeat (cycles) @(posedge clk_ring);
+        #($urandom_range(20000) / 1000.0 + 1.0);
+        rst_ring_n = 1'b1;
+        @(posedge clk_ring);
+        @(posedge clk_ring);
+    endtask
+
     // sequence
     initial begin
         int writes;
+        int errors_before;
         bit ordered;
         status_regs = 64'h0;
         rst_ring_n = 1'b0;
@@ -847,6 +1174,124 @@ module rring_tb;
         read_back_all();
         pulse_ring_reset(15.0);
         settle_and_check("status after ring reset");
+
+        // ring reset while tracking: reload done stays clear at the core and in
+        // STATE from the release until CTRL of the reload has arrived
+        errors_before = errors;
+        for (int run = 0; run < 4; run++) begin
+            start_tracking();
+            state_follows_core = 1'b1;
+            wait_quiet();
+            ctrl_before = ctrl_applied;
+            state_reads_before = 0;
+            state_tracking_before = 0;
+            ring_released = 1'b0;
+            done_watch = 1'b1;
+            state_watch = 1'b1;
+            ring_reset_cycles(3 + run);
+            for (int i = 0; i < 120; i++) begin
+                push_frame(1'b0, 1'b0, 6'h05, 8'h30, 8'($urandom));
+                push_idle(1);
+            end
+            drain_ring();
+            wait_quiet();
+            done_watch = 1'b0;
+            state_watch = 1'b0;
+            if (ctrl_applied == ctrl_before || state_tracking_before == 0 || cfg_reload_done !== 1'b1
+                || cfg_track_en !== 1'b0) begin
+                errors = errors + 1;
+                $error("ring reset while tracking: CTRL applied %0d times, %0d STATE reads before it (%0d tracking), reload done %b, TRACK_EN %b",
+                       ctrl_applied - ctrl_before, state_reads_before, state_tracking_before, cfg_reload_done,
+                       cfg_track_en);
+            end
+            if (u_node.status_copy[0] !== 8'h08) begin
+                errors = errors + 1;
+                $error("STATE %h once the reload is done, expected 08", u_node.status_copy[0]);
+            end
+            state_follows_core = 1'b0;
+            settle_and_check($sformatf("reload done after ring reset %0d", run));
+        end
+        $display("RUN reload done after a ring reset: %s (%0d STATE reads before CTRL of the last reload, %0d of them 02)",
+                 errors == errors_before ? "pass" : "FAIL", state_reads_before, state_tracking_before);
+
+        // ring reset while tracking, then CTRL written in the first frame that the
+        // ring accepts: the core sees TRACK_EN 0 with the reset values first
+        errors_before = errors;
+        for (int run = 0; run < 4; run++) begin
+            start_tracking();
+            ring_released = 1'b0;
+            track_low_seen = 1'b0;
+            track_start_seen = 1'b0;
+            track_watch = 1'b1;
+            ring_reset_cycles(3);
+            push_frame(1'b1, 1'b0, 6'h05, 8'h26, 8'h07);
+            drain_ring();
+            wait_quiet();
+            track_watch = 1'b0;
+            if (!track_low_seen || !track_start_seen || start_freq_init !== 24'd0 || start_cell_enable !== 1'b0) begin
+                errors = errors + 1;
+                $error("write at E2 after a ring reset: TRACK_EN low %b, start %b, FREQ_INIT %h and cell 0 %b at the start",
+                       track_low_seen, track_start_seen, start_freq_init, start_cell_enable);
+            end
+            if (model_reg['h26] !== 8'h07) begin
+                errors = errors + 1;
+                $error("write at E2 after a ring reset: model has CTRL %h", model_reg['h26]);
+            end
+            check_core($sformatf("write at E2 after ring reset %0d", run));
+            read_back_all();
+        end
+        $display("RUN CTRL written at E2 after a ring reset: %s", errors == errors_before ? "pass" : "FAIL");
+
+        // status lag with all eight bytes changing, and ring resets with the status steady
+        errors_before = errors;
+        for (int i = 0; i < 40; i++) begin
+            measure_status_lag();
+        end
+        for (int i = 0; i < 8; i++) begin
+            random_writes(6);
+            ring_reset_cycles(1 + i % 4);
+            settle_and_check($sformatf("status back after ring reset %0d", i));
+        end
+
+        // the same with the clocks locked three to one
+        core_locked = 1'b1;
+        wait_quiet();
+        for (int i = 0; i < 30; i++) begin
+            random_writes(12);
+            drain_ring();
+            measure_status_lag();
+            random_writes(4);
+            ring_reset_cycles(1 + i % 4);
+            random_writes(4);
+            settle_and_check($sformatf("locked clocks %0d", i));
+        end
+        for (int i = 0; i < 40; i++) begin
+            measure_status_lag();
+        end
+
+        // figures
+        for (int m = 0; m < 2; m++) begin
+            string histogram;
+            int counts [int];
+            histogram = "";
+            counts = transfer_histogram[m];
+            foreach (counts[interval]) begin
+                histogram = {histogram, $sformatf(" %0d:%0d", interval, counts[interval])};
+            end
+            $display("FIGURE %s clocks: back-to-back transfers %0d to %0d ring cycles apart (%0d intervals,%s)",
+                     m == 0 ? "drifting" : "locked", transfer_shortest[m], transfer_longest[m], transfer_count[m],
+                     histogram);
+            $display("FIGURE %s clocks: status lag with eight bytes changed %0d to %0d ring cycles (%0d runs)",
+                     m == 0 ? "drifting" : "locked", status_lag_shortest[m], status_lag_longest[m],
+                     status_lag_count[m]);
+            $display("FIGURE %s clocks: status back after a ring reset at most %0d ring cycles (%0d resets)",
+                     m == 0 ? "drifting" : "locked", back_longest[m], back_count[m]);
+            if (transfer_count[m] < 100 || status_lag_count[m] < 30 || back_count[m] < 8) begin
+                errors = errors + 1;
+                $error("too few measurements with %s clocks", m == 0 ? "drifting" : "locked");
+            end
+        end
+        $display("RUN transfer and status figures: %s", errors == errors_before ? "pass" : "FAIL");
 
         $display("ring frames answered %0d, writes stored %0d, errors %0d", frames_answered, frames_passed, errors);
         if (errors == 0 && frames_answered > 2000) begin

@@ -20,7 +20,7 @@ echo "$here/rring_tb.sv" >> "$out/files.f"
 
 status=0
 $UNIT_SIM "$out/files.f" rring_tb > "$out/sim.log" 2>&1 || status=$?
-grep -E "UNIT (PASS|FAIL)|Error|ERROR" "$out/sim.log" | head -20 || true
+grep -E "^(RUN|FIGURE) |UNIT (PASS|FAIL)|Error|ERROR" "$out/sim.log" | head -30 || true
 
 if [ "$status" -ne 0 ] || ! grep -qx "UNIT PASS" "$out/sim.log" || grep -q "UNIT FAIL" "$out/sim.log"; then
     echo "register ring unit test failed, log in $out/sim.log"
