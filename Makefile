@@ -456,7 +456,7 @@ LAYOUT_CASES = tests/cases/layout
 CHECK_DIR = $(BUILD_DIR)/checks
 UNIT_DIR = build/unit
 
-.PHONY: check-layout check-layout-cases spare-check-case equivalence picture unit ci
+.PHONY: check-layout check-layout-cases spare-check-case equivalence picture unit model-test bench-cases ci
 
 # Floorplan and scan targets on the placed design
 check-layout:
@@ -506,6 +506,16 @@ unit:
 	BUILD_DIR=$(CURDIR)/build UNIT_SIM=$(UNIT_SIM) sh tests/unit/rring/run.sh
 	BUILD_DIR=$(CURDIR)/$(UNIT_DIR)/sched SIMULATOR="$(UNIT_SIM_SOURCES)" sh tests/unit/sched/run.sh
 
+# The reference model's own tests, the generated cases among them
+model-test:
+	python3 -m unittest discover -s tests/model
+
+# The top testbench on the generated cases beside the five of sign-off's runs
+BENCH_CASES = search_loaded rsrp_neighbour
+
+bench-cases:
+	BUILD_DIR=$(CURDIR)/build/bench-cases sh tests/bench/run_verilator.sh $(foreach case,$(BENCH_CASES),workload/$(case))
+
 ci:
 	$(MAKE) bench-source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
@@ -517,6 +527,8 @@ ci:
 	$(MAKE) check-layout VARIANT=wide
 	signoff run signoff/mte_wide.toml --early build/wide/place/mte.def --out build/signoff-early-wide
 	$(MAKE) unit
+	$(MAKE) model-test
+	$(MAKE) bench-cases
 	$(MAKE) own-check-cases
 
 # ---------------------------------------------------------------------------

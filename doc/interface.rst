@@ -130,9 +130,9 @@ word  bits         content
 ====  ===========  ========================================================================
 0     31:28        1
 0     27:24        cell index (0 is the serving cell)
-0     16:8         PCI of the cell
+0     16:8         PCI with which the cell was filled when the boundary began
 0     7:0          tracked slots in this interval, saturating at 255
-1     31:0         RSRP accumulator
+1     31:0         RSRP accumulator when it is 0 or more, else 0
 2     31:0         RSSI accumulator
 3     31:16, 15:0  lag 1 Doppler accumulator, bits 31:16 of Q and of I
 4     31:16, 15:0  lag 2 Doppler accumulator, bits 31:16 of Q and of I
@@ -148,7 +148,7 @@ word  bits   content
 0     23:16  best offset d, two's complement (-32 to 31)
 0     15:8   offsets tested on both NRS symbols (64)
 0     4:0    slot searched
-1     31:0   bits 35:4 of the best metric
+1     31:0   bits 35:4 of the best metric M when M is above 0, else 0
 2     31:0   cycles from the pause of ring writes to the search's last metric
 3     15:0   longest transform of this search, in cycles
 ====  =====  ===================================================================================
@@ -282,14 +282,20 @@ slot's measurement, its subframe end or    boundary) completes and the later one
 its boundary runs                          dropped, so a report is never cut; an update from
                                            a completed subframe end still takes effect after
                                            a wake and is cancelled by TRACK_EN going to 0
+cell register write while that cell's      the report carries the PCI with which the cell
+report waits for queue room                was filled when the boundary began, also when
+                                           the write drops the cell or a new fill ends
+                                           before the report is sent
 CELL_PCI_HI while the cell is filling      the fill restarts; the cell counts as filled only
                                            after the last one
 cell 0 filled again while a search         the best offset of that search is free, and the
 collects or runs                           next search uses the new cell
 dsp_wake during a search                   held, and acted on after the sample at which
                                            writes resume; a new search is armed
-two dsp_wake strobes during one search     the counts add (modulo 2^24) and act as one wake,
-                                           since both the phase and the frame jump are sums
+two dsp_wake strobes during one search     the counts add and act as one wake, since both
+                                           the phase and the frame jump are sums; the phase
+                                           takes the sum modulo 2^24 and the frame position
+                                           the whole sum modulo 19200
 dsp_wake while tracking                    acted on at once; tracking stops and a search is
                                            armed
 ring write during the reload after a       stored at once, so a read returns it; sent after

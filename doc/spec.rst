@@ -96,9 +96,12 @@ gets abs 0 and fpos 0, the NCO phase is cleared and the frequency word is loaded
 ``FREQ_INIT``. The DSP therefore starts its sample stream at a frame boundary of its own timing,
 and the window search corrects that timing by up to 32 samples either way.
 
-A window is only used if its first sample has an abs at or after ``valid_from`` (a modular
-comparison on 24 bits). valid_from moves to the next sample at a tracking start, at a wake and
-when writes resume after a search, so windows never mix samples from before and after a gap.
+A window is only used if its first sample came at or after ``valid_from``, however long ago
+valid_from moved. Because abs wraps, the engine compares abs with valid_from only while fewer than
+512 samples have been accepted since valid_from moved. After that the ring holds no earlier
+sample, so every window is valid. valid_from moves to the next sample at a tracking start, at a
+wake and when writes resume after a search, so windows never mix samples from before and after a
+gap.
 
 Front end
 ---------
@@ -182,7 +185,9 @@ words the next stage reads first are written early, the pipeline drains once at 
 2 + 128 + 6 x (32 + 9) + 9 = 385 cycles. Both are under the limit of 400 cycles (DR-8).
 
 A wake search runs 128 transforms (64 offsets, two symbols each), so it takes 42,400 to 49,300
-cycles plus the metrics and the peak search, against one slot of 57,600 cycles. One butterfly
+cycles plus the metrics and the peak search, against one slot of 57,600 cycles. The metric of an
+offset takes about 36 cycles with the bin port free and runs beside the transforms of the next
+offset, and the workload run measures 42,925 cycles from the pause to the last metric. One butterfly
 instead of two would give about 570 cycles a transform and 32 offsets a slot, so
 ``NUM_BUTTERFLIES`` = 2 is the only size that meets the throughput limits (DR-11). The parameter
 still elaborates at 1.
@@ -226,7 +231,16 @@ For a tracked slot with the symbol-5 transform and the symbol-6 transform in two
      r = 2: l = 6, k = (v + 3) mod 6  r = 3: l = 6, k = ((v + 3) mod 6) + 6
    a  = 1 - 2 * c(218 + 2 * (r mod 2)),  bq = 1 - 2 * c(219 + 2 * (r mod 2))  for (ns, l)
    HI = sat16((YI * a + YQ * bq) >>> 1),   HQ = sat16((YQ * a - YI * bq) >>> 1)
-   RSRP increment = sum over r of (HI*HI + HQ*HQ) >> 6
+   S = sum over r of H,   Q = sum over r of (HI*HI + HQ*HQ)       (full precision)
+   RSRP increment = (SI*SI + SQ*SQ - Q) >>> 8                      (signed)
+
+The RSRP increment is twice the sum of Re(H_r * conj(H_s)) over the six pairs r < s, so it
+measures only the power that the four elements share after descrambling, which is the cell's own
+reference signal. Another cell on the same elements has other scrambling bits, so its terms change
+sign from pair to pair and from slot to slot and average out over an interval. A lone cell with
+the estimate h on every element adds ``12 |h|^2 / 256`` a slot. One slot's increment can be negative,
+so the RSRP accumulator is signed. For example, a neighbour with the serving cell's vshift at half
+its amplitude reports about a quarter of the serving cell's RSRP per tracked slot.
 
 The four estimates H of each active cell go into the channel estimate memory (one
 RM_IHPSG13_1P_512x32) at ``{cell, sf_ptr, ns[0], r}``, which holds four subframes of eight
@@ -236,7 +250,8 @@ estimates for each of the 16 cells. The accumulators of each cell sit in the cel
 ====  ====================  =========================================================
 word  bits 63:32            bits 31:0
 ====  ====================  =========================================================
-0     RSSI accumulator      RSRP accumulator (both unsigned, saturating at 2^32 - 1)
+0     RSSI accumulator      RSRP accumulator (signed, saturating); the RSSI accumulator is
+                            unsigned and saturates at 2^32 - 1
 1     lag 1 Doppler, Q      lag 1 Doppler, I (signed, saturating)
 2     lag 2 Doppler, Q      lag 2 Doppler, I
 3     lag 3 Doppler, Q      lag 3 Doppler, I
@@ -258,7 +273,10 @@ When the subframe is complete and the serving cell's lag-1 history is set, the u
 ``e_f = sat16(CfQ >>> 16)`` and ``e_t = sat16(CtQ >>> 16)`` to the loops.
 
 One complex multiplier of four 16 x 16 products, each split over two register stages, serves all
-of these products and the search metric.
+of these products and the search metric. SI and SQ take 18 bits, so the multiplier squares bits
+17:2 of each and the unit adds the low terms beside it (with SI = 4s + t, SI^2 = 16s^2 + 8st +
+t^2). Every cell of a tracked slot therefore takes one more multiplier cycle once its fourth
+estimate is in.
 
 Tracking and reports
 --------------------
@@ -271,7 +289,9 @@ slot the symbol-6 transform follows, and then the measurement of the slot. At th
 odd slot the subframe end follows, tracked or not.
 
 Complete subframes are counted, and every ``REPORT_INTERVAL + 1`` of them a report boundary
-follows. Every boundary, including the one after a search, restarts that count. At a boundary each active cell sends one measurement report (if ``REPORT_EN`` is set),
+follows. Every boundary, including the one after a search, restarts that count. A new
+``REPORT_INTERVAL`` applies at once: a boundary follows at the first complete subframe at which
+the count reaches ``REPORT_INTERVAL + 1`` or more. At a boundary each active cell sends one measurement report (if ``REPORT_EN`` is set),
 all accumulators are cleared, and the active set becomes the enabled cells whose NRS store is
 filled. A cell whose fill is restarted drops out of the active set at once and joins again at the
 next boundary. A register write that reaches the core while a slot's measurement, its subframe end
@@ -296,8 +316,10 @@ frequency correction also moves the sample timing. With the gains KF, KT and KC 
 An update from the subframe that ends with sample A (spos 959) takes effect from sample A + 480:
 that sample is the first rotated with the new word, and ``rf_timing_adjust`` takes tadj with a
 one-cycle ``rf_timing_adjust_valid``. The update waits for that sample because the sample stream
-defines the loops' timing, so the result does not depend on how quickly the unit worked. The
-measurement of a slot finishes in a few thousand cycles, well inside the 480 samples (28,800
+defines the loops' timing, so the result does not depend on how quickly the unit worked. With 16
+active cells whose history is full and the report queue free, the measurement of a slot ends at
+most 606 cycles after its spos-959 sample is taken at the port, the subframe end at most 1,468
+cycles after it and the report boundary at most 1,647, well inside the 480 samples (28,800
 cycles).
 
 Wake and window search
@@ -317,9 +339,22 @@ symbol-6 window at 832 + d and forms the metric
 
 .. code-block:: text
 
-   S = sum over r = 0..3 of H_r (serving cell, slot n),   M = SI*SI + SQ*SQ
+   S = sum over r = 0..3 of H_r (serving cell, slot n)
+   L = sum over l = 5, 6 and b = 6..9, 118..121 of (YI_l[b]*YI_l[b] + YQ_l[b]*YQ_l[b])
+   M = SI*SI + SQ*SQ - 16 * L                                  (signed, full precision)
 
-The offset with the largest M wins, and on a tie the lower offset. The search then pushes its
+The bins b are the four on each side of the carrier. A window at the cell's offset holds one whole
+OFDM symbol, so apart from noise nothing falls outside the 12 subcarriers, while a window that
+straddles two symbols spreads energy into the bins beside the carrier. The term L is needed
+because the NRS elements of a slot sit on a comb of three subcarriers. A window about 128 / 3 = 43
+samples off turns the four elements by nearly whole turns and still holds two thirds of the
+symbol, so on a loaded carrier (data elements at the NRS's energy, the normal case with one NRS
+port in 3GPP TS 36.213) ``|S|^2`` alone can peak there. For example, a cell with PCI 65 whose frame
+lies 25 samples after the DSP's gave -18 without L and gives +25 with it. The weight 16 was taken
+from a float computation of these formulas on random PCIs, slots and offsets of a loaded carrier,
+which the model's tests repeat. The largest M wins (a signed compare), and on a tie the lower
+offset. Each metric reads the four NRS bins and the 16 bins of L through the transform's bin port,
+one a cycle, and squares them in the measurement unit's multiplier. The search then pushes its
 report, and writes resume at the first accepted sample whose spos is 0. That sample gets the frame
 position ``(fpos - d_best) mod 19200`` and becomes valid_from, so the NRS windows of the next slots
 sit where the search found them. A positive d_best moves the sample back into the slot before, so a
@@ -332,9 +367,10 @@ it 55,740 cycles, and the requirement gives 57,600. The metrics use the measurem
 while that unit waits for queue room the search waits too. Writes resume at the first slot start
 after the search's last metric, even while its report still waits for queue room.
 
-A wake that arrives while a search is armed or running is held until the search ends. A second
-wake before then adds its count to the held one, modulo 2^24, because both jumps are sums: two
-sleeps S1 and S2 move the phase by fw * (S1 + S2) and the frame position by (S1 + S2) mod 19200.
+A wake that arrives while a search is armed or running is held until the search ends. A second wake before then adds its count to the held one, because both jumps are sums. Two
+sleeps S1 and S2 move the phase by fw * (S1 + S2) modulo 2^24 and the frame position by
+(S1 + S2) mod 19200, where S1 + S2 is the whole sum, even when it exceeds 2^24. Held counts of
+0xC00000 and 0x500000, for example, move the frame position by 0x1100000 mod 19200 = 8192.
 The held wake is acted on after the sample at which writes resume, so that sample keeps the
 position that the search gave it and the next sample carries the jump. A new search is then
 armed. For example, with the engine resuming at fpos 1925 and held counts of 41,917 and 97,917,

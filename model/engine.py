@@ -11,7 +11,6 @@ SLOT_SAMPLES = 960
 SLOTS_PER_FRAME = 20
 ABS_MASK = (1 << 24) - 1
 PHASE_MASK = (1 << 24) - 1
-SLEEP_MASK = (1 << 24) - 1
 RING_MASK = 511
 
 # Symbol windows inside a slot
@@ -25,6 +24,10 @@ SEARCH_FIRST_OFFSET = -32
 SEARCH_OFFSETS = 64
 SEARCH_ARM_SPOS = SYMBOL5_START + SEARCH_FIRST_OFFSET
 SEARCH_LAST_SPOS = SYMBOL6_LAST + SEARCH_FIRST_OFFSET + SEARCH_OFFSETS - 1 - SLOT_SAMPLES
+
+# Four bins on each side of the carrier, and the weight of their power in the search metric
+LEAKAGE_BINS = (6, 7, 8, 9, 118, 119, 120, 121)
+LEAKAGE_WEIGHT = 16
 
 LOOP_APPLY_DELAY = 480
 
@@ -113,8 +116,8 @@ class SearchRecord:
 
 
 def abs_at_or_after(value, reference):
-    """Modular compare on 24 bits."""
-    return ((value - reference) & ABS_MASK) < (1 << 23)
+    """Compare of unwrapped sample numbers, which holds however long ago the reference was set."""
+    return value >= reference
 
 
 def resource_elements(vshift):
@@ -143,12 +146,42 @@ def conj_product(h, g):
     return h[0] * g[0] + h[1] * g[1], h[1] * g[0] - h[0] * g[1]
 
 
+def channel_estimates(symbol5_bins, symbol6_bins, pci, slot):
+    """H of the four NRS elements of a cell in one slot."""
+    bins = {5: symbol5_bins, 6: symbol6_bins}
+    bits = {symbol: nrs_bits(pci, slot, symbol) for symbol in (5, 6)}
+    estimates = []
+    for element, (symbol, subcarrier) in enumerate(resource_elements(pci % 6)):
+        y_i, y_q = bins[symbol][subcarrier_bin(subcarrier)]
+        estimates.append(descramble(y_i, y_q, bits[symbol], element))
+    return estimates
+
+
+def coherent_power(estimates):
+    """|sum of H|^2 less the sum of |H|^2, twice the sum of Re(H_r * conj(H_s)) over the pairs r < s."""
+    sum_i = sum(h[0] for h in estimates)
+    sum_q = sum(h[1] for h in estimates)
+    power = sum(h[0] * h[0] + h[1] * h[1] for h in estimates)
+    return sum_i * sum_i + sum_q * sum_q - power
+
+
+def search_metric(symbol5_bins, symbol6_bins, pci, slot):
+    """|S|^2 of the serving cell less the weighted power in the bins beside the carrier."""
+    estimates = channel_estimates(symbol5_bins, symbol6_bins, pci, slot)
+    sum_i = sum(h[0] for h in estimates)
+    sum_q = sum(h[1] for h in estimates)
+    leakage = sum(y_i * y_i + y_q * y_q for bins in (symbol5_bins, symbol6_bins)
+                  for y_i, y_q in (bins[index] for index in LEAKAGE_BINS))
+    return sum_i * sum_i + sum_q * sum_q - LEAKAGE_WEIGHT * leakage
+
+
 class Engine:
     def __init__(self, config, keep_timeline=False):
         self.config = config
         self.saturation = SaturationCounter()
 
-        # Time base and NCO
+        # Time base and NCO. abs_next and valid_from are kept unwrapped for the window checks,
+        # and abs is reduced to 24 bits wherever it is seen.
         self.abs_next = 0
         self.fpos_next = 0
         self.phase = 0
@@ -213,7 +246,7 @@ class Engine:
         # A wake during a search waits for its end, and a second one adds its count
         if self.state == "search":
             held = 0 if self.held_sleep is None else self.held_sleep
-            self.held_sleep = (held + sleep_count) & SLEEP_MASK
+            self.held_sleep = held + sleep_count
             self.held_wakes.append((self.sample_index + 1, sleep_count))
             return
         self.pending_at_wake = self.pending_at_wake or self.loop_pending is not None
@@ -240,7 +273,7 @@ class Engine:
                 write = False
 
         # Loop update takes effect with this sample
-        if self.loop_pending is not None and sample_abs == self.loop_pending.apply_abs:
+        if self.loop_pending is not None and (sample_abs & ABS_MASK) == self.loop_pending.apply_abs:
             self.freq_word = self.loop_pending.freq_word
             self.loop_pending.sample_index = index
             self.loop_updates.append(self.loop_pending)
@@ -254,10 +287,10 @@ class Engine:
             self.clipped_inputs += 1
         rotated = rotate(i_part, q_part, phase, self.saturation)
 
-        self.abs_next = (sample_abs + 1) & ABS_MASK
+        self.abs_next = sample_abs + 1
         self.fpos_next = (fpos + 1) % FRAME_SAMPLES
         if self.timeline is not None:
-            self.timeline.append((sample_abs, fpos, phase, write))
+            self.timeline.append((sample_abs & ABS_MASK, fpos, phase, write))
 
         if write:
             self.ring[sample_abs & RING_MASK] = rotated
@@ -293,7 +326,7 @@ class Engine:
     def _track_event(self, sample_abs, slot, spos):
         self.active &= self.config.enabled_mask
         if spos == SYMBOL5_LAST:
-            start = (sample_abs - 127) & ABS_MASK
+            start = sample_abs - 127
             self.symbol5_slot = None
             if abs_at_or_after(start, self.valid_from):
                 if self.sample_index <= self.blocked_until:
@@ -316,7 +349,7 @@ class Engine:
             self._subframe_end(complete, sample_abs)
             if complete:
                 self.complete_count += 1
-                if self.complete_count == self.config.report_interval + 1:
+                if self.complete_count >= self.config.report_interval + 1:
                     mask = self.active if self.config.report_en else 0
                     self._report_boundary(mask, self.config.enabled_mask)
 
@@ -334,23 +367,20 @@ class Engine:
     def _run_search(self):
         search = self.search
         best_offset = None
-        best_metric = -1
+        best_metric = None
         for offset in range(SEARCH_FIRST_OFFSET, SEARCH_FIRST_OFFSET + SEARCH_OFFSETS):
             start5 = search.arm_abs + SYMBOL5_START - SEARCH_ARM_SPOS + offset
             start6 = search.arm_abs + SYMBOL6_START - SEARCH_ARM_SPOS + offset
-            estimates = self._estimates(0, self._transform(start5), self._transform(start6), search.slot)
-            sum_i = sum(h[0] for h in estimates)
-            sum_q = sum(h[1] for h in estimates)
-            metric = sum_i * sum_i + sum_q * sum_q
+            metric = search_metric(self._transform(start5), self._transform(start6), self.config.pci[0], search.slot)
             search.metrics.append((offset, metric))
-            if metric > best_metric:
+            if best_metric is None or metric > best_metric:
                 best_metric = metric
                 best_offset = offset
         search.best_offset = best_offset
         search.best_metric = best_metric
         self.searches.append(search)
         self.report_words.append((0x2 << 28) | ((best_offset & 0xFF) << 16) | (SEARCH_OFFSETS << 8) | search.slot)
-        self.report_words.append((best_metric >> 4) & 0xFFFFFFFF)
+        self.report_words.append((best_metric >> 4) & 0xFFFFFFFF if best_metric > 0 else 0)
         self.report_words.append(0)
         self.report_words.append(0)
 
@@ -363,14 +393,7 @@ class Engine:
     # Measurement
 
     def _estimates(self, cell, symbol5_bins, symbol6_bins, slot):
-        pci = self.config.pci[cell]
-        bins = {5: symbol5_bins, 6: symbol6_bins}
-        bits = {symbol: nrs_bits(pci, slot, symbol) for symbol in (5, 6)}
-        estimates = []
-        for element, (symbol, subcarrier) in enumerate(resource_elements(pci % 6)):
-            y_i, y_q = bins[symbol][subcarrier_bin(subcarrier)]
-            estimates.append(descramble(y_i, y_q, bits[symbol], element))
-        return estimates
+        return channel_estimates(symbol5_bins, symbol6_bins, self.config.pci[cell], slot)
 
     def _measure_slot(self, symbol5_bins, symbol6_bins, slot):
         rssi_increment = 0
@@ -384,8 +407,7 @@ class Engine:
             if not (self.active >> cell) & 1:
                 continue
             estimates = self._estimates(cell, symbol5_bins, symbol6_bins, slot)
-            rsrp_increment = sum((h[0] * h[0] + h[1] * h[1]) >> 6 for h in estimates)
-            self.rsrp[cell] = sat32u(self.rsrp[cell] + rsrp_increment)
+            self.rsrp[cell] = sat32s(self.rsrp[cell] + (coherent_power(estimates) >> 8))
             self.rssi[cell] = sat32u(self.rssi[cell] + rssi_increment)
             for element, estimate in enumerate(estimates):
                 self.channel[cell][self.subframe_pointer][(slot & 1) * 4 + element] = estimate
@@ -451,7 +473,7 @@ class Engine:
                 continue
             pci = self.config.pci[cell]
             words = [(0x1 << 28) | (cell << 24) | (pci << 8) | self.slot_count,
-                     self.rsrp[cell],
+                     max(0, self.rsrp[cell]),
                      self.rssi[cell]]
             for lag in range(3):
                 real, imag = self.doppler[cell][lag]

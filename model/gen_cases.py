@@ -2,6 +2,7 @@
 """Writes the testbench cases under tests/cases/ from fixed seeds."""
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -195,12 +196,55 @@ def stall_wake_case():
     return scenario, settings, expect
 
 
+def search_loaded_case():
+    # Data on every element that the NRS leaves free, at the NRS's energy, and no noise. A window
+    # 43 samples off the cell turns the comb of NRS elements by nearly whole turns, so the sum of
+    # the estimates alone peaked there (-18 for the first search, 30 for the second).
+    seed = 1
+    serving = Cell(pci=65, nrs_level_db=0.0, data_level_db=0.0, doppler_hz=0.0, phase=0.3)
+    first_offset = 25
+    second_offset = -13
+    wake_index = 5000
+    engine_fpos = (wake_index - first_offset) % FRAME_SAMPLES
+    target_fpos = 6 * SLOT_SAMPLES + 663
+    sleep_count = 10 * FRAME_SAMPLES + (target_fpos - engine_fpos) % FRAME_SAMPLES
+    scenario = Scenario(name="search_loaded", seed=seed, cells=[serving], samples=wake_index + 2400,
+                        nrs_amplitude=1400.0, frame_offset=first_offset, cfo_hz=0.0, noise_rms=0.0,
+                        wakes=[Wake(wake_index, sleep_count, sleep_count - second_offset)])
+    settings = dict(kf=6, kt=6, kc=12, report_interval=0, freq_init=0)
+    expect = dict(offsets=[first_offset, second_offset], slots=[0, 6], loop_updates=0, same_vshift=0, end="search")
+    return scenario, settings, expect
+
+
+def rsrp_neighbour_case():
+    # A neighbour on the serving cell's subcarriers at half its amplitude and no data, so its
+    # RSRP per tracked slot must come out about a quarter of the serving cell's
+    seed = 5
+    serving = Cell(pci=101, nrs_level_db=0.0, data_level_db=-math.inf, doppler_hz=0.0, phase=0.3)
+    neighbour = Cell(pci=257, nrs_level_db=20 * math.log10(0.5), data_level_db=-math.inf, doppler_hz=0.0, phase=2.2)
+    first_offset = -9
+    second_offset = 6
+    wake_index = 6250
+    engine_fpos = (wake_index - first_offset) % FRAME_SAMPLES
+    target_fpos = 10 * SLOT_SAMPLES + 663
+    sleep_count = 50 * FRAME_SAMPLES + (target_fpos - engine_fpos) % FRAME_SAMPLES
+    scenario = Scenario(name="rsrp_neighbour", seed=seed, cells=[serving, neighbour], samples=12500,
+                        nrs_amplitude=1400.0, frame_offset=first_offset, cfo_hz=0.0, noise_rms=20.0,
+                        wakes=[Wake(wake_index, sleep_count, sleep_count - second_offset)])
+    settings = dict(kf=6, kt=6, kc=12, report_interval=0, freq_init=0)
+    expect = dict(offsets=[first_offset, second_offset], slots=[0, 10], loop_updates=2, same_vshift=1,
+                  rsrp_ratio=(2.0, 8.0))
+    return scenario, settings, expect
+
+
 CASE_BUILDERS = {
     "workload": workload_case,
     "overflow": overflow_case,
     "reset_base": reset_base_case,
     "wake_hold": wake_hold_case,
     "stall_wake": stall_wake_case,
+    "search_loaded": search_loaded_case,
+    "rsrp_neighbour": rsrp_neighbour_case,
 }
 
 
@@ -306,6 +350,32 @@ def lag3_words(report_words):
     return phases
 
 
+def rsrp_per_slot(report_words):
+    """RSRP per tracked slot of each cell, over all measurement reports."""
+    totals = {}
+    position = 0
+    while position < len(report_words):
+        word = report_words[position]
+        if word >> 28 == 2:
+            position += 4
+            continue
+        total = totals.setdefault((word >> 24) & 0xF, [0, 0])
+        total[0] += report_words[position + 1]
+        total[1] += word & 0xFF
+        position += 6
+    return {cell: rsrp / slots for cell, (rsrp, slots) in totals.items() if slots}
+
+
+def rsrp_lines(engine, bounds):
+    per_slot = rsrp_per_slot(engine.report_words)
+    if 0 not in per_slot or 1 not in per_slot or per_slot[1] <= 0:
+        raise CaseError("no RSRP for cells 0 and 1")
+    ratio = per_slot[0] / per_slot[1]
+    if not bounds[0] <= ratio <= bounds[1]:
+        raise CaseError("RSRP per slot of cell 0 over cell 1 is %.2f, outside %.1f to %.1f" % (ratio, *bounds))
+    return ["RSRP per tracked slot %.0f and %.0f, ratio %.2f" % (per_slot[0], per_slot[1], ratio)]
+
+
 def build(name, folder):
     scenario, settings, expect = CASE_BUILDERS[name]()
     writes = ring_writes(scenario.cells, settings)
@@ -355,6 +425,8 @@ def build(name, folder):
         raise CaseError("the last report carries no lag-3 Doppler sum")
     if expect.get("buffered_after_wake"):
         lines += buffered_lines(writes, samples, wakes, stalls, engine, expect["buffered_after_wake"])
+    if expect.get("rsrp_ratio"):
+        lines += rsrp_lines(engine, expect["rsrp_ratio"])
 
     write_case(folder, writes, samples, wakes, engine, stalls)
 

@@ -35,9 +35,9 @@ with the queue empty, and its ends must lie well clear of the samples at spos
 822 and 959, so that the cycles of the drain do not matter.
 
 A wake that arrives while a search is armed or running is held. A second wake
-before the search ends adds its count to the held one, modulo 2^24 as on the
-port, and the sum is acted on after the sample at which writes resume, before
-the next sample.
+before the search ends adds its count to the held one, and the sum is acted on
+after the sample at which writes resume, before the next sample. The phase
+takes the sum modulo 2^24 and the frame position the whole sum modulo 19200.
 
 Run as a script, it checks case folders against their expected outputs:
 ``python3 model/mte_model.py tests/cases/workload``.

@@ -18,6 +18,7 @@ module loop_search (
     input  logic [4:0]  tb_slot,
     input  logic [9:0]  tb_spos,
     input  logic [23:0] valid_from,
+    input  logic        valid_from_far,
     input  logic        paused,
     input  logic        resumed,
     output logic        collect,
@@ -39,7 +40,7 @@ module loop_search (
     input  logic        meas_free,
     input  logic        meas_busy,
     input  logic        metric_valid,
-    input  logic [35:0] metric,
+    input  logic signed [39:0] metric,
     output logic        meas_request,
     output logic [2:0]  meas_request_b5,
     output logic [2:0]  meas_request_b6,
@@ -76,7 +77,8 @@ module loop_search (
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign collect_distance = tb_abs - valid_from;
-    assign collect_found = tb_valid && (tb_spos == COLLECT_SPOS) && cell0_filled && !collect_distance[23];
+    assign collect_found = tb_valid && (tb_spos == COLLECT_SPOS) && cell0_filled
+                           && (valid_from_far || !collect_distance[23]);
     assign last_written = wr_event && (wr_spos == LAST_SPOS) && paused;
 
     // transform and metric bookkeeping
@@ -112,8 +114,8 @@ module loop_search (
     assign meas_request_b6 = {metric_pair + 2'd1, 1'b1};
     assign meas_request_slot = search_slot;
 
-    // peak
-    logic [35:0] best_metric;
+    // peak, signed because the leakage term can outweigh the sum
+    logic signed [39:0] best_metric;
     logic        better;
     logic        last_metric;
 
@@ -121,8 +123,8 @@ module loop_search (
     assign last_metric = metric_valid && (metrics_done == 7'd63);
 
     // search figures
-    logic [15:0] cycle_count;
-    logic [15:0] search_cycles;
+    logic [31:0] cycle_count;
+    logic [31:0] search_cycles;
     logic [15:0] longest_transform;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -138,15 +140,15 @@ module loop_search (
             transform_pair <= 2'd0;
             metric_pair <= 2'd0;
             transform_running <= 1'b0;
-            best_metric <= 36'd0;
+            best_metric <= 40'sd0;
             best_offset <= 8'd0;
-            cycle_count <= 16'd0;
-            search_cycles <= 16'd0;
+            cycle_count <= 32'd0;
+            search_cycles <= 32'd0;
             longest_transform <= 16'd0;
         end else if (arm) begin
             state <= WAIT;
             transform_running <= 1'b0;
-            cycle_count <= 16'd0;
+            cycle_count <= 32'd0;
             longest_transform <= 16'd0;
         end else if (stop) begin
             state <= IDLE;
@@ -223,9 +225,9 @@ module loop_search (
                 end
             endcase
 
-            // cycles from the first paused one to the last metric, saturating well above the limit
-            if (paused && (state == COLLECT || state == RUN) && cycle_count != 16'hffff) begin
-                cycle_count <= cycle_count + 16'd1;
+            // cycles from the first paused one to the last metric
+            if (paused && (state == COLLECT || state == RUN) && cycle_count != 32'hffff_ffff) begin
+                cycle_count <= cycle_count + 32'd1;
             end
         end
     end
@@ -241,8 +243,8 @@ module loop_search (
     logic [3:0]  searches_counted;
 
     assign report_word[0] = {4'h2, searches_counted, best_offset, 8'd64, 3'd0, search_slot};
-    assign report_word[1] = best_metric[35:4];
-    assign report_word[2] = {16'd0, search_cycles};
+    assign report_word[1] = (best_metric > 40'sd0) ? best_metric[35:4] : 32'd0;
+    assign report_word[2] = search_cycles;
     assign report_word[3] = {16'd0, longest_transform};
 
     // A report that has begun is always finished, so the stream never holds part of one.

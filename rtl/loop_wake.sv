@@ -24,6 +24,8 @@ module loop_wake (
     localparam logic [23:0] FRAME_DIVISOR = 24'(19200 * 512);
     localparam logic [23:0] SLOT_DIVISOR = 24'(960 * 16);
     localparam logic [4:0]  LAST_STEP = 5'd23;
+    localparam logic [24:0] FRAME_WRAP = 25'(19200 * 873);
+    localparam logic [24:0] FRAME_WRAP_TWICE = 25'(19200 * 873 * 2);
 
     // port registers
     logic        wake_port;
@@ -44,25 +46,47 @@ module loop_wake (
     // wake latch
     logic        latched;
     logic [23:0] sleep_total;
+    logic [23:0] frame_total;
     logic        busy;
     logic        settle;
     logic        start;
 
     assign start = latched && !busy && !settle && !apply && allow && !cancel;
 
+    // Held counts are summed twice. The phase needs the sum modulo 2^24 only, but 2^24 is no
+    // multiple of 19200, so the frame sum instead drops 873 * 19200 once or twice and stays
+    // below 2^24.
+    logic [24:0] frame_sum;
+    logic [23:0] frame_reduced;
+
+    assign frame_sum = {1'b0, frame_total} + {1'b0, count_port};
+
+    always_comb begin
+        if (frame_sum >= FRAME_WRAP_TWICE) begin
+            frame_reduced = 24'(frame_sum - FRAME_WRAP_TWICE);
+        end else if (frame_sum >= FRAME_WRAP) begin
+            frame_reduced = 24'(frame_sum - FRAME_WRAP);
+        end else begin
+            frame_reduced = frame_sum[23:0];
+        end
+    end
+
     // A second sleep before the first is served adds its count, since both jumps are sums.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             latched <= 1'b0;
             sleep_total <= 24'd0;
+            frame_total <= 24'd0;
         end else if (cancel) begin
             latched <= 1'b0;
         end else if (wake_port) begin
             latched <= 1'b1;
             if (latched && !start) begin
                 sleep_total <= sleep_total + count_port;
+                frame_total <= frame_reduced;
             end else begin
                 sleep_total <= count_port;
+                frame_total <= count_port;
             end
         end else if (start) begin
             latched <= 1'b0;
@@ -104,7 +128,7 @@ module loop_wake (
                 multiplier <= sleep_total;
                 word <= freq_word;
                 product <= 24'd0;
-                remainder <= sleep_total;
+                remainder <= frame_total;
                 divisor <= FRAME_DIVISOR;
                 quotient <= 5'd0;
             end else if (busy) begin

@@ -2,6 +2,8 @@
 // A command sequencer issues bin, NRS and channel-estimate reads one a cycle. Every read comes
 // back at a fixed latency with a tag, passes descrambling, the shared complex multiplier and
 // the accumulators, and a group's last result starts a read-modify-write of the cell state.
+// A cell's RSRP and the search metric both square the sum of its four estimates, which goes
+// through the multiplier in one extra cycle once the last estimate is in.
 // Reports are read out of the cell state word by word and pushed while the next reads go on.
 module meas_unit (
     input  logic          clk,
@@ -19,13 +21,13 @@ module meas_unit (
     input  logic [15:0]   cmd_next_active,
     output logic          busy,
 
-    output logic [35:0]   metric,
+    output logic signed [39:0] metric,
     output logic          metric_valid,
     output logic          loop_valid,
     output logic [15:0]   e_f,
     output logic [15:0]   e_t,
 
-    input  logic [143:0]  cfg_cell_pci,
+    input  logic [143:0]  filled_pci,
     input  logic [47:0]   vshift_all,
 
     output logic          bin_rd_en,
@@ -55,7 +57,8 @@ module meas_unit (
     localparam logic [2:0] KIND_LAG_H = 3'd3;
     localparam logic [2:0] KIND_LAG_G = 3'd4;
     localparam logic [2:0] KIND_CT = 3'd5;
-    localparam logic [2:0] KIND_METRIC = 3'd6;
+    localparam logic [2:0] KIND_SUM = 3'd6;
+    localparam logic [2:0] KIND_LEAK = 3'd7;
 
     localparam logic [4:0] ST_IDLE = 5'd0;
     localparam logic [4:0] ST_RSSI = 5'd1;
@@ -64,10 +67,10 @@ module meas_unit (
     localparam logic [4:0] ST_LOOKUP_WAIT = 5'd4;
     localparam logic [4:0] ST_BITS = 5'd5;
     localparam logic [4:0] ST_ISSUE = 5'd6;
-    localparam logic [4:0] ST_CT_WAIT = 5'd7;
+    localparam logic [4:0] ST_LEAK = 5'd7;
     localparam logic [4:0] ST_CT_INJECT = 5'd8;
-    localparam logic [4:0] ST_METRIC_WAIT = 5'd9;
-    localparam logic [4:0] ST_METRIC_INJECT = 5'd10;
+    localparam logic [4:0] ST_SUM_WAIT = 5'd9;
+    localparam logic [4:0] ST_SUM_INJECT = 5'd10;
     localparam logic [4:0] ST_SFE_CELL = 5'd11;
     localparam logic [4:0] ST_SFE_LAG = 5'd12;
     localparam logic [4:0] ST_SFE_READ = 5'd13;
@@ -104,6 +107,7 @@ module meas_unit (
     logic [2:0]   element;
     logic         read_g;
     logic [1:0]   word_index;
+    logic [6:0]   leak_bin;
     logic [3:0]   first_cell;
     logic         found_cell;
     logic [1:0]   first_lag;
@@ -117,7 +121,6 @@ module meas_unit (
     logic [3:0]   request_cell;
     logic [1:0]   request_index;
     logic [1:0]   request_bits;
-    logic         request_last;
 
     // Channel estimate port
     logic         chan_en;
@@ -204,17 +207,20 @@ module meas_unit (
 
     // Accumulators
     logic [29:0]        rssi_sum;
+    logic [35:0]        leak_sum;
+    logic [33:0]        power_sum;
     logic signed [29:0] group_i;
     logic signed [29:0] group_q;
     logic signed [29:0] term_i;
     logic signed [29:0] term_q;
     logic signed [35:0] ct;
     logic signed [35:0] cf;
-    logic signed [17:0] search_i;
-    logic signed [17:0] search_q;
-    logic signed [22:0] metric_low;
-    logic signed [17:0] search_cross_i;
-    logic signed [17:0] search_cross_q;
+    logic signed [17:0] element_sum_i;
+    logic signed [17:0] element_sum_q;
+    logic signed [22:0] sum_low;
+    logic signed [17:0] sum_cross_i;
+    logic signed [17:0] sum_cross_q;
+    logic signed [36:0] coherent;
 
     // State update
     logic [2:0]         update_stage;
@@ -229,6 +235,7 @@ module meas_unit (
     logic [7:0]   count;
 
     // Report readout
+    logic [143:0] report_pci;
     logic [1:0]   report_read_word_d1;
     logic [1:0]   report_read_word_d2;
     logic         report_read_d1;
@@ -312,6 +319,9 @@ module meas_unit (
         end
     end
 
+    // Bins 118 to 121 below the carrier, then 6 to 9 above it
+    assign leak_bin = 7'(rssi_index[1:0]) + (rssi_index[2] ? 7'd6 : 7'd118);
+
     // Subcarrier of the next RE
     assign vshift_plus3 = (vshift < 3'd3) ? vshift + 3'd3 : vshift - 3'd3;
     assign subcarrier = (re_index[1] ? {1'b0, vshift_plus3} : {1'b0, vshift}) + (re_index[0] ? 4'd6 : 4'd0);
@@ -353,7 +363,6 @@ module meas_unit (
             request_cell <= 4'd0;
             request_index <= 2'd0;
             request_bits <= 2'd0;
-            request_last <= 1'b0;
             nrs_rd_en <= 1'b0;
             nrs_rd_cell <= 4'd0;
             nrs_rd_slot <= 5'd0;
@@ -405,7 +414,6 @@ module meas_unit (
                         bin_rd_buf <= rssi_symbol6 ? buf6 : buf5;
                         bin_rd_idx <= 7'(rssi_index) + 7'd122;
                         request_kind <= KIND_RSSI;
-                        request_last <= 1'b0;
                         if (rssi_index == 4'd11) begin
                             rssi_index <= 4'd0;
                             rssi_symbol6 <= 1'b1;
@@ -456,43 +464,54 @@ module meas_unit (
                         request_cell <= cell_index;
                         request_index <= re_index;
                         request_bits <= cell_bits[{re_index, 1'b0} +: 2];
-                        request_last <= (re_index == 2'd3);
                         re_index <= re_index + 2'd1;
                         if (re_index == 2'd3) begin
-                            if (op == OP_SEARCH_METRIC) begin
-                                state <= ST_METRIC_WAIT;
-                            end else if (cell_index == 4'd0) begin
-                                state <= ST_CT_WAIT;
-                            end else begin
-                                state <= ST_NEXT_CELL;
+                            state <= (op == OP_SEARCH_METRIC) ? ST_LEAK : ST_SUM_WAIT;
+                        end
+                    end
+                end
+
+                // Search only: four bins each side of the carrier in both symbols
+                ST_LEAK: begin
+                    if (bin_free) begin
+                        bin_rd_en <= 1'b1;
+                        bin_rd_buf <= rssi_symbol6 ? buf6 : buf5;
+                        bin_rd_idx <= leak_bin;
+                        request_kind <= KIND_LEAK;
+                        rssi_index <= {1'b0, rssi_index[2:0] + 3'd1};
+                        if (rssi_index[2:0] == 3'd7) begin
+                            rssi_symbol6 <= 1'b1;
+                            if (rssi_symbol6) begin
+                                state <= ST_SUM_WAIT;
                             end
                         end
                     end
                 end
 
-                // Serving-cell pairs go in once its four estimates are registered
-                ST_CT_WAIT: begin
+                // The sum of the four estimates is squared once the last one is registered
+                ST_SUM_WAIT: begin
                     inject_index <= 2'd0;
                     if (!bin_rd_en && !t1_valid && !t2_valid && !e_valid) begin
-                        state <= ST_CT_INJECT;
+                        state <= ST_SUM_INJECT;
                     end
                 end
 
+                ST_SUM_INJECT: begin
+                    if (op == OP_SEARCH_METRIC) begin
+                        state <= ST_DRAIN;
+                    end else if (cell_index == 4'd0) begin
+                        state <= ST_CT_INJECT;
+                    end else begin
+                        state <= ST_NEXT_CELL;
+                    end
+                end
+
+                // Serving-cell pairs
                 ST_CT_INJECT: begin
                     inject_index <= inject_index + 2'd1;
                     if (inject_index == 2'd2) begin
                         state <= ST_NEXT_CELL;
                     end
-                end
-
-                ST_METRIC_WAIT: begin
-                    if (!bin_rd_en && !t1_valid && !t2_valid && !e_valid) begin
-                        state <= ST_METRIC_INJECT;
-                    end
-                end
-
-                ST_METRIC_INJECT: begin
-                    state <= ST_DRAIN;
                 end
 
                 // Doppler lags: for each lag, H and G read in turn for eight elements
@@ -637,7 +656,7 @@ module meas_unit (
                 t1_index <= request_index;
                 t1_bits <= request_bits;
                 t1_lag <= 2'd1;
-                t1_last <= request_last;
+                t1_last <= 1'b0;
             end else if (chan_en && !chan_we) begin
                 t1_valid <= 1'b1;
                 t1_kind <= chan_kind;
@@ -751,7 +770,7 @@ module meas_unit (
             if (e_valid) begin
                 m1_kind <= e_kind;
                 case (e_kind)
-                    KIND_RSSI: begin
+                    KIND_RSSI, KIND_LEAK: begin
                         m1_valid <= 1'b1;
                         mul_x_i <= y_i;
                         mul_x_q <= y_q;
@@ -789,36 +808,40 @@ module meas_unit (
                 mul_x_q <= serving_h[pair_q][31:16];
                 mul_y_i <= serving_h[pair_p][15:0];
                 mul_y_q <= serving_h[pair_p][31:16];
-            end else if (state == ST_METRIC_INJECT) begin
+            end else if (state == ST_SUM_INJECT) begin
                 m1_valid <= 1'b1;
-                m1_kind <= KIND_METRIC;
-                m1_last <= 1'b0;
-                mul_x_i <= search_i[17:2];
-                mul_x_q <= search_q[17:2];
-                mul_y_i <= search_i[17:2];
-                mul_y_q <= search_q[17:2];
+                m1_kind <= KIND_SUM;
+                m1_cell <= cell_index;
+                m1_last <= (op == OP_SLOT);
+                mul_x_i <= element_sum_i[17:2];
+                mul_x_q <= element_sum_q[17:2];
+                mul_y_i <= element_sum_i[17:2];
+                mul_y_q <= element_sum_q[17:2];
             end
         end
     end
 
-    // Search sums of H over the four REs; SI = 4s + t with t = SI[1:0], so SI^2 = 16s^2 + 8st + t^2.
-    assign search_cross_i = times_small(search_i[17:2], search_i[1:0]);
-    assign search_cross_q = times_small(search_q[17:2], search_q[1:0]);
+    // Sums of H over a cell's four REs. The multiplier takes 16 bits, so SI = 4s + t with
+    // t = SI[1:0] goes in as s, and SI^2 = 16s^2 + 8st + t^2 is completed here.
+    assign sum_cross_i = times_small(element_sum_i[17:2], element_sum_i[1:0]);
+    assign sum_cross_q = times_small(element_sum_q[17:2], element_sum_q[1:0]);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            search_i <= 18'sd0;
-            search_q <= 18'sd0;
-            metric_low <= 23'sd0;
+            element_sum_i <= 18'sd0;
+            element_sum_q <= 18'sd0;
+            sum_low <= 23'sd0;
         end else if (accept) begin
-            search_i <= 18'sd0;
-            search_q <= 18'sd0;
-        end else if (e_valid && e_kind == KIND_SEARCH) begin
-            search_i <= search_i + 18'(h_i);
-            search_q <= search_q + 18'(h_q);
-        end else if (state == ST_METRIC_INJECT) begin
-            metric_low <= ((23'(search_cross_i) + 23'(search_cross_q)) <<< 3)
-                + 23'({2'b00, search_i[1:0]} * {2'b00, search_i[1:0]}) + 23'({2'b00, search_q[1:0]} * {2'b00, search_q[1:0]});
+            element_sum_i <= 18'sd0;
+            element_sum_q <= 18'sd0;
+        end else if (e_valid && (e_kind == KIND_SEARCH || e_kind == KIND_RE)) begin
+            element_sum_i <= element_sum_i + 18'(h_i);
+            element_sum_q <= element_sum_q + 18'(h_q);
+        end else if (state == ST_SUM_INJECT) begin
+            element_sum_i <= 18'sd0;
+            element_sum_q <= 18'sd0;
+            sum_low <= ((23'(sum_cross_i) + 23'(sum_cross_q)) <<< 3)
+                + 23'({2'b00, element_sum_i[1:0]} * {2'b00, element_sum_i[1:0]}) + 23'({2'b00, element_sum_q[1:0]} * {2'b00, element_sum_q[1:0]});
         end
     end
 
@@ -875,17 +898,22 @@ module meas_unit (
     end
 
     // Accumulators
-    assign term_i = (acc_kind == KIND_LAG_G) ? 30'(mul_re >>> 8) : 30'(mul_re[32:6]);
+    assign term_i = 30'(mul_re >>> 8);
     assign term_q = 30'(mul_im >>> 8);
+
+    // RSRP takes |S|^2 less the sum of |H|^2, which leaves the cross products of the four estimates
+    assign coherent = (37'(mul_re) <<< 4) + 37'(sum_low) - 37'(power_sum);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rssi_sum <= 30'd0;
+            leak_sum <= 36'd0;
+            power_sum <= 34'd0;
             group_i <= 30'sd0;
             group_q <= 30'sd0;
             ct <= 36'sd0;
             cf <= 36'sd0;
-            metric <= 36'd0;
+            metric <= 40'sd0;
             metric_valid <= 1'b0;
             update_i <= 30'sd0;
             update_q <= 30'sd0;
@@ -896,6 +924,18 @@ module meas_unit (
                 rssi_sum <= 30'd0;
             end else if (acc_valid && acc_kind == KIND_RSSI) begin
                 rssi_sum <= rssi_sum + 30'(mul_re[32:6]);
+            end
+
+            if (accept) begin
+                leak_sum <= 36'd0;
+            end else if (acc_valid && acc_kind == KIND_LEAK) begin
+                leak_sum <= leak_sum + 36'(mul_re[31:0]);
+            end
+
+            if (accept || (acc_valid && acc_kind == KIND_SUM)) begin
+                power_sum <= 34'd0;
+            end else if (acc_valid && acc_kind == KIND_RE) begin
+                power_sum <= power_sum + 34'(mul_re[31:0]);
             end
 
             if (accept && cmd_op == OP_SUBFRAME_END) begin
@@ -910,21 +950,26 @@ module meas_unit (
                 ct <= ct + 36'(mul_im);
             end
 
-            if (acc_valid && (acc_kind == KIND_RE || acc_kind == KIND_LAG_G)) begin
+            if (acc_valid && acc_kind == KIND_LAG_G) begin
                 if (acc_last) begin
                     group_i <= 30'sd0;
                     group_q <= 30'sd0;
                     update_i <= group_i + term_i;
                     update_q <= group_q + term_q;
-                    update_word <= (acc_kind == KIND_RE) ? 2'd0 : acc_lag;
+                    update_word <= acc_lag;
                 end else begin
                     group_i <= group_i + term_i;
                     group_q <= group_q + term_q;
                 end
             end
 
-            if (acc_valid && acc_kind == KIND_METRIC) begin
-                metric <= 36'((37'(mul_re) <<< 4) + 37'(metric_low));
+            if (acc_valid && acc_kind == KIND_SUM && acc_last) begin
+                update_i <= 30'(coherent >>> 8);
+                update_word <= 2'd0;
+            end
+
+            if (acc_valid && acc_kind == KIND_SUM && op == OP_SEARCH_METRIC) begin
+                metric <= 40'((41'(mul_re) <<< 4) + 41'(sum_low) - (41'(leak_sum) <<< 4));
                 metric_valid <= 1'b1;
             end
         end
@@ -934,7 +979,7 @@ module meas_unit (
     always_comb begin
         if (update_word == 2'd0) begin
             update_result = {add_sat_unsigned(state_rdata[63:32], rssi_sum),
-                             add_sat_unsigned(state_rdata[31:0], update_i)};
+                             add_sat_signed(state_rdata[31:0], update_i)};
         end else begin
             update_result = {add_sat_signed(state_rdata[63:32], update_q),
                              add_sat_signed(state_rdata[31:0], update_i)};
@@ -950,11 +995,11 @@ module meas_unit (
             state_wdata <= 64'd0;
         end else begin
             update_stage <= {update_stage[1:0], 1'b0};
-            if (acc_valid && acc_last && (acc_kind == KIND_RE || acc_kind == KIND_LAG_G)) begin
+            if (acc_valid && acc_last && (acc_kind == KIND_SUM || acc_kind == KIND_LAG_G)) begin
                 update_stage[0] <= 1'b1;
                 state_en <= 1'b1;
                 state_we <= 1'b0;
-                state_addr <= {acc_cell, (acc_kind == KIND_RE) ? 2'd0 : acc_lag};
+                state_addr <= {acc_cell, (acc_kind == KIND_SUM) ? 2'd0 : acc_lag};
             end else if (update_stage[2]) begin
                 state_en <= 1'b1;
                 state_we <= 1'b1;
@@ -980,6 +1025,16 @@ module meas_unit (
         .wdata   (state_wdata),
         .rdata   (state_rdata)
     );
+
+    // A cell register written while a report waits may start a new fill before that report goes
+    // out, so every cell's PCI is taken as the boundary begins.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            report_pci <= 144'd0;
+        end else if (accept && cmd_op == OP_REPORT) begin
+            report_pci <= filled_pci;
+        end
+    end
 
     // Report words as they come back
     always_ff @(posedge clk or negedge rst_n) begin
@@ -1023,8 +1078,8 @@ module meas_unit (
 
     always_comb begin
         case (push_index)
-            3'd0: push_value = {4'h1, cell_index, 7'd0, cfg_cell_pci[9*cell_index +: 9], count};
-            3'd1: push_value = report_word0[31:0];
+            3'd0: push_value = {4'h1, cell_index, 7'd0, report_pci[9*cell_index +: 9], count};
+            3'd1: push_value = report_word0[31] ? 32'd0 : report_word0[31:0];
             3'd2: push_value = report_word0[63:32];
             3'd3: push_value = report_lag[0];
             3'd4: push_value = report_lag[1];

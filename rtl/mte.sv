@@ -126,6 +126,7 @@ module mte #(
     logic [15:0]  filled;
     logic         fill_busy;
     logic [47:0]  vshift_all;
+    logic [143:0] filled_pci;
     logic         nrs_rd_en;
     logic [3:0]   nrs_rd_cell;
     logic [4:0]   nrs_rd_slot;
@@ -142,7 +143,7 @@ module mte #(
     logic [15:0]  cmd_report_mask;
     logic [15:0]  cmd_next_active;
     logic         meas_busy;
-    logic [35:0]  metric;
+    logic signed [39:0] metric;
     logic         metric_valid;
     logic         loop_valid;
     logic [15:0]  e_f;
@@ -261,6 +262,7 @@ module mte #(
         .filled     (filled),
         .fill_busy  (fill_busy),
         .vshift_all (vshift_all),
+        .filled_pci (filled_pci),
         .rd_en      (nrs_rd_en),
         .rd_cell    (nrs_rd_cell),
         .rd_slot    (nrs_rd_slot),
@@ -286,7 +288,7 @@ module mte #(
         .loop_valid      (loop_valid),
         .e_f             (e_f),
         .e_t             (e_t),
-        .cfg_cell_pci    (cfg_cell_pci),
+        .filled_pci      (filled_pci),
         .vshift_all      (vshift_all),
         .bin_rd_en       (bin_rd_en),
         .bin_rd_buf      (bin_rd_buf),

@@ -17,6 +17,7 @@ module nrs_unit (
     output logic [15:0]  filled,
     output logic         fill_busy,
     output logic [47:0]  vshift_all,
+    output logic [143:0] filled_pci,
 
     input  logic         rd_en,
     input  logic [3:0]   rd_cell,
@@ -61,6 +62,7 @@ module nrs_unit (
 
     // Results
     logic [2:0]       vshift [16];
+    logic [8:0]       cell_pci [16];
     logic             done;
 
     // Store port
@@ -220,6 +222,7 @@ module nrs_unit (
             filled <= 16'd0;
             for (int k = 0; k < 16; k++) begin
                 vshift[k] <= 3'd0;
+                cell_pci[k] <= 9'd0;
             end
         end else begin
             for (int k = 0; k < 16; k++) begin
@@ -228,6 +231,7 @@ module nrs_unit (
                 end else if (done && fill_index == 4'(k)) begin
                     filled[k] <= 1'b1;
                     vshift[k] <= pci_mod6;
+                    cell_pci[k] <= pci;
                 end
             end
         end
@@ -236,6 +240,7 @@ module nrs_unit (
     always_comb begin
         for (int k = 0; k < 16; k++) begin
             vshift_all[3*k +: 3] = vshift[k];
+            filled_pci[9*k +: 9] = cell_pci[k];
         end
     end
 

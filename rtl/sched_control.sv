@@ -23,6 +23,7 @@ module sched_control (
     input  logic        resumed,
 
     input  logic [23:0] valid_from,
+    input  logic        valid_from_far,
     input  logic        wr_event,
     input  logic [23:0] wr_abs,
     input  logic [4:0]  wr_slot,
@@ -140,7 +141,7 @@ module sched_control (
     // odd slots in a row and a count is enough to issue them.
     assign subframe_queued = subframe_event && pending_subframe;
     assign window_distance = wr_abs - 24'd127 - valid_from;
-    assign window_valid = !window_distance[23];
+    assign window_valid = valid_from_far || !window_distance[23];
     assign work_idle = fft_free && meas_free && !pending_symbol6 && !pending_slot && !pending_subframe && !pending_report;
 
     // transform requests
@@ -276,7 +277,7 @@ module sched_control (
                 subframes_skipped <= subframes_skipped + 8'd1;
             end
             if (subframe_counted) begin
-                if (subframe_count_next == {1'b0, cfg_report_interval} + 5'd1) begin
+                if (subframe_count_next >= {1'b0, cfg_report_interval} + 5'd1) begin
                     subframe_count <= 5'd0;
                     pending_report <= 1'b1;
                     report_boundary <= 1'b0;

@@ -27,7 +27,8 @@ module sched_timebase (
     output logic [9:0]  tb_spos,
     output logic        tb_write,
     output logic [23:0] abs_next,
-    output logic [23:0] valid_from
+    output logic [23:0] valid_from,
+    output logic        valid_from_far
 );
 
     localparam logic [9:0] SLOT_LENGTH = 10'd960;
@@ -133,6 +134,23 @@ module sched_timebase (
             if (resume_now) begin
                 valid_from <= abs_next;
             end
+        end
+    end
+
+    // Age of valid_from. The 24-bit compare with valid_from holds for 2^23 samples only, so we
+    // flag the point from which no window can reach back to valid_from. A window is 128 samples
+    // long and ends a few samples behind the newest one, so 512 samples leave a wide margin.
+    logic [9:0] valid_age;
+
+    assign valid_from_far = valid_age[9];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_age <= 10'd0;
+        end else if (track_start || wake_apply || resume_now) begin
+            valid_age <= 10'd0;
+        end else if (accept && !valid_from_far) begin
+            valid_age <= valid_age + 10'd1;
         end
     end
 

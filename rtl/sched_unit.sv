@@ -56,7 +56,7 @@ module sched_unit (
     output logic [15:0]  cmd_report_mask,
     output logic [15:0]  cmd_next_active,
     input  logic         meas_busy,
-    input  logic [35:0]  metric,
+    input  logic signed [39:0] metric,
     input  logic         metric_valid,
     input  logic         loop_valid,
     input  logic [15:0]  e_f,
@@ -98,6 +98,7 @@ module sched_unit (
     logic        tb_valid;
     logic [23:0] abs_next;
     logic [23:0] valid_from;
+    logic        valid_from_far;
     logic [23:0] anchor_abs;
 
     // transform and measurement availability
@@ -139,7 +140,8 @@ module sched_unit (
         .tb_spos         (tb_spos),
         .tb_write        (tb_write),
         .abs_next        (abs_next),
-        .valid_from      (valid_from)
+        .valid_from      (valid_from),
+        .valid_from_far  (valid_from_far)
     );
 
     // wake
@@ -220,6 +222,7 @@ module sched_unit (
         .tb_slot           (tb_slot),
         .tb_spos           (tb_spos),
         .valid_from        (valid_from),
+        .valid_from_far    (valid_from_far),
         .paused            (paused),
         .resumed           (resumed),
         .collect           (search_collect),
@@ -277,6 +280,7 @@ module sched_unit (
         .search_offset            (search_offset),
         .resumed                  (resumed),
         .valid_from               (valid_from),
+        .valid_from_far           (valid_from_far),
         .wr_event                 (wr_event),
         .wr_abs                   (wr_abs),
         .wr_slot                  (wr_slot),

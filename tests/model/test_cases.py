@@ -11,7 +11,7 @@ import unittest
 import support
 from mte_model import check_case
 
-CASE_NAMES = ("workload", "overflow", "reset_base", "wake_hold", "stall_wake")
+CASE_NAMES = ("workload", "overflow", "reset_base", "wake_hold", "stall_wake", "search_loaded", "rsrp_neighbour")
 
 
 class CaseTest(unittest.TestCase):

@@ -3,8 +3,9 @@
 import unittest
 
 import support
-from dsp import SaturationCounter, fft128, rotate, sat16, sat32s, sat32u
-from engine import Config, Engine
+from dsp import SaturationCounter, fft128, rotate, sat16, sat32s, sat32u, subcarrier_bin
+from engine import Config, Engine, resource_elements
+from gold import nrs_bits
 
 
 def engine_with_serving_cell(pci=12):
@@ -43,15 +44,27 @@ class SaturationTest(unittest.TestCase):
         self.assertEqual(bins[127], (512, 0))
         self.assertEqual(bins[0], (0, 0))
 
-    def test_unsigned_accumulators(self):
-        engine = engine_with_serving_cell()
-        engine.active = 1
-        engine.rsrp[0] = (1 << 32) - 5
-        engine.rssi[0] = (1 << 32) - 5
-        full = [(20000, -20000)] * 128
-        engine._measure_slot(full, full, 0)
-        self.assertEqual(engine.rsrp[0], (1 << 32) - 1)
-        self.assertEqual(engine.rssi[0], (1 << 32) - 1)
+    def test_power_accumulators(self):
+        # RSSI is unsigned. RSRP is signed, because the cross products of the four estimates
+        # can sum below zero, and a report gives 0 for a negative RSRP.
+        for signs, start, end in (((1, 1, 1, 1), (1 << 31) - 5, (1 << 31) - 1),
+                                  ((1, -1, 1, -1), -(1 << 31) + 5, -(1 << 31))):
+            with self.subTest(signs=signs):
+                engine = engine_with_serving_cell()
+                engine.active = 1
+                engine.rsrp[0] = start
+                engine.rssi[0] = (1 << 32) - 5
+                bins = {5: [(20000, -20000)] * 128, 6: [(20000, -20000)] * 128}
+                for element, (symbol, subcarrier) in enumerate(resource_elements(12 % 6)):
+                    bits = nrs_bits(12, 0, symbol)
+                    a = 1 - 2 * bits[2 * (element & 1)]
+                    b = 1 - 2 * bits[2 * (element & 1) + 1]
+                    bins[symbol][subcarrier_bin(subcarrier)] = (20000 * a * signs[element], 20000 * b * signs[element])
+                engine._measure_slot(bins[5], bins[6], 0)
+                self.assertEqual(engine.rsrp[0], end)
+                self.assertEqual(engine.rssi[0], (1 << 32) - 1)
+                engine._report_boundary(1, 1)
+                self.assertEqual(engine.report_words[1], max(0, end))
 
     def test_doppler_sum_and_frequency_error(self):
         engine = engine_with_serving_cell()

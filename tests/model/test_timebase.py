@@ -103,15 +103,17 @@ class TimeBaseTest(unittest.TestCase):
         self.assertEqual(engine.state, "search")
         self.assertEqual(engine.searches[1:], [])
 
-    def test_held_sum_keeps_24_bits(self):
+    def test_held_sum_keeps_every_carry(self):
         engine = tracking_engine()
         engine.run([ZERO] * 1300)
-        engine.wake(0xFFFFF0)
-        engine.wake(0x000020)
-        self.assertEqual(engine.held_sleep, 0x000010)
+        engine.wake(0xC00000)
+        engine.wake(0x500000)
+        self.assertEqual(engine.held_sleep, 0x1100000)
         for index in range(1300, 1922):
             engine.accept(index, ZERO)
-        self.assertEqual(engine.timeline[1921][1], (1920 + 32 + 1 + 0x10) % 19200)
+        timeline = engine.timeline
+        self.assertEqual(timeline[1921][1], (1920 + 32 + 1 + 0x1100000) % 19200)
+        self.assertEqual(timeline[1921][2], (timeline[1920][2] + FREQ_INIT * (1 + 0x1100000)) & 0xFFFFFF)
 
     def test_resume_at_slot_zero_with_a_positive_offset(self):
         _, writes, samples, wakes, _, _ = read_case(os.path.join(support.CASES, "wake_hold"))

@@ -23,11 +23,14 @@ OP_MODE = 9
 OP_WAIT = 10
 OP_EXPECT_FILLED = 11
 OP_WAIT_IDLE = 12
+OP_HOLD_SPACE = 13
 OP_END = 15
 
 EVENT_REPORT = 1
 EVENT_LOOP = 2
 EVENT_METRIC = 3
+
+LEAKAGE_BINS = (6, 7, 8, 9, 118, 119, 120, 121)
 
 
 def gold_bits(c_init, first, count):
@@ -117,8 +120,10 @@ class Golden:
             if not (active >> cell) & 1:
                 continue
             h, v = self.estimates(cell, b5, b6, slot)
-            rsrp = sum((hi * hi + hq * hq) >> 6 for hi, hq in h)
-            self.state[cell][0] = sat32u(self.state[cell][0] + rsrp)
+            s_i = sum(x[0] for x in h)
+            s_q = sum(x[1] for x in h)
+            rsrp = (s_i * s_i + s_q * s_q - sum(hi * hi + hq * hq for hi, hq in h)) >> 8
+            self.state[cell][0] = sat32s(self.state[cell][0] + rsrp)
             self.state[cell][1] = sat32u(self.state[cell][1] + rssi)
             for r in range(4):
                 self.chan[cell][self.sf_ptr][(slot % 2) * 4 + r] = h[r]
@@ -161,7 +166,7 @@ class Golden:
         for cell in range(16):
             if (mask >> cell) & 1:
                 rsrp, rssi, lag1, lag2, lag3 = self.state[cell]
-                words = [(0x1 << 28) | (cell << 24) | (self.pci[cell] << 8) | self.count, rsrp, rssi]
+                words = [(0x1 << 28) | (cell << 24) | (self.pci[cell] << 8) | self.count, max(0, rsrp), rssi]
                 for r_i, r_q in (lag1, lag2, lag3):
                     words.append(((u32(r_q) >> 16) << 16) | (u32(r_i) >> 16))
                 self.events += [(EVENT_REPORT, w) for w in words]
@@ -175,7 +180,12 @@ class Golden:
         h, _ = self.estimates(0, b5, b6, slot)
         s_i = sum(x[0] for x in h)
         s_q = sum(x[1] for x in h)
-        self.events.append((EVENT_METRIC, s_i * s_i + s_q * s_q))
+        leakage = 0
+        for buffer in (b5, b6):
+            for index in LEAKAGE_BINS:
+                y_i, y_q = split(self.bins[buffer][index])
+                leakage += y_i * y_i + y_q * y_q
+        self.events.append((EVENT_METRIC, s_i * s_i + s_q * s_q - 16 * leakage))
 
 
 class Stimulus:
@@ -192,7 +202,7 @@ class Stimulus:
         self.golden.pci[cell] = pci
         self.op(OP_FILL, (cell << 12) | pci)
 
-    def load(self, buffer, style):
+    def load(self, buffer, style, overrides=None):
         rng = self.rng
         if style == "full":
             values = [join(rng.choice((-32768, 32767, -32767)), rng.choice((-32768, 32767, -32767)))
@@ -201,6 +211,8 @@ class Stimulus:
             values = [join(-32768, -32768)] * 128
         else:
             values = [rng.getrandbits(32) for _ in range(128)]
+        for index, value in (overrides or {}).items():
+            values[index] = value
         self.golden.bins[buffer] = values
         self.op(OP_LOAD, buffer, *values)
 
@@ -209,10 +221,29 @@ class Stimulus:
         b6 = self.rng.choice([b for b in range(8) if b != b5])
         return b5, b6
 
+    def serving_elements(self, slot, signs):
+        """Full-scale bins on the serving cell's NRS elements that descramble to H = (32767 * sign, 0)."""
+        golden = self.golden
+        bits = golden.bits(0, slot)
+        v = golden.pci[0] % 6
+        v3 = (v + 3) % 6
+        overrides = ({}, {})
+        for r, (symbol, k) in enumerate(((0, v), (0, v + 6), (1, v3), (1, v3 + 6))):
+            a = 1 - 2 * ((bits >> (2 * r)) & 1)
+            bq = 1 - 2 * ((bits >> (2 * r + 1)) & 1)
+            overrides[symbol][(k + 122) % 128] = join(32767 * a * signs[r], 32767 * bq * signs[r])
+        return overrides
+
     def slot(self, slot, active, style):
         b5, b6 = self.buffers()
-        self.load(b5, style)
-        self.load(b6, style if self.rng.random() < 0.7 else "random")
+        if style in ("coherent", "opposed"):
+            signs = (1, 1, 1, 1) if style == "coherent" else (1, -1, 1, -1)
+            overrides = self.serving_elements(slot, signs)
+            self.load(b5, "random", overrides[0])
+            self.load(b6, "random", overrides[1])
+        else:
+            self.load(b5, style)
+            self.load(b6, style if self.rng.random() < 0.7 else "random")
         self.golden.slot(b5, b6, slot, active)
         self.op(OP_SLOT, (b5 << 16) | (b6 << 12) | slot, active)
 
@@ -326,11 +357,39 @@ def build(seed, subframes):
     stim.op(OP_WAIT_FILLED, all_cells)
     stim.report(active, all_cells, all_cells)
 
-    # Full-scale slots until RSSI and RSRP saturate
+    # Full-scale slots until RSSI saturates, then serving-cell estimates that agree until its
+    # RSRP saturates high, and that cancel in pairs until it saturates low
     active = all_cells
-    for _ in range(4):
-        stim.slot(slot, active, "corner")
-        stim.slot(slot + 1, active, "corner")
+    for style, subframes_needed in (("corner", 4), ("coherent", 24), ("opposed", 66)):
+        for _ in range(subframes_needed):
+            stim.slot(slot, active, style)
+            stim.slot(slot + 1, active, style)
+            stim.subframe_end(True, active)
+            slot = (slot + 2) % 20
+        stim.report(active, all_cells, all_cells)
+
+    # Cell registers written while the report waits for queue room: the report keeps the PCI
+    # of the fill that it measured
+    for _ in range(2):
+        stim.slot(slot, active, "random")
+        stim.slot(slot + 1, active, "random")
+        stim.subframe_end(True, active)
+        slot = (slot + 2) % 20
+    stim.op(OP_HOLD_SPACE, 1)
+    stim.report(active, all_cells, all_cells)
+    stim.op(OP_WAIT, 40)
+    saved = golden.pci[14]
+    stim.fill(15, (golden.pci[15] + 1 + rng.randrange(510)) % 512)
+    stim.op(OP_DROP, 14)
+    stim.op(OP_WAIT, 1200)
+    stim.op(OP_EXPECT_FILLED, all_cells & ~(1 << 14))
+    stim.op(OP_HOLD_SPACE, 0)
+    stim.op(OP_WAIT_IDLE)
+    stim.fill(14, saved)
+    stim.op(OP_WAIT_FILLED, all_cells)
+    for _ in range(2):
+        stim.slot(slot, active, "random")
+        stim.slot(slot + 1, active, "random")
         stim.subframe_end(True, active)
         slot = (slot + 2) % 20
     stim.report(active, all_cells, all_cells)
@@ -349,7 +408,7 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "stim.hex").write_text("".join(f"{w:08x}\n" for w in words))
-    (out / "expected.hex").write_text("".join(f"{kind:01x}{value & (2 ** 36 - 1):09x}\n" for kind, value in events))
+    (out / "expected.hex").write_text("".join(f"{kind:01x}{value & (2 ** 40 - 1):010x}\n" for kind, value in events))
     (out / "counts.hex").write_text(f"{len(words):08x}\n{len(events):08x}\n")
     kinds = [kind for kind, _ in events]
     print(f"{len(words)} stimulus words, {kinds.count(EVENT_REPORT)} report words, "

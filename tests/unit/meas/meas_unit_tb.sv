@@ -19,6 +19,7 @@ module meas_unit_tb;
     localparam int OP_WAIT = 10;
     localparam int OP_EXPECT_FILLED = 11;
     localparam int OP_WAIT_IDLE = 12;
+    localparam int OP_HOLD_SPACE = 13;
     localparam int OP_END = 15;
 
     logic clk = 1'b0;
@@ -37,14 +38,13 @@ module meas_unit_tb;
     logic [15:0]   cmd_report_mask = 16'd0;
     logic [15:0]   cmd_next_active = 16'd0;
     logic          busy;
-    logic [35:0]   metric;
+    logic [39:0]   metric;
     logic          metric_valid;
     logic          loop_valid;
     logic [15:0]   e_f;
     logic [15:0]   e_t;
 
-    logic [8:0]    pci [16];
-    logic [143:0]  cfg_cell_pci;
+    logic [143:0]  filled_pci;
     logic [47:0]   vshift_all;
 
     logic          bin_rd_en;
@@ -74,12 +74,6 @@ module meas_unit_tb;
     logic [15:0]   filled;
     logic          fill_busy;
 
-    always_comb begin
-        for (int k = 0; k < 16; k++) begin
-            cfg_cell_pci[9*k +: 9] = pci[k];
-        end
-    end
-
     meas_unit u_meas (
         .clk             (clk),
         .rst_n           (rst_n),
@@ -99,7 +93,7 @@ module meas_unit_tb;
         .loop_valid      (loop_valid),
         .e_f             (e_f),
         .e_t             (e_t),
-        .cfg_cell_pci    (cfg_cell_pci),
+        .filled_pci      (filled_pci),
         .vshift_all      (vshift_all),
         .bin_rd_en       (bin_rd_en),
         .bin_rd_buf      (bin_rd_buf),
@@ -127,6 +121,7 @@ module meas_unit_tb;
         .filled     (filled),
         .fill_busy  (fill_busy),
         .vshift_all (vshift_all),
+        .filled_pci (filled_pci),
         .rd_en      (meas_nrs_en | tb_nrs_en),
         .rd_cell    (tb_nrs_en ? tb_nrs_cell : meas_nrs_cell),
         .rd_slot    (tb_nrs_en ? tb_nrs_slot : meas_nrs_slot),
@@ -136,6 +131,7 @@ module meas_unit_tb;
     // Bin port model: random ready, data exactly two cycles after a taken request
     logic [31:0] bin_memory [8][128];
     int          mode = 0;
+    logic        hold_space = 1'b0;
     logic        bin_taken_d1 = 1'b0;
     logic [2:0]  bin_buf_d1 = 3'd0;
     logic [6:0]  bin_idx_d1 = 7'd0;
@@ -148,7 +144,7 @@ module meas_unit_tb;
         bin_idx_d1 <= bin_rd_idx;
         bin_rd_data <= bin_taken_d1 ? bin_memory[bin_buf_d1][bin_idx_d1] : $urandom;
         bin_rd_ready <= (mode == 2) ? ($urandom % 4 != 0) : 1'b1;
-        rpt_space <= (mode == 2) ? ($urandom % 3 != 0) : 1'b1;
+        rpt_space <= hold_space ? 1'b0 : (mode == 2) ? ($urandom % 3 != 0) : 1'b1;
     end
 
     // Lookups from the bench must not meet the measurement unit
@@ -162,19 +158,19 @@ module meas_unit_tb;
     end
 
     // Expected events
-    logic [39:0] expected [EVENTS];
+    logic [43:0] expected [EVENTS];
     logic [31:0] counts [2];
     int          event_index = 0;
     int          mismatches = 0;
     int          expected_events;
 
-    task automatic check_event(input logic [3:0] kind, input logic [35:0] value);
+    task automatic check_event(input logic [3:0] kind, input logic [39:0] value);
         if (event_index >= expected_events) begin
-            $error("unexpected event %0d value %09h at cycle %0d", kind, value, cycle);
+            $error("unexpected event %0d value %010h at cycle %0d", kind, value, cycle);
             mismatches++;
         end else if (expected[event_index] != {kind, value}) begin
-            $error("event %0d: got %0d %09h, expected %0d %09h at cycle %0d", event_index, kind, value,
-                   expected[event_index][39:36], expected[event_index][35:0], cycle);
+            $error("event %0d: got %0d %010h, expected %0d %010h at cycle %0d", event_index, kind, value,
+                   expected[event_index][43:40], expected[event_index][39:0], cycle);
             mismatches++;
         end
         event_index++;
@@ -183,10 +179,10 @@ module meas_unit_tb;
     always @(posedge clk) begin
         if (rst_n) begin
             if (rpt_push) begin
-                check_event(4'd1, {4'd0, rpt_word});
+                check_event(4'd1, {8'd0, rpt_word});
             end
             if (loop_valid) begin
-                check_event(4'd2, {4'd0, e_f, e_t});
+                check_event(4'd2, {8'd0, e_f, e_t});
             end
             if (metric_valid) begin
                 check_event(4'd3, metric);
@@ -285,7 +281,7 @@ module meas_unit_tb;
             void'($urandom(seed));
         end
         for (int k = 0; k < EVENTS; k++) begin
-            expected[k] = 40'hf_ffff_ffff;
+            expected[k] = 44'hf_ffff_ffff_ff;
         end
         counts[0] = 32'd0;
         counts[1] = 32'd0;
@@ -296,10 +292,6 @@ module meas_unit_tb;
         if (counts[0] == 32'd0) begin
             $fatal(1, "stimulus not read from %s", case_dir);
         end
-        for (int k = 0; k < 16; k++) begin
-            pci[k] = 9'd0;
-        end
-
         repeat (3) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
@@ -341,7 +333,6 @@ module meas_unit_tb;
                     fill_req = 1'b1;
                     fill_cell = arg[0][15:12];
                     fill_pci = arg[0][8:0];
-                    pci[arg[0][15:12]] = arg[0][8:0];
                     @(negedge clk);
                     fill_req = 1'b0;
                 end
@@ -405,6 +396,10 @@ module meas_unit_tb;
                 end
                 OP_WAIT_IDLE: begin
                     wait_idle();
+                end
+                OP_HOLD_SPACE: begin
+                    arg[0] = next_word();
+                    hold_space = arg[0][0];
                 end
                 OP_END: begin
                     wait_idle();

@@ -4,8 +4,10 @@ module tb_sched;
 
     localparam int MAX_SAMPLES = 1 << 19;
     localparam int TRANSFORM_CYCLES = 340;
+    localparam int SAMPLE_GAP = 58;
     localparam int SEARCH_LIMIT = 55000;
     localparam logic [35:0] METRIC_TOP = 36'hF_0000_0000;
+    localparam int HALF_ABS_RANGE = 1 << 23;
     localparam int STATE_IDLE = 0;
     localparam int STATE_SEARCH = 1;
     localparam int STATE_TRACK = 2;
@@ -68,7 +70,7 @@ module tb_sched;
     logic [15:0] cmd_report_mask;
     logic [15:0] cmd_next_active;
     logic        meas_busy;
-    logic [35:0] metric;
+    logic signed [39:0] metric;
     logic        metric_valid;
     logic        loop_valid;
     logic [15:0] e_f;
@@ -102,9 +104,12 @@ module tb_sched;
         end
     endtask
 
-    // test selection
+    // test selection and stand-in timing
     string test_name;
     bit    break_check;
+    int    gap_base;
+    int    transform_length;
+    bit    long_search;
 
     // loop reference
     logic [15:0] loop_errors [0:127];
@@ -163,7 +168,7 @@ module tb_sched;
             if (samples_on) begin
                 if (gap_left <= 1) begin
                     accept <= 1'b1;
-                    gap_left <= 58 + int'(lfsr % 16'd5);
+                    gap_left <= gap_base + int'(lfsr % 16'd5);
                 end else begin
                     gap_left <= gap_left - 1;
                 end
@@ -186,7 +191,7 @@ module tb_sched;
     assign nco_phase = fe_phase;
     assign rpt_space = lfsr[3] | lfsr[7];
 
-    // sample records
+    // sample records, kept for the last MAX_SAMPLES samples
     logic [23:0] rec_phase [MAX_SAMPLES];
     logic [23:0] rec_word [MAX_SAMPLES];
     logic [23:0] rec_abs [MAX_SAMPLES];
@@ -195,6 +200,10 @@ module tb_sched;
     int          sample_count;
     int          recorded_count;
     bit          accept_seen;
+
+    function automatic int record_index(input int k);
+        return k % MAX_SAMPLES;
+    endfunction
 
     // ring stand-in
     localparam int RING_DELAY = 5;
@@ -222,6 +231,7 @@ module tb_sched;
     bit          track_previous;
     int          transform_max;
     bit          restart_due;
+    // sample number, not abs, so that the window checks hold for any length of tracking
     int          valid_from_bench;
     logic [23:0] word_expected;
 
@@ -230,6 +240,7 @@ module tb_sched;
     bit          jump_deferred;
     bit          jump_released;
     logic [23:0] jump_phase;
+    longint      jump_total;
     int          jump_fpos;
     int          jump_sample;
     bit          jump_rearm;
@@ -247,6 +258,14 @@ module tb_sched;
     int          report_words_seen;
     bit          report_complete;
     int          search_peak;
+
+    // search figures: cycle numbers of the pause and the last metric, searches since a wake
+    longint      cycle_number;
+    longint      pause_cycle;
+    longint      result_cycle;
+    int          searches_since_wake;
+    int          report_search_count;
+    bit          wake_previous;
 
     localparam int SEARCH_NONE = 0;
     localparam int SEARCH_ARMED = 1;
@@ -285,6 +304,7 @@ module tb_sched;
     int          overruns_expected;
     logic [15:0] active_bench;
     int          slots_tracked;
+    int          slots_tracked_late;
     int          reports_seen;
     int          updates_seen;
     int          loop_valid_count;
@@ -303,16 +323,10 @@ module tb_sched;
         return result;
     endfunction
 
-    function automatic bit not_before(input logic [23:0] value, input logic [23:0] limit);
-        logic [23:0] difference;
-        difference = value - limit;
-        return !difference[23];
-    endfunction
-
     // search arming
-    task automatic arm_search(input int from_abs);
+    task automatic arm_search(input int from_sample);
         search_phase = SEARCH_ARMED;
-        valid_from_bench = from_abs;
+        valid_from_bench = from_sample;
         bench_state = STATE_SEARCH;
         commands_due.delete();
         transforms_due.delete();
@@ -326,23 +340,23 @@ module tb_sched;
         int          fpos_delta;
         bit          resume_here;
 
-        rec_abs[k] = tb_abs;
-        rec_fpos[k] = fpos_of(tb_slot, tb_spos);
-        rec_write[k] = tb_write;
+        rec_abs[record_index(k)] = tb_abs;
+        rec_fpos[record_index(k)] = fpos_of(tb_slot, tb_spos);
+        rec_write[record_index(k)] = tb_write;
         recorded_count = k + 1;
 
         if (restart_due) begin
             restart_due = 0;
             expect_equal(tb_abs, 0, "abs after tracking start");
-            expect_equal(rec_fpos[k], 0, "fpos after tracking start");
-            expect_equal(rec_phase[k], 0, "phase after tracking start");
+            expect_equal(rec_fpos[record_index(k)], 0, "fpos after tracking start");
+            expect_equal(rec_phase[record_index(k)], 0, "phase after tracking start");
             expect_equal(tb_write, 1, "write after tracking start");
         end else if (k > 0) begin
-            fpos_expected = wrap_fpos(rec_fpos[k - 1] + 1);
-            phase_expected = rec_phase[k - 1] + rec_word[k - 1];
-            phase_delta = rec_phase[k] - phase_expected;
-            fpos_delta = wrap_fpos(rec_fpos[k] - fpos_expected);
-            expect_equal(tb_abs, 24'(rec_abs[k - 1] + 24'd1), "abs continuity");
+            fpos_expected = wrap_fpos(rec_fpos[record_index(k - 1)] + 1);
+            phase_expected = rec_phase[record_index(k - 1)] + rec_word[record_index(k - 1)];
+            phase_delta = rec_phase[record_index(k)] - phase_expected;
+            fpos_delta = wrap_fpos(rec_fpos[record_index(k)] - fpos_expected);
+            expect_equal(tb_abs, 24'(rec_abs[record_index(k - 1)] + 24'd1), "abs continuity");
             resume_here = (search_phase == SEARCH_PAUSED) && tb_write;
 
             if (resume_here) begin
@@ -352,7 +366,7 @@ module tb_sched;
                 expect_equal(fpos_delta, wrap_fpos(-search_peak), "renumber by -d_best");
                 expect_equal(phase_delta, 0, "no phase jump at resume");
                 search_phase = SEARCH_NONE;
-                valid_from_bench = int'(tb_abs);
+                valid_from_bench = k;
                 bench_state = STATE_TRACK;
                 complete_count = 0;
                 slot_tracked = 0;
@@ -366,11 +380,11 @@ module tb_sched;
                 jump_due = 0;
                 jump_deferred = 0;
                 jump_released = 0;
-                expect_equal(phase_delta, 24'(rec_word[k - 1] * jump_phase), "wake phase jump fw*S");
+                expect_equal(phase_delta, 24'(rec_word[record_index(k - 1)] * jump_phase), "wake phase jump fw*S");
                 expect_equal(fpos_delta, jump_fpos, "wake fpos jump S mod 19200");
                 expect_equal(dut.u_timebase.valid_from, tb_abs, "valid_from after wake");
                 if (jump_rearm) begin
-                    arm_search(int'(tb_abs));
+                    arm_search(k);
                 end
             end else begin
                 expect_equal(phase_delta, 0, $sformatf("phase continuity at sample %0d", k));
@@ -382,7 +396,7 @@ module tb_sched;
         case (search_phase)
             SEARCH_ARMED: begin
                 expect_equal(tb_write, 1, "write while armed");
-                if (tb_spos == 663 && filled[0] && not_before(tb_abs, 24'(valid_from_bench))) begin
+                if (tb_spos == 663 && filled[0] && k >= valid_from_bench) begin
                     search_phase = SEARCH_COLLECT;
                     search_slot = int'(tb_slot);
                 end
@@ -392,6 +406,7 @@ module tb_sched;
                 if (tb_spos == 30) begin
                     expect_equal(tb_slot, (search_slot + 1) % 20, "last collected sample in slot n+1");
                     search_phase = SEARCH_PAUSED;
+                    pause_cycle = cycle_number - 1;
                     transforms_seen = 0;
                     metrics_seen = 0;
                     search_longest = 0;
@@ -416,7 +431,7 @@ module tb_sched;
     endtask
 
     function automatic bit resume_here_flag(input int k);
-        return (k > 0) && !rec_write[k - 1] && rec_write[k];
+        return (k > 0) && !rec_write[record_index(k - 1)] && rec_write[record_index(k)];
     endfunction
 
     // window of a transform start: 128 consecutive written samples
@@ -434,14 +449,12 @@ module tb_sched;
     // tracking events
     task automatic tracking_event();
         logic [8:0]  window_addr;
-        logic [23:0] window_first;
         bit          window_ok;
         bit          free;
         bit          complete;
 
         window_addr = wr_addr - 9'd127;
-        window_first = wr_abs - 24'd127;
-        window_ok = not_before(window_first, 24'(valid_from_bench));
+        window_ok = wr_sample - 127 >= valid_from_bench;
         free = !fft_start && !fft_busy && !cmd_valid && !meas_busy && commands_due.size() == 0 && transforms_due.size() == 0;
 
         if (wr_spos == 10'd822) begin
@@ -467,7 +480,7 @@ module tb_sched;
                 commands_due.push_back('{op: OP_SUBFRAME_END, slot: int'(wr_slot), complete: complete, boundary: 0, anchor: wr_abs});
                 if (complete) begin
                     complete_count++;
-                    if (complete_count == int'(cfg_report_interval) + 1) begin
+                    if (complete_count >= int'(cfg_report_interval) + 1) begin
                         complete_count = 0;
                         commands_due.push_back('{op: OP_REPORT, slot: 0, complete: 0, boundary: 0, anchor: 24'd0});
                     end
@@ -498,7 +511,7 @@ module tb_sched;
             expect_equal(search_phase, SEARCH_PAUSED, "search transform only after the pause");
             offset = transforms_seen / 2 - 32;
             symbol = transforms_seen % 2;
-            expect_equal(rec_fpos[first], search_slot * 960 + (symbol ? 832 : 695) + offset, $sformatf("search transform %0d window", transforms_seen));
+            expect_equal(rec_fpos[record_index(first)], search_slot * 960 + (symbol ? 832 : 695) + offset, $sformatf("search transform %0d window", transforms_seen));
             if (symbol == 0) begin
                 checks++;
                 if (fft_buf == 3'd0 || fft_buf == 3'd1 || fft_buf[0]) begin
@@ -521,7 +534,7 @@ module tb_sched;
             due = transforms_due.pop_front();
             expect_equal(fft_buf, due.buffer, "tracking transform buffer");
             expect_equal(fft_start_addr, due.addr, "tracking transform start address");
-            expect_equal(rec_fpos[first], due.slot * 960 + due.spos, "tracking window position");
+            expect_equal(rec_fpos[record_index(first)], due.slot * 960 + due.spos, "tracking window position");
         end else begin
             fail("transform started while idle");
         end
@@ -541,10 +554,10 @@ module tb_sched;
             end
             first5 = transform_window[cmd_b5];
             first6 = transform_window[cmd_b6];
-            offset = rec_fpos[first5] - search_slot * 960 - 695;
+            offset = rec_fpos[record_index(first5)] - search_slot * 960 - 695;
             expect_equal(cmd_slot, search_slot, "search metric slot");
             expect_equal(offset, metrics_seen - 32, "search metric order");
-            expect_equal(rec_fpos[first6], search_slot * 960 + 832 + offset, "search metric symbol-6 window");
+            expect_equal(rec_fpos[record_index(first6)], search_slot * 960 + 832 + offset, "search metric symbol-6 window");
             expect_equal(cmd_b6, cmd_b5 + 3'd1, "search metric buffers");
             expect_equal(cmd_active, 16'h0001, "search metric cells");
             meas_metric = metric_of(search_number, offset);
@@ -569,6 +582,9 @@ module tb_sched;
                 expect_equal(cmd_b6, 1, "SLOT b6");
                 expect_equal(cmd_active, active_bench & filled, "SLOT active cells");
                 slots_tracked++;
+                if (sample_count - valid_from_bench > HALF_ABS_RANGE) begin
+                    slots_tracked_late++;
+                end
                 meas_left = 300;
             end
             OP_SUBFRAME_END: begin
@@ -606,17 +622,26 @@ module tb_sched;
         if (!rpt_space) begin
             fail("search push without space");
         end
+        if (report_words_seen == 0) begin
+            report_search_count = (searches_since_wake < 15) ? searches_since_wake + 1 : 15;
+        end
         if (report_words_seen < 4) begin
             report_words[report_words_seen] = srch_word;
         end
         report_words_seen++;
         if (report_words_seen == 4) begin
-            word0 = {4'h2, 4'h0, 8'(break_check ? search_peak + 1 : search_peak), 8'd64, 3'd0, 5'(search_slot)};
+            word0 = {4'h2, 4'(report_search_count), 8'(break_check ? search_peak + 1 : search_peak), 8'd64, 3'd0,
+                     5'(search_slot)};
             expect_equal(report_words[0], word0, "search report word 0");
             expect_equal(report_words[1], metric_of(search_number, search_peak) >> 4, "search report word 1");
+            expect_equal(report_words[2], result_cycle - pause_cycle, "search report word 2, cycles from the pause");
             expect_equal(report_words[3], search_longest, "search report word 3");
             checks++;
-            if (report_words[2] == 0 || report_words[2] > SEARCH_LIMIT) begin
+            if (long_search) begin
+                if (report_words[2] <= 65535) begin
+                    fail($sformatf("search cycles %0d, a long search was expected", report_words[2]));
+                end
+            end else if (report_words[2] == 0 || report_words[2] > SEARCH_LIMIT) begin
                 fail($sformatf("search cycles %0d outside 1..%0d", report_words[2], SEARCH_LIMIT));
             end
             expect_equal(transforms_seen, 128, "search transforms");
@@ -633,26 +658,28 @@ module tb_sched;
     // cycle monitor and stand-ins
     always @(posedge clk) begin
         if (rst_n) begin
+            cycle_number++;
+
             // accepted sample
             if (accept_seen) begin
                 check_sample(sample_count - 1);
             end
             accept_seen = accept;
             if (accept) begin
-                rec_phase[sample_count] = fe_phase;
-                rec_word[sample_count] = freq_word;
+                rec_phase[record_index(sample_count)] = fe_phase;
+                rec_word[record_index(sample_count)] = freq_word;
                 expect_equal(freq_word, word_expected, $sformatf("frequency word of sample %0d", sample_count));
                 sample_count++;
             end
 
             // ring write events
             wr_event <= 1'b0;
-            if (ring_pipe[RING_DELAY - 1] >= 0 && rec_write[ring_pipe[RING_DELAY - 1]]) begin
+            if (ring_pipe[RING_DELAY - 1] >= 0 && rec_write[record_index(ring_pipe[RING_DELAY - 1])]) begin
                 wr_event <= 1'b1;
-                wr_abs <= rec_abs[ring_pipe[RING_DELAY - 1]];
-                wr_slot <= 5'(rec_fpos[ring_pipe[RING_DELAY - 1]] / 960);
-                wr_spos <= 10'(rec_fpos[ring_pipe[RING_DELAY - 1]] % 960);
-                wr_addr <= rec_abs[ring_pipe[RING_DELAY - 1]][8:0];
+                wr_abs <= rec_abs[record_index(ring_pipe[RING_DELAY - 1])];
+                wr_slot <= 5'(rec_fpos[record_index(ring_pipe[RING_DELAY - 1])] / 960);
+                wr_spos <= 10'(rec_fpos[record_index(ring_pipe[RING_DELAY - 1])] % 960);
+                wr_addr <= rec_abs[record_index(ring_pipe[RING_DELAY - 1])][8:0];
                 wr_sample <= ring_pipe[RING_DELAY - 1];
             end
             for (int stage = RING_DELAY - 1; stage > 0; stage--) begin
@@ -675,7 +702,7 @@ module tb_sched;
                 end
                 check_transform();
                 transform_serial++;
-                transform_left = TRANSFORM_CYCLES - 6 + transform_serial % 9;
+                transform_left = transform_length - 6 + transform_serial % 9;
                 fft_cycles <= 16'(transform_left + 2);
                 fft_busy <= 1'b1;
             end else if (transform_left > 0) begin
@@ -710,10 +737,14 @@ module tb_sched;
                     meas_busy <= 1'b0;
                     if (meas_op == OP_SEARCH_METRIC) begin
                         metric_valid <= 1'b1;
-                        metric <= meas_metric;
+                        metric <= 40'(meas_metric);
                         buffer_pending[int'(cmd_b5)] = 0;
                         buffer_pending[int'(cmd_b6)] = 0;
                         metrics_seen++;
+                        // the search takes the last metric at the next edge
+                        if (metrics_seen == 64) begin
+                            result_cycle = cycle_number + 1;
+                        end
                     end
                     if (meas_op == OP_SUBFRAME_END && meas_loop) begin
                         loop_valid <= 1'b1;
@@ -737,7 +768,7 @@ module tb_sched;
                 if (updates_due.size() == 0) begin
                     fail("unexpected loop update");
                 end else begin
-                    expect_equal(rec_abs[recorded_count - 1], updates_due[0].target - 24'd1, "loop update after sample A+479");
+                    expect_equal(rec_abs[record_index(recorded_count - 1)], updates_due[0].target - 24'd1, "loop update after sample A+479");
                     expect_equal(rf_freq_word, updates_due[0].word, "new frequency word");
                     expect_equal(rf_timing_adjust, updates_due[0].adjust, "timing adjust");
                     word_expected = updates_due[0].word;
@@ -749,10 +780,17 @@ module tb_sched;
                 load_on_accept++;
             end
 
-            // search report
+            // search report, and the count of searches since a wake, which a wake clears one edge
+            // after the core takes it
             if (srch_push) begin
                 check_report_word();
             end
+            if (wake_previous) begin
+                searches_since_wake = 0;
+            end else if (srch_push && report_words_seen == 1) begin
+                searches_since_wake = report_search_count;
+            end
+            wake_previous = dsp_wake;
 
             active_bench = active_bench & filled;
 
@@ -761,7 +799,7 @@ module tb_sched;
                 restart_due = 1;
                 word_expected = cfg_freq_init;
                 search_phase = SEARCH_ARMED;
-                valid_from_bench = 0;
+                valid_from_bench = sample_count;
                 bench_state = STATE_SEARCH;
                 commands_due.delete();
                 transforms_due.delete();
@@ -797,7 +835,7 @@ module tb_sched;
             @(posedge clk);
             if (recorded_count > seen) begin
                 seen = recorded_count;
-                if (rec_fpos[seen - 1] == slot * 960 + spos) begin
+                if (rec_fpos[record_index(seen - 1)] == slot * 960 + spos) begin
                     break;
                 end
             end
@@ -811,7 +849,7 @@ module tb_sched;
             @(posedge clk);
             if (recorded_count > seen) begin
                 seen = recorded_count;
-                if (bench_state == STATE_TRACK && rec_fpos[seen - 1] % 960 == spos && rec_fpos[seen - 1] / 960 % 2 == 0) begin
+                if (bench_state == STATE_TRACK && rec_fpos[record_index(seen - 1)] % 960 == spos && rec_fpos[record_index(seen - 1)] / 960 % 2 == 0) begin
                     break;
                 end
             end
@@ -886,6 +924,7 @@ module tb_sched;
         jump_due = 1;
         jump_deferred = 0;
         jump_phase = sleep;
+        jump_total = longint'(sleep);
         jump_fpos = int'(sleep % 24'd19200);
         jump_rearm = cfg_track_en;
         if (cfg_track_en) begin
@@ -910,13 +949,15 @@ module tb_sched;
         // a second held wake adds its count to the first
         if (jump_due && jump_deferred) begin
             jump_phase = jump_phase + sleep;
+            jump_total = jump_total + longint'(sleep);
         end else begin
             jump_phase = sleep;
+            jump_total = longint'(sleep);
         end
         jump_due = 1;
         jump_deferred = 1;
         jump_released = 0;
-        jump_fpos = int'(jump_phase % 24'd19200);
+        jump_fpos = int'(jump_total % 19200);
         jump_rearm = cfg_track_en;
         repeat (70) @(posedge clk);
         samples_on = 1;
@@ -1073,7 +1114,7 @@ module tb_sched;
         repeat (15000) @(posedge clk);
         tracking_stop();
         wait_samples(2);
-        expect_equal(rec_write[recorded_count - 1], 1, "writes resume after the stop");
+        expect_equal(rec_write[record_index(recorded_count - 1)], 1, "writes resume after the stop");
         expect_equal(stat_state, STATE_IDLE, "idle after the stop");
         repeat (2000) @(posedge clk);
         checks++;
@@ -1104,6 +1145,134 @@ module tb_sched;
         wait_tracking_position(100);
         wait_samples(960 * 276);
         expect_equal(commands_due.size(), 0, "skipped subframe ends all issued");
+        finish_test();
+    endtask
+
+    // two wakes held during one search whose counts add past 2^24
+    task automatic run_held_sum();
+        peak_kind[0] = 0;
+        peak_first[0] = 3;
+        peak_kind[1] = 0;
+        peak_first[1] = -4;
+        peak_kind[2] = 0;
+        peak_first[2] = 0;
+        long_report_number = 0;
+
+        cfg_report_interval <= 4'd1;
+        cfg_freq_init <= 24'h0a0b0c;
+        cfg_loop_en <= 1'b0;
+        cfg_report_en <= 1'b1;
+        cfg_cell_en <= 16'h0001;
+        filled <= 16'h0001;
+        samples_on = 1;
+        wait_samples(20);
+        tracking_start();
+        wait_search_state(SEARCH_PAUSED);
+        wait_tracking_position(300);
+        wait_samples(960 * 4);
+
+        // 0xC00000 + 0x500000 = 0x1100000 moves the frame by 8192, not by 11,776
+        wait_tracking_position(300);
+        wake_now(24'd0);
+        wait_search_state(SEARCH_PAUSED);
+        repeat (5000) @(posedge clk);
+        wake_deferred(24'hc00000);
+        repeat (300) @(posedge clk);
+        wake_deferred(24'h500000);
+        expect_equal(jump_fpos, 8192, "frame jump expected for the held sum");
+        wait_tracking_position(300);
+        expect_equal(jump_due, 0, "held wakes applied after the search");
+        wait_samples(960 * 4);
+        finish_test();
+    endtask
+
+    // tracking for more than 2^23 samples after valid_from last moved, with samples as fast as
+    // the stand-ins keep up
+    task automatic run_long_track();
+        peak_kind[0] = 0;
+        peak_first[0] = -9;
+        long_report_number = 0;
+
+        cfg_report_interval <= 4'd3;
+        cfg_freq_init <= 24'h001234;
+        cfg_loop_en <= 1'b0;
+        cfg_report_en <= 1'b1;
+        cfg_cell_en <= 16'h0003;
+        filled <= 16'h0003;
+        samples_on = 1;
+        wait_samples(10);
+        tracking_start();
+        gap_base = 1;
+        wait_search_state(SEARCH_PAUSED);
+        wait_tracking_position(100);
+        while (sample_count - valid_from_bench < HALF_ABS_RANGE + 960 * 8) begin
+            wait_samples(960);
+        end
+        checks++;
+        if (slots_tracked_late < 7) begin
+            fail($sformatf("%0d slots tracked in the 8 slots after 2^23 samples of tracking", slots_tracked_late));
+        end
+        $display("FIGURE slots_tracked_after_2^23 %0d", slots_tracked_late);
+        finish_test();
+    endtask
+
+    // a search with transforms as long as one butterfly takes, so that it runs past 65,535 cycles
+    task automatic run_search_cycles();
+        peak_kind[0] = 0;
+        peak_first[0] = 12;
+        peak_kind[1] = 0;
+        peak_first[1] = -30;
+        long_report_number = 0;
+        transform_length = 524;
+        long_search = 1;
+
+        cfg_report_interval <= 4'd0;
+        cfg_freq_init <= 24'h00ff00;
+        cfg_loop_en <= 1'b0;
+        cfg_report_en <= 1'b1;
+        cfg_cell_en <= 16'h0001;
+        filled <= 16'h0001;
+        samples_on = 1;
+        wait_samples(10);
+        tracking_start();
+        wait_search_state(SEARCH_PAUSED);
+        wait_tracking_position(300);
+        wait_samples(960 * 2);
+        wake_now(24'd4321);
+        wait_search_state(SEARCH_PAUSED);
+        wait_tracking_position(300);
+        wait_samples(960 * 2);
+        finish_test();
+    endtask
+
+    // REPORT lowered from 15 to 1 after six complete subframes: the next one ends the interval
+    task automatic run_report_lower();
+        int reports_before;
+
+        peak_kind[0] = 0;
+        peak_first[0] = 5;
+        long_report_number = 0;
+
+        cfg_report_interval <= 4'd15;
+        cfg_freq_init <= 24'h345678;
+        cfg_loop_en <= 1'b0;
+        cfg_report_en <= 1'b1;
+        cfg_cell_en <= 16'h0001;
+        filled <= 16'h0001;
+        samples_on = 1;
+        wait_samples(10);
+        tracking_start();
+        wait_search_state(SEARCH_PAUSED);
+        while (!(bench_state == STATE_TRACK && complete_count == 6)) begin
+            @(posedge clk);
+        end
+        wait_tracking_position(300);
+        reports_before = reports_seen;
+        cfg_report_interval <= 4'd1;
+        wait_samples(960 * 2);
+        expect_equal(reports_seen, reports_before + 1, "report boundary at the first complete subframe after lowering REPORT");
+        wait_samples(960 * 4);
+        expect_equal(reports_seen, reports_before + 2, "report boundary two complete subframes later");
         finish_test();
     endtask
 
@@ -1142,7 +1311,17 @@ module tb_sched;
         e_f = 16'd0;
         e_t = 16'd0;
         samples_on = 0;
+        gap_base = SAMPLE_GAP;
+        cycle_number = 0;
+        pause_cycle = 0;
+        result_cycle = 0;
+        searches_since_wake = 0;
+        report_search_count = 0;
+        wake_previous = 0;
+        transform_length = TRANSFORM_CYCLES;
+        long_search = 0;
         sample_count = 0;
+        slots_tracked_late = 0;
         recorded_count = 0;
         accept_seen = 0;
         transform_left = 0;
@@ -1190,6 +1369,10 @@ module tb_sched;
             "track": run_track();
             "wake": run_wake();
             "overrun": run_overrun();
+            "held_sum": run_held_sum();
+            "long_track": run_long_track();
+            "search_cycles": run_search_cycles();
+            "report_lower": run_report_lower();
             default: $fatal(1, "unknown test %s", test_name);
         endcase
     end
