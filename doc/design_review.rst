@@ -20,11 +20,13 @@ the record of route-38 gave DR-25. Release 1.2's runs gave DR-26 to DR-33 (``run
 and DR-34 to DR-36 (``runs/closure-5.rst``), and a corrected note on writing timing views gave
 DR-37. The spare cells and the metal-only change method of release 1.3 were reviewed before their
 scripts by a reader who had only the requirements, the specification and the request, and that
-review gave SR-1 to SR-12. Writing the patched testbench gave SR-13 and SR-14, and the runs of
-record of release 1.3 gave DR-38. The wide derivative's floorplan plan of release 1.4 was reviewed
+review gave SR-1 to SR-12. Writing the patched testbench gave SR-13, and the runs of record of
+release 1.3 gave DR-38. The wide derivative's floorplan plan of release 1.4 was reviewed
 before its first layout by a reader who had only the requirements, the specification and the
 request, and that review gave WR-1 to WR-10; its runs (``runs/closure-7.rst``) gave DR-39 to
-DR-44. The release 1.1 reading worked
+DR-44. Verification of the search count revision at its ports, from the interface and the
+specification alone, gave FR-1 to FR-8, which the RTL, the model and the documents repair
+together; both outlines are laid out again from the repaired RTL. The release 1.1 reading worked
 each valid enable through its readers, around either reset, in shift and capture and across SRAM
 writes, and found no reader that sees a different value.
 
@@ -319,11 +321,6 @@ writes, and found no reader that sees a different value.
      - A mutant that clears the count one cycle late only moves a report from one of the two correct outcomes to the other, so no test at the ports can catch it.
      - None: the interface leaves the queue's latency free, so the port cannot show the edge. Listed.
      - hand mutants of the patched bench
-   * - SR-14
-     - low
-     - A configuration write that follows a ring reset at once can merge with the reload of the reset values, so the core never sees ``TRACK_EN`` low and keeps tracking, where the interface says that a ring reset stops tracking.
-     - Not changed in release 1.3; the interface's outcome holds only for a ring reset that no write follows during the reload. Listed.
-     - seen while writing the patched bench's ``search_count`` run, which turns tracking off before its ring reset
    * - WR-1
      - high
      - The cell state stands in the north-east corner, while measurement, which reads and writes it on every accumulator update (about 137 nets), sits in the west column: about 1 mm to 1.9 mm of wire for each net, and 270 to 410 buffers.
@@ -404,6 +401,46 @@ writes, and found no reader that sees a different value.
      - Route-107 failed the own clock trunk check on two nets: a leaf that became trunk (DR-42) kept 2.9 um of Metal3 to its load's pin, which the step that routes tapered trunks again did not look for, and a trunk that came down on the Metal4 track over its driver's upright output pin was tapered for the pin's length in every reroute, since the cell sites and the Metal4 tracks share the 0.48 um pitch.
      - The step also routes again a trunk net with a piece below Metal4 longer than the check's 2 um of pin access, and a net tapered again after a round of its own is routed once more with its tapered tracks blocked, the blockages then removed (route-109). Route-108's attempts (no skew buffer on a leaf net, neighbours routed with the tapered net) had not mended either.
      - own clock trunk check on route-109 and in the run of record; the base's final DEF unchanged
+   * - FR-1
+     - high
+     - On a loaded carrier (data at the NRS's energy, no noise) the search locked on the NRS comb's alias about 43 samples from the cell: PCI 65 at +25 was found at -19. A float computation of the metric ``|S|^2`` missed about one search in seven.
+     - The metric subtracts 16 times the energy in the four bins on each side of the carrier, which a window at the cell's offset leaves empty (specification, Wake and window search).
+     - model sweeps in ``tests/model/test_search_metric.py``; case ``search_loaded`` (``make bench-cases``)
+   * - FR-2
+     - high
+     - A neighbour's RSRP was the power of everything on its four elements, so a neighbour on the serving cell's subcarriers at -6 dB reported the serving cell's RSRP (ratio 1.00).
+     - RSRP sums the cross products of the four descrambled estimates, ``(|S|^2 - sum |H|^2) >>> 8``, in a signed accumulator; report word 1 reads 0 for a negative sum.
+     - ``tests/model/test_search_metric.py``; case ``rsrp_neighbour`` (ratio 3.22); measurement unit test
+   * - FR-3
+     - medium
+     - Two held wakes whose counts add past 2^24 moved the frame position by the sum modulo 2^24 (11,776 samples where 8,192 were due), and the search after them ran on the wrong slot.
+     - The frame jump keeps its own held sum below 2^24 by dropping 873 x 19200; the phase keeps the sum modulo 2^24.
+     - scheduler unit test ``held_sum``; model test of the held sum
+   * - FR-4
+     - high
+     - After 2^23 samples of tracking without a wake, the 24-bit window check against valid_from failed, and tracking stopped for 2^23 samples in every 2^24.
+     - A count of samples since valid_from moved sets a flag at 512, after which every window is valid, in both window checks.
+     - scheduler unit test ``long_track`` (8,414,571 samples)
+   * - FR-5
+     - medium
+     - A measurement report that waited for queue room took its PCI from the register when it was pushed, so a cell register write in the wait gave a PCI that was never measured.
+     - The NRS unit keeps each fill's PCI, and the measurement unit copies them as a boundary begins (288 registers).
+     - measurement unit test, a cell register write while that cell's report waits
+   * - FR-6
+     - medium
+     - After a ring reset alone, STATE showed reload done at once, and a CTRL write in the first frame merged with the reload, so the core never stopped tracking.
+     - The ring node sends the 39 reset values before any dirty register, and the core clears reload done while it sees ring_ready low.
+     - register ring unit test, runs A and B; top testbench ring runs
+   * - FR-7
+     - low
+     - Search report word 2 stopped at 65,535 cycles, which a search with one butterfly or behind a stalled reader exceeds.
+     - The count has the field's 32 bits.
+     - scheduler unit test ``search_cycles``
+   * - FR-8
+     - low
+     - A REPORT_INTERVAL lowered below the count of complete subframes delayed the next boundary until the 5-bit count wrapped, up to 29 more subframes.
+     - The boundary follows when the count reaches REPORT_INTERVAL + 1 or more.
+     - scheduler unit test ``report_lower``; model
 
 Closure items
 -------------

@@ -145,6 +145,7 @@ Search report, four words, one after every window search:
 word  bits   content
 ====  =====  ===================================================================================
 0     31:28  2
+0     27:24  window searches completed since the last accepted ``dsp_wake``, saturating at 15
 0     23:16  best offset d, two's complement (-32 to 31)
 0     15:8   offsets tested on both NRS symbols (64)
 0     4:0    slot searched
@@ -155,16 +156,14 @@ word  bits   content
 
 Bits not listed are 0.
 
-In the ECO 1 revision of release 1.3, search report word 0 carries one more field in bits 27:24:
-the number of window searches completed since the last accepted ``dsp_wake`` strobe, this search
-included, saturating at 15. A search is completed at the rising edge at which its word 0 enters
+Bits 27:24 of word 0 count the window searches completed since the last accepted ``dsp_wake``
+strobe, this search included. A search is completed at the rising edge at which its word 0 enters
 the report queue. A strobe that the core accepts (``dsp_wake`` high at a rising clk_core edge E
 while the core is out of reset) takes effect at edge E + 1, and a search completed at E + 1 or
 earlier counts before it. A wake during a search therefore makes that search the first one after
 the wake, and the search that the held wake then arms reports 2. A core reset clears the count.
 Searches armed by a tracking start count like those armed by a wake, and a tracking stop or a ring
-reset leaves the count as it is. The DSP reads from it how many searches a wake took. Everything
-else at the ports and registers is the same in both revisions.
+reset leaves the count as it is. The DSP reads from it how many searches a wake took.
 
 The ports do not show the edge at which word 0 enters the queue. It lies after the search's last
 sample (spos 30 of slot n + 1) and no later than the edge at which word 0 appears on

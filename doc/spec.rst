@@ -754,14 +754,19 @@ The method of a change:
    the final netlist with the patched RTL's synthesis, and the bench and mutants run on the
    patched RTL and bench.
 
+ECO 1 of release 1.3 (the search count in search report word 0) was made this way. Its function
+is now part of the RTL, since the repairs that followed it needed new base layers, so the build
+no longer runs the change. Its patches stay in ``eco/`` and its scripts in ``scripts/`` and
+``flow/``, and ``make eco`` runs them at commit 6766e86. The testbench patch in ``eco/`` still
+gives the top testbench its search count checks, and make applies it to a copy of ``tb/``.
+
 Wide derivative
 ---------------
 
 Release 1.4 adds a derivative of the engine for a second modem, whose chip top gives the engine a
-wide, shorter slot. Its function is that of the ECO 1 revision, carried in new base layers by the
-patched RTL (``eco/``), and it is laid out fresh with the same flow, its own spares, scan chains
-and clock gating. Each layout reads its floorplan from a description of its own,
-``flow/plans/base.plan`` for release 1.3's base and ``flow/plans/wide.plan`` for the derivative:
+wide, shorter slot. It is laid out from the same RTL as the base with the same flow, its own
+spares, scan chains and clock gating. Each layout reads its floorplan from a description of its own,
+``flow/plans/base.plan`` for the base and ``flow/plans/wide.plan`` for the derivative:
 outline, macro places, pin order, placement regions, grid straps, placement density and the spare
 margin. No script holds a coordinate of either. All places below are in die coordinates, x east
 and y north from the die's south-west corner.
