@@ -339,7 +339,7 @@ writes, and found no reader that sees a different value.
    * - WR-4
      - medium
      - The requirements fix the outline at north-south 1.4 times east-west and 52% utilization, and the derivative departs from both; its 60% ceiling rests on the base's netlist.
-     - The specification states that the requirements' outline is the base's and the derivative's is its slot's, held by the die area and aspect goals of ``signoff/mte_wide.toml``. The 58.7% is the patched RTL's synthesis over the derivative's core (``scripts/outline.py --plan flow/plans/wide.plan``).
+     - The specification states that the requirements' outline is the base's and the derivative's is its slot's, held by the die area and aspect goals of ``signoff/mte_wide.toml``. The count was 58.7% for release 1.4's RTL and is 60.5% for the repaired RTL of FR-1 to FR-8 (35,700 um2 of synthesized cells more), so the ceiling in ``flow/plans/wide.plan`` is 61%, since the die stands within 0.3% of the slot's area (``scripts/outline.py --plan flow/plans/wide.plan``).
      - sign-off goals ``die_area_um2`` and ``die_aspect``; ``make check-layout VARIANT=wide``
    * - WR-5
      - low

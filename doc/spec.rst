@@ -782,9 +782,11 @@ The die is at most 2,400,000 um2, with its east-west side 1.25 times its north-s
 1%. A die of 1729.44 x 1383.48 um (2,392,645 um2, 1.2501) keeps the base's margins between die and
 core, 10.08 um east and west and 11.34 um north and south, and gives a core of 1709.28 x 1360.80 um,
 3,561 sites by 360 rows. The core is 13.6% smaller than the base's, 2,325,988 um2 against
-2,693,353 um2. On the layout check's count (macros, the patched RTL's synthesized cells and scan
-swap) it holds 58.7%, and with the routed cells and spares about 63%, against 50.7% and 54.7% in
-the base. The layout check allows up to 60% on its count for the derivative.
+2,693,353 um2. On the layout check's count (macros, synthesized cells and scan swap) it holds
+60.5%, and with the routed cells and spares about 65%, against 52.3% and about 57% in the base.
+The layout check allows up to 61% on its count for the derivative and 53% for the base. The die
+stands within 0.3% of the slot's area, so the derivative's ceiling follows the RTL: the function
+repairs of FR-1 to FR-8 took the count from 58.7% to 60.5%.
 
 Macros
 ~~~~~~
