@@ -108,8 +108,10 @@ export SETUP_SLACK_MARGIN = 0.05
 # at 0.9 ns of setup, so that its +0.80 ns target does not hang on where the
 # placer puts the multipliers: at 0.05 ns sign-off read +0.832 ns on route-99
 # and +1.066 ns on route-101, and at 0.9 ns +1.132 ns on route-102, for 0.52
-# mW. The floorplan's repair keeps 0.05 ns, as those runs had it.
-export TREE_SETUP_MARGIN = $(if $(filter wide,$(FLOW_VARIANT)),0.9,0.05)
+# mW. With the repaired RTL, 0.9 ns gave +1.109 ns and 20.40 mW (route-113)
+# and 0.5 ns +1.074 ns and 19.20 mW (route-115), so the aim is 0.5 ns. The
+# floorplan's repair keeps 0.05 ns, as those runs had it.
+export TREE_SETUP_MARGIN = $(if $(filter wide,$(FLOW_VARIANT)),0.5,0.05)
 export HOLD_SLACK_MARGIN = 0.14
 
 # Routing
@@ -170,9 +172,12 @@ export CLOCK_SKEW_INSERT_ROUNDS = 2
 # repair calls repair_design only on a broken limit, so it times data nets
 # against 0.68 ns, 15% under the grade's 0.8 ns, since sign-off's maximum RC
 # reads about 13% more slew than the repair's nominal extraction; the slew
-# and capacitance margins then apply to the nets that it repairs.
+# and capacitance margins then apply to the nets that it repairs. On the base
+# with the repaired RTL, sign-off read a scan hop from a spare register into
+# the multiplier's gated leaf at 0.1436 ns, 0.026 ns below the repair's aim
+# (route-112), so the base aims at 0.19 ns (route-114: 0.1729 ns).
 export ROUTED_SETUP_MARGIN = 0.05
-export ROUTED_HOLD_MARGIN = 0.17
+export ROUTED_HOLD_MARGIN = $(if $(filter wide,$(FLOW_VARIANT)),0.17,0.19)
 export ROUTED_LIMIT_MARGIN = 20
 export ROUTED_DATA_SLEW = 0.68
 
