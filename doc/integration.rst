@@ -4,61 +4,82 @@ Integration notes
 The engine is delivered to the chip top as a hardened partition named ``mte``, a block of
 1406.40 x 1965.60 um with eight SRAM macros inside. This page gives what the top needs to place,
 connect, time and test it. The behaviour at the ports is in :doc:`interface`, and the scan test
-in :doc:`test`. The views in ``views/`` are those of release 1.3's ECO 1 revision, and every figure
-below is from run signoff-11, the run of record of release 1.3, unless the text names another run.
-Release 1.4 adds the wide derivative, a second partition with the same ports and function as the
-ECO 1 revision in a wide outline; its views are in ``views/wide`` and its chip-top view is in the
-section `The wide derivative`_ below, with figures from run signoff-12.
-Release 1.3 puts spare cells into the base layers of release 1.2 and makes ECO 1 on them by metal
-alone; its ports, pins, outline and constraints are those of release 1.0, release 1.1 gated the
-clocks of the quiet registers, and release 1.2 took out cells that layout had added.
+in :doc:`test`. The views in ``views/`` are those of the base layout, route-114, and every figure
+below is from run signoff-13, the run of record (``runs/signoff-13.rst``), or from the project's
+own checks in the same run, unless the text names another run. The wide derivative is a second partition with the same ports
+and function in a wide outline, laid out as route-115 from the same RTL and synthesis. Its views
+are in ``views/wide`` and its chip-top view is in the section `The wide derivative`_ below. Its
+sign-off fails on two checks, which are open (see that section). Release 1.3's figures, with the
+search count added on metal, are in ``runs/signoff-11.rst``, and release 1.4's in
+``runs/signoff-12.rst``.
 
-Release 1.3 for the chip top
-----------------------------
+What changes for the chip top
+-----------------------------
 
-* Pins, outline, port budgets and constraints are unchanged from release 1.2.
-* The ECO 1 revision adds one field at the ports: bits 27:24 of search report word 0 count the
-  searches since the last wake (:doc:`interface`). A DSP that ignores those bits sees no change.
-* The base layers hold 132 spare clusters and 156 spare scan flops (``runs/closure-6.rst``). A
-  later functional change can come as a new GDS of the partition with the same base layers, pins
-  and outline, so the top's masks below the block's metal stay as they are.
-* The scan chains are 39 or 40 flops longer (1625, 1625, 1625 and 1626), with the spare flops
-  on them, and ``views/mte.scandef`` follows.
-* The clock insertion delays moved (below), so a top balanced to release 1.2 must be balanced
-  again.
-* Power on the workload is 19.25 mW (release 1.2: 19.29 mW).
+Both partitions were laid out afresh from one RTL, which carries the search count in its logic and
+the repairs of the design review (FR-1 to FR-8). The ports, the outline, the port budgets and the
+constraints are those of the earlier releases.
+
+* Bits 27:24 of search report word 0 count the window searches since the last accepted wake,
+  saturating at 15 (:doc:`interface`). A DSP that ignores those bits sees no change there.
+* The search metric no longer locks on the alias of a loaded carrier, and word 1 of the search
+  report reads 0 when the metric is not above 0.
+* RSRP in word 1 of a measurement report is the cross-product sum of the cell's estimates, which
+  reads 0 when the sum is negative, so a neighbour on the serving cell's subcarriers no longer
+  reports the serving cell's power.
+* A measurement report carries the PCI with which its cell was filled when the boundary began,
+  also when a cell register write comes while the report waits for queue room.
+* After a ring reset alone the ring sends its 39 reset values before any written register, and
+  the reload-done bit of ``STATE`` stays clear until the reload's ``CTRL`` has reached the core.
+* Two held wakes move the frame position by their whole sum, tracking runs on past 2^23 samples
+  without a wake, word 2 of the search report counts cycles in all 32 bits, and a lowered
+  ``REPORT_INTERVAL`` no longer waits for its count to wrap.
+* The base layers are new for both partitions, so every mask of the block changes. The pins keep
+  their sides and layers, and several moved along their edges (the tables below).
+* The views, the scan chains and ``views/mte.scandef`` are new. The base's chains are 1735, 1736,
+  1736 and 1736 flops long, with its 156 spare flops on them.
+* The clock insertion delays moved (below), so the top must be balanced again.
+* Power on the workload is 19.536 mW at typical. The base's sign-off passes, with setup at
+  +1.005 ns and hold at +0.173 ns.
+* The base holds 2,607 spare cells in 134 clusters. On the routed layout six hold cells lie more
+  than the spares' reach of 100 um from every cluster, the farthest 114.3 um, so the project's
+  spare reach check fails on the base.
 
 The wide derivative
 -------------------
 
-Release 1.4 adds a derivative of the block for a chip top that gives it a wide, shorter slot. It
-is a separate partition, ``mte`` like the base, built by ``make ... VARIANT=wide`` from the
-patched RTL of ECO 1, so its function at the ports is the ECO 1 revision's (:doc:`interface`,
-with the search count in bits 27:24 of search report word 0). Its layout is route-109
-(``runs/closure-7.rst``), and every figure in this section is from run signoff-12, its run of
-record, or from the project's own checks on the same layout.
+The derivative suits a chip top that gives the block a wide, shorter slot. It is a separate
+partition, ``mte`` like the base, built by ``make ... VARIANT=wide`` from the same RTL and
+synthesis, so its function at the ports is the base's. Its layout is route-115
+(``runs/closure-8.rst``), and every figure in this section is from run signoff-13 or from the
+project's own checks on the same layout.
+
+Its sign-off fails on two checks, and both are open. The electrical check reads a clock slew of
+0.6635 ns at the ``B_CLK`` pin of bank 3's SRAM at the slow corner, in both modes, against 0.5952
+ns. The DRC check finds two markers of rule M2.b (Metal2 space or notch, 0.21 um) at (1096.74,
+469.24) and (1096.05, 469.25). Every other check of its sign-off passes, with setup at +1.074 ns
+and hold at +0.158 ns.
 
 * Outline: 1729.44 x 1383.48 um, 2,392,645 um2, east-west 1.2501 times north-south, against the
   base's 1406.40 x 1965.60 um. The eight SRAMs stand inside; the abstract obstructs every layer up
   to TopMetal2 over the whole block, as in the base.
 * Views: ``views/wide`` holds the abstract, the five timing models, both modes' constraints and
   the scan definition, written and checked as the base's (below). ``make views VARIANT=wide``
-  writes them with the GDS, netlist and parasitics into ``build/wide/views``.
+  writes them with the GDS, netlist and parasitics into ``build/wide/views``. The worst model is
+  0.1 ps optimistic and 15.4 ps pessimistic (late clock to output of ``scan_out``).
 * Ports and port budgets are the base's; the pins keep their sides by interface, in the places
   below.
-* Power on the workload at typical: 18.863 mW with the spares in (the ECO 1 revision of the base:
-  19.253 mW).
-* Static IR drop fed at the TopMetal2 pins: 0.097% on VDD and 0.083% on VSS at functional
-  activity (sign-off), and 0.62% on VDD and 0.53% on VSS at scan-shift activity (own check),
-  against the block's 3% per rail. Each net has 18 TopMetal2
-  straps from the west to the east die edge, both ends pins, where the base has 26; the chip top
-  should feed them from both edges. The worst grid current density is 30.1% of half the
-  technology LEF's DC limits.
-* Scan: four chains of 1636, 1636, 1636 and 1637 flops (the spare flops among them), with one
+* Power on the workload at typical: 19.202 mW with the spares in (the base: 19.536 mW).
+* Static IR drop fed at the TopMetal2 pins: 0.127% on VDD and 0.077% on VSS at functional
+  activity (sign-off), and 0.68% on VDD and 0.81% on VSS at scan-shift activity (own check),
+  against the block's 3% per rail. Each net has 18 TopMetal2 straps from the west to the east
+  die edge, both ends pins, where the base has 26; the chip top should feed them from both edges. The worst grid current density is 46.1% of half the
+  technology LEF's DC limits, on the Metal1 rails of VDD at functional activity.
+* Scan: four chains of 1747, 1748, 1748 and 1748 flops (the 204 spare flops among them), with one
   clk_ring stretch between two lockup latches on chain 3, ``views/wide/mte.scandef``.
 * The density rules of the kit need the filled chip and stay with the chip top, for the base
-  and the derivative alike; the block's own shapes break none of the kit's other rules, extra
-  rules included (``runs/drc-extra-1.rst``).
+  and the derivative alike. The kit's extra rules were not run on either layout in run
+  signoff-13 (``runs/drc-extra-1.rst`` has them for release 1.3).
 
 =================================  ======  =========  =================================================
 pins of the wide derivative        side    layer      place along the edge, um from the south-west
@@ -68,12 +89,13 @@ clk_core                           west    Metal5     y 691.7, a 0.4 um shape at
 rst_core_n                         west    Metal3     y 672.5
 rf_freq_word, rf_iq, rf_iq_valid,  west    Metal3     y 960.5 to 1159.2
 rf_timing_adjust, _valid
-dsp_report_*, dsp_sleep_count,     east    Metal3     y 12.0 to 85.9
+dsp_report_*, dsp_sleep_count,     east    Metal3     y 13.9 to 312.5
 dsp_wake
-ring_*, clk_ring, rst_ring_n       east    Metal3     y 67.7 to 205.9
-shm_in_addr, _strb, _valid,        north   Metal2     x 478.4 to 559.0, over the bus corridor
+ring_*, clk_ring                   east    Metal3     y 98.4 to 201.1
+rst_ring_n                         east    Metal3     y 15.8, among the dsp_report pins
+shm_in_addr, _strb, _valid,        north   Metal2     x 489.3 to 569.9, over the bus corridor
 _wdata
-shm_out_addr, _strb, _valid,       south   Metal2     x 503.6 to 584.2
+shm_out_addr, _strb, _valid,       south   Metal2     x 506.9 to 587.6
 _wdata
 test_mode, scan_en, scan_in,       south   Metal2     x 647.2 to 746.3, east of the bus
 scan_out
@@ -81,37 +103,38 @@ VDD, VSS                           both    TopMetal2  east-west straps from the 
                                    ends               both ends pins
 =================================  ======  =========  =================================================
 
-The clocks' insertion delays, the mean arrival at the block's registers, at the three corners:
+The clocks' insertion delays, sign-off's mean arrival at the block's registers, at the three
+corners:
 
 ==========  ============  ============  ============
 clock       slow, ns      typical, ns   fast, ns
 ==========  ============  ============  ============
-clk_core    1.559         0.979         0.647
-clk_ring    1.452         0.912         0.621
+clk_core    1.365         0.870         0.583
+clk_ring    1.372         0.875         0.611
 ==========  ============  ============  ============
 
-They are 0.094 ns (clk_core) and 0.009 ns (clk_ring) longer at slow than the base's ECO 1
-revision, so a top cannot take the base's balance for the derivative. The register skew inside
-the block is 0.138 ns (0.107 ns at typical, 0.087 ns at fast) at slow.
+At slow they are 0.070 ns (clk_core) and 0.013 ns (clk_ring) shorter than the base's, so a top
+cannot take the base's balance for the derivative. The register skew inside the block is 0.139 ns
+at slow, 0.107 ns at typical and 0.114 ns at fast.
 
-What differs from release 1.3 for the chip top:
+What differs from the base for the chip top:
 
 * the outline, the pin places and the supply straps (18 a net from edge to edge);
 * the insertion delays and the timing models, which are the derivative's own;
-* the scan chains, 1636 or 1637 flops, with the derivative's own order;
-* the spares: 149 clusters on the base's 140 um grid and 100 um reach, 2,927 spare
-  cells, the reach judged again on the routed layout;
-* the function is the ECO 1 revision's, so the base layers of the derivative carry the search
-  count in their RTL and no metal-only change is applied to them.
+* the scan chains, 1747 or 1748 flops, with the derivative's own order;
+* the spares: 2,955 cells in 150 clusters, 204 of them flops, and every logic cell of the routed
+  layout within 96.5 um of a cluster, inside the 100 um reach;
+* the sign-off, which fails on the clock slew and the two DRC markers above.
 
 Views
 -----
 
 The text views that the top reads are committed in ``views/``, and sign-off holds them equal to
 the ones that it has just built. ``make views`` writes them, with the GDS, the netlist and the
-parasitics, into ``build/views``, from the final layout that ``make views FINAL_DIR=build/eco/final`` names, the ECO
-revision that ``make eco`` leaves in ``build/eco/final``. ``build/views/manifest.txt`` lists every view with its size and SHA-256, and the
-release record quotes it.
+parasitics, into ``build/views``, from the final layout in ``build/final``, and ``make views
+VARIANT=wide`` does the same for the derivative from ``build/wide/final``.
+``build/views/manifest.txt`` lists every view with its size and SHA-256, and the release record
+quotes it.
 
 ==========================  =====================================================================
 view                        file
@@ -140,9 +163,9 @@ and 0.88, as sign-off does for maximum and minimum RC.
 ``make views`` times every port of the block flat on those parasitics and compares it with each
 model in a wrapper, in both modes at slow and fast: input setup and hold, clock to output, the
 ready path and the ring ports. A model may be at most 0.5 ps optimistic, and at most 1% or 0.5 ps
-pessimistic, whichever is larger. On the ECO 1 revision the worst model is 0.1 ps optimistic and
-13.5 ps pessimistic (late clock to output of the ring ports, where the model's delay arcs carry no
-derate and the top's 1.09 also falls on the block's wire).
+pessimistic, whichever is larger. On the base the worst model is 0.1 ps optimistic and 13.3 ps
+pessimistic (late clock to output of ``scan_out``, where the model's delay arcs carry no derate
+and the top's 1.09 also falls on the block's wire).
 
 Using the models:
 
@@ -153,7 +176,7 @@ Using the models:
   mode ``test_mode`` sends the reset pins to every flop's reset, so their timing differs from
   functional mode, and ``scan_en`` has arcs of its own.
 * The reset pins' ``set_max_delay -ignore_clock_latency`` of the block's constraints is not in the
-  models. In shift mode at slow the resets need about 4.4 ns (clk_core) and 3.7 ns (clk_ring) of
+  models. In shift mode at slow the resets need about 4.3 ns (clk_core) and 1.7 ns (clk_ring) of
   setup.
 
 Pins
@@ -171,12 +194,12 @@ clk_core                           west    Metal5     y 1070.4, a 0.4 um shape a
 rst_core_n                         west    Metal3     y 1050.7
 rf_freq_word, rf_iq, rf_iq_valid,  west    Metal3     y 1514.4 to 1584.5, beside the sample ring
 rf_timing_adjust, _valid
-dsp_report_*, dsp_sleep_count,     east    Metal3     y 391.2 to 625.4, in the south band
+dsp_report_*, dsp_sleep_count,     east    Metal3     y 351.8 to 625.4, in the south band
 dsp_wake
 ring_*, clk_ring, rst_ring_n       east    Metal3     y 583.2 to 601.4
-shm_in_addr, _strb, _valid,        north   Metal2     x 456.5 to 537.2, over the bus corridor
+shm_in_addr, _strb, _valid,        north   Metal2     x 455.7 to 536.3, over the bus corridor
 _wdata
-shm_out_addr, _strb, _valid,       south   Metal2     x 482.6 to 563.2
+shm_out_addr, _strb, _valid,       south   Metal2     x 475.9 to 556.5
 _wdata
 test_mode, scan_en, scan_in,       south   Metal2     x 647.2 to 746.3, east of the bus
 scan_out
@@ -195,16 +218,16 @@ abutment on TopMetal2. The block uses Metal1 to Metal5 for signals and TopMetal1
 its grid, and the abstract obstructs every layer up to TopMetal2 over the whole block, so the top
 routes nothing over it.
 
-On the sustained workload the block takes 19.25 mW at the typical corner in the ECO 1 revision
-(sign-off's power check), against 19.29 mW in release 1.2, 19.62 mW in release 1.1 and 38.24 mW
-in release 1.0, because 561 clock gates stop the clocks of the registers that do not load. The
-spare registers' gates stay closed and draw about 1.7 uW each. In scan shift every gate is open,
-so the shift activity clocks every register, the spares included. The static IR drop, fed at the
-TopMetal2 pins, is 0.115% on VDD and 0.082% on VSS at functional activity (sign-off) and 0.43% on
-VDD and 0.39% on VSS at scan-shift activity (the project's own check on the same layout), against
-the block's limit of 3% per rail. That limit is the block's own share. The chip top's drop above
-the pins adds to it and must be budgeted at the top. The worst grid current density is 30.2% of
-half the technology LEF's DC limits.
+On the sustained workload the block takes 19.536 mW at the typical corner (sign-off's power
+check), because 616 clock gates stop the clocks of the registers that do not load. Release 1.0,
+without them, took 38.24 mW. The 39 spare gates stay closed and each draws about 1.7 uW. In scan
+shift every gate is open, so the shift activity clocks every register, the spares included. The
+static IR drop, fed at the TopMetal2 pins, is 0.109% on VDD and 0.095% on VSS at functional
+activity (sign-off) and 0.59% on VDD and 0.67% on VSS at scan-shift activity (the project's own
+check on the same layout), against the block's limit of 3% per rail. That limit is the block's
+own share. The chip top's drop above the pins adds to it and must be budgeted at the top. The
+worst grid current density is 28.6% of half the technology LEF's DC limits, on the Metal1 rails of
+VSS at functional activity.
 
 Clocks and resets
 -----------------
@@ -212,24 +235,23 @@ Clocks and resets
 ``clk_core`` (115.2 MHz) enters on the west edge and ``clk_ring`` (38.4 MHz) on the east edge.
 The two are asynchronous in functional mode, and the block synchronizes every crossing itself.
 The top's clock tree must allow for the block's insertion delays, the mean arrival at the block's
-registers, as sign-off gives them for the ECO 1 revision of release 1.3:
+registers, as sign-off gives them for the base:
 
 ==========  ============  ============  ============
 clock       slow, ns      typical, ns   fast, ns
 ==========  ============  ============  ============
-clk_core    1.465         0.922         0.610
-clk_ring    1.443         0.920         0.639
+clk_core    1.435         0.916         0.615
+clk_ring    1.384         0.877         0.601
 ==========  ============  ============  ============
 
-Release 1.2's delays were 1.389, 0.885 and 0.593 ns for clk_core and 1.412, 0.905 and 0.623 ns
-for clk_ring, so a top balanced to release 1.2 must be balanced again, by 0.08 ns on clk_core
-and 0.03 ns on clk_ring at slow. The register skew inside the block is 0.143 ns at slow, 0.099
-ns at typical and 0.094 ns at fast. The spare registers hang on the tree without balance and are
-not counted there.
+At slow they are about 0.03 ns (clk_core) and 0.06 ns (clk_ring) shorter than on release 1.3's
+layout (``runs/signoff-11.rst``), so a top balanced to that layout must be balanced again. The
+register skew inside the block, the spread of sign-off's clk_core register latencies, is 0.139 ns
+at slow, 0.123 ns at typical and 0.134 ns at fast. The spare registers hang on the tree without
+balance and are not counted there.
 
-Release 1.1's delays were 1.367, 0.869 and 0.584 ns for clk_core and 1.464, 0.927 and 0.623 ns
-for clk_ring. The SRAMs' clock pins are clocked at 1.07 to 1.43 ns at slow, and their read flops
-at 1.43 to 1.53 ns (DR-13, DR-21). clk_ring is padded to about the arrival of clk_core, because
+The SRAMs' clock pins are clocked at 0.97 to 1.40 ns at slow, and their read flops at 1.38 to
+1.49 ns (``make clock-report``, DR-13, DR-21). clk_ring is padded to about the arrival of clk_core, because
 shift mode times both clocks from one tester edge (DR-6).
 
 Both resets assert asynchronously at the pins and are released through two-stage synchronizers
@@ -272,7 +294,7 @@ Test
 ----
 
 The block has four scan chains from ``scan_in[3:0]`` to ``scan_out[3:0]`` on the south edge,
-1625, 1625, 1625 and 1626 flops long, the 156 spare flops among them, with one stretch of clk_ring
+1735, 1736, 1736 and 1736 flops long, the 156 spare flops among them, with one stretch of clk_ring
 flops between two lockup latches on chain 3.
 ``views/mte.scandef`` gives their order. During shift ``test_mode`` and ``scan_en`` are high,
 ``scan_en`` holds every clock gate open and keeps the SRAMs disabled, and both reset pins stay
@@ -290,11 +312,12 @@ None of these fails a target of the specification. They are kept in the README a
 
 * The spare registers are not balanced on the clock tree; a later change that uses them times its
   own paths.
-* One mutant of the base survives the bench, because no input can make it visible at a port
-  (``runs/survivors-3.rst``), and a mutant of ECO 1 that clears the new count one cycle late
-  cannot be seen at the ports.
+* One mutant of the control logic survives the bench in run signoff-13 (the reset of the
+  measurement unit's ``e_last`` register removed), within the mutants check's allowance, and a
+  mutant that clears the search count one cycle late cannot be seen at the ports.
 * Equivalence in CI proves the placed netlist with registers free, not paired one to one.
-* The placed cell count, 46,759 without spares, is within the limit of 47,000 but above the
-  requirements' estimate of 33,000.
+* The base's placed cell count, 51,131 without taps, fill, macros and spares, is above release
+  1.2's limit of 47,000 and the requirements' estimate of 33,000. The repairs added 1,848
+  synthesized cells (``runs/closure-8.rst``).
 * The placer does not follow the logic column of the floorplan's band table (DR-17).
 * No stuck-at fault coverage is measured.

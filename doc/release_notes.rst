@@ -1,6 +1,61 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 repairs eight faults of the engine's function that verification at the ports found in
+the search count revision (FR-1 to FR-8 in ``doc/design_review.rst``). Two of them change the
+specified algorithm, the search metric and RSRP, so no layout could take them on metal. The RTL
+now carries ECO 1's search count and the repairs, and both partitions are laid out fresh from it:
+the base outline (route-114) and the wide derivative (route-115), ``runs/closure-8.rst``. It is
+not signed off: the derivative's sign-off fails on two checks (below).
+
+What changed
+~~~~~~~~~~~~
+
+* Search metric: ``M = SI^2 + SQ^2 - 16 L``, with L the energy of the four bins on each side of
+  the carrier in both windows, a signed compare, and search report word 1 from M when M > 0.
+* RSRP: the increment is ``(|S|^2 - sum |H|^2) >>> 8``, three quarters of the former scale for a
+  lone cell, in a signed accumulator; report word 1 reads 0 for a negative sum.
+* Measurement report word 0 carries the PCI with which the cell was filled.
+* Held wakes move the frame position by the whole sum of their counts modulo 19200.
+* A window is valid once 512 samples have come since valid_from moved, however long tracking runs.
+* Search report word 2 counts in 32 bits.
+* A lowered ``REPORT_INTERVAL`` takes effect at the next complete subframe.
+* After a ring reset the core takes the reset values before any later write, and STATE's
+  reload-done bit stays clear until the reload's ``CTRL`` has arrived.
+* Bits 27:24 of search report word 0 (the search count of ECO 1) are part of the RTL; the
+  metal-only ECO and its configuration leave the build and run at commit 6766e86.
+* The base's routed hold repair aims at 0.19 ns, and the derivative's repairs after the tree at
+  0.5 ns of setup; the derivative's layout check allows 61% on its count.
+* The expected reports of the five locked cases, and two new cases (``search_loaded``,
+  ``rsrp_neighbour``), come from the repaired model; ``make model-test`` and ``make bench-cases``
+  join CI.
+* The interface and the specification give the figures that were "about" or "a few": transfers
+  to the core start 7 to 9 clk_ring cycles apart, the status registers lag by at most 64 clk_ring
+  cycles (71 with a transfer under way) and are back at most 74 cycles after a ring reset, and a
+  slot's measurement, subframe end and boundary end at most 606, 1,468 and 1,647 cycles after its
+  spos-959 sample; and they state the outcomes that readers had to guess.
+
+Status
+~~~~~~
+
+Run signoff-13, ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 1ea754b: the base
+SIGNOFF PASS with goals 7 of 7, the derivative SIGNOFF FAIL on electrical (0.6635 ns of clock slew
+at bank 3's clock pin at slow, 0.5952 ns allowed) and drc (2 markers of M2.b by that bank's north
+edge), both in ``signoff/pending``. A spare clock gate south of bank 3 joined the bank's clock
+leaf, whose pin is on the bank's north edge. The own checks pass on both layouts but the base's
+spare reach (6 routed hold cells beyond 100 um, at most 114.27 um). No release run was made.
+
+Compatibility
+~~~~~~~~~~~~~
+
+Ports, pins, outlines, constraints and port budgets are unchanged. The report stream's content
+changes: RSRP's scale and estimator, search report words 1 and 2, and the PCI in measurement
+report word 0 (``doc/interface.rst``). Both partitions have new base layers, timing models,
+insertion delays and scan chains (``doc/integration.rst``).
+
 Release 1.4
 -----------
 
@@ -111,7 +166,8 @@ The nine items of release 1.3, by number
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 1. Plan and review: the specification's section on spare cells and metal-only changes, reviewed
-   before the scripts; SR-1 to SR-14 and the five worked cases in ``doc/design_review.rst``.
+   before the scripts; SR-1 to SR-14 (SR-14 closed as FR-6 in release 1.5) and the five worked cases in
+   ``doc/design_review.rst``.
 2. Spares in the base: 132 clusters, every logic cell within 99.86 um of one; 2,571 spare cells
    and 33,144 um2, with 39 closed spare gates and 156 spare scan flops on the chains.
 3. Base targets: all met on route-97 (figures below); no target missed.

@@ -21,27 +21,27 @@ element a line with its bit number, pins and clock. Before writing either file t
 follows every scan connection in the netlist through buffers, and every clock pin back to its
 port, and stops on any element that the chain order places differently.
 
-The chains of the routed netlist of release 1.3 (route-97 with ECO 1, run signoff-11) are below,
-the 156 spare flops among them. Bit 0 is the flop next to ``scan_in``, and the last bit drives
-``scan_out``. ECO 1 changed no chain.
+The chains of the base's routed netlist (route-114, run signoff-13) are below, the 156 spare
+flops among them. Bit 0 is the flop next to ``scan_in``, and the last bit drives ``scan_out``.
+The wide derivative (route-115) has chains of 1747, 1748, 1748 and 1748 flops with its 204 spare
+flops, and its clk_ring stretch is bits 469 to 874 of chain 3 (``views/wide/mte.scandef``).
 
 =====  ============  =============  ======  ===============================  ==========================
 chain  scan-in       scan-out       length  clocks, in shift order           lockup latches
 =====  ============  =============  ======  ===============================  ==========================
-0      scan_in[0]    scan_out[0]    1625    clk_core                         none
-1      scan_in[1]    scan_out[1]    1625    clk_core                         none
-2      scan_in[2]    scan_out[2]    1625    clk_core                         none
-3      scan_in[3]    scan_out[3]    1626    clk_core (bits 0 to 414),        ``scan_lockup_0`` after
-                                            clk_ring (bits 415 to 813),      bit 414 on clk_core,
-                                            clk_core (bits 814 to 1625)      ``scan_lockup_1`` after
-                                                                             bit 813 on clk_ring
+0      scan_in[0]    scan_out[0]    1735    clk_core                         none
+1      scan_in[1]    scan_out[1]    1736    clk_core                         none
+2      scan_in[2]    scan_out[2]    1736    clk_core                         none
+3      scan_in[3]    scan_out[3]    1736    clk_core (bits 0 to 462),        ``scan_lockup_0`` after
+                                            clk_ring (bits 463 to 868),      bit 462 on clk_core,
+                                            clk_core (bits 869 to 1735)      ``scan_lockup_1`` after
+                                                                             bit 868 on clk_ring
 =====  ============  =============  ======  ===============================  ==========================
 
 Each spare flop sits behind a spare clock gate whose test enable is ``scan_en``, so it shifts with
-its chain. In a capture cycle an unused spare flop keeps its value, because its gate stays closed,
-and the four flops of ECO 1 capture under the counter's enable like any gated register.
+its chain. In a capture cycle an unused spare flop keeps its value, because its gate stays closed.
 
-The 399 flops of the clk_ring domain form one stretch of chain 3. Each lockup latch is clocked by
+The 406 flops of the clk_ring domain form one stretch of chain 3. Each lockup latch is clocked by
 the flop before it and is open while that clock is low, so the bit that the last flop of one
 domain launches reaches the first flop of the other domain half a cycle late, whatever the skew
 between the two trees. A later layout may order the chains differently, so the generated file of
@@ -75,10 +75,10 @@ ATPG may use them as ordinary inputs. The shift constraints time them from the t
 
 During shift ``scan_en`` is high. It is the test enable of every clock gate
 (``sg13g2_slgcp_1``), so all flops behind a gate see the clock, and every SRAM enable is gated
-with it, so the shift neither reads nor writes a memory. Release 1.1 has 561 gates, 559 of them
-made by synthesis from load enables, whose test enable the scan swap joins to ``scan_en``. Both
-clocks shift at 25 MHz (40 ns) from
-the same tester edge, and the block's shift mode is timed and signed off at that rate.
+with it, so the shift neither reads nor writes a memory. Besides the spare gates the engine has
+616 gates, 614 of them made by synthesis from load enables, whose test enable the scan swap joins
+to ``scan_en``. Both clocks shift at 25 MHz (40 ns) from the same tester edge, and the block's
+shift mode is timed and signed off at that rate.
 
 In a capture cycle ``scan_en`` is low, the clock gates follow their functional enables, and the
 SRAMs may be read or written. Each gate's latch is open while its clock is low, so before the
@@ -121,24 +121,21 @@ and both start every SRAM from the same contents and the same read data, so the 
 capture known values. The check fails on any mismatch, on any unknown value, on a flop of the
 held clock that changed, and on a capture that changed no flop.
 
-Results on the routed netlists of release 1.3 in run signoff-11, 6,501 flops with the 156 spare
-flops:
+Results on the routed netlists of run signoff-13, 6,943 flops on the base (route-114) and 6,991 on
+the wide derivative (route-115), the spare flops included:
 
 ==========  ===========  ==============  ====================  ==========  ===================  =======
 layout      capture      flops compared  changed by capture    mismatches  held flops changed   unknown
 ==========  ===========  ==============  ====================  ==========  ===================  =======
-base        clk_core     6,501           1,278                 0           0                    0
-base        clk_ring     6,501           29                    0           0                    0
-ECO 1       clk_core     6,501           1,277                 0           0                    0
-ECO 1       clk_ring     6,501           29                    0           0                    0
+base        clk_core     6,943           977                   0           0                    0
+base        clk_ring     6,943           51                    0           0                    0
+wide        clk_core     6,991           1,495                 0           0                    0
+wide        clk_ring     6,991           44                    0           0                    0
 ==========  ===========  ==============  ====================  ==========  ===================  =======
 
-The flush confirmed lengths of 1625, 1625, 1625 and 1626 (0.06% spread) on both. Release 1.2's
-route-86 (run signoff-8) had chains of 1586, 1586, 1586 and 1587. Release 1.1's route-39 (run
-signoff-5) compared 6,345 flops, of which its clk_core capture changed 1,297 and its clk_ring
-capture 31. Release 1.0's route-26 (run signoff-3) had 6,337 flops in chains of 1584, 1584, 1584
-and 1585, and its clk_core capture changed 1,446 of them. On route-14 the whole check took 34 s
-at 4 threads.
+The flush confirmed lengths of 1735, 1736, 1736 and 1736 on the base and 1747, 1748, 1748 and
+1748 on the wide derivative (0.06% spread on both). Release 1.3's chains and results are in
+``runs/signoff-11.rst``. On route-14 the whole check took 34 s at 4 threads.
 
 This shows that the chains load and unload every flop in the stated order, that each flop's
 scan multiplexer selects its functional input when ``scan_en`` is low, that a capture on one

@@ -124,6 +124,14 @@ route-108       3fdd8f9   GDS         +0.810     0    +0.154    1         n/a  1
 route-109       917f139   GDS         +0.812     0    +0.153    1         n/a  1,478,090 (64%)      closure-7.rst
 route-97        105b9d2   GDS         +1.208     0    +0.156    n/a       0    1,473,538 (55%)      signoff-12.rst
 route-109       105b9d2   GDS         +0.812     0    +0.153    n/a       0    1,478,090 (64%)      signoff-12.rst
+route-110       2efb942   GDS         +0.863     0    +0.148    n/a       0    1,472,551 (55%)      closure-8.rst
+route-111       2efb942   GDS         +0.812     0    +0.153    n/a       0    1,476,009 (63%)      closure-8.rst
+route-112       6ddbae7*  GDS         +0.911     0    +0.144    n/a       0    1,525,406 (57%)      closure-8.rst
+route-113       6ddbae7*  GDS         +1.109     0    +0.155    n/a       0    1,535,753 (66%)      closure-8.rst
+route-114       f7bd179   GDS         +1.005     0    +0.173    n/a       0    1,537,261 (57%)      closure-8.rst
+route-115       f7bd179   GDS         +1.074     0    +0.158    n/a       0    1,521,799 (65%)      closure-8.rst
+route-114       1ea754b   GDS         +1.005     0    +0.173    n/a       0    1,537,261 (57%)      signoff-13.rst
+route-115       1ea754b   GDS         +1.074     0    +0.158    n/a       2    1,521,799 (65%)      signoff-13.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
@@ -216,4 +224,16 @@ DEFs a28854b3, c208e153 and 8babfe80, each the same as the run that chose it; it
 sign-off's routing markers), and ``release-7.rst`` signed the three off with the release bars on
 45c511b. The kit's extra design rules ran on the final GDS of route-97 (drc-extra-1), route-104
 (drc-extra-2) and route-109 (drc-extra-3), ``drc-extra-1.rst``.
+
+Route-110 to route-115 lay out the base outline (even numbers) and the wide derivative (odd
+numbers) from the RTL with the search count, then from the repaired RTL (``closure-8.rst``), each
+pair side by side with ``make final`` at four threads, timed by ``signoff run ... --only
+slack,power,electrical``. The commit marked * is the repaired RTL before a last rewrite of the
+measurement unit's tags that kept its function; route-114 and route-115 were built with the
+settings that f7bd179 commits. Area is the flow's design area over the core, and the overflow of
+these runs was not collected.
+
+Release 1.5's run of record, ``signoff-13.rst``, rebuilt route-114 and route-115 from a clean
+checkout of 1ea754b (final DEFs dea047ff and 351268d1; its DRC column is sign-off's markers): the
+base SIGNOFF PASS, the derivative SIGNOFF FAIL on clock slew at bank 3 and two M2.b markers.
 
