@@ -164,7 +164,9 @@ CLOSURE_REPORTS ?= $(STAGE_REPORTS)
 CLOSURE_WORK = $(CLOSURE_REPORTS)/closure
 CLOSURE_STAGES = 2_floorplan 3_place 4_cts 5_1_grt 5_2_route 6_final
 CLOSURE_PATHS = $(CLOSURE_SIGNOFF)/timing
-HOLD_MARGINS = $(shell sed -n 's/^export \(HOLD_SLACK_MARGIN\|ROUTED_HOLD_MARGIN\) = //p' flow/config.mk)
+# A repair margin as flow/config.mk sets it for this variant
+config_value = $(eval config_value_text = $(shell sed -n 's/^export $(1) = //p' flow/config.mk | sed 's/FLOW_VARIANT/VARIANT/g'))$(config_value_text)
+HOLD_MARGINS = $(call config_value,HOLD_SLACK_MARGIN) $(call config_value,ROUTED_HOLD_MARGIN)
 
 # Sign-off times the slow corner with maximum RC and the fast one with minimum RC.
 SLOW_SPEF = $(CLOSURE_SIGNOFF)/parasitics/slow_1p08V_125C.spef

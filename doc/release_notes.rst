@@ -44,8 +44,9 @@ Status
 Run signoff-13, ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 1ea754b: the base
 SIGNOFF PASS with goals 7 of 7, the derivative SIGNOFF FAIL on electrical (0.6635 ns of clock slew
 at bank 3's clock pin at slow, 0.5952 ns allowed) and drc (2 markers of M2.b by that bank's north
-edge), both in ``signoff/pending``. A spare clock gate south of bank 3 joined the bank's clock
-leaf, whose pin is on the bank's north edge. The own checks pass on both layouts but the base's
+edge), both in ``signoff/pending``. The slew comes from a spare clock gate south of bank 3 that
+joined the bank's clock leaf, whose pin is on the bank's north edge; the markers' cause is not
+found yet. The own checks pass on both layouts but the base's
 spare reach (6 routed hold cells beyond 100 um, at most 114.27 um). No release run was made.
 
 Compatibility

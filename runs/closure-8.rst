@@ -99,5 +99,7 @@ bank (``signoff-13.rst``): a spare clock gate south of the bank had joined the b
 A trial layout of both outlines with the spare gates kept off nets that clock an SRAM (not
 committed, since it changes the base's signed-off layout too) gave the derivative
 ``--only electrical,slack,power`` with electrical 19 of 19, setup +1.145 ns, 19.156 mW and hold
-+0.1317 ns, below the 0.15 ns target; its DRC and the base's figures were not read before the
-session ended. That change, with a hold aim that holds the target, is the next layout of both.
++0.1317 ns, below the 0.15 ns target, and its DRC still found the same two M2.b markers at
+(1096.74, 469.24), so they do not come from the spare gate's wire. The base's figures of that
+trial were not read. That change, with a hold aim that holds the target and a reading of the
+markers, is the next layout of both.

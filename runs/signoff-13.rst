@@ -2,7 +2,11 @@ Run signoff-13: run of record of release 1.5, base SIGNOFF PASS, wide derivative
 ===========================================================================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in a clean checkout of commit 1ea754b with ``build/``
-an empty folder, at four threads, from 22:54; both sign-off runs and every own check had ended by 00:15, and the closure reports ran on after it (the base's ``make cell-growth`` was still running at 00:45, when this record was written, so the cell counts below come from the final DEFs). It synthesized the repaired RTL once
+an empty folder, at four threads, from 22:54; both sign-off runs and every own check had ended by 00:15, and the closure reports ran on after it ``make cell-growth`` and ``make area-report`` failed on both layouts: the variant-dependent hold
+aim that f7bd179 put into ``flow/config.mk`` broke the Makefile's reading of the repair margins.
+The Makefile is mended, and cell-growth's script was rerun on the run's own tables for the figures
+below; the area report was not rerun. The gating, power, path and clock reports and the pictures
+ran. It synthesized the repaired RTL once
 (40,680 cells), laid out the base outline (route-114, final DEF MD5 dea047ff...) and the wide
 derivative (route-115, 351268d1...) side by side, wrote the hand-off views of both, signed the
 two configurations off one after the other, ran the own checks on both layouts and the closure
@@ -46,8 +50,9 @@ pin is on the bank's north edge at y 469.61 um, and its leaf buffer ``clkbuf_lea
 (``sg13g2_buf_1``) stands north of it at (1343.5, 491.4). The spare clock gate
 ``spare_x08y02b_slgcp_0`` stands south of the bank at (1076.6, 294.8) and joined that leaf net:
 the step that joins spare gates measures to each load's instance origin, and the macro's origin is
-its south-west corner at (996.48, 332.64). The leaf's wire then runs round the bank, and the
-markers lie on the bank's north edge. The base has a spare gate on an SRAM's clock leaf too
+its south-west corner at (996.48, 332.64). The leaf's wire then runs round the bank. The two M2.b
+markers lie on the bank's north edge, but a trial layout without that join (``closure-8.rst``) has
+the same two markers, so their cause is elsewhere and not yet found. The base has a spare gate on an SRAM's clock leaf too
 (``clknet_leaf_48_clk_core``), which sign-off passed. Keeping spare gates off nets that clock an
 SRAM changes both layouts, so it waits for the next layout of both.
 
@@ -90,8 +95,7 @@ register skew at slow                       0.139 ns               0.139 ns
 wire length                                 3,219,240 um           2,838,000 um
 ==========================================  =====================  =====================
 
-The cell counts take every component of the final DEF but macros, fill, taps and the
-``spare_`` cells, antenna diodes included; hold cells are those whose names begin with ``hold``. The base's skew is ``make
+Cells, area and hold cells are ``make cell-growth``'s (without taps, fill, macros and spares). The base's skew is ``make
 clock-report``'s, the derivative's the spread of sign-off's register latencies. The pictures in
 ``doc/`` (``layout.png``, ``wide_layout.png`` and their small and unit copies) come from ``make
 picture`` and ``make picture VARIANT=wide`` on this run's layouts.
