@@ -212,12 +212,27 @@ estimate_parasitics -placement
 # the clock skew ECO took 1,660 buffers (route-93).
 # A net that clocks a lockup latch is left out: the tree gives a lone latch
 # a weak leaf of its own, and two spare gates joined to it 250 um away
-# took the latch's gate pin to 159 ps of slew at typical (route-106).
+# took the latch's gate pin to 159 ps of slew at typical (route-106). So is
+# a net that clocks an SRAM: a spare gate south of transform bank 3 joined
+# the bank's leaf, whose pin is on the bank's north edge, and the leaf's
+# wire round the macro took B_CLK to 0.6635 ns of slew at slow against the
+# limit of 0.5952 ns (route-115). Distances are measured between pins: to
+# instance origins, a macro's pins all seemed to stand at its south-west
+# corner.
+# A pin's place: the centre of its shapes, or its cell's origin where it has none
+proc pin_place {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+        return [list $x $y]
+    }
+    return [[$iterm getInst] getLocation]
+}
 set core_root [clock_port_net clk_core]
 set spare_nets {}
 foreach net [clock_nets] {
     if {[llength [loads_of $net]] >= 8} continue
     if {[lsearch -glob [lmap iterm [$net getITerms] {[$iterm getInst] getName}] scan_lockup_*] >= 0} continue
+    if {[lsearch -glob [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}] RM_IHPSG13_*] >= 0} continue
     set root $net
     while {[set driver [driver_of $root]] ne "" && [[$driver getInst] findITerm A] ne "NULL"} {
         set root [[[$driver getInst] findITerm A] getNet]
@@ -225,7 +240,7 @@ foreach net [clock_nets] {
     if {$root ne $core_root || $net eq $core_root} continue
     set pins {}
     foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getLocation]
+        lappend pins [pin_place $iterm]
     }
     dict set spare_nets [$net getName] [list $net $pins]
 }
@@ -233,7 +248,7 @@ set spare_gates 0
 set farthest 0.0
 foreach inst [$block getInsts] {
     if {![string match spare_*_slgcp_* [$inst getName]]} continue
-    lassign [$inst getLocation] x y
+    lassign [pin_place [$inst findITerm CLK]] x y
     set best ""
     set best_distance inf
     dict for {name item} $spare_nets {
