@@ -38,7 +38,7 @@ proc plan::read_file {} {
         set line [string trim $line]
         if {$line eq "" || [string index $line 0] eq "#"} continue
         if {[catch {llength $line}] || [lindex $line 0] ni {die core aspect utilization corridor band macro pins pin
-                region mouths strap sram_strap place_density spare_margin}} {
+                region mouths strap sram_strap place_density spare_margin spare_row_step}} {
             close $channel
             utl::error FLW 22 "$file:$number: cannot read the record '$line'"
         }

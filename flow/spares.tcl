@@ -351,6 +351,53 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Free rows out of reach
+# Cells that come after this step, such as hold cells on the routed layout,
+# stand where no cell stood at global placement: on route-114 six hold cells
+# on output ports by the east edge lay up to 114.27 um from every cluster,
+# although every placed cell had been within reach. So points every
+# spare_row_step um along each row (the plan's record; 0 leaves the rows
+# out), outside the macros' halos, the placement blockages and the
+# placement regions, count as cells here too.
+set spare_row_step [plan::dbu [plan::record spare_row_step]]
+set row_points 0
+foreach bottom [expr {$spare_row_step > 0 ? $row_bottoms : {}}] {
+    set y [expr {$bottom + $row_height / 2.0}]
+    foreach span [dict get $row_spans $bottom] {
+        lassign $span x1 x2
+        for {set x [expr {$x1 + $spare_row_step / 4.0}]} {$x < $x2} {set x [expr {$x + $spare_row_step}]} {
+            set kept 0
+            foreach keepout $blocked {
+                lassign $keepout b1 c1 b2 c2
+                if {$x > $b1 && $x < $b2 && $y > $c1 && $y < $c2} {
+                    set kept 1
+                    break
+                }
+            }
+            if {$kept} continue
+            set bin_x [expr {int(floor($x / $reach_dbu))}]
+            set bin_y [expr {int(floor($y / $reach_dbu))}]
+            set covered 0
+            foreach dx {-1 0 1} {
+                foreach dy {-1 0 1} {
+                    set key [list [expr {$bin_x + $dx}] [expr {$bin_y + $dy}]]
+                    if {![dict exists $bins $key]} continue
+                    foreach centre [dict get $bins $key] {
+                        if {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y) <= $cover_dbu} {
+                            set covered 1
+                            break
+                        }
+                    }
+                }
+            }
+            if {!$covered} {
+                lappend uncovered [list $x $y]
+                incr row_points
+            }
+        }
+    }
+}
+
 # Farthest cell first: a cluster at the nearest free rows or region stripe
 set out_of_reach [llength $uncovered]
 set distances {}
@@ -412,8 +459,8 @@ while {[llength $uncovered]} {
 }
 puts [format "spares: %d clusters on a grid of %d x %d at %.0f um (%d moved, %d dropped)" \
     $grid_count $columns $grid_rows $pitch $moved $dropped]
-puts [format "spares: %d more for %d cells out of reach, %d of them in region stripes" \
-    [expr {[llength $clusters] - $grid_count}] $out_of_reach $in_regions]
+puts [format "spares: %d more for %d cells and %d free row points out of reach, %d of them in region stripes" \
+    [expr {[llength $clusters] - $grid_count}] [expr {$out_of_reach - $row_points}] $row_points $in_regions]
 
 # Nets of the spare flops
 # The clock is the free-running clk_core net, which the tree builder takes

@@ -17,6 +17,7 @@ SHAPES = {
     "sram_strap": "wnnn",
     "place_density": "n",
     "spare_margin": "n",
+    "spare_row_step": "n",
 }
 
 SIDES = {"left": "west", "right": "east", "bottom": "south", "top": "north"}
