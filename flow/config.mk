@@ -181,6 +181,18 @@ export ROUTED_HOLD_MARGIN = $(if $(filter wide,$(FLOW_VARIANT)),0.17,0.19)
 export ROUTED_LIMIT_MARGIN = 20
 export ROUTED_DATA_SLEW = 0.68
 
+# Hold ECO after the routed repair (flow/hold_eco.tcl): register and macro
+# inputs that the repair left under HOLD_ECO_FLOOR ns take one delay cell,
+# the smallest of HOLD_ECO_CELLS that reaches the repair's aim. Sign-off read
+# 0.0045 ns more than the repair's last reading on the scan hop that the
+# repair left at 0.127 ns (route-115 with spare gates off the SRAM clocks),
+# and 0.026 ns less on a hop that the base's repair held at its aim
+# (route-112), so the floor stands 0.01 ns above the target of 0.15 ns.
+# More than HOLD_ECO_MOST such endpoints stop the flow.
+export HOLD_ECO_FLOOR = 0.16
+export HOLD_ECO_CELLS = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+export HOLD_ECO_MOST = 20
+
 # Clock trunk nets that the router tapered along their way, beyond pin access,
 # are routed again after the routed repair (flow/trunk_reroute.tcl). The own
 # clock trunk check allows 2 um of pin access a piece; the stage acts on
