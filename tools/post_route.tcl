@@ -30,6 +30,10 @@ repair_routed_timing \
     -hold_margin $::env(ROUTED_HOLD_MARGIN) \
     -design_args [list -slew_margin $::env(ROUTED_LIMIT_MARGIN) -cap_margin $::env(ROUTED_LIMIT_MARGIN)] \
     -extract_args [list -ext_model_file $::env(RCX_RULES) -exact]
+
+# Endpoints that the repair's rounds left under the hold floor take a delay
+# cell each, on the repair's wires and margins (flow/hold_eco.tcl)
+source flow/hold_eco.tcl
 foreach mode {func shift} {
     set_mode $mode
     source build/grade/transition.sdc
