@@ -16,9 +16,17 @@
 # tree builder splits ties again by a wire rule of its own (1,338 ties added
 # on route-41), so the shared tie nets are dont_touch; the sign-off limits of
 # fanout, capacitance and slew still hold them.
+# No two pins of a group stand within tie_pin_gap um of each other: an SRAM's
+# tied pins stand 0.51 um apart along its edge, and where neighbours shared
+# a tie the router joined them by Metal2 jumpers across the pins' ends,
+# whose via enclosures, 0.01 um apart in height, left notches that sign-off
+# marks under M2.b (Metal2 space 0.21 um) at A_DIN[5], A_BIST_DIN[5] and
+# B_BIST_DIN[5] of transform bank 3 on route-115. A pin that is too near
+# the group is left for a later group.
 
 set tie_loads 8
 set tie_span 40.0
+set tie_pin_gap 0.75
 
 proc tie_compare {loads a b} {
     set ya [lindex $loads $a 2]
@@ -33,6 +41,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set span [expr {$tie_span * $micron}]
+set gap [expr {$tie_pin_gap * $micron}]
 set share_total_before 0
 set share_total_after 0
 
@@ -94,8 +103,18 @@ foreach {master_name port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
             }
         }
         set group {}
-        foreach item [lrange [lsort -real -index 0 $near] 0 [expr {$tie_loads - 1}]] {
+        foreach item [lsort -real -index 0 $near] {
+            if {[llength $group] >= $tie_loads} break
             set i [lindex $item 1]
+            lassign [lindex $loads $i] iterm x y
+            set apart 1
+            foreach member $group {
+                if {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y) < $gap} {
+                    set apart 0
+                    break
+                }
+            }
+            if {!$apart} continue
             dict unset free $i
             lappend group [lindex $loads $i]
         }
