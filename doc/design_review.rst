@@ -24,7 +24,8 @@ review gave SR-1 to SR-12. Writing the patched testbench gave SR-13, and the run
 release 1.3 gave DR-38. The wide derivative's floorplan plan of release 1.4 was reviewed
 before its first layout by a reader who had only the requirements, the specification and the
 request, and that review gave WR-1 to WR-10; its runs (``runs/closure-7.rst``) gave DR-39 to
-DR-44. Verification of the search count revision at its ports, from the interface and the
+DR-44. The run of record of the repaired RTL and the runs after it (``runs/closure-9.rst``) gave
+DR-45 to DR-48. Verification of the search count revision at its ports, from the interface and the
 specification alone, gave FR-1 to FR-8, which the RTL, the model and the documents repair
 together; both outlines are laid out again from the repaired RTL. The release 1.1 reading worked
 each valid enable through its readers, around either reset, in shift and capture and across SRAM
@@ -401,6 +402,26 @@ writes, and found no reader that sees a different value.
      - Route-107 failed the own clock trunk check on two nets: a leaf that became trunk (DR-42) kept 2.9 um of Metal3 to its load's pin, which the step that routes tapered trunks again did not look for, and a trunk that came down on the Metal4 track over its driver's upright output pin was tapered for the pin's length in every reroute, since the cell sites and the Metal4 tracks share the 0.48 um pitch.
      - The step also routes again a trunk net with a piece below Metal4 longer than the check's 2 um of pin access, and a net tapered again after a round of its own is routed once more with its tapered tracks blocked, the blockages then removed (route-109). Route-108's attempts (no skew buffer on a leaf net, neighbours routed with the tapered net) had not mended either.
      - own clock trunk check on route-109 and in the run of record; the base's final DEF unchanged
+   * - DR-45
+     - high
+     - Route-115 failed sign-off's electrical check: 0.6635 ns of clock slew at transform bank 3's B_CLK at slow, against 0.5952 ns. A spare clock gate south of the bank joined the bank's clock leaf, because the joining step measured to instance origins and a macro's origin is its south-west corner, while the bank's clock pin is on its north edge; the leaf's wire ran round the macro.
+     - Nets that clock an SRAM take no spare gate, and the distances run between pins (flow/post_cts.tcl).
+     - sign-off's electrical check on route-116 and route-118, and in the run of record
+   * - DR-46
+     - high
+     - Route-115 failed sign-off's DRC with two M2.b markers (Metal2 space 0.21 um), 0.04 um notches at the top of bank 3's pins A_DIN[5], A_BIST_DIN[5] and B_BIST_DIN[5]: the three neighbouring pins, 0.51 um apart, shared one tie net, and the router joined them by Metal2 jumpers across the pins' ends whose shapes stand 0.01 um apart in height. The detailed router's own check passed them.
+     - A tie group takes no pin within 0.75 um of one that it holds (flow/share_ties.tcl), so neighbouring macro pins never share a net.
+     - sign-off's DRC on route-116 and route-118, and in the run of record
+   * - DR-47
+     - medium
+     - Route-114 failed the own spare reach check: six hold cells that the routed repair put on output ports by the east edge lay up to 114.27 um from every spare cluster, since clusters were added for the cells of the global placement only.
+     - The base's plan makes points every 20 um along the free rows count as cells (record spare_row_step), which added two clusters. The derivative's cells stood within reach without them (96.49 um on route-115, 97.49 um on route-118), and its plan leaves them out.
+     - own spare reach check on route-116 (98.66 um) and in the run of record
+   * - DR-48
+     - medium
+     - The routed repair can end short of its hold aim when the rounds that mend an endpoint are undone: with spare gates kept off the SRAM clocks, a scan hop into u_fe.nco_phase[14] stayed at 0.127 ns through six rounds, and sign-off read 0.1317 ns against the 0.15 ns target.
+     - A hold ECO after the repair (flow/hold_eco.tcl) gives each endpoint under 0.16 ns one delay cell, on the repair's wires and margins, and reroutes the changed nets; more than 20 such endpoints stop the flow. It mended two SRAM inputs on route-118 and found none on route-116.
+     - hold in sign-off on route-116 and route-118, and in the run of record; the stage's log in the routed stage
    * - FR-1
      - high
      - On a loaded carrier (data at the NRS's energy, no noise) the search locked on the NRS comb's alias about 43 samples from the cell: PCI 65 at +25 was found at -19. A float computation of the metric ``|S|^2`` missed about one search in seven.

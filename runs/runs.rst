@@ -132,6 +132,9 @@ route-114       f7bd179   GDS         +1.005     0    +0.173    n/a       0    1
 route-115       f7bd179   GDS         +1.074     0    +0.158    n/a       0    1,521,799 (65%)      closure-8.rst
 route-114       1ea754b   GDS         +1.005     0    +0.173    n/a       0    1,537,261 (57%)      signoff-13.rst
 route-115       1ea754b   GDS         +1.074     0    +0.158    n/a       2    1,521,799 (65%)      signoff-13.rst
+route-116       bc8f5b7   GDS         +0.973     0    +0.178    n/a       0    1,538,929 (57%)      closure-9.rst
+route-117       89cb018*  GDS         +0.569     0    +0.162    n/a       0    1,517,579 (65%)      closure-9.rst
+route-118       bc8f5b7   GDS         +0.901     0    +0.154    n/a       0    1,522,327 (65%)      closure-9.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
@@ -237,3 +240,9 @@ Release 1.5's run of record, ``signoff-13.rst``, rebuilt route-114 and route-115
 checkout of 1ea754b (final DEFs dea047ff and 351268d1; its DRC column is sign-off's markers): the
 base SIGNOFF PASS, the derivative SIGNOFF FAIL on clock slew at bank 3 and two M2.b markers.
 
+Route-116 to route-118 (``closure-9.rst``) mend the derivative's clock slew and M2.b markers and the
+base's spare reach, and add the hold ECO after the routed repair, each with ``make final`` at four
+threads from the synthesis of 1ea754b, timed by ``signoff run ... --only slack,power,electrical``
+and checked by ``--only drc`` (route-116 and route-118: no marker). Route-117, marked *, had the
+row points of the spare reach in the derivative too, which its plan at bc8f5b7 leaves out; the
+other two were built from files equal to bc8f5b7's but for comments and log text.
