@@ -4,12 +4,12 @@ Integration notes
 The engine is delivered to the chip top as a hardened partition named ``mte``, a block of
 1406.40 x 1965.60 um with eight SRAM macros inside. This page gives what the top needs to place,
 connect, time and test it. The behaviour at the ports is in :doc:`interface`, and the scan test
-in :doc:`test`. The views in ``views/`` are those of the base layout, route-114, and every figure
-below is from run signoff-13, the run of record (``runs/signoff-13.rst``), or from the project's
+in :doc:`test`. The views in ``views/`` are those of the base layout, route-116, and every figure
+below is from run signoff-14, the run of record (``runs/signoff-14.rst``), or from the project's
 own checks in the same run, unless the text names another run. The wide derivative is a second partition with the same ports
-and function in a wide outline, laid out as route-115 from the same RTL and synthesis. Its views
-are in ``views/wide`` and its chip-top view is in the section `The wide derivative`_ below. Its
-sign-off fails on two checks, which are open (see that section). Release 1.3's figures, with the
+and function in a wide outline, laid out as route-118 from the same RTL and synthesis. Its views
+are in ``views/wide`` and its chip-top view is in the section `The wide derivative`_ below. Both
+partitions pass sign-off. Release 1.3's figures, with the
 search count added on metal, are in ``runs/signoff-11.rst``, and release 1.4's in
 ``runs/signoff-12.rst``.
 
@@ -36,29 +36,26 @@ constraints are those of the earlier releases.
   ``REPORT_INTERVAL`` no longer waits for its count to wrap.
 * The base layers are new for both partitions, so every mask of the block changes. The pins keep
   their sides and layers, and several moved along their edges (the tables below).
-* The views, the scan chains and ``views/mte.scandef`` are new. The base's chains are 1735, 1736,
-  1736 and 1736 flops long, with its 156 spare flops on them.
+* The views, the scan chains and ``views/mte.scandef`` are new. The base's chains are 1736, 1737,
+  1737 and 1737 flops long, with its 160 spare flops on them.
 * The clock insertion delays moved (below), so the top must be balanced again.
-* Power on the workload is 19.536 mW at typical. The base's sign-off passes, with setup at
-  +1.005 ns and hold at +0.173 ns.
-* The base holds 2,607 spare cells in 134 clusters. On the routed layout six hold cells lie more
-  than the spares' reach of 100 um from every cluster, the farthest 114.3 um, so the project's
-  spare reach check fails on the base.
+* Power on the workload is 19.620 mW at typical (19.6195 mW in sign-off's figures, at the
+  19.62 mW goal). The base's sign-off passes, with setup at +0.973 ns and hold at +0.178 ns.
+* The base holds 2,648 spare cells in 136 clusters, and every cell of the routed layout lies
+  within 98.66 um of one (the spares' reach is 100 um).
 
 The wide derivative
 -------------------
 
 The derivative suits a chip top that gives the block a wide, shorter slot. It is a separate
 partition, ``mte`` like the base, built by ``make ... VARIANT=wide`` from the same RTL and
-synthesis, so its function at the ports is the base's. Its layout is route-115
-(``runs/closure-8.rst``), and every figure in this section is from run signoff-13 or from the
+synthesis, so its function at the ports is the base's. Its layout is route-118
+(``runs/closure-9.rst``), and every figure in this section is from run signoff-14 or from the
 project's own checks on the same layout.
 
-Its sign-off fails on two checks, and both are open. The electrical check reads a clock slew of
-0.6635 ns at the ``B_CLK`` pin of bank 3's SRAM at the slow corner, in both modes, against 0.5952
-ns. The DRC check finds two markers of rule M2.b (Metal2 space or notch, 0.21 um) at (1096.74,
-469.24) and (1096.05, 469.25). Every other check of its sign-off passes, with setup at +1.074 ns
-and hold at +0.158 ns.
+Its sign-off passes, with setup at +0.901 ns and hold at +0.154 ns. Run signoff-13's layout
+(route-115) had failed on a clock slew at bank 3's ``B_CLK`` and on two M2.b markers by that bank,
+both mended on route-118 (DR-45, DR-46).
 
 * Outline: 1729.44 x 1383.48 um, 2,392,645 um2, east-west 1.2501 times north-south, against the
   base's 1406.40 x 1965.60 um. The eight SRAMs stand inside; the abstract obstructs every layer up
@@ -66,20 +63,20 @@ and hold at +0.158 ns.
 * Views: ``views/wide`` holds the abstract, the five timing models, both modes' constraints and
   the scan definition, written and checked as the base's (below). ``make views VARIANT=wide``
   writes them with the GDS, netlist and parasitics into ``build/wide/views``. The worst model is
-  0.1 ps optimistic and 15.4 ps pessimistic (late clock to output of ``scan_out``).
+  0.1 ps optimistic and 12.0 ps pessimistic (late clock to output of ``scan_out``).
 * Ports and port budgets are the base's; the pins keep their sides by interface, in the places
   below.
-* Power on the workload at typical: 19.202 mW with the spares in (the base: 19.536 mW).
-* Static IR drop fed at the TopMetal2 pins: 0.127% on VDD and 0.077% on VSS at functional
-  activity (sign-off), and 0.68% on VDD and 0.81% on VSS at scan-shift activity (own check),
+* Power on the workload at typical: 19.562 mW with the spares in (the base: 19.620 mW).
+* Static IR drop fed at the TopMetal2 pins: 0.123% on VDD and 0.081% on VSS at functional
+  activity (sign-off), and 0.69% on VDD and 0.79% on VSS at scan-shift activity (own check),
   against the block's 3% per rail. Each net has 18 TopMetal2 straps from the west to the east
-  die edge, both ends pins, where the base has 26; the chip top should feed them from both edges. The worst grid current density is 46.1% of half the
+  die edge, both ends pins, where the base has 26; the chip top should feed them from both edges. The worst grid current density is 38.9% of half the
   technology LEF's DC limits, on the Metal1 rails of VDD at functional activity.
 * Scan: four chains of 1747, 1748, 1748 and 1748 flops (the 204 spare flops among them), with one
   clk_ring stretch between two lockup latches on chain 3, ``views/wide/mte.scandef``.
 * The density rules of the kit need the filled chip and stay with the chip top, for the base
   and the derivative alike. The kit's extra rules were not run on either layout in run
-  signoff-13 (``runs/drc-extra-1.rst`` has them for release 1.3).
+  signoff-14 (``runs/drc-extra-1.rst`` has them for release 1.3).
 
 =================================  ======  =========  =================================================
 pins of the wide derivative        side    layer      place along the edge, um from the south-west
@@ -109,13 +106,13 @@ corners:
 ==========  ============  ============  ============
 clock       slow, ns      typical, ns   fast, ns
 ==========  ============  ============  ============
-clk_core    1.365         0.870         0.583
-clk_ring    1.372         0.875         0.611
+clk_core    1.655         1.034         0.683
+clk_ring    1.562         0.982         0.674
 ==========  ============  ============  ============
 
-At slow they are 0.070 ns (clk_core) and 0.013 ns (clk_ring) shorter than the base's, so a top
-cannot take the base's balance for the derivative. The register skew inside the block is 0.139 ns
-at slow, 0.107 ns at typical and 0.114 ns at fast.
+At slow they are 0.024 ns (clk_core) and 0.036 ns (clk_ring) longer than the base's, so a top
+cannot take the base's balance for the derivative. The register skew inside the block is given in
+``runs/signoff-14.rst``.
 
 What differs from the base for the chip top:
 
@@ -123,8 +120,7 @@ What differs from the base for the chip top:
 * the insertion delays and the timing models, which are the derivative's own;
 * the scan chains, 1747 or 1748 flops, with the derivative's own order;
 * the spares: 2,955 cells in 150 clusters, 204 of them flops, and every logic cell of the routed
-  layout within 96.5 um of a cluster, inside the 100 um reach;
-* the sign-off, which fails on the clock slew and the two DRC markers above.
+  layout within 97.5 um of a cluster, inside the 100 um reach.
 
 Views
 -----
@@ -163,7 +159,7 @@ and 0.88, as sign-off does for maximum and minimum RC.
 ``make views`` times every port of the block flat on those parasitics and compares it with each
 model in a wrapper, in both modes at slow and fast: input setup and hold, clock to output, the
 ready path and the ring ports. A model may be at most 0.5 ps optimistic, and at most 1% or 0.5 ps
-pessimistic, whichever is larger. On the base the worst model is 0.1 ps optimistic and 13.3 ps
+pessimistic, whichever is larger. On the base the worst model is 0.1 ps optimistic and 17.3 ps
 pessimistic (late clock to output of ``scan_out``, where the model's delay arcs carry no derate
 and the top's 1.09 also falls on the block's wire).
 
@@ -218,16 +214,16 @@ abutment on TopMetal2. The block uses Metal1 to Metal5 for signals and TopMetal1
 its grid, and the abstract obstructs every layer up to TopMetal2 over the whole block, so the top
 routes nothing over it.
 
-On the sustained workload the block takes 19.536 mW at the typical corner (sign-off's power
+On the sustained workload the block takes 19.620 mW at the typical corner (sign-off's power
 check), because 616 clock gates stop the clocks of the registers that do not load. Release 1.0,
-without them, took 38.24 mW. The 39 spare gates stay closed and each draws about 1.7 uW. In scan
+without them, took 38.24 mW. The 40 spare gates stay closed and each draws about 1.7 uW. In scan
 shift every gate is open, so the shift activity clocks every register, the spares included. The
-static IR drop, fed at the TopMetal2 pins, is 0.109% on VDD and 0.095% on VSS at functional
-activity (sign-off) and 0.59% on VDD and 0.67% on VSS at scan-shift activity (the project's own
+static IR drop, fed at the TopMetal2 pins, is 0.121% on VDD and 0.106% on VSS at functional
+activity (sign-off) and 0.51% on VDD and 0.64% on VSS at scan-shift activity (the project's own
 check on the same layout), against the block's limit of 3% per rail. That limit is the block's
 own share. The chip top's drop above the pins adds to it and must be budgeted at the top. The
-worst grid current density is 28.6% of half the technology LEF's DC limits, on the Metal1 rails of
-VSS at functional activity.
+worst grid current density is 35.4% of half the technology LEF's DC limits, on the Metal1 rails of
+VDD at functional activity.
 
 Clocks and resets
 -----------------
@@ -240,18 +236,19 @@ registers, as sign-off gives them for the base:
 ==========  ============  ============  ============
 clock       slow, ns      typical, ns   fast, ns
 ==========  ============  ============  ============
-clk_core    1.435         0.916         0.615
-clk_ring    1.384         0.877         0.601
+clk_core    1.631         1.024         0.674
+clk_ring    1.526         0.961         0.653
 ==========  ============  ============  ============
 
-At slow they are about 0.03 ns (clk_core) and 0.06 ns (clk_ring) shorter than on release 1.3's
-layout (``runs/signoff-11.rst``), so a top balanced to that layout must be balanced again. The
-register skew inside the block, the spread of sign-off's clk_core register latencies, is 0.139 ns
-at slow, 0.123 ns at typical and 0.134 ns at fast. The spare registers hang on the tree without
+At slow they are 0.196 ns (clk_core) and 0.142 ns (clk_ring) longer than on route-114, the base
+layout of run signoff-13, so a top balanced to an earlier layout must be balanced again. The
+register skew inside the block, the spread of its clk_core register latencies (``make
+clock-report``), is 0.163 ns at slow and 0.144 ns at fast, over the 0.15 ns target at slow (a
+listed miss). The spare registers hang on the tree without
 balance and are not counted there.
 
-The SRAMs' clock pins are clocked at 0.97 to 1.40 ns at slow, and their read flops at 1.38 to
-1.49 ns (``make clock-report``, DR-13, DR-21). clk_ring is padded to about the arrival of clk_core, because
+The SRAMs' clock pins are clocked at 1.17 to 1.64 ns at slow, and their read flops at 1.55 to
+1.69 ns (``make clock-report``, DR-13, DR-21). clk_ring is padded to about the arrival of clk_core, because
 shift mode times both clocks from one tester edge (DR-6).
 
 Both resets assert asynchronously at the pins and are released through two-stage synchronizers
@@ -312,11 +309,11 @@ None of these fails a target of the specification. They are kept in the README a
 
 * The spare registers are not balanced on the clock tree; a later change that uses them times its
   own paths.
-* One mutant of the control logic survives the bench in run signoff-13 (the reset of the
+* One mutant of the control logic survives the bench in run signoff-14 (the reset of the
   measurement unit's ``e_last`` register removed), within the mutants check's allowance, and a
   mutant that clears the search count one cycle late cannot be seen at the ports.
 * Equivalence in CI proves the placed netlist with registers free, not paired one to one.
-* The base's placed cell count, 51,131 without taps, fill, macros and spares, is above release
+* The base's placed cell count, 51,396 without taps, fill, macros and spares, is above release
   1.2's limit of 47,000 and the requirements' estimate of 33,000. The repairs added 1,848
   synthesized cells (``runs/closure-8.rst``).
 * The placer does not follow the logic column of the floorplan's band table (DR-17).

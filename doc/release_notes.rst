@@ -8,8 +8,8 @@ Release 1.5 repairs eight faults of the engine's function that verification at t
 the search count revision (FR-1 to FR-8 in ``doc/design_review.rst``). Two of them change the
 specified algorithm, the search metric and RSRP, so no layout could take them on metal. The RTL
 now carries ECO 1's search count and the repairs, and both partitions are laid out fresh from it:
-the base outline (route-114) and the wide derivative (route-115), ``runs/closure-8.rst``. It is
-not signed off: the derivative's sign-off fails on two checks (below).
+the base outline (route-116) and the wide derivative (route-118), ``runs/closure-8.rst`` and
+``runs/closure-9.rst``. Both are signed off in run signoff-14 (below).
 
 What changed
 ~~~~~~~~~~~~
@@ -29,6 +29,11 @@ What changed
   metal-only ECO and its configuration leave the build and run at commit 6766e86.
 * The base's routed hold repair aims at 0.19 ns, and the derivative's repairs after the tree at
   0.5 ns of setup; the derivative's layout check allows 61% on its count.
+* Spare clock gates stay off nets that clock an SRAM and are joined by the distance between pins
+  (DR-45); pins of one shared tie stand at least 0.75 um apart, so that neighbouring SRAM pins
+  never share a tie net (DR-46); the base's spare clusters also cover the free rows, for cells
+  that come after placement (DR-47); and a hold ECO after the routed repair gives each endpoint
+  that the repair leaves under 0.16 ns one delay cell (DR-48).
 * The expected reports of the five locked cases, and two new cases (``search_loaded``,
   ``rsrp_neighbour``), come from the repaired model; ``make model-test`` and ``make bench-cases``
   join CI.
@@ -41,13 +46,12 @@ What changed
 Status
 ~~~~~~
 
-Run signoff-13, ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 1ea754b: the base
-SIGNOFF PASS with goals 7 of 7, the derivative SIGNOFF FAIL on electrical (0.6635 ns of clock slew
-at bank 3's clock pin at slow, 0.5952 ns allowed) and drc (2 markers of M2.b by that bank's north
-edge), both in ``signoff/pending``. The slew comes from a spare clock gate south of bank 3 that
-joined the bank's clock leaf, whose pin is on the bank's north edge; the markers' cause is not
-found yet. The own checks pass on both layouts but the base's
-spare reach (6 routed hold cells beyond 100 um, at most 114.27 um). No release run was made.
+Run signoff-14, ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of bc8f5b7: both
+configurations SIGNOFF PASS, the base (route-116) with goals 7 of 7 (setup +0.973 ns, hold +0.178
+ns, 19.620 mW) and the derivative (route-118) with goals 10 of 10 (setup +0.901 ns, hold +0.154 ns,
+19.562 mW), and every own check passes on both. Run signoff-13 (1ea754b) had failed the
+derivative on clock slew at bank 3's clock pin and two M2.b markers, and the base's spare reach.
+No release run has been made yet.
 
 Compatibility
 ~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 Runs route-116 to route-118: the derivative's clock slew and M2.b markers, hold ECO, spare reach
-==============================================================================================
+================================================================================================
 
 Run signoff-13 failed the wide derivative (route-115) on clock slew at transform bank 3's clock pin
 and on two M2.b markers by that bank's north edge, and the base (route-114) failed the own spare
@@ -85,4 +85,5 @@ sg13g2_dlygate4sd1_1 (0.2117 and 0.2094 ns once routed). Setup +0.901 ns, hold +
 status handshake hop between the clocks), 19.562 mW: every goal is met, with 0.101 ns of setup,
 0.0037 ns of hold and 0.058 mW of power to spare.
 
-Route-116 and route-118 are the layouts taken to the run of record.
+Route-116 and route-118 are the layouts taken to the run of record, signoff-14, which rebuilt both
+to the same final DEFs and signed both off (``signoff-14.rst``).

@@ -135,6 +135,8 @@ route-115       1ea754b   GDS         +1.074     0    +0.158    n/a       2    1
 route-116       bc8f5b7   GDS         +0.973     0    +0.178    n/a       0    1,538,929 (57%)      closure-9.rst
 route-117       89cb018*  GDS         +0.569     0    +0.162    n/a       0    1,517,579 (65%)      closure-9.rst
 route-118       bc8f5b7   GDS         +0.901     0    +0.154    n/a       0    1,522,327 (65%)      closure-9.rst
+route-116       bc8f5b7   GDS         +0.973     0    +0.178    n/a       0    1,538,929 (57%)      signoff-14.rst
+route-118       bc8f5b7   GDS         +0.901     0    +0.154    n/a       0    1,522,327 (65%)      signoff-14.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
@@ -243,6 +245,10 @@ base SIGNOFF PASS, the derivative SIGNOFF FAIL on clock slew at bank 3 and two M
 Route-116 to route-118 (``closure-9.rst``) mend the derivative's clock slew and M2.b markers and the
 base's spare reach, and add the hold ECO after the routed repair, each with ``make final`` at four
 threads from the synthesis of 1ea754b, timed by ``signoff run ... --only slack,power,electrical``
-and checked by ``--only drc`` (route-116 and route-118: no marker). Route-117, marked *, had the
+and checked by ``--only drc`` (route-116 and route-118: no marker). Route-117, marked with an asterisk, had the
 row points of the spare reach in the derivative too, which its plan at bc8f5b7 leaves out; the
 other two were built from files equal to bc8f5b7's but for comments and log text.
+
+Release 1.5's run of record, ``signoff-14.rst``, rebuilt route-116 and route-118 from a clean
+checkout of bc8f5b7 (final DEFs a110c1f0 and 28ade761, each the same as the run that chose it; its
+DRC column is sign-off's markers): both configurations SIGNOFF PASS, every own check passing.
