@@ -424,14 +424,14 @@ writes, and found no reader that sees a different value.
      - hold in sign-off on route-116 and route-118, and in the run of record; the stage's log in the routed stage
    * - FR-1
      - high
-     - On a loaded carrier (data at the NRS's energy, no noise) the search locked on the NRS comb's alias about 43 samples from the cell: PCI 65 at +25 was found at -19. A float computation of the metric ``|S|^2`` missed about one search in seven.
-     - The metric subtracts 16 times the energy in the four bins on each side of the carrier, which a window at the cell's offset leaves empty (specification, Wake and window search).
-     - model sweeps in ``tests/model/test_search_metric.py``; case ``search_loaded`` (``make bench-cases``)
+     - On a loaded carrier (data at the NRS's energy, no noise) the metric ``|S|^2`` locked on the NRS comb's alias about 43 samples from the cell (PCI 65 at +25 found at -19), in about one float search in seven. ``|S|^2 - 16 L``, which finds such a cell, decides by the noise in L on a carrier without data: at 11 dB per element, 67 of 600 float searches missed by more than 4 samples.
+     - The search keeps the largest ``A = |S|^2`` and the largest ``B = |S|^2 - 16 L``, and takes B's offset only when the window of the largest A holds data in the elements that the NRS leaves free (``F > 4 L``), else A's (specification, Wake and window search).
+     - model sweeps in ``tests/model/test_search_metric.py`` (no data in noise, loaded with and without noise, bit-exact and float); cases ``search_loaded`` and ``search_noise`` (``make bench-cases``); measurement and scheduler unit tests
    * - FR-2
      - high
-     - A neighbour's RSRP was the power of everything on its four elements, so a neighbour on the serving cell's subcarriers at -6 dB reported the serving cell's RSRP (ratio 1.00).
-     - RSRP sums the cross products of the four descrambled estimates, ``(|S|^2 - sum |H|^2) >>> 8``, in a signed accumulator; report word 1 reads 0 for a negative sum.
-     - ``tests/model/test_search_metric.py``; case ``rsrp_neighbour`` (ratio 3.22); measurement unit test
+     - A neighbour's RSRP was the power of everything on its four elements, so a neighbour on the serving cell's subcarriers at -6 dB reported the serving cell's RSRP. Cross products of the four estimates of a slot, which mended that, pair elements 3 to 9 subcarriers apart, which a neighbour's delay turns against each other: at 6 samples it read 10 dB low, and 0 from 7 samples.
+     - At each complete subframe's end, RSRP adds ``Re(H_r(2m + 1) * conj(H_r(2m)))`` of each element r, one subcarrier in the subframe's two slots, which a delay does not turn, in a signed accumulator (specification, Measurement).
+     - model tests in ``tests/model/test_search_metric.py`` (delays 0 to 9 samples on other subcarriers, a neighbour on the serving cell's subcarriers); cases ``rsrp_neighbour`` and ``rsrp_delay``; measurement unit test
    * - FR-3
      - medium
      - Two held wakes whose counts add past 2^24 moved the frame position by the sum modulo 2^24 (11,776 samples where 8,192 were due), and the search after them ran on the wrong slot.

@@ -139,6 +139,11 @@ word  bits         content
 5     31:16, 15:0  lag 3 Doppler accumulator, bits 31:16 of Q and of I
 ====  ===========  ========================================================================
 
+RSSI grows with every tracked slot, and RSRP and the Doppler sums at the end of every complete
+subframe. A lone cell with the channel estimate h on every NRS element adds ``4 |h|^2 / 256`` to
+RSRP a complete subframe, so a DSP that divides word 1 by the tracked slots of word 0 reads
+``2 |h|^2 / 256`` when no slot was skipped. The specification (Measurement) gives every increment.
+
 Search report, four words, one after every window search:
 
 ====  =====  ===================================================================================
@@ -149,7 +154,7 @@ word  bits   content
 0     23:16  best offset d, two's complement (-32 to 31)
 0     15:8   offsets tested on both NRS symbols (64)
 0     4:0    slot searched
-1     31:0   bits 35:4 of the best metric M when M is above 0, else 0
+1     31:0   bits 35:4 of the search's metric M when M is above 0, else 0
 2     31:0   cycles from the pause of ring writes to the search's last metric
 3     15:0   longest transform of this search, in cycles
 ====  =====  ===================================================================================

@@ -186,8 +186,8 @@ words the next stage reads first are written early, the pipeline drains once at 
 
 A wake search runs 128 transforms (64 offsets, two symbols each), so it takes 42,400 to 49,300
 cycles plus the metrics and the peak search, against one slot of 57,600 cycles. The metric of an
-offset takes about 36 cycles with the bin port free and runs beside the transforms of the next
-offset, and the workload run measures 42,925 cycles from the pause to the last metric. One butterfly
+offset takes about 60 cycles with the bin port free and runs beside the transforms of the next
+offset, and the workload run measures 42,949 cycles from the pause to the last metric. One butterfly
 instead of two would give about 570 cycles a transform and 32 offsets a slot, so
 ``NUM_BUTTERFLIES`` = 2 is the only size that meets the throughput limits (DR-11). The parameter
 still elaborates at 1.
@@ -231,20 +231,36 @@ For a tracked slot with the symbol-5 transform and the symbol-6 transform in two
      r = 2: l = 6, k = (v + 3) mod 6  r = 3: l = 6, k = ((v + 3) mod 6) + 6
    a  = 1 - 2 * c(218 + 2 * (r mod 2)),  bq = 1 - 2 * c(219 + 2 * (r mod 2))  for (ns, l)
    HI = sat16((YI * a + YQ * bq) >>> 1),   HQ = sat16((YQ * a - YI * bq) >>> 1)
-   S = sum over r of H,   Q = sum over r of (HI*HI + HQ*HQ)       (full precision)
-   RSRP increment = (SI*SI + SQ*SQ - Q) >>> 8                      (signed)
+   H_r(ns) = (HI, HQ) of element r in slot ns
 
-The RSRP increment is twice the sum of Re(H_r * conj(H_s)) over the six pairs r < s, so it
-measures only the power that the four elements share after descrambling, which is the cell's own
-reference signal. Another cell on the same elements has other scrambling bits, so its terms change
-sign from pair to pair and from slot to slot and average out over an interval. A lone cell with
-the estimate h on every element adds ``12 |h|^2 / 256`` a slot. One slot's increment can be negative,
-so the RSRP accumulator is signed. For example, a neighbour with the serving cell's vshift at half
-its amplitude reports about a quarter of the serving cell's RSRP per tracked slot.
+The four estimates H of each active cell go into the channel estimate memory (below). RSRP is the
+power of the elements that carry the cell's reference signal, taken from products that a timing
+offset does not turn: at the end of each complete subframe (slots 2m and 2m + 1), for every active
+cell,
 
-The four estimates H of each active cell go into the channel estimate memory (one
-RM_IHPSG13_1P_512x32) at ``{cell, sf_ptr, ns[0], r}``, which holds four subframes of eight
-estimates for each of the 16 cells. The accumulators of each cell sit in the cell state memory
+.. code-block:: text
+
+   RSRP increment = sum over r = 0..3 of (Re(H_r(2m + 1) * conj(H_r(2m))) >>> 8)     (signed)
+
+with each product at full precision and shifted before the four are summed, as the lag products
+are. Both factors of a product come from the same subcarrier and symbol, so a cell whose frame
+lies D samples after the serving cell's (up to the 9-sample cyclic prefix of symbols 5 and 6, about
+4.7 us or 1.4 km of path) turns both by the same 2 pi k D / 128 and the product keeps its power. A
+product of two subcarriers would turn by 2 pi 3D / 128 to 2 pi 9D / 128 and read such a neighbour
+low, or below 0 from D = 7. Another cell on the same elements, a data element and noise enter
+each slot's estimate with other signs, since the NRS bits of the two slots differ, so their terms
+average out over an interval, while the cell's own terms add. A lone cell with the estimate h on
+every element adds ``4 |h|^2 / 256`` a complete subframe, so ``2 |h|^2 / 256`` a tracked slot when
+no slot is skipped; a slot whose partner in its subframe was not tracked adds nothing. A residual
+frequency error f turns the product by 2 pi f x 0.5 ms and lowers it by cos(2 pi f x 0.5 ms), 5%
+at 100 Hz. One subframe's increment can be negative, so the RSRP accumulator is signed. For
+example, a neighbour with the serving cell's vshift at half its amplitude reports about a quarter
+of the serving cell's RSRP, and so does one on other subcarriers whose frame comes 6 samples after
+the serving cell's.
+
+The channel estimate memory is one RM_IHPSG13_1P_512x32. The estimates of each active cell go in
+at ``{cell, sf_ptr, ns[0], r}``, which holds four subframes of eight estimates for each of the 16
+cells. The accumulators of each cell sit in the cell state memory
 (one RM_IHPSG13_1P_64x64) at ``{cell, word}``:
 
 ====  ====================  =========================================================
@@ -258,10 +274,11 @@ word  bits 63:32            bits 31:0
 ====  ====================  =========================================================
 
 At the end of each odd slot the subframe ends. It is complete when both of its slots were
-tracked. For every active cell of a complete subframe, and every lag L from 1 to 3 whose history
-bit says that the subframe L back was complete for that cell, the eight products
-``P = H * conj(G)`` of the current estimates H with those of L subframes back G are each
-shifted right by 8 and summed, and the sum is added to the lag-L accumulator with saturation. The history shifts in the completion bit, and the
+tracked. For every active cell of a complete subframe the RSRP increment is added to the RSRP
+accumulator with saturation, and then, for every lag L from 1 to 3 whose history bit says that the
+subframe L back was complete for that cell, the eight products ``P = H * conj(G)`` of the current
+estimates H with those of L subframes back G are each shifted right by 8 and summed, and the sum is
+added to the lag-L accumulator with saturation. The history shifts in the completion bit, and the
 subframe pointer ``sf_ptr`` advances at every subframe end. A cell's history is cleared when it
 joins the active set.
 
@@ -275,8 +292,8 @@ When the subframe is complete and the serving cell's lag-1 history is set, the u
 One complex multiplier of four 16 x 16 products, each split over two register stages, serves all
 of these products and the search metric. SI and SQ take 18 bits, so the multiplier squares bits
 17:2 of each and the unit adds the low terms beside it (with SI = 4s + t, SI^2 = 16s^2 + 8st +
-t^2). Every cell of a tracked slot therefore takes one more multiplier cycle once its fourth
-estimate is in.
+t^2). The search metric therefore takes one more multiplier cycle once the fourth estimate is in,
+and so does every cell of a tracked slot, whose cycle starts the update of its cell state.
 
 Tracking and reports
 --------------------
@@ -318,8 +335,8 @@ that sample is the first rotated with the new word, and ``rf_timing_adjust`` tak
 one-cycle ``rf_timing_adjust_valid``. The update waits for that sample because the sample stream
 defines the loops' timing, so the result does not depend on how quickly the unit worked. With 16
 active cells whose history is full and the report queue free, the measurement of a slot ends at
-most 606 cycles after its spos-959 sample is taken at the port, the subframe end at most 1,468
-cycles after it and the report boundary at most 1,647, well inside the 480 samples (28,800
+most 606 cycles after its spos-959 sample is taken at the port, the subframe end at most 1,612
+cycles after it and the report boundary at most 1,791, well inside the 480 samples (28,800
 cycles).
 
 Wake and window search
@@ -335,27 +352,65 @@ An armed search waits until the serving cell's NRS is filled, then takes the fir
 spos-663 sample arrives at or after valid_from. It collects that slot's samples up to spos 30 of
 slot n + 1, which covers both NRS windows moved by 32 samples either way, and then pauses ring
 writes. For each offset d from -32 to 31 it transforms the symbol-5 window at 695 + d and the
-symbol-6 window at 832 + d and forms the metric
+symbol-6 window at 832 + d and forms, at full precision,
 
 .. code-block:: text
 
    S = sum over r = 0..3 of H_r (serving cell, slot n)
+   A = SI*SI + SQ*SQ
    L = sum over l = 5, 6 and b = 6..9, 118..121 of (YI_l[b]*YI_l[b] + YQ_l[b]*YQ_l[b])
-   M = SI*SI + SQ*SQ - 16 * L                                  (signed, full precision)
+   B = A - 16 * L                                              (signed)
+   F = sum over l = 5, 6 and k = 0..11 of |Y_l[k]|^2  -  sum over r = 0..3 of |Y at element r|^2
+   data = F > 4 * L
 
-The bins b are the four on each side of the carrier. A window at the cell's offset holds one whole
-OFDM symbol, so apart from noise nothing falls outside the 12 subcarriers, while a window that
-straddles two symbols spreads energy into the bins beside the carrier. The term L is needed
-because the NRS elements of a slot sit on a comb of three subcarriers. A window about 128 / 3 = 43
-samples off turns the four elements by nearly whole turns and still holds two thirds of the
-symbol, so on a loaded carrier (data elements at the NRS's energy, the normal case with one NRS
-port in 3GPP TS 36.213) ``|S|^2`` alone can peak there. For example, a cell with PCI 65 whose frame
-lies 25 samples after the DSP's gave -18 without L and gives +25 with it. The weight 16 was taken
-from a float computation of these formulas on random PCIs, slots and offsets of a loaded carrier,
-which the model's tests repeat. The largest M wins (a signed compare), and on a tie the lower
-offset. Each metric reads the four NRS bins and the 16 bins of L through the transform's bin port,
-one a cycle, and squares them in the measurement unit's multiplier. The search then pushes its
-report, and writes resume at the first accepted sample whose spos is 0. That sample gets the frame
+The bins b of L are the four on each side of the carrier, and F is the energy of the 20 elements
+of the two windows that the serving cell's NRS leaves free. The search keeps the largest A and the
+largest B over the 64 offsets, each with its offset (the lower offset on a tie), and the flag data
+of the window with the largest A. If that flag is set, the carrier carries data, and the search
+takes the offset of the largest B; else it takes the offset of the largest A. The metric M of the
+search is the maximum that it takes.
+
+The two maxima serve two kinds of carrier. The NRS elements of a slot sit on a comb of three
+subcarriers, so a window about 128 / 3 = 43 samples off turns the four elements by nearly whole
+turns and still holds two thirds of the symbol. On a loaded carrier (data elements at the NRS's
+energy, the normal case with one NRS port in 3GPP TS 36.213), ``|S|^2`` alone can peak there; for
+example, a cell with PCI 65 whose frame lies 25 samples after the DSP's gives -18 by A and +25 by
+B. A window at the cell's offset holds one whole OFDM symbol, so apart from noise nothing falls
+outside the 12 subcarriers, while a window that straddles two symbols spreads energy into the bins
+beside the carrier: B marks it down. On a carrier without data, L is noise alone. With a noise
+power s per bin, 16 L spreads by about 64 s from one window to another, which is more than A loses
+at the alias, so B would decide by noise, while A holds the cell's margin. The flag tells the
+two apart at the window that A chose. There, on a carrier without data, the free elements hold
+noise (F about 20 s, 4 L about 64 s), and on a loaded one they hold the data, F at least five
+times L without noise, also at the alias.
+
+In float computations of these formulas (one cell, random PCIs, slots, phases and offsets, white
+Gaussian noise; the SNR is per resource element in the transform's bins), the search finds the
+cell as follows. The model's tests run such sweeps at 11 dB, at 15 dB and without noise, and the
+generated cases ``search_noise`` and ``search_loaded`` run on the RTL.
+
+===============  =============================  =============================
+SNR per element  without data: misses by more   data at the NRS's energy:
+                 than 1 and than 4 samples      misses by more than 1 and 4
+===============  =============================  =============================
+6 dB             154, 18                        359, 206
+8 dB             84, 2                          272, 113
+10 dB            29, 0                          188, 38
+11 dB            18, 0                          126, 13
+12 dB            8, 0                           109, 4
+15 dB            0, 0                           23, 0
+no noise         0, 0                           0, 0
+===============  =============================  =============================
+
+Each row counts 600 searches. Without data the search therefore finds the cell within 4 samples
+from about 10 dB, and with data from about 15 dB, within one sample in 96% of searches there. Rare
+misses remain at 11 dB without data: in 7,800 searches two landed on the alias, and ``|S|^2``
+alone takes the same offsets there.
+
+Each metric reads the 24 bins of the carrier, the four NRS bins and the 16 bins of L through the
+transform's bin port, one a cycle, and squares them in the measurement unit's multiplier.
+
+The search then pushes its report, and writes resume at the first accepted sample whose spos is 0. That sample gets the frame
 position ``(fpos - d_best) mod 19200`` and becomes valid_from, so the NRS windows of the next slots
 sit where the search found them. A positive d_best moves the sample back into the slot before, so a
 search in slot 18 with d_best = 11 resumes at fpos 19189 (slot 19, spos 949). A report boundary then clears the accumulators and every cell's history,

@@ -25,9 +25,11 @@ SEARCH_OFFSETS = 64
 SEARCH_ARM_SPOS = SYMBOL5_START + SEARCH_FIRST_OFFSET
 SEARCH_LAST_SPOS = SYMBOL6_LAST + SEARCH_FIRST_OFFSET + SEARCH_OFFSETS - 1 - SLOT_SAMPLES
 
-# Four bins on each side of the carrier, and the weight of their power in the search metric
+# Four bins on each side of the carrier, and the weights of their power in the search metric
+# and in the data test
 LEAKAGE_BINS = (6, 7, 8, 9, 118, 119, 120, 121)
 LEAKAGE_WEIGHT = 16
+DATA_WEIGHT = 4
 
 LOOP_APPLY_DELAY = 480
 
@@ -111,6 +113,7 @@ class SearchRecord:
     metrics: list
     best_offset: int = 0
     best_metric: int = 0
+    data: bool = False
     pause_index: int = -1
     resume_index: int = -1
 
@@ -157,22 +160,24 @@ def channel_estimates(symbol5_bins, symbol6_bins, pci, slot):
     return estimates
 
 
-def coherent_power(estimates):
-    """|sum of H|^2 less the sum of |H|^2, twice the sum of Re(H_r * conj(H_s)) over the pairs r < s."""
-    sum_i = sum(h[0] for h in estimates)
-    sum_q = sum(h[1] for h in estimates)
-    power = sum(h[0] * h[0] + h[1] * h[1] for h in estimates)
-    return sum_i * sum_i + sum_q * sum_q - power
+def bin_power(value):
+    return value[0] * value[0] + value[1] * value[1]
 
 
 def search_metric(symbol5_bins, symbol6_bins, pci, slot):
-    """|S|^2 of the serving cell less the weighted power in the bins beside the carrier."""
+    """(A, B, data) of one window pair: |S|^2 of the serving cell, A less the weighted power in the
+    bins beside the carrier, and whether the elements that the NRS leaves free outweigh that power."""
     estimates = channel_estimates(symbol5_bins, symbol6_bins, pci, slot)
     sum_i = sum(h[0] for h in estimates)
     sum_q = sum(h[1] for h in estimates)
-    leakage = sum(y_i * y_i + y_q * y_q for bins in (symbol5_bins, symbol6_bins)
-                  for y_i, y_q in (bins[index] for index in LEAKAGE_BINS))
-    return sum_i * sum_i + sum_q * sum_q - LEAKAGE_WEIGHT * leakage
+    square_sum = sum_i * sum_i + sum_q * sum_q
+    windows = (symbol5_bins, symbol6_bins)
+    leakage = sum(bin_power(bins[index]) for bins in windows for index in LEAKAGE_BINS)
+    carrier = sum(bin_power(bins[subcarrier_bin(subcarrier)]) for bins in windows for subcarrier in range(12))
+    reference = sum(bin_power(windows[symbol - 5][subcarrier_bin(subcarrier)])
+                    for symbol, subcarrier in resource_elements(pci % 6))
+    data = carrier - reference > DATA_WEIGHT * leakage
+    return square_sum, square_sum - LEAKAGE_WEIGHT * leakage, data
 
 
 class Engine:
@@ -366,21 +371,26 @@ class Engine:
 
     def _run_search(self):
         search = self.search
-        best_offset = None
-        best_metric = None
+        best_square = None
+        best_leakage = None
         for offset in range(SEARCH_FIRST_OFFSET, SEARCH_FIRST_OFFSET + SEARCH_OFFSETS):
             start5 = search.arm_abs + SYMBOL5_START - SEARCH_ARM_SPOS + offset
             start6 = search.arm_abs + SYMBOL6_START - SEARCH_ARM_SPOS + offset
-            metric = search_metric(self._transform(start5), self._transform(start6), self.config.pci[0], search.slot)
-            search.metrics.append((offset, metric))
-            if best_metric is None or metric > best_metric:
-                best_metric = metric
-                best_offset = offset
-        search.best_offset = best_offset
-        search.best_metric = best_metric
+            square_sum, leakage_metric, data = search_metric(self._transform(start5), self._transform(start6),
+                                                             self.config.pci[0], search.slot)
+            search.metrics.append((offset, square_sum, leakage_metric, data))
+            if best_square is None or square_sum > best_square[1]:
+                best_square = (offset, square_sum, data)
+            if best_leakage is None or leakage_metric > best_leakage[1]:
+                best_leakage = (offset, leakage_metric)
+
+        # The data test at the peak of |S|^2 picks the peak of |S|^2 - 16 L for a loaded carrier
+        search.data = best_square[2]
+        search.best_offset, search.best_metric = best_leakage if search.data else best_square[:2]
         self.searches.append(search)
-        self.report_words.append((0x2 << 28) | ((best_offset & 0xFF) << 16) | (SEARCH_OFFSETS << 8) | search.slot)
-        self.report_words.append((best_metric >> 4) & 0xFFFFFFFF if best_metric > 0 else 0)
+        self.report_words.append((0x2 << 28) | ((search.best_offset & 0xFF) << 16) | (SEARCH_OFFSETS << 8)
+                                 | search.slot)
+        self.report_words.append((search.best_metric >> 4) & 0xFFFFFFFF if search.best_metric > 0 else 0)
         self.report_words.append(0)
         self.report_words.append(0)
 
@@ -407,7 +417,6 @@ class Engine:
             if not (self.active >> cell) & 1:
                 continue
             estimates = self._estimates(cell, symbol5_bins, symbol6_bins, slot)
-            self.rsrp[cell] = sat32s(self.rsrp[cell] + (coherent_power(estimates) >> 8))
             self.rssi[cell] = sat32u(self.rssi[cell] + rssi_increment)
             for element, estimate in enumerate(estimates):
                 self.channel[cell][self.subframe_pointer][(slot & 1) * 4 + element] = estimate
@@ -428,6 +437,14 @@ class Engine:
             if not (self.active >> cell) & 1:
                 continue
             if complete:
+                # RSRP from both slots of the subframe
+                increment = 0
+                for element in range(4):
+                    odd = self.channel[cell][pointer][4 + element]
+                    even = self.channel[cell][pointer][element]
+                    increment += conj_product(odd, even)[0] >> 8
+                self.rsrp[cell] = sat32s(self.rsrp[cell] + increment)
+
                 for lag in (1, 2, 3):
                     if not (self.history[cell] >> (lag - 1)) & 1:
                         continue

@@ -237,6 +237,58 @@ def rsrp_neighbour_case():
     return scenario, settings, expect
 
 
+def search_noise_case():
+    # No data and noise at 11 dB per resource element, so the bins beside the carrier hold noise
+    # alone and the search must take the peak of |S|^2. Each wake comes 40 samples after writes
+    # resume and lands the engine on spos 640 of the next search slot. The seed gives a search in
+    # which |S|^2 - 16 L alone peaks more than 4 samples off the cell.
+    seed = 8
+    serving = Cell(pci=397, nrs_level_db=0.0, data_level_db=-math.inf, doppler_hz=0.0, phase=1.1)
+    offsets = [19, -26, 8, 30]
+    slots = [0, 6, 13, 3]
+    frames = [10, 37, 23]
+    wakes = []
+    resume_index = 2 * SLOT_SAMPLES
+    for number in range(1, len(offsets)):
+        wake_index = resume_index + 40
+        engine_fpos = (slots[number - 1] + 2) * SLOT_SAMPLES - offsets[number - 1] + 40
+        target_fpos = slots[number] * SLOT_SAMPLES + 640
+        sleep_count = frames[number - 1] * FRAME_SAMPLES + (target_fpos - engine_fpos) % FRAME_SAMPLES
+        wakes.append(Wake(wake_index, sleep_count, sleep_count - offsets[number]))
+        resume_index = wake_index + 2 * SLOT_SAMPLES - 640
+    scenario = Scenario(name="search_noise", seed=seed, cells=[serving], samples=resume_index,
+                        nrs_amplitude=1400.0, frame_offset=offsets[0], cfo_hz=0.0,
+                        noise_rms=8 * 1400.0 / 10 ** (11 / 20), wakes=wakes)
+    settings = dict(kf=6, kt=6, kc=12, report_interval=0, freq_init=0)
+    expect = dict(offsets=offsets, slots=slots, offset_tolerance=4, leakage_miss=True, loop_updates=0,
+                  same_vshift=0, end="search")
+    return scenario, settings, expect
+
+
+def rsrp_delay_case():
+    # A neighbour on other subcarriers at half amplitude whose frame comes 6 samples after the
+    # serving cell's, within the cyclic prefix, so its RSRP per tracked slot must still come out
+    # about a quarter of the serving cell's. The top testbench's workload run needs a search
+    # after a wake, so one follows the first loop update.
+    seed = 6
+    serving = Cell(pci=349, nrs_level_db=0.0, data_level_db=-math.inf, doppler_hz=0.0, phase=0.8)
+    neighbour = Cell(pci=214, nrs_level_db=20 * math.log10(0.5), data_level_db=-math.inf, doppler_hz=0.0,
+                     phase=4.1, delay=6)
+    first_offset = -14
+    second_offset = 5
+    wake_index = 6250
+    engine_fpos = (wake_index - first_offset) % FRAME_SAMPLES
+    target_fpos = 10 * SLOT_SAMPLES + 663
+    sleep_count = 20 * FRAME_SAMPLES + (target_fpos - engine_fpos) % FRAME_SAMPLES
+    scenario = Scenario(name="rsrp_delay", seed=seed, cells=[serving, neighbour], samples=wake_index + 2400,
+                        nrs_amplitude=1400.0, frame_offset=first_offset, cfo_hz=0.0, noise_rms=20.0,
+                        wakes=[Wake(wake_index, sleep_count, sleep_count - second_offset)])
+    settings = dict(kf=6, kt=6, kc=12, report_interval=0, freq_init=0)
+    expect = dict(offsets=[first_offset, second_offset], slots=[0, 10], loop_updates=1, same_vshift=0,
+                  rsrp_ratio=(2.0, 8.0), end="search")
+    return scenario, settings, expect
+
+
 CASE_BUILDERS = {
     "workload": workload_case,
     "overflow": overflow_case,
@@ -245,29 +297,56 @@ CASE_BUILDERS = {
     "stall_wake": stall_wake_case,
     "search_loaded": search_loaded_case,
     "rsrp_neighbour": rsrp_neighbour_case,
+    "search_noise": search_noise_case,
+    "rsrp_delay": rsrp_delay_case,
 }
 
 
 # Generation and checks
 
-def search_lines(engine, expected_offsets, expected_slots=None):
+def true_offsets(scenario, engine):
+    """Lag of the serving cell's frame behind the engine's at the first sample of each search."""
+    collected = SLOT_SAMPLES - SEARCH_ARM_SPOS + SEARCH_LAST_SPOS + 1
+    times = scenario.true_times()
+    offsets = []
+    for search in engine.searches:
+        arm_index = search.pause_index - collected
+        cell_fpos = (times[arm_index] - scenario.frame_offset - scenario.cells[0].delay) % FRAME_SAMPLES
+        lag = (engine.timeline[arm_index][1] - cell_fpos) % FRAME_SAMPLES
+        offsets.append(int(lag - FRAME_SAMPLES if lag >= FRAME_SAMPLES // 2 else lag))
+    return offsets
+
+
+def search_lines(engine, lags, expected_offsets, expected_slots=None, tolerance=0):
     lines = []
     if len(engine.searches) != len(expected_offsets):
         raise CaseError("%d searches, expected %d" % (len(engine.searches), len(expected_offsets)))
     if expected_slots is not None and [search.slot for search in engine.searches] != expected_slots:
         raise CaseError("searches in slots %s, expected %s" % ([search.slot for search in engine.searches],
                                                                expected_slots))
-    for number, (search, expected) in enumerate(zip(engine.searches, expected_offsets)):
-        ranked = sorted(search.metrics, key=lambda item: -item[1])
+    for number, (search, expected, lag) in enumerate(zip(engine.searches, expected_offsets, lags)):
+        column = 2 if search.data else 1
+        ranked = sorted(((item[0], item[column]) for item in search.metrics), key=lambda item: -item[1])
         (best_offset, best_metric), (second_offset, second_metric) = ranked[0], ranked[1]
         margin = (best_metric - second_metric) / best_metric
-        lines.append("search %d: slot %d, d_best %+d, M %d, runner-up d %+d at %.2f%% below"
-                     % (number, search.slot, search.best_offset, best_metric, second_offset, 100 * margin))
-        if search.best_offset != expected:
+        lines.append("search %d: slot %d, %s, cell at %+d, d_best %+d, M %d, runner-up d %+d at %.2f%% below"
+                     % (number, search.slot, "data" if search.data else "no data", lag, search.best_offset,
+                        best_metric, second_offset, 100 * margin))
+        if tolerance == 0 and search.best_offset != expected:
             raise CaseError("search %d found %+d, the signal has %+d" % (number, search.best_offset, expected))
+        if abs(search.best_offset - lag) > tolerance:
+            raise CaseError("search %d found %+d, the cell is at %+d" % (number, search.best_offset, lag))
         if best_metric == second_metric or margin < MINIMUM_MARGIN:
             raise CaseError("search %d peak not clear: margin %.3f%%" % (number, 100 * margin))
     return lines
+
+
+def leakage_lines(engine, lags):
+    """Peaks of |S|^2 - 16 L alone, at least one of them more than 4 samples off the cell."""
+    found = [max(search.metrics, key=lambda item: (item[2], -item[0]))[0] for search in engine.searches]
+    if all(abs(offset - lag) <= 4 for offset, lag in zip(found, lags)):
+        raise CaseError("|S|^2 - 16 L alone finds every cell within 4 samples: %s" % found)
+    return ["|S|^2 - 16 L alone peaks at %s" % " ".join("%+d" % offset for offset in found)]
 
 
 def stall_lines(engine, stalls, expected_overruns):
@@ -404,7 +483,10 @@ def build(name, folder):
     samples = samples[:length]
     engine = Engine(Config.from_ring_writes(writes), keep_timeline=True).run(samples, wakes, stalls)
 
-    lines = search_lines(engine, expect["offsets"], expect.get("slots"))
+    lags = true_offsets(scenario, engine)
+    lines = search_lines(engine, lags, expect["offsets"], expect.get("slots"), expect.get("offset_tolerance", 0))
+    if expect.get("leakage_miss"):
+        lines += leakage_lines(engine, lags)
     if engine.pending_at_wake:
         raise CaseError("a loop update is pending at a wake")
     if len(engine.held_wakes) != expect.get("held_wakes", 0):

@@ -2,8 +2,9 @@
 // whose position-663 sample is valid, keep writing through position 30 of slot n+1 and then
 // freeze the ring. For the 64 offsets d = -32..31 both NRS symbol windows are transformed and
 // measured, with three buffer pairs in rotation so the transforms of one offset overlap the metric
-// of the one before. The largest metric (lowest d on ties) renumbers the frame and goes out in a
-// four-word report.
+// of the one before. The search keeps the largest |S|^2 (A) and the largest |S|^2 - 16 L (B), lowest
+// d on ties, and the data flag of A's window: with data B's offset renumbers the frame, else A's,
+// and it goes out in a four-word report with its metric.
 module loop_search (
     input  logic        clk,
     input  logic        rst_n,
@@ -41,6 +42,8 @@ module loop_search (
     input  logic        meas_busy,
     input  logic        metric_valid,
     input  logic signed [39:0] metric,
+    input  logic [35:0] metric_s2,
+    input  logic        metric_data,
     output logic        meas_request,
     output logic [2:0]  meas_request_b5,
     output logic [2:0]  meas_request_b6,
@@ -114,13 +117,22 @@ module loop_search (
     assign meas_request_b6 = {metric_pair + 2'd1, 1'b1};
     assign meas_request_slot = search_slot;
 
-    // peak, signed because the leakage term can outweigh the sum
+    // peaks: B is signed because the leakage term can outweigh the sum
+    logic signed [39:0] best_b;
+    logic [7:0]  best_b_offset;
+    logic [35:0] best_a;
+    logic [7:0]  best_a_offset;
+    logic        best_a_data;
     logic signed [39:0] best_metric;
-    logic        better;
+    logic        better_a;
+    logic        better_b;
     logic        last_metric;
 
-    assign better = (metrics_done == 7'd0) || (metric > best_metric);
+    assign better_a = (metrics_done == 7'd0) || (metric_s2 > best_a);
+    assign better_b = (metrics_done == 7'd0) || (metric > best_b);
     assign last_metric = metric_valid && (metrics_done == 7'd63);
+    assign best_offset = best_a_data ? best_b_offset : best_a_offset;
+    assign best_metric = best_a_data ? best_b : 40'(best_a);
 
     // search figures
     logic [31:0] cycle_count;
@@ -140,8 +152,11 @@ module loop_search (
             transform_pair <= 2'd0;
             metric_pair <= 2'd0;
             transform_running <= 1'b0;
-            best_metric <= 40'sd0;
-            best_offset <= 8'd0;
+            best_b <= 40'sd0;
+            best_b_offset <= 8'd0;
+            best_a <= 36'd0;
+            best_a_offset <= 8'd0;
+            best_a_data <= 1'b0;
             cycle_count <= 32'd0;
             search_cycles <= 32'd0;
             longest_transform <= 16'd0;
@@ -198,9 +213,14 @@ module loop_search (
                     end
                     if (metric_valid) begin
                         metrics_done <= metrics_done + 7'd1;
-                        if (better) begin
-                            best_metric <= metric;
-                            best_offset <= {1'b0, metrics_done} - 8'd32;
+                        if (better_a) begin
+                            best_a <= metric_s2;
+                            best_a_offset <= {1'b0, metrics_done} - 8'd32;
+                            best_a_data <= metric_data;
+                        end
+                        if (better_b) begin
+                            best_b <= metric;
+                            best_b_offset <= {1'b0, metrics_done} - 8'd32;
                         end
                     end
 

@@ -2,8 +2,10 @@
 // A command sequencer issues bin, NRS and channel-estimate reads one a cycle. Every read comes
 // back at a fixed latency with a tag, passes descrambling, the shared complex multiplier and
 // the accumulators, and a group's last result starts a read-modify-write of the cell state.
-// A cell's RSRP and the search metric both square the sum of its four estimates, which goes
-// through the multiplier in one extra cycle once the last estimate is in.
+// RSRP pairs each element's estimates of the two slots of a complete subframe at the subframe
+// end, as a lag-0 pass beside the Doppler lags. The search metric squares the sum of the four
+// estimates, which goes through the multiplier in one extra cycle once the last one is in; a
+// tracked slot's cell takes the same cycle to start its cell state update.
 // Reports are read out of the cell state word by word and pushed while the next reads go on.
 module meas_unit (
     input  logic          clk,
@@ -22,6 +24,8 @@ module meas_unit (
     output logic          busy,
 
     output logic signed [39:0] metric,
+    output logic [35:0]   metric_s2,
+    output logic          metric_data,
     output logic          metric_valid,
     output logic          loop_valid,
     output logic [15:0]   e_f,
@@ -102,7 +106,7 @@ module meas_unit (
     logic [3:0]   rssi_index;
     logic         rssi_symbol6;
     logic [1:0]   inject_index;
-    logic [2:0]   lag_mask;
+    logic [3:0]   lag_mask;
     logic [1:0]   lag;
     logic [2:0]   element;
     logic         read_g;
@@ -208,7 +212,7 @@ module meas_unit (
     // Accumulators
     logic [29:0]        rssi_sum;
     logic [35:0]        leak_sum;
-    logic [33:0]        power_sum;
+    logic signed [37:0] free_sum;
     logic signed [29:0] group_i;
     logic signed [29:0] group_q;
     logic signed [29:0] term_i;
@@ -220,7 +224,7 @@ module meas_unit (
     logic signed [22:0] sum_low;
     logic signed [17:0] sum_cross_i;
     logic signed [17:0] sum_cross_q;
-    logic signed [36:0] coherent;
+    logic signed [36:0] square_sum;
 
     // State update
     logic [2:0]         update_stage;
@@ -309,10 +313,13 @@ module meas_unit (
         end
     end
 
+    // Lag 0 pairs the two slots of the subframe for RSRP; lags 1 to 3 follow the history
     always_comb begin
         if (lag_mask[0]) begin
-            first_lag = 2'd1;
+            first_lag = 2'd0;
         end else if (lag_mask[1]) begin
+            first_lag = 2'd1;
+        end else if (lag_mask[2]) begin
             first_lag = 2'd2;
         end else begin
             first_lag = 2'd3;
@@ -351,7 +358,7 @@ module meas_unit (
             rssi_index <= 4'd0;
             rssi_symbol6 <= 1'b0;
             inject_index <= 2'd0;
-            lag_mask <= 3'd0;
+            lag_mask <= 4'd0;
             lag <= 2'd1;
             element <= 3'd0;
             read_g <= 1'b0;
@@ -401,22 +408,23 @@ module meas_unit (
                             end
                             default: begin
                                 remaining <= 16'd1;
-                                state <= ST_NEXT_CELL;
+                                state <= ST_RSSI;
                             end
                         endcase
                     end
                 end
 
-                // Wideband power, 12 subcarriers of each NRS symbol
+                // Wideband power, 12 subcarriers of each NRS symbol (the search's F too)
                 ST_RSSI: begin
                     if (bin_free) begin
                         bin_rd_en <= 1'b1;
                         bin_rd_buf <= rssi_symbol6 ? buf6 : buf5;
                         bin_rd_idx <= 7'(rssi_index) + 7'd122;
                         request_kind <= KIND_RSSI;
+                        // Back to symbol 5 at the end, where the search's L begins
                         if (rssi_index == 4'd11) begin
                             rssi_index <= 4'd0;
-                            rssi_symbol6 <= 1'b1;
+                            rssi_symbol6 <= !rssi_symbol6;
                             if (rssi_symbol6) begin
                                 state <= ST_NEXT_CELL;
                             end
@@ -519,7 +527,7 @@ module meas_unit (
                     if (found_cell) begin
                         cell_index <= first_cell;
                         remaining[first_cell] <= 1'b0;
-                        lag_mask <= hist[first_cell];
+                        lag_mask <= {hist[first_cell], 1'b1};
                         state <= ST_SFE_LAG;
                     end else begin
                         state <= ST_DRAIN;
@@ -529,20 +537,21 @@ module meas_unit (
                 ST_SFE_LAG: begin
                     element <= 3'd0;
                     read_g <= 1'b0;
-                    if (lag_mask == 3'd0) begin
+                    if (lag_mask == 4'd0) begin
                         state <= ST_SFE_CELL;
                     end else begin
                         lag <= first_lag;
-                        lag_mask[first_lag - 2'd1] <= 1'b0;
+                        lag_mask[first_lag] <= 1'b0;
                         state <= ST_SFE_READ;
                     end
                 end
 
+                // Lag 0 reads four pairs, the others eight
                 ST_SFE_READ: begin
                     read_g <= !read_g;
                     if (read_g) begin
                         element <= element + 3'd1;
-                        if (element == 3'd7) begin
+                        if (element == ((lag == 2'd0) ? 3'd3 : 3'd7)) begin
                             state <= ST_SFE_LAG;
                         end
                     end
@@ -610,11 +619,13 @@ module meas_unit (
         end else if (chan_read_issue) begin
             chan_en <= 1'b1;
             chan_we <= 1'b0;
-            chan_addr <= {cell_index, read_g ? sf_ptr - lag : sf_ptr, element};
+            // lag 0: H is element r of the odd slot, G the same element of the even slot
+            chan_addr <= {cell_index, read_g ? sf_ptr - lag : sf_ptr,
+                          (lag == 2'd0 && !read_g) ? {1'b1, element[1:0]} : element};
             chan_kind <= read_g ? KIND_LAG_G : KIND_LAG_H;
             chan_cell <= cell_index;
             chan_lag <= lag;
-            chan_last <= read_g && (element == 3'd7);
+            chan_last <= read_g && (element == ((lag == 2'd0) ? 3'd3 : 3'd7));
         end else begin
             chan_en <= 1'b0;
             chan_we <= 1'b0;
@@ -778,14 +789,17 @@ module meas_unit (
                         mul_y_q <= y_q;
                     end
                     KIND_RE: begin
-                        m1_valid <= 1'b1;
-                        mul_x_i <= h_i;
-                        mul_x_q <= h_q;
-                        mul_y_i <= h_i;
-                        mul_y_q <= h_q;
                         if (e_cell == 4'd0) begin
                             serving_h[e_index] <= {h_q, h_i};
                         end
+                    end
+                    // |Y|^2 of an NRS bin, taken out of the search's F
+                    KIND_SEARCH: begin
+                        m1_valid <= 1'b1;
+                        mul_x_i <= y_i;
+                        mul_x_q <= y_q;
+                        mul_y_i <= y_i;
+                        mul_y_q <= y_q;
                     end
                     KIND_LAG_H: begin
                         h_hold <= e_data;
@@ -809,14 +823,17 @@ module meas_unit (
                 mul_y_i <= serving_h[pair_p][15:0];
                 mul_y_q <= serving_h[pair_p][31:16];
             end else if (state == ST_SUM_INJECT) begin
+                // A tracked slot's cell only starts its cell state update here
                 m1_valid <= 1'b1;
                 m1_kind <= KIND_SUM;
                 m1_cell <= cell_index;
                 m1_last <= (op == OP_SLOT);
-                mul_x_i <= element_sum_i[17:2];
-                mul_x_q <= element_sum_q[17:2];
-                mul_y_i <= element_sum_i[17:2];
-                mul_y_q <= element_sum_q[17:2];
+                if (op == OP_SEARCH_METRIC) begin
+                    mul_x_i <= element_sum_i[17:2];
+                    mul_x_q <= element_sum_q[17:2];
+                    mul_y_i <= element_sum_i[17:2];
+                    mul_y_q <= element_sum_q[17:2];
+                end
             end
         end
     end
@@ -834,7 +851,7 @@ module meas_unit (
         end else if (accept) begin
             element_sum_i <= 18'sd0;
             element_sum_q <= 18'sd0;
-        end else if (e_valid && (e_kind == KIND_SEARCH || e_kind == KIND_RE)) begin
+        end else if (e_valid && e_kind == KIND_SEARCH) begin
             element_sum_i <= element_sum_i + 18'(h_i);
             element_sum_q <= element_sum_q + 18'(h_q);
         end else if (state == ST_SUM_INJECT) begin
@@ -901,26 +918,29 @@ module meas_unit (
     assign term_i = 30'(mul_re >>> 8);
     assign term_q = 30'(mul_im >>> 8);
 
-    // RSRP takes |S|^2 less the sum of |H|^2, which leaves the cross products of the four estimates
-    assign coherent = (37'(mul_re) <<< 4) + 37'(sum_low) - 37'(power_sum);
+    // |S|^2 of the search, from the squared high bits and the low terms
+    assign square_sum = (37'(mul_re) <<< 4) + 37'(sum_low);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rssi_sum <= 30'd0;
             leak_sum <= 36'd0;
-            power_sum <= 34'd0;
+            free_sum <= 38'sd0;
             group_i <= 30'sd0;
             group_q <= 30'sd0;
             ct <= 36'sd0;
             cf <= 36'sd0;
             metric <= 40'sd0;
+            metric_s2 <= 36'd0;
+            metric_data <= 1'b0;
             metric_valid <= 1'b0;
             update_i <= 30'sd0;
             update_q <= 30'sd0;
             update_word <= 2'd0;
         end else begin
             metric_valid <= 1'b0;
-            if (accept && cmd_op == OP_SLOT) begin
+            // Cleared for a subframe end too, whose lag-0 update of word 0 adds no RSSI
+            if (accept && (cmd_op == OP_SLOT || cmd_op == OP_SUBFRAME_END)) begin
                 rssi_sum <= 30'd0;
             end else if (acc_valid && acc_kind == KIND_RSSI) begin
                 rssi_sum <= rssi_sum + 30'(mul_re[32:6]);
@@ -932,10 +952,13 @@ module meas_unit (
                 leak_sum <= leak_sum + 36'(mul_re[31:0]);
             end
 
-            if (accept || (acc_valid && acc_kind == KIND_SUM)) begin
-                power_sum <= 34'd0;
-            end else if (acc_valid && acc_kind == KIND_RE) begin
-                power_sum <= power_sum + 34'(mul_re[31:0]);
+            // Search: the carrier's 24 bins less the four NRS bins
+            if (accept) begin
+                free_sum <= 38'sd0;
+            end else if (acc_valid && acc_kind == KIND_RSSI && op == OP_SEARCH_METRIC) begin
+                free_sum <= free_sum + 38'(mul_re[31:0]);
+            end else if (acc_valid && acc_kind == KIND_SEARCH) begin
+                free_sum <= free_sum - 38'(mul_re[31:0]);
             end
 
             if (accept && cmd_op == OP_SUBFRAME_END) begin
@@ -963,13 +986,16 @@ module meas_unit (
                 end
             end
 
+            // A tracked slot adds RSSI alone; RSRP comes at the subframe end
             if (acc_valid && acc_kind == KIND_SUM && acc_last) begin
-                update_i <= 30'(coherent >>> 8);
+                update_i <= 30'sd0;
                 update_word <= 2'd0;
             end
 
             if (acc_valid && acc_kind == KIND_SUM && op == OP_SEARCH_METRIC) begin
-                metric <= 40'((41'(mul_re) <<< 4) + 41'(sum_low) - (41'(leak_sum) <<< 4));
+                metric <= 40'(41'(square_sum) - (41'(leak_sum) <<< 4));
+                metric_s2 <= 36'(square_sum);
+                metric_data <= 40'(free_sum) > $signed({2'b00, leak_sum, 2'b00});
                 metric_valid <= 1'b1;
             end
         end

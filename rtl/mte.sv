@@ -144,6 +144,8 @@ module mte #(
     logic [15:0]  cmd_next_active;
     logic         meas_busy;
     logic signed [39:0] metric;
+    logic [35:0]  metric_s2;
+    logic         metric_data;
     logic         metric_valid;
     logic         loop_valid;
     logic [15:0]  e_f;
@@ -284,6 +286,8 @@ module mte #(
         .cmd_next_active (cmd_next_active),
         .busy            (meas_busy),
         .metric          (metric),
+        .metric_s2       (metric_s2),
+        .metric_data     (metric_data),
         .metric_valid    (metric_valid),
         .loop_valid      (loop_valid),
         .e_f             (e_f),
@@ -354,6 +358,8 @@ module mte #(
         .cmd_next_active        (cmd_next_active),
         .meas_busy              (meas_busy),
         .metric                 (metric),
+        .metric_s2              (metric_s2),
+        .metric_data            (metric_data),
         .metric_valid           (metric_valid),
         .loop_valid             (loop_valid),
         .e_f                    (e_f),

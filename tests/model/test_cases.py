@@ -11,7 +11,8 @@ import unittest
 import support
 from mte_model import check_case
 
-CASE_NAMES = ("workload", "overflow", "reset_base", "wake_hold", "stall_wake", "search_loaded", "rsrp_neighbour")
+CASE_NAMES = ("workload", "overflow", "reset_base", "wake_hold", "stall_wake", "search_loaded", "rsrp_neighbour",
+              "search_noise", "rsrp_delay")
 
 
 class CaseTest(unittest.TestCase):

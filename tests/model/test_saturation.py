@@ -45,26 +45,37 @@ class SaturationTest(unittest.TestCase):
         self.assertEqual(bins[0], (0, 0))
 
     def test_power_accumulators(self):
-        # RSSI is unsigned. RSRP is signed, because the cross products of the four estimates
-        # can sum below zero, and a report gives 0 for a negative RSRP.
-        for signs, start, end in (((1, 1, 1, 1), (1 << 31) - 5, (1 << 31) - 1),
-                                  ((1, -1, 1, -1), -(1 << 31) + 5, -(1 << 31))):
-            with self.subTest(signs=signs):
+        # RSSI is unsigned. RSRP is signed, because the products of the two slots' estimates can
+        # sum below zero, and a report gives 0 for a negative RSRP.
+        for sign, start, end in ((1, (1 << 31) - 5, (1 << 31) - 1), (-1, -(1 << 31) + 5, -(1 << 31))):
+            with self.subTest(sign=sign):
                 engine = engine_with_serving_cell()
                 engine.active = 1
                 engine.rsrp[0] = start
                 engine.rssi[0] = (1 << 32) - 5
-                bins = {5: [(20000, -20000)] * 128, 6: [(20000, -20000)] * 128}
-                for element, (symbol, subcarrier) in enumerate(resource_elements(12 % 6)):
-                    bits = nrs_bits(12, 0, symbol)
-                    a = 1 - 2 * bits[2 * (element & 1)]
-                    b = 1 - 2 * bits[2 * (element & 1) + 1]
-                    bins[symbol][subcarrier_bin(subcarrier)] = (20000 * a * signs[element], 20000 * b * signs[element])
-                engine._measure_slot(bins[5], bins[6], 0)
-                self.assertEqual(engine.rsrp[0], end)
+                engine._measure_slot([(20000, -20000)] * 128, [(20000, -20000)] * 128, 0)
                 self.assertEqual(engine.rssi[0], (1 << 32) - 1)
+                self.assertEqual(engine.rsrp[0], start)
+                pointer = engine.subframe_pointer
+                engine.channel[0][pointer] = [(20000, -20000)] * 4 + [(20000 * sign, -20000 * sign)] * 4
+                engine._subframe_end(True, 1000)
+                self.assertEqual(engine.rsrp[0], end)
                 engine._report_boundary(1, 1)
                 self.assertEqual(engine.report_words[1], max(0, end))
+
+    def test_rsrp_pairs_the_same_element_of_both_slots(self):
+        # Each product is shifted before the four are summed, which gives 1 + 1 + 0 - 1 here
+        # where a shift of the sum would give 2. An incomplete subframe adds nothing.
+        engine = engine_with_serving_cell()
+        engine.active = 1
+        even = [(1, 0), (0, 1), (0, 1), (1, 0)]
+        odd = [(300, 0), (0, 300), (300, 0), (-1, 0)]
+        engine.channel[0][engine.subframe_pointer] = even + odd
+        engine._subframe_end(True, 1000)
+        self.assertEqual(engine.rsrp[0], 1)
+        engine.channel[0][engine.subframe_pointer] = [(3000, 0)] * 8
+        engine._subframe_end(False, 1000)
+        self.assertEqual(engine.rsrp[0], 1)
 
     def test_doppler_sum_and_frequency_error(self):
         engine = engine_with_serving_cell()

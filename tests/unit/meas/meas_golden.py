@@ -29,8 +29,11 @@ OP_END = 15
 EVENT_REPORT = 1
 EVENT_LOOP = 2
 EVENT_METRIC = 3
+EVENT_METRIC_S2 = 4
+EVENT_METRIC_DATA = 5
 
 LEAKAGE_BINS = (6, 7, 8, 9, 118, 119, 120, 121)
+CARRIER_BINS = tuple((k + 122) % 128 for k in range(12))
 
 
 def gold_bits(c_init, first, count):
@@ -91,6 +94,8 @@ class Golden:
         self.count = 0
         self.ct = 0
         self.events = []
+        self.rsrp_increments = []
+        self.data_flags = []
 
     def bits(self, cell, slot):
         key = (self.pci[cell], slot)
@@ -98,13 +103,17 @@ class Golden:
             self.nrs[key] = nrs_byte(*key)
         return self.nrs[key]
 
-    def estimates(self, cell, b5, b6, slot):
+    def elements(self, cell, b5, b6):
         v = self.pci[cell] % 6
         v3 = (v + 3) % 6
+        return [(buffer, (k + 122) % 128) for buffer, k in ((b5, v), (b5, v + 6), (b6, v3), (b6, v3 + 6))]
+
+    def estimates(self, cell, b5, b6, slot):
+        v = self.pci[cell] % 6
         bits = self.bits(cell, slot)
         result = []
-        for r, (buffer, k) in enumerate(((b5, v), (b5, v + 6), (b6, v3), (b6, v3 + 6))):
-            y_i, y_q = split(self.bins[buffer][(k + 122) % 128])
+        for r, (buffer, index) in enumerate(self.elements(cell, b5, b6)):
+            y_i, y_q = split(self.bins[buffer][index])
             a = 1 - 2 * ((bits >> (2 * r)) & 1)
             bq = 1 - 2 * ((bits >> (2 * r + 1)) & 1)
             result.append((sat16((y_i * a + y_q * bq) >> 1), sat16((y_q * a - y_i * bq) >> 1)))
@@ -120,10 +129,6 @@ class Golden:
             if not (active >> cell) & 1:
                 continue
             h, v = self.estimates(cell, b5, b6, slot)
-            s_i = sum(x[0] for x in h)
-            s_q = sum(x[1] for x in h)
-            rsrp = (s_i * s_i + s_q * s_q - sum(hi * hi + hq * hq for hi, hq in h)) >> 8
-            self.state[cell][0] = sat32s(self.state[cell][0] + rsrp)
             self.state[cell][1] = sat32u(self.state[cell][1] + rssi)
             for r in range(4):
                 self.chan[cell][self.sf_ptr][(slot % 2) * 4 + r] = h[r]
@@ -138,6 +143,16 @@ class Golden:
         for cell in range(16):
             if not ((active >> cell) & 1 and complete):
                 continue
+
+            # RSRP from each element's estimates of the two slots
+            rsrp = 0
+            for r in range(4):
+                g_i, g_q = self.chan[cell][self.sf_ptr][r]
+                h_i, h_q = self.chan[cell][self.sf_ptr][4 + r]
+                rsrp += (h_i * g_i + h_q * g_q) >> 8
+            self.state[cell][0] = sat32s(self.state[cell][0] + rsrp)
+            self.rsrp_increments.append(rsrp)
+
             for lag in (1, 2, 3):
                 if not (self.hist[cell] >> (lag - 1)) & 1:
                     continue
@@ -176,16 +191,23 @@ class Golden:
         self.count = 0
         self.ct = 0
 
+    def energy(self, buffer, index):
+        y_i, y_q = split(self.bins[buffer][index])
+        return y_i * y_i + y_q * y_q
+
     def search(self, b5, b6, slot):
         h, _ = self.estimates(0, b5, b6, slot)
         s_i = sum(x[0] for x in h)
         s_q = sum(x[1] for x in h)
-        leakage = 0
-        for buffer in (b5, b6):
-            for index in LEAKAGE_BINS:
-                y_i, y_q = split(self.bins[buffer][index])
-                leakage += y_i * y_i + y_q * y_q
-        self.events.append((EVENT_METRIC, s_i * s_i + s_q * s_q - 16 * leakage))
+        square = s_i * s_i + s_q * s_q
+        leakage = sum(self.energy(buffer, index) for buffer in (b5, b6) for index in LEAKAGE_BINS)
+        free = sum(self.energy(buffer, index) for buffer in (b5, b6) for index in CARRIER_BINS)
+        free -= sum(self.energy(buffer, index) for buffer, index in self.elements(0, b5, b6))
+        data = int(free > 4 * leakage)
+        self.data_flags.append(data)
+        self.events.append((EVENT_METRIC, square - 16 * leakage))
+        self.events.append((EVENT_METRIC_S2, square))
+        self.events.append((EVENT_METRIC_DATA, data))
 
 
 class Stimulus:
@@ -193,6 +215,7 @@ class Stimulus:
         self.golden = golden
         self.rng = rng
         self.words = []
+        self.edge_count = 0
 
     def op(self, code, *args):
         self.words.append(code << 28)
@@ -209,6 +232,10 @@ class Stimulus:
                       for _ in range(128)]
         elif style == "corner":
             values = [join(-32768, -32768)] * 128
+        elif style == "noise":
+            values = [join(rng.randint(-40, 40), rng.randint(-40, 40)) for _ in range(128)]
+        elif style == "zero":
+            values = [0] * 128
         else:
             values = [rng.getrandbits(32) for _ in range(128)]
         for index, value in (overrides or {}).items():
@@ -237,7 +264,9 @@ class Stimulus:
     def slot(self, slot, active, style):
         b5, b6 = self.buffers()
         if style in ("coherent", "opposed"):
-            signs = (1, 1, 1, 1) if style == "coherent" else (1, -1, 1, -1)
+            # opposed turns the odd slot's estimates round, so every RSRP product is negative
+            sign = -1 if style == "opposed" and slot % 2 else 1
+            signs = (sign, sign, sign, sign)
             overrides = self.serving_elements(slot, signs)
             self.load(b5, "random", overrides[0])
             self.load(b6, "random", overrides[1])
@@ -255,10 +284,44 @@ class Stimulus:
         self.golden.report(active, mask, next_active)
         self.op(OP_REPORT, active, mask, next_active)
 
+    def search_windows(self, slot, style):
+        """Bins of the two windows for the search metric, as overrides of a quiet or random window."""
+        rng = self.rng
+        golden = self.golden
+        if style in ("random", "full", "corner"):
+            return style, ({}, {})
+        base = "noise"
+        overrides = ({}, {})
+        elements = golden.elements(0, 0, 1)
+        if style == "loaded":
+            # data at the NRS's level on every carrier bin
+            for symbol in (0, 1):
+                for index in CARRIER_BINS:
+                    overrides[symbol][index] = join(rng.randint(-9000, 9000), rng.randint(-9000, 9000))
+        elif style == "quiet":
+            # the serving cell's NRS over noise
+            overrides = self.serving_elements(slot, (rng.choice((1, -1)),) * 4)
+            for symbol, index in elements:
+                i, q = split(overrides[symbol][index])
+                overrides[symbol][index] = join(i // 4, q // 4)
+        else:
+            # one free element against one leakage bin, at F = 4 L and one above, each in
+            # either window
+            base = "zero"
+            free_symbol = self.edge_count % 2
+            leakage_symbol = (self.edge_count // 2) % 2
+            self.edge_count += 1
+            free = CARRIER_BINS[(golden.pci[0] + 1) % 6]
+            assert (free_symbol, free) not in elements
+            overrides[free_symbol][free] = join(200, 1 if style == "edge_above" else 0)
+            overrides[leakage_symbol][LEAKAGE_BINS[rng.randrange(8)]] = join(0, -100)
+        return base, overrides
+
     def search(self, slot, style):
         b5, b6 = self.buffers()
-        self.load(b5, style)
-        self.load(b6, style)
+        base, overrides = self.search_windows(slot, style)
+        self.load(b5, base, overrides[0])
+        self.load(b6, base, overrides[1])
         self.golden.search(b5, b6, slot)
         self.op(OP_SEARCH, (b5 << 16) | (b6 << 12) | slot)
 
@@ -313,6 +376,10 @@ def build(seed, subframes):
         slot = (slot + 2) % 20
     stim.report(active, all_cells, all_cells)
 
+    # Search windows with and without data, and the data flag at its threshold
+    for style in ["loaded", "quiet"] + ["edge_equal", "edge_above"] * 4 + ["loaded", "quiet", "full", "corner"]:
+        stim.search(rng.randrange(20), style)
+
     stim.op(OP_MODE, 2)
     complete_count = 0
     refill = None
@@ -341,7 +408,7 @@ def build(seed, subframes):
         stim.subframe_end(complete, active)
         slot = (slot + 2) % 20
         if rng.random() < 0.2:
-            stim.search(rng.randrange(20), rng.choice(styles))
+            stim.search(rng.randrange(20), rng.choice(styles + ["loaded", "quiet"]))
         if complete:
             complete_count += 1
         if complete_count >= rng.choice((2, 3, 5)):
@@ -358,14 +425,18 @@ def build(seed, subframes):
     stim.report(active, all_cells, all_cells)
 
     # Full-scale slots until RSSI saturates, then serving-cell estimates that agree until its
-    # RSRP saturates high, and that cancel in pairs until it saturates low
+    # RSRP saturates high, and that turn round from slot to slot until it saturates low. Each
+    # subframe adds at most 4 * 2^30 / 256 = 2^24, so saturation takes more than 128. A report
+    # shows a negative RSRP as 0, so the low end is climbed out of before the report: from
+    # -2^31 the value comes out 66 million above what it would be without saturation.
     active = all_cells
-    for style, subframes_needed in (("corner", 4), ("coherent", 24), ("opposed", 66)):
-        for _ in range(subframes_needed):
-            stim.slot(slot, active, style)
-            stim.slot(slot + 1, active, style)
-            stim.subframe_end(True, active)
-            slot = (slot + 2) % 20
+    for phases in ((("corner", 4),), (("coherent", 132),), (("opposed", 132), ("coherent", 140))):
+        for style, subframes_needed in phases:
+            for _ in range(subframes_needed):
+                stim.slot(slot, active, style)
+                stim.slot(slot + 1, active, style)
+                stim.subframe_end(True, active)
+                slot = (slot + 2) % 20
         stim.report(active, all_cells, all_cells)
 
     # Cell registers written while the report waits for queue room: the report keeps the PCI
@@ -394,6 +465,10 @@ def build(seed, subframes):
         slot = (slot + 2) % 20
     stim.report(active, all_cells, all_cells)
     stim.op(OP_END)
+
+    # The stimulus must reach both data flags and RSRP increments of both signs
+    assert set(golden.data_flags) == {0, 1}, "search windows without both data flags"
+    assert min(golden.rsrp_increments) < 0 < max(golden.rsrp_increments), "RSRP increments of one sign"
     return stim.words, golden.events
 
 
@@ -411,8 +486,10 @@ def main():
     (out / "expected.hex").write_text("".join(f"{kind:01x}{value & (2 ** 40 - 1):010x}\n" for kind, value in events))
     (out / "counts.hex").write_text(f"{len(words):08x}\n{len(events):08x}\n")
     kinds = [kind for kind, _ in events]
+    flags = [value for kind, value in events if kind == EVENT_METRIC_DATA]
     print(f"{len(words)} stimulus words, {kinds.count(EVENT_REPORT)} report words, "
-          f"{kinds.count(EVENT_LOOP)} loop updates, {kinds.count(EVENT_METRIC)} metrics")
+          f"{kinds.count(EVENT_LOOP)} loop updates, {kinds.count(EVENT_METRIC)} metrics "
+          f"({sum(flags)} with data)")
 
 
 if __name__ == "__main__":

@@ -39,6 +39,8 @@ module meas_unit_tb;
     logic [15:0]   cmd_next_active = 16'd0;
     logic          busy;
     logic [39:0]   metric;
+    logic [35:0]   metric_s2;
+    logic          metric_data;
     logic          metric_valid;
     logic          loop_valid;
     logic [15:0]   e_f;
@@ -89,6 +91,8 @@ module meas_unit_tb;
         .cmd_next_active (cmd_next_active),
         .busy            (busy),
         .metric          (metric),
+        .metric_s2       (metric_s2),
+        .metric_data     (metric_data),
         .metric_valid    (metric_valid),
         .loop_valid      (loop_valid),
         .e_f             (e_f),
@@ -186,6 +190,8 @@ module meas_unit_tb;
             end
             if (metric_valid) begin
                 check_event(4'd3, metric);
+                check_event(4'd4, {4'd0, metric_s2});
+                check_event(4'd5, {39'd0, metric_data});
             end
         end
     end
@@ -217,7 +223,8 @@ module meas_unit_tb;
                     $error("SLOT with 16 cells took %0d cycles", cycle - command_start);
                     limit_errors++;
                 end
-                if (command_op == 3 && cycle - command_start >= 40) begin
+                // 44 bin reads at one a cycle, and 20 cycles for the read and multiplier pipeline
+                if (command_op == 3 && cycle - command_start >= 64) begin
                     $error("SEARCH_METRIC took %0d cycles", cycle - command_start);
                     limit_errors++;
                 end
@@ -226,6 +233,22 @@ module meas_unit_tb;
                     limit_errors++;
                 end
             end
+        end
+    end
+
+    // Bin reads of each search metric: 24 carrier bins, 4 NRS bins and 16 leakage bins
+    int search_reads = 0;
+    int read_errors = 0;
+
+    always @(posedge clk) begin
+        if (cmd_valid && !busy) begin
+            search_reads <= 0;
+        end else if (bin_rd_en && bin_rd_ready) begin
+            search_reads <= search_reads + 1;
+        end
+        if (busy_d1 && !busy && command_op == 3 && search_reads != 44) begin
+            $error("SEARCH_METRIC read %0d bins, expected 44, at cycle %0d", search_reads, cycle);
+            read_errors++;
         end
     end
 
@@ -420,10 +443,11 @@ module meas_unit_tb;
         $display("FIGURE meas_longest_subframe_end %0d", longest[1]);
         $display("FIGURE meas_longest_report %0d", longest[2]);
         $display("FIGURE meas_longest_search_metric %0d", longest[3]);
-        if (mismatches == 0 && errors_other == 0 && limit_errors == 0) begin
+        if (mismatches == 0 && errors_other == 0 && limit_errors == 0 && read_errors == 0) begin
             $display("PASS: %0d events compared, %0d stimulus words", event_index, pos);
         end else begin
-            $error("FAIL: %0d mismatches, %0d other errors, %0d limit errors", mismatches, errors_other, limit_errors);
+            $error("FAIL: %0d mismatches, %0d other errors, %0d limit errors, %0d read count errors", mismatches,
+                   errors_other, limit_errors, read_errors);
         end
         $finish;
     end

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Scheduler unit test: loop reference, seven scenarios, and one run that must fail.
+# Scheduler unit test: loop reference, eight scenarios, and one run that must fail.
 # SIMULATOR is the simulator command line that the tool settings give; "verilator" builds the
 # testbench with Verilator instead.
 set -eu
@@ -35,7 +35,7 @@ run() {
 }
 
 status=0
-for test in track wake overrun held_sum long_track search_cycles report_lower; do
+for test in track wake overrun held_sum long_track search_cycles report_lower search_choice; do
     if run "$test" "+test=$test" "+loop_errors=$build/loop_errors.hex" "+loop_expect=$build/loop_expect.hex" \
         && grep -q "^PASS $test" "$build/$test.log"; then
         grep -E "^(PASS|FIGURE|SUMMARY)" "$build/$test.log"

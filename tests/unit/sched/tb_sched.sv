@@ -7,6 +7,7 @@ module tb_sched;
     localparam int SAMPLE_GAP = 58;
     localparam int SEARCH_LIMIT = 55000;
     localparam logic [35:0] METRIC_TOP = 36'hF_0000_0000;
+    localparam logic signed [39:0] DIFFERENCE_TOP = 40'sh08_0000_0000;
     localparam int HALF_ABS_RANGE = 1 << 23;
     localparam int STATE_IDLE = 0;
     localparam int STATE_SEARCH = 1;
@@ -71,6 +72,8 @@ module tb_sched;
     logic [15:0] cmd_next_active;
     logic        meas_busy;
     logic signed [39:0] metric;
+    logic [35:0] metric_s2;
+    logic        metric_data;
     logic        metric_valid;
     logic        loop_valid;
     logic [15:0] e_f;
@@ -116,39 +119,96 @@ module tb_sched;
     logic [23:0] loop_expect [0:127];
     int          loop_index;
 
-    // metric shape of each search: 0 one peak, 1 two equal peaks, 2 flat
-    int peak_kind [0:7];
-    int peak_first [0:7];
-    int peak_second [0:7];
+    // Metric shapes of each search, for |S|^2 (A) and for |S|^2 - 16 L (B): 0 one peak, 1 two
+    // equal peaks, 2 flat, and for B 3 one peak below 0. B falls off faster than A, so that
+    // far offsets go below 0 and a compare without sign would pick them.
+    int peak_kind [0:15];
+    int peak_first [0:15];
+    int peak_second [0:15];
+    int difference_kind [0:15];
+    int difference_first [0:15];
+    int difference_second [0:15];
 
-    function automatic logic [35:0] metric_of(input int search, input int offset);
+    // data flag at the first peak of A; every other window carries the opposite flag
+    bit data_at_peak [0:15];
+
+    function automatic int distance_of(input int kind, input int first, input int second, input int offset);
         int distance;
         int other;
-        distance = (offset - peak_first[search]) * (offset - peak_first[search]);
-        if (peak_kind[search] == 1) begin
-            other = (offset - peak_second[search]) * (offset - peak_second[search]);
+        distance = (offset - first) * (offset - first);
+        if (kind == 1) begin
+            other = (offset - second) * (offset - second);
             if (other < distance) begin
                 distance = other;
             end
         end
-        if (peak_kind[search] == 2) begin
+        if (kind == 2) begin
             distance = 0;
         end
-        return METRIC_TOP - 36'(distance) * 36'd1000003;
+        return distance;
     endfunction
 
-    function automatic int expected_peak(input int search);
+    function automatic logic [35:0] metric_of(input int search, input int offset);
+        return METRIC_TOP - 36'(distance_of(peak_kind[search], peak_first[search], peak_second[search], offset)) * 36'd1000003;
+    endfunction
+
+    function automatic logic signed [39:0] difference_of(input int search, input int offset);
+        logic signed [39:0] top;
+        top = (difference_kind[search] == 3) ? -40'sd5000 : DIFFERENCE_TOP;
+        return top - 40'(distance_of(difference_kind[search], difference_first[search], difference_second[search], offset)) * 40'sd20000003;
+    endfunction
+
+    function automatic bit data_of(input int search, input int offset);
+        int first;
+        first = peak_first[search];
+        if (peak_kind[search] == 1 && peak_second[search] < first) begin
+            first = peak_second[search];
+        end
+        if (peak_kind[search] == 2) begin
+            first = -32;
+        end
+        return (offset == first) ? data_at_peak[search] : !data_at_peak[search];
+    endfunction
+
+    // With data at the window of the largest A the search takes the largest B, else the largest
+    // A; the lower offset wins a tie of either.
+    function automatic int best_power_offset(input int search);
         int best;
-        logic [35:0] best_metric;
         best = -32;
-        best_metric = metric_of(search, -32);
         for (int offset = -31; offset <= 31; offset++) begin
-            if (metric_of(search, offset) > best_metric) begin
+            if (metric_of(search, offset) > metric_of(search, best)) begin
                 best = offset;
-                best_metric = metric_of(search, offset);
             end
         end
         return best;
+    endfunction
+
+    function automatic int best_difference_offset(input int search);
+        int best;
+        best = -32;
+        for (int offset = -31; offset <= 31; offset++) begin
+            if (difference_of(search, offset) > difference_of(search, best)) begin
+                best = offset;
+            end
+        end
+        return best;
+    endfunction
+
+    function automatic int expected_peak(input int search);
+        if (data_of(search, best_power_offset(search))) begin
+            return best_difference_offset(search);
+        end
+        return best_power_offset(search);
+    endfunction
+
+    function automatic logic [31:0] expected_metric_word(input int search);
+        logic signed [39:0] chosen;
+        if (data_of(search, best_power_offset(search))) begin
+            chosen = difference_of(search, best_difference_offset(search));
+        end else begin
+            chosen = 40'(metric_of(search, best_power_offset(search)));
+        end
+        return (chosen > 0) ? chosen[35:4] : 32'd0;
     endfunction
 
     // sample source and NCO
@@ -224,7 +284,6 @@ module tb_sched;
     int          long_report_number;
     int          long_report_cycles;
     int          report_count;
-    logic [35:0] meas_metric;
 
     // expected behaviour
     int          bench_state;
@@ -560,7 +619,6 @@ module tb_sched;
             expect_equal(rec_fpos[record_index(first6)], search_slot * 960 + 832 + offset, "search metric symbol-6 window");
             expect_equal(cmd_b6, cmd_b5 + 3'd1, "search metric buffers");
             expect_equal(cmd_active, 16'h0001, "search metric cells");
-            meas_metric = metric_of(search_number, offset);
             meas_metric_offset = offset;
             // a few slow metrics make the search wait for a buffer pair
             meas_left = (metrics_seen % 16 == 5) ? 1500 : 150 + (metrics_seen % 7) * 20;
@@ -633,7 +691,7 @@ module tb_sched;
             word0 = {4'h2, 4'(report_search_count), 8'(break_check ? search_peak + 1 : search_peak), 8'd64, 3'd0,
                      5'(search_slot)};
             expect_equal(report_words[0], word0, "search report word 0");
-            expect_equal(report_words[1], metric_of(search_number, search_peak) >> 4, "search report word 1");
+            expect_equal(report_words[1], expected_metric_word(search_number), "search report word 1");
             expect_equal(report_words[2], result_cycle - pause_cycle, "search report word 2, cycles from the pause");
             expect_equal(report_words[3], search_longest, "search report word 3");
             checks++;
@@ -737,7 +795,9 @@ module tb_sched;
                     meas_busy <= 1'b0;
                     if (meas_op == OP_SEARCH_METRIC) begin
                         metric_valid <= 1'b1;
-                        metric <= 40'(meas_metric);
+                        metric <= difference_of(search_number, meas_metric_offset);
+                        metric_s2 <= metric_of(search_number, meas_metric_offset);
+                        metric_data <= data_of(search_number, meas_metric_offset);
                         buffer_pending[int'(cmd_b5)] = 0;
                         buffer_pending[int'(cmd_b6)] = 0;
                         metrics_seen++;
@@ -1276,6 +1336,55 @@ module tb_sched;
         finish_test();
     endtask
 
+    // searches where A and B peak apart, with and without data at A's peak, ties of each, and B
+    // below 0 everywhere
+    task automatic set_search(input int search, input int kind, input int first, input int second,
+                              input int difference, input int difference_at, input int difference_also,
+                              input bit data);
+        peak_kind[search] = kind;
+        peak_first[search] = first;
+        peak_second[search] = second;
+        difference_kind[search] = difference;
+        difference_first[search] = difference_at;
+        difference_second[search] = difference_also;
+        data_at_peak[search] = data;
+    endtask
+
+    task automatic run_search_choice();
+        set_search(0, 0, 10, 0, 0, -20, 0, 1);
+        set_search(1, 0, 10, 0, 0, -20, 0, 0);
+        set_search(2, 1, 14, -6, 0, 25, 0, 1);
+        set_search(3, 1, 14, -6, 0, 25, 0, 0);
+        set_search(4, 0, 3, 0, 1, 20, -15, 1);
+        set_search(5, 0, 3, 0, 1, 20, -15, 0);
+        set_search(6, 0, -2, 0, 3, 7, 0, 1);
+        set_search(7, 0, -2, 0, 3, 7, 0, 0);
+        set_search(8, 2, 0, 0, 0, 31, 0, 1);
+        set_search(9, 0, 31, 0, 2, 0, 0, 1);
+        long_report_number = 0;
+
+        cfg_report_interval <= 4'd0;
+        cfg_freq_init <= 24'h0c0ffe;
+        cfg_loop_en <= 1'b0;
+        cfg_report_en <= 1'b1;
+        cfg_cell_en <= 16'h0001;
+        filled <= 16'h0001;
+        samples_on = 1;
+        wait_samples(10);
+        tracking_start();
+        wait_search_state(SEARCH_PAUSED);
+        wait_tracking_position(300);
+        for (int search = 1; search < 10; search++) begin
+            wait_samples(960);
+            wake_now(24'(search * 1117));
+            wait_search_state(SEARCH_PAUSED);
+            wait_tracking_position(300);
+        end
+        wait_samples(960);
+        expect_equal(search_number, 10, "searches reported");
+        finish_test();
+    endtask
+
     initial begin
         string errors_file;
         string expect_file;
@@ -1305,7 +1414,9 @@ module tb_sched;
         fft_done = 1'b0;
         fft_cycles = 16'd0;
         meas_busy = 1'b0;
-        metric = 36'd0;
+        metric = 40'sd0;
+        metric_s2 = 36'd0;
+        metric_data = 1'b0;
         metric_valid = 1'b0;
         loop_valid = 1'b0;
         e_f = 16'd0;
@@ -1373,6 +1484,7 @@ module tb_sched;
             "long_track": run_long_track();
             "search_cycles": run_search_cycles();
             "report_lower": run_report_lower();
+            "search_choice": run_search_choice();
             default: $fatal(1, "unknown test %s", test_name);
         endcase
     end
