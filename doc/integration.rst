@@ -291,7 +291,7 @@ Test
 ----
 
 The block has four scan chains from ``scan_in[3:0]`` to ``scan_out[3:0]`` on the south edge,
-1735, 1736, 1736 and 1736 flops long, the 156 spare flops among them, with one stretch of clk_ring
+1736, 1737, 1737 and 1737 flops long, the 160 spare flops among them, with one stretch of clk_ring
 flops between two lockup latches on chain 3.
 ``views/mte.scandef`` gives their order. During shift ``test_mode`` and ``scan_en`` are high,
 ``scan_en`` holds every clock gate open and keeps the SRAMs disabled, and both reset pins stay
