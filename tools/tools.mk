@@ -34,6 +34,11 @@ export CTS_TOOL_ARGS = -max_skew 0.1
 # in, route-50), so buffering is left out of its moves.
 export SETUP_MOVE_SEQUENCE = size,swap
 
+# Steps of the setup repairs before routing (tools/setup_steps.tcl): the
+# repair closes a miss of under 4% of the period (0.35 ns) at any price, and
+# leaves a larger one mostly as it is
+export SETUP_STEP = 0.3
+
 # Equivalence of the placed netlist with the RTL
 run_equivalence = PLACE_ROUTE=$(PLACE_ROUTE) FLOW_RESULTS=$(FLOW_RESULTS) SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORES) sh tools/eqcheck.sh
 
