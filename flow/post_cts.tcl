@@ -406,8 +406,8 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-set ::env(SETUP_SLACK_MARGIN) $::env(TREE_SETUP_MARGIN)
-repair_timing_helper
+source tools/setup_steps.tcl
+repair_setup_in_steps $::env(TREE_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
