@@ -35,7 +35,9 @@ module fft_bank #(
             read_word <= 8'd0;
         end else begin
             read_enable <= read_request;
-            read_word <= {buffer, read_address};
+            if (read_request) begin
+                read_word <= {buffer, read_address};
+            end
         end
     end
 
@@ -68,12 +70,18 @@ module fft_bank #(
             write_word <= 8'd0;
         end else begin
             write_enable <= write_request;
-            write_word <= {buffer, write_address};
+            if (write_request) begin
+                write_word <= {buffer, write_address};
+            end
         end
     end
 
+    // Address and data load only with a request, so that synthesis gates
+    // their clocks while the transform is idle
     always_ff @(posedge clk) begin
-        write_data <= selected;
+        if (write_request) begin
+            write_data <= selected;
+        end
     end
 
     wrap_sram_2p_256x32 u_sram (

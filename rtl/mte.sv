@@ -419,6 +419,7 @@ module mte #(
     rring_core u_rring_core (
         .clk                 (clk_core),
         .rst_n               (core_rst_n),
+        .scan_en             (scan_en),
         .config_req          (config_req),
         .config_ack          (config_ack),
         .config_addr         (config_addr),

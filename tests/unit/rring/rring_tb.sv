@@ -84,6 +84,7 @@ module rring_tb;
     rring_core u_core (
         .clk                 (clk_core),
         .rst_n               (rst_core),
+        .scan_en             (1'b0),
         .config_req          (config_req),
         .config_ack          (config_ack),
         .config_addr         (config_addr),

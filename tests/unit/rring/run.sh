@@ -13,9 +13,10 @@ if [ -z "${UNIT_SIM:-}" ]; then
 fi
 
 mkdir -p "$out"
-for name in wrap_sync wrap_reset_sync rring_node rring_core; do
+for name in wrap_sync wrap_reset_sync wrap_clock_gate rring_node rring_core; do
     echo "$root/rtl/$name.sv"
 done > "$out/files.f"
+echo "$root/tests/unit/fft/sg13g2_slgcp_1.sv" >> "$out/files.f"
 echo "$here/rring_tb.sv" >> "$out/files.f"
 
 status=0
