@@ -110,8 +110,12 @@ export SETUP_SLACK_MARGIN = 0.05
 # and +1.066 ns on route-101, and at 0.9 ns +1.132 ns on route-102, for 0.52
 # mW. With the repaired RTL, 0.9 ns gave +1.109 ns and 20.40 mW (route-113)
 # and 0.5 ns +1.074 ns and 19.20 mW (route-115), so the aim is 0.5 ns. The
-# floorplan's repair keeps 0.05 ns, as those runs had it.
+# floorplan's repair keeps 0.05 ns, as those runs had it. On the global
+# routes the derivative aims at 1.0 ns: route-123 left them at +0.93 ns with
+# an aim of 0.5 ns, the routed repair read +0.888 ns and sign-off +0.745 ns
+# on the transform multiplier.
 export TREE_SETUP_MARGIN = $(if $(filter wide,$(FLOW_VARIANT)),0.5,0.05)
+export GRT_SETUP_MARGIN = $(if $(filter wide,$(FLOW_VARIANT)),1.0,$(TREE_SETUP_MARGIN))
 export HOLD_SLACK_MARGIN = 0.14
 
 # Routing

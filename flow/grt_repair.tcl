@@ -15,7 +15,7 @@ report_worst_slack -max
 report_worst_slack -min
 set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_MARGIN)
 source tools/setup_steps.tcl
-repair_setup_in_steps $::env(TREE_SETUP_MARGIN)
+repair_setup_in_steps $::env(GRT_SETUP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
