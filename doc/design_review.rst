@@ -25,7 +25,7 @@ release 1.3 gave DR-38. The wide derivative's floorplan plan of release 1.4 was 
 before its first layout by a reader who had only the requirements, the specification and the
 request, and that review gave WR-1 to WR-10; its runs (``runs/closure-7.rst``) gave DR-39 to
 DR-44. The run of record of the repaired RTL and the runs after it (``runs/closure-9.rst``) gave
-DR-45 to DR-48. Verification of the search count revision at its ports, from the interface and the
+DR-45 to DR-48, and the layouts of the mended search metric and RSRP (``runs/closure-10.rst``) gave DR-49 to DR-51. Verification of the search count revision at its ports, from the interface and the
 specification alone, gave FR-1 to FR-8, which the RTL, the model and the documents repair
 together; both outlines are laid out again from the repaired RTL. The release 1.1 reading worked
 each valid enable through its readers, around either reset, in shift and capture and across SRAM
@@ -422,6 +422,21 @@ writes, and found no reader that sees a different value.
      - The routed repair can end short of its hold aim when the rounds that mend an endpoint are undone: with spare gates kept off the SRAM clocks, a scan hop into u_fe.nco_phase[14] stayed at 0.127 ns through six rounds, and sign-off read 0.1317 ns against the 0.15 ns target.
      - A hold ECO after the repair (flow/hold_eco.tcl) gives each endpoint under 0.16 ns one delay cell, on the repair's wires and margins, and reroutes the changed nets; more than 20 such endpoints stop the flow. It mended two SRAM inputs on route-118 and found none on route-116.
      - hold in sign-off on route-116 and route-118, and in the run of record; the stage's log in the routed stage
+   * - DR-49
+     - high
+     - The base's first layout of the mended RTL (route-119) drew 20.782 mW against the 19.62 mW goal. Its tree was heavier than route-116's (clock cells 7.27 against 6.21 mW), and 203 registers of the ring's core-side register copy, which change only with a config word, were clocked every cycle (about 1 mW), since synthesis gates no enable that it reads as late or untimed; the transform banks loaded their request registers every cycle (0.85 mW).
+     - A clock gate of its own on config_held_valid for the register copy in rring_core, and load enables on the banks' write data and addresses, which synthesis gates.
+     - power in sign-off on route-121 (18.126 mW) and route-125, and in the run of record; ring and transform unit tests and every top testbench run
+   * - DR-50
+     - high
+     - The place-and-route tool's repair closes a miss of under 4% of the period at any price and leaves a larger one mostly alone. On the derivative's route-120 the tree left -0.28 ns against the aim of 0.5 ns, the repair after it changed nothing, and sign-off read +0.140 ns against the +0.80 ns target.
+     - The repairs after the tree and on the global routes reach their aim in steps of at most 0.3 ns (tools/setup_steps.tcl).
+     - the stage logs of route-122 (-0.11 to +0.91 ns after the tree); setup in sign-off on route-121 and route-125
+   * - DR-51
+     - medium
+     - With the aim of 0.5 ns on the global routes, route-123 left the derivative's transform multiplier at +0.93 ns there and +0.888 ns in the routed repair's reading, and sign-off read +0.745 ns.
+     - The derivative's repair on the global routes aims at 1.0 ns (GRT_SETUP_MARGIN).
+     - setup in sign-off on route-125 and in the run of record
    * - FR-1
      - high
      - On a loaded carrier (data at the NRS's energy, no noise) the metric ``|S|^2`` locked on the NRS comb's alias about 43 samples from the cell (PCI 65 at +25 found at -19), in about one float search in seven. ``|S|^2 - 16 L``, which finds such a cell, decides by the noise in L on a carrier without data: at 11 dB per element, 67 of 600 float searches missed by more than 4 samples.

@@ -4,58 +4,49 @@ Integration notes
 The engine is delivered to the chip top as a hardened partition named ``mte``, a block of
 1406.40 x 1965.60 um with eight SRAM macros inside. This page gives what the top needs to place,
 connect, time and test it. The behaviour at the ports is in :doc:`interface`, and the scan test
-in :doc:`test`. The views in ``views/`` are those of the base layout, route-116, and every figure
-below is from run signoff-14, the run of record (``runs/signoff-14.rst``), or from the project's
-own checks in the same run, unless the text names another run. The wide derivative is a second partition with the same ports
-and function in a wide outline, laid out as route-118 from the same RTL and synthesis. Its views
-are in ``views/wide`` and its chip-top view is in the section `The wide derivative`_ below. Both
-partitions pass sign-off. Release 1.3's figures, with the
-search count added on metal, are in ``runs/signoff-11.rst``, and release 1.4's in
-``runs/signoff-12.rst``.
+in :doc:`test`. The views in ``views/`` are those of the base layout, route-124, and every figure
+below is from run signoff-15, the run of record (``runs/signoff-15.rst``), or from the project's
+own checks in the same run, unless the text names another run. The wide derivative is a second
+partition with the same ports and function in a wide outline, laid out as route-125 from the
+same RTL and synthesis. Its views are in ``views/wide`` and its chip-top view is in the section
+`The wide derivative`_ below. Both partitions pass sign-off. Release 1.3's figures, with the
+search count added on metal, are in ``runs/signoff-11.rst``, release 1.4's in
+``runs/signoff-12.rst`` and release 1.5's in ``runs/signoff-14.rst``.
 
 What changes for the chip top
 -----------------------------
 
-Both partitions were laid out afresh from one RTL, which carries the search count in its logic and
-the repairs of the design review (FR-1 to FR-8). The ports, the outline, the port budgets and the
-constraints are those of the earlier releases.
+Release 1.6 mends the search metric and RSRP of release 1.5 (FR-1, FR-2) and lays out both
+partitions again. The ports, the outline, the port budgets and the constraints are those of the
+earlier releases.
 
-* Bits 27:24 of search report word 0 count the window searches since the last accepted wake,
-  saturating at 15 (:doc:`interface`). A DSP that ignores those bits sees no change there.
-* The search metric no longer locks on the alias of a loaded carrier, and word 1 of the search
-  report reads 0 when the metric is not above 0.
-* RSRP in word 1 of a measurement report is the cross-product sum of the cell's estimates, which
-  reads 0 when the sum is negative, so a neighbour on the serving cell's subcarriers no longer
-  reports the serving cell's power.
-* A measurement report carries the PCI with which its cell was filled when the boundary began,
-  also when a cell register write comes while the report waits for queue room.
-* After a ring reset alone the ring sends its 39 reset values before any written register, and
-  the reload-done bit of ``STATE`` stays clear until the reload's ``CTRL`` has reached the core.
-* Two held wakes move the frame position by their whole sum, tracking runs on past 2^23 samples
-  without a wake, word 2 of the search report counts cycles in all 32 bits, and a lowered
-  ``REPORT_INTERVAL`` no longer waits for its count to wrap.
+* RSRP in word 1 of a measurement report now comes from the products of each NRS element's
+  estimates in the two slots of a complete subframe, so a neighbour whose frame comes within the
+  cyclic prefix after the serving cell's reports its own power. A lone cell adds
+  ``4 |h|^2 / 256`` a complete subframe, where release 1.5 added ``12 |h|^2 / 256`` a tracked
+  slot, so a DSP that scales RSRP must take the new factor (:doc:`interface`).
+* The window search finds the cell in noise on a carrier without data as well as on a loaded
+  one, and word 1 of the search report carries the metric of the offset that it takes.
 * The base layers are new for both partitions, so every mask of the block changes. The pins keep
-  their sides and layers, and several moved along their edges (the tables below).
-* The views, the scan chains and ``views/mte.scandef`` are new. The base's chains are 1736, 1737,
-  1737 and 1737 flops long, with its 160 spare flops on them.
+  their sides and layers, and the ring pins and both bus corridors moved along their edges (the
+  tables below).
+* The views, the scan chains and ``views/mte.scandef`` are new. The base's chains are 1757, 1758,
+  1757 and 1758 flops long, with its 156 spare flops on them.
 * The clock insertion delays moved (below), so the top must be balanced again.
-* Power on the workload is 19.620 mW at typical (19.6195 mW in sign-off's figures, at the
-  19.62 mW goal). The base's sign-off passes, with setup at +0.973 ns and hold at +0.178 ns.
-* The base holds 2,648 spare cells in 136 clusters, and every cell of the routed layout lies
-  within 98.66 um of one (the spares' reach is 100 um).
+* Power on the workload is 18.126 mW at typical. The base's sign-off passes, with setup at
+  +1.214 ns and hold at +0.171 ns.
+* The base holds 2,607 spare cells in 134 clusters, and every cell of the routed layout lies
+  within 99.86 um of one (the spares' reach is 100 um).
 
 The wide derivative
 -------------------
 
 The derivative suits a chip top that gives the block a wide, shorter slot. It is a separate
 partition, ``mte`` like the base, built by ``make ... VARIANT=wide`` from the same RTL and
-synthesis, so its function at the ports is the base's. Its layout is route-118
-(``runs/closure-9.rst``), and every figure in this section is from run signoff-14 or from the
-project's own checks on the same layout.
-
-Its sign-off passes, with setup at +0.901 ns and hold at +0.154 ns. Run signoff-13's layout
-(route-115) had failed on a clock slew at bank 3's ``B_CLK`` and on two M2.b markers by that bank,
-both mended on route-118 (DR-45, DR-46).
+synthesis, so its function at the ports is the base's. Its layout is route-125
+(``runs/closure-10.rst``), and every figure in this section is from run signoff-15 or from the
+project's own checks on the same layout. Its sign-off passes, with setup at +1.099 ns and hold
+at +0.156 ns.
 
 * Outline: 1729.44 x 1383.48 um, 2,392,645 um2, east-west 1.2501 times north-south, against the
   base's 1406.40 x 1965.60 um. The eight SRAMs stand inside; the abstract obstructs every layer up
@@ -63,20 +54,21 @@ both mended on route-118 (DR-45, DR-46).
 * Views: ``views/wide`` holds the abstract, the five timing models, both modes' constraints and
   the scan definition, written and checked as the base's (below). ``make views VARIANT=wide``
   writes them with the GDS, netlist and parasitics into ``build/wide/views``. The worst model is
-  0.1 ps optimistic and 12.0 ps pessimistic (late clock to output of ``scan_out``).
+  0.1 ps optimistic and 12.4 ps pessimistic (late clock to output of ``scan_out``).
 * Ports and port budgets are the base's; the pins keep their sides by interface, in the places
   below.
-* Power on the workload at typical: 19.562 mW with the spares in (the base: 19.620 mW).
-* Static IR drop fed at the TopMetal2 pins: 0.123% on VDD and 0.081% on VSS at functional
-  activity (sign-off), and 0.69% on VDD and 0.79% on VSS at scan-shift activity (own check),
+* Power on the workload at typical: 18.849 mW with the spares in (the base: 18.126 mW).
+* Static IR drop fed at the TopMetal2 pins: 0.130% on VDD and 0.092% on VSS at functional
+  activity (sign-off), and 0.75% on VDD and 0.75% on VSS at scan-shift activity (own check),
   against the block's 3% per rail. Each net has 18 TopMetal2 straps from the west to the east
-  die edge, both ends pins, where the base has 26; the chip top should feed them from both edges. The worst grid current density is 38.9% of half the
-  technology LEF's DC limits, on the Metal1 rails of VDD at functional activity.
-* Scan: four chains of 1747, 1748, 1748 and 1748 flops (the 204 spare flops among them), with one
+  die edge, both ends pins, where the base has 26, so the chip top should feed them from both
+  edges. The worst grid current density is 32.5% of half the technology LEF's DC limits, on
+  the Metal1 rails of VDD at functional activity.
+* Scan: four chains of 1767, 1768, 1767 and 1768 flops (the 196 spare flops among them), with one
   clk_ring stretch between two lockup latches on chain 3, ``views/wide/mte.scandef``.
 * The density rules of the kit need the filled chip and stay with the chip top, for the base
   and the derivative alike. The kit's extra rules were not run on either layout in run
-  signoff-14 (``runs/drc-extra-1.rst`` has them for release 1.3).
+  signoff-15 (``runs/drc-extra-1.rst`` has them for release 1.3).
 
 =================================  ======  =========  =================================================
 pins of the wide derivative        side    layer      place along the edge, um from the south-west
@@ -84,15 +76,15 @@ pins of the wide derivative        side    layer      place along the edge, um f
 =================================  ======  =========  =================================================
 clk_core                           west    Metal5     y 691.7, a 0.4 um shape at the trunk width
 rst_core_n                         west    Metal3     y 672.5
-rf_freq_word, rf_iq, rf_iq_valid,  west    Metal3     y 960.5 to 1159.2
+rf_freq_word, rf_iq, rf_iq_valid,  west    Metal3     y 960.5 to 1115.0
 rf_timing_adjust, _valid
 dsp_report_*, dsp_sleep_count,     east    Metal3     y 13.9 to 312.5
 dsp_wake
-ring_*, clk_ring                   east    Metal3     y 98.4 to 201.1
-rst_ring_n                         east    Metal3     y 15.8, among the dsp_report pins
-shm_in_addr, _strb, _valid,        north   Metal2     x 489.3 to 569.9, over the bus corridor
+ring_*, clk_ring                   east    Metal3     y 110.9 to 210.7
+rst_ring_n                         east    Metal3     y 28.3, among the dsp_report pins
+shm_in_addr, _strb, _valid,        north   Metal2     x 490.1 to 570.8, over the bus corridor
 _wdata
-shm_out_addr, _strb, _valid,       south   Metal2     x 506.9 to 587.6
+shm_out_addr, _strb, _valid,       south   Metal2     x 510.3 to 590.9
 _wdata
 test_mode, scan_en, scan_in,       south   Metal2     x 647.2 to 746.3, east of the bus
 scan_out
@@ -106,21 +98,21 @@ corners:
 ==========  ============  ============  ============
 clock       slow, ns      typical, ns   fast, ns
 ==========  ============  ============  ============
-clk_core    1.655         1.034         0.683
-clk_ring    1.562         0.982         0.674
+clk_core    1.716         1.096         0.743
+clk_ring    1.496         0.971         0.667
 ==========  ============  ============  ============
 
-At slow they are 0.024 ns (clk_core) and 0.036 ns (clk_ring) longer than the base's, so a top
+At slow they are 0.205 ns (clk_core) and 0.089 ns (clk_ring) longer than the base's, so a top
 cannot take the base's balance for the derivative. The register skew inside the block is given in
-``runs/signoff-14.rst``.
+``runs/signoff-15.rst``.
 
 What differs from the base for the chip top:
 
 * the outline, the pin places and the supply straps (18 a net from edge to edge);
 * the insertion delays and the timing models, which are the derivative's own;
-* the scan chains, 1747 or 1748 flops, with the derivative's own order;
-* the spares: 2,955 cells in 150 clusters, 204 of them flops, and every logic cell of the routed
-  layout within 97.5 um of a cluster, inside the 100 um reach.
+* the scan chains, 1767 or 1768 flops, with the derivative's own order;
+* the spares: 2,855 cells in 145 clusters, 196 of them flops, and every logic cell of the routed
+  layout within 97.3 um of a cluster, inside the 100 um reach.
 
 Views
 -----
@@ -159,7 +151,7 @@ and 0.88, as sign-off does for maximum and minimum RC.
 ``make views`` times every port of the block flat on those parasitics and compares it with each
 model in a wrapper, in both modes at slow and fast: input setup and hold, clock to output, the
 ready path and the ring ports. A model may be at most 0.5 ps optimistic, and at most 1% or 0.5 ps
-pessimistic, whichever is larger. On the base the worst model is 0.1 ps optimistic and 17.3 ps
+pessimistic, whichever is larger. On the base the worst model is 0.1 ps optimistic and 17.0 ps
 pessimistic (late clock to output of ``scan_out``, where the model's delay arcs carry no derate
 and the top's 1.09 also falls on the block's wire).
 
@@ -192,10 +184,10 @@ rf_freq_word, rf_iq, rf_iq_valid,  west    Metal3     y 1514.4 to 1584.5, beside
 rf_timing_adjust, _valid
 dsp_report_*, dsp_sleep_count,     east    Metal3     y 351.8 to 625.4, in the south band
 dsp_wake
-ring_*, clk_ring, rst_ring_n       east    Metal3     y 583.2 to 601.4
-shm_in_addr, _strb, _valid,        north   Metal2     x 455.7 to 536.3, over the bus corridor
+ring_*, clk_ring, rst_ring_n       east    Metal3     y 493.0 to 615.8
+shm_in_addr, _strb, _valid,        north   Metal2     x 460.7 to 541.4, over the bus corridor
 _wdata
-shm_out_addr, _strb, _valid,       south   Metal2     x 475.9 to 556.5
+shm_out_addr, _strb, _valid,       south   Metal2     x 480.1 to 560.7
 _wdata
 test_mode, scan_en, scan_in,       south   Metal2     x 647.2 to 746.3, east of the bus
 scan_out
@@ -214,15 +206,15 @@ abutment on TopMetal2. The block uses Metal1 to Metal5 for signals and TopMetal1
 its grid, and the abstract obstructs every layer up to TopMetal2 over the whole block, so the top
 routes nothing over it.
 
-On the sustained workload the block takes 19.620 mW at the typical corner (sign-off's power
-check), because 616 clock gates stop the clocks of the registers that do not load. Release 1.0,
-without them, took 38.24 mW. The 40 spare gates stay closed and each draws about 1.7 uW. In scan
+On the sustained workload the block takes 18.126 mW at the typical corner (sign-off's power
+check), because 652 clock gates stop the clocks of the registers that do not load. Release 1.0,
+without them, took 38.24 mW. The 39 spare gates stay closed and each draws about 1.7 uW. In scan
 shift every gate is open, so the shift activity clocks every register, the spares included. The
-static IR drop, fed at the TopMetal2 pins, is 0.121% on VDD and 0.106% on VSS at functional
-activity (sign-off) and 0.51% on VDD and 0.64% on VSS at scan-shift activity (the project's own
+static IR drop, fed at the TopMetal2 pins, is 0.117% on VDD and 0.085% on VSS at functional
+activity (sign-off) and 0.42% on VDD and 0.55% on VSS at scan-shift activity (the project's own
 check on the same layout), against the block's limit of 3% per rail. That limit is the block's
 own share. The chip top's drop above the pins adds to it and must be budgeted at the top. The
-worst grid current density is 35.4% of half the technology LEF's DC limits, on the Metal1 rails of
+worst grid current density is 40.2% of half the technology LEF's DC limits, on the Metal1 rails of
 VDD at functional activity.
 
 Clocks and resets
@@ -236,16 +228,15 @@ registers, as sign-off gives them for the base:
 ==========  ============  ============  ============
 clock       slow, ns      typical, ns   fast, ns
 ==========  ============  ============  ============
-clk_core    1.631         1.024         0.674
-clk_ring    1.526         0.961         0.653
+clk_core    1.511         0.961         0.645
+clk_ring    1.407         0.905         0.626
 ==========  ============  ============  ============
 
-At slow they are 0.196 ns (clk_core) and 0.142 ns (clk_ring) longer than on route-114, the base
-layout of run signoff-13, so a top balanced to an earlier layout must be balanced again. The
+At slow they are 0.120 ns (clk_core) and 0.119 ns (clk_ring) shorter than on route-116, the base
+layout of release 1.5, so a top balanced to an earlier layout must be balanced again. The
 register skew inside the block, the spread of its clk_core register latencies (``make
-clock-report``), is 0.163 ns at slow and 0.144 ns at fast, over the 0.15 ns target at slow (a
-listed miss). The spare registers hang on the tree without
-balance and are not counted there.
+clock-report``), is 0.132 ns at slow and 0.112 ns at fast, within the 0.15 ns target at slow.
+The spare registers hang on the tree without balance and are not counted there.
 
 The SRAMs' clock pins are clocked at 1.17 to 1.64 ns at slow, and their read flops at 1.55 to
 1.69 ns (``make clock-report``, DR-13, DR-21). clk_ring is padded to about the arrival of clk_core, because
@@ -309,11 +300,11 @@ None of these fails a target of the specification. They are kept in the README a
 
 * The spare registers are not balanced on the clock tree; a later change that uses them times its
   own paths.
-* One mutant of the control logic survives the bench in run signoff-14 (the reset of the
+* One mutant of the control logic survives the bench in run signoff-15 (the reset of the
   measurement unit's ``e_last`` register removed), within the mutants check's allowance, and a
   mutant that clears the search count one cycle late cannot be seen at the ports.
 * Equivalence in CI proves the placed netlist with registers free, not paired one to one.
-* The base's placed cell count, 51,396 without taps, fill, macros and spares, is above release
+* The base's placed cell count, 50,895 without taps, fill, macros and spares, is above release
   1.2's limit of 47,000 and the requirements' estimate of 33,000. The repairs added 1,848
   synthesized cells (``runs/closure-8.rst``).
 * The placer does not follow the logic column of the floorplan's band table (DR-17).

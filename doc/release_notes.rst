@@ -1,6 +1,50 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 mends two of release 1.5's repairs, each of which mended the case that was found and
+broke another (FR-1 and FR-2 in ``doc/design_review.rst``). Both change the specified algorithm,
+so both partitions are laid out again from the new RTL.
+
+What changed
+~~~~~~~~~~~~
+
+* Window search: the search keeps the largest ``A = |S|^2`` and the largest ``B = |S|^2 - 16 L``
+  over its 64 offsets, and takes B's offset only when the window of the largest A holds data in
+  the 20 elements that the NRS leaves free (``F > 4 L``), else A's. On a carrier without data in
+  noise it finds the cell as often as ``|S|^2`` alone, and on a loaded carrier as
+  ``|S|^2 - 16 L`` did. Search report word 1 carries bits 35:4 of the metric of the offset taken.
+* RSRP: at the end of each complete subframe, each cell adds the products of each NRS element's
+  estimates in the subframe's two slots, ``Re(H_r(2m + 1) * conj(H_r(2m))) >>> 8``, which a
+  neighbour's delay within the cyclic prefix does not turn. A lone cell adds ``4 |h|^2 / 256``
+  a complete subframe; a tracked slot adds RSSI alone.
+* Two new generated cases run on the top testbench: ``search_noise`` and ``rsrp_delay``. The
+  expected reports of the five locked cases and of the other generated cases come from the
+  new model.
+* The core-side copy of the register file in rring_core sits behind a clock gate of its own, and
+  the transform banks load their write data and addresses only with a request, which takes
+  about 1.7 mW off the workload (DR-49).
+* The repairs after the tree and on the global routes reach their setup aim in steps of at most
+  0.3 ns, and the derivative's repair on the global routes aims at 1.0 ns (DR-50, DR-51).
+
+Status
+~~~~~~
+
+Run signoff-15, ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of 1a5c019: both
+configurations SIGNOFF PASS, the base (route-124) with goals 7 of 7 (setup +1.214 ns, hold +0.171
+ns, 18.126 mW) and the derivative (route-125) with goals 10 of 10 (setup +1.099 ns, hold +0.156 ns,
+18.849 mW), and every own check passes on both. No release run has been made yet.
+
+Compatibility
+~~~~~~~~~~~~~
+
+Ports, pins, outlines, constraints and port budgets are unchanged. The report stream's content
+changes: RSRP's estimator and scale, and search report word 1 (``doc/interface.rst``). Both
+partitions have new base layers, timing models, insertion delays and scan chains
+(``doc/integration.rst``).
+
 Release 1.5
 -----------
 

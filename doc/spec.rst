@@ -631,9 +631,11 @@ registers of an enable at most, eight being the kit's fanout limit. On the workl
 about 2.5 uW, its own clock power and its clock pin's load on the tree, and a quiet register's
 clock about 4.8 uW, so a gate pays for itself even for one register while its enable is on in
 under about half the cycles. No enable reaches 13% on the workload, so groups of every size are
-gated. Synthesis leaves out the enables that it finds late or untimed, mostly those of the
-ring's configuration registers. Release 1.1 has 559 gates from synthesis over 3,961 register
-bits, beside the two gates that the RTL instantiates for the rotator and the transform.
+gated. Synthesis leaves out the enables that it finds late or untimed. Those were mostly the
+core-side copy of the register file in rring_core (203 registers, about 1 mW clocked every
+cycle), so the RTL gives that copy a gate of its own on ``config_held_valid``, beside the gates
+that it instantiates for the rotator and the transform. Release 1.6 has 649 gates from synthesis
+over 4,677 register bits, and 5 bits with a late or untimed enable stay ungated.
 
 Some pipelines that ran every cycle although their data changed rarely now load only with valid
 data, so that they are gated too. The complex multiplier's three stages in the measurement unit
@@ -643,7 +645,9 @@ SRAM loads in the cycle after a read, from a registered read strobe, and DOUT st
 pins with no logic between. DOUT changes only on a read, because ``A_REN`` is low on a write, so
 the register holds the last word read either way. The front end's sample register loads on
 ``rf_iq_valid`` and is read only under ``accept``, which follows it by a cycle. Each status byte
-on the ring's core side loads only when its source differs from it.
+on the ring's core side loads only when its source differs from it. Each transform bank loads its
+write data and write address only with a write request and its read address only with a read
+request, since the macro reads them only in the cycle after.
 
 The tree builder treats each gate's clock pin as a sink of the free-running tree and builds a
 branch behind the gate, usually a single buffer. A gate's clock pin hangs on the tree as an

@@ -21,21 +21,21 @@ element a line with its bit number, pins and clock. Before writing either file t
 follows every scan connection in the netlist through buffers, and every clock pin back to its
 port, and stops on any element that the chain order places differently.
 
-The chains of the base's routed netlist (route-116, run signoff-14) are below, the 160 spare
+The chains of the base's routed netlist (route-124, run signoff-15) are below, the 156 spare
 flops among them. Bit 0 is the flop next to ``scan_in``, and the last bit drives ``scan_out``.
-The wide derivative (route-118) has chains of 1747, 1748, 1748 and 1748 flops with its 204 spare
-flops, and its clk_ring stretch is bits 469 to 874 of chain 3 (``views/wide/mte.scandef``).
+The wide derivative (route-125) has chains of 1767, 1768, 1767 and 1768 flops with its 196 spare
+flops, and its clk_ring stretch is bits 479 to 884 of chain 3 (``views/wide/mte.scandef``).
 
 =====  ============  =============  ======  ===============================  ==========================
 chain  scan-in       scan-out       length  clocks, in shift order           lockup latches
 =====  ============  =============  ======  ===============================  ==========================
-0      scan_in[0]    scan_out[0]    1736    clk_core                         none
-1      scan_in[1]    scan_out[1]    1737    clk_core                         none
-2      scan_in[2]    scan_out[2]    1737    clk_core                         none
-3      scan_in[3]    scan_out[3]    1737    clk_core (bits 0 to 462),        ``scan_lockup_0`` after
-                                            clk_ring (bits 463 to 868),      bit 462 on clk_core,
-                                            clk_core (bits 869 to 1736)      ``scan_lockup_1`` after
-                                                                             bit 868 on clk_ring
+0      scan_in[0]    scan_out[0]    1757    clk_core                         none
+1      scan_in[1]    scan_out[1]    1758    clk_core                         none
+2      scan_in[2]    scan_out[2]    1757    clk_core                         none
+3      scan_in[3]    scan_out[3]    1758    clk_core (bits 0 to 473),        ``scan_lockup_0`` after
+                                            clk_ring (bits 474 to 879),      bit 473 on clk_core,
+                                            clk_core (bits 880 to 1757)      ``scan_lockup_1`` after
+                                                                             bit 879 on clk_ring
 =====  ============  =============  ======  ===============================  ==========================
 
 Each spare flop sits behind a spare clock gate whose test enable is ``scan_en``, so it shifts with
@@ -121,20 +121,20 @@ and both start every SRAM from the same contents and the same read data, so the 
 capture known values. The check fails on any mismatch, on any unknown value, on a flop of the
 held clock that changed, and on a capture that changed no flop.
 
-Results on the routed netlists of run signoff-14, 6,947 flops on the base (route-116) and 6,991 on
-the wide derivative (route-118), the spare flops included:
+Results on the routed netlists of run signoff-15, 7,030 flops on the base (route-124) and 7,070 on
+the wide derivative (route-125), the spare flops included:
 
 ==========  ===========  ==============  ====================  ==========  ===================  =======
 layout      capture      flops compared  changed by capture    mismatches  held flops changed   unknown
 ==========  ===========  ==============  ====================  ==========  ===================  =======
-base        clk_core     6,947           891                   0           0                    0
-base        clk_ring     6,947           35                    0           0                    0
-wide        clk_core     6,991           1,070                 0           0                    0
-wide        clk_ring     6,991           46                    0           0                    0
+base        clk_core     7,030           1,359                  0           0                    0
+base        clk_ring     7,030           45                    0           0                    0
+wide        clk_core     7,070           1,538                 0           0                    0
+wide        clk_ring     7,070           62                    0           0                    0
 ==========  ===========  ==============  ====================  ==========  ===================  =======
 
-The flush confirmed lengths of 1736, 1737, 1737 and 1737 on the base and 1747, 1748, 1748 and
-1748 on the wide derivative (0.06% spread on both). Release 1.3's chains and results are in
+The flush confirmed lengths of 1757, 1758, 1757 and 1758 on the base and 1767, 1768, 1767 and
+1768 on the wide derivative (0.06% spread on both). Release 1.3's chains and results are in
 ``runs/signoff-11.rst``. On route-14 the whole check took 34 s at 4 threads.
 
 This shows that the chains load and unload every flop in the stated order, that each flop's

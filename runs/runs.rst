@@ -137,6 +137,13 @@ route-117       89cb018*  GDS         +0.569     0    +0.162    n/a       0    1
 route-118       bc8f5b7   GDS         +0.901     0    +0.154    n/a       0    1,522,327 (65%)      closure-9.rst
 route-116       bc8f5b7   GDS         +0.973     0    +0.178    n/a       0    1,538,929 (57%)      signoff-14.rst
 route-118       bc8f5b7   GDS         +0.901     0    +0.154    n/a       0    1,522,327 (65%)      signoff-14.rst
+route-119       bf4e8ba   GDS         +0.781     0    +0.179    n/a       0    1,550,327 (58%)      closure-10.rst
+route-120       bf4e8ba   GDS         +0.140     0    +0.146    n/a       0    1,526,683 (66%)      closure-10.rst
+route-121       7ebe4b3*  GDS         +1.214     0    +0.171    n/a       0    1,543,633 (57%)      closure-10.rst
+route-122       7ebe4b3*  route       n/a        n/a  n/a       n/a       n/a  n/a                  closure-10.rst
+route-123       7ebe4b3   GDS         +0.745     0    +0.151    n/a       n/a  n/a                  closure-10.rst
+route-124       7ebe4b3   GDS         +1.214     0    +0.171    n/a       0    1,543,633 (57%)      closure-10.rst
+route-125       d4f6b62   GDS         +1.099     0    +0.156    n/a       0    1,562,670 (67%)      closure-10.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
@@ -252,3 +259,9 @@ other two were built from files equal to bc8f5b7's but for comments and log text
 Release 1.5's run of record, ``signoff-14.rst``, rebuilt route-116 and route-118 from a clean
 checkout of bc8f5b7 (final DEFs a110c1f0 and 28ade761, each the same as the run that chose it; its
 DRC column is sign-off's markers): both configurations SIGNOFF PASS, every own check passing.
+
+Route-119 to route-125 (``closure-10.rst``) lay out the mended search metric and RSRP, each with
+``make final`` at four threads and timed by ``signoff run ... --only slack,power,electrical``. The
+two marked with an asterisk had the routed repair aim at 1.0 ns of setup, which the committed flow
+does not; route-122 stopped in the routed stage at the hold ECO's limit. Route-124 is route-121's
+DEF, byte for byte.
