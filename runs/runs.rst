@@ -144,6 +144,8 @@ route-122       7ebe4b3*  route       n/a        n/a  n/a       n/a       n/a  n
 route-123       7ebe4b3   GDS         +0.745     0    +0.151    n/a       n/a  n/a                  closure-10.rst
 route-124       7ebe4b3   GDS         +1.214     0    +0.171    n/a       0    1,543,633 (57%)      closure-10.rst
 route-125       d4f6b62   GDS         +1.099     0    +0.156    n/a       0    1,562,670 (67%)      closure-10.rst
+route-124       1a5c019   GDS         +1.214     0    +0.171    n/a       0    1,543,633 (57%)      signoff-15.rst
+route-125       1a5c019   GDS         +1.099     0    +0.156    n/a       0    1,562,670 (67%)      signoff-15.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
