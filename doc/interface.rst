@@ -140,9 +140,12 @@ word  bits         content
 ====  ===========  ========================================================================
 
 RSSI grows with every tracked slot, and RSRP and the Doppler sums at the end of every complete
-subframe. A lone cell with the channel estimate h on every NRS element adds ``4 |h|^2 / 256`` to
-RSRP a complete subframe, so a DSP that divides word 1 by the tracked slots of word 0 reads
-``2 |h|^2 / 256`` when no slot was skipped. The specification (Measurement) gives every increment.
+subframe. RSRP averages the real products of each NRS element's estimate with itself in every pair
+of the cell's slots up to 2 ms apart that ends in the subframe, 32 products when the two subframes
+before it were complete, 16 when one of them was and 4 when neither was. A lone cell with the
+channel estimate h on every NRS element adds ``4 |h|^2 / 256`` to RSRP a complete subframe in every
+case, so a DSP that divides word 1 by the tracked slots of word 0 reads ``2 |h|^2 / 256`` when no
+slot was skipped. The specification (Measurement) gives every increment.
 
 Search report, four words, one after every window search:
 

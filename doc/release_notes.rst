@@ -1,6 +1,52 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 mends RSRP of a neighbour on the serving cell's subcarriers. In release 1.6 it
+carried a term fixed for each pair of PCIs, and for some pairs a neighbour 6 dB below the serving
+cell read 0 (FR-2 in ``doc/design_review.rst``). The estimator is part of the specified
+algorithm, so both partitions are laid out again from the new RTL.
+
+What changed
+~~~~~~~~~~~~
+
+* RSRP: at the end of each complete subframe, each cell adds the average of the real products of
+  each NRS element's estimate with itself in every pair of its slots up to 2 ms apart that ends in
+  the subframe. That is 32 products, shifted right by 3, when the two subframes before were
+  complete, 16 shifted by 2 with one of them, and the subframe's own two slots (4 products) with
+  neither. The pairs 1 and 2 ms apart are the real parts of the lag-1 and lag-2 Doppler sums, and
+  lag 3 is not used. A lone cell still adds ``4 |h|^2 / 256`` a complete subframe.
+* The subframe end of the measurement unit runs the Doppler lags 1, 2 and 3, then three passes of
+  four slot pairs across subframes, and lag 0 last. With full history a cell takes 27 cycles more,
+  so 16 cells take 432 cycles more, 1,437 cycles in all in the measurement unit test. The
+  subframe end now finishes at most 2,044 cycles after the odd slot's spos-959 sample, and the
+  report boundary at most 2,223.
+* A new model test, ``tests/model/test_rsrp.py``, sweeps all 41,832 ordered pairs of PCIs of one
+  vshift at 3 to 12 dB below the serving cell and 0 to 100 Hz between the cells. At 6 dB below, 2
+  pairs read more than 3 dB off up to 20 Hz and 64 at 50 Hz, and none reads 0 up to 100 Hz. PCIs
+  413 and 197 read 1.01 dB low at 0 Hz.
+* A new generated case, ``rsrp_shared``, runs on the top testbench: PCI 413 with 197 6 dB below
+  and 20 Hz apart. Its five reports of one frame read 0.94 to 1.78 dB low. The expected reports of
+  the five locked cases and of ``rsrp_neighbour`` and ``rsrp_delay`` come from the new model.
+
+Status
+~~~~~~
+
+Both partitions are laid out again from the new RTL (``runs/closure-11.rst``). Sign-off of release
+1.7 is open.
+
+Compatibility
+~~~~~~~~~~~~~
+
+Ports, pins, outlines, constraints and port budgets are unchanged. The report stream's content
+changes in RSRP's estimator, but not in its scale (``doc/interface.rst``). With 16 active cells
+the subframe end takes 432 cycles more, so the measurement reports of a boundary can leave up to
+432 cycles later. The loops' updates take effect at the same sample as before, and nothing else
+at the ports changes. Both partitions have new base layers, timing models, insertion delays and
+scan chains (``doc/integration.rst``).
+
 Release 1.6
 -----------
 

@@ -234,29 +234,121 @@ For a tracked slot with the symbol-5 transform and the symbol-6 transform in two
    H_r(ns) = (HI, HQ) of element r in slot ns
 
 The four estimates H of each active cell go into the channel estimate memory (below). RSRP is the
-power of the elements that carry the cell's reference signal, taken from products that a timing
-offset does not turn: at the end of each complete subframe (slots 2m and 2m + 1), for every active
-cell,
+power of the elements that carry the cell's reference signal. It is taken from products of each
+element's estimate with estimates of the same element in other slots, which a timing offset does
+not turn. For a slot a of the cell and an earlier slot b,
 
 .. code-block:: text
 
-   RSRP increment = sum over r = 0..3 of (Re(H_r(2m + 1) * conj(H_r(2m))) >>> 8)     (signed)
+   S(a, b) = sum over r = 0..3 of (Re(H_r(a) * conj(H_r(b))) >>> 8)
 
-with each product at full precision and shifted before the four are summed, as the lag products
-are. Both factors of a product come from the same subcarrier and symbol, so a cell whose frame
-lies D samples after the serving cell's (up to the 9-sample cyclic prefix of symbols 5 and 6, about
+with each product at full precision and shifted before the four are summed. Subframe n has the
+even slot e(n) and the odd slot o(n), 0.5 ms apart. At the end of each complete subframe n, every
+active cell adds the average of S over every pair of its slots up to 2 ms apart that ends in
+subframe n. A pair with a slot in subframe n - 1 or n - 2 is used only when the cell's history bit
+0 or 1 says that the subframe was complete for the cell:
+
+==============  ========  ===================  ==============
+pair (a, b)     distance  subframes complete   pass
+==============  ========  ===================  ==============
+o(n), e(n)      0.5 ms    none needed          lag 0
+e(n), o(n - 1)  0.5 ms    n - 1                cross-slot
+o(n), o(n - 1)  1 ms      n - 1                Doppler lag 1
+e(n), e(n - 1)  1 ms      n - 1                Doppler lag 1
+o(n), e(n - 1)  1.5 ms    n - 1 and n - 2      cross-slot
+e(n), o(n - 2)  1.5 ms    n - 2                cross-slot
+o(n), o(n - 2)  2 ms      n - 2                Doppler lag 2
+e(n), e(n - 2)  2 ms      n - 2                Doppler lag 2
+==============  ========  ===================  ==============
+
+.. code-block:: text
+
+   RSRP increment = (sum of S over the 8 pairs) >>> 3     n - 1 and n - 2 complete, 32 products
+                  = (sum of S over 4 pairs) >>> 2         n - 1 or n - 2 alone, 16 products
+                  = S(o(n), e(n))                         neither, 4 products          (signed)
+
+The two pairs 1 ms apart together are the real part of the lag-1 Doppler sum of the same
+subframe end, and the two 2 ms apart that of the lag-2 sum (below), so those sums serve both. The
+lag-3 sum is not used for RSRP. The pair (o(n), e(n - 1)) is left out when n - 2 was not
+complete, so that every history sums a power of two of products. A lone cell with the estimate h
+on every element of every slot therefore adds ``4 |h|^2 / 256`` a complete subframe with any
+history, so ``2 |h|^2 / 256`` a tracked slot when no slot is skipped. A slot whose partner in its
+subframe was not tracked adds nothing. One subframe's increment can be negative, so the RSRP
+accumulator is signed.
+
+Both factors of a product come from the same subcarrier and symbol, so a cell whose frame lies D
+samples after the serving cell's (up to the 9-sample cyclic prefix of symbols 5 and 6, about
 4.7 us or 1.4 km of path) turns both by the same 2 pi k D / 128 and the product keeps its power. A
 product of two subcarriers would turn by 2 pi 3D / 128 to 2 pi 9D / 128 and read such a neighbour
-low, or below 0 from D = 7. Another cell on the same elements, a data element and noise enter
-each slot's estimate with other signs, since the NRS bits of the two slots differ, so their terms
-average out over an interval, while the cell's own terms add. A lone cell with the estimate h on
-every element adds ``4 |h|^2 / 256`` a complete subframe, so ``2 |h|^2 / 256`` a tracked slot when
-no slot is skipped; a slot whose partner in its subframe was not tracked adds nothing. A residual
-frequency error f turns the product by 2 pi f x 0.5 ms and lowers it by cos(2 pi f x 0.5 ms), 5%
-at 100 Hz. One subframe's increment can be negative, so the RSRP accumulator is signed. For
-example, a neighbour with the serving cell's vshift at half its amplitude reports about a quarter
-of the serving cell's RSRP, and so does one on other subcarriers whose frame comes 6 samples after
-the serving cell's.
+low, or below 0 from D = 7. For example, a neighbour on other subcarriers at half the serving
+cell's amplitude whose frame comes 6 samples after the serving cell's reports about a quarter of
+the serving cell's RSRP.
+
+Noise and data elements enter the estimates independently from one slot to the next, so their
+terms average out over an interval, while the cell's own terms add. A neighbour on the serving
+cell's elements (the same vshift) is the hard case. Its estimate of an element also holds the
+serving cell's signal times q, the ratio of the two cells' NRS symbols there, so each of its
+products carries the serving cell's power times Re(q(a) conj q(b)) beside its own power. The NRS
+repeats every frame, so the sum of these terms over a frame is fixed for each pair of PCIs and
+does not average out, and only many terms of independent signs keep it small. Lag 0 alone gives
+40 such terms a frame, which sum to -16 for PCIs 413 and 197, so a neighbour 6 dB below the
+serving cell would read 0. The 32 products of a subframe give 320 terms a frame of largely
+independent signs, which sum to -18 for the same pair, so the fixed part stays small beside the
+neighbour's own power.
+
+A residual frequency f between a cell and the NCO turns the products by 2 pi f d for the slot
+distances d of the table, eight products each, so in steady state the cell's own part is scaled by
+
+.. code-block:: text
+
+   (cos(2 pi f 0.5 ms) + cos(2 pi f 1 ms) + cos(2 pi f 1.5 ms) + cos(2 pi f 2 ms)) / 4
+
+The loops hold the serving cell near 0 Hz, so for a neighbour f is its frequency against the
+serving cell. Its RSRP is then 0.065 dB low at 20 Hz, 0.41 dB at 50 Hz and 1.78 dB at 100 Hz.
+
+The model test ``tests/model/test_rsrp.py`` computes this rule for every ordered pair of distinct
+PCIs with one vshift (41,832 pairs). The serving cell is at 1400 per element in the samples, the
+neighbour on the same elements at a level below it and a frequency above it, with neither noise
+nor data. RSRP is taken over one frame with subframes n - 1 and n - 2 complete at every subframe
+end, and summed over four neighbour phases a quarter turn apart, which cancels the products of one
+cell's channel with the other's. The test counts the pairs whose ratio of neighbour to serving
+RSRP lies more than 3 dB and more than 6 dB off the level, and those in which the neighbour reads
+0. The figures below are those that it prints (``make model-test``):
+
+=======  =========  ==============  ==============  ==============  ============
+level    frequency  more than 3 dB  more than 6 dB  neighbour       median
+below    above      off             off             reads 0         error, dB
+=======  =========  ==============  ==============  ==============  ============
+3 dB     0 Hz       0               0               0               -0.00
+3 dB     20 Hz      0               0               0               -0.08
+3 dB     50 Hz      0               0               0               -0.43
+3 dB     100 Hz     284             0               0               -1.81
+6 dB     0 Hz       2               0               0               +0.00
+6 dB     20 Hz      2               0               0               -0.08
+6 dB     50 Hz      64              0               0               -0.45
+6 dB     100 Hz     6,598           64              0               -1.85
+9 dB     0 Hz       1,790           114             2               -0.01
+9 dB     20 Hz      2,616           232             4               -0.08
+9 dB     50 Hz      3,598           398             14              -0.44
+9 dB     100 Hz     13,226          3,526           398             -1.82
+12 dB    0 Hz       11,548          4,926           1,654           -0.02
+12 dB    20 Hz      13,390          4,926           2,498           -0.09
+12 dB    50 Hz      12,801          6,614           2,498           -0.44
+12 dB    100 Hz     19,364          10,824          6,610           -1.83
+=======  =========  ==============  ==============  ==============  ============
+
+The median lies within 0.07 dB of the frequency loss above. A neighbour with the serving cell's
+vshift at half its amplitude (6 dB) therefore reports about a quarter of the serving cell's RSRP.
+The exceptions are few up to 50 Hz. Up to 20 Hz only 2 pairs read more than 3 dB off (PCIs 148 and
+292, either way round), and at 50 Hz 64 pairs (0.15%). At 100 Hz the frequency loss of 1.78 dB
+leaves less margin, and 6,598 pairs (15.8%) read more than 3 dB off. None reads 0 up to 100 Hz. PCIs
+413 (serving) and 197 give a ratio of 5.05 at 0 Hz where 4 is due (1.01 dB low). From 9 dB below,
+the fixed part outweighs the neighbour's own power in more pairs, and at 12 dB 1,654 pairs (4.0%)
+read 0 at 0 Hz. The generated case ``rsrp_shared``, which the top testbench runs, has PCIs 413 and
+197 at 6 dB and 20 Hz with noise. Its five expected reports of one frame each give ratios of 5.45,
+5.18, 6.03, 5.81 and 4.97 in the same test, 0.94 to 1.78 dB low. They spread because there the
+products of one cell's channel with the other's also enter, and they turn by 72 degrees from one
+report to the next.
 
 The channel estimate memory is one RM_IHPSG13_1P_512x32. The estimates of each active cell go in
 at ``{cell, sf_ptr, ns[0], r}``, which holds four subframes of eight estimates for each of the 16
@@ -274,13 +366,17 @@ word  bits 63:32            bits 31:0
 ====  ====================  =========================================================
 
 At the end of each odd slot the subframe ends. It is complete when both of its slots were
-tracked. For every active cell of a complete subframe the RSRP increment is added to the RSRP
-accumulator with saturation, and then, for every lag L from 1 to 3 whose history bit says that the
-subframe L back was complete for that cell, the eight products ``P = H * conj(G)`` of the current
-estimates H with those of L subframes back G are each shifted right by 8 and summed, and the sum is
-added to the lag-L accumulator with saturation. The history shifts in the completion bit, and the
-subframe pointer ``sf_ptr`` advances at every subframe end. A cell's history is cleared when it
-joins the active set.
+tracked. For every active cell of a complete subframe the unit makes its passes over the channel
+estimates in this order, each only where the history allows it (the table above): the Doppler
+lags 1, 2 and 3, then the cross-slot pairs (e(n), o(n - 1)), (o(n), e(n - 1)) and
+(e(n), o(n - 2)), and lag 0 last. A pass reads both estimates of each of its pairs, eight pairs
+for a Doppler lag and four for the others. In the pass of lag L, the eight products
+``P = H * conj(G)`` of the current estimates H with those of L subframes back G are each shifted
+right by 8 and summed, and the sum is added to the lag-L accumulator with saturation. The real
+parts of the lag-1 and lag-2 sums and the cross-slot sums are kept for RSRP, and the lag-0 pass
+completes the RSRP increment, which is added to the RSRP accumulator with saturation. The history
+shifts in the completion bit, and the subframe pointer ``sf_ptr`` advances at every subframe end.
+A cell's history is cleared when it joins the active set.
 
 The serving cell (cell 0) also gives the loop discriminators. The timing discriminator Ct sums,
 over the slots of the subframe, ``H_q * conj(H_p)`` over the three neighbouring pairs of its four
@@ -335,9 +431,11 @@ that sample is the first rotated with the new word, and ``rf_timing_adjust`` tak
 one-cycle ``rf_timing_adjust_valid``. The update waits for that sample because the sample stream
 defines the loops' timing, so the result does not depend on how quickly the unit worked. With 16
 active cells whose history is full and the report queue free, the measurement of a slot ends at
-most 606 cycles after its spos-959 sample is taken at the port, the subframe end at most 1,612
-cycles after it and the report boundary at most 1,791, well inside the 480 samples (28,800
-cycles).
+most 606 cycles after its spos-959 sample is taken at the port, the subframe end at most 2,044
+cycles after it and the report boundary at most 2,223, well inside the 480 samples (28,800
+cycles). The subframe end of 16 cells with full history takes 1,437 cycles in the measurement unit
+test (figure ``meas_longest_subframe_end``), of which the three cross-slot passes take 27 a cell,
+eight reads and one cycle each.
 
 Wake and window search
 ----------------------

@@ -160,6 +160,41 @@ def channel_estimates(symbol5_bins, symbol6_bins, pci, slot):
     return estimates
 
 
+EVEN_SLOT = 0
+ODD_SLOT = 1
+
+
+def slot_pair_sum(later, earlier, later_slot, earlier_slot):
+    """Sum over the four elements of Re(H_r(later) * conj(H_r(earlier))) >>> 8, for one slot of each
+    of two subframes' channel estimates."""
+    total = 0
+    for element in range(4):
+        total += conj_product(later[later_slot * 4 + element], earlier[earlier_slot * 4 + element])[0] >> 8
+    return total
+
+
+def rsrp_increment(channel, pointer, history):
+    """RSRP of a complete subframe: each element with itself in every pair of slots up to 2 ms apart
+    that ends in this subframe, 32 products with both earlier subframes complete, 16 with one, and
+    the subframe's own two slots alone with neither, averaged to four products' worth."""
+    now = channel[pointer]
+    back1 = channel[(pointer - 1) % 4]
+    back2 = channel[(pointer - 2) % 4]
+    total = slot_pair_sum(now, now, ODD_SLOT, EVEN_SLOT)
+    if history & 3 == 3:
+        for earlier in (back1, back2):
+            total += (slot_pair_sum(now, earlier, EVEN_SLOT, ODD_SLOT) + slot_pair_sum(now, earlier, ODD_SLOT, ODD_SLOT)
+                      + slot_pair_sum(now, earlier, EVEN_SLOT, EVEN_SLOT))
+        total += slot_pair_sum(now, back1, ODD_SLOT, EVEN_SLOT)
+        return total >> 3
+    if history & 3:
+        earlier = back1 if history & 1 else back2
+        total += (slot_pair_sum(now, earlier, EVEN_SLOT, ODD_SLOT) + slot_pair_sum(now, earlier, ODD_SLOT, ODD_SLOT)
+                  + slot_pair_sum(now, earlier, EVEN_SLOT, EVEN_SLOT))
+        return total >> 2
+    return total
+
+
 def bin_power(value):
     return value[0] * value[0] + value[1] * value[1]
 
@@ -437,14 +472,6 @@ class Engine:
             if not (self.active >> cell) & 1:
                 continue
             if complete:
-                # RSRP from both slots of the subframe
-                increment = 0
-                for element in range(4):
-                    odd = self.channel[cell][pointer][4 + element]
-                    even = self.channel[cell][pointer][element]
-                    increment += conj_product(odd, even)[0] >> 8
-                self.rsrp[cell] = sat32s(self.rsrp[cell] + increment)
-
                 for lag in (1, 2, 3):
                     if not (self.history[cell] >> (lag - 1)) & 1:
                         continue
@@ -459,6 +486,9 @@ class Engine:
                     accumulator = self.doppler[cell][lag - 1]
                     accumulator[0] = sat32s(accumulator[0] + sum_i)
                     accumulator[1] = sat32s(accumulator[1] + sum_q)
+
+                self.rsrp[cell] = sat32s(self.rsrp[cell] + rsrp_increment(self.channel[cell], pointer,
+                                                                          self.history[cell]))
                 if cell == 0 and self.history[0] & 1:
                     frequency_sum_q = 0
                     frequency_qi = []

@@ -289,6 +289,35 @@ def rsrp_delay_case():
     return scenario, settings, expect
 
 
+def rsrp_shared_case():
+    # A neighbour on the serving cell's subcarriers at half its amplitude and no data, whose
+    # carrier lies 20 Hz above the serving cell's. For PCIs 413 and 197 the 40 lag-0 products of
+    # a frame carry -16 times the serving cell's power beside the neighbour's own, so lag 0 alone
+    # would read the neighbour as 0. A report covers one frame, and five follow the first search. The
+    # neighbour also moves the peak of the serving cell's search by up to two samples, as its
+    # phase goes. A wake and a search close the stimulus, for the top testbench's workload run.
+    seed = 7
+    serving = Cell(pci=413, nrs_level_db=0.0, data_level_db=-math.inf, doppler_hz=0.0, phase=0.3)
+    neighbour = Cell(pci=197, nrs_level_db=20 * math.log10(0.5), data_level_db=-math.inf, doppler_hz=20.0,
+                     phase=2.2)
+    first_offset = 11
+    second_offset = -7
+    wake_index = 102 * SLOT_SAMPLES + 600
+    engine_fpos = (wake_index - first_offset) % FRAME_SAMPLES
+    target_fpos = 4 * SLOT_SAMPLES + 663
+    sleep_count = 20 * FRAME_SAMPLES + (target_fpos - engine_fpos) % FRAME_SAMPLES
+    scenario = Scenario(name="rsrp_shared", seed=seed, cells=[serving, neighbour], samples=wake_index + 2400,
+                        nrs_amplitude=1400.0, frame_offset=first_offset, cfo_hz=0.0, noise_rms=60.0,
+                        wakes=[Wake(wake_index, sleep_count, sleep_count - second_offset)])
+    settings = dict(kf=6, kt=6, kc=12, report_interval=9, freq_init=0)
+
+    # The searches find +12 and -9 with the cell at +11 and -8. Every report of one frame must
+    # read the neighbour above 0 and within 3 dB of a quarter of the serving cell.
+    expect = dict(offsets=[12, -9], slots=[0, 4], offset_tolerance=2, loop_updates=49, same_vshift=1,
+                  rsrp_ratio=(2.0, 8.0), rsrp_full_reports=5, end="search")
+    return scenario, settings, expect
+
+
 CASE_BUILDERS = {
     "workload": workload_case,
     "overflow": overflow_case,
@@ -299,6 +328,7 @@ CASE_BUILDERS = {
     "rsrp_neighbour": rsrp_neighbour_case,
     "search_noise": search_noise_case,
     "rsrp_delay": rsrp_delay_case,
+    "rsrp_shared": rsrp_shared_case,
 }
 
 
@@ -445,14 +475,58 @@ def rsrp_per_slot(report_words):
     return {cell: rsrp / slots for cell, (rsrp, slots) in totals.items() if slots}
 
 
-def rsrp_lines(engine, bounds):
+def measurement_reports(report_words):
+    """(cell, slot count, RSRP) of every cell in each measurement report, one list a report."""
+    reports = []
+    position = 0
+    previous_cell = 16
+    while position < len(report_words):
+        word = report_words[position]
+        if word >> 28 == 2:
+            position += 4
+            previous_cell = 16
+            continue
+        cell = (word >> 24) & 0xF
+        if cell <= previous_cell:
+            reports.append([])
+        reports[-1].append((cell, word & 0xFF, report_words[position + 1]))
+        previous_cell = cell
+        position += 6
+    return reports
+
+
+def rsrp_lines(engine, bounds=None, full_reports=0):
+    """The RSRP ratio of cells 0 and 1 over all reports within bounds, and with full_reports that
+    many reports of report_interval + 1 complete subframes, in none of which cell 1 reads 0 and
+    each within bounds."""
     per_slot = rsrp_per_slot(engine.report_words)
-    if 0 not in per_slot or 1 not in per_slot or per_slot[1] <= 0:
+    if 0 not in per_slot or 1 not in per_slot:
         raise CaseError("no RSRP for cells 0 and 1")
+    if per_slot[1] <= 0:
+        raise CaseError("RSRP of cell 1 is 0 in every report")
     ratio = per_slot[0] / per_slot[1]
-    if not bounds[0] <= ratio <= bounds[1]:
+    if bounds and not bounds[0] <= ratio <= bounds[1]:
         raise CaseError("RSRP per slot of cell 0 over cell 1 is %.2f, outside %.1f to %.1f" % (ratio, *bounds))
-    return ["RSRP per tracked slot %.0f and %.0f, ratio %.2f" % (per_slot[0], per_slot[1], ratio)]
+    lines = ["RSRP per tracked slot %.0f and %.0f, ratio %.2f" % (per_slot[0], per_slot[1], ratio)]
+    if not full_reports:
+        return lines
+
+    full_slots = 2 * (engine.config.report_interval + 1)
+    ratios = []
+    for report in measurement_reports(engine.report_words):
+        rsrp = {cell: value for cell, slots, value in report if slots == full_slots}
+        if 0 not in rsrp or 1 not in rsrp:
+            continue
+        if rsrp[1] <= 0:
+            raise CaseError("report %d of %d slots: RSRP of cell 1 is 0" % (len(ratios), full_slots))
+        ratios.append(rsrp[0] / rsrp[1])
+        if bounds and not bounds[0] <= ratios[-1] <= bounds[1]:
+            raise CaseError("report %d of %d slots: RSRP of cell 0 over cell 1 is %.2f, outside %.1f to %.1f"
+                            % (len(ratios) - 1, full_slots, ratios[-1], *bounds))
+    if len(ratios) != full_reports:
+        raise CaseError("%d reports of %d slots, expected %d" % (len(ratios), full_slots, full_reports))
+    lines.append("RSRP ratio in each report of %d slots: %s" % (full_slots, " ".join("%.2f" % r for r in ratios)))
+    return lines
 
 
 def build(name, folder):
@@ -507,8 +581,8 @@ def build(name, folder):
         raise CaseError("the last report carries no lag-3 Doppler sum")
     if expect.get("buffered_after_wake"):
         lines += buffered_lines(writes, samples, wakes, stalls, engine, expect["buffered_after_wake"])
-    if expect.get("rsrp_ratio"):
-        lines += rsrp_lines(engine, expect["rsrp_ratio"])
+    if expect.get("rsrp_ratio") or expect.get("rsrp_full_reports"):
+        lines += rsrp_lines(engine, expect.get("rsrp_ratio"), expect.get("rsrp_full_reports", 0))
 
     write_case(folder, writes, samples, wakes, engine, stalls)
 

@@ -2,10 +2,11 @@
 // A command sequencer issues bin, NRS and channel-estimate reads one a cycle. Every read comes
 // back at a fixed latency with a tag, passes descrambling, the shared complex multiplier and
 // the accumulators, and a group's last result starts a read-modify-write of the cell state.
-// RSRP pairs each element's estimates of the two slots of a complete subframe at the subframe
-// end, as a lag-0 pass beside the Doppler lags. The search metric squares the sum of the four
-// estimates, which goes through the multiplier in one extra cycle once the last one is in; a
-// tracked slot's cell takes the same cycle to start its cell state update.
+// At a complete subframe's end, RSRP averages the real products of each element with itself in
+// every pair of slots up to 2 ms apart that ends in the subframe, the Doppler lags' sums among
+// them. The search metric squares the sum of the four estimates, which goes through the
+// multiplier in one extra cycle once the last one is in; a tracked slot's cell takes the same
+// cycle to start its cell state update.
 // Reports are read out of the cell state word by word and pushed while the next reads go on.
 module meas_unit (
     input  logic          clk,
@@ -106,15 +107,19 @@ module meas_unit (
     logic [3:0]   rssi_index;
     logic         rssi_symbol6;
     logic [1:0]   inject_index;
-    logic [3:0]   lag_mask;
-    logic [1:0]   lag;
+    logic [6:0]   pass_mask;
+    logic [2:0]   lag;
     logic [2:0]   element;
     logic         read_g;
     logic [1:0]   word_index;
     logic [6:0]   leak_bin;
     logic [3:0]   first_cell;
     logic         found_cell;
-    logic [1:0]   first_lag;
+    logic [2:0]   first_lag;
+    logic         short_pass;
+    logic [1:0]   g_back;
+    logic         h_slot;
+    logic         g_slot;
     logic         bin_free;
     logic [3:0]   subcarrier;
     logic         drained;
@@ -135,7 +140,7 @@ module meas_unit (
     logic         chan_read_issue;
     logic [2:0]   chan_kind;
     logic [3:0]   chan_cell;
-    logic [1:0]   chan_lag;
+    logic [2:0]   chan_lag;
     logic         chan_last;
 
     // Cell state port
@@ -151,42 +156,42 @@ module meas_unit (
     logic [3:0]   t1_cell;
     logic [1:0]   t1_index;
     logic [1:0]   t1_bits;
-    logic [1:0]   t1_lag;
+    logic [2:0]   t1_lag;
     logic         t1_last;
     logic         t2_valid;
     logic [2:0]   t2_kind;
     logic [3:0]   t2_cell;
     logic [1:0]   t2_index;
     logic [1:0]   t2_bits;
-    logic [1:0]   t2_lag;
+    logic [2:0]   t2_lag;
     logic         t2_last;
     logic         e_valid;
     logic [2:0]   e_kind;
     logic [3:0]   e_cell;
     logic [1:0]   e_index;
     logic [1:0]   e_bits;
-    logic [1:0]   e_lag;
+    logic [2:0]   e_lag;
     logic         e_last;
     logic [31:0]  e_data;
     logic         m1_valid;
     logic [2:0]   m1_kind;
     logic [3:0]   m1_cell;
-    logic [1:0]   m1_lag;
+    logic [2:0]   m1_lag;
     logic         m1_last;
     logic         m2_valid;
     logic [2:0]   m2_kind;
     logic [3:0]   m2_cell;
-    logic [1:0]   m2_lag;
+    logic [2:0]   m2_lag;
     logic         m2_last;
     logic         m3_valid;
     logic [2:0]   m3_kind;
     logic [3:0]   m3_cell;
-    logic [1:0]   m3_lag;
+    logic [2:0]   m3_lag;
     logic         m3_last;
     logic         acc_valid;
     logic [2:0]   acc_kind;
     logic [3:0]   acc_cell;
-    logic [1:0]   acc_lag;
+    logic [2:0]   acc_lag;
     logic         acc_last;
 
     // Descrambling
@@ -232,6 +237,12 @@ module meas_unit (
     logic signed [29:0] update_i;
     logic signed [29:0] update_q;
     logic [63:0]        update_result;
+    logic signed [29:0] lag_sum_i;
+    logic signed [32:0] rsrp_part;
+    logic               rsrp_lag1;
+    logic               rsrp_lag2;
+    logic               rsrp_finish;
+    logic signed [33:0] rsrp_total;
 
     // Cell bookkeeping
     logic [2:0]   hist [16];
@@ -313,18 +324,24 @@ module meas_unit (
         end
     end
 
-    // Lag 0 pairs the two slots of the subframe for RSRP; lags 1 to 3 follow the history
+    // Passes of a subframe end, by history: lags 1 to 3 of both slots (eight pairs each), then
+    // RSRP's slot pairs across subframes (four each) and last the subframe's own two slots, lag 0.
+    //   4: even slot with the odd slot 1 subframe back
+    //   5: odd slot with the even slot 1 subframe back, with both earlier subframes only
+    //   6: even slot with the odd slot 2 subframes back
     always_comb begin
-        if (lag_mask[0]) begin
-            first_lag = 2'd0;
-        end else if (lag_mask[1]) begin
-            first_lag = 2'd1;
-        end else if (lag_mask[2]) begin
-            first_lag = 2'd2;
-        end else begin
-            first_lag = 2'd3;
+        first_lag = 3'd0;
+        for (int k = 6; k >= 1; k--) begin
+            if (pass_mask[k]) begin
+                first_lag = 3'(k);
+            end
         end
     end
+
+    assign short_pass = (lag == 3'd0) || lag[2];
+    assign g_back = (lag == 3'd6) ? 2'd2 : lag[2] ? 2'd1 : lag[1:0];
+    assign h_slot = (lag == 3'd0) || (lag == 3'd5);
+    assign g_slot = (lag == 3'd4) || (lag == 3'd6);
 
     // Bins 118 to 121 below the carrier, then 6 to 9 above it
     assign leak_bin = 7'(rssi_index[1:0]) + (rssi_index[2] ? 7'd6 : 7'd118);
@@ -358,8 +375,8 @@ module meas_unit (
             rssi_index <= 4'd0;
             rssi_symbol6 <= 1'b0;
             inject_index <= 2'd0;
-            lag_mask <= 4'd0;
-            lag <= 2'd1;
+            pass_mask <= 7'd0;
+            lag <= 3'd1;
             element <= 3'd0;
             read_g <= 1'b0;
             word_index <= 2'd0;
@@ -527,7 +544,8 @@ module meas_unit (
                     if (found_cell) begin
                         cell_index <= first_cell;
                         remaining[first_cell] <= 1'b0;
-                        lag_mask <= {hist[first_cell], 1'b1};
+                        pass_mask <= {hist[first_cell][1], &hist[first_cell][1:0], hist[first_cell][0],
+                                      hist[first_cell], 1'b1};
                         state <= ST_SFE_LAG;
                     end else begin
                         state <= ST_DRAIN;
@@ -537,21 +555,21 @@ module meas_unit (
                 ST_SFE_LAG: begin
                     element <= 3'd0;
                     read_g <= 1'b0;
-                    if (lag_mask == 4'd0) begin
+                    if (pass_mask == 7'd0) begin
                         state <= ST_SFE_CELL;
                     end else begin
                         lag <= first_lag;
-                        lag_mask[first_lag] <= 1'b0;
+                        pass_mask[first_lag] <= 1'b0;
                         state <= ST_SFE_READ;
                     end
                 end
 
-                // Lag 0 reads four pairs, the others eight
+                // Lags 1 to 3 read eight pairs, the others four
                 ST_SFE_READ: begin
                     read_g <= !read_g;
                     if (read_g) begin
                         element <= element + 3'd1;
-                        if (element == ((lag == 2'd0) ? 3'd3 : 3'd7)) begin
+                        if (element == (short_pass ? 3'd3 : 3'd7)) begin
                             state <= ST_SFE_LAG;
                         end
                     end
@@ -609,7 +627,7 @@ module meas_unit (
             chan_wdata <= 32'd0;
             chan_kind <= KIND_LAG_H;
             chan_cell <= 4'd0;
-            chan_lag <= 2'd1;
+            chan_lag <= 3'd1;
             chan_last <= 1'b0;
         end else if (e_valid && e_kind == KIND_RE) begin
             chan_en <= 1'b1;
@@ -619,13 +637,15 @@ module meas_unit (
         end else if (chan_read_issue) begin
             chan_en <= 1'b1;
             chan_we <= 1'b0;
-            // lag 0: H is element r of the odd slot, G the same element of the even slot
-            chan_addr <= {cell_index, read_g ? sf_ptr - lag : sf_ptr,
-                          (lag == 2'd0 && !read_g) ? {1'b1, element[1:0]} : element};
+            if (short_pass) begin
+                chan_addr <= {cell_index, read_g ? sf_ptr - g_back : sf_ptr, read_g ? g_slot : h_slot, element[1:0]};
+            end else begin
+                chan_addr <= {cell_index, read_g ? sf_ptr - g_back : sf_ptr, element};
+            end
             chan_kind <= read_g ? KIND_LAG_G : KIND_LAG_H;
             chan_cell <= cell_index;
             chan_lag <= lag;
-            chan_last <= read_g && (element == ((lag == 2'd0) ? 3'd3 : 3'd7));
+            chan_last <= read_g && (element == (short_pass ? 3'd3 : 3'd7));
         end else begin
             chan_en <= 1'b0;
             chan_we <= 1'b0;
@@ -650,14 +670,14 @@ module meas_unit (
             t1_cell <= 4'd0;
             t1_index <= 2'd0;
             t1_bits <= 2'd0;
-            t1_lag <= 2'd1;
+            t1_lag <= 3'd1;
             t1_last <= 1'b0;
             t2_valid <= 1'b0;
             t2_kind <= KIND_RSSI;
             t2_cell <= 4'd0;
             t2_index <= 2'd0;
             t2_bits <= 2'd0;
-            t2_lag <= 2'd1;
+            t2_lag <= 3'd1;
             t2_last <= 1'b0;
         end else begin
             if (bin_rd_en && bin_rd_ready) begin
@@ -666,7 +686,7 @@ module meas_unit (
                 t1_cell <= request_cell;
                 t1_index <= request_index;
                 t1_bits <= request_bits;
-                t1_lag <= 2'd1;
+                t1_lag <= 3'd1;
                 t1_last <= 1'b0;
             end else if (chan_en && !chan_we) begin
                 t1_valid <= 1'b1;
@@ -697,7 +717,7 @@ module meas_unit (
             e_cell <= 4'd0;
             e_index <= 2'd0;
             e_bits <= 2'd0;
-            e_lag <= 2'd1;
+            e_lag <= 3'd1;
             e_last <= 1'b0;
             e_data <= 32'd0;
         end else begin
@@ -767,7 +787,7 @@ module meas_unit (
             m1_valid <= 1'b0;
             m1_kind <= KIND_RSSI;
             m1_cell <= 4'd0;
-            m1_lag <= 2'd1;
+            m1_lag <= 3'd1;
             m1_last <= 1'b0;
             h_hold <= 32'd0;
             for (int r = 0; r < 4; r++) begin
@@ -883,17 +903,17 @@ module meas_unit (
             m2_valid <= 1'b0;
             m2_kind <= KIND_RSSI;
             m2_cell <= 4'd0;
-            m2_lag <= 2'd1;
+            m2_lag <= 3'd1;
             m2_last <= 1'b0;
             m3_valid <= 1'b0;
             m3_kind <= KIND_RSSI;
             m3_cell <= 4'd0;
-            m3_lag <= 2'd1;
+            m3_lag <= 3'd1;
             m3_last <= 1'b0;
             acc_valid <= 1'b0;
             acc_kind <= KIND_RSSI;
             acc_cell <= 4'd0;
-            acc_lag <= 2'd1;
+            acc_lag <= 3'd1;
             acc_last <= 1'b0;
         end else begin
             m2_valid <= m1_valid;
@@ -917,6 +937,9 @@ module meas_unit (
     // Accumulators
     assign term_i = 30'(mul_re >>> 8);
     assign term_q = 30'(mul_im >>> 8);
+    assign lag_sum_i = group_i + term_i;
+
+    assign rsrp_total = 34'(rsrp_part) + 34'(update_i);
 
     // |S|^2 of the search, from the squared high bits and the low terms
     assign square_sum = (37'(mul_re) <<< 4) + 37'(sum_low);
@@ -937,7 +960,12 @@ module meas_unit (
             update_i <= 30'sd0;
             update_q <= 30'sd0;
             update_word <= 2'd0;
+            rsrp_part <= 33'sd0;
+            rsrp_lag1 <= 1'b0;
+            rsrp_lag2 <= 1'b0;
+            rsrp_finish <= 1'b0;
         end else begin
+            rsrp_finish <= 1'b0;
             metric_valid <= 1'b0;
             // Cleared for a subframe end too, whose lag-0 update of word 0 adds no RSSI
             if (accept && (cmd_op == OP_SLOT || cmd_op == OP_SUBFRAME_END)) begin
@@ -963,7 +991,7 @@ module meas_unit (
 
             if (accept && cmd_op == OP_SUBFRAME_END) begin
                 cf <= 36'sd0;
-            end else if (acc_valid && acc_kind == KIND_LAG_G && acc_cell == 4'd0 && acc_lag == 2'd1) begin
+            end else if (acc_valid && acc_kind == KIND_LAG_G && acc_cell == 4'd0 && acc_lag == 3'd1) begin
                 cf <= cf + 36'(mul_im);
             end
 
@@ -977,13 +1005,43 @@ module meas_unit (
                 if (acc_last) begin
                     group_i <= 30'sd0;
                     group_q <= 30'sd0;
-                    update_i <= group_i + term_i;
-                    update_q <= group_q + term_q;
-                    update_word <= acc_lag;
+                    if (!acc_lag[2]) begin
+                        update_i <= lag_sum_i;
+                        update_q <= group_q + term_q;
+                        update_word <= acc_lag[1:0];
+                    end
                 end else begin
-                    group_i <= group_i + term_i;
+                    group_i <= lag_sum_i;
                     group_q <= group_q + term_q;
                 end
+            end
+
+            // RSRP's slot pair sums of a cell wait for its lag 0. The average of 32, 16 or 4
+            // products is formed in the next cycle, two cycles before the cell state write.
+            if (acc_valid && acc_kind == KIND_LAG_G && acc_last) begin
+                if (acc_lag == 3'd0) begin
+                    rsrp_finish <= 1'b1;
+                end else if (acc_lag != 3'd3) begin
+                    rsrp_part <= rsrp_part + 33'(lag_sum_i);
+                end
+                if (acc_lag == 3'd1) begin
+                    rsrp_lag1 <= 1'b1;
+                end
+                if (acc_lag == 3'd2) begin
+                    rsrp_lag2 <= 1'b1;
+                end
+            end
+            if (rsrp_finish) begin
+                if (rsrp_lag1 && rsrp_lag2) begin
+                    update_i <= 30'(rsrp_total >>> 3);
+                end else if (rsrp_lag1 || rsrp_lag2) begin
+                    update_i <= 30'(rsrp_total >>> 2);
+                end else begin
+                    update_i <= 30'(rsrp_total);
+                end
+                rsrp_part <= 33'sd0;
+                rsrp_lag1 <= 1'b0;
+                rsrp_lag2 <= 1'b0;
             end
 
             // A tracked slot adds RSSI alone; RSRP comes at the subframe end
@@ -1021,11 +1079,11 @@ module meas_unit (
             state_wdata <= 64'd0;
         end else begin
             update_stage <= {update_stage[1:0], 1'b0};
-            if (acc_valid && acc_last && (acc_kind == KIND_SUM || acc_kind == KIND_LAG_G)) begin
+            if (acc_valid && acc_last && (acc_kind == KIND_SUM || (acc_kind == KIND_LAG_G && !acc_lag[2]))) begin
                 update_stage[0] <= 1'b1;
                 state_en <= 1'b1;
                 state_we <= 1'b0;
-                state_addr <= {acc_cell, (acc_kind == KIND_SUM) ? 2'd0 : acc_lag};
+                state_addr <= {acc_cell, (acc_kind == KIND_SUM) ? 2'd0 : acc_lag[1:0]};
             end else if (update_stage[2]) begin
                 state_en <= 1'b1;
                 state_we <= 1'b1;

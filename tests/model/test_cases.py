@@ -12,7 +12,7 @@ import support
 from mte_model import check_case
 
 CASE_NAMES = ("workload", "overflow", "reset_base", "wake_hold", "stall_wake", "search_loaded", "rsrp_neighbour",
-              "search_noise", "rsrp_delay")
+              "search_noise", "rsrp_delay", "rsrp_shared")
 
 
 class CaseTest(unittest.TestCase):

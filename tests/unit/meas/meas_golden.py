@@ -95,6 +95,8 @@ class Golden:
         self.ct = 0
         self.events = []
         self.rsrp_increments = []
+        self.rsrp_histories = {}
+        self.rsrp_saturations = set()
         self.data_flags = []
 
     def bits(self, cell, slot):
@@ -144,14 +146,36 @@ class Golden:
             if not ((active >> cell) & 1 and complete):
                 continue
 
-            # RSRP from each element's estimates of the two slots
-            rsrp = 0
-            for r in range(4):
-                g_i, g_q = self.chan[cell][self.sf_ptr][r]
-                h_i, h_q = self.chan[cell][self.sf_ptr][4 + r]
-                rsrp += (h_i * g_i + h_q * g_q) >> 8
-            self.state[cell][0] = sat32s(self.state[cell][0] + rsrp)
+            # RSRP slot pairs up to 2 ms apart, as (subframes back, slot here, slot there) with the
+            # even slot 0. With one earlier subframe alone its 1.5 ms pair is left out, so that
+            # 16 products are averaged.
+            back1 = bool(self.hist[cell] & 1)
+            back2 = bool(self.hist[cell] & 2)
+            pairs = [(0, 1, 0)]
+            shift = 0
+            if back1 and back2:
+                pairs += [(1, 0, 1), (1, 1, 1), (1, 0, 0), (1, 1, 0), (2, 0, 1), (2, 1, 1), (2, 0, 0)]
+                shift = 3
+            elif back1:
+                pairs += [(1, 0, 1), (1, 1, 1), (1, 0, 0)]
+                shift = 2
+            elif back2:
+                pairs += [(2, 0, 1), (2, 1, 1), (2, 0, 0)]
+                shift = 2
+            products = 0
+            for back, now_slot, then_slot in pairs:
+                for r in range(4):
+                    h_i, h_q = self.chan[cell][self.sf_ptr][now_slot * 4 + r]
+                    g_i, g_q = self.chan[cell][(self.sf_ptr - back) % 4][then_slot * 4 + r]
+                    products += (h_i * g_i + h_q * g_q) >> 8
+            rsrp = products >> shift
+            total = self.state[cell][0] + rsrp
+            self.state[cell][0] = sat32s(total)
             self.rsrp_increments.append(rsrp)
+            history = (back1, back2)
+            self.rsrp_histories[history] = self.rsrp_histories.get(history, 0) + 1
+            if total != self.state[cell][0]:
+                self.rsrp_saturations.add(1 if total > 0 else -1)
 
             for lag in (1, 2, 3):
                 if not (self.hist[cell] >> (lag - 1)) & 1:
@@ -216,6 +240,7 @@ class Stimulus:
         self.rng = rng
         self.words = []
         self.edge_count = 0
+        self.turning_slots = 0
 
     def op(self, code, *args):
         self.words.append(code << 28)
@@ -263,9 +288,14 @@ class Stimulus:
 
     def slot(self, slot, active, style):
         b5, b6 = self.buffers()
-        if style in ("coherent", "opposed"):
-            # opposed turns the odd slot's estimates round, so every RSRP product is negative
-            sign = -1 if style == "opposed" and slot % 2 else 1
+        if style in ("coherent", "turning"):
+            # turning turns the estimates round every three slots. Of the four slot pairs 0.5 to
+            # 2 ms apart that end in a slot, 4/3 more are opposed than agree on average, so a
+            # subframe adds about -2^24 / 3, a third of what a coherent one adds.
+            sign = 1
+            if style == "turning":
+                sign = -1 if (self.turning_slots // 3) % 2 else 1
+                self.turning_slots += 1
             signs = (sign, sign, sign, sign)
             overrides = self.serving_elements(slot, signs)
             self.load(b5, "random", overrides[0])
@@ -425,12 +455,13 @@ def build(seed, subframes):
     stim.report(active, all_cells, all_cells)
 
     # Full-scale slots until RSSI saturates, then serving-cell estimates that agree until its
-    # RSRP saturates high, and that turn round from slot to slot until it saturates low. Each
-    # subframe adds at most 4 * 2^30 / 256 = 2^24, so saturation takes more than 128. A report
-    # shows a negative RSRP as 0, so the low end is climbed out of before the report: from
-    # -2^31 the value comes out 66 million above what it would be without saturation.
+    # RSRP saturates high, and that turn round as described in Stimulus.slot until it saturates
+    # low. Each subframe adds at most 4 * 2^30 / 256 = 2^24, so saturation takes more than 128
+    # subframes, and the turning ones take about 390. A report shows a negative RSRP as 0, so
+    # the low end is climbed out of before the report: from -2^31 the value comes out 63 million
+    # above what it would be without saturation.
     active = all_cells
-    for phases in ((("corner", 4),), (("coherent", 132),), (("opposed", 132), ("coherent", 140))):
+    for phases in ((("corner", 4),), (("coherent", 132),), (("turning", 400), ("coherent", 140))):
         for style, subframes_needed in phases:
             for _ in range(subframes_needed):
                 stim.slot(slot, active, style)
@@ -469,7 +500,13 @@ def build(seed, subframes):
     # The stimulus must reach both data flags and RSRP increments of both signs
     assert set(golden.data_flags) == {0, 1}, "search windows without both data flags"
     assert min(golden.rsrp_increments) < 0 < max(golden.rsrp_increments), "RSRP increments of one sign"
-    return stim.words, golden.events
+    assert golden.rsrp_saturations == {-1, 1}, "RSRP saturated only at %s" % sorted(golden.rsrp_saturations)
+
+    # RSRP must be formed with every history: no lag, lag 1 alone, lag 2 alone after an
+    # incomplete subframe between two complete ones, and both lags
+    missing = {(False, False), (True, False), (False, True), (True, True)} - set(golden.rsrp_histories)
+    assert not missing, "no complete subframe end with lag histories (lag 1, lag 2) %s" % sorted(missing)
+    return stim.words, golden.events, golden.rsrp_histories
 
 
 def main():
@@ -479,7 +516,7 @@ def main():
     parser.add_argument("--subframes", type=int, default=40)
     args = parser.parse_args()
 
-    words, events = build(args.seed, args.subframes)
+    words, events, histories = build(args.seed, args.subframes)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "stim.hex").write_text("".join(f"{w:08x}\n" for w in words))
@@ -490,6 +527,9 @@ def main():
     print(f"{len(words)} stimulus words, {kinds.count(EVENT_REPORT)} report words, "
           f"{kinds.count(EVENT_LOOP)} loop updates, {kinds.count(EVENT_METRIC)} metrics "
           f"({sum(flags)} with data)")
+    print(f"RSRP at complete subframe ends: {histories[(False, False)]} without lag history, "
+          f"{histories[(True, False)]} with lag 1 alone, {histories[(False, True)]} with lag 2 alone, "
+          f"{histories[(True, True)]} with both")
 
 
 if __name__ == "__main__":

@@ -3,7 +3,7 @@
 
 module meas_unit_tb;
 
-    localparam int STIM_WORDS = 1 << 18;
+    localparam int STIM_WORDS = 1 << 19;
     localparam int EVENTS = 1 << 14;
 
     localparam int OP_SLOT = 0;
@@ -314,6 +314,10 @@ module meas_unit_tb;
         expected_events = int'(counts[1]);
         if (counts[0] == 32'd0) begin
             $fatal(1, "stimulus not read from %s", case_dir);
+        end
+        if (counts[0] > STIM_WORDS || counts[1] > EVENTS) begin
+            $fatal(1, "%0d stimulus words and %0d events do not fit in %0d and %0d", counts[0], counts[1],
+                   STIM_WORDS, EVENTS);
         end
         repeat (3) @(posedge clk);
         @(negedge clk);
