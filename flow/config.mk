@@ -179,9 +179,15 @@ export CLOCK_SKEW_INSERT_ROUNDS = 2
 # and capacitance margins then apply to the nets that it repairs. On the base
 # with the repaired RTL, sign-off read a scan hop from a spare register into
 # the multiplier's gated leaf at 0.1436 ns, 0.026 ns below the repair's aim
-# (route-112), so the base aims at 0.19 ns (route-114: 0.1729 ns).
-export ROUTED_SETUP_MARGIN = 0.05
-export ROUTED_HOLD_MARGIN = $(if $(filter wide,$(FLOW_VARIANT)),0.17,0.19)
+# (route-112), so the base aims at 0.19 ns (route-114: 0.1729 ns). The
+# derivative aims there too: at 0.17 ns sign-off read 0.1447 ns on a shift
+# hop into the ring node's synchronizer (route-129). The derivative's repair
+# also aims at 0.9 ns of setup: route-129 left the global routes at +0.99 ns,
+# the routed wires read +0.673 ns and sign-off +0.519 ns on the transform
+# multiplier, and a global-route aim of 1.4 ns left the routed wires lower
+# still (+0.594 ns, route-130). With 0.9 ns here, route-132 read +0.831 ns.
+export ROUTED_SETUP_MARGIN = $(if $(filter wide,$(FLOW_VARIANT)),0.9,0.05)
+export ROUTED_HOLD_MARGIN = 0.19
 export ROUTED_LIMIT_MARGIN = 20
 export ROUTED_DATA_SLEW = 0.68
 
