@@ -16,22 +16,21 @@ search count added on metal, are in ``runs/signoff-11.rst``, release 1.4's in
 What changes for the chip top
 -----------------------------
 
-Release 1.6 mends the search metric and RSRP of release 1.5 (FR-1, FR-2) and lays out both
-partitions again. The ports, the outline, the port budgets and the constraints are those of the
-earlier releases.
+Release 1.7 changes the estimator of RSRP (FR-2) and lays out both partitions again. The ports,
+the outline, the port budgets and the constraints are those of the earlier releases.
 
-* RSRP in word 1 of a measurement report now comes from the products of each NRS element's
-  estimates in the two slots of a complete subframe, so a neighbour whose frame comes within the
-  cyclic prefix after the serving cell's reports its own power. A lone cell adds
-  ``4 |h|^2 / 256`` a complete subframe, where release 1.5 added ``12 |h|^2 / 256`` a tracked
-  slot, so a DSP that scales RSRP must take the new factor (:doc:`interface`).
-* The window search finds the cell in noise on a carrier without data as well as on a loaded
-  one, and word 1 of the search report carries the metric of the offset that it takes.
+* RSRP in word 1 of a measurement report now averages the products of each NRS element's
+  estimate with itself in every pair of slots up to 2 ms apart that ends in a complete subframe,
+  32 products with full history. A neighbour on the serving cell's subcarriers therefore reports
+  its own power for nearly every pair of PCIs (the exceptions are under `Listed misses`_). The
+  scale is that of release 1.6: a lone cell adds ``4 |h|^2 / 256`` a complete subframe
+  (:doc:`interface`).
+* With 16 active cells the subframe end takes 432 cycles more, so the measurement reports of a
+  boundary can leave up to 432 cycles later. The loops' updates take effect at the same sample.
 * The base layers are new for both partitions, so every mask of the block changes. The pins keep
-  their sides and layers, and the ring pins and both bus corridors moved along their edges (the
-  tables below).
-* The views, the scan chains and ``views/mte.scandef`` are new. The base's chains are 1757, 1758,
-  1757 and 1758 flops long, with its 156 spare flops on them.
+  their sides and layers, and their places are in the tables below.
+* The views, the scan chains and ``views/mte.scandef`` are new. The chain lengths and the spare
+  flops on each chain are in the chain table of :doc:`test`.
 * The clock insertion delays moved (below), so the top must be balanced again.
 * Power on the workload is 18.126 mW at typical. The base's sign-off passes, with setup at
   +1.214 ns and hold at +0.171 ns.
@@ -64,8 +63,9 @@ at +0.156 ns.
   die edge, both ends pins, where the base has 26, so the chip top should feed them from both
   edges. The worst grid current density is 32.5% of half the technology LEF's DC limits, on
   the Metal1 rails of VDD at functional activity.
-* Scan: four chains of 1767, 1768, 1767 and 1768 flops (the 196 spare flops among them), with one
-  clk_ring stretch between two lockup latches on chain 3, ``views/wide/mte.scandef``.
+* Scan: four chains with the derivative's spare flops among them and one clk_ring stretch between
+  two lockup latches on chain 3, ``views/wide/mte.scandef``. Their lengths are in the chain table
+  of :doc:`test`.
 * The density rules of the kit need the filled chip and stay with the chip top, for the base
   and the derivative alike. The kit's extra rules were not run on either layout in run
   signoff-15 (``runs/drc-extra-1.rst`` has them for release 1.3).
@@ -110,9 +110,10 @@ What differs from the base for the chip top:
 
 * the outline, the pin places and the supply straps (18 a net from edge to edge);
 * the insertion delays and the timing models, which are the derivative's own;
-* the scan chains, 1767 or 1768 flops, with the derivative's own order;
-* the spares: 2,855 cells in 145 clusters, 196 of them flops, and every logic cell of the routed
-  layout within 97.3 um of a cluster, inside the 100 um reach.
+* the scan chains, with the derivative's own lengths and order (:doc:`test`);
+* the spares: 2,855 cells in 145 clusters, with the spare flops on the chains as the chain table
+  of :doc:`test` counts them, and every logic cell of the routed layout within 97.3 um of a
+  cluster, inside the 100 um reach.
 
 Views
 -----
@@ -282,8 +283,8 @@ Test
 ----
 
 The block has four scan chains from ``scan_in[3:0]`` to ``scan_out[3:0]`` on the south edge,
-1736, 1737, 1737 and 1737 flops long, the 160 spare flops among them, with one stretch of clk_ring
-flops between two lockup latches on chain 3.
+the spare flops among them, with one stretch of clk_ring flops between two lockup latches on
+chain 3. Their lengths and the spare flops on each are in the chain table of :doc:`test`, and
 ``views/mte.scandef`` gives their order. During shift ``test_mode`` and ``scan_en`` are high,
 ``scan_en`` holds every clock gate open and keeps the SRAMs disabled, and both reset pins stay
 high. Shift runs at 25 MHz on both clocks from the same tester edge. In a capture cycle only one
@@ -309,3 +310,8 @@ None of these fails a target of the specification. They are kept in the README a
   synthesized cells (``runs/closure-8.rst``).
 * The placer does not follow the logic column of the floorplan's band table (DR-17).
 * No stuck-at fault coverage is measured.
+* RSRP of a neighbour on the serving cell's subcarriers at 6 dB below it reads more than 3 dB off
+  for 2 of the 41,832 ordered pairs of PCIs of one vshift up to 20 Hz between the cells, for 64
+  at 50 Hz and for 6,598 at 100 Hz. Further below, some pairs read 0 at 0 Hz, 2 at 9 dB and 1,654
+  at 12 dB. The figures are from ``tests/model/test_rsrp.py`` (the specification, section
+  Measurement).

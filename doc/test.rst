@@ -21,22 +21,31 @@ element a line with its bit number, pins and clock. Before writing either file t
 follows every scan connection in the netlist through buffers, and every clock pin back to its
 port, and stops on any element that the chain order places differently.
 
-The chains of the base's routed netlist (route-124, run signoff-15) are below, the 156 spare
-flops among them. Bit 0 is the flop next to ``scan_in``, and the last bit drives ``scan_out``.
-The wide derivative (route-125) has chains of 1767, 1768, 1767 and 1768 flops with its 196 spare
-flops, and its clk_ring stretch is bits 479 to 884 of chain 3 (``views/wide/mte.scandef``).
+The chains of the base's routed netlist (route-128) and of the wide derivative's (route-132), as
+``views/mte.scandef`` and ``views/wide/mte.scandef`` give them, are below with the spare flops on
+each. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``. Bit 0 is the flop next to ``scan_in``, and the last bit drives ``scan_out``. The
+derivative's order is in ``views/wide/mte.scandef``.
 
-=====  ============  =============  ======  ===============================  ==========================
-chain  scan-in       scan-out       length  clocks, in shift order           lockup latches
-=====  ============  =============  ======  ===============================  ==========================
-0      scan_in[0]    scan_out[0]    1757    clk_core                         none
-1      scan_in[1]    scan_out[1]    1758    clk_core                         none
-2      scan_in[2]    scan_out[2]    1757    clk_core                         none
-3      scan_in[3]    scan_out[3]    1758    clk_core (bits 0 to 473),        ``scan_lockup_0`` after
-                                            clk_ring (bits 474 to 879),      bit 473 on clk_core,
-                                            clk_core (bits 880 to 1757)      ``scan_lockup_1`` after
-                                                                             bit 879 on clk_ring
-=====  ============  =============  ======  ===============================  ==========================
+======  =====  ======  ======  ===============================  ==========================
+layout  chain  length  spare   clocks, in shift order           lockup latches
+                       flops
+======  =====  ======  ======  ===============================  ==========================
+base    0      1770    52      clk_core                         none
+base    1      1771    28      clk_core                         none
+base    2      1770    48      clk_core                         none
+base    3      1771    32      clk_core (bits 0 to 479),        ``scan_lockup_0`` after
+                               clk_ring (bits 480 to 885),      bit 479 on clk_core,
+                               clk_core (bits 886 to 1770)      ``scan_lockup_1`` after
+                                                                bit 885 on clk_ring
+wide    0      1781    44      clk_core                         none
+wide    1      1782    44      clk_core                         none
+wide    2      1781    60      clk_core                         none
+wide    3      1782    56      clk_core (bits 0 to 485),        ``scan_lockup_0`` after
+                               clk_ring (bits 486 to 891),      bit 485 on clk_core,
+                               clk_core (bits 892 to 1781)      ``scan_lockup_1`` after
+                                                                bit 891 on clk_ring
+======  =====  ======  ======  ===============================  ==========================
 
 Each spare flop sits behind a spare clock gate whose test enable is ``scan_en``, so it shifts with
 its chain. In a capture cycle an unused spare flop keeps its value, because its gate stays closed.
@@ -133,8 +142,8 @@ wide        clk_core     7,070           1,538                 0           0    
 wide        clk_ring     7,070           62                    0           0                    0
 ==========  ===========  ==============  ====================  ==========  ===================  =======
 
-The flush confirmed lengths of 1757, 1758, 1757 and 1758 on the base and 1767, 1768, 1767 and
-1768 on the wide derivative (0.06% spread on both). Release 1.3's chains and results are in
+The flush confirmed the lengths of the chain table above on both layouts (0.06% spread on
+both). Release 1.3's chains and results are in
 ``runs/signoff-11.rst``. On route-14 the whole check took 34 s at 4 threads.
 
 This shows that the chains load and unload every flop in the stated order, that each flop's
