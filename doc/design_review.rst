@@ -25,7 +25,8 @@ release 1.3 gave DR-38. The wide derivative's floorplan plan of release 1.4 was 
 before its first layout by a reader who had only the requirements, the specification and the
 request, and that review gave WR-1 to WR-10; its runs (``runs/closure-7.rst``) gave DR-39 to
 DR-44. The run of record of the repaired RTL and the runs after it (``runs/closure-9.rst``) gave
-DR-45 to DR-48, and the layouts of the mended search metric and RSRP (``runs/closure-10.rst``) gave DR-49 to DR-51. Verification of the search count revision at its ports, from the interface and the
+DR-45 to DR-48, and the layouts of the mended search metric and RSRP (``runs/closure-10.rst``) gave DR-49 to DR-51,
+and the layouts of RSRP from slot pairs (``runs/closure-11.rst``) gave DR-52 and DR-53. Verification of the search count revision at its ports, from the interface and the
 specification alone, gave FR-1 to FR-8, which the RTL, the model and the documents repair
 together; both outlines are laid out again from the repaired RTL. The release 1.1 reading worked
 each valid enable through its readers, around either reset, in shift and capture and across SRAM
@@ -437,6 +438,16 @@ writes, and found no reader that sees a different value.
      - With the aim of 0.5 ns on the global routes, route-123 left the derivative's transform multiplier at +0.93 ns there and +0.888 ns in the routed repair's reading, and sign-off read +0.745 ns.
      - The derivative's repair on the global routes aims at 1.0 ns (GRT_SETUP_MARGIN).
      - setup in sign-off on route-125 and in the run of record
+   * - DR-52
+     - medium
+     - On the derivative with RSRP's slot pairs (route-129) the transform multiplier read +0.99 ns on the global routes, +0.673 ns on the routed wires and +0.519 ns at sign-off, against the +0.80 ns target; the routed repair, aiming at 0.05 ns, had nothing to repair. A global-route aim of 1.4 ns left the routed wires at +0.594 ns (route-130).
+     - The derivative's routed repair, which sees the routed parasitics, aims at 0.9 ns of setup (ROUTED_SETUP_MARGIN); the base's stays at 0.05 ns.
+     - setup in sign-off on route-131 (aim 0.8 ns, +0.757 ns) and route-132 (+0.831 ns), and in the run of record
+   * - DR-53
+     - medium
+     - Route-129's hold read +0.1447 ns at sign-off on a shift hop from the ring's core-side status request into the ring node's synchronizer, under the derivative's routed hold aim of 0.17 ns by 0.025 ns, as the base had on route-112.
+     - Both layouts' routed repair aims at 0.19 ns of hold (ROUTED_HOLD_MARGIN).
+     - hold in sign-off on route-131 (+0.1574 ns) and route-132 (+0.1657 ns), and in the run of record
    * - FR-1
      - high
      - On a loaded carrier (data at the NRS's energy, no noise) the metric ``|S|^2`` locked on the NRS comb's alias about 43 samples from the cell (PCI 65 at +25 found at -19), in about one float search in seven. ``|S|^2 - 16 L``, which finds such a cell, decides by the noise in L on a carrier without data: at 11 dB per element, 67 of 600 float searches missed by more than 4 samples.

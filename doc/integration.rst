@@ -4,14 +4,15 @@ Integration notes
 The engine is delivered to the chip top as a hardened partition named ``mte``, a block of
 1406.40 x 1965.60 um with eight SRAM macros inside. This page gives what the top needs to place,
 connect, time and test it. The behaviour at the ports is in :doc:`interface`, and the scan test
-in :doc:`test`. The views in ``views/`` are those of the base layout, route-124, and every figure
-below is from run signoff-15, the run of record (``runs/signoff-15.rst``), or from the project's
-own checks in the same run, unless the text names another run. The wide derivative is a second
-partition with the same ports and function in a wide outline, laid out as route-125 from the
-same RTL and synthesis. Its views are in ``views/wide`` and its chip-top view is in the section
+in :doc:`test`. The views in ``views/`` are those of the base layout, route-128, and every figure
+below is from run release-8, the release run of release 1.7 (``runs/release-8.rst``), or from the
+project's own checks and closure reports in the same run, unless the text names another run. The
+wide derivative is a second partition with the same ports and function in a wide outline, laid
+out as route-132 from the same RTL and synthesis. Its views are in ``views/wide`` and its chip-top view is in the section
 `The wide derivative`_ below. Both partitions pass sign-off. Release 1.3's figures, with the
 search count added on metal, are in ``runs/signoff-11.rst``, release 1.4's in
-``runs/signoff-12.rst`` and release 1.5's in ``runs/signoff-14.rst``.
+``runs/signoff-12.rst``, release 1.5's in ``runs/signoff-14.rst`` and release 1.6's in
+``runs/signoff-15.rst``.
 
 What changes for the chip top
 -----------------------------
@@ -32,20 +33,22 @@ the outline, the port budgets and the constraints are those of the earlier relea
 * The views, the scan chains and ``views/mte.scandef`` are new. The chain lengths and the spare
   flops on each chain are in the chain table of :doc:`test`.
 * The clock insertion delays moved (below), so the top must be balanced again.
-* Power on the workload is 18.126 mW at typical. The base's sign-off passes, with setup at
-  +1.214 ns and hold at +0.171 ns.
-* The base holds 2,607 spare cells in 134 clusters, and every cell of the routed layout lies
-  within 99.86 um of one (the spares' reach is 100 um).
+* Power on the workload is 17.461 mW at typical. The base's sign-off passes, with setup at
+  +1.028 ns and hold at +0.169 ns.
+* The base holds 2,612 spare cells in 134 clusters, and every cell of the routed layout lies
+  within 99.63 um of one (the spares' reach is 100 um).
+* The register skew inside the block is 0.157 ns at slow on the base and 0.151 ns on the
+  derivative, over the 0.15 ns target (below, and `Listed misses`_).
 
 The wide derivative
 -------------------
 
 The derivative suits a chip top that gives the block a wide, shorter slot. It is a separate
 partition, ``mte`` like the base, built by ``make ... VARIANT=wide`` from the same RTL and
-synthesis, so its function at the ports is the base's. Its layout is route-125
-(``runs/closure-10.rst``), and every figure in this section is from run signoff-15 or from the
-project's own checks on the same layout. Its sign-off passes, with setup at +1.099 ns and hold
-at +0.156 ns.
+synthesis, so its function at the ports is the base's. Its layout is route-132
+(``runs/closure-11.rst``), and every figure in this section is from run release-8 or from the
+project's own checks on the same layout. Its sign-off passes, with setup at +0.831 ns and hold
+at +0.166 ns.
 
 * Outline: 1729.44 x 1383.48 um, 2,392,645 um2, east-west 1.2501 times north-south, against the
   base's 1406.40 x 1965.60 um. The eight SRAMs stand inside; the abstract obstructs every layer up
@@ -53,22 +56,22 @@ at +0.156 ns.
 * Views: ``views/wide`` holds the abstract, the five timing models, both modes' constraints and
   the scan definition, written and checked as the base's (below). ``make views VARIANT=wide``
   writes them with the GDS, netlist and parasitics into ``build/wide/views``. The worst model is
-  0.1 ps optimistic and 12.4 ps pessimistic (late clock to output of ``scan_out``).
+  0.1 ps optimistic and 10.4 ps pessimistic (late clock to output of ``rf_*``).
 * Ports and port budgets are the base's; the pins keep their sides by interface, in the places
   below.
-* Power on the workload at typical: 18.849 mW with the spares in (the base: 18.126 mW).
-* Static IR drop fed at the TopMetal2 pins: 0.130% on VDD and 0.092% on VSS at functional
-  activity (sign-off), and 0.75% on VDD and 0.75% on VSS at scan-shift activity (own check),
+* Power on the workload at typical: 18.011 mW with the spares in (the base: 17.461 mW).
+* Static IR drop fed at the TopMetal2 pins: 0.123% on VDD and 0.086% on VSS at functional
+  activity (sign-off), and 1.08% on VDD and 0.65% on VSS at scan-shift activity (own check),
   against the block's 3% per rail. Each net has 18 TopMetal2 straps from the west to the east
   die edge, both ends pins, where the base has 26, so the chip top should feed them from both
-  edges. The worst grid current density is 32.5% of half the technology LEF's DC limits, on
+  edges. The worst grid current density is 27.0% of half the technology LEF's DC limits, on
   the Metal1 rails of VDD at functional activity.
 * Scan: four chains with the derivative's spare flops among them and one clk_ring stretch between
   two lockup latches on chain 3, ``views/wide/mte.scandef``. Their lengths are in the chain table
   of :doc:`test`.
 * The density rules of the kit need the filled chip and stay with the chip top, for the base
-  and the derivative alike. The kit's extra rules were not run on either layout in run
-  signoff-15 (``runs/drc-extra-1.rst`` has them for release 1.3).
+  and the derivative alike. The kit's extra rules were not run on either layout of release 1.7
+  (``runs/drc-extra-1.rst`` has them for release 1.3).
 
 =================================  ======  =========  =================================================
 pins of the wide derivative        side    layer      place along the edge, um from the south-west
@@ -76,15 +79,15 @@ pins of the wide derivative        side    layer      place along the edge, um f
 =================================  ======  =========  =================================================
 clk_core                           west    Metal5     y 691.7, a 0.4 um shape at the trunk width
 rst_core_n                         west    Metal3     y 672.5
-rf_freq_word, rf_iq, rf_iq_valid,  west    Metal3     y 960.5 to 1115.0
+rf_freq_word, rf_iq, rf_iq_valid,  west    Metal3     y 960.5 to 1096.8
 rf_timing_adjust, _valid
-dsp_report_*, dsp_sleep_count,     east    Metal3     y 13.9 to 312.5
+dsp_report_*, dsp_sleep_count,     east    Metal3     y 14.9 to 312.5
 dsp_wake
-ring_*, clk_ring                   east    Metal3     y 110.9 to 210.7
-rst_ring_n                         east    Metal3     y 28.3, among the dsp_report pins
-shm_in_addr, _strb, _valid,        north   Metal2     x 490.1 to 570.8, over the bus corridor
+ring_*, clk_ring                   east    Metal3     y 91.7 to 181.0
+rst_ring_n                         east    Metal3     y 17.8, among the dsp_report pins
+shm_in_addr, _strb, _valid,        north   Metal2     x 485.9 to 566.6, over the bus corridor
 _wdata
-shm_out_addr, _strb, _valid,       south   Metal2     x 510.3 to 590.9
+shm_out_addr, _strb, _valid,       south   Metal2     x 507.8 to 588.4
 _wdata
 test_mode, scan_en, scan_in,       south   Metal2     x 647.2 to 746.3, east of the bus
 scan_out
@@ -98,21 +101,22 @@ corners:
 ==========  ============  ============  ============
 clock       slow, ns      typical, ns   fast, ns
 ==========  ============  ============  ============
-clk_core    1.716         1.096         0.743
-clk_ring    1.496         0.971         0.667
+clk_core    1.443         0.917         0.615
+clk_ring    1.387         0.897         0.613
 ==========  ============  ============  ============
 
-At slow they are 0.205 ns (clk_core) and 0.089 ns (clk_ring) longer than the base's, so a top
-cannot take the base's balance for the derivative. The register skew inside the block is given in
-``runs/signoff-15.rst``.
+At slow they are 0.036 ns (clk_core) and 0.011 ns (clk_ring) shorter than the base's, so a top
+balanced for one partition must be balanced again for the other. The register skew inside the
+block is 0.151 ns at slow and 0.113 ns at fast (``make clock-report VARIANT=wide``), 0.001 ns over
+the 0.15 ns target at slow.
 
 What differs from the base for the chip top:
 
 * the outline, the pin places and the supply straps (18 a net from edge to edge);
 * the insertion delays and the timing models, which are the derivative's own;
 * the scan chains, with the derivative's own lengths and order (:doc:`test`);
-* the spares: 2,855 cells in 145 clusters, with the spare flops on the chains as the chain table
-  of :doc:`test` counts them, and every logic cell of the routed layout within 97.3 um of a
+* the spares: 3,045 cells in 155 clusters, with the spare flops on the chains as the chain table
+  of :doc:`test` counts them, and every logic cell of the routed layout within 96.8 um of a
   cluster, inside the 100 um reach.
 
 Views
@@ -152,7 +156,7 @@ and 0.88, as sign-off does for maximum and minimum RC.
 ``make views`` times every port of the block flat on those parasitics and compares it with each
 model in a wrapper, in both modes at slow and fast: input setup and hold, clock to output, the
 ready path and the ring ports. A model may be at most 0.5 ps optimistic, and at most 1% or 0.5 ps
-pessimistic, whichever is larger. On the base the worst model is 0.1 ps optimistic and 17.0 ps
+pessimistic, whichever is larger. On the base the worst model is 0.1 ps optimistic and 13.7 ps
 pessimistic (late clock to output of ``scan_out``, where the model's delay arcs carry no derate
 and the top's 1.09 also falls on the block's wire).
 
@@ -183,12 +187,12 @@ clk_core                           west    Metal5     y 1070.4, a 0.4 um shape a
 rst_core_n                         west    Metal3     y 1050.7
 rf_freq_word, rf_iq, rf_iq_valid,  west    Metal3     y 1514.4 to 1584.5, beside the sample ring
 rf_timing_adjust, _valid
-dsp_report_*, dsp_sleep_count,     east    Metal3     y 351.8 to 625.4, in the south band
+dsp_report_*, dsp_sleep_count,     east    Metal3     y 396.0 to 625.4, in the south band
 dsp_wake
-ring_*, clk_ring, rst_ring_n       east    Metal3     y 493.0 to 615.8
-shm_in_addr, _strb, _valid,        north   Metal2     x 460.7 to 541.4, over the bus corridor
+ring_*, clk_ring, rst_ring_n       east    Metal3     y 583.2 to 601.4
+shm_in_addr, _strb, _valid,        north   Metal2     x 458.2 to 538.9, over the bus corridor
 _wdata
-shm_out_addr, _strb, _valid,       south   Metal2     x 480.1 to 560.7
+shm_out_addr, _strb, _valid,       south   Metal2     x 484.3 to 564.9
 _wdata
 test_mode, scan_en, scan_in,       south   Metal2     x 647.2 to 746.3, east of the bus
 scan_out
@@ -207,15 +211,15 @@ abutment on TopMetal2. The block uses Metal1 to Metal5 for signals and TopMetal1
 its grid, and the abstract obstructs every layer up to TopMetal2 over the whole block, so the top
 routes nothing over it.
 
-On the sustained workload the block takes 18.126 mW at the typical corner (sign-off's power
-check), because 652 clock gates stop the clocks of the registers that do not load. Release 1.0,
-without them, took 38.24 mW. The 39 spare gates stay closed and each draws about 1.7 uW. In scan
+On the sustained workload the block takes 17.461 mW at the typical corner (sign-off's power
+check), because 657 clock gates stop the clocks of the registers that do not load. Release 1.0,
+without them, took 38.24 mW. The 40 spare gates stay closed and each draws about 1.7 uW. In scan
 shift every gate is open, so the shift activity clocks every register, the spares included. The
-static IR drop, fed at the TopMetal2 pins, is 0.117% on VDD and 0.085% on VSS at functional
-activity (sign-off) and 0.42% on VDD and 0.55% on VSS at scan-shift activity (the project's own
+static IR drop, fed at the TopMetal2 pins, is 0.127% on VDD and 0.078% on VSS at functional
+activity (sign-off) and 0.42% on VDD and 0.43% on VSS at scan-shift activity (the project's own
 check on the same layout), against the block's limit of 3% per rail. That limit is the block's
 own share. The chip top's drop above the pins adds to it and must be budgeted at the top. The
-worst grid current density is 40.2% of half the technology LEF's DC limits, on the Metal1 rails of
+worst grid current density is 41.3% of half the technology LEF's DC limits, on the Metal1 rails of
 VDD at functional activity.
 
 Clocks and resets
@@ -229,18 +233,19 @@ registers, as sign-off gives them for the base:
 ==========  ============  ============  ============
 clock       slow, ns      typical, ns   fast, ns
 ==========  ============  ============  ============
-clk_core    1.511         0.961         0.645
-clk_ring    1.407         0.905         0.626
+clk_core    1.479         0.938         0.625
+clk_ring    1.398         0.879         0.598
 ==========  ============  ============  ============
 
-At slow they are 0.120 ns (clk_core) and 0.119 ns (clk_ring) shorter than on route-116, the base
-layout of release 1.5, so a top balanced to an earlier layout must be balanced again. The
+At slow they are 0.032 ns (clk_core) and 0.009 ns (clk_ring) shorter than on route-124, the base
+layout of release 1.6, so a top balanced to an earlier layout must be balanced again. The
 register skew inside the block, the spread of its clk_core register latencies (``make
-clock-report``), is 0.132 ns at slow and 0.112 ns at fast, within the 0.15 ns target at slow.
+clock-report``), is 0.157 ns at slow and 0.126 ns at fast, 0.007 ns over the 0.15 ns target at
+slow (`Listed misses`_).
 The spare registers hang on the tree without balance and are not counted there.
 
-The SRAMs' clock pins are clocked at 1.17 to 1.64 ns at slow, and their read flops at 1.55 to
-1.69 ns (``make clock-report``, DR-13, DR-21). clk_ring is padded to about the arrival of clk_core, because
+The SRAMs' clock pins are clocked at 1.00 to 1.36 ns at slow, and their read flops at 1.43 to
+1.54 ns (``make clock-report``, DR-13, DR-21). clk_ring is padded to about the arrival of clk_core, because
 shift mode times both clocks from one tester edge (DR-6).
 
 Both resets assert asynchronously at the pins and are released through two-stage synchronizers
@@ -301,13 +306,16 @@ None of these fails a target of the specification. They are kept in the README a
 
 * The spare registers are not balanced on the clock tree; a later change that uses them times its
   own paths.
-* One mutant of the control logic survives the bench in run signoff-15 (the reset of the
+* One mutant of the control logic survives the bench in run release-8 (the reset of the
   measurement unit's ``e_last`` register removed), within the mutants check's allowance, and a
   mutant that clears the search count one cycle late cannot be seen at the ports.
 * Equivalence in CI proves the placed netlist with registers free, not paired one to one.
-* The base's placed cell count, 50,895 without taps, fill, macros and spares, is above release
+* The base's placed cell count, 52,117 without taps, fill, macros and spares, is above release
   1.2's limit of 47,000 and the requirements' estimate of 33,000. The repairs added 1,848
-  synthesized cells (``runs/closure-8.rst``).
+  synthesized cells (``runs/closure-8.rst``) and RSRP's slot pairs 689.
+* The register skew, release 1.2's target of 0.15 ns at slow, is 0.157 ns on the base and
+  0.151 ns on the derivative. The clock skew ECO's last reading on the routed wires was 0.115 ns
+  and 0.157 ns (``runs/release-8.rst``).
 * The placer does not follow the logic column of the floorplan's band table (DR-17).
 * No stuck-at fault coverage is measured.
 * RSRP of a neighbour on the serving cell's subcarriers at 6 dB below it reads more than 3 dB off

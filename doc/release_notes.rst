@@ -34,8 +34,12 @@ What changed
 Status
 ~~~~~~
 
-Both partitions are laid out again from the new RTL (``runs/closure-11.rst``). Sign-off of release
-1.7 is open.
+Both partitions are laid out again from the new RTL (``runs/closure-11.rst``): the base as
+route-128 and the wide derivative as route-132. The release run release-8 (``runs/release-8.rst``)
+signed both off with the release bars on a clean checkout of 3924af5: setup +1.028 ns and
++0.831 ns, hold +0.169 ns and +0.166 ns, 17.461 mW and 18.011 mW. Release 1.2's register skew
+target of 0.15 ns at slow is missed, 0.157 ns on the base and 0.151 ns on the derivative, and
+its cell, area and hold cell targets stay missed (README).
 
 Compatibility
 ~~~~~~~~~~~~~

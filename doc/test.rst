@@ -22,8 +22,8 @@ follows every scan connection in the netlist through buffers, and every clock pi
 port, and stops on any element that the chain order places differently.
 
 The chains of the base's routed netlist (route-128) and of the wide derivative's (route-132), as
-``views/mte.scandef`` and ``views/wide/mte.scandef`` give them, are below with the spare flops on
-each. Chain n runs from ``scan_in[n]`` to
+``views/mte.scandef`` and ``views/wide/mte.scandef`` give them and run release-8 built them, are
+below with the spare flops on each. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. Bit 0 is the flop next to ``scan_in``, and the last bit drives ``scan_out``. The
 derivative's order is in ``views/wide/mte.scandef``.
 
@@ -130,16 +130,16 @@ and both start every SRAM from the same contents and the same read data, so the 
 capture known values. The check fails on any mismatch, on any unknown value, on a flop of the
 held clock that changed, and on a capture that changed no flop.
 
-Results on the routed netlists of run signoff-15, 7,030 flops on the base (route-124) and 7,070 on
-the wide derivative (route-125), the spare flops included:
+Results on the routed netlists of run release-8, 7,082 flops on the base (route-128) and 7,126 on
+the wide derivative (route-132), the spare flops included:
 
 ==========  ===========  ==============  ====================  ==========  ===================  =======
 layout      capture      flops compared  changed by capture    mismatches  held flops changed   unknown
 ==========  ===========  ==============  ====================  ==========  ===================  =======
-base        clk_core     7,030           1,359                  0           0                    0
-base        clk_ring     7,030           45                    0           0                    0
-wide        clk_core     7,070           1,538                 0           0                    0
-wide        clk_ring     7,070           62                    0           0                    0
+base        clk_core     7,082           1,198                 0           0                    0
+base        clk_ring     7,082           27                    0           0                    0
+wide        clk_core     7,126           868                   0           0                    0
+wide        clk_ring     7,126           51                    0           0                    0
 ==========  ===========  ==============  ====================  ==========  ===================  =======
 
 The flush confirmed the lengths of the chain table above on both layouts (0.06% spread on

@@ -146,6 +146,16 @@ route-124       7ebe4b3   GDS         +1.214     0    +0.171    n/a       0    1
 route-125       d4f6b62   GDS         +1.099     0    +0.156    n/a       0    1,562,670 (67%)      closure-10.rst
 route-124       1a5c019   GDS         +1.214     0    +0.171    n/a       0    1,543,633 (57%)      signoff-15.rst
 route-125       1a5c019   GDS         +1.099     0    +0.156    n/a       0    1,562,670 (67%)      signoff-15.rst
+route-126       c2d26c9+  GDS         +0.942     0    +0.158    n/a       n/a  n/a                  closure-11.rst
+route-127       c2d26c9+  GDS         +0.992     0    +0.160    n/a       n/a  n/a                  closure-11.rst
+route-128       44f0301   GDS         +1.028     0    +0.169    n/a       0    1,553,856 (58%)      closure-11.rst
+route-129       44f0301   GDS         +0.519     0    +0.145    n/a       n/a  n/a                  closure-11.rst
+route-130       44f0301*  GDS         +0.594 f   n/a  +0.140 f  n/a       n/a  n/a                  closure-11.rst
+route-131       44f0301*  GDS         +0.757     0    +0.157    n/a       n/a  n/a                  closure-11.rst
+route-132       e0c7b55   GDS         +0.831     0    +0.166    n/a       0    1,563,374 (67%)      closure-11.rst
+route-128       3924af5   GDS         +1.028     0    +0.169    n/a       0    1,553,856 (58%)      release-8.rst
+route-132       3924af5   GDS         +0.831     0    +0.166    n/a       0    1,563,374 (67%)      release-8.rst
+route-133       3924af5+  GDS         +1.026     0    +0.169    n/a       0    1,547,553 (57%)      closure-11.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
@@ -267,3 +277,18 @@ Route-119 to route-125 (``closure-10.rst``) lay out the mended search metric and
 two marked with an asterisk had the routed repair aim at 1.0 ns of setup, which the committed flow
 does not; route-122 stopped in the routed stage at the hold ECO's limit. Route-124 is route-121's
 DEF, byte for byte.
+
+Route-126 to route-133 (``closure-11.rst``) lay out RSRP from slot pairs, each with ``make
+final`` at four threads and timed by ``signoff run ... --only slack,power,electrical``. A commit
+with + is that commit with the change that ``closure-11.rst`` gives for the run (route-126 and
+route-127 the first mend of RSRP, never committed; route-133 a third round of the clock skew ECO
+on the base); the two marked with an asterisk had the global-route or routed repair aims that
+``closure-11.rst`` gives, which the committed flow does not, and f marks the flow's own routed
+reading. Route-132 was built from files equal to e0c7b55's. The DRC column of these runs is the
+detailed router's marker report where it was kept.
+
+Release 1.7's release run, ``release-8.rst``, rebuilt route-128 and route-132 from a clean checkout
+of 3924af5 (final DEFs e8a86b7a and 1d76c0bf, each the same as the run that chose it) and signed
+both off with the release bars: both configurations SIGNOFF PASS, every own check passing. The
+global router's last report had 4 gcell edges of the base and 118 of the derivative over their
+adjusted capacity, each with free tracks.
