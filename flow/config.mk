@@ -159,9 +159,11 @@ export CLOCK_SKEW_SLEW = 0.21
 # ahead of it. Such a buffer's wires are first estimated, and on the wide
 # derivative (route-102) the registers behind them came out up to 0.06 ns
 # later once routed, the latest of the block: sign-off read 0.166 ns where
-# the ECO's last pass read 0.110 ns. The derivative therefore runs a third
-# round on the routed wires that only resizes.
-export CLOCK_SKEW_ROUNDS = $(if $(filter wide,$(FLOW_VARIANT)),3,2)
+# the ECO's last pass read 0.110 ns. A third round on the routed wires
+# therefore only resizes. The base ran two rounds until its second round too
+# left such buffers: sign-off read 0.157 ns where that round read 0.115 ns
+# (route-128), and with the third round 0.136 ns (route-133).
+export CLOCK_SKEW_ROUNDS = 3
 export CLOCK_SKEW_INSERT_ROUNDS = 2
 
 # Repair on extracted wires after detailed routing

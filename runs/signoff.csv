@@ -2,19 +2,19 @@ name,figure,value
 mte,bench_transform_cycles,332
 mte,bench_wake_offsets,64
 mte,bench_wake_search_cycles,42949
-mte,cell_area_um2,909372
+mte,cell_area_um2,903069
 mte,core_area_um2,2.69335e+06
 mte,die_area_um2,2.76442e+06
 mte,excepted_endpoints,78
 mte,exceptions,15
-mte,hold_slack_ns,0.168627
+mte,hold_slack_ns,0.169063
 mte,max_delays_ns,8.68
 mte,period_ns,8.6806
-mte,power_mw,17.4607
-mte,setup_slack_ns,1.02789
+mte,power_mw,17.4428
+mte,setup_slack_ns,1.02554
 mte,synth_cells,41572
 mte,timed_endpoints,47805
-mte,wire_length_um,3.16324e+06
+mte,wire_length_um,3.15025e+06
 mte_eco1,bench_transform_cycles,332
 mte_eco1,bench_wake_offsets,64
 mte_eco1,bench_wake_search_cycles,42909
