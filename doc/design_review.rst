@@ -26,7 +26,8 @@ before its first layout by a reader who had only the requirements, the specifica
 request, and that review gave WR-1 to WR-10; its runs (``runs/closure-7.rst``) gave DR-39 to
 DR-44. The run of record of the repaired RTL and the runs after it (``runs/closure-9.rst``) gave
 DR-45 to DR-48, and the layouts of the mended search metric and RSRP (``runs/closure-10.rst``) gave DR-49 to DR-51,
-and the layouts of RSRP from slot pairs (``runs/closure-11.rst``) gave DR-52 and DR-53. Verification of the search count revision at its ports, from the interface and the
+and the layouts of RSRP from slot pairs and their release run (``runs/closure-11.rst``,
+``runs/release-8.rst``) gave DR-52 to DR-54. Verification of the search count revision at its ports, from the interface and the
 specification alone, gave FR-1 to FR-8, which the RTL, the model and the documents repair
 together; both outlines are laid out again from the repaired RTL. The release 1.1 reading worked
 each valid enable through its readers, around either reset, in shift and capture and across SRAM
@@ -448,6 +449,11 @@ writes, and found no reader that sees a different value.
      - Route-129's hold read +0.1447 ns at sign-off on a shift hop from the ring's core-side status request into the ring node's synchronizer, under the derivative's routed hold aim of 0.17 ns by 0.025 ns, as the base had on route-112.
      - Both layouts' routed repair aims at 0.19 ns of hold (ROUTED_HOLD_MARGIN).
      - hold in sign-off on route-131 (+0.1574 ns) and route-132 (+0.1657 ns), and in the run of record
+   * - DR-54
+     - medium
+     - Run release-8 read the base's register skew at 0.157 ns at slow, over release 1.2's 0.15 ns target, where the clock skew ECO's last pass had read 0.115 ns. Its first round ended at 0.116 ns by its own reading, and its second began at 0.171 ns once those changes were routed: buffers that a round puts ahead of early leaves are first estimated, and the base's flow did not read the second round's once routed. The derivative read 0.151 ns; its third round began at 0.180 ns and found no resizing step for 248 early leaves.
+     - The base runs the derivative's third round on the routed wires, which only resizes (CLOCK_SKEW_ROUNDS). The derivative's 0.151 ns stays a listed miss.
+     - register skew from ``make clock-report`` on route-133 (0.136 ns at slow) and in run release-9
    * - FR-1
      - high
      - On a loaded carrier (data at the NRS's energy, no noise) the metric ``|S|^2`` locked on the NRS comb's alias about 43 samples from the cell (PCI 65 at +25 found at -19), in about one float search in seven. ``|S|^2 - 16 L``, which finds such a cell, decides by the noise in L on a carrier without data: at 11 dB per element, 67 of 600 float searches missed by more than 4 samples.

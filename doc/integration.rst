@@ -4,9 +4,10 @@ Integration notes
 The engine is delivered to the chip top as a hardened partition named ``mte``, a block of
 1406.40 x 1965.60 um with eight SRAM macros inside. This page gives what the top needs to place,
 connect, time and test it. The behaviour at the ports is in :doc:`interface`, and the scan test
-in :doc:`test`. The views in ``views/`` are those of the base layout, route-128, and every figure
-below is from run release-8, the release run of release 1.7 (``runs/release-8.rst``), or from the
-project's own checks and closure reports in the same run, unless the text names another run. The
+in :doc:`test`. The views in ``views/`` are those of the base layout, route-133, and every figure
+below is from run release-9, the base's release run of release 1.7 (``runs/release-9.rst``), or
+from the project's own checks and closure reports in the same run, unless the text names another
+run. The
 wide derivative is a second partition with the same ports and function in a wide outline, laid
 out as route-132 from the same RTL and synthesis. Its views are in ``views/wide`` and its chip-top view is in the section
 `The wide derivative`_ below. Both partitions pass sign-off. Release 1.3's figures, with the
@@ -33,12 +34,12 @@ the outline, the port budgets and the constraints are those of the earlier relea
 * The views, the scan chains and ``views/mte.scandef`` are new. The chain lengths and the spare
   flops on each chain are in the chain table of :doc:`test`.
 * The clock insertion delays moved (below), so the top must be balanced again.
-* Power on the workload is 17.461 mW at typical. The base's sign-off passes, with setup at
-  +1.028 ns and hold at +0.169 ns.
+* Power on the workload is 17.443 mW at typical. The base's sign-off passes, with setup at
+  +1.026 ns and hold at +0.169 ns.
 * The base holds 2,612 spare cells in 134 clusters, and every cell of the routed layout lies
-  within 99.63 um of one (the spares' reach is 100 um).
-* The register skew inside the block is 0.157 ns at slow on the base and 0.151 ns on the
-  derivative, over the 0.15 ns target (below, and `Listed misses`_).
+  within 99.04 um of one (the spares' reach is 100 um).
+* The register skew inside the block is 0.136 ns at slow on the base and 0.151 ns on the
+  derivative, which is over the 0.15 ns target (below, and `Listed misses`_).
 
 The wide derivative
 -------------------
@@ -59,7 +60,7 @@ at +0.166 ns.
   0.1 ps optimistic and 10.4 ps pessimistic (late clock to output of ``rf_*``).
 * Ports and port budgets are the base's; the pins keep their sides by interface, in the places
   below.
-* Power on the workload at typical: 18.011 mW with the spares in (the base: 17.461 mW).
+* Power on the workload at typical: 18.011 mW with the spares in (the base: 17.443 mW).
 * Static IR drop fed at the TopMetal2 pins: 0.123% on VDD and 0.086% on VSS at functional
   activity (sign-off), and 1.08% on VDD and 0.65% on VSS at scan-shift activity (own check),
   against the block's 3% per rail. Each net has 18 TopMetal2 straps from the west to the east
@@ -105,7 +106,7 @@ clk_core    1.443         0.917         0.615
 clk_ring    1.387         0.897         0.613
 ==========  ============  ============  ============
 
-At slow they are 0.036 ns (clk_core) and 0.011 ns (clk_ring) shorter than the base's, so a top
+At slow they are 0.035 ns (clk_core) and 0.011 ns (clk_ring) shorter than the base's, so a top
 balanced for one partition must be balanced again for the other. The register skew inside the
 block is 0.151 ns at slow and 0.113 ns at fast (``make clock-report VARIANT=wide``), 0.001 ns over
 the 0.15 ns target at slow.
@@ -156,7 +157,7 @@ and 0.88, as sign-off does for maximum and minimum RC.
 ``make views`` times every port of the block flat on those parasitics and compares it with each
 model in a wrapper, in both modes at slow and fast: input setup and hold, clock to output, the
 ready path and the ring ports. A model may be at most 0.5 ps optimistic, and at most 1% or 0.5 ps
-pessimistic, whichever is larger. On the base the worst model is 0.1 ps optimistic and 13.7 ps
+pessimistic, whichever is larger. On the base the worst model is 0.1 ps optimistic and 13.6 ps
 pessimistic (late clock to output of ``scan_out``, where the model's delay arcs carry no derate
 and the top's 1.09 also falls on the block's wire).
 
@@ -211,7 +212,7 @@ abutment on TopMetal2. The block uses Metal1 to Metal5 for signals and TopMetal1
 its grid, and the abstract obstructs every layer up to TopMetal2 over the whole block, so the top
 routes nothing over it.
 
-On the sustained workload the block takes 17.461 mW at the typical corner (sign-off's power
+On the sustained workload the block takes 17.443 mW at the typical corner (sign-off's power
 check), because 657 clock gates stop the clocks of the registers that do not load. Release 1.0,
 without them, took 38.24 mW. The 40 spare gates stay closed and each draws about 1.7 uW. In scan
 shift every gate is open, so the shift activity clocks every register, the spares included. The
@@ -219,7 +220,7 @@ static IR drop, fed at the TopMetal2 pins, is 0.127% on VDD and 0.078% on VSS at
 activity (sign-off) and 0.42% on VDD and 0.43% on VSS at scan-shift activity (the project's own
 check on the same layout), against the block's limit of 3% per rail. That limit is the block's
 own share. The chip top's drop above the pins adds to it and must be budgeted at the top. The
-worst grid current density is 41.3% of half the technology LEF's DC limits, on the Metal1 rails of
+worst grid current density is 41.2% of half the technology LEF's DC limits, on the Metal1 rails of
 VDD at functional activity.
 
 Clocks and resets
@@ -233,15 +234,14 @@ registers, as sign-off gives them for the base:
 ==========  ============  ============  ============
 clock       slow, ns      typical, ns   fast, ns
 ==========  ============  ============  ============
-clk_core    1.479         0.938         0.625
+clk_core    1.478         0.938         0.625
 clk_ring    1.398         0.879         0.598
 ==========  ============  ============  ============
 
-At slow they are 0.032 ns (clk_core) and 0.009 ns (clk_ring) shorter than on route-124, the base
+At slow they are 0.033 ns (clk_core) and 0.009 ns (clk_ring) shorter than on route-124, the base
 layout of release 1.6, so a top balanced to an earlier layout must be balanced again. The
 register skew inside the block, the spread of its clk_core register latencies (``make
-clock-report``), is 0.157 ns at slow and 0.126 ns at fast, 0.007 ns over the 0.15 ns target at
-slow (`Listed misses`_).
+clock-report``), is 0.136 ns at slow and 0.124 ns at fast, within the 0.15 ns target at slow.
 The spare registers hang on the tree without balance and are not counted there.
 
 The SRAMs' clock pins are clocked at 1.00 to 1.36 ns at slow, and their read flops at 1.43 to
@@ -306,16 +306,15 @@ None of these fails a target of the specification. They are kept in the README a
 
 * The spare registers are not balanced on the clock tree; a later change that uses them times its
   own paths.
-* One mutant of the control logic survives the bench in run release-8 (the reset of the
-  measurement unit's ``e_last`` register removed), within the mutants check's allowance, and a
+* One mutant of the control logic survives the bench in runs release-8 and release-9 (the reset of
+  the measurement unit's ``e_last`` register removed), within the mutants check's allowance, and a
   mutant that clears the search count one cycle late cannot be seen at the ports.
 * Equivalence in CI proves the placed netlist with registers free, not paired one to one.
-* The base's placed cell count, 52,117 without taps, fill, macros and spares, is above release
+* The base's placed cell count, 51,222 without taps, fill, macros and spares, is above release
   1.2's limit of 47,000 and the requirements' estimate of 33,000. The repairs added 1,848
   synthesized cells (``runs/closure-8.rst``) and RSRP's slot pairs 689.
-* The register skew, release 1.2's target of 0.15 ns at slow, is 0.157 ns on the base and
-  0.151 ns on the derivative. The clock skew ECO's last reading on the routed wires was 0.115 ns
-  and 0.157 ns (``runs/release-8.rst``).
+* The derivative's register skew is 0.151 ns at slow, over release 1.2's target of 0.15 ns. The
+  clock skew ECO's last reading on its routed wires was 0.157 ns (``runs/release-8.rst``, DR-54).
 * The placer does not follow the logic column of the floorplan's band table (DR-17).
 * No stuck-at fault coverage is measured.
 * RSRP of a neighbour on the serving cell's subcarriers at 6 dB below it reads more than 3 dB off

@@ -35,11 +35,13 @@ Status
 ~~~~~~
 
 Both partitions are laid out again from the new RTL (``runs/closure-11.rst``): the base as
-route-128 and the wide derivative as route-132. The release run release-8 (``runs/release-8.rst``)
-signed both off with the release bars on a clean checkout of 3924af5: setup +1.028 ns and
-+0.831 ns, hold +0.169 ns and +0.166 ns, 17.461 mW and 18.011 mW. Release 1.2's register skew
-target of 0.15 ns at slow is missed, 0.157 ns on the base and 0.151 ns on the derivative, and
-its cell, area and hold cell targets stay missed (README).
+route-133 and the wide derivative as route-132. Release runs with the release bars signed both
+off: the base in release-9 on a clean checkout of c404af3 (``runs/release-9.rst``), the
+derivative in release-8 on 3924af5 (``runs/release-8.rst``). Setup +1.026 ns and +0.831 ns, hold
++0.169 ns and +0.166 ns, 17.443 mW and 18.011 mW. The base runs a third round of the clock skew
+ECO, as the derivative does, which takes its register skew from 0.157 ns (route-128) to 0.136 ns.
+The derivative's 0.151 ns misses release 1.2's register skew target of 0.15 ns at slow, and
+release 1.2's cell, area and hold cell targets stay missed on both (README).
 
 Compatibility
 ~~~~~~~~~~~~~

@@ -21,9 +21,9 @@ element a line with its bit number, pins and clock. Before writing either file t
 follows every scan connection in the netlist through buffers, and every clock pin back to its
 port, and stops on any element that the chain order places differently.
 
-The chains of the base's routed netlist (route-128) and of the wide derivative's (route-132), as
-``views/mte.scandef`` and ``views/wide/mte.scandef`` give them and run release-8 built them, are
-below with the spare flops on each. Chain n runs from ``scan_in[n]`` to
+The chains of the base's routed netlist (route-133, run release-9) and of the wide derivative's
+(route-132, run release-8), as ``views/mte.scandef`` and ``views/wide/mte.scandef`` give them,
+are below with the spare flops on each. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. Bit 0 is the flop next to ``scan_in``, and the last bit drives ``scan_out``. The
 derivative's order is in ``views/wide/mte.scandef``.
 
@@ -130,8 +130,8 @@ and both start every SRAM from the same contents and the same read data, so the 
 capture known values. The check fails on any mismatch, on any unknown value, on a flop of the
 held clock that changed, and on a capture that changed no flop.
 
-Results on the routed netlists of run release-8, 7,082 flops on the base (route-128) and 7,126 on
-the wide derivative (route-132), the spare flops included:
+Results on the routed netlists of runs release-9, 7,082 flops on the base (route-133), and
+release-8, 7,126 on the wide derivative (route-132), the spare flops included:
 
 ==========  ===========  ==============  ====================  ==========  ===================  =======
 layout      capture      flops compared  changed by capture    mismatches  held flops changed   unknown

@@ -33,9 +33,10 @@ route-133  base    a third round of the clock skew ECO that only   +1.026    +0.
 The DEF MD5 is the first eight hex digits of the final DEF's. Route-126 and route-127 were built
 from c2d26c9 with the first mend in the working tree, which was never committed: it read the
 issue's PCI pair 413/197 at a ratio of 8.06 in the model, 3.05 dB off, and was replaced by the
-slot pairs of 44f0301 before any layout of it was signed off. Route-128 and route-132 are the
-layouts of release 1.7 (run release-8). Route-133 was built at the release's commit with
-``CLOCK_SKEW_ROUNDS = 3`` for the base as well. Figures marked f are the flow's own routed
+slot pairs of 44f0301 before any layout of it was signed off. Route-128 and route-132 were
+signed off in run release-8. Route-133 was built at 3924af5 with ``CLOCK_SKEW_ROUNDS = 3`` for
+the base as well, which c404af3 commits; route-133 and route-132 are the layouts of release 1.7
+(runs release-9 and release-8). Figures marked f are the flow's own routed
 readings: route-130's sign-off timing was not run, since those already stood below route-129's,
 and route-131's power was not run.
 
@@ -99,3 +100,6 @@ from placement at the release's commit (the ECO's first two rounds read as on ro
 
 On the derivative the third round began at 0.180 ns and its resizing found no step for 248
 early leaves, so the derivative's skew needs another remedy than more rounds.
+
+Run release-9 rebuilt route-133 at c404af3 byte for byte and signed it off with the release bars;
+``make clock-report`` there read 0.136 ns at slow, as here.

@@ -1,5 +1,5 @@
 Run release-8: release 1.7, both layouts SIGNOFF PASS with the release bars
-==========================================================================
+===========================================================================
 
 ``make signoff SIGNOFF_ARGS=--release NUM_CORES=4`` ran in a clean checkout of commit 3924af5
 with ``build/`` an empty folder, from 18:52 to 21:35. It synthesized the RTL once (41,572 cells),
@@ -114,3 +114,6 @@ come from ``make picture`` and ``make picture VARIANT=wide`` in this run.
 
 Not run: the kit's extra design rules on either layout (``drc-extra-1.rst`` has them for
 release 1.3), and ``make eco`` (ECO 1's scripts run at commit 6766e86).
+
+The base of release 1.7 is route-133, signed off in run release-9 (``release-9.rst``) after this
+run's skew figure; route-132 stays the derivative of the release.

@@ -156,6 +156,8 @@ route-132       e0c7b55   GDS         +0.831     0    +0.166    n/a       0    1
 route-128       3924af5   GDS         +1.028     0    +0.169    n/a       0    1,553,856 (58%)      release-8.rst
 route-132       3924af5   GDS         +0.831     0    +0.166    n/a       0    1,563,374 (67%)      release-8.rst
 route-133       3924af5+  GDS         +1.026     0    +0.169    n/a       0    1,547,553 (57%)      closure-11.rst
+route-133       c404af3   GDS         +1.026     0    +0.169    n/a       0    1,547,553 (57%)      release-9.rst
+route-132       c404af3   GDS         release-8  n/a  n/a       n/a       n/a  n/a                  release-9.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
@@ -292,3 +294,9 @@ of 3924af5 (final DEFs e8a86b7a and 1d76c0bf, each the same as the run that chos
 both off with the release bars: both configurations SIGNOFF PASS, every own check passing. The
 global router's last report had 4 gcell edges of the base and 118 of the derivative over their
 adjusted capacity, each with free tracks.
+
+Release 1.7's base release run, ``release-9.rst``, took the base half of ``make signoff`` with
+the release bars on a clean checkout of c404af3, which gives the base the third round of the clock
+skew ECO: route-133 (final DEF ce568224, the same as the run that chose it) SIGNOFF PASS, every
+own check passing. It rebuilt the derivative's layout beside it, route-132's DEF byte for byte,
+and did not sign it off again; its row points to release-8's figures.
