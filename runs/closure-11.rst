@@ -32,8 +32,8 @@ route-133  base    a third round of the clock skew ECO that only   +1.026    +0.
 
 The DEF MD5 is the first eight hex digits of the final DEF's. Route-126 and route-127 were built
 from c2d26c9 with the first mend in the working tree, which was never committed: it read the
-issue's PCI pair 413/197 at a ratio of 8.06 in the model, 3.05 dB off, and was replaced by the
-slot pairs of 44f0301 before any layout of it was signed off. Route-128 and route-132 were
+PCI pair 413/197 of case rsrp_shared at a ratio of 8.06 in the model, 3.05 dB off, and was
+replaced by the slot pairs of 44f0301 before any layout of it was signed off. Route-128 and route-132 were
 signed off in run release-8. Route-133 was built at 3924af5 with ``CLOCK_SKEW_ROUNDS = 3`` for
 the base as well, which c404af3 commits; route-133 and route-132 are the layouts of release 1.7
 (runs release-9 and release-8). Figures marked f are the flow's own routed
