@@ -513,7 +513,7 @@ model-test:
 	python3 -m unittest discover -s tests/model
 
 # The top testbench on the generated cases beside the five of sign-off's runs
-BENCH_CASES = search_loaded rsrp_neighbour search_noise rsrp_delay rsrp_shared
+BENCH_CASES = search_loaded rsrp_neighbour search_noise rsrp_delay rsrp_shared rsrp_offset
 
 bench-cases:
 	BUILD_DIR=$(CURDIR)/build/bench-cases sh tests/bench/run_verilator.sh $(foreach case,$(BENCH_CASES),workload/$(case))

@@ -461,9 +461,9 @@ writes, and found no reader that sees a different value.
      - model sweeps in ``tests/model/test_search_metric.py`` (no data in noise, loaded with and without noise, bit-exact and float); cases ``search_loaded`` and ``search_noise`` (``make bench-cases``); measurement and scheduler unit tests
    * - FR-2
      - high
-     - A neighbour's RSRP was the power of everything on its four elements, so a neighbour on the serving cell's subcarriers at -6 dB reported the serving cell's RSRP. Cross products of the four estimates of a slot pair elements 3 to 9 subcarriers apart, which a neighbour's delay turns against each other: at 6 samples it read 10 dB low, and 0 from 7 samples. The product of each element's estimates in the subframe's two slots alone (lag 0) does not turn, but for a neighbour on the serving cell's elements it also carries the serving cell's power times 40 terms a frame, whose sum is fixed for a PCI pair because the NRS repeats every frame. For PCIs 413 and 197 it is -16, and a neighbour 6 dB below the serving cell read 0.
-     - At each complete subframe's end, RSRP averages the real products of each element with itself in every pair of slots up to 2 ms apart that ends in the subframe, 32 products with both earlier subframes complete, 16 with one and 4 with neither, in a signed accumulator (specification, Measurement). The pairs 1 and 2 ms apart are the real lag-1 and lag-2 Doppler sums. No product is turned by a delay within the cyclic prefix, and a frame carries 320 fixed terms of largely independent signs where lag 0 had 40. At 6 dB below, 2 of 41,832 pairs of one vshift read more than 3 dB off up to 20 Hz and none reads 0 up to 100 Hz. PCIs 413 and 197 read 1.01 dB low at 0 Hz, and the reports of ``rsrp_shared`` 0.94 to 1.78 dB low. The subframe end takes 27 cycles a cell more, and with 16 cells it ends at most 2,044 cycles after the odd slot's spos-959 sample.
-     - model sweep of all 41,832 ordered PCI pairs of one vshift at 3 to 12 dB below the serving cell and 0 to 100 Hz apart, and the pair 413 and 197 held to 3 dB, in ``tests/model/test_rsrp.py``; generated case ``rsrp_shared`` on the top testbench (PCI 413 with 197 at -6 dB, 20 Hz apart, five reports of one frame, each held to 3 dB in the same model test); measurement unit test (all four history cases, both saturations); delay sweep and a neighbour on the serving cell's subcarriers in ``tests/model/test_search_metric.py``; cases ``rsrp_neighbour`` and ``rsrp_delay`` (``make bench-cases``)
+     - A neighbour's RSRP was the power of everything on its four elements, so a neighbour on the serving cell's subcarriers at -6 dB reported the serving cell's RSRP. Cross products of the four estimates of a slot pair elements 3 to 9 subcarriers apart, which a neighbour's delay turns against each other: at 6 samples it read 10 dB low, and 0 from 7 samples. The product of each element's estimates in the subframe's two slots alone (lag 0) does not turn, but for a neighbour on the serving cell's elements it also carries the serving cell's power times 40 terms a frame, whose sum is fixed for a PCI pair because the NRS repeats every frame. For PCIs 413 and 197 it is -16, and a neighbour 6 dB below the serving cell read 0. Release 1.7 took the real parts of the products of each element with itself in slots 0.5 to 2 ms apart, which a carrier offset f turns by 2 pi f d: a neighbour on other subcarriers 6 dB below the serving cell read 4.5 dB low at 150 Hz from it and about 0 at 200 Hz, offsets that base stations 0.05 ppm off give between cells.
+     - Report word 1 is ``R + ((2 |D1| + |D2| + |D3|) >> 3)``, 0 when below 0, from the magnitudes of the three Doppler lag sums over the report interval, which an offset turns but does not shrink. Each product pairs an element with itself, so no delay within the cyclic prefix turns it. The signed accumulator R holds a lag-0 stand-in, the real sum of a complete subframe's own two slots weighted by the quarters that the history leaves out (specification, Measurement). At 3 and 6 dB below, no pair of one vshift reads 0 up to 200 Hz, and at 6 dB 2 to 8 of 41,832 read more than 3 dB off; from 9 dB below the fixed terms of a same-vshift pair read the neighbour high (median +0.9 dB at 9 dB, +2.6 dB at 12 dB).
+     - model sweep of all 41,832 ordered PCI pairs of one vshift at 3 to 12 dB below the serving cell and 0 to 200 Hz apart, one phase and four, the pair 413 and 197 held to 3 dB, PCI 397 150 Hz below 401 and a neighbour on other subcarriers 0 to 9 samples late at 200 Hz either way held to 3 dB in every report, and a lone cell in noise, in ``tests/model/test_rsrp.py``; generated cases ``rsrp_shared`` (PCI 413 with 197 at -6 dB, 20 Hz apart) and ``rsrp_offset`` (PCI 134 with 137 on other subcarriers at -6 dB, 200 Hz apart) on the top testbench, each of five reports held to 3 dB in the same model test; measurement unit test (all eight histories, every lag-0 weight, both saturations of R, lag words at -2^31 and word 1 clamped to 0); delay sweep and a neighbour on the serving cell's subcarriers in ``tests/model/test_search_metric.py``; cases ``rsrp_neighbour`` and ``rsrp_delay`` (``make bench-cases``)
    * - FR-3
      - medium
      - Two held wakes whose counts add past 2^24 moved the frame position by the sum modulo 2^24 (11,776 samples where 8,192 were due), and the search after them ran on the wrong slot.

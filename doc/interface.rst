@@ -132,20 +132,22 @@ word  bits         content
 0     27:24        cell index (0 is the serving cell)
 0     16:8         PCI with which the cell was filled when the boundary began
 0     7:0          tracked slots in this interval, saturating at 255
-1     31:0         RSRP accumulator when it is 0 or more, else 0
+1     31:0         RSRP from the RSRP accumulator and the three lag sums, 0 when below 0
 2     31:0         RSSI accumulator
 3     31:16, 15:0  lag 1 Doppler accumulator, bits 31:16 of Q and of I
 4     31:16, 15:0  lag 2 Doppler accumulator, bits 31:16 of Q and of I
 5     31:16, 15:0  lag 3 Doppler accumulator, bits 31:16 of Q and of I
 ====  ===========  ========================================================================
 
-RSSI grows with every tracked slot, and RSRP and the Doppler sums at the end of every complete
-subframe. RSRP averages the real products of each NRS element's estimate with itself in every pair
-of the cell's slots up to 2 ms apart that ends in the subframe, 32 products when the two subframes
-before it were complete, 16 when one of them was and 4 when neither was. A lone cell with the
-channel estimate h on every NRS element adds ``4 |h|^2 / 256`` to RSRP a complete subframe in every
-case, so a DSP that divides word 1 by the tracked slots of word 0 reads ``2 |h|^2 / 256`` when no
-slot was skipped. The specification (Measurement) gives every increment.
+RSSI grows with every tracked slot, and the Doppler sums at the end of every complete subframe.
+Word 1 is formed at the boundary from the magnitudes of the full lag sums over the interval,
+``(2 |lag 1| + |lag 2| + |lag 3|) >> 3``, plus the RSRP accumulator, which stands in for the lags
+that a cell's history leaves out after it joins or after an incomplete subframe. A carrier offset
+of a cell against the NCO turns the lag sums but leaves their magnitudes, so word 1 does not
+depend on it. A lone cell with the channel estimate h on every NRS element adds
+``4 |h|^2 / 256`` to RSRP a complete subframe, so a DSP that divides word 1 by the tracked slots
+of word 0 reads ``2 |h|^2 / 256`` when no slot was skipped. The specification (Measurement) gives
+the rule and its accuracy.
 
 Search report, four words, one after every window search:
 

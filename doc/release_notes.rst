@@ -1,6 +1,47 @@
 Release notes
 =============
 
+Release 1.8
+-----------
+
+Release 1.8 mends RSRP of a neighbour whose carrier lies away from the serving cell's. Release
+1.7 took RSRP from the real parts of products of each element with itself in slots 0.5 to 2 ms
+apart, and a carrier offset f turned these products, so a cell's own power was scaled by the mean
+of cos(2 pi f d) over the four distances. A neighbour 150 Hz from the serving cell read 4.5 dB
+low, and one 200 Hz away read about 0 (FR-2 in ``doc/design_review.rst``). Offsets of up to about
+200 Hz between cells are normal, since each base station may be 0.05 ppm off. The estimator is
+part of the specified algorithm, so both partitions are laid out again from the new RTL.
+
+What changed
+~~~~~~~~~~~~
+
+* RSRP: report word 1 is ``R + ((2 |lag 1| + |lag 2| + |lag 3|) >> 3)``, 0 when below 0, from
+  the magnitudes of the three Doppler lag sums over the report interval, each taken as
+  ``max(M, M - (M >> 3) + (m >> 1))`` of its larger and smaller part. An offset turns a lag sum
+  by one angle and leaves its magnitude, so no offset lowers RSRP.
+* The RSRP accumulator R now stands in only for the lags that a cell's history leaves out, after
+  it joins or after an incomplete subframe. At such a complete subframe's end a lag-0 pass adds
+  the real sum of the subframe's own two slots, weighted by the quarters of the subframe that the
+  lags leave out (``(w * S0) >>> 2``, w = 4 - 2 h0 - h1 - h2). With full history R does not
+  change. A lone cell still adds ``4 |h|^2 / 256`` a complete subframe.
+* The three passes of slot pairs across subframes are gone, and lag 0 runs only when the history
+  lacks a bit. The subframe end of 16 cells with full history takes 861 cycles in the measurement
+  unit test, 1,437 in release 1.7. A report reads a cell's four words and forms word 1 from them
+  before it pushes the word, about five cycles more a cell (258 cycles for 16 cells, 178 before).
+  The subframe end now finishes at most 1,468 cycles after the odd slot's spos-959 sample, and
+  the report boundary at most 1,727.
+* The model test ``tests/model/test_rsrp.py`` now sweeps the 41,832 ordered pairs of PCIs of one
+  vshift up to 200 Hz, and runs a neighbour on other subcarriers 150 Hz below the serving cell
+  (PCIs 401 and 397) and one 0 to 9 samples late at 200 Hz either way through the model. At 6 dB
+  below, 2 to 8 pairs read more than 3 dB off at any offset up to 200 Hz, and none reads 0. On
+  release 1.7's rule the PCI 401 and 397 case reads 11.8 where 4 is due, and the test fails.
+* A new generated case, ``rsrp_offset``, runs on the top testbench: PCI 137 on other subcarriers
+  6 dB below PCI 134 and 200 Hz above it. Its five reports of one frame read 4.01 to 4.16 where 4
+  is due. On release 1.7's rule the generator fails it (ratio 148). The expected reports of the
+  five locked cases and of the other generated cases come from the new model.
+* A cell near the noise reads a little high over a short interval, since a magnitude takes some
+  of the noise's power in with the cell's (+0.19 dB at -6 dB SNR per element over one frame).
+
 Release 1.7
 -----------
 

@@ -234,121 +234,146 @@ For a tracked slot with the symbol-5 transform and the symbol-6 transform in two
    H_r(ns) = (HI, HQ) of element r in slot ns
 
 The four estimates H of each active cell go into the channel estimate memory (below). RSRP is the
-power of the elements that carry the cell's reference signal. It is taken from products of each
-element's estimate with estimates of the same element in other slots, which a timing offset does
-not turn. For a slot a of the cell and an earlier slot b,
+power of the elements that carry the cell's reference signal. We take it from products of each
+element's estimate with the same element's estimates in earlier subframes, which a timing offset
+does not turn, and from the magnitudes of their sums over the report interval, which a carrier
+offset turns but does not shrink.
+
+At the end of each complete subframe n, every active cell adds to each Doppler lag sum D_L
+(L = 1, 2, 3) the eight products of its estimates in both slots of subframe n with those of the
+same element and slot L subframes back, when its history bit L - 1 says that subframe n - L was
+complete for the cell (the passes are described below). Over a report interval, D_L holds the
+cell's own power turned by 2 pi f L ms, for a residual frequency f of the cell against the NCO,
+beside terms of noise, data and other cells that average out. The report gives
 
 .. code-block:: text
 
-   S(a, b) = sum over r = 0..3 of (Re(H_r(a) * conj(H_r(b))) >>> 8)
+   RSRP = R + ((2 |D_1| + |D_2| + |D_3|) >> 3),   0 when below 0
+   |D|  = max(M, M - (M >> 3) + (m >> 1)),  M = max(|DI|, |DQ|),  m = min(|DI|, |DQ|)
 
-with each product at full precision and shifted before the four are summed. Subframe n has the
-even slot e(n) and the odd slot o(n), 0.5 ms apart. At the end of each complete subframe n, every
-active cell adds the average of S over every pair of its slots up to 2 ms apart that ends in
-subframe n. A pair with a slot in subframe n - 1 or n - 2 is used only when the cell's history bit
-0 or 1 says that the subframe was complete for the cell:
+from the full 32-bit sums. The magnitude lies within -3.0% and +0.8% of the exact one (-0.13 dB
+to +0.03 dB). A complete subframe with all three histories puts 2 x 8 + 8 + 8 = 32 products into
+the weighted sum, which the shift by 3 scales to four. A lone cell with the estimate h on every
+element of every slot therefore adds ``4 |h|^2 / 256`` a complete subframe at any residual
+frequency, so ``2 |h|^2 / 256`` a tracked slot when no slot is skipped.
 
-==============  ========  ===================  ==============
-pair (a, b)     distance  subframes complete   pass
-==============  ========  ===================  ==============
-o(n), e(n)      0.5 ms    none needed          lag 0
-e(n), o(n - 1)  0.5 ms    n - 1                cross-slot
-o(n), o(n - 1)  1 ms      n - 1                Doppler lag 1
-e(n), e(n - 1)  1 ms      n - 1                Doppler lag 1
-o(n), e(n - 1)  1.5 ms    n - 1 and n - 2      cross-slot
-e(n), o(n - 2)  1.5 ms    n - 2                cross-slot
-o(n), o(n - 2)  2 ms      n - 2                Doppler lag 2
-e(n), e(n - 2)  2 ms      n - 2                Doppler lag 2
-==============  ========  ===================  ==============
+R, the RSRP accumulator, stands in for the lags that the history leaves out, after a cell joins
+the active set or after an incomplete subframe. At the end of a complete subframe whose history
+lacks a bit, the weight ``w = 4 - 2 h0 - h1 - h2`` (history bits h0 to h2) counts the quarters of
+the subframe that the lags leave out, and a lag-0 pass pairs each element's estimates in the
+subframe's own even slot e(n) and odd slot o(n):
 
 .. code-block:: text
 
-   RSRP increment = (sum of S over the 8 pairs) >>> 3     n - 1 and n - 2 complete, 32 products
-                  = (sum of S over 4 pairs) >>> 2         n - 1 or n - 2 alone, 16 products
-                  = S(o(n), e(n))                         neither, 4 products          (signed)
+   S0 = sum over r = 0..3 of (Re(H_r(o(n)) * conj(H_r(e(n)))) >>> 8)
+   R  = R + ((w * S0) >>> 2)                                    (signed, saturating)
 
-The two pairs 1 ms apart together are the real part of the lag-1 Doppler sum of the same
-subframe end, and the two 2 ms apart that of the lag-2 sum (below), so those sums serve both. The
-lag-3 sum is not used for RSRP. The pair (o(n), e(n - 1)) is left out when n - 2 was not
-complete, so that every history sums a power of two of products. A lone cell with the estimate h
-on every element of every slot therefore adds ``4 |h|^2 / 256`` a complete subframe with any
-history, so ``2 |h|^2 / 256`` a tracked slot when no slot is skipped. A slot whose partner in its
-subframe was not tracked adds nothing. One subframe's increment can be negative, so the RSRP
-accumulator is signed.
+with each product at full precision and shifted before the four are summed. With the full
+history w is 0 and the pass is left out. Every complete subframe thus weighs four products, and a
+lone cell at f = 0 adds ``4 |h|^2 / 256`` a complete subframe with any history. Because S0 is a
+real sum, its part carries the loss cos(2 pi f 0.5 ms) (0.81 at 200 Hz) and, for a neighbour on
+the serving cell's elements, the fixed terms described below. It weighs 7 of the 40 quarters of a
+cell's first one-frame report after it joins, and none once three complete subframes have passed.
+A slot whose partner in its subframe was not tracked adds nothing.
 
 Both factors of a product come from the same subcarrier and symbol, so a cell whose frame lies D
 samples after the serving cell's (up to the 9-sample cyclic prefix of symbols 5 and 6, about
 4.7 us or 1.4 km of path) turns both by the same 2 pi k D / 128 and the product keeps its power. A
 product of two subcarriers would turn by 2 pi 3D / 128 to 2 pi 9D / 128 and read such a neighbour
-low, or below 0 from D = 7. For example, a neighbour on other subcarriers at half the serving
-cell's amplitude whose frame comes 6 samples after the serving cell's reports about a quarter of
-the serving cell's RSRP.
+low, or below 0 from D = 7.
+
+Carrier offsets between cells are normal. Base stations may each be 0.05 ppm off, so two cells
+of a 2 GHz band can lie up to about 200 Hz apart before any Doppler, and the loops hold the NCO
+on the serving cell, so a neighbour keeps its whole offset. The offset turns each D_L by one angle
+and leaves its magnitude, so the report carries no frequency loss from the lag sums. A turn of
+2 pi f L ms past half a circle (f of 500 Hz and more for lag 1) changes nothing either. Within a
+report interval the neighbour's residual frequency must stay constant enough that D_L adds up,
+which the loops' updates of the NCO, a few hertz at a time, keep.
 
 Noise and data elements enter the estimates independently from one slot to the next, so their
-terms average out over an interval, while the cell's own terms add. A neighbour on the serving
-cell's elements (the same vshift) is the hard case. Its estimate of an element also holds the
-serving cell's signal times q, the ratio of the two cells' NRS symbols there, so each of its
-products carries the serving cell's power times Re(q(a) conj q(b)) beside its own power. The NRS
-repeats every frame, so the sum of these terms over a frame is fixed for each pair of PCIs and
-does not average out, and only many terms of independent signs keep it small. Lag 0 alone gives
-40 such terms a frame, which sum to -16 for PCIs 413 and 197, so a neighbour 6 dB below the
-serving cell would read 0. The 32 products of a subframe give 320 terms a frame of largely
-independent signs, which sum to -18 for the same pair, so the fixed part stays small beside the
-neighbour's own power.
+terms average out over an interval, while the cell's own terms add. A magnitude takes some of the
+noise's power in with the cell's, so a cell near the noise reads a little high over a short
+interval. The model test ``tests/model/test_rsrp.py`` gives, for a lone cell with noise on
+every estimate:
 
-A residual frequency f between a cell and the NCO turns the products by 2 pi f d for the slot
-distances d of the table, eight products each, so in steady state the cell's own part is scaled by
+=====================  =================  ===================
+SNR per element        one frame          five frames
+=====================  =================  ===================
+-10 dB                 +1.41 dB           +0.24 dB
+-6 dB                  +0.19 dB           +0.01 dB
+0 dB                   -0.02 dB           0.00 dB
+=====================  =================  ===================
 
-.. code-block:: text
+A cell that sends nothing reads the magnitudes of whatever lies on its elements, noise or another
+cell's data, whose sums grow only with the square root of the number of products. Over one frame
+it reads 10.1 dB below that power per element, and 13.6 dB below over five (same test). An idle
+neighbour beside a serving cell that carries data at the NRS's energy on every free element
+therefore reads about 10 dB below the serving cell: 9.8 dB with reports of one frame, and
+11.9 dB with the reports of one subframe of ``tests/model/test_search_metric.py``, whose bound
+of 14.8 dB it misses (a listed miss).
 
-   (cos(2 pi f 0.5 ms) + cos(2 pi f 1 ms) + cos(2 pi f 1.5 ms) + cos(2 pi f 2 ms)) / 4
+A neighbour on the serving cell's elements (the same vshift) is the hard case. Its estimate of an
+element also holds the serving cell's signal times q, the ratio of the two cells' NRS symbols
+there, so each of its products carries the serving cell's power times q(a) conj q(b) beside its
+own power. The NRS repeats every frame, so the sum of these terms over a frame is fixed for each
+pair of PCIs and does not average out, and only many terms of independent signs keep it small.
+The 24 products of each lag sum a subframe give 240 such terms a frame, and the three lags are
+summed as magnitudes, so the fixed part adds to the neighbour's own power at some angle and
+reads it high rather than low. The products of one cell's channel with the other's also enter,
+and turn with the two cells' phases.
 
-The loops hold the serving cell near 0 Hz, so for a neighbour f is its frequency against the
-serving cell. Its RSRP is then 0.065 dB low at 20 Hz, 0.41 dB at 50 Hz and 1.78 dB at 100 Hz.
+The model test computes this rule for every ordered pair of distinct PCIs with one vshift
+(41,832 pairs). The serving cell is at 1400 per element in the samples, the neighbour on the same
+elements at a level below it and a frequency above it, with neither noise nor data. RSRP is
+taken over one frame with all three histories at every subframe end, and summed over four
+neighbour phases a quarter turn apart. The test counts the pairs whose ratio of neighbour to
+serving RSRP lies more than 3 dB and more than 6 dB off the level, those in which the neighbour
+reads 0, and those in which one of the four phases alone reads more than 3 dB off. The figures
+below are those that it prints (``make model-test``):
 
-The model test ``tests/model/test_rsrp.py`` computes this rule for every ordered pair of distinct
-PCIs with one vshift (41,832 pairs). The serving cell is at 1400 per element in the samples, the
-neighbour on the same elements at a level below it and a frequency above it, with neither noise
-nor data. RSRP is taken over one frame with subframes n - 1 and n - 2 complete at every subframe
-end, and summed over four neighbour phases a quarter turn apart, which cancels the products of one
-cell's channel with the other's. The test counts the pairs whose ratio of neighbour to serving
-RSRP lies more than 3 dB and more than 6 dB off the level, and those in which the neighbour reads
-0. The figures below are those that it prints (``make model-test``):
+=======  =========  ==============  ==============  ==============  ============  ==============
+level    frequency  more than 3 dB  more than 6 dB  neighbour       median        one phase more
+below    above      off             off             reads 0         error, dB     than 3 dB off
+=======  =========  ==============  ==============  ==============  ============  ==============
+3 dB     0 Hz       0               0               0               +0.00         64
+3 dB     20 Hz      0               0               0               +0.01         32
+3 dB     50 Hz      0               0               0               +0.03         15
+3 dB     100 Hz     0               0               0               +0.02         74
+3 dB     150 Hz     0               0               0               +0.04         19
+3 dB     200 Hz     0               0               0               +0.02         59
+6 dB     0 Hz       4               0               0               +0.18         3,047
+6 dB     20 Hz      3               0               0               +0.18         2,654
+6 dB     50 Hz      2               0               0               +0.20         2,011
+6 dB     100 Hz     8               0               0               +0.18         3,096
+6 dB     150 Hz     2               0               0               +0.21         2,007
+6 dB     200 Hz     6               0               0               +0.19         2,958
+9 dB     0 Hz       809             0               0               +0.88         7,211
+9 dB     20 Hz      810             1               0               +0.89         6,898
+9 dB     50 Hz      764             0               0               +0.90         6,526
+9 dB     100 Hz     750             0               0               +0.89         7,341
+9 dB     150 Hz     708             1               0               +0.92         6,430
+9 dB     200 Hz     751             0               0               +0.90         7,408
+12 dB    0 Hz       15,807          46              0               +2.61         24,474
+12 dB    20 Hz      15,817          46              0               +2.60         24,584
+12 dB    50 Hz      15,796          48              0               +2.62         24,885
+12 dB    100 Hz     15,959          38              0               +2.62         24,580
+12 dB    150 Hz     16,030          36              0               +2.63         25,057
+12 dB    200 Hz     16,109          35              0               +2.62         24,668
+=======  =========  ==============  ==============  ==============  ============  ==============
 
-=======  =========  ==============  ==============  ==============  ============
-level    frequency  more than 3 dB  more than 6 dB  neighbour       median
-below    above      off             off             reads 0         error, dB
-=======  =========  ==============  ==============  ==============  ============
-3 dB     0 Hz       0               0               0               -0.00
-3 dB     20 Hz      0               0               0               -0.08
-3 dB     50 Hz      0               0               0               -0.43
-3 dB     100 Hz     284             0               0               -1.81
-6 dB     0 Hz       2               0               0               +0.00
-6 dB     20 Hz      2               0               0               -0.08
-6 dB     50 Hz      64              0               0               -0.45
-6 dB     100 Hz     6,598           64              0               -1.85
-9 dB     0 Hz       1,790           114             2               -0.01
-9 dB     20 Hz      2,616           232             4               -0.08
-9 dB     50 Hz      3,598           398             14              -0.44
-9 dB     100 Hz     13,226          3,526           398             -1.82
-12 dB    0 Hz       11,548          4,926           1,654           -0.02
-12 dB    20 Hz      13,390          4,926           2,498           -0.09
-12 dB    50 Hz      12,801          6,614           2,498           -0.44
-12 dB    100 Hz     19,364          10,824          6,610           -1.83
-=======  =========  ==============  ==============  ==============  ============
-
-The median lies within 0.07 dB of the frequency loss above. A neighbour with the serving cell's
-vshift at half its amplitude (6 dB) therefore reports about a quarter of the serving cell's RSRP.
-The exceptions are few up to 50 Hz. Up to 20 Hz only 2 pairs read more than 3 dB off (PCIs 148 and
-292, either way round), and at 50 Hz 64 pairs (0.15%). At 100 Hz the frequency loss of 1.78 dB
-leaves less margin, and 6,598 pairs (15.8%) read more than 3 dB off. None reads 0 up to 100 Hz. PCIs
-413 (serving) and 197 give a ratio of 5.05 at 0 Hz where 4 is due (1.01 dB low). From 9 dB below,
-the fixed part outweighs the neighbour's own power in more pairs, and at 12 dB 1,654 pairs (4.0%)
-read 0 at 0 Hz. The generated case ``rsrp_shared``, which the top testbench runs, has PCIs 413 and
-197 at 6 dB and 20 Hz with noise. Its five expected reports of one frame each give ratios of 5.45,
-5.18, 6.03, 5.81 and 4.97 in the same test, 0.94 to 1.78 dB low. They spread because there the
-products of one cell's channel with the other's also enter, and they turn by 72 degrees from one
-report to the next.
+At 3 and 6 dB below, a neighbour with the serving cell's vshift reads its own power at every
+offset up to 200 Hz. At 6 dB, 2 to 8 pairs (0.02% at most) read more than 3 dB off and none
+reads 0. PCIs 413 (serving) and 197 give a ratio of 4.55 at 0 Hz where 4 is due. From 9 dB
+below, the fixed part outweighs the neighbour's own power in more pairs, which then read high,
+by a median of +0.9 dB at 9 dB and +2.6 dB at 12 dB. No pair reads 0. A single report sees one
+phase, and there 4.8% to 7.4% of the pairs read more than 3 dB off at 6 dB below (the last
+column), since the products of one cell's channel with the other's no longer cancel.
+The generated case ``rsrp_shared``, which the top testbench runs, has PCIs 413 and 197 at 6 dB
+and 20 Hz with noise, and its five expected reports of one frame give ratios of 4.74, 4.45, 5.03,
+4.68 and 4.04 in the same test. The case ``rsrp_offset`` has PCI 137 on other subcarriers 6 dB
+below PCI 134 and 200 Hz above it, and reads 4.16, 4.02, 4.01, 4.01 and 4.03. The same test runs
+PCI 397 150 Hz below PCI 401 (4.00 to 4.08) and a neighbour on other subcarriers 0 to 9 samples
+late at 200 Hz either way (at most 0.18 dB off) through the model.
 
 The channel estimate memory is one RM_IHPSG13_1P_512x32. The estimates of each active cell go in
 at ``{cell, sf_ptr, ns[0], r}``, which holds four subframes of eight estimates for each of the 16
@@ -358,7 +383,7 @@ cells. The accumulators of each cell sit in the cell state memory
 ====  ====================  =========================================================
 word  bits 63:32            bits 31:0
 ====  ====================  =========================================================
-0     RSSI accumulator      RSRP accumulator (signed, saturating); the RSSI accumulator is
+0     RSSI accumulator      RSRP accumulator R (signed, saturating); the RSSI accumulator is
                             unsigned and saturates at 2^32 - 1
 1     lag 1 Doppler, Q      lag 1 Doppler, I (signed, saturating)
 2     lag 2 Doppler, Q      lag 2 Doppler, I
@@ -367,16 +392,15 @@ word  bits 63:32            bits 31:0
 
 At the end of each odd slot the subframe ends. It is complete when both of its slots were
 tracked. For every active cell of a complete subframe the unit makes its passes over the channel
-estimates in this order, each only where the history allows it (the table above): the Doppler
-lags 1, 2 and 3, then the cross-slot pairs (e(n), o(n - 1)), (o(n), e(n - 1)) and
-(e(n), o(n - 2)), and lag 0 last. A pass reads both estimates of each of its pairs, eight pairs
-for a Doppler lag and four for the others. In the pass of lag L, the eight products
-``P = H * conj(G)`` of the current estimates H with those of L subframes back G are each shifted
-right by 8 and summed, and the sum is added to the lag-L accumulator with saturation. The real
-parts of the lag-1 and lag-2 sums and the cross-slot sums are kept for RSRP, and the lag-0 pass
-completes the RSRP increment, which is added to the RSRP accumulator with saturation. The history
-shifts in the completion bit, and the subframe pointer ``sf_ptr`` advances at every subframe end.
-A cell's history is cleared when it joins the active set.
+estimates in this order: lag 0 when the history lacks a bit, then each Doppler lag L = 1, 2, 3
+whose history bit L - 1 is set. A pass reads both estimates of each of its pairs, four pairs for
+lag 0 and eight for a Doppler lag. In the pass of lag L, the eight products ``P = H * conj(G)``
+of the current estimates H with those of L subframes back G are each shifted right by 8 and
+summed, and the sum is added to the lag-L accumulator with saturation. The lag-0 pass adds its
+weighted real sum to R as above. At a report boundary the unit reads a cell's four words and
+forms report word 1 from R and the three lag sums, one lag a cycle, before it pushes the word. The
+history shifts in the completion bit, and the subframe pointer ``sf_ptr`` advances at every
+subframe end. A cell's history is cleared when it joins the active set.
 
 The serving cell (cell 0) also gives the loop discriminators. The timing discriminator Ct sums,
 over the slots of the subframe, ``H_q * conj(H_p)`` over the three neighbouring pairs of its four
@@ -431,11 +455,12 @@ that sample is the first rotated with the new word, and ``rf_timing_adjust`` tak
 one-cycle ``rf_timing_adjust_valid``. The update waits for that sample because the sample stream
 defines the loops' timing, so the result does not depend on how quickly the unit worked. With 16
 active cells whose history is full and the report queue free, the measurement of a slot ends at
-most 606 cycles after its spos-959 sample is taken at the port, the subframe end at most 2,044
-cycles after it and the report boundary at most 2,223, well inside the 480 samples (28,800
-cycles). The subframe end of 16 cells with full history takes 1,437 cycles in the measurement unit
-test (figure ``meas_longest_subframe_end``), of which the three cross-slot passes take 27 a cell,
-eight reads and one cycle each.
+most 606 cycles after its spos-959 sample is taken at the port, the subframe end at most 1,468
+cycles after it and the report boundary at most 1,727, well inside the 480 samples (28,800
+cycles). The last two are summed from the measurement unit test's longest subframe end of 16
+cells with full history (861 cycles, figure ``meas_longest_subframe_end``) and its report of 16
+cells with the report queue free (258 cycles), whose word 1 waits about five cycles a cell for the
+lag magnitudes.
 
 Wake and window search
 ----------------------

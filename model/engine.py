@@ -173,26 +173,35 @@ def slot_pair_sum(later, earlier, later_slot, earlier_slot):
     return total
 
 
+def missing_weight(history):
+    """Quarters of a complete subframe's RSRP that its Doppler lags leave out: lag 1 counts two,
+    lags 2 and 3 one each, and each counts only when its history bit is set."""
+    return 4 - 2 * (history & 1) - ((history >> 1) & 1) - ((history >> 2) & 1)
+
+
 def rsrp_increment(channel, pointer, history):
-    """RSRP of a complete subframe: each element with itself in every pair of slots up to 2 ms apart
-    that ends in this subframe, 32 products with both earlier subframes complete, 16 with one, and
-    the subframe's own two slots alone with neither, averaged to four products' worth."""
+    """The RSRP accumulator's increment at a complete subframe's end: the real lag-0 sum of the
+    subframe's own two slots, weighted by the quarters that the Doppler lags leave out, 0 with
+    the full history."""
+    weight = missing_weight(history)
+    if weight == 0:
+        return 0
     now = channel[pointer]
-    back1 = channel[(pointer - 1) % 4]
-    back2 = channel[(pointer - 2) % 4]
-    total = slot_pair_sum(now, now, ODD_SLOT, EVEN_SLOT)
-    if history & 3 == 3:
-        for earlier in (back1, back2):
-            total += (slot_pair_sum(now, earlier, EVEN_SLOT, ODD_SLOT) + slot_pair_sum(now, earlier, ODD_SLOT, ODD_SLOT)
-                      + slot_pair_sum(now, earlier, EVEN_SLOT, EVEN_SLOT))
-        total += slot_pair_sum(now, back1, ODD_SLOT, EVEN_SLOT)
-        return total >> 3
-    if history & 3:
-        earlier = back1 if history & 1 else back2
-        total += (slot_pair_sum(now, earlier, EVEN_SLOT, ODD_SLOT) + slot_pair_sum(now, earlier, ODD_SLOT, ODD_SLOT)
-                  + slot_pair_sum(now, earlier, EVEN_SLOT, EVEN_SLOT))
-        return total >> 2
-    return total
+    return (weight * slot_pair_sum(now, now, ODD_SLOT, EVEN_SLOT)) >> 2
+
+
+def magnitude(real, imag):
+    """|z| to within -3.0% and +0.8%: the larger part M and the smaller m give
+    max(M, M - (M >> 3) + (m >> 1))."""
+    larger, smaller = max(abs(real), abs(imag)), min(abs(real), abs(imag))
+    return max(larger, larger - (larger >> 3) + (smaller >> 1))
+
+
+def rsrp_report(rsrp, doppler):
+    """Report word 1: the RSRP accumulator plus (2 |lag 1| + |lag 2| + |lag 3|) >> 3 over the
+    Doppler sums, 0 when below 0."""
+    lags = sum(weight * magnitude(real, imag) for weight, (real, imag) in zip((2, 1, 1), doppler))
+    return max(0, rsrp + (lags >> 3))
 
 
 def bin_power(value):
@@ -520,7 +529,7 @@ class Engine:
                 continue
             pci = self.config.pci[cell]
             words = [(0x1 << 28) | (cell << 24) | (pci << 8) | self.slot_count,
-                     max(0, self.rsrp[cell]),
+                     rsrp_report(self.rsrp[cell], self.doppler[cell]),
                      self.rssi[cell]]
             for lag in range(3):
                 real, imag = self.doppler[cell][lag]

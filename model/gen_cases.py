@@ -318,6 +318,37 @@ def rsrp_shared_case():
     return scenario, settings, expect
 
 
+def offset_scenario(name, seed, serving_pci, neighbour_pci, offset_hz, delay=0):
+    """A neighbour at half the serving cell's amplitude without data, whose carrier lies offset_hz
+    from the serving cell's and whose frame comes delay samples after it. A report covers one
+    frame, five follow the first search, and a wake and a search close the stimulus."""
+    serving = Cell(pci=serving_pci, nrs_level_db=0.0, data_level_db=-math.inf, doppler_hz=0.0, phase=0.3)
+    neighbour = Cell(pci=neighbour_pci, nrs_level_db=20 * math.log10(0.5), data_level_db=-math.inf,
+                     doppler_hz=offset_hz, phase=2.2, delay=delay)
+    first_offset = 11
+    second_offset = -7
+    wake_index = 102 * SLOT_SAMPLES + 600
+    engine_fpos = (wake_index - first_offset) % FRAME_SAMPLES
+    target_fpos = 4 * SLOT_SAMPLES + 663
+    sleep_count = 20 * FRAME_SAMPLES + (target_fpos - engine_fpos) % FRAME_SAMPLES
+    scenario = Scenario(name=name, seed=seed, cells=[serving, neighbour], samples=wake_index + 2400,
+                        nrs_amplitude=1400.0, frame_offset=first_offset, cfo_hz=0.0, noise_rms=60.0,
+                        wakes=[Wake(wake_index, sleep_count, sleep_count - second_offset)])
+    settings = dict(kf=6, kt=6, kc=12, report_interval=9, freq_init=0)
+    return scenario, settings
+
+
+def rsrp_offset_case():
+    # A neighbour on other subcarriers whose carrier lies 200 Hz above the serving cell's. The
+    # loops hold the NCO on the serving cell, so the neighbour's products turn by 2 pi 200 Hz d
+    # over each slot distance d, and the real parts of its Doppler lag sums come near 0. Every
+    # report of one frame must read it above 0 and within 3 dB of a quarter of the serving cell.
+    scenario, settings = offset_scenario("rsrp_offset", 9, 134, 137, 200.0)
+    expect = dict(offsets=[11, -7], slots=[0, 4], offset_tolerance=2, loop_updates=49, same_vshift=0,
+                  rsrp_ratio=(2.0, 8.0), rsrp_full_reports=5, end="search")
+    return scenario, settings, expect
+
+
 CASE_BUILDERS = {
     "workload": workload_case,
     "overflow": overflow_case,
@@ -329,6 +360,7 @@ CASE_BUILDERS = {
     "search_noise": search_noise_case,
     "rsrp_delay": rsrp_delay_case,
     "rsrp_shared": rsrp_shared_case,
+    "rsrp_offset": rsrp_offset_case,
 }
 
 

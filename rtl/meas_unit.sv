@@ -2,12 +2,14 @@
 // A command sequencer issues bin, NRS and channel-estimate reads one a cycle. Every read comes
 // back at a fixed latency with a tag, passes descrambling, the shared complex multiplier and
 // the accumulators, and a group's last result starts a read-modify-write of the cell state.
-// At a complete subframe's end, RSRP averages the real products of each element with itself in
-// every pair of slots up to 2 ms apart that ends in the subframe, the Doppler lags' sums among
-// them. The search metric squares the sum of the four estimates, which goes through the
-// multiplier in one extra cycle once the last one is in; a tracked slot's cell takes the same
-// cycle to start its cell state update.
-// Reports are read out of the cell state word by word and pushed while the next reads go on.
+// RSRP comes from the magnitudes of a cell's Doppler lag sums over the report interval, which a
+// carrier offset turns but does not shrink. At a complete subframe's end whose history leaves
+// lags out, a lag-0 pass pairs each element's estimates of the subframe's two slots and adds
+// their real sum, weighted by the quarters left out, to the RSRP accumulator. The search metric
+// squares the sum of the four estimates, which goes through the multiplier in one extra cycle
+// once the last one is in; a tracked slot's cell takes the same cycle to start its cell state
+// update. Reports are read out of the cell state word by word and pushed while the next reads go
+// on; word 1 waits for the lag magnitudes.
 module meas_unit (
     input  logic          clk,
     input  logic          rst_n,
@@ -107,19 +109,15 @@ module meas_unit (
     logic [3:0]   rssi_index;
     logic         rssi_symbol6;
     logic [1:0]   inject_index;
-    logic [6:0]   pass_mask;
-    logic [2:0]   lag;
+    logic [3:0]   lag_mask;
+    logic [1:0]   lag;
     logic [2:0]   element;
     logic         read_g;
     logic [1:0]   word_index;
     logic [6:0]   leak_bin;
     logic [3:0]   first_cell;
     logic         found_cell;
-    logic [2:0]   first_lag;
-    logic         short_pass;
-    logic [1:0]   g_back;
-    logic         h_slot;
-    logic         g_slot;
+    logic [1:0]   first_lag;
     logic         bin_free;
     logic [3:0]   subcarrier;
     logic         drained;
@@ -140,7 +138,7 @@ module meas_unit (
     logic         chan_read_issue;
     logic [2:0]   chan_kind;
     logic [3:0]   chan_cell;
-    logic [2:0]   chan_lag;
+    logic [1:0]   chan_lag;
     logic         chan_last;
 
     // Cell state port
@@ -156,42 +154,42 @@ module meas_unit (
     logic [3:0]   t1_cell;
     logic [1:0]   t1_index;
     logic [1:0]   t1_bits;
-    logic [2:0]   t1_lag;
+    logic [1:0]   t1_lag;
     logic         t1_last;
     logic         t2_valid;
     logic [2:0]   t2_kind;
     logic [3:0]   t2_cell;
     logic [1:0]   t2_index;
     logic [1:0]   t2_bits;
-    logic [2:0]   t2_lag;
+    logic [1:0]   t2_lag;
     logic         t2_last;
     logic         e_valid;
     logic [2:0]   e_kind;
     logic [3:0]   e_cell;
     logic [1:0]   e_index;
     logic [1:0]   e_bits;
-    logic [2:0]   e_lag;
+    logic [1:0]   e_lag;
     logic         e_last;
     logic [31:0]  e_data;
     logic         m1_valid;
     logic [2:0]   m1_kind;
     logic [3:0]   m1_cell;
-    logic [2:0]   m1_lag;
+    logic [1:0]   m1_lag;
     logic         m1_last;
     logic         m2_valid;
     logic [2:0]   m2_kind;
     logic [3:0]   m2_cell;
-    logic [2:0]   m2_lag;
+    logic [1:0]   m2_lag;
     logic         m2_last;
     logic         m3_valid;
     logic [2:0]   m3_kind;
     logic [3:0]   m3_cell;
-    logic [2:0]   m3_lag;
+    logic [1:0]   m3_lag;
     logic         m3_last;
     logic         acc_valid;
     logic [2:0]   acc_kind;
     logic [3:0]   acc_cell;
-    logic [2:0]   acc_lag;
+    logic [1:0]   acc_lag;
     logic         acc_last;
 
     // Descrambling
@@ -237,12 +235,9 @@ module meas_unit (
     logic signed [29:0] update_i;
     logic signed [29:0] update_q;
     logic [63:0]        update_result;
-    logic signed [29:0] lag_sum_i;
-    logic signed [32:0] rsrp_part;
-    logic               rsrp_lag1;
-    logic               rsrp_lag2;
-    logic               rsrp_finish;
-    logic signed [33:0] rsrp_total;
+    logic               lag0_scale;
+    logic [2:0]         lag0_weight;
+    logic signed [31:0] lag0_weighted;
 
     // Cell bookkeeping
     logic [2:0]   hist [16];
@@ -257,6 +252,19 @@ module meas_unit (
     logic         report_read_d2;
     logic [63:0]  report_word0;
     logic [31:0]  report_lag [3];
+    logic [31:0]  lag_abs_i;
+    logic [31:0]  lag_abs_q;
+    logic         mag_load;
+    logic         mag_double;
+    logic [31:0]  mag_large;
+    logic [31:0]  mag_small;
+    logic         mag_sum_load;
+    logic         mag_sum_double;
+    logic [31:0]  mag_value;
+    logic [30:0]  mag_excess;
+    logic [33:0]  mag_sum;
+    logic [1:0]   mag_count;
+    logic signed [34:0] rsrp_word;
     logic [2:0]   captured;
     logic [2:0]   push_index;
     logic         push_start;
@@ -324,24 +332,19 @@ module meas_unit (
         end
     end
 
-    // Passes of a subframe end, by history: lags 1 to 3 of both slots (eight pairs each), then
-    // RSRP's slot pairs across subframes (four each) and last the subframe's own two slots, lag 0.
-    //   4: even slot with the odd slot 1 subframe back
-    //   5: odd slot with the even slot 1 subframe back, with both earlier subframes only
-    //   6: even slot with the odd slot 2 subframes back
+    // Lag 0 pairs the two slots of the subframe for RSRP where the history leaves a lag out; lags
+    // 1 to 3 follow the history
     always_comb begin
-        first_lag = 3'd0;
-        for (int k = 6; k >= 1; k--) begin
-            if (pass_mask[k]) begin
-                first_lag = 3'(k);
-            end
+        if (lag_mask[0]) begin
+            first_lag = 2'd0;
+        end else if (lag_mask[1]) begin
+            first_lag = 2'd1;
+        end else if (lag_mask[2]) begin
+            first_lag = 2'd2;
+        end else begin
+            first_lag = 2'd3;
         end
     end
-
-    assign short_pass = (lag == 3'd0) || lag[2];
-    assign g_back = (lag == 3'd6) ? 2'd2 : lag[2] ? 2'd1 : lag[1:0];
-    assign h_slot = (lag == 3'd0) || (lag == 3'd5);
-    assign g_slot = (lag == 3'd4) || (lag == 3'd6);
 
     // Bins 118 to 121 below the carrier, then 6 to 9 above it
     assign leak_bin = 7'(rssi_index[1:0]) + (rssi_index[2] ? 7'd6 : 7'd118);
@@ -375,8 +378,8 @@ module meas_unit (
             rssi_index <= 4'd0;
             rssi_symbol6 <= 1'b0;
             inject_index <= 2'd0;
-            pass_mask <= 7'd0;
-            lag <= 3'd1;
+            lag_mask <= 4'd0;
+            lag <= 2'd1;
             element <= 3'd0;
             read_g <= 1'b0;
             word_index <= 2'd0;
@@ -544,8 +547,7 @@ module meas_unit (
                     if (found_cell) begin
                         cell_index <= first_cell;
                         remaining[first_cell] <= 1'b0;
-                        pass_mask <= {hist[first_cell][1], &hist[first_cell][1:0], hist[first_cell][0],
-                                      hist[first_cell], 1'b1};
+                        lag_mask <= {hist[first_cell], !(&hist[first_cell])};
                         state <= ST_SFE_LAG;
                     end else begin
                         state <= ST_DRAIN;
@@ -555,21 +557,21 @@ module meas_unit (
                 ST_SFE_LAG: begin
                     element <= 3'd0;
                     read_g <= 1'b0;
-                    if (pass_mask == 7'd0) begin
+                    if (lag_mask == 4'd0) begin
                         state <= ST_SFE_CELL;
                     end else begin
                         lag <= first_lag;
-                        pass_mask[first_lag] <= 1'b0;
+                        lag_mask[first_lag] <= 1'b0;
                         state <= ST_SFE_READ;
                     end
                 end
 
-                // Lags 1 to 3 read eight pairs, the others four
+                // Lag 0 reads four pairs, the others eight
                 ST_SFE_READ: begin
                     read_g <= !read_g;
                     if (read_g) begin
                         element <= element + 3'd1;
-                        if (element == (short_pass ? 3'd3 : 3'd7)) begin
+                        if (element == ((lag == 2'd0) ? 3'd3 : 3'd7)) begin
                             state <= ST_SFE_LAG;
                         end
                     end
@@ -627,7 +629,7 @@ module meas_unit (
             chan_wdata <= 32'd0;
             chan_kind <= KIND_LAG_H;
             chan_cell <= 4'd0;
-            chan_lag <= 3'd1;
+            chan_lag <= 2'd1;
             chan_last <= 1'b0;
         end else if (e_valid && e_kind == KIND_RE) begin
             chan_en <= 1'b1;
@@ -637,15 +639,13 @@ module meas_unit (
         end else if (chan_read_issue) begin
             chan_en <= 1'b1;
             chan_we <= 1'b0;
-            if (short_pass) begin
-                chan_addr <= {cell_index, read_g ? sf_ptr - g_back : sf_ptr, read_g ? g_slot : h_slot, element[1:0]};
-            end else begin
-                chan_addr <= {cell_index, read_g ? sf_ptr - g_back : sf_ptr, element};
-            end
+            // lag 0: H is element r of the odd slot, G the same element of the even slot
+            chan_addr <= {cell_index, read_g ? sf_ptr - lag : sf_ptr,
+                          (lag == 2'd0 && !read_g) ? {1'b1, element[1:0]} : element};
             chan_kind <= read_g ? KIND_LAG_G : KIND_LAG_H;
             chan_cell <= cell_index;
             chan_lag <= lag;
-            chan_last <= read_g && (element == (short_pass ? 3'd3 : 3'd7));
+            chan_last <= read_g && (element == ((lag == 2'd0) ? 3'd3 : 3'd7));
         end else begin
             chan_en <= 1'b0;
             chan_we <= 1'b0;
@@ -670,14 +670,14 @@ module meas_unit (
             t1_cell <= 4'd0;
             t1_index <= 2'd0;
             t1_bits <= 2'd0;
-            t1_lag <= 3'd1;
+            t1_lag <= 2'd1;
             t1_last <= 1'b0;
             t2_valid <= 1'b0;
             t2_kind <= KIND_RSSI;
             t2_cell <= 4'd0;
             t2_index <= 2'd0;
             t2_bits <= 2'd0;
-            t2_lag <= 3'd1;
+            t2_lag <= 2'd1;
             t2_last <= 1'b0;
         end else begin
             if (bin_rd_en && bin_rd_ready) begin
@@ -686,7 +686,7 @@ module meas_unit (
                 t1_cell <= request_cell;
                 t1_index <= request_index;
                 t1_bits <= request_bits;
-                t1_lag <= 3'd1;
+                t1_lag <= 2'd1;
                 t1_last <= 1'b0;
             end else if (chan_en && !chan_we) begin
                 t1_valid <= 1'b1;
@@ -717,7 +717,7 @@ module meas_unit (
             e_cell <= 4'd0;
             e_index <= 2'd0;
             e_bits <= 2'd0;
-            e_lag <= 3'd1;
+            e_lag <= 2'd1;
             e_last <= 1'b0;
             e_data <= 32'd0;
         end else begin
@@ -787,7 +787,7 @@ module meas_unit (
             m1_valid <= 1'b0;
             m1_kind <= KIND_RSSI;
             m1_cell <= 4'd0;
-            m1_lag <= 3'd1;
+            m1_lag <= 2'd1;
             m1_last <= 1'b0;
             h_hold <= 32'd0;
             for (int r = 0; r < 4; r++) begin
@@ -903,17 +903,17 @@ module meas_unit (
             m2_valid <= 1'b0;
             m2_kind <= KIND_RSSI;
             m2_cell <= 4'd0;
-            m2_lag <= 3'd1;
+            m2_lag <= 2'd1;
             m2_last <= 1'b0;
             m3_valid <= 1'b0;
             m3_kind <= KIND_RSSI;
             m3_cell <= 4'd0;
-            m3_lag <= 3'd1;
+            m3_lag <= 2'd1;
             m3_last <= 1'b0;
             acc_valid <= 1'b0;
             acc_kind <= KIND_RSSI;
             acc_cell <= 4'd0;
-            acc_lag <= 3'd1;
+            acc_lag <= 2'd1;
             acc_last <= 1'b0;
         end else begin
             m2_valid <= m1_valid;
@@ -937,9 +937,9 @@ module meas_unit (
     // Accumulators
     assign term_i = 30'(mul_re >>> 8);
     assign term_q = 30'(mul_im >>> 8);
-    assign lag_sum_i = group_i + term_i;
 
-    assign rsrp_total = 34'(rsrp_part) + 34'(update_i);
+    assign lag0_weighted = (lag0_weight[0] ? 32'(update_i) : 32'sd0) + (lag0_weight[1] ? (32'(update_i) <<< 1) : 32'sd0)
+        + (lag0_weight[2] ? (32'(update_i) <<< 2) : 32'sd0);
 
     // |S|^2 of the search, from the squared high bits and the low terms
     assign square_sum = (37'(mul_re) <<< 4) + 37'(sum_low);
@@ -960,12 +960,9 @@ module meas_unit (
             update_i <= 30'sd0;
             update_q <= 30'sd0;
             update_word <= 2'd0;
-            rsrp_part <= 33'sd0;
-            rsrp_lag1 <= 1'b0;
-            rsrp_lag2 <= 1'b0;
-            rsrp_finish <= 1'b0;
+            lag0_scale <= 1'b0;
+            lag0_weight <= 3'd0;
         end else begin
-            rsrp_finish <= 1'b0;
             metric_valid <= 1'b0;
             // Cleared for a subframe end too, whose lag-0 update of word 0 adds no RSSI
             if (accept && (cmd_op == OP_SLOT || cmd_op == OP_SUBFRAME_END)) begin
@@ -991,7 +988,7 @@ module meas_unit (
 
             if (accept && cmd_op == OP_SUBFRAME_END) begin
                 cf <= 36'sd0;
-            end else if (acc_valid && acc_kind == KIND_LAG_G && acc_cell == 4'd0 && acc_lag == 3'd1) begin
+            end else if (acc_valid && acc_kind == KIND_LAG_G && acc_cell == 4'd0 && acc_lag == 2'd1) begin
                 cf <= cf + 36'(mul_im);
             end
 
@@ -1005,43 +1002,25 @@ module meas_unit (
                 if (acc_last) begin
                     group_i <= 30'sd0;
                     group_q <= 30'sd0;
-                    if (!acc_lag[2]) begin
-                        update_i <= lag_sum_i;
-                        update_q <= group_q + term_q;
-                        update_word <= acc_lag[1:0];
-                    end
+                    update_i <= group_i + term_i;
+                    update_q <= group_q + term_q;
+                    update_word <= acc_lag;
                 end else begin
-                    group_i <= lag_sum_i;
+                    group_i <= group_i + term_i;
                     group_q <= group_q + term_q;
                 end
             end
 
-            // RSRP's slot pair sums of a cell wait for its lag 0. The average of 32, 16 or 4
-            // products is formed in the next cycle, two cycles before the cell state write.
-            if (acc_valid && acc_kind == KIND_LAG_G && acc_last) begin
-                if (acc_lag == 3'd0) begin
-                    rsrp_finish <= 1'b1;
-                end else if (acc_lag != 3'd3) begin
-                    rsrp_part <= rsrp_part + 33'(lag_sum_i);
-                end
-                if (acc_lag == 3'd1) begin
-                    rsrp_lag1 <= 1'b1;
-                end
-                if (acc_lag == 3'd2) begin
-                    rsrp_lag2 <= 1'b1;
-                end
+            // The lag-0 sum counts for the quarters of the subframe that the Doppler lags leave
+            // out: lag 1 two, lags 2 and 3 one each, where the history has them. The weighting
+            // takes the next cycle, two cycles before the cell state write.
+            lag0_scale <= acc_valid && acc_kind == KIND_LAG_G && acc_last && acc_lag == 2'd0;
+            if (acc_valid && acc_kind == KIND_LAG_G && acc_last && acc_lag == 2'd0) begin
+                lag0_weight <= 3'd4 - {1'b0, hist[acc_cell][0], 1'b0} - {2'b00, hist[acc_cell][1]}
+                    - {2'b00, hist[acc_cell][2]};
             end
-            if (rsrp_finish) begin
-                if (rsrp_lag1 && rsrp_lag2) begin
-                    update_i <= 30'(rsrp_total >>> 3);
-                end else if (rsrp_lag1 || rsrp_lag2) begin
-                    update_i <= 30'(rsrp_total >>> 2);
-                end else begin
-                    update_i <= 30'(rsrp_total);
-                end
-                rsrp_part <= 33'sd0;
-                rsrp_lag1 <= 1'b0;
-                rsrp_lag2 <= 1'b0;
+            if (lag0_scale) begin
+                update_i <= 30'(lag0_weighted >>> 2);
             end
 
             // A tracked slot adds RSSI alone; RSRP comes at the subframe end
@@ -1079,11 +1058,11 @@ module meas_unit (
             state_wdata <= 64'd0;
         end else begin
             update_stage <= {update_stage[1:0], 1'b0};
-            if (acc_valid && acc_last && (acc_kind == KIND_SUM || (acc_kind == KIND_LAG_G && !acc_lag[2]))) begin
+            if (acc_valid && acc_last && (acc_kind == KIND_SUM || acc_kind == KIND_LAG_G)) begin
                 update_stage[0] <= 1'b1;
                 state_en <= 1'b1;
                 state_we <= 1'b0;
-                state_addr <= {acc_cell, (acc_kind == KIND_SUM) ? 2'd0 : acc_lag[1:0]};
+                state_addr <= {acc_cell, (acc_kind == KIND_SUM) ? 2'd0 : acc_lag};
             end else if (update_stage[2]) begin
                 state_en <= 1'b1;
                 state_we <= 1'b1;
@@ -1146,12 +1125,55 @@ module meas_unit (
         end
     end
 
+    // RSRP of the report: the RSRP accumulator plus (2 |lag 1| + |lag 2| + |lag 3|) >> 3 over the
+    // Doppler sums, each |z| taken as M + max(0, (m >> 1) - (M >> 3)) from the larger part M and
+    // the smaller m, which is max(M, M - (M >> 3) + (m >> 1)). One lag word a cycle passes the
+    // parts, the magnitude and the sum.
+    assign lag_abs_i = state_rdata[31] ? 32'(-state_rdata[31:0]) : state_rdata[31:0];
+    assign lag_abs_q = state_rdata[63] ? 32'(-state_rdata[63:32]) : state_rdata[63:32];
+    assign mag_excess = ({1'b0, mag_small[31:1]} >= {3'd0, mag_large[31:3]})
+        ? 31'({1'b0, mag_small[31:1]} - {3'd0, mag_large[31:3]}) : 31'd0;
+    assign rsrp_word = 35'(signed'(report_word0[31:0])) + 35'(mag_sum >> 3);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mag_load <= 1'b0;
+            mag_double <= 1'b0;
+            mag_large <= 32'd0;
+            mag_small <= 32'd0;
+            mag_sum_load <= 1'b0;
+            mag_sum_double <= 1'b0;
+            mag_value <= 32'd0;
+            mag_sum <= 34'd0;
+            mag_count <= 2'd0;
+        end else begin
+            mag_load <= report_read_d2 && (report_read_word_d2 != 2'd0);
+            mag_sum_load <= mag_load;
+            if (report_read_d2 && (report_read_word_d2 != 2'd0)) begin
+                mag_double <= (report_read_word_d2 == 2'd1);
+                mag_large <= (lag_abs_i >= lag_abs_q) ? lag_abs_i : lag_abs_q;
+                mag_small <= (lag_abs_i >= lag_abs_q) ? lag_abs_q : lag_abs_i;
+            end
+            if (mag_load) begin
+                mag_sum_double <= mag_double;
+                mag_value <= mag_large + 32'(mag_excess);
+            end
+            if (push_start) begin
+                mag_sum <= 34'd0;
+                mag_count <= 2'd0;
+            end else if (mag_sum_load) begin
+                mag_sum <= mag_sum + (mag_sum_double ? {1'b0, mag_value, 1'b0} : {2'b00, mag_value});
+                mag_count <= mag_count + 2'd1;
+            end
+        end
+    end
+
     assign push_start = (state == ST_REP_CELL) && report_mask[cell_index];
 
     always_comb begin
         case (push_index)
             3'd0: push_available = 1'b1;
-            3'd1: push_available = (captured >= 3'd1);
+            3'd1: push_available = (mag_count == 2'd3);
             3'd2: push_available = (captured >= 3'd1);
             3'd3: push_available = (captured >= 3'd2);
             3'd4: push_available = (captured >= 3'd3);
@@ -1163,7 +1185,7 @@ module meas_unit (
     always_comb begin
         case (push_index)
             3'd0: push_value = {4'h1, cell_index, 7'd0, report_pci[9*cell_index +: 9], count};
-            3'd1: push_value = report_word0[31] ? 32'd0 : report_word0[31:0];
+            3'd1: push_value = rsrp_word[34] ? 32'd0 : rsrp_word[31:0];
             3'd2: push_value = report_word0[63:32];
             3'd3: push_value = report_lag[0];
             3'd4: push_value = report_lag[1];

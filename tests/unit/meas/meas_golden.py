@@ -7,6 +7,7 @@ sections 7.2 and 10.2.6), not from the jump-ahead masks of the RTL.
 """
 
 import argparse
+import math
 import random
 from pathlib import Path
 
@@ -32,6 +33,10 @@ EVENT_METRIC = 3
 EVENT_METRIC_S2 = 4
 EVENT_METRIC_DATA = 5
 
+LAG_WORD_CASES = ("I < 0", "I > 0", "Q < 0", "Q > 0", "|I| > |Q|", "|Q| > |I|", "(m >> 1) > (M >> 3)",
+                  "(m >> 1) <= (M >> 3)", "at -2^31", "at 2^31 - 1")
+WORD1_CASES = ("negative R outweighed", "clamped", "clamped with lag part")
+
 LEAKAGE_BINS = (6, 7, 8, 9, 118, 119, 120, 121)
 CARRIER_BINS = tuple((k + 122) % 128 for k in range(12))
 
@@ -54,6 +59,14 @@ def nrs_byte(pci, slot):
         for b, bit in enumerate(gold_bits(c_init, 218, 4)):
             value |= bit << ((symbol - 5) * 4 + b)
     return value
+
+
+def lag0_weight(history):
+    return 4 - 2 * (history & 1) - ((history >> 1) & 1) - ((history >> 2) & 1)
+
+
+def turned(amplitude, degrees):
+    return round(amplitude * math.cos(math.radians(degrees))), round(amplitude * math.sin(math.radians(degrees)))
 
 
 def sat16(value):
@@ -94,9 +107,11 @@ class Golden:
         self.count = 0
         self.ct = 0
         self.events = []
-        self.rsrp_increments = []
-        self.rsrp_histories = {}
-        self.rsrp_saturations = set()
+        self.histories = [0] * 8
+        self.increments = {-1: 0, 0: 0, 1: 0}
+        self.saturations = {-1: 0, 1: 0}
+        self.lag_words = dict.fromkeys(LAG_WORD_CASES, 0)
+        self.word1_cases = dict.fromkeys(WORD1_CASES, 0)
         self.data_flags = []
 
     def bits(self, cell, slot):
@@ -146,36 +161,22 @@ class Golden:
             if not ((active >> cell) & 1 and complete):
                 continue
 
-            # RSRP slot pairs up to 2 ms apart, as (subframes back, slot here, slot there) with the
-            # even slot 0. With one earlier subframe alone its 1.5 ms pair is left out, so that
-            # 16 products are averaged.
-            back1 = bool(self.hist[cell] & 1)
-            back2 = bool(self.hist[cell] & 2)
-            pairs = [(0, 1, 0)]
-            shift = 0
-            if back1 and back2:
-                pairs += [(1, 0, 1), (1, 1, 1), (1, 0, 0), (1, 1, 0), (2, 0, 1), (2, 1, 1), (2, 0, 0)]
-                shift = 3
-            elif back1:
-                pairs += [(1, 0, 1), (1, 1, 1), (1, 0, 0)]
-                shift = 2
-            elif back2:
-                pairs += [(2, 0, 1), (2, 1, 1), (2, 0, 0)]
-                shift = 2
-            products = 0
-            for back, now_slot, then_slot in pairs:
+            # Lag 0 weighted by the quarters that the history leaves to it
+            history = self.hist[cell]
+            self.histories[history] += 1
+            weight = lag0_weight(history)
+            if weight > 0:
+                lag0 = 0
                 for r in range(4):
-                    h_i, h_q = self.chan[cell][self.sf_ptr][now_slot * 4 + r]
-                    g_i, g_q = self.chan[cell][(self.sf_ptr - back) % 4][then_slot * 4 + r]
-                    products += (h_i * g_i + h_q * g_q) >> 8
-            rsrp = products >> shift
-            total = self.state[cell][0] + rsrp
-            self.state[cell][0] = sat32s(total)
-            self.rsrp_increments.append(rsrp)
-            history = (back1, back2)
-            self.rsrp_histories[history] = self.rsrp_histories.get(history, 0) + 1
-            if total != self.state[cell][0]:
-                self.rsrp_saturations.add(1 if total > 0 else -1)
+                    h_i, h_q = self.chan[cell][self.sf_ptr][4 + r]
+                    g_i, g_q = self.chan[cell][self.sf_ptr][r]
+                    lag0 += (h_i * g_i + h_q * g_q) >> 8
+                increment = (weight * lag0) >> 2
+                total = self.state[cell][0] + increment
+                self.state[cell][0] = sat32s(total)
+                self.increments[(increment > 0) - (increment < 0)] += 1
+                if total != self.state[cell][0]:
+                    self.saturations[1 if total > 0 else -1] += 1
 
             for lag in (1, 2, 3):
                 if not (self.hist[cell] >> (lag - 1)) & 1:
@@ -205,7 +206,16 @@ class Golden:
         for cell in range(16):
             if (mask >> cell) & 1:
                 rsrp, rssi, lag1, lag2, lag3 = self.state[cell]
-                words = [(0x1 << 28) | (cell << 24) | (self.pci[cell] << 8) | self.count, max(0, rsrp), rssi]
+                lag_part = (2 * self.magnitude(*lag1) + self.magnitude(*lag2) + self.magnitude(*lag3)) >> 3
+                power = rsrp + lag_part
+                assert power < 2 ** 32
+                if power < 0:
+                    self.word1_cases["clamped"] += 1
+                    if lag_part > 0:
+                        self.word1_cases["clamped with lag part"] += 1
+                elif rsrp < 0:
+                    self.word1_cases["negative R outweighed"] += 1
+                words = [(0x1 << 28) | (cell << 24) | (self.pci[cell] << 8) | self.count, max(0, power), rssi]
                 for r_i, r_q in (lag1, lag2, lag3):
                     words.append(((u32(r_q) >> 16) << 16) | (u32(r_i) >> 16))
                 self.events += [(EVENT_REPORT, w) for w in words]
@@ -214,6 +224,22 @@ class Golden:
                 self.hist[cell] = 0
         self.count = 0
         self.ct = 0
+
+    def magnitude(self, r_i, r_q):
+        large = max(abs(r_i), abs(r_q))
+        small = min(abs(r_i), abs(r_q))
+        cases = self.lag_words
+        cases["I < 0"] += r_i < 0
+        cases["I > 0"] += r_i > 0
+        cases["Q < 0"] += r_q < 0
+        cases["Q > 0"] += r_q > 0
+        cases["|I| > |Q|"] += abs(r_i) > abs(r_q)
+        cases["|Q| > |I|"] += abs(r_q) > abs(r_i)
+        cases["(m >> 1) > (M >> 3)"] += (small >> 1) > (large >> 3)
+        cases["(m >> 1) <= (M >> 3)"] += (small >> 1) <= (large >> 3)
+        cases["at -2^31"] += -2 ** 31 in (r_i, r_q)
+        cases["at 2^31 - 1"] += 2 ** 31 - 1 in (r_i, r_q)
+        return max(large, large - (large >> 3) + (small >> 1))
 
     def energy(self, buffer, index):
         y_i, y_q = split(self.bins[buffer][index])
@@ -240,7 +266,6 @@ class Stimulus:
         self.rng = rng
         self.words = []
         self.edge_count = 0
-        self.turning_slots = 0
 
     def op(self, code, *args):
         self.words.append(code << 28)
@@ -273,31 +298,27 @@ class Stimulus:
         b6 = self.rng.choice([b for b in range(8) if b != b5])
         return b5, b6
 
-    def serving_elements(self, slot, signs):
-        """Full-scale bins on the serving cell's NRS elements that descramble to H = (32767 * sign, 0)."""
+    def serving_elements(self, slot, estimate):
+        """Bins on the serving cell's NRS elements that descramble to H = estimate on all four.
+
+        Both parts of a bin stay within 16 bits while |HI| + |HQ| <= 32767.
+        """
         golden = self.golden
         bits = golden.bits(0, slot)
         v = golden.pci[0] % 6
         v3 = (v + 3) % 6
+        h_i, h_q = estimate
         overrides = ({}, {})
         for r, (symbol, k) in enumerate(((0, v), (0, v + 6), (1, v3), (1, v3 + 6))):
             a = 1 - 2 * ((bits >> (2 * r)) & 1)
             bq = 1 - 2 * ((bits >> (2 * r + 1)) & 1)
-            overrides[symbol][(k + 122) % 128] = join(32767 * a * signs[r], 32767 * bq * signs[r])
+            overrides[symbol][(k + 122) % 128] = join(a * h_i - bq * h_q, bq * h_i + a * h_q)
         return overrides
 
-    def slot(self, slot, active, style):
+    def slot(self, slot, active, style, estimate=None):
         b5, b6 = self.buffers()
-        if style in ("coherent", "turning"):
-            # turning turns the estimates round every three slots. Of the four slot pairs 0.5 to
-            # 2 ms apart that end in a slot, 4/3 more are opposed than agree on average, so a
-            # subframe adds about -2^24 / 3, a third of what a coherent one adds.
-            sign = 1
-            if style == "turning":
-                sign = -1 if (self.turning_slots // 3) % 2 else 1
-                self.turning_slots += 1
-            signs = (sign, sign, sign, sign)
-            overrides = self.serving_elements(slot, signs)
+        if estimate is not None:
+            overrides = self.serving_elements(slot, estimate)
             self.load(b5, "random", overrides[0])
             self.load(b6, "random", overrides[1])
         else:
@@ -330,7 +351,7 @@ class Stimulus:
                     overrides[symbol][index] = join(rng.randint(-9000, 9000), rng.randint(-9000, 9000))
         elif style == "quiet":
             # the serving cell's NRS over noise
-            overrides = self.serving_elements(slot, (rng.choice((1, -1)),) * 4)
+            overrides = self.serving_elements(slot, (32767 * rng.choice((1, -1)), 0))
             for symbol, index in elements:
                 i, q = split(overrides[symbol][index])
                 overrides[symbol][index] = join(i // 4, q // 4)
@@ -454,29 +475,87 @@ def build(seed, subframes):
     stim.op(OP_WAIT_FILLED, all_cells)
     stim.report(active, all_cells, all_cells)
 
-    # Full-scale slots until RSSI saturates, then serving-cell estimates that agree until its
-    # RSRP saturates high, and that turn round as described in Stimulus.slot until it saturates
-    # low. Each subframe adds at most 4 * 2^30 / 256 = 2^24, so saturation takes more than 128
-    # subframes, and the turning ones take about 390. A report shows a negative RSRP as 0, so
-    # the low end is climbed out of before the report: from -2^31 the value comes out 63 million
-    # above what it would be without saturation.
+    def subframe(tracked, style="random", estimates=(None, None)):
+        nonlocal slot
+        for half in range(2):
+            if tracked[half]:
+                stim.slot(slot + half, active, style, estimates[half])
+        stim.subframe_end(tracked[0] and tracked[1], active)
+        slot = (slot + 2) % 20
+
+    def incomplete():
+        subframe(rng.choice(((False, False), (True, False), (False, True))))
+
+    # Every history at a complete subframe end, so every weight of lag 0: three subframes whose
+    # completeness gives the history, then a complete one
     active = all_cells
-    for phases in ((("corner", 4),), (("coherent", 132),), (("turning", 400), ("coherent", 140))):
-        for style, subframes_needed in phases:
-            for _ in range(subframes_needed):
-                stim.slot(slot, active, style)
-                stim.slot(slot + 1, active, style)
-                stim.subframe_end(True, active)
-                slot = (slot + 2) % 20
+    for history in range(8):
+        for bit in (2, 1, 0):
+            if (history >> bit) & 1:
+                subframe((True, True))
+            else:
+                incomplete()
+        subframe((True, True))
+    stim.report(active, all_cells, all_cells)
+
+    # The serving cell's two slots of a subframe opposed, and its subframes turned 30 degrees
+    # apart: lag 0 takes R below 0 while the lags grow. After three complete subframes the lag
+    # part is below -R and word 1 is clamped to 0, after a fourth at weight 0 it is above.
+    for complete_needed in (3, 4):
+        for _ in range(3):
+            incomplete()
+        for n in range(complete_needed):
+            even = turned(23000, 30 * n)
+            subframe((True, True), estimates=(even, (-even[0], -even[1])))
         stim.report(active, all_cells, all_cells)
+
+    # Full-scale slots until RSSI saturates
+    for _ in range(4):
+        subframe((True, True), "corner")
+    stim.report(active, all_cells, all_cells)
+
+    # Saturations from full-scale estimates on the serving cell, F = (32767, 0) or -F. A Doppler
+    # pass adds 8 * (32767^2 >> 8) = 33,552,384 when its two subframes agree, so an accumulator
+    # saturates from the 65th pass. Lag 0 adds w * 4,194,048 when the two slots agree.
+    full = (32767, 0)
+    minus = (-32767, 0)
+    for _ in range(3):
+        subframe((False, False))
+
+    # Every other subframe complete, turned half a round each time, runs lag 2 alone at w = 3
+    # and takes its I to -2^31. Pairs of complete subframes two apart, the second turned half a
+    # round from the first, then run lags 1 and 3 alone at w = 3 and 2 and take their I to -2^31
+    # too, while R saturates high. The lag part is then exactly 2^30, and one less if |-2^31|
+    # were taken as 2^31 - 1.
+    for k in range(68):
+        turn = full if k % 2 == 0 else minus
+        subframe((True, True), estimates=(turn, turn))
+        subframe((False, False))
+    for _ in range(68):
+        subframe((True, True), estimates=(full, full))
+        subframe((True, True), estimates=(minus, minus))
+        subframe((False, False))
+        subframe((False, False))
+    stim.report(active, all_cells, all_cells)
+
+    # The same pairs, the second a quarter round from the first and the odd slots opposed to
+    # the even ones, saturate R low, lag 1 Q high and lag 3 Q low. A report shows a negative sum
+    # as 0, so R climbs back with the slots alike until the lag part outweighs it. Word 1 then
+    # comes out 75 million above what it would be without the saturation of R.
+    quarter = (0, 32767)
+    for opposed, count in ((True, 106), (False, 72)):
+        for _ in range(count):
+            for turn in (full, quarter):
+                odd = (-turn[0], -turn[1]) if opposed else turn
+                subframe((True, True), estimates=(turn, odd))
+            subframe((False, False))
+            subframe((False, False))
+    stim.report(active, all_cells, all_cells)
 
     # Cell registers written while the report waits for queue room: the report keeps the PCI
     # of the fill that it measured
     for _ in range(2):
-        stim.slot(slot, active, "random")
-        stim.slot(slot + 1, active, "random")
-        stim.subframe_end(True, active)
-        slot = (slot + 2) % 20
+        subframe((True, True))
     stim.op(OP_HOLD_SPACE, 1)
     stim.report(active, all_cells, all_cells)
     stim.op(OP_WAIT, 40)
@@ -490,23 +569,22 @@ def build(seed, subframes):
     stim.fill(14, saved)
     stim.op(OP_WAIT_FILLED, all_cells)
     for _ in range(2):
-        stim.slot(slot, active, "random")
-        stim.slot(slot + 1, active, "random")
-        stim.subframe_end(True, active)
-        slot = (slot + 2) % 20
+        subframe((True, True))
     stim.report(active, all_cells, all_cells)
     stim.op(OP_END)
 
-    # The stimulus must reach both data flags and RSRP increments of both signs
+    # The stimulus must reach both data flags, every history, R increments and saturations of
+    # both signs, and every case of the report's word 1
     assert set(golden.data_flags) == {0, 1}, "search windows without both data flags"
-    assert min(golden.rsrp_increments) < 0 < max(golden.rsrp_increments), "RSRP increments of one sign"
-    assert golden.rsrp_saturations == {-1, 1}, "RSRP saturated only at %s" % sorted(golden.rsrp_saturations)
-
-    # RSRP must be formed with every history: no lag, lag 1 alone, lag 2 alone after an
-    # incomplete subframe between two complete ones, and both lags
-    missing = {(False, False), (True, False), (False, True), (True, True)} - set(golden.rsrp_histories)
-    assert not missing, "no complete subframe end with lag histories (lag 1, lag 2) %s" % sorted(missing)
-    return stim.words, golden.events, golden.rsrp_histories
+    missing = [f"{history:03b}" for history in range(8) if not golden.histories[history]]
+    assert not missing, "no complete subframe end with history (h2 h1 h0) %s" % missing
+    assert golden.increments[-1] and golden.increments[1], "R increments of one sign"
+    assert golden.saturations[-1] and golden.saturations[1], "R saturated at one end only"
+    missing = [case for case, count in golden.lag_words.items() if not count]
+    assert not missing, "no reported lag word with %s" % missing
+    missing = [case for case, count in golden.word1_cases.items() if not count]
+    assert not missing, "no report word 1 %s" % missing
+    return stim.words, golden.events, golden
 
 
 def main():
@@ -516,7 +594,7 @@ def main():
     parser.add_argument("--subframes", type=int, default=40)
     args = parser.parse_args()
 
-    words, events, histories = build(args.seed, args.subframes)
+    words, events, golden = build(args.seed, args.subframes)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "stim.hex").write_text("".join(f"{w:08x}\n" for w in words))
@@ -527,9 +605,18 @@ def main():
     print(f"{len(words)} stimulus words, {kinds.count(EVENT_REPORT)} report words, "
           f"{kinds.count(EVENT_LOOP)} loop updates, {kinds.count(EVENT_METRIC)} metrics "
           f"({sum(flags)} with data)")
-    print(f"RSRP at complete subframe ends: {histories[(False, False)]} without lag history, "
-          f"{histories[(True, False)]} with lag 1 alone, {histories[(False, True)]} with lag 2 alone, "
-          f"{histories[(True, True)]} with both")
+    histories = golden.histories
+    weights = [0] * 5
+    for history in range(8):
+        weights[lag0_weight(history)] += histories[history]
+    print("Complete subframe ends by lag-0 weight: " + ", ".join(f"w={w} {weights[w]}" for w in range(5))
+          + "; by history h2 h1 h0: " + ", ".join(f"{h:03b} {histories[h]}" for h in range(8)))
+    print(f"R increments: {golden.increments[1]} positive, {golden.increments[-1]} negative, "
+          f"{golden.increments[0]} zero; saturations: {golden.saturations[1]} high, {golden.saturations[-1]} low")
+    print("Reported lag words: " + ", ".join(f"{case} {count}" for case, count in golden.lag_words.items()))
+    print(f"Report word 1: {golden.word1_cases['negative R outweighed']} with R below 0 and the lag part above -R, "
+          f"{golden.word1_cases['clamped']} clamped to 0 "
+          f"({golden.word1_cases['clamped with lag part']} of them with a lag part)")
 
 
 if __name__ == "__main__":
