@@ -200,10 +200,13 @@ export ROUTED_DATA_SLEW = 0.68
 # repair left at 0.127 ns (route-115 with spare gates off the SRAM clocks),
 # and 0.026 ns less on a hop that the base's repair held at its aim
 # (route-112), so the floor stands 0.01 ns above the target of 0.15 ns.
-# More than HOLD_ECO_MOST such endpoints stop the flow.
+# More than HOLD_ECO_MOST such endpoints stop the flow. With RSRP from the
+# lag magnitudes the derivative's repair left 29 (route-135), register and
+# scan inputs with 2.7 ns of setup slack or more (all but one over 7 ns),
+# and one delay cell mended each (route-137), so the stage takes up to 40.
 export HOLD_ECO_FLOOR = 0.16
 export HOLD_ECO_CELLS = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
-export HOLD_ECO_MOST = 20
+export HOLD_ECO_MOST = 40
 
 # Clock trunk nets that the router tapered along their way, beyond pin access,
 # are routed again after the routed repair (flow/trunk_reroute.tcl). The own

@@ -508,7 +508,8 @@ proc spare_tree_nets {root} {
             lassign [$iterm getAvgXY] ok x y
             lappend places [list $x $y]
         }
-        if {[llength $places] < $::fanout_limit} {
+        # A port's own net feeds only its buffers, which the port rules ask for
+        if {[llength $places] < $::fanout_limit && ![llength [$net getBTerms]]} {
             dict set found $net $places
         }
     }
