@@ -126,6 +126,12 @@ dict for {pin item} $endpoints {
         lappend left $pin
     }
 }
+# The new cells keep a site free on each side for the router's pin access: on
+# route-137 one of 29 cells set by the pin of a dense register row left a
+# Metal1 spacing fault that no round of the router cleared.
+if {[llength $inserted]} {
+    set_placement_padding -instances [get_cells $inserted] -left 1 -right 1
+}
 eco_reroute $places "hold ECO"
 
 # The endpoints again, on the new wires

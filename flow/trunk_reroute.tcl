@@ -24,8 +24,12 @@
 # (route-107's clknet_2_1__f__00791_: 2.36 um in every round). A net tapered
 # again after a round of its own is therefore routed with its tapered pieces'
 # tracks blocked, so that the router takes the pin from the side; the
-# blockages are removed once it has routed. Nets left over are listed by
-# name; the own clock trunk check (scripts/clock_trunks.py) judges them.
+# blockages are removed once it has routed. A tapered piece within the own
+# check's allowance of TRUNK_ACCESS_UM is only routed again plainly: on
+# route-139 the blocked rounds took clknet_3_4_0__00455_ from 1.81 um of
+# taper on Metal4 to 2.50 and then 3.14 um, each beside the track blocked
+# before. Nets left over are listed by name; the own clock trunk check
+# (scripts/clock_trunks.py) judges them.
 #
 # The flow sources this inside a procedure: the procedures use no globals.
 
@@ -120,7 +124,7 @@ proc reroute_tapered_trunks {block route_arguments} {
             if {[lsearch -exact $routed $net] < 0} continue
             foreach fault $faults {
                 lassign $fault layer box length kind
-                if {$kind ne "tapered"} continue
+                if {$kind ne "tapered" || $length <= $::env(TRUNK_ACCESS_UM)} continue
                 lappend blockages [odb::dbObstruction_create $block $layer {*}$box]
                 puts [format "trunk reroute: round %d: %s routed with %s blocked at %s" $round [$net getName] \
                     [$layer getName] [lmap value $box { format %.3f [expr {double($value) / [$block getDbUnitsPerMicron]}] }]]
