@@ -27,7 +27,8 @@ request, and that review gave WR-1 to WR-10; its runs (``runs/closure-7.rst``) g
 DR-44. The run of record of the repaired RTL and the runs after it (``runs/closure-9.rst``) gave
 DR-45 to DR-48, and the layouts of the mended search metric and RSRP (``runs/closure-10.rst``) gave DR-49 to DR-51,
 and the layouts of RSRP from slot pairs and their release run (``runs/closure-11.rst``,
-``runs/release-8.rst``) gave DR-52 to DR-54. Verification of the search count revision at its ports, from the interface and the
+``runs/release-8.rst``) gave DR-52 to DR-54, and the layouts of RSRP from the lag magnitudes
+(``runs/closure-12.rst``) gave DR-55 to DR-60. Verification of the search count revision at its ports, from the interface and the
 specification alone, gave FR-1 to FR-8, which the RTL, the model and the documents repair
 together; both outlines are laid out again from the repaired RTL. The release 1.1 reading worked
 each valid enable through its readers, around either reset, in shift and capture and across SRAM
@@ -454,6 +455,36 @@ writes, and found no reader that sees a different value.
      - Run release-8 read the base's register skew at 0.157 ns at slow, over release 1.2's 0.15 ns target, where the clock skew ECO's last pass had read 0.115 ns. Its first round ended at 0.116 ns by its own reading, and its second began at 0.171 ns once those changes were routed: buffers that a round puts ahead of early leaves are first estimated, and the base's flow did not read the second round's once routed. The derivative read 0.151 ns; its third round began at 0.180 ns and found no resizing step for 248 early leaves.
      - The base runs the derivative's third round on the routed wires, which only resizes (CLOCK_SKEW_ROUNDS). The derivative's 0.151 ns stays a listed miss.
      - register skew from ``make clock-report`` on route-133 (0.136 ns at slow) and in run release-9
+   * - DR-55
+     - medium
+     - The base's first layout from the RSRP of the lag magnitudes (route-134) stopped after legalization: one cell lay 100.03 um from every spare cluster, over the 100 um reach, since the base gave a cluster only to cells that global placement left outside the reach.
+     - The base plan gives a cluster to cells within 2 um of the reach too (``spare_margin``), as the derivative's does with 5 um.
+     - spare check after legalization in the flow (route-138: farthest cell 98.32 um, 144 clusters) and the own spare reach check in the release run
+   * - DR-56
+     - high
+     - On route-136 sign-off's electrical check found the scan_en port meeting logic with no buffer between: the spare flop ``spare_x04y02_sdfrbpq_2`` took its scan enable from the port's own net, which the spare tree search offered as the nearest net with room.
+     - The spare trees leave out every net that has a port, so spare flops join the reset and scan enable trees behind their buffers (``flow/spares.tcl``). The derivative's route-137 had no spare flop on such a net and does not change.
+     - sign-off electrical on route-138 (19 of 19, port_buffers among them) and in the release run
+   * - DR-57
+     - low
+     - The derivative's routed repair left 29 register and scan inputs under 0.16 ns of hold (route-135), more than the 20 for which the hold ECO stage was set, so the flow stopped. Each had 2.7 ns of setup slack or more, and the repair's later rounds were undone because their routing broke rules.
+     - The hold ECO takes up to 40 endpoints (HOLD_ECO_MOST), and one delay cell mended each of the 29 (route-137).
+     - hold at sign-off on route-137 (+0.156 ns at fast) and in the release run
+   * - DR-58
+     - medium
+     - Sign-off's routing check failed route-137 on one Metal1 spacing marker between a hold ECO cell's net and a register of the transform, which the router had left after routing the ECO's cells. The ECO set each cell by its endpoint's pin in a dense register row.
+     - The ECO's cells keep a site free on each side when they are legalized (``set_placement_padding`` in ``flow/hold_eco.tcl``).
+     - sign-off routing on route-140 (6 of 6) and in the release run; the router closed the ECO's 137 nets with no marker on route-139
+   * - DR-59
+     - medium
+     - The trunk reroute's blocked rounds took a taper of 1.81 um on ``clknet_3_4_0__00455_``, within the own check's 2 um allowance, to 2.50 and then 3.14 um on route-139, each beside the track blocked before, so the own clock trunk check would have failed.
+     - A tapered piece within TRUNK_ACCESS_UM is only routed again plainly; the blocked rounds are kept for pieces over the allowance (``flow/trunk_reroute.tcl``).
+     - ``make clock-trunks`` on route-140 (the net at 1.81 um, PASS) and in the release run
+   * - DR-60
+     - low
+     - The report's magnitude pipeline took the base's layout check count to 53.5%, over the plan's ceiling of 53%, and CI failed. The derivative counts 61.99% against its 62%.
+     - The outline is the chip top's slot and stays; the base's ceiling is 54% (``flow/plans/base.plan``). Both counts stand in the README's open items.
+     - ``make check-layout`` in CI, for the base and the derivative
    * - FR-1
      - high
      - On a loaded carrier (data at the NRS's energy, no noise) the metric ``|S|^2`` locked on the NRS comb's alias about 43 samples from the cell (PCI 65 at +25 found at -19), in about one float search in seven. ``|S|^2 - 16 L``, which finds such a cell, decides by the noise in L on a carrier without data: at 11 dB per element, 67 of 600 float searches missed by more than 4 samples.

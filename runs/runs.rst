@@ -158,6 +158,13 @@ route-132       3924af5   GDS         +0.831     0    +0.166    n/a       0    1
 route-133       3924af5+  GDS         +1.026     0    +0.169    n/a       0    1,547,553 (57%)      closure-11.rst
 route-133       c404af3   GDS         +1.026     0    +0.169    n/a       0    1,547,553 (57%)      release-9.rst
 route-132       c404af3   GDS         release-8  n/a  n/a       n/a       n/a  n/a                  release-9.rst
+route-134       a59dd61   placement   n/a        n/a  n/a       n/a       n/a  n/a                  closure-12.rst
+route-135       a59dd61   routing     n/a        n/a  n/a       n/a       n/a  n/a                  closure-12.rst
+route-136       a59dd61+  GDS         +1.018     0    +0.171    n/a       n/a  n/a                  closure-12.rst
+route-137       a59dd61+  GDS         +0.853     0    +0.156    n/a       1    n/a                  closure-12.rst
+route-138       452c5ca   GDS         +0.901     0    +0.169    n/a       0    1,577,135 (59%)      closure-12.rst
+route-139       452c5ca+  GDS         n/a        n/a  n/a       n/a       n/a  n/a                  closure-12.rst
+route-140       bfb8f15   GDS         +0.853     0    +0.156    n/a       0    1,572,056 (68%)      closure-12.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
@@ -300,3 +307,11 @@ the release bars on a clean checkout of c404af3, which gives the base the third 
 skew ECO: route-133 (final DEF ce568224, the same as the run that chose it) SIGNOFF PASS, every
 own check passing. It rebuilt the derivative's layout beside it, route-132's DEF byte for byte,
 and did not sign it off again; its row points to release-8's figures.
+
+
+Route-134 to route-140 (``closure-12.rst``) lay out RSRP from the lag magnitudes, each with
+``make final`` at four threads and timed by ``signoff run ... --only
+parasitics,slack,power,electrical``. A commit with + is that commit with the flow change that
+``closure-12.rst`` gives for the run in the working tree. Route-134 stopped after legalization and
+route-135 at the hold ECO. Route-137's DRC is sign-off's routing check, which failed it on one
+marker; route-138's and route-140's are the same check, passed.

@@ -2,19 +2,19 @@ name,figure,value
 mte,bench_transform_cycles,332
 mte,bench_wake_offsets,64
 mte,bench_wake_search_cycles,42949
-mte,cell_area_um2,903069
+mte,cell_area_um2,932651
 mte,core_area_um2,2.69335e+06
 mte,die_area_um2,2.76442e+06
 mte,excepted_endpoints,78
 mte,exceptions,15
-mte,hold_slack_ns,0.169063
+mte,hold_slack_ns,0.169149
 mte,max_delays_ns,8.68
 mte,period_ns,8.6806
-mte,power_mw,17.4428
-mte,setup_slack_ns,1.02554
-mte,synth_cells,41572
-mte,timed_endpoints,47805
-mte,wire_length_um,3.15025e+06
+mte,power_mw,18.1754
+mte,setup_slack_ns,0.901327
+mte,synth_cells,42910
+mte,timed_endpoints,48608
+mte,wire_length_um,3.24678e+06
 mte_eco1,bench_transform_cycles,332
 mte_eco1,bench_wake_offsets,64
 mte_eco1,bench_wake_search_cycles,42909
@@ -34,17 +34,17 @@ mte_eco1,wire_length_um,2.98047e+06
 mte_wide,bench_transform_cycles,332
 mte_wide,bench_wake_offsets,64
 mte_wide,bench_wake_search_cycles,42949
-mte_wide,cell_area_um2,918890
+mte_wide,cell_area_um2,927572
 mte_wide,core_area_um2,2.32599e+06
 mte_wide,die_area_um2,2.39265e+06
 mte_wide,die_aspect,1.25007
 mte_wide,excepted_endpoints,78
 mte_wide,exceptions,15
-mte_wide,hold_slack_ns,0.16565
+mte_wide,hold_slack_ns,0.155805
 mte_wide,max_delays_ns,8.68
 mte_wide,period_ns,8.6806
-mte_wide,power_mw,18.0108
-mte_wide,setup_slack_ns,0.830793
-mte_wide,synth_cells,41572
-mte_wide,timed_endpoints,48058
-mte_wide,wire_length_um,3.14051e+06
+mte_wide,power_mw,18.1746
+mte_wide,setup_slack_ns,0.852586
+mte_wide,synth_cells,42910
+mte_wide,timed_endpoints,48769
+mte_wide,wire_length_um,3.06328e+06
