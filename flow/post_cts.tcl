@@ -363,8 +363,20 @@ set pad_step 0.0
 while {$pad_count < 24} {
     set gap [expr {[dict get $latency clk_core slow] - [dict get $latency clk_ring slow]}]
     if {$gap < $pad_step / 2 || $gap <= 0} break
-    lassign [longest_hop [clock_port_net clk_ring]] load x y
-    set pad [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list [[$load getInst] getName]/[[$load getMTerm] getName]] \
+    set hop [longest_hop [clock_port_net clk_ring]]
+    if {$hop ne ""} {
+        lassign $hop load x y
+        set load_pins [list [[$load getInst] getName]/[[$load getMTerm] getName]]
+    } else {
+        # The port's own net branches at once, so the pad takes all of its loads, by the pin
+        set port_net [clock_port_net clk_ring]
+        set load_pins [lmap load [loads_of $port_net] { format %s/%s [[$load getInst] getName] [[$load getMTerm] getName] }]
+        set box [[lindex [$port_net getBTerms] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        puts "clock tree: clk_ring's port net branches at once, the pad takes [join $load_pins {, }]"
+    }
+    set pad [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $load_pins \
         -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name clk_ring_pad_$pad_count -net_name clk_ring_pad_$pad_count]
     set net [[driver_output [$block findInst [get_full_name $pad]]] getNet]
     assign_ndr -ndr clock_trunk -net [$net getName]
