@@ -28,7 +28,7 @@ DR-44. The run of record of the repaired RTL and the runs after it (``runs/closu
 DR-45 to DR-48, and the layouts of the mended search metric and RSRP (``runs/closure-10.rst``) gave DR-49 to DR-51,
 and the layouts of RSRP from slot pairs and their release run (``runs/closure-11.rst``,
 ``runs/release-8.rst``) gave DR-52 to DR-54, and the layouts of RSRP from the lag magnitudes
-(``runs/closure-12.rst``) gave DR-55 to DR-60. Verification of the search count revision at its ports, from the interface and the
+(``runs/closure-12.rst``) gave DR-55 to DR-61. Verification of the search count revision at its ports, from the interface and the
 specification alone, gave FR-1 to FR-8, which the RTL, the model and the documents repair
 together; both outlines are laid out again from the repaired RTL. The release 1.1 reading worked
 each valid enable through its readers, around either reset, in shift and capture and across SRAM
@@ -485,6 +485,11 @@ writes, and found no reader that sees a different value.
      - The report's magnitude pipeline took the base's layout check count to 53.5%, over the plan's ceiling of 53%, and CI failed. The derivative counts 61.99% against its 62%.
      - The outline is the chip top's slot and stays; the base's ceiling is 54% (``flow/plans/base.plan``). Both counts stand in the README's open items.
      - ``make check-layout`` in CI, for the base and the derivative
+   * - DR-61
+     - high
+     - The release run's rebuild of the derivative (route-141) stopped in the clock tree stage: the tree builder branched clk_ring at the pin into two first-level buffers, and the clk_ring padding, which pads the longest hop of the trunk ahead of its first branch, found no such hop. Route-137 to route-140 had kept an older placement, so no run before the release had built the derivative from the committed flow.
+     - The first pad takes every load of the port's net, by the pin, when the net branches at once (``flow/post_cts.tcl``).
+     - route-142 (nine pads, clk_ring 1.457 ns against clk_core 1.449 ns at slow before routing) and the release run, which rebuilds both layouts from a clean checkout
    * - FR-1
      - high
      - On a loaded carrier (data at the NRS's energy, no noise) the metric ``|S|^2`` locked on the NRS comb's alias about 43 samples from the cell (PCI 65 at +25 found at -19), in about one float search in seven. ``|S|^2 - 16 L``, which finds such a cell, decides by the noise in L on a carrier without data: at 11 dB per element, 67 of 600 float searches missed by more than 4 samples.

@@ -18,17 +18,20 @@ search count added on metal, are in ``runs/signoff-11.rst``, release 1.4's in
 What changes for the chip top
 -----------------------------
 
-Release 1.7 changes the estimator of RSRP (FR-2) and lays out both partitions again. The ports,
-the outline, the port budgets and the constraints are those of the earlier releases.
+Release 1.8 changes the estimator of RSRP (FR-2) and lays out both partitions again. The ports,
+the outline, the pin places, the port budgets and the constraints are those of the earlier
+releases.
 
-* RSRP in word 1 of a measurement report now averages the products of each NRS element's
-  estimate with itself in every pair of slots up to 2 ms apart that ends in a complete subframe,
-  32 products with full history. A neighbour on the serving cell's subcarriers therefore reports
-  its own power for nearly every pair of PCIs (the exceptions are under `Listed misses`_). The
-  scale is that of release 1.6: a lone cell adds ``4 |h|^2 / 256`` a complete subframe
-  (:doc:`interface`).
-* With 16 active cells the subframe end takes 432 cycles more, so the measurement reports of a
-  boundary can leave up to 432 cycles later. The loops' updates take effect at the same sample.
+* RSRP in word 1 of a measurement report now comes from the magnitudes of the three Doppler lag
+  sums over the report interval, so a carrier offset between a neighbour and the serving cell no
+  longer lowers it (release 1.7 read a neighbour 200 Hz away as about 0). The scale is that of
+  release 1.7: a lone cell adds ``4 |h|^2 / 256`` a complete subframe (:doc:`interface`). A cell
+  that sends nothing now reads a floor of about 10 dB below the power on its elements over one
+  frame (`Listed misses`_).
+* The subframe end of 16 cells takes 861 cycles in the measurement unit test (1,437 in release
+  1.7), and a report of 16 cells 258 (178), so the boundary's reports can start up to 576 cycles
+  earlier and each cell's take about five cycles longer. The loops' updates take effect at the
+  same sample.
 * The base layers are new for both partitions, so every mask of the block changes. The pins keep
   their sides and layers, and their places are in the tables below.
 * The views, the scan chains and ``views/mte.scandef`` are new. The chain lengths and the spare

@@ -282,13 +282,13 @@ samples after the serving cell's (up to the 9-sample cyclic prefix of symbols 5 
 product of two subcarriers would turn by 2 pi 3D / 128 to 2 pi 9D / 128 and read such a neighbour
 low, or below 0 from D = 7.
 
-Carrier offsets between cells are normal. Base stations may each be 0.05 ppm off, so two cells
-of a 2 GHz band can lie up to about 200 Hz apart before any Doppler, and the loops hold the NCO
-on the serving cell, so a neighbour keeps its whole offset. The offset turns each D_L by one angle
-and leaves its magnitude, so the report carries no frequency loss from the lag sums. A turn of
-2 pi f L ms past half a circle (f of 500 Hz and more for lag 1) changes nothing either. Within a
-report interval the neighbour's residual frequency must stay constant enough that D_L adds up,
-which the loops' updates of the NCO, a few hertz at a time, keep.
+Carrier offsets between cells are normal. A wide-area base station may be 0.05 ppm off (TS
+36.104), so two cells of a 2 GHz band can lie up to about 200 Hz apart before any Doppler, and the
+loops hold the NCO on the serving cell, so a neighbour keeps its whole offset. The offset turns
+each D_L by one angle and leaves its magnitude, so the report carries no frequency loss from the
+lag sums. A turn of 2 pi f L ms past half a circle (f of 500 Hz and more for lag 1) changes
+nothing either. A residual frequency that drifts within the interval turns the terms of a sum
+apart and lowers its magnitude.
 
 Noise and data elements enter the estimates independently from one slot to the next, so their
 terms average out over an interval, while the cell's own terms add. A magnitude takes some of the

@@ -21,30 +21,30 @@ element a line with its bit number, pins and clock. Before writing either file t
 follows every scan connection in the netlist through buffers, and every clock pin back to its
 port, and stops on any element that the chain order places differently.
 
-The chains of the base's routed netlist (route-133, run release-9) and of the wide derivative's
-(route-132, run release-8), as ``views/mte.scandef`` and ``views/wide/mte.scandef`` give them,
-are below with the spare flops on each. Chain n runs from ``scan_in[n]`` to
-``scan_out[n]``. Bit 0 is the flop next to ``scan_in``, and the last bit drives ``scan_out``. The
-derivative's order is in ``views/wide/mte.scandef``.
+The chains of the base's routed netlist (route-138) and of the wide derivative's (route-142),
+as ``views/mte.scandef`` and ``views/wide/mte.scandef`` give them, are below with the spare flops
+on each. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Bit 0 is the flop next to
+``scan_in``, and the last bit drives ``scan_out``. The derivative's order is in
+``views/wide/mte.scandef``.
 
 ======  =====  ======  ======  ===============================  ==========================
 layout  chain  length  spare   clocks, in shift order           lockup latches
                        flops
 ======  =====  ======  ======  ===============================  ==========================
-base    0      1770    52      clk_core                         none
-base    1      1771    28      clk_core                         none
-base    2      1770    48      clk_core                         none
-base    3      1771    32      clk_core (bits 0 to 479),        ``scan_lockup_0`` after
-                               clk_ring (bits 480 to 885),      bit 479 on clk_core,
-                               clk_core (bits 886 to 1770)      ``scan_lockup_1`` after
-                                                                bit 885 on clk_ring
-wide    0      1781    44      clk_core                         none
-wide    1      1782    44      clk_core                         none
-wide    2      1781    60      clk_core                         none
-wide    3      1782    56      clk_core (bits 0 to 485),        ``scan_lockup_0`` after
-                               clk_ring (bits 486 to 891),      bit 485 on clk_core,
-                               clk_core (bits 892 to 1781)      ``scan_lockup_1`` after
-                                                                bit 891 on clk_ring
+base    0      1798    32      clk_core                         none
+base    1      1798    76      clk_core                         none
+base    2      1798    48      clk_core                         none
+base    3      1799    24      clk_core (bits 0 to 493),        ``scan_lockup_0`` after
+                               clk_ring (bits 494 to 899),      bit 493 on clk_core,
+                               clk_core (bits 900 to 1798)      ``scan_lockup_1`` after
+                                                                bit 899 on clk_ring
+wide    0      1805    52      clk_core                         none
+wide    1      1805    52      clk_core                         none
+wide    2      1805    36      clk_core                         none
+wide    3      1806    68      clk_core (bits 0 to 497),        ``scan_lockup_0`` after
+                               clk_ring (bits 498 to 903),      bit 497 on clk_core,
+                               clk_core (bits 904 to 1805)      ``scan_lockup_1`` after
+                                                                bit 903 on clk_ring
 ======  =====  ======  ======  ===============================  ==========================
 
 Each spare flop sits behind a spare clock gate whose test enable is ``scan_en``, so it shifts with

@@ -1,4 +1,4 @@
-Runs route-134 to route-140: layouts of RSRP from the lag magnitudes
+Runs route-134 to route-142: layouts of RSRP from the lag magnitudes
 ====================================================================
 
 Release 1.7 took RSRP from the real parts of slot-pair products, which a carrier offset between a
@@ -26,6 +26,10 @@ route-139  wide    hold ECO cells a site apart from their          n/a       n/a
                    neighbours
 route-140  wide    a tapered trunk piece within the allowance      +0.853    +0.1558    18.175  75740202
                    only routed again plainly
+route-141  wide    rebuilt from placement at 54a4bed (release run  n/a       n/a        n/a     n/a
+                   attempt)
+route-142  wide    clk_ring's first pad takes every load of a      +0.878    +0.1684    17.964  d44dabd2
+                   port net that branches at the pin
 =========  ======  ==============================================  ========  =========  ======  ========
 
 The DEF MD5 is the first eight hex digits of the final DEF's. Route-134 to route-137 were built
@@ -107,15 +111,15 @@ spare clusters             144             n/a
 =========================  ==============  ==============
 
 Both meet every target of the specification at sign-off, both pass the own clock trunk check,
-and route-140's routing check passes. The base's worst setup path on
-route-138 runs through the measurement unit's complex multiplier, from ``u_meas.mul_x_q[0]`` to
+and route-140's routing check passes. The base's worst setup path on route-138 runs through the
+measurement unit's complex multiplier, from ``u_meas.mul_x_q[0]`` to
 ``u_cmul.u_qi.partial_low[24]``, whose launch clock carries a buffer of the clock skew ECO
 (0.104 ns). The spare nets of route-138 moved the placement from route-136's, which read
-+1.018 ns on the same RTL, so this path has no margin to spare for a later change either. The derivative's register skew of
-0.138 ns at slow now meets release 1.2's target of 0.15 ns, which route-132 missed at 0.151 ns,
-without a change to its clock skew ECO. Route-140 reads as route-137, whose clock tree it keeps. Its hold margin of 0.006 ns over the 0.15 ns target is
-the thinnest of the pair, and its setup margin of 0.053 ns over +0.80 ns lies on the transform
-multiplier, as on route-132.
++1.018 ns on the same RTL, so this path has no margin to spare for a later change either.
+Route-140 read its register skew at 0.138 ns at slow, within release 1.2's target of 0.15 ns,
+but it was not the release's layout (route-141 and route-142, below). Its hold margin of
+0.006 ns over the 0.15 ns target was the thinnest of the pair, and its setup margin of 0.053 ns
+over +0.80 ns lay on the transform multiplier, as on route-132.
 
 Layout check
 ------------
@@ -131,4 +135,34 @@ The report's magnitude pipeline adds 17,100 um2 of synthesized and scan cells. T
 the chip top's slot and the sizing rule of 52% held at RTL freeze, so the outline stays and the
 ceiling is 54% (DR-60). The derivative, from the same synthesis, counts 61.99% against its
 ceiling of 62%.
+
+Route-141 and route-142
+-----------------------
+
+The release run on a clean checkout of 54a4bed rebuilt route-138 byte for byte (DEF b6eacb53),
+but not the derivative. Route-137 to route-140 had kept the placement of route-135, which was
+legalized with the spare search of a59dd61. The spare flops' nets of 452c5ca, kept off a port's
+own net, change what the legalizer sees, and route-141's placement differs: its farthest cell
+stands 96.82 um from a cluster where route-140's stood 95.50 um. The clock tree builder then
+branched clk_ring at the pin into two first-level buffers (``clkbuf_1_0_0_clk_ring`` and
+``clkbuf_1_1_0_clk_ring``). The clk_ring padding looks for the longest hop of the trunk ahead of
+its first branch, found none, and the tree stage stopped:
+
+.. code-block:: text
+
+   clock tree: mean arrival before padding, clk_core 1.449/0.662 ns, clk_ring 0.646/0.285 ns (slow/fast)
+   The error arose in flow/post_cts.tcl, line 367.
+   Error: cts.tcl, 90 invalid command name ""
+
+Route-142 lets the first pad take every load of the port's net, by the pin, when the net
+branches at once (229d1f3). It took nine pads to bring clk_ring to 1.457 ns against clk_core's
+1.449 ns at slow. The routed repair left no endpoint under the hold ECO's floor, and the trunk
+reroute found no tapered piece. Sign-off's parasitics, slack, power, electrical and routing pass,
+with setup +0.878 ns, hold +0.168 ns and 17.964 mW, and the own clock trunk check passes.
+
+Its register skew reads 0.162 ns at slow and 0.103 ns at fast (``make clock-report``), over
+release 1.2's target of 0.15 ns at slow. The clock skew ECO's third round read 0.138 ns on its
+own estimate and found no step for 157 early leaves, so sign-off's extraction reads 0.024 ns more
+than the ECO's last pass, as on route-132 (DR-54). Route-140's 0.138 ns had come from another
+placement, so it does not carry over.
 

@@ -165,6 +165,8 @@ route-137       a59dd61+  GDS         +0.853     0    +0.156    n/a       1    n
 route-138       452c5ca   GDS         +0.901     0    +0.169    n/a       0    1,577,135 (59%)      closure-12.rst
 route-139       452c5ca+  GDS         n/a        n/a  n/a       n/a       n/a  n/a                  closure-12.rst
 route-140       bfb8f15   GDS         +0.853     0    +0.156    n/a       0    1,572,056 (68%)      closure-12.rst
+route-141       54a4bed   CTS         n/a        n/a  n/a       n/a       n/a  n/a                  closure-12.rst
+route-142       229d1f3   GDS         +0.878     0    +0.168    n/a       0    1,585,104 (68%)      closure-12.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
@@ -309,9 +311,10 @@ own check passing. It rebuilt the derivative's layout beside it, route-132's DEF
 and did not sign it off again; its row points to release-8's figures.
 
 
-Route-134 to route-140 (``closure-12.rst``) lay out RSRP from the lag magnitudes, each with
+Route-134 to route-142 (``closure-12.rst``) lay out RSRP from the lag magnitudes, each with
 ``make final`` at four threads and timed by ``signoff run ... --only
 parasitics,slack,power,electrical``. A commit with + is that commit with the flow change that
 ``closure-12.rst`` gives for the run in the working tree. Route-134 stopped after legalization and
 route-135 at the hold ECO. Route-137's DRC is sign-off's routing check, which failed it on one
-marker; route-138's and route-140's are the same check, passed.
+marker; route-138's, route-140's and route-142's are the same check, passed. Route-141 is the
+derivative of the first release attempt at 54a4bed, which stopped in the clock tree stage.

@@ -34,17 +34,17 @@ mte_eco1,wire_length_um,2.98047e+06
 mte_wide,bench_transform_cycles,332
 mte_wide,bench_wake_offsets,64
 mte_wide,bench_wake_search_cycles,42949
-mte_wide,cell_area_um2,927572
+mte_wide,cell_area_um2,940623
 mte_wide,core_area_um2,2.32599e+06
 mte_wide,die_area_um2,2.39265e+06
 mte_wide,die_aspect,1.25007
 mte_wide,excepted_endpoints,78
 mte_wide,exceptions,15
-mte_wide,hold_slack_ns,0.155805
+mte_wide,hold_slack_ns,0.168377
 mte_wide,max_delays_ns,8.68
 mte_wide,period_ns,8.6806
-mte_wide,power_mw,18.1746
-mte_wide,setup_slack_ns,0.852586
+mte_wide,power_mw,17.9639
+mte_wide,setup_slack_ns,0.878267
 mte_wide,synth_cells,42910
 mte_wide,timed_endpoints,48769
-mte_wide,wire_length_um,3.06328e+06
+mte_wide,wire_length_um,3.10952e+06
