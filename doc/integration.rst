@@ -4,16 +4,15 @@ Integration notes
 The engine is delivered to the chip top as a hardened partition named ``mte``, a block of
 1406.40 x 1965.60 um with eight SRAM macros inside. This page gives what the top needs to place,
 connect, time and test it. The behaviour at the ports is in :doc:`interface`, and the scan test
-in :doc:`test`. The views in ``views/`` are those of the base layout, route-133, and every figure
-below is from run release-9, the base's release run of release 1.7 (``runs/release-9.rst``), or
-from the project's own checks and closure reports in the same run, unless the text names another
-run. The
-wide derivative is a second partition with the same ports and function in a wide outline, laid
-out as route-132 from the same RTL and synthesis. Its views are in ``views/wide`` and its chip-top view is in the section
+in :doc:`test`. The views in ``views/`` are those of the base layout, route-138, and every figure
+below is from run release-10, the release run of release 1.8 (``runs/release-10.rst``), or from
+the project's own checks and closure reports in the same run, unless the text names another run.
+The wide derivative is a second partition with the same ports and function in a wide outline,
+laid out as route-142 from the same RTL and synthesis. Its views are in ``views/wide`` and its chip-top view is in the section
 `The wide derivative`_ below. Both partitions pass sign-off. Release 1.3's figures, with the
 search count added on metal, are in ``runs/signoff-11.rst``, release 1.4's in
-``runs/signoff-12.rst``, release 1.5's in ``runs/signoff-14.rst`` and release 1.6's in
-``runs/signoff-15.rst``.
+``runs/signoff-12.rst``, release 1.5's in ``runs/signoff-14.rst``, release 1.6's in
+``runs/signoff-15.rst`` and release 1.7's in ``runs/release-8.rst`` and ``runs/release-9.rst``.
 
 What changes for the chip top
 -----------------------------
@@ -37,11 +36,11 @@ releases.
 * The views, the scan chains and ``views/mte.scandef`` are new. The chain lengths and the spare
   flops on each chain are in the chain table of :doc:`test`.
 * The clock insertion delays moved (below), so the top must be balanced again.
-* Power on the workload is 17.443 mW at typical. The base's sign-off passes, with setup at
-  +1.026 ns and hold at +0.169 ns.
-* The base holds 2,612 spare cells in 134 clusters, and every cell of the routed layout lies
-  within 99.04 um of one (the spares' reach is 100 um).
-* The register skew inside the block is 0.136 ns at slow on the base and 0.151 ns on the
+* Power on the workload is 18.175 mW at typical. The base's sign-off passes, with setup at
+  +0.901 ns and hold at +0.169 ns.
+* The base holds 2,817 spare cells in 144 clusters, and every cell of the routed layout lies
+  within 98.49 um of one (the spares' reach is 100 um).
+* The register skew inside the block is 0.132 ns at slow on the base and 0.162 ns on the
   derivative, which is over the 0.15 ns target (below, and `Listed misses`_).
 
 The wide derivative
@@ -49,10 +48,10 @@ The wide derivative
 
 The derivative suits a chip top that gives the block a wide, shorter slot. It is a separate
 partition, ``mte`` like the base, built by ``make ... VARIANT=wide`` from the same RTL and
-synthesis, so its function at the ports is the base's. Its layout is route-132
-(``runs/closure-11.rst``), and every figure in this section is from run release-8 or from the
-project's own checks on the same layout. Its sign-off passes, with setup at +0.831 ns and hold
-at +0.166 ns.
+synthesis, so its function at the ports is the base's. Its layout is route-142
+(``runs/closure-12.rst``), and every figure in this section is from run release-10 or from the
+project's own checks on the same layout. Its sign-off passes, with setup at +0.878 ns and hold
+at +0.168 ns.
 
 * Outline: 1729.44 x 1383.48 um, 2,392,645 um2, east-west 1.2501 times north-south, against the
   base's 1406.40 x 1965.60 um. The eight SRAMs stand inside; the abstract obstructs every layer up
@@ -60,21 +59,21 @@ at +0.166 ns.
 * Views: ``views/wide`` holds the abstract, the five timing models, both modes' constraints and
   the scan definition, written and checked as the base's (below). ``make views VARIANT=wide``
   writes them with the GDS, netlist and parasitics into ``build/wide/views``. The worst model is
-  0.1 ps optimistic and 10.4 ps pessimistic (late clock to output of ``rf_*``).
+  0.2 ps optimistic and 12.0 ps pessimistic (late clock to output of ``scan_out``).
 * Ports and port budgets are the base's; the pins keep their sides by interface, in the places
   below.
-* Power on the workload at typical: 18.011 mW with the spares in (the base: 17.443 mW).
-* Static IR drop fed at the TopMetal2 pins: 0.123% on VDD and 0.086% on VSS at functional
-  activity (sign-off), and 1.08% on VDD and 0.65% on VSS at scan-shift activity (own check),
+* Power on the workload at typical: 17.964 mW with the spares in (the base: 18.175 mW).
+* Static IR drop fed at the TopMetal2 pins: 0.102% on VDD and 0.087% on VSS at functional
+  activity (sign-off), and 0.63% on VDD and 0.66% on VSS at scan-shift activity (own check),
   against the block's 3% per rail. Each net has 18 TopMetal2 straps from the west to the east
   die edge, both ends pins, where the base has 26, so the chip top should feed them from both
-  edges. The worst grid current density is 27.0% of half the technology LEF's DC limits, on
+  edges. The worst grid current density is 42.8% of half the technology LEF's DC limits, on
   the Metal1 rails of VDD at functional activity.
 * Scan: four chains with the derivative's spare flops among them and one clk_ring stretch between
   two lockup latches on chain 3, ``views/wide/mte.scandef``. Their lengths are in the chain table
   of :doc:`test`.
 * The density rules of the kit need the filled chip and stay with the chip top, for the base
-  and the derivative alike. The kit's extra rules were not run on either layout of release 1.7
+  and the derivative alike. The kit's extra rules were not run on either layout of release 1.8
   (``runs/drc-extra-1.rst`` has them for release 1.3).
 
 =================================  ======  =========  =================================================
@@ -105,13 +104,13 @@ corners:
 ==========  ============  ============  ============
 clock       slow, ns      typical, ns   fast, ns
 ==========  ============  ============  ============
-clk_core    1.443         0.917         0.615
-clk_ring    1.387         0.897         0.613
+clk_core    1.549         0.982         0.660
+clk_ring    1.459         0.929         0.645
 ==========  ============  ============  ============
 
-At slow they are 0.035 ns (clk_core) and 0.011 ns (clk_ring) shorter than the base's, so a top
+At slow clk_core arrives 0.003 ns later than on the base and clk_ring 0.023 ns earlier, so a top
 balanced for one partition must be balanced again for the other. The register skew inside the
-block is 0.151 ns at slow and 0.113 ns at fast (``make clock-report VARIANT=wide``), 0.001 ns over
+block is 0.162 ns at slow and 0.103 ns at fast (``make clock-report VARIANT=wide``), 0.012 ns over
 the 0.15 ns target at slow.
 
 What differs from the base for the chip top:
@@ -119,8 +118,8 @@ What differs from the base for the chip top:
 * the outline, the pin places and the supply straps (18 a net from edge to edge);
 * the insertion delays and the timing models, which are the derivative's own;
 * the scan chains, with the derivative's own lengths and order (:doc:`test`);
-* the spares: 3,045 cells in 155 clusters, with the spare flops on the chains as the chain table
-  of :doc:`test` counts them, and every logic cell of the routed layout within 96.8 um of a
+* the spares: 2,924 cells in 148 clusters, with the spare flops on the chains as the chain table
+  of :doc:`test` counts them, and every logic cell of the routed layout within 97.0 um of a
   cluster, inside the 100 um reach.
 
 Views
@@ -160,7 +159,7 @@ and 0.88, as sign-off does for maximum and minimum RC.
 ``make views`` times every port of the block flat on those parasitics and compares it with each
 model in a wrapper, in both modes at slow and fast: input setup and hold, clock to output, the
 ready path and the ring ports. A model may be at most 0.5 ps optimistic, and at most 1% or 0.5 ps
-pessimistic, whichever is larger. On the base the worst model is 0.1 ps optimistic and 13.6 ps
+pessimistic, whichever is larger. On the base the worst model is 0.1 ps optimistic and 13.8 ps
 pessimistic (late clock to output of ``scan_out``, where the model's delay arcs carry no derate
 and the top's 1.09 also falls on the block's wire).
 
@@ -215,15 +214,15 @@ abutment on TopMetal2. The block uses Metal1 to Metal5 for signals and TopMetal1
 its grid, and the abstract obstructs every layer up to TopMetal2 over the whole block, so the top
 routes nothing over it.
 
-On the sustained workload the block takes 17.443 mW at the typical corner (sign-off's power
-check), because 657 clock gates stop the clocks of the registers that do not load. Release 1.0,
-without them, took 38.24 mW. The 40 spare gates stay closed and each draws about 1.7 uW. In scan
+On the sustained workload the block takes 18.175 mW at the typical corner (sign-off's power
+check), because 674 clock gates stop the clocks of the registers that do not load. Release 1.0,
+without them, took 38.24 mW. The 45 spare gates stay closed and each draws about 1.7 uW. In scan
 shift every gate is open, so the shift activity clocks every register, the spares included. The
-static IR drop, fed at the TopMetal2 pins, is 0.127% on VDD and 0.078% on VSS at functional
-activity (sign-off) and 0.42% on VDD and 0.43% on VSS at scan-shift activity (the project's own
+static IR drop, fed at the TopMetal2 pins, is 0.100% on VDD and 0.085% on VSS at functional
+activity (sign-off) and 0.63% on VDD and 0.60% on VSS at scan-shift activity (the project's own
 check on the same layout), against the block's limit of 3% per rail. That limit is the block's
 own share. The chip top's drop above the pins adds to it and must be budgeted at the top. The
-worst grid current density is 41.2% of half the technology LEF's DC limits, on the Metal1 rails of
+worst grid current density is 37.5% of half the technology LEF's DC limits, on the Metal1 rails of
 VDD at functional activity.
 
 Clocks and resets
@@ -237,18 +236,18 @@ registers, as sign-off gives them for the base:
 ==========  ============  ============  ============
 clock       slow, ns      typical, ns   fast, ns
 ==========  ============  ============  ============
-clk_core    1.478         0.938         0.625
-clk_ring    1.398         0.879         0.598
+clk_core    1.546         0.987         0.664
+clk_ring    1.482         0.947         0.649
 ==========  ============  ============  ============
 
-At slow they are 0.033 ns (clk_core) and 0.009 ns (clk_ring) shorter than on route-124, the base
-layout of release 1.6, so a top balanced to an earlier layout must be balanced again. The
+At slow they are 0.068 ns (clk_core) and 0.084 ns (clk_ring) longer than on route-133, the base
+layout of release 1.7, so a top balanced to an earlier layout must be balanced again. The
 register skew inside the block, the spread of its clk_core register latencies (``make
-clock-report``), is 0.136 ns at slow and 0.124 ns at fast, within the 0.15 ns target at slow.
+clock-report``), is 0.132 ns at slow and 0.082 ns at fast, within the 0.15 ns target at slow.
 The spare registers hang on the tree without balance and are not counted there.
 
-The SRAMs' clock pins are clocked at 1.00 to 1.36 ns at slow, and their read flops at 1.43 to
-1.54 ns (``make clock-report``, DR-13, DR-21). clk_ring is padded to about the arrival of clk_core, because
+The SRAMs' clock pins are clocked at 1.09 to 1.47 ns at slow, and their read flops at 1.50 to
+1.61 ns (``make clock-report``, DR-13, DR-21). clk_ring is padded to about the arrival of clk_core, because
 shift mode times both clocks from one tester edge (DR-6).
 
 Both resets assert asynchronously at the pins and are released through two-stage synchronizers
@@ -309,19 +308,23 @@ None of these fails a target of the specification. They are kept in the README a
 
 * The spare registers are not balanced on the clock tree; a later change that uses them times its
   own paths.
-* One mutant of the control logic survives the bench in runs release-8 and release-9 (the reset of
-  the measurement unit's ``e_last`` register removed), within the mutants check's allowance, and a
+* One mutant of the control logic survives the bench in run release-10 (the reset of the
+  measurement unit's ``e_last`` register removed), within the mutants check's allowance, and a
   mutant that clears the search count one cycle late cannot be seen at the ports.
 * Equivalence in CI proves the placed netlist with registers free, not paired one to one.
-* The base's placed cell count, 51,222 without taps, fill, macros and spares, is above release
+* The base's placed cell count, 53,645 without taps, fill, macros and spares, is above release
   1.2's limit of 47,000 and the requirements' estimate of 33,000. The repairs added 1,848
-  synthesized cells (``runs/closure-8.rst``) and RSRP's slot pairs 689.
-* The derivative's register skew is 0.151 ns at slow, over release 1.2's target of 0.15 ns. The
-  clock skew ECO's last reading on its routed wires was 0.157 ns (``runs/release-8.rst``, DR-54).
+  synthesized cells (``runs/closure-8.rst``), and the RTL has 42,910 synthesized cells, 1,338
+  more than release 1.7's.
+* The derivative's register skew is 0.162 ns at slow, over release 1.2's target of 0.15 ns. The
+  clock skew ECO's last reading on its routed wires was 0.138 ns (``runs/closure-12.rst``,
+  DR-54).
 * The placer does not follow the logic column of the floorplan's band table (DR-17).
 * No stuck-at fault coverage is measured.
-* RSRP of a neighbour on the serving cell's subcarriers at 6 dB below it reads more than 3 dB off
-  for 2 of the 41,832 ordered pairs of PCIs of one vshift up to 20 Hz between the cells, for 64
-  at 50 Hz and for 6,598 at 100 Hz. Further below, some pairs read 0 at 0 Hz, 2 at 9 dB and 1,654
-  at 12 dB. The figures are from ``tests/model/test_rsrp.py`` (the specification, section
+* A cell that sends nothing reads a floor of about 10 dB below the power on its elements over
+  one frame, so an idle neighbour beside a loaded serving cell reads about 10 dB below it.
+* RSRP of a neighbour on the serving cell's subcarriers far below it reads high: at 9 dB below,
+  708 to 810 of the 41,832 ordered pairs of PCIs of one vshift read more than 3 dB off, and at
+  12 dB about 16,000, at every offset up to 200 Hz. At 6 dB below, 2 to 8 pairs do, and none
+  reads 0. The figures are from ``tests/model/test_rsrp.py`` (the specification, section
   Measurement).

@@ -40,7 +40,34 @@ What changed
   is due. On release 1.7's rule the generator fails it (ratio 148). The expected reports of the
   five locked cases and of the other generated cases come from the new model.
 * A cell near the noise reads a little high over a short interval, since a magnitude takes some
-  of the noise's power in with the cell's (+0.19 dB at -6 dB SNR per element over one frame).
+  of the noise's power in with the cell's (+0.19 dB at -6 dB SNR per element over one frame). A
+  cell that sends nothing reads a floor about 10 dB below the power on its elements over one
+  frame, so the model test of an idle neighbour beside a loaded serving cell now fails (1/15.5
+  against its bound of 1/30) and stays in as an expected failure.
+
+Status
+~~~~~~
+
+Both partitions are laid out again from the new RTL (``runs/closure-12.rst``): the base as
+route-138 and the wide derivative as route-142. Run release-10, ``make signoff
+SIGNOFF_ARGS=--release`` on a clean checkout of e59683a, signed both off with the release bars
+(``runs/release-10.rst``). Setup +0.901 ns and +0.878 ns, hold +0.169 ns and +0.168 ns,
+18.175 mW and 17.964 mW. The flow changes that the layouts needed are DR-55 to DR-61: a spare
+margin for the base, spare flops kept off a port's own net, a hold ECO for up to 40 endpoints
+whose cells keep a site free each side, trunk pieces within the allowance only routed again
+plainly, the base's layout check ceiling at 54%, and clk_ring's padding when the tree branches
+at the pin. The derivative's register skew of 0.162 ns misses release 1.2's target of 0.15 ns
+at slow, and release 1.2's cell, area and hold cell targets stay missed on both (README).
+
+Compatibility
+~~~~~~~~~~~~~
+
+Ports, pins, outlines, constraints and port budgets are unchanged. The report stream's content
+changes in RSRP's estimator, but not in its scale (``doc/interface.rst``). A boundary's reports
+can start up to 576 cycles earlier than in release 1.7 and each cell's takes about five cycles
+longer. The loops' updates take effect at the same sample as before, and nothing else at the
+ports changes. Both partitions have new base layers, timing models, insertion delays and scan
+chains (``doc/integration.rst``).
 
 Release 1.7
 -----------

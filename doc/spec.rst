@@ -287,8 +287,13 @@ Carrier offsets between cells are normal. A wide-area base station may be 0.05 p
 loops hold the NCO on the serving cell, so a neighbour keeps its whole offset. The offset turns
 each D_L by one angle and leaves its magnitude, so the report carries no frequency loss from the
 lag sums. A turn of 2 pi f L ms past half a circle (f of 500 Hz and more for lag 1) changes
-nothing either. A residual frequency that drifts within the interval turns the terms of a sum
-apart and lowers its magnitude.
+nothing either. The model test runs offsets of 0 to 200 Hz either way, and at 6 dB below the
+serving cell a neighbour reads within 3 dB at every one of them: on other subcarriers at most
+0.18 dB off in any report, on the serving cell's subcarriers with the same median error at every
+offset (the table below). An offset therefore lowers RSRP only through the lag-0 stand-in
+(above), which carries cos(2 pi f 0.5 ms) in the three complete subframes after a cell joins or
+after an incomplete subframe. A residual frequency that drifts
+within the interval turns the terms of a sum apart and lowers its magnitude.
 
 Noise and data elements enter the estimates independently from one slot to the next, so their
 terms average out over an interval, while the cell's own terms add. A magnitude takes some of the

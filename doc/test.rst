@@ -130,16 +130,16 @@ and both start every SRAM from the same contents and the same read data, so the 
 capture known values. The check fails on any mismatch, on any unknown value, on a flop of the
 held clock that changed, and on a capture that changed no flop.
 
-Results on the routed netlists of runs release-9, 7,082 flops on the base (route-133), and
-release-8, 7,126 on the wide derivative (route-132), the spare flops included:
+Results on the routed netlists of run release-10, 7,193 flops on the base (route-138) and 7,221
+on the wide derivative (route-142), the spare flops included:
 
 ==========  ===========  ==============  ====================  ==========  ===================  =======
 layout      capture      flops compared  changed by capture    mismatches  held flops changed   unknown
 ==========  ===========  ==============  ====================  ==========  ===================  =======
-base        clk_core     7,082           1,198                 0           0                    0
-base        clk_ring     7,082           27                    0           0                    0
-wide        clk_core     7,126           868                   0           0                    0
-wide        clk_ring     7,126           51                    0           0                    0
+base        clk_core     7,193           1,307                 0           0                    0
+base        clk_ring     7,193           54                    0           0                    0
+wide        clk_core     7,221           1,316                 0           0                    0
+wide        clk_ring     7,221           27                    0           0                    0
 ==========  ===========  ==============  ====================  ==========  ===================  =======
 
 The flush confirmed the lengths of the chain table above on both layouts (0.06% spread on

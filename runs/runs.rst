@@ -167,6 +167,8 @@ route-139       452c5ca+  GDS         n/a        n/a  n/a       n/a       n/a  n
 route-140       bfb8f15   GDS         +0.853     0    +0.156    n/a       0    1,572,056 (68%)      closure-12.rst
 route-141       54a4bed   CTS         n/a        n/a  n/a       n/a       n/a  n/a                  closure-12.rst
 route-142       229d1f3   GDS         +0.878     0    +0.168    n/a       0    1,585,104 (68%)      closure-12.rst
+route-138       e59683a   GDS         +0.901     0    +0.169    n/a       0    1,577,135 (59%)      release-10.rst
+route-142       e59683a   GDS         +0.878     0    +0.168    n/a       0    1,585,104 (68%)      release-10.rst
 ==============  ========  ==========  =========  ===  ========  ========  ===  ===================  ================
 
 Place-1's hold is with ideal clocks, before the tree. Route-7 to route-12 stopped at global route
@@ -318,3 +320,9 @@ parasitics,slack,power,electrical``. A commit with + is that commit with the flo
 route-135 at the hold ECO. Route-137's DRC is sign-off's routing check, which failed it on one
 marker; route-138's, route-140's and route-142's are the same check, passed. Route-141 is the
 derivative of the first release attempt at 54a4bed, which stopped in the clock tree stage.
+
+Release 1.8's release run, ``release-10.rst``, rebuilt route-138 and route-142 from a clean
+checkout of e59683a (final DEFs b6eacb53 and d44dabd2, each the same as the run that chose it)
+and signed both off with the release bars: both configurations SIGNOFF PASS, every own check
+passing.
+
