@@ -17,18 +17,18 @@ the stage, and e59683a adds route-142's views and recorded figures.
 
 .. code-block:: text
 
-   PASS  rebuilt      9 of 9 items passed
+   PASS  rebuilt      9 of 9 items passed, 3 s
    PASS  lvs          13 of 13 items passed, 949 s
    PASS  drc          3 of 3 items passed, 994 s
-   PASS  goals        7 of 7 items passed
-   PASS  record       18 of 18 items passed
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS mte: 30 passed; not applicable: lock, frozen, levels, faults
 
-   PASS  rebuilt      9 of 9 items passed
+   PASS  rebuilt      9 of 9 items passed, 2 s
    PASS  lvs          13 of 13 items passed, 800 s
    PASS  drc          3 of 3 items passed, 880 s
-   PASS  goals        10 of 10 items passed
-   PASS  record       19 of 19 items passed
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS mte_wide: 30 passed; not applicable: lock, frozen, levels, faults
 
 The checkout stood outside the project's workspace, where sign-off's lock check found no locked
